@@ -1,0 +1,271 @@
+// AXI read side: fill and loader arbitration, read address, and the fill bus toward the partitions.
+module ipte_axi_read
+  import ipte_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              port_open,
+
+  // PARTITION READ REQUESTS
+  input  logic [NUM_PARTS-1:0]              rd_valid,
+  output logic [NUM_PARTS-1:0]              rd_ready,
+  input  logic [NUM_PARTS*LCORE_W-1:0]      rd_core,
+  input  logic [NUM_PARTS*CHUNK_W-1:0]      rd_chunk,
+  input  logic [NUM_PARTS*SLOT_W-1:0]       rd_slot,
+
+  // CONFIGURATION LOADER
+  input  logic                              load_valid,
+  input  logic [CFG_ADDR_W-1:0]             load_word,
+  output logic                              load_grant,
+  input  logic [FILL_SLOTS*4-1:0]           load_word_high,   // upper word bits by loader slot
+
+  // BASE ADDRESSES
+  input  logic [NUM_CORES*30-1:0]           core_base,        // base[39:10] of each core's table
+  input  logic [26:0]                       cfg_base,         // cfg_base[39:13]
+
+  // AXI READ ADDRESS
+  output logic                              axi_arvalid,
+  input  logic                              axi_arready,
+  output logic [AXI_ID_W-1:0]               axi_arid,
+  output logic [ADDR_W-1:0]                 axi_araddr,
+
+  // AXI READ DATA
+  input  logic                              axi_rvalid,
+  input  logic [AXI_ID_W-1:0]               axi_rid,
+  input  logic [DATA_W-1:0]                 axi_rdata,
+  input  logic [1:0]                        axi_rresp,
+
+  // FILL BUS
+  output logic [NUM_PARTS-1:0]              fill_valid,
+  output logic [SLOT_W-1:0]                 fill_slot,
+  output logic                              fill_err,
+  output logic [DATA_W-1:0]                 fill_data,
+  output logic                              fill_cfg_valid,
+  output logic [CFG_ADDR_W-1:0]             fill_cfg_addr,
+
+  // ERROR REPORT
+  output logic                              err_valid,
+  output logic [AXI_ID_W-1:0]               err_id,
+  output logic [1:0]                        err_resp
+);
+
+  localparam int HEADER_W = LCORE_W + CHUNK_W + SLOT_W;
+  localparam int LOADER   = NUM_PARTS;
+
+  logic [NUM_PARTS*HEADER_W-1:0] header;
+  logic [NUM_PARTS-1:0]          ready_late;
+  logic [NUM_PARTS-1:NUM_PARTS/2]          ready_later;
+  logic [NUM_PARTS-1:0]          blocked;
+  logic [NUM_PARTS:0]            request;
+  logic [NUM_PARTS:0]            grant;
+  logic                          grant_open;
+
+  logic                          select_valid;
+  logic [NUM_PARTS:0]            select;
+  logic [CFG_ADDR_W-1:0]         select_word;
+  logic                          select_advance;
+
+  logic                          issue_valid;
+  logic                          issue_loader;
+  logic [PART_W-1:0]             issue_part;
+  logic [CFG_ADDR_W-1:0]         issue_word;
+  logic                          issue_advance;
+  logic [LCORE_W-1:0]            gathered_core;
+  logic [NUM_CORES-1:0]          owner;
+  logic [NUM_CORES-1:0]          issue_owner;     // one-hot {partition, core}, zero for the loader
+  logic [29:0]                   issue_base;
+  logic [CHUNK_W-1:0]            issue_chunk;
+  logic [SLOT_W-1:0]             issue_slot;
+  logic [HEADER_W-1:0]           gathered;
+  logic [PART_W-1:0]             select_part;
+
+  logic                          address_ready;
+  logic [AXI_ID_W-1:0]           next_id;
+  logic [ADDR_W-1:0]             next_address;
+  logic                          address_valid;
+
+  logic                          beat;
+  logic                          beat_error;
+  logic                          fill_clk;
+
+  // REQUEST ARBITRATION
+  // A partition sees rd_ready through its input register, so its old request stays at the pins for one
+  // cycle after the pulse (two in the north row, behind the relay); it is masked for that long.
+  for (genvar p = 0; p < NUM_PARTS; p++) begin : g_request
+    assign header[p*HEADER_W +: HEADER_W] = {rd_core[p*LCORE_W +: LCORE_W],
+                                             rd_chunk[p*CHUNK_W +: CHUNK_W],
+                                             rd_slot[p*SLOT_W +: SLOT_W]};
+    if (p < NUM_PARTS / 2) begin : g_south
+      assign blocked[p] = (select_valid && select[p]) || rd_ready[p] || ready_late[p];
+    end else begin : g_north
+      assign blocked[p] = (select_valid && select[p]) || rd_ready[p] || ready_late[p] || ready_later[p];
+    end
+  end
+
+  assign request    = {load_valid, rd_valid & ~blocked};
+  assign grant_open = !select_valid || select_advance;
+  assign load_grant = grant[LOADER];
+
+  ipte_rr_arbiter #(
+    .N (NUM_PARTS + 1)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (request),
+    .enable  (grant_open),
+    .grant   (grant)
+  );
+
+  // SELECT STAGE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select       <= '0;
+    end else if (grant_open) begin
+      select_valid <= grant != '0;
+      select       <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_open) begin
+      select_word <= load_word;
+    end
+  end
+
+  // ISSUE STAGE
+  // The request fields are gathered from the partition pins in the cycle that rd_ready is raised.
+  assign select_advance = select_valid && (!issue_valid || issue_advance);
+
+  ipte_gather #(
+    .WIDTH (HEADER_W),
+    .N     (NUM_PARTS)
+  ) u_gather (
+    .select   (select[NUM_PARTS-1:0]),
+    .data     (header),
+    .gathered (gathered)
+  );
+
+  always_comb begin
+    select_part = '0;
+    for (int p = 0; p < NUM_PARTS; p++) begin
+      if (select[p]) begin
+        select_part = PART_W'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      rd_ready    <= '0;
+      ready_late  <= '0;
+      ready_later <= '0;
+    end else begin
+      if (select_advance) begin
+        issue_valid <= 1'b1;
+      end else if (issue_advance) begin
+        issue_valid <= 1'b0;
+      end
+      rd_ready    <= select_advance ? select[NUM_PARTS-1:0] : '0;
+      ready_late  <= rd_ready;
+      ready_later <= ready_late[NUM_PARTS-1:NUM_PARTS/2];
+    end
+  end
+
+  // The owner of the chunk is kept one-hot, so that the base lookup below is a plain AND-OR.
+  assign gathered_core = gathered[HEADER_W-1 -: LCORE_W];
+
+  for (genvar c = 0; c < NUM_CORES; c++) begin : g_owner
+    assign owner[c] = select[c / CORES_PER_PART] && (gathered_core == LCORE_W'(c % CORES_PER_PART));
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_advance) begin
+      issue_loader <= select[LOADER];
+      issue_part   <= select_part;
+      issue_owner  <= owner;
+      issue_chunk  <= gathered[SLOT_W +: CHUNK_W];
+      issue_slot   <= gathered[SLOT_W-1:0];
+      issue_word   <= select_word;
+    end
+  end
+
+  // READ ADDRESS
+  assign issue_advance = issue_valid && address_ready;
+
+  ipte_gather #(
+    .WIDTH (30),
+    .N     (NUM_CORES)
+  ) u_base (
+    .select   (issue_owner),
+    .data     (core_base),
+    .gathered (issue_base)
+  );
+
+  always_comb begin
+    if (issue_loader) begin
+      next_id      = {1'b1, PART_W'(0), issue_word[SLOT_W-1:0]};
+      next_address = {cfg_base, issue_word, 5'b0};
+    end else begin
+      next_id      = {1'b0, issue_part, issue_slot};
+      next_address = {issue_base, issue_chunk, 5'b0};
+    end
+  end
+
+  ipte_skid #(
+    .WIDTH (AXI_ID_W + ADDR_W)
+  ) u_address (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (issue_valid),
+    .in_ready  (address_ready),
+    .in_data   ({next_id, next_address}),
+    .out_valid (address_valid),
+    .out_ready (axi_arready && port_open),
+    .out_data  ({axi_arid, axi_araddr})
+  );
+
+  assign axi_arvalid = address_valid && port_open;
+
+  // FILL BUS
+  // Read data go straight from the port into the bus register; an error response delivers zeros.
+  assign beat       = axi_rvalid && port_open;
+  assign beat_error = axi_rresp[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid     <= '0;
+      fill_cfg_valid <= 1'b0;
+      err_valid      <= 1'b0;
+    end else begin
+      for (int p = 0; p < NUM_PARTS; p++) begin
+        fill_valid[p] <= beat && !axi_rid[AXI_ID_W-1] && (axi_rid[SLOT_W +: PART_W] == PART_W'(p));
+      end
+      fill_cfg_valid <= beat && axi_rid[AXI_ID_W-1];
+      err_valid      <= beat && beat_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_slot     <= axi_rid[SLOT_W-1:0];
+    fill_err      <= beat_error;
+    fill_cfg_addr <= {load_word_high[axi_rid[SLOT_W-1:0]*4 +: 4], axi_rid[SLOT_W-1:0]};
+    err_id        <= axi_rid;
+    err_resp      <= axi_rresp;
+  end
+
+  ipte_icg u_fill_gate (
+    .clk       (clk),
+    .enable    (beat),
+    .scan_en   (scan_en),
+    .gated_clk (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_data <= beat_error ? '0 : axi_rdata;
+  end
+
+endmodule

@@ -1,0 +1,358 @@
+// Register file in the core domain, reached from the ring node by a request and acknowledge handshake.
+module ipte_regfile
+  import ipte_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // RING HANDSHAKE (REQUEST DATA HELD BY THE RING SIDE)
+  input  logic                        ring_request,
+  input  logic                        ring_up,
+  input  logic                        ring_write,
+  input  logic [15:0]                 ring_address,
+  input  logic [31:0]                 ring_wdata,
+  output logic                        ring_ack,
+  output logic                        ring_bad_address,
+  output logic [31:0]                 ring_rdata,
+
+  // CONTROL
+  output logic                        enable,
+  output logic                        cfg_start,
+  output logic                        bist_start,
+  output logic [NUM_CORES-1:0]        core_enable,
+  output logic [NUM_CORES-1:0]        sleep,
+  output logic [26:0]                 cfg_base,           // cfg_base[39:13]
+  output logic [NUM_CORES*30-1:0]     core_base,          // base[39:10] of each core
+
+  // STATUS
+  input  logic                        cfg_busy,
+  input  logic                        bist_busy,
+  input  logic                        bist_done,
+  input  logic [NUM_PARTS*5-1:0]      bist_fail,
+  input  logic [NUM_CORES-1:0]        flushed,
+  input  logic                        drop,
+  input  logic                        read_err_valid,
+  input  logic [AXI_ID_W-1:0]         read_err_id,
+  input  logic [1:0]                  read_err_resp,
+  input  logic                        write_err_valid,
+  input  logic [AXI_ID_W-1:0]         write_err_id,
+  input  logic [1:0]                  write_err_resp
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    READ,
+    ANSWER
+  } state_t;
+
+  state_t                state;
+  logic                  request_seen;
+  logic                  ring_alive;
+  logic                  capture;
+  logic                  capture_clk;
+  logic                  answer_clk;
+  logic                  read_clk;
+  logic                  write;
+  logic [15:0]           address;
+  logic [31:0]           wdata;
+
+  logic                  access;
+  logic                  read;
+  logic                  do_write;
+  logic                  hit_base;
+  logic [CORE_W-1:0]     base_core;
+  logic                  base_high;
+  logic                  known;
+  logic                  known_read;
+  logic [31:0]           other;
+  logic [31:0]           other_read;
+  logic [31:0]           rdata;
+
+  logic                  write_ctrl;
+  logic                  write_cfg_low;
+  logic                  write_cfg_high;
+  logic                  write_dropped;
+  logic                  write_axi_err;
+  logic [3:0]            write_mask;            // CORE_EN_LO/HI, SLEEP_LO/HI
+  logic [3:0]            mask_clk;
+
+  logic [31:0]           dropped;
+  logic                  err_valid;
+  logic                  err_write;
+  logic [1:0]            err_resp;
+  logic [AXI_ID_W-1:0]   err_id;
+  logic [29:0]           base_read;
+
+  // HANDSHAKE SYNCHRONISERS
+  ipte_sync #(
+    .WIDTH (2)
+  ) u_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in ({ring_request, ring_up}),
+    .sync_out ({request_seen, ring_alive})
+  );
+
+  // HANDSHAKE
+  // A request is taken only while the ring domain is out of reset; the acknowledge falls as soon as the
+  // request does, so the ring side finds it low again when it leaves its own reset.
+  assign capture = (state == IDLE) && request_seen && ring_alive;
+  assign access  = state == ACCESS;
+  assign read    = state == READ;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state    <= IDLE;
+      ring_ack <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (capture) begin
+            state <= ACCESS;
+          end
+        end
+        ACCESS: begin
+          state <= READ;
+        end
+        READ: begin
+          state    <= ANSWER;
+          ring_ack <= 1'b1;
+        end
+        default: begin
+          if (!request_seen) begin
+            state    <= IDLE;
+            ring_ack <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // REQUEST CAPTURE
+  ipte_icg u_capture_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    write   <= ring_write;
+    address <= ring_address;
+    wdata   <= ring_wdata;
+  end
+
+  // ADDRESS DECODE
+  // Core bases sit at 0x100 + 8c (low word) and 0x104 + 8c (high word), so the core number is
+  // {address[9], address[7:3]} wherever address[9:8] is 01 or 10.
+  assign do_write  = access && write;
+  assign hit_base  = (address[15:10] == '0) && (address[9] != address[8]) && (address[1:0] == '0);
+  assign base_core = {address[9], address[7:3]};
+  assign base_high = address[2];
+
+  // READ MULTIPLEXER
+  // The read takes two cycles: the 64-way base selection and the other registers in ACCESS, the final
+  // choice in READ.
+  always_comb begin
+    known = 1'b1;
+    other = '0;
+    case (address)
+      REG_ID:           other = ENGINE_ID;
+      REG_CTRL:         other = {31'b0, enable};
+      REG_STATUS:       other = {27'b0, err_valid, |bist_fail, bist_done, bist_busy, cfg_busy};
+      REG_CFG_BASE_LO:  other = {cfg_base[18:0], 13'b0};
+      REG_CFG_BASE_HI:  other = {24'b0, cfg_base[26:19]};
+      REG_DROPPED:      other = dropped;
+      REG_AXI_ERR:      other = {err_valid, err_write, 20'b0, err_resp, err_id};
+      REG_BIST_FAIL:    other = bist_fail[31:0];
+      REG_BIST_FAIL_HI: other = {24'b0, bist_fail[39:32]};
+      REG_CORE_EN_LO:   other = core_enable[31:0];
+      REG_CORE_EN_HI:   other = core_enable[63:32];
+      REG_SLEEP_LO:     other = sleep[31:0];
+      REG_SLEEP_HI:     other = sleep[63:32];
+      REG_FLUSHED_LO:   other = flushed[31:0];
+      REG_FLUSHED_HI:   other = flushed[63:32];
+      default:          known = hit_base;
+    endcase
+  end
+
+  ipte_icg u_read_gate (
+    .clk       (clk),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    base_read  <= core_base[base_core*30 +: 30];
+    other_read <= other;
+    known_read <= known;
+  end
+
+  always_comb begin
+    if (!hit_base) begin
+      rdata = other_read;
+    end else if (base_high) begin
+      rdata = {24'b0, base_read[29:22]};
+    end else begin
+      rdata = {base_read[21:0], 10'b0};
+    end
+  end
+
+  // ANSWER
+  ipte_icg u_answer_gate (
+    .clk       (clk),
+    .enable    (read),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    ring_bad_address <= !known_read;
+    ring_rdata       <= rdata;
+  end
+
+  // CONTROL REGISTER
+  // BIST starts only from a disabled engine that stays disabled, and neither it nor a configuration
+  // load starts while the other runs.
+  assign write_ctrl     = do_write && (address == REG_CTRL);
+  assign write_cfg_low  = do_write && (address == REG_CFG_BASE_LO);
+  assign write_cfg_high = do_write && (address == REG_CFG_BASE_HI);
+  assign write_dropped  = do_write && (address == REG_DROPPED);
+  assign write_axi_err  = do_write && (address == REG_AXI_ERR) && wdata[31];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable     <= 1'b0;
+      cfg_start  <= 1'b0;
+      bist_start <= 1'b0;
+      cfg_base   <= '0;
+    end else begin
+      if (write_ctrl) begin
+        enable <= wdata[0];
+      end
+      cfg_start  <= write_ctrl && wdata[1] && !cfg_busy && !bist_busy;
+      bist_start <= write_ctrl && wdata[2] && !wdata[0] && !enable && !cfg_busy && !bist_busy;
+      if (write_cfg_low) begin
+        cfg_base[18:0] <= wdata[31:13];
+      end
+      if (write_cfg_high) begin
+        cfg_base[26:19] <= wdata[7:0];
+      end
+    end
+  end
+
+  // CORE ENABLE AND SLEEP
+  assign write_mask[0] = do_write && (address == REG_CORE_EN_LO);
+  assign write_mask[1] = do_write && (address == REG_CORE_EN_HI);
+  assign write_mask[2] = do_write && (address == REG_SLEEP_LO);
+  assign write_mask[3] = do_write && (address == REG_SLEEP_HI);
+
+  for (genvar m = 0; m < 4; m++) begin : g_mask
+    logic [31:0] bits;
+
+    ipte_icg u_gate (
+      .clk       (clk),
+      .enable    (write_mask[m] || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (mask_clk[m])
+    );
+
+    always_ff @(posedge mask_clk[m]) begin
+      if (!rst_n) begin
+        bits <= '0;
+      end else begin
+        bits <= wdata;
+      end
+    end
+
+    if (m < 2) begin : g_enable
+      assign core_enable[m*32 +: 32] = bits;
+    end else begin : g_sleep
+      assign sleep[(m-2)*32 +: 32] = bits;
+    end
+  end
+
+  // CORE BASES
+  for (genvar c = 0; c < NUM_CORES; c++) begin : g_base
+    logic        low_clk;
+    logic        high_clk;
+    logic [21:0] low;
+    logic [7:0]  high;
+
+    ipte_icg u_low_gate (
+      .clk       (clk),
+      .enable    ((do_write && hit_base && !base_high && (base_core == CORE_W'(c))) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (low_clk)
+    );
+
+    ipte_icg u_high_gate (
+      .clk       (clk),
+      .enable    ((do_write && hit_base && base_high && (base_core == CORE_W'(c))) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (!rst_n) begin
+        low <= '0;
+      end else begin
+        low <= wdata[31:10];
+      end
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n) begin
+        high <= '0;
+      end else begin
+        high <= wdata[7:0];
+      end
+    end
+
+    assign core_base[c*30 +: 30] = {high, low};
+  end
+
+  // DROPPED MESSAGES
+  // A write clears the count; a drop in the same cycle is still counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else if (write_dropped) begin
+      dropped <= {31'b0, drop};
+    end else if (drop && (dropped != '1)) begin
+      dropped <= dropped + 1'b1;
+    end
+  end
+
+  // FIRST AXI ERROR
+  // A read error wins over a write error in the same cycle; a clear and a new error together leave the new one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_valid <= 1'b0;
+      err_write <= 1'b0;
+      err_resp  <= '0;
+      err_id    <= '0;
+    end else if (!err_valid || write_axi_err) begin
+      if (read_err_valid) begin
+        err_valid <= 1'b1;
+        err_write <= 1'b0;
+        err_resp  <= read_err_resp;
+        err_id    <= read_err_id;
+      end else if (write_err_valid) begin
+        err_valid <= 1'b1;
+        err_write <= 1'b1;
+        err_resp  <= write_err_resp;
+        err_id    <= write_err_id;
+      end else begin
+        err_valid <= 1'b0;
+        err_write <= 1'b0;
+        err_resp  <= '0;
+        err_id    <= '0;
+      end
+    end
+  end
+
+endmodule
