@@ -1,0 +1,645 @@
+Interrupt pending-table engine
+==============================
+
+The engine keeps the pending state of message-signaled interrupts for 64 cores and offers each core its
+highest-priority enabled pending interrupt. Each core owns a pending table of 8,192 bits in memory, read and written
+in 256-bit chunks, 32 chunks a core. Eight hardened partitions (``ipte_part``, instances ``u_part_0`` to
+``u_part_7``) cache those chunks, eight cores each. The top (``ipte``) accepts set and clear messages on its south
+edge, moves chunks and configuration to and from memory over one AXI4 master, runs the flush sequencer and the
+register-ring node, and drives the 64 offers out of its north edge.
+
+The kit is ASAP7. The core clock ``core_clk`` runs at 1.0 GHz and is signed off at SS, 0.63 V, 100 C. The register
+ring runs on ``ring_clk`` at 200 MHz, asynchronous to the core clock. Port lists, formats, registers and the outcome
+of colliding requests are given in *ipte ports and registers*. This document gives the function, the budgets and
+the physical plan.
+
+
+Function
+--------
+
+Messages and the pending cache
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A message is taken into the top's skid register when ``msg_ready`` is high. The top decodes its core (partition
+``core[5:3]``, local core ``core[2:0]``) and dispatches it when that partition has a credit. Each partition queues up
+to 8 messages and returns a credit for every entry that leaves the queue, so the top starts with 8 credits a
+partition. Messages leave the ingress in the order they were accepted. A message that waits at the head, for a
+credit or because its core is being flushed, holds up the messages behind it. Messages with a reserved op or with
+non-zero bits 23:13 are accepted, dropped and counted in DROPPED.
+
+In the partition, a set or clear that hits a cached line is a read-modify-write of that line in the pending SRAM.
+The configuration byte of a set's ID is read in the same cycle, and when the ID is enabled and better than the
+line's summary, the summary takes it at once. A lower priority value is better, and at equal priority the lower ID
+wins. Clearing the line's current best invalidates the summary and flags the line for rescan. Clearing any other ID
+leaves the summary alone. A line written all zero gets a valid, empty summary and no rescan. A modified line is dirty
+until it is written back.
+
+The pending SRAM serves one access a cycle, granted in this order:
+
+#. the write of a read-modify-write in progress,
+#. a fill write,
+#. a victim read (eviction, write-through or flush walk),
+#. messages, accepts and scanner copies, in round robin.
+
+A waiting accept goes ahead of any later message to the same line. An access to a line starts only after the write
+of the previous access to that line. No read-modify-write is granted in the cycle right after another, so at most
+one completing write is in flight. Fills cannot be held off, so they wait for the SRAM in a buffer of 2 entries.
+
+On a miss the partition takes a victim among the core's lines: an invalid line first, then a clean line with nothing
+pending, then round robin. The line that holds the core's current offer, a line with a fill outstanding and a line
+with entries in the wait buffer are never taken. A dirty victim is read and written back. The fill read is issued
+once no write of that chunk is outstanding, and the message that missed is applied to the fill data as they are
+written. Messages for a line under fill go to a wait buffer of 4 entries and are replayed from its head after the
+fill write, and later messages for that line follow them there, so the queue keeps moving. When the wait buffer is
+full, the queue head waits.
+
+An accept for a line under fill joins the wait buffer in order and is applied, with its epoch flip, when it is
+replayed. If the wait buffer is full, it waits in its accept register. While an accept of a line waits, messages for
+that line wait too, so a later set never passes it. An accept is applied after every message that reached the
+partition before it, so the pending bits follow the order in which messages and accepts arrive at the partition.
+
+AXI orders neither reads against writes nor writes with different IDs. A chunk therefore has at most one write
+outstanding, and no read or write of a chunk is issued while an earlier write of it has no response. A write counts
+as outstanding from the read of the line that it copies (victim read or write-through), not from its AXI request,
+because its data can wait in the writeback buffer for a grant while a new miss of the chunk would read old memory. A
+line modified while its write is outstanding stays dirty and is written again. Each partition has 16 fill slots and
+16 write slots. A fill slot is held from the read request until the data are written, a write slot from the
+writeback handshake until its response.
+
+The top arbitrates AXI reads round robin over the 8 partitions and the configuration loader, and writes round robin
+over the partitions. Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is
+broadcast to every partition and qualified by the read ID. Write data are gathered on one AND-OR chain in each half
+of the south strip.
+
+Summaries, scanner and offers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line has a summary in flops: its best enabled pending priority and ID, a valid bit and a rescan flag. A clear
+or accept of the best ID, a fill and a configuration load flag the line. The scanner serves flagged lines, those
+flagged by the removal of their best ID first and the others in round robin. It copies the line with one read of the
+pending SRAM, then reads all four configuration SRAMs, 32 IDs a cycle and 8 cycles for an uncontended line, keeps a
+running best and writes the summary at the end. A set, clear or accept that lands on the line under scan is applied to the copy and to the
+running best as well. A clear or accept of the running best restarts the scan. The scanner never holds up a
+message. In a cycle in which a granted set reads its configuration byte, the scanner skips its read and loses
+that cycle.
+
+Each core has a resolver tree over its line summaries that picks the best enabled pending ID and registers it as the
+core's offer, together with the core's 1-bit epoch. The top drives that offer at the north edge, except for a core
+whose table is not enabled (CORE_EN), a core that is asleep (SLEEP), or while the engine is disabled. Those get an
+invalid offer.
+
+A core answers an offer exactly 2 cycles after the top drove it (550 ps out, one core register, 550 ps back). The top
+keeps the last two offers of each core, pairs each response with the offer driven 2 cycles earlier, and forwards an
+accept with that ID to the partition. It then drives the core's offer invalid until an offer with the other epoch
+arrives. The partition clears the bit, by a read-modify-write when the chunk is cached or by a fill when it was
+evicted meanwhile, and flips the core's epoch at the summary stage in the cycle that it applies the accept. The
+epoch travels with the data through every resolver stage, so no offer computed before the accept carries it.
+
+After an accept or a clear removes a line's best ID, the core's offer is held invalid until that line's rescan ends.
+A core is therefore never offered the ID it has just taken, nor a worse ID while a better one is still in that line.
+A line flagged for another reason keeps contributing what it holds, which after a fill is nothing until the scan
+ends, so an offer can lag a fill or a configuration load by the rescan time.
+
+Spill
+~~~~~
+
+A core whose lines all hold pending bits and that misses again evicts a line with pending bits. Its chunk is marked
+in the core's spill vector (32 bits) together with the line's summary priority, or as unknown when the summary is not
+valid. A spilled chunk is filled back when the core has an invalid line or an empty clean line, or when its priority
+beats the worst cached line of the core. Unknown counts as best, and a line with nothing enabled pending counts as
+worst. Only a line with a valid summary that is not flagged, not offered and not under fill can be displaced. The
+displaced line is written back if dirty and spilled in turn if it holds pending bits. Every fill of a chunk clears
+its spill bit, whether it is a fill-back or a miss, so no chunk is held in two lines. A chunk with nothing pending
+stays as an empty line. Fill-backs do not run for a core in write-through, so that its flush can end.
+
+When a core's table is enabled (``cpu_enable`` rising, from CORE_EN), every chunk of that core that is not cached is
+marked spilled with unknown priority. Pending bits left in memory, for example across a reset, are then read back
+and offered.
+
+So every pending interrupt is offered in time, and a core whose pending IDs fit in ``LINES_PER_CORE`` chunks is
+offered exactly its highest one.
+
+Flush and write-through
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Setting SLEEP[c] switches core c to write-through (``flush_wt``) and holds its messages at the ingress head. A core in
+write-through still has its sets and clears applied to the cache, every line it modifies is written back as soon as
+possible, a walk writes back every dirty line of the core, and the core gets no offer. The flush is complete when,
+8 cycles or more after it started, the partition reports ``flush_clean[c]``: no dirty line of the core, no write or
+fill outstanding for it, none of its messages in the queue, pipeline or wait buffer, and no accept waiting. The 8
+cycles let the messages dispatched before the hold reach the partition. One timer serves every core and restarts
+whenever any SLEEP bit rises. FLUSHED[c] is then set and the hold ends. Clearing SLEEP[c] before that ends the flush
+with FLUSHED[c] still 0.
+
+The core stays in write-through while SLEEP[c] is set, so memory holds every later message of the core as soon as
+its write is answered. Clearing SLEEP[c] clears FLUSHED[c] and returns the core to write-back. Because the hold is at
+the ingress head, a message of the flushing core stalls every message behind it until the flush ends.
+
+The flush must end within 600 ``core_clk`` cycles of the last SLEEP write that sets a bit, when memory takes a
+request every cycle and answers within 120 cycles. The longest chain is a message of the core that waits for the
+fill of a chunk whose earlier write is outstanding (up to 120 cycles for that response and 128 for the fill). Its
+line is then written and, if it is modified again while that write is outstanding, written once more (up to 128
+cycles each, including the wait for the write channel). With the 8 cycles before the first check that is 512 cycles,
+and the walk of the other dirty lines runs alongside it.
+
+Configuration load
+~~~~~~~~~~~~~~~~~~
+
+Writing CTRL.cfg_load starts the loader, which issues 256 single-beat reads of 32 bytes from CFG_BASE, up to 16
+outstanding, with read IDs ``{1, 000, slot}``. Each returned word goes to every partition at once and is written to
+the four configuration SRAMs in that cycle, ahead of any other access of them. ``fill_cfg_busy`` is high from the
+start of the load until the cycle after the last word. Meanwhile the scanner pauses and sets do not update
+summaries, but messages, fills and writebacks go on. When ``fill_cfg_busy`` falls, every partition invalidates every
+summary, flags every valid line for rescan and marks every spilled chunk's priority unknown. A line contributes
+nothing to its core's offer until it is rescanned, so offers lag a load by the rescan of every cached line.
+
+Memory BIST
+~~~~~~~~~~~
+
+Writing CTRL.bist_start runs a March C- over every word of all five SRAMs of every partition, with a data
+background and its inverse. The top starts it only when CTRL.enable is low and stays low in that write, no
+configuration load or BIST runs, no AXI transaction is outstanding and no partition requests a fill or a writeback.
+It ignores the write otherwise. While BIST runs, writes to CTRL.enable and CTRL.cfg_load are ignored, and the
+partitions issue no fill or writeback requests. BIST destroys the SRAM contents, so at its end every line
+tag is invalid, every summary invalid and every spill vector clear. Its result is read from STATUS and BIST_FAIL.
+
+Dirty lines are lost when BIST starts, and the configuration must be loaded again. Software therefore sets SLEEP
+for every core and waits for FLUSHED before it clears CTRL.enable, clears CORE_EN, runs BIST and loads the
+configuration, then sets CORE_EN (which marks every chunk spilled, so memory is examined again) and CTRL.enable.
+
+Release
+~~~~~~~
+
+A release withdraws a valid offer without clearing its bit. The top drives the core's offer invalid for
+RELEASE_BLANK (4) cycles, then offers the best pending interrupt again as a new offer, which the core may answer
+even when the ID is unchanged. A response to an invalid offer, and the reserved response 11, are ignored.
+
+
+Throughput
+----------
+
+The engine sustains one message a cycle at the south edge, spread across the partitions, one every 8 cycles into
+each on average. The specification's goal is at least 1,000 messages per 1,000 cycles in the workload run, which
+prints ``FIGURE msgs_per_kcycle``.
+
+The workload run is also the power virus: every message misses on a distinct line and evicts a dirty victim, and
+every offer is accepted. In every 8 cycles a partition then needs these pending-SRAM cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - cycles in 8
+   * - victim read for the writeback
+     - 1
+   * - fill write with the message applied
+     - 1
+   * - scanner copy
+     - 1
+   * - accept (read and write)
+     - 2
+   * - total
+     - 5
+
+A miss needs no read of its own, because the tag match is done in flops. Accepts are bounded by the scanner, since a
+core's offer stays invalid after an accept until its line is rescanned. The scanner has two requests in every 8
+cycles (a fill and an accept) and serves one, so offers lag in the virus while no message waits.
+
+At full rate a partition misses once every 8 cycles, so 16 fill slots cover 128 cycles from read request to fill
+write. That leaves 8 cycles for the path through the top when memory answers in 120 cycles, the latency that the plan
+allows for. Write slots follow the same count. Over all partitions the AXI master carries one read and one write a
+cycle, which the virus uses in full.
+
+Messages wait at the south edge only in the special cases above: a flush hold, a full wait buffer, or a queue that
+is short of credits because misses to one partition bunch together.
+
+
+Latency
+-------
+
+The latency of a set on a hit is counted in ``core_clk`` edges from the edge that accepts the message at the south
+edge (``msg_valid`` and ``msg_ready`` high) to the edge that loads the updated offer into the north-edge output
+register. The specification allows at most 14 cycles on either row. A relay register stands in the top on the long
+leg of each row, for the north row on the way in and for the south row on the way out in the north strip, so both
+rows take the same number of cycles. The top adds 3 registers to the partition's own, so a hit takes 3 + P cycles,
+where P counts the partition's registers from its input register to its offer register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - south row
+     - north row
+   * - 0
+     - ingress register
+     - ingress register
+   * - 1
+     - decode and dispatch register
+     - decode and dispatch register
+   * - 2
+     - partition input register
+     - relay register in the top
+   * - 3
+     - tag match, pending and configuration SRAM addresses
+     - partition input register
+   * - 4
+     - SRAM data, bit set, summary compare
+     - tag match, SRAM addresses
+   * - 5
+     - line summary register
+     - SRAM data, bit set, summary compare
+   * - 6
+     - resolver stage
+     - line summary register
+   * - 7
+     - resolver stage and partition offer register
+     - resolver stage
+   * - 8
+     - relay register in the north strip
+     - resolver stage and partition offer register
+   * - 9
+     - north-edge output register
+     - north-edge output register
+
+The plan is 9 cycles on both rows (P = 6), so up to 5 registers may be added for timing. The partition's budget is
+P at most 7, which gives 10 cycles. The latency run measures both rows and prints
+``FIGURE hit_latency_cycles`` for the worse of them.
+
+
+Resets
+------
+
+Both resets are asynchronous at the pins. Each domain has a reset synchroniser that asserts at once and releases
+after two clock edges. Its flops are the kit's asynchronous-reset flops, kept out of the scan chains, and in test
+mode the pin drives the reset directly. Every other register uses a synchronous reset, and only control state is
+reset. Datapath registers move only under a valid bit that is reset.
+
+Core domain alone (``core_rst_n``):
+
+- From the cycle the pin falls, ``msg_ready``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and
+  ``axi_bready`` are low, and they stay low until the distributed reset has ended at every partition. The offers and
+  the response registers are reset from the fourth ``core_clk`` edge after the fall. A response sampled before that
+  reaches only a partition that is already in reset.
+- The synchronised reset reaches the partitions through a pipeline of registers in the top.
+- Every control register of the core domain returns to its reset value, including the register file. Tags, summaries,
+  spill vectors, queues, slots and credits are cleared, and dirty lines are lost. Software flushes the cores first
+  when memory must be kept up to date.
+- The AXI interconnect's port is reset by the same pin, so no transfer is outstanding after the reset.
+- After the reset, CTRL.enable is low, so ``msg_ready`` stays low until the register is written. ``axi_rready`` and
+  ``axi_bready`` are high as soon as the ports open.
+- The ring node keeps running. While the ring side sees the core domain in reset it answers every request for this
+  node with an ERROR flit, code 1. A request still open when the core reset begins gets the same answer, unless its
+  acknowledge had already reached the ring side.
+
+Ring domain alone (``ring_rst_n``):
+
+- ``ring_out_valid`` is low for the whole reset, and flits that arrive meanwhile are dropped.
+- The register file lives in the core domain and keeps its contents. The core side ignores handshake edges while it
+  sees the ring domain in reset, lets an access already started finish, and returns its acknowledge to idle.
+- A write whose request reached the core side before the ring reset may take effect, and its response is lost.
+
+Both together, in any overlap, each domain follows its own rules. When the ring domain leaves reset first, it answers
+ERROR code 1 until it sees the core domain out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, both clocks running
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (20 ns), both clocks running
+
+The core reset is long enough for these reasons:
+
+- Every register of the core domain sees the reset on at least one edge. The synchroniser holds its output low from
+  the fall of the pin to the second edge after its rise, and each stage of the distribution pipeline delays that
+  window without shortening it.
+- One edge under reset clears every pipeline, queue and slot, because every valid bit is reset.
+- The ring side must close an open request before the core side leaves reset, so that no request from before the
+  reset is served after it. The core domain's ports-open register falls 4 core edges after the pin, the ring side
+  sees it through a two-flop synchroniser within 3 ring cycles (15 ns), and it drops its request at the next ring
+  edge (5 ns). That is 24 ns of the 32 ns, and the core side's request synchroniser is held in reset until two edges
+  after the pin rises, so it samples the dropped request.
+- The interconnect's AXI port is reset by the same pin. Its own minimum must be no longer than 32 cycles, which the
+  integration checks.
+
+The ring reset is long enough for these reasons:
+
+- The node's flit registers and its request register are cleared on the first ring edge under reset.
+- The core side must drop its acknowledge before the ring side leaves reset, so that the ring side starts from an
+  idle handshake. The request falls on the first ring edge under reset (5 ns), the core side sees the fall through
+  its two-flop synchroniser within 3 core cycles and lowers its acknowledge one cycle later. That is 9 ns against the
+  20 ns of the reset and the two ring edges of the release. The core side takes a new request only while it sees the
+  ring domain out of reset.
+
+
+AXI error responses
+-------------------
+
+The engine never back-pressures read data or write responses. A response of SLVERR or DECERR is handled as follows:
+
+- The first error is recorded in AXI_ERR (ID, read or write, response code), and STATUS.axi_error is set. Later errors
+  are not recorded until software clears AXI_ERR.
+- A failed read returns zeros in place of its data. The partition is told by ``fill_err`` and needs no other action.
+  A failed fill therefore brings nothing pending from memory, and a failed configuration read leaves its 32 IDs
+  disabled.
+- A failed write is counted as complete and the line stays clean.
+
+The engine goes on as after OKAY in every case. Pending bits of a failed fill or write can be lost, and the record in
+AXI_ERR tells software so.
+
+
+Ring flit
+---------
+
+The ring carries 64-bit flits, one per ``ring_clk`` cycle, qualified by ``ring_in_valid`` and ``ring_out_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - kind: 1 read, 2 write, 9 read response, A write response, F error
+   * - 59:54
+     - node
+   * - 53:48
+     - tag, echoed in the response
+   * - 47:32
+     - register byte address
+   * - 31:0
+     - write data or read data, and in an error flit the error code in bits 7:0
+
+Error codes are 1 (core domain in reset), 2 (busy with an earlier request) and 3 (no register at that address).
+
+A flit that is not a request for this node (another node number, or a response kind) is forwarded unchanged one ring
+cycle later. A request for this node is taken off the ring and its slot leaves empty. It is replaced at once by an
+ERROR flit instead when the node is busy with an earlier request (code 2) or the core domain is in reset (code 1).
+Only one request is open at a time. The response of an accepted request is inserted in the first empty slot after
+the access completes. Every flit that the node sends carries its own node number and the tag and address of the
+request. The data field holds the register in a read response, zero in a write response, and the error code in bits
+7:0 (the rest zero) in an error flit.
+
+
+Register map
+------------
+
+The registers are 32 bits wide at byte addresses, live in the core domain and are reached over the ring through a
+four-phase request and acknowledge handshake. Control and status registers sit at 0x000 to 0x020, the per-core
+vectors (CORE_EN, SLEEP, FLUSHED) at 0x040 to 0x054 with cores 31 to 0 in the low word, and the base address of core
+c's table at 0x100 + 8c (low word) and 0x104 + 8c (high word). Any other address is answered with ERROR code 3. The
+fields, access types and reset values are listed in *ipte ports and registers*, section Registers.
+
+
+Sizing parameter
+----------------
+
+``LINES_PER_CORE`` is a constant of the package, 8 as planned and accepted from 4 to 8. The partition is instantiated
+without a parameter override, so the package is the only place to change it. It sets the lines of each core and so the
+tags, summaries and victim choice in flops, and the inputs of each resolver tree, which needs one stage less at 4.
+The pending SRAM is the same 64-word macro at any value. With fewer lines a core spills sooner, and the guarantee
+above reads "a core whose pending IDs fit in ``LINES_PER_CORE`` chunks".
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 142 x 95 um. The width comes from the SRAM bank along its south edge. The five macros are
+33.25 um (``fakeram7_64x256``) and four times 16.72 um (``fakeram_256x64``) wide, 100.1 um in all, and they carry
+1,077 signal pins on M4 along one vertical edge each. Placed in facing pairs, they share pin channels of about 8 um,
+about 34 um in all, so the bank needs 127 to 137 um. The height gives 13,490 um², of which the macros take 4,365 um².
+The remaining 9,100 um² hold about 21,000 cells at 54 % utilization. The first synthesis gives the real cell area,
+and the partition is resized then.
+
+The logic sits above the bank. The summaries and resolvers are in the north half, beside the CPU-interface pins on the
+north edge. Fill, read request, writeback, message and control pins are on the south edge, close to the bank.
+Signals use M1 to M5, and the power grid reaches M6, where its pins are.
+
+Top
+~~~
+
+The top is about 620 x 250 um, 2.4 to 1 or a little over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the south
+     - height (um)
+     - content
+   * - south strip
+     - 30
+     - ingress, AXI master, loader, flush sequencer, register file, clock trunk
+   * - south row
+     - 95
+     - partitions 0 to 3
+   * - middle channel
+     - 12
+     - repeaters, clock buffers
+   * - north row
+     - 95
+     - partitions 4 to 7
+   * - north strip
+     - 10
+     - CPU-interface registers
+
+That is 242 um, and the edge keep-outs bring it to about 250 um. Across, four partitions and three 12 um channels take
+604 um, and the ring node's strip along the west edge brings the width to about 620 um. Channels between partitions
+hold only repeaters and clock buffers. Every partition is placed R0 at a pitch that is a multiple of the top's M7
+strap pitch, so every copy sees the same grid landing.
+
+AXI and message pins are on the south edge, the 1,408 CPU-interface pins on the north edge, each column's pins above
+that column, and the ring, clocks, resets and test pins on the west edge.
+
+M7 is the only signal layer over a partition, and it is vertical, so every horizontal top wire runs in a strip or a
+channel. In each column the north-edge pins of the south partition (offers, epochs and accepts, 280 wires) cross
+the north partition, and the south-edge pins of the north partition (fill and write data with their control, about
+620 wires) cross the south partition. Over a partition's 142 um width, M7 offers 2,218 tracks at its
+64 nm pitch, less those that the straps take. For the same reason write data are gathered on an AND-OR chain in each
+half of the south strip (about 760 wires across the busiest cut) and not on eight point-to-point buses (about
+1,500).
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - reaches
+   * - ``core_clk``
+     - 1.0 GHz
+     - everything but the ring node
+   * - ``ring_clk``
+     - 200 MHz, asynchronous to ``core_clk``
+     - the ring node
+   * - both, mode ``shift``
+     - 100 MHz
+     - every scan chain
+
+The clock uncertainty is 30 ps for setup and 8 ps for hold.
+
+``core_clk`` enters at the southwest corner. A placed trunk runs east along the south strip with a tap up each
+vertical channel to the middle channel. Each partition's clock pin sits at the centre of its south edge, so the
+south row's pins are on the south strip and the north row's on the middle channel. The farthest pin, the north-east
+partition's, is about 700 um of trunk from the corner. The trunk is balanced to the partition pins within 30 ps, and
+the top's own registers are clocked at the partitions' mean register arrival, so the top tree is as deep as the trunk
+and a partition tree together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - planned (ps)
+     - specification (ps)
+   * - insertion, trunk
+     - 350
+     -
+   * - insertion, partition tree
+     - 200
+     -
+   * - insertion, margin
+     - 45
+     -
+   * - insertion from the corner entry
+     - 595
+     - at most 595
+   * - skew within a partition
+     - 50
+     - at most 80
+   * - skew across the hierarchy (trunk 30, partition 50)
+     - 80
+     - at most 100
+
+The trunk spends most of the insertion budget, and its buffers bunch beside SRAM banks that run every cycle. They are
+spread along the strip and the channels for that reason (see Power and IR drop).
+
+``ring_clk`` enters on the west edge and clocks only the ring node. Requests and acknowledgements cross between the
+clocks through two-flop synchronisers. Flit data cross as held data, qualified by the synchronised request.
+
+In scan shift both clocks run at 100 MHz from the same pins. Chains never mix clocks, the ring flops have a chain of
+their own, and no chain ends on the first stage of a synchroniser. Each partition has 2 chains and the top 3, plus
+the ring chain, 20 in all. Clock gates are ``ICGx1`` cells behind a wrapper with SE tied to ``scan_en``.
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ports have these input and output delays against ``core_clk`` or ``ring_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay
+   * - ``axi_*``
+     - 450 ps
+   * - ``msg_*``
+     - 400 ps
+   * - ``cpu_*``
+     - 550 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2.5 ns
+
+Port budgets of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight partitions share one abstract, so each partition pin has one budget, set by the copy that lies farthest
+from the top register at the other end of its wire. An input delay is the top's share of the cycle (its register's
+clock-to-output, the repeaters and the wire), and an output delay is the top's share on the way back (wire,
+repeaters, any logic ahead of its register, and setup). The partition keeps the rest of the 1,000 ps. The longest
+wires run about 190 um from the south strip to the south edge of a north-row partition and about 160 um from the
+north strip to the north edge of a south-row partition. The top's delays below are estimates at the slow corner
+with the 5 % late derate, from the kit's Liberty and the platform's M7 wire values, with 50 ps of skew between a top
+register and the partitions' mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition pins
+     - top's path
+     - estimate (ps)
+     - budget (ps)
+   * - south inputs (``msg_``, ``fill_``, ``rd_ready``, ``wb_ready``, ``wb_resp_``, ``cpu_enable``, ``flush_wt``,
+       ``bist_start``, ``core_rst_n``, ``scan_in``)
+     - relay register, 2 repeaters, 190 um
+     - 155 + 50
+     - 250
+   * - north inputs (``acc_valid``, ``acc_id``)
+     - CPU-interface register, 2 repeaters, 160 um
+     - 150 + 50
+     - 250
+   * - south outputs (``msg_credit``, ``rd_``, ``wb_``, ``flush_clean``, ``bist_``, ``scan_out``)
+     - 190 um, 2 repeaters, request arbiters or the writeback AND-OR chain, setup
+     - 330 + 50
+     - 450
+   * - north outputs (``cpu_offer``, ``cpu_epoch``)
+     - 160 um, 2 repeaters, north-strip relay setup
+     - 110 + 50
+     - 250
+
+The partition registers every input at its boundary and drives every output from a register, so its own share is
+about 200 ps, well inside what it keeps. Minimum delays are 0 ps. In shift mode every port has 3 ns of the 10 ns
+cycle, at both levels.
+
+
+Power and IR drop
+-----------------
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and a macro grid over the SRAMs. The top grid has M7, M8
+and M9 straps that land on the partitions' M6 pins. M8 and M9 carry power only. Bumps sit on a 50 um grid, VDD and
+VSS alternating along every row and column, and each feeds the M9 strap of its own rail below it. The bumps are the
+top's sources, and the top's M7 landings on M6 are the partition's.
+
+The load is the activity of the workload run, which is the power virus, with each macro added at its full figure
+when accessed every cycle: 4 mW for the 64x256 SRAM and 2.5 mW for each 256x64 SRAM, 14 mW a partition.
+
+The specification allows 3 % static drop per rail at 1.25 times the virus power, and 2 % at every clock buffer,
+because drop there turns into skew. The drops of the two levels add, so the limits are shared out. Static drop is
+linear in the load, so each share is also given at the virus power itself, which is where it is checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - at 1.25 x virus
+     - at virus power
+     - at 0.63 V
+   * - top, per rail
+     - 2.25 %
+     - 1.8 %
+     - 11.3 mV
+   * - partition, per rail
+     - 0.75 %
+     - 0.6 %
+     - 3.8 mV
+   * - top, at its clock buffers and at every M6 landing over a partition's clock tree
+     - 1.5 %
+     - 1.2 %
+     - 7.6 mV
+   * - partition, at its clock buffers
+     - 0.5 %
+     - 0.4 %
+     - 2.5 mV
+
+The per-rail figures at the virus power (1.8 % and 0.6 %) are the locked limits of the two levels. A script of the
+project checks the clock-buffer shares of each level and adds the two levels at each partition clock buffer against
+1.6 % at the virus power.
+
+Hot spots are cleared by added straps and vias and by spreading clock buffers, never by lowering the load or the
+margin. The expected ones are the trunk buffers beside the SRAM banks and the M7 tracks that the crossing wires
+take from new straps.
+
+
+Protocol models
+---------------
+
+The line protocol (fill, writeback, write-through, flush, spill and AXI reordering) and the partition pipeline (SRAM
+arbitration, read-modify-write, wait buffer, scanner, summary and epoch) each have a small Murphi model. What the
+models check, what they leave out and their counterexamples are described in *Protocol models*. Their fixes are
+written into the sections above. A summary of what the models found and of what had to be decided will follow here.
