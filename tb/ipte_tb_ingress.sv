@@ -1,0 +1,93 @@
+module ipte_tb_ingress
+  import ipte_pkg::*;
+  import ipte_tb_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  output logic        msg_valid,
+  input  logic        msg_ready,
+  output logic [31:0] msg_data
+);
+
+  // QUEUE OF MESSAGES TO SEND
+  logic [31:0] words [$];
+  int gaps [$];                        // idle cycles earlier each message is presented
+
+  // RECORDS
+  int sent;
+  int last_sent;
+  int sent_to [NUM_CORES];
+  int held_cycles;                     // cycles with a message presented and not taken
+  logic [31:0] log_word [$];           // every message taken while logging, for the flush checks
+  int trace_core;                      // messages of this core are printed
+  bit logging;
+
+  bit presenting;
+
+  initial begin
+    msg_valid = 1'b0;
+    msg_data = '0;
+    presenting = 1'b0;
+    sent = 0;
+    last_sent = 0;
+    held_cycles = 0;
+    logging = 1'b0;
+    if (!$value$plusargs("trace_core=%d", trace_core)) trace_core = -1;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      sent_to[c] = 0;
+    end
+  end
+
+  function automatic void push(logic [31:0] word, int gap = 0);
+    words.push_back(word);
+    gaps.push_back(gap);
+  endfunction
+
+  function automatic bit empty();
+    return words.size() == 0 && !presenting;
+  endfunction
+
+  // Forget what is not presented yet
+  function automatic void flush_queue();
+    while (words.size() > (presenting ? 1 : 0)) begin
+      void'(words.pop_back());
+      void'(gaps.pop_back());
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n && msg_ready) begin
+      fail("msg_ready high during the core reset");
+    end
+    if (msg_valid && msg_ready && core_rst_n) begin
+      if (logging) begin
+        log_word.push_back(msg_data);
+      end
+      if (int'(msg_data[29:24]) == trace_core) begin
+        $display("cycle %0d: message %h for core %0d, ID %0d", cycle, msg_data, trace_core, msg_data[12:0]);
+      end
+      model_message(msg_data);
+      sent++;
+      sent_to[msg_data[29:24]]++;
+      last_sent = cycle;
+      presenting = 1'b0;
+      void'(words.pop_front());
+      void'(gaps.pop_front());
+    end else if (msg_valid) begin
+      held_cycles++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (!presenting && words.size() > 0) begin
+      if (gaps[0] > 0) begin
+        gaps[0]--;
+      end else begin
+        presenting = 1'b1;
+      end
+    end
+    msg_valid = presenting;
+    msg_data = presenting ? words[0] : msg_data;
+  end
+
+endmodule

@@ -1,0 +1,1065 @@
+// WORKLOAD: THE POWER VIRUS
+// Every message misses on a chunk that its core has not touched for 12 messages, so it evicts a dirty line. The
+// tables in memory hold random pending bits on disabled IDs of those chunks only, so fills and writebacks carry
+// random data while every offer comes from a message and is accepted.
+localparam int VIRUS_CHUNKS = 12;         // chunk (c + 2j) % 32 of core c, j < 12, as in the memory image
+localparam int VIRUS_MESSAGES = 4600;
+localparam int VIRUS_WARM_UP = 1000;
+localparam int VIRUS_WINDOW = 3000;
+
+task automatic test_workload();
+  int next_chunk [NUM_CORES];
+  int first;
+  int counted;
+  real from_ns;
+  memory.read_latency_min = 90;
+  memory.read_latency_max = 110;
+  memory.write_latency_min = 90;
+  memory.write_latency_max = 110;
+  setup("tests/cases/cfg_virus.hex", "tests/cases/mem_virus.hex");
+  cores.set_all(cores.ACCEPT);
+
+  for (int c = 0; c < NUM_CORES; c++) next_chunk[c] = $urandom_range(VIRUS_CHUNKS - 1);
+  for (int i = 0; i < VIRUS_MESSAGES; i++) begin
+    int part = i % NUM_PARTS;
+    int core = CORES_PER_PART * part + (i / NUM_PARTS) % CORES_PER_PART;
+    int chunk = (core + 2 * next_chunk[core]) % CHUNKS;
+    next_chunk[core] = (next_chunk[core] + 1) % VIRUS_CHUNKS;
+    ingress.push(message(OP_SET, core, CHUNK_BITS * chunk + 8 * $urandom_range(31)));
+  end
+
+  phase("steady-state window");
+  first = ingress.sent;
+  while (ingress.sent - first < VIRUS_WARM_UP) @(posedge core_clk);
+  first = ingress.sent;
+  from_ns = $realtime;
+  wait_cycles(VIRUS_WINDOW);
+  counted = ingress.sent - first;
+  $display("FIGURE virus_from_ns %0d", int'(from_ns));
+  $display("FIGURE virus_to_ns %0d", int'($realtime));
+  $display("FIGURE msgs_per_kcycle %0.1f", 1000.0 * counted / VIRUS_WINDOW);
+
+  wait_quiet(100, 40000, "workload drain");
+  settle("after the workload");
+  final_flush("workload");
+endtask
+
+// LATENCY, BACK-TO-BACK ACCEPTS, OFFERS AROUND AN ACCEPT, RELEASE AND BOUNDED ACCEPT WAIT
+task automatic test_latency();
+  int worst = 0;
+  int worst_row [2] = '{0, 0};
+  int reoffer_worst = 0;
+  int wait_worst = 0;
+  memory.read_latency_min = 20;
+  memory.read_latency_max = 40;
+  memory.write_latency_min = 20;
+  memory.write_latency_max = 40;
+  setup("tests/cases/cfg_main.hex", "");
+  cores.set_all(cores.IGNORE);
+
+  phase("hit latency on every partition, both rows");
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int local_core = 1; local_core < CORES_PER_PART; local_core += 5) begin
+      int core = CORES_PER_PART * part + local_core;
+      int chunk = $urandom_range(CHUNKS - 1);
+      int worse = random_id(chunk, 40, 63);
+      int better_id = random_id(chunk, 0, 20);
+      int accepted_at;
+      int start;
+      int latency;
+      ingress.push(message(OP_SET, core, worse));
+      settle_core(core, "latency: first set of the line");
+      if (verbose) $display("latency: core %0d offered %s after the set of ID %0d, model %s", core, offer_text(offer_of(core)), worse, best_text(core));
+      wait_cycles(40);
+      ingress.push(message(OP_SET, core, better_id));
+      start = ingress.sent;
+      while (ingress.sent == start) @(posedge core_clk);
+      accepted_at = ingress.last_sent;
+      start = cycle;
+      while (cores.seen[core] != offer_word(better_id)) begin
+        @(posedge core_clk);
+        #0.01;
+        if (cycle - start > 200) begin
+          fail($sformatf("latency: core %0d never offered ID %0d after its set on a hit, offer is %s", core, better_id, offer_text(cores.seen[core])));
+          break;
+        end
+      end
+      latency = cores.stretch_start[core] - 1 - accepted_at;
+      $display("hit latency partition %0d core %0d: %0d cycles", part, core, latency);
+      if (latency > worst) worst = latency;
+      if (latency > worst_row[part / 4]) worst_row[part / 4] = latency;
+    end
+  end
+  $display("FIGURE hit_latency_south_cycles %0d", worst_row[0]);
+  $display("FIGURE hit_latency_north_cycles %0d", worst_row[1]);
+  $display("FIGURE hit_latency_cycles %0d", worst);
+
+  phase("back-to-back accepts: each accept must take the model's best, in order");
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 3;
+    for (int chunk_pick = 0; chunk_pick < 2; chunk_pick++) begin
+      int chunk = (part * 7 + chunk_pick * 13) % CHUNKS;
+      for (int i = 0; i < 5; i++) ingress.push(message(OP_SET, core, random_id(chunk)));
+    end
+  end
+  settle("latency: before back-to-back accepts");
+  begin
+    int expected [NUM_CORES][$];
+    int first = cores.accepted.size();
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      int core = CORES_PER_PART * part + 3;
+      reference::ranked_ids(core, expected[core]);
+      cores.mode[core] = cores.ACCEPT;
+    end
+    wait_cycles(600);
+    for (int i = first; i < cores.accepted.size(); i++) begin
+      int core = cores.accepted[i].core;
+      if (expected[core].size() == 0 || expected[core][0] != cores.accepted[i].id) begin
+        fail($sformatf("back-to-back accepts: core %0d accepted ID %0d, expected ID %0d next", core, cores.accepted[i].id,
+                       expected[core].size() > 0 ? expected[core][0] : -1));
+      end else begin
+        void'(expected[core].pop_front());
+      end
+    end
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      int core = CORES_PER_PART * part + 3;
+      if (expected[core].size() > 0) fail($sformatf("back-to-back accepts: core %0d never accepted ID %0d", core, expected[core][0]));
+      cores.mode[core] = cores.IGNORE;
+    end
+    for (int i = first + 1; i < cores.accepted.size(); i++) begin
+      for (int j = i - 1; j >= first; j--) begin
+        if (cores.accepted[j].core == cores.accepted[i].core) begin
+          if (cores.accepted[i].when - cores.accepted[j].when > reoffer_worst) reoffer_worst = cores.accepted[i].when - cores.accepted[j].when;
+          break;
+        end
+      end
+    end
+    $display("FIGURE accept_to_accept_cycles %0d", reoffer_worst);
+  end
+
+  phase("offers changing as fast as sets can change them, while the core accepts");
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 5;
+    ingress.push(message(OP_SET, core, random_id(2 * part, 60, 63)));
+    ingress.push(message(OP_SET, core, random_id(2 * part + 1, 60, 63)));
+  end
+  settle("offers around an accept: lines cached");
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    cores.mode[CORES_PER_PART * part + 5] = cores.ACCEPT;
+  end
+  for (int level = 59; level >= 0; level -= 2) begin
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      int core = CORES_PER_PART * part + 5;
+      int id = random_id(2 * part + (level / 2) % 2, level - 1, level);
+      if (id >= 0 && !is_pending(core, id)) ingress.push(message(OP_SET, core, id));
+    end
+  end
+  wait_quiet(50, 5000, "offers around an accept");
+  wait_cycles(600);
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 5;
+    if (stale[core]) refresh_best(core);
+    if (best_valid[core]) fail($sformatf("offers around an accept: core %0d still holds %s after accepting every offer", core, best_text(core)));
+    cores.mode[core] = cores.IGNORE;
+  end
+
+  phase("release: the offer disappears for RELEASE_BLANK cycles and comes back, and the bit stays pending");
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 7;
+    for (int i = 0; i < 3; i++) ingress.push(message(OP_SET, core, random_id((part + 5 * i) % CHUNKS)));
+  end
+  settle("release: before");
+  begin
+    int first = cores.releases;
+    for (int part = 0; part < NUM_PARTS; part++) cores.mode[CORES_PER_PART * part + 7] = cores.RELEASE;
+    wait_cycles(400);
+    for (int part = 0; part < NUM_PARTS; part++) cores.mode[CORES_PER_PART * part + 7] = cores.IGNORE;
+    if (cores.releases - first < 8 * 20) fail($sformatf("release: only %0d releases in 400 cycles on 8 cores", cores.releases - first));
+    settle("release: offers after releasing");
+  end
+
+  phase("bounded accept wait: full-rate messages into one partition whose cores accept every offer");
+  begin
+    int part = 2;
+    int first = cores.accepted.size();
+    int last_offer [NUM_CORES];
+    for (int local_core = 0; local_core < CORES_PER_PART; local_core++) begin
+      int core = CORES_PER_PART * part + local_core;
+      for (int i = 0; i < 24; i++) ingress.push(message(OP_SET, core, random_id(local_core * 4 + i % 2, 0, 63)));
+    end
+    settle("bounded accept wait: before");
+    for (int local_core = 0; local_core < CORES_PER_PART; local_core++) begin
+      int core = CORES_PER_PART * part + local_core;
+      cores.mode[core] = cores.ACCEPT;
+    end
+    for (int i = 0; i < 600; i++) begin
+      int local_core = $urandom_range(CORES_PER_PART - 1);
+      int core = CORES_PER_PART * part + local_core;
+      int id = CHUNK_BITS * (local_core * 4 + 2 + i % 2) + $urandom_range(CHUNK_BITS - 1);
+      ingress.push(message($urandom_range(3) == 0 ? OP_CLEAR : OP_SET, core, id));
+    end
+    wait_quiet(50, 20000, "bounded accept wait");
+    for (int i = first; i < cores.accepted.size(); i++) begin
+      int core = cores.accepted[i].core;
+      for (int j = i + 1; j < cores.accepted.size(); j++) begin
+        if (cores.accepted[j].core == core) begin
+          if (cores.accepted[j].when - cores.accepted[i].when > wait_worst) wait_worst = cores.accepted[j].when - cores.accepted[i].when;
+          break;
+        end
+      end
+    end
+    $display("FIGURE accept_wait_cycles %0d", wait_worst);
+    if (wait_worst > 400) fail($sformatf("bounded accept wait: %0d cycles between accepts of one core under full message load", wait_worst));
+    for (int local_core = 0; local_core < CORES_PER_PART; local_core++) cores.mode[CORES_PER_PART * part + local_core] = cores.IGNORE;
+  end
+
+  final_flush("latency");
+endtask
+
+// SCANNER: SETS, CLEARS AND ACCEPTS IN EVERY CYCLE OF A RESCAN; SPILLED BEST ID; TABLES IN MEMORY AFTER ENABLE
+// Four lines in four partitions (core 8k of partition k) each hold four IDs on words 2 to 5. Clearing the best ID
+// starts a rescan, and a second message follows j cycles later: a set of a better ID on word 0 (kind 0) or word 7
+// (kind 1), a clear of the new running best (kind 2), or a clear of another ID (kind 3).
+function automatic logic [31:0] second_message(sweep_line_t line, int kind, bit undo);
+  case (kind)
+    0: return message(undo ? OP_CLEAR : OP_SET, line.core, line.word_zero);
+    1: return message(undo ? OP_CLEAR : OP_SET, line.core, line.word_seven);
+    2: return message(undo ? OP_SET : OP_CLEAR, line.core, line.best[1]);
+    default: return message(undo ? OP_SET : OP_CLEAR, line.core, line.best[3]);
+  endcase
+endfunction
+
+// Each kind's clear at cycle t0 + kind, its second message j cycles later, all on one schedule
+task automatic sweep_step(sweep_line_t lines [4], int kinds, int j);
+  logic [31:0] at [int];
+  int last = -1;
+  for (int kind = 0; kind < 4; kind++) begin
+    if (kinds[kind]) begin
+      at[kind] = message(OP_CLEAR, lines[kind].core, lines[kind].best[0]);
+      at[kind + j] = second_message(lines[kind], kind, 1'b0);
+    end
+  end
+  foreach (at[t]) begin
+    ingress.push(at[t], last < 0 ? 0 : t - last - 1);
+    last = t;
+  end
+  wait_quiet(4, 2000, "scan sweep");
+  for (int kind = 0; kind < 4; kind++) begin
+    if (kinds[kind]) settle_core(lines[kind].core, $sformatf("scan: kind %0d, second message %0d cycles after the clear of the best ID", kind, j));
+  end
+  for (int kind = 0; kind < 4; kind++) begin
+    if (kinds[kind]) begin
+      ingress.push(message(OP_SET, lines[kind].core, lines[kind].best[0]));
+      ingress.push(second_message(lines[kind], kind, 1'b1));
+    end
+  end
+  wait_quiet(4, 2000, "scan sweep");
+  for (int kind = 0; kind < 4; kind++) begin
+    if (kinds[kind]) settle_core(lines[kind].core, $sformatf("scan: kind %0d offset %0d restored", kind, j));
+  end
+endtask
+
+task automatic test_scan();
+  sweep_line_t lines [4];
+  int rescan = 0;
+  memory.read_latency_min = 30;
+  memory.read_latency_max = 60;
+  memory.write_latency_min = 30;
+  memory.write_latency_max = 60;
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  cores.set_all(cores.IGNORE);
+
+  phase("pending bits left in memory are offered once the tables are enabled");
+  settle("tables in memory after enable");
+  check_offer_file("tests/cases/offers_preload.hex", "tables in memory after enable");
+
+  phase("the best ID of a core in a chunk that may be spilled, then every pending ID offered in turn");
+  play_trace("tests/cases/trace_spill.hex");
+  settle("spilled best ID");
+  check_offer_file("tests/cases/offers_spill.hex", "spilled best ID");
+  cores.patience = 60;
+  for (int part = 0; part < NUM_PARTS; part++) cores.mode[CORES_PER_PART * part + 4] = cores.PATIENT;
+  begin
+    int start = cycle;
+    bit left;
+    cores.settled = 1'b1;
+    do begin
+      wait_cycles(100);
+      left = 1'b0;
+      for (int part = 0; part < NUM_PARTS; part++) begin
+        int c = CORES_PER_PART * part + 4;
+        if (stale[c]) refresh_best(c);
+        if (best_valid[c]) left = 1'b1;
+      end
+    end while (left && cycle - start < 12000);
+    cores.settled = 1'b0;
+    if (left) fail("spilled best ID: pending IDs of the spilling cores were not all offered within 12000 cycles");
+    for (int part = 0; part < NUM_PARTS; part++) cores.mode[CORES_PER_PART * part + 4] = cores.IGNORE;
+  end
+
+  phase("the sweep lines");
+  for (int kind = 0; kind < 4; kind++) begin
+    if (!find_sweep_line(CORES_PER_PART * kind, 3 * kind, lines[kind])) begin
+      fail("scan: no chunk of the configuration suits the rescan sweep");
+      return;
+    end
+    for (int i = 0; i < 4; i++) ingress.push(message(OP_SET, lines[kind].core, lines[kind].best[i]));
+  end
+  settle("scan: sweep lines set up");
+
+  phase("length of the rescan that the clear of the best ID starts");
+  ingress.push(message(OP_CLEAR, lines[0].core, lines[0].best[0]));
+  begin
+    int start = ingress.sent;
+    while (ingress.sent == start) @(posedge core_clk);
+    start = ingress.last_sent;
+    while (cores.seen[lines[0].core] != offer_word(lines[0].best[1]) && cycle - start < 500) @(posedge core_clk);
+    rescan = cycle - start;
+    $display("rescan after the clear of the best ID: offer again after %0d cycles", rescan);
+  end
+  ingress.push(message(OP_SET, lines[0].core, lines[0].best[0]));
+  settle_core(lines[0].core, "scan: line restored");
+
+  phase("offsets below 4 would put two messages in one cycle, so those kinds go one at a time");
+  for (int j = 1; j <= rescan + 2; j++) begin
+    if (j < 4) begin
+      for (int kind = 0; kind < 4; kind++) sweep_step(lines, 1 << kind, j);
+    end else begin
+      sweep_step(lines, 4'b1111, j);
+    end
+  end
+
+  phase("accept of an ID set during the rescan that follows a fill");
+  for (int kind = 0; kind < 4; kind++) cores.mode[lines[kind].core] = cores.ACCEPT;
+  for (int j = 0; j < 24; j += 3) begin
+    int starts [4];
+    for (int kind = 0; kind < 4; kind++) begin
+      int fresh_chunk = (lines[kind].chunk + 1 + j / 3) % CHUNKS;
+      starts[kind] = memory.fill_time[lines[kind].core * CHUNKS + fresh_chunk];
+      ingress.push(message(OP_SET, lines[kind].core, random_id(fresh_chunk, 40, 63)));
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      int fresh_chunk = (lines[kind].chunk + 1 + j / 3) % CHUNKS;
+      int index = lines[kind].core * CHUNKS + fresh_chunk;
+      int start = cycle;
+      // a chunk still cached as an empty line takes the set as a hit, which needs no wait
+      while (memory.fill_time[index] == starts[kind] && cycle - start < 300) @(posedge core_clk);
+      ingress.push(message(OP_SET, lines[kind].core, random_id(fresh_chunk, 0, 20)), j);
+    end
+    wait_quiet(30, 3000, "scan: accept during the rescan after a fill");
+    wait_cycles(120);
+    for (int kind = 0; kind < 4; kind++) begin
+      if (has_enabled_pending(lines[kind].core, lines[kind].chunk)) begin
+        fail($sformatf("scan: core %0d still has IDs pending outside its sweep line while accepting every offer", lines[kind].core));
+      end
+    end
+  end
+  for (int kind = 0; kind < 4; kind++) cores.mode[lines[kind].core] = cores.IGNORE;
+
+  final_flush("scan");
+endtask
+
+// MISSES, EVICTION, WRITE-THROUGH AND PAIRS OF MESSAGES TO ONE UNCACHED CHUNK
+task automatic test_miss();
+  int first;
+  memory.read_latency_min = 40;
+  memory.read_latency_max = 160;
+  memory.write_latency_min = 40;
+  memory.write_latency_max = 200;
+  memory.ready_percent = 90;
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+
+  phase("random misses and evictions; cores release or ignore, so the result is fixed");
+  cores.set_all(cores.RANDOM);
+  cores.accept_percent = 0;
+  cores.noise_percent = 2;
+  play_trace("tests/cases/trace_mix.hex");
+  wait_quiet(50, 40000, "random misses");
+  cores.set_all(cores.IGNORE);
+  settle("random misses");
+  check_offer_file("tests/cases/offers_mix.hex", "random misses");
+  flush_cores('1, "random misses");
+  check_image_file("tests/cases/image_mix.hex", "random misses");
+
+  phase("one core a partition cycles through one chunk more than it has lines, writes answered late");
+  memory.write_latency_min = 150;
+  memory.write_latency_max = 400;
+  play_trace("tests/cases/trace_evict.hex");
+  settle("repeated eviction");
+  check_offer_file("tests/cases/offers_evict.hex", "repeated eviction");
+  flush_cores('1, "repeated eviction");
+  check_image_file("tests/cases/image_evict.hex", "repeated eviction");
+
+  phase("pairs of messages to one uncached chunk inside full-rate traffic: the rate must hold");
+  memory.read_latency_min = 90;
+  memory.read_latency_max = 110;
+  memory.write_latency_min = 90;
+  memory.write_latency_max = 110;
+  memory.ready_percent = 100;
+  play_trace("tests/cases/trace_pairs.hex");
+  first = ingress.sent;
+  while (ingress.sent - first < 800) @(posedge core_clk);
+  first = ingress.sent;
+  wait_cycles(1500);
+  $display("FIGURE pairs_msgs_per_kcycle %0.1f", (ingress.sent - first) / 1.5);
+  if (ingress.sent - first < 1500) fail($sformatf("pairs to one uncached chunk: %0d messages in 1500 cycles, expected one a cycle", ingress.sent - first));
+  settle("pairs to one uncached chunk");
+  check_offer_file("tests/cases/offers_pairs.hex", "pairs to one uncached chunk");
+  flush_cores('1, "pairs to one uncached chunk");
+  check_image_file("tests/cases/image_pairs.hex", "pairs to one uncached chunk");
+
+  final_flush("miss");
+endtask
+
+// FLUSH UNDER TRAFFIC
+task automatic test_flush();
+  int worst = 0;
+  memory.read_latency_min = 60;
+  memory.read_latency_max = 120;
+  memory.write_latency_min = 60;
+  memory.write_latency_max = 120;
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  cores.set_all(cores.RANDOM);
+  cores.accept_percent = 60;
+
+  for (int turn = 0; turn < 3; turn++) begin
+    int core = CORES_PER_PART * ((3 * turn) % NUM_PARTS) + (turn % CORES_PER_PART);
+    int requested;
+    int answered;
+    int logged_from;
+    logic [NUM_CORES-1:0] flushed;
+    // background traffic with a set to the flushing core every 8 cycles
+    for (int i = 0; i < 900; i++) begin
+      if (i % 8 == 0) begin
+        ingress.push(message(OP_SET, core, CHUNK_BITS * working[core][$urandom_range(11)] + $urandom_range(CHUNK_BITS - 1)));
+      end else begin
+        push_random(1, 10, 25, 0);
+      end
+    end
+    wait_cycles(300);
+    cores.mode[core] = cores.IGNORE;
+    wait_cycles(20);
+    ingress.logging = 1'b1;
+    logged_from = ingress.log_word.size();
+    requested = cycle;
+    write_cores(REG_SLEEP_LO, core_sleep | (64'd1 << core));
+    answered = cycle;
+    do begin
+      int asked = cycle;
+      read_cores(REG_FLUSHED_LO, flushed);
+      if (!flushed[core] && asked - answered > FLUSH_BOUND) begin
+        fail($sformatf("flush of core %0d not complete %0d cycles after the SLEEP write", core, asked - answered));
+        break;
+      end
+    end while (!flushed[core]);
+    if (cycle - requested > worst) worst = cycle - requested;
+    check_flushed_memory(core, logged_from);
+    ingress.logging = 1'b0;
+    ingress.log_word.delete();
+
+    // write-through while asleep: memory follows every message once the traffic stops
+    wait_quiet(50, 30000, "flush: traffic after the flush");
+    void'(compare_memory(core, 1'b1));
+    adopt_memory(core);
+    write_cores(REG_SLEEP_LO, core_sleep & ~(64'd1 << core));
+    read_cores(REG_FLUSHED_LO, flushed);
+    if (flushed[core]) fail($sformatf("FLUSHED of core %0d still set after SLEEP was cleared", core));
+    cores.mode[core] = cores.RANDOM;
+  end
+  $display("FIGURE flush_cycles_max %0d", worst);
+
+  // SLEEP cleared earlier the flush completes: the hold ends and the traffic goes on
+  memory.write_latency_min = 300;
+  memory.write_latency_max = 400;
+  begin
+    int core = 13;
+    logic [NUM_CORES-1:0] flushed;
+    for (int i = 0; i < 40; i++) ingress.push(message(OP_SET, core, CHUNK_BITS * working[core][i % 12] + $urandom_range(CHUNK_BITS - 1)));
+    push_random(600, 0, 25, 0);
+    wait_cycles(100);
+    write_cores(REG_SLEEP_LO, core_sleep | (64'd1 << core));
+    write_cores(REG_SLEEP_LO, core_sleep & ~(64'd1 << core));
+    read_cores(REG_FLUSHED_LO, flushed);
+    if (flushed[core]) fail($sformatf("FLUSHED of core %0d set after SLEEP was cleared during the flush", core));
+    wait_quiet(50, 30000, "flush: SLEEP cleared during the flush");
+  end
+  memory.write_latency_min = 60;
+  memory.write_latency_max = 120;
+
+  phase("write-through and eviction on one chunk, writes reordered across IDs");
+  memory.write_latency_min = 20;
+  memory.write_latency_max = 400;
+  begin
+    logic [NUM_CORES-1:0] sleepers = '0;
+    for (int part = 0; part < NUM_PARTS; part++) sleepers[CORES_PER_PART * part + 6] = 1'b1;
+    write_cores(REG_SLEEP_LO, sleepers);
+    wait_cycles(1500);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 16; i++) begin
+        for (int part = 0; part < NUM_PARTS; part++) begin
+          int core = CORES_PER_PART * part + 6;
+          ingress.push(message(i % 4 == 3 ? OP_CLEAR : OP_SET, core, CHUNK_BITS * working[core][0] + $urandom_range(CHUNK_BITS - 1)), 1);
+        end
+      end
+      for (int i = 1; i <= LINES_PER_CORE + 1; i++) begin
+        for (int part = 0; part < NUM_PARTS; part++) begin
+          int core = CORES_PER_PART * part + 6;
+          ingress.push(message(OP_SET, core, CHUNK_BITS * working[core][i] + $urandom_range(CHUNK_BITS - 1)));
+        end
+      end
+    end
+    wait_quiet(50, 20000, "write-through and eviction");
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      void'(compare_memory(CORES_PER_PART * part + 6, 1'b1));
+      adopt_memory(CORES_PER_PART * part + 6);
+    end
+    write_cores(REG_SLEEP_LO, '0);
+  end
+
+  memory.write_latency_min = 60;
+  memory.write_latency_max = 120;
+
+  phase("every core flushed at once under traffic");
+  push_random(1200, 0, 25, 0);
+  wait_cycles(400);
+  flush_cores('1, "flush of every core under traffic");
+  final_flush("flush");
+endtask
+
+// Memory of a core at FLUSHED against the model. Every message taken before the SLEEP write was sent must be in
+// memory. An ID that a later message of the core touched may hold any value, since those messages are written
+// through in any order once the hold ends.
+task automatic check_flushed_memory(int core, int logged_from);
+  beat_t touched [CHUNKS];
+  beat_t wrong;
+  int count = 0;
+  for (int k = 0; k < CHUNKS; k++) touched[k] = '0;
+  for (int i = logged_from; i < ingress.log_word.size(); i++) begin
+    logic [31:0] word = ingress.log_word[i];
+    if (int'(word[29:24]) == core && !word[31] && word[23:13] == '0) touched[word[12:8]][word[7:0]] = 1'b1;
+  end
+  for (int k = 0; k < CHUNKS; k++) begin
+    wrong = (table_mem[core * CHUNKS + k] ^ pend[core][k]) & ~unsure[core][k] & ~touched[k];
+    for (int b = 0; b < CHUNK_BITS; b++) begin
+      if (wrong[b]) begin
+        count++;
+        if (count <= 4) fail($sformatf("flush of core %0d: at FLUSHED memory holds %0d for ID %0d, the model %0d, and no later message touched it",
+                                       core, table_mem[core * CHUNKS + k][b], CHUNK_BITS * k + b, pend[core][k][b]));
+      end
+    end
+  end
+endtask
+
+// CONFIGURATION LOAD UNDER MISS TRAFFIC WITH READ DATA OUT OF ORDER
+task automatic test_config();
+  memory.read_latency_min = 30;
+  memory.read_latency_max = 250;
+  memory.write_latency_min = 30;
+  memory.write_latency_max = 250;
+  memory.ready_percent = 90;
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  cores.set_all(cores.RANDOM);
+  cores.accept_percent = 60;
+
+  push_random(2000, 0, 25, 0);
+  wait_cycles(500);
+  $readmemh("tests/cases/cfg_alt.hex", cfg_mem);
+  fork
+    load_configuration("load under traffic");
+    begin
+      // a second start while the load runs is ignored, which the count of 256 loader reads shows
+      wait_cycles(300);
+      ring.write(REG_CTRL, 32'd3);
+    end
+  join
+  wait_quiet(50, 40000, "configuration load under traffic");
+  cores.set_all(cores.IGNORE);
+  settle("after the configuration load");
+
+  phase("back to the first configuration, with the loader alone");
+  $readmemh("tests/cases/cfg_main.hex", cfg_mem);
+  memory.read_latency_min = 10;
+  memory.read_latency_max = 40;
+  load_configuration("second load");
+  settle("after the second configuration load");
+  cores.set_all(cores.RANDOM);
+  push_random(800, 10, 25, 0);
+  wait_quiet(50, 30000, "traffic after the second load");
+  final_flush("config");
+endtask
+
+// REGISTER RING AND MEMORY BIST
+task automatic test_ring();
+  logic [31:0] data;
+  logic [63:0] answer;
+  bit got;
+  logic [15:0] unknown [7] = '{16'h0024, 16'h003c, 16'h0058, 16'h00fc, 16'h0300, 16'h1000, 16'h0006};
+  int start;
+
+  phase("reset values");
+  expect_reg(REG_ID, '1, ENGINE_ID, "reset value");
+  expect_reg(REG_CTRL, '1, 32'd0, "reset value of CTRL");
+  expect_reg(REG_STATUS, '1, 32'd0, "reset value of STATUS");
+  expect_reg(REG_CFG_BASE_LO, '1, 32'd0, "reset value of CFG_BASE_LO");
+  expect_reg(REG_CFG_BASE_HI, '1, 32'd0, "reset value of CFG_BASE_HI");
+  expect_reg(REG_DROPPED, '1, 32'd0, "reset value of DROPPED");
+  expect_reg(REG_AXI_ERR, '1, 32'd0, "reset value of AXI_ERR");
+  expect_reg(REG_BIST_FAIL, '1, 32'd0, "reset value of BIST_FAIL");
+  expect_reg(REG_BIST_FAIL_HI, '1, 32'd0, "reset value of BIST_FAIL_HI");
+  expect_reg(REG_CORE_EN_LO, '1, 32'd0, "reset value of CORE_EN_LO");
+  expect_reg(REG_CORE_EN_HI, '1, 32'd0, "reset value of CORE_EN_HI");
+  expect_reg(REG_SLEEP_LO, '1, 32'd0, "reset value of SLEEP_LO");
+  expect_reg(REG_SLEEP_HI, '1, 32'd0, "reset value of SLEEP_HI");
+  expect_reg(REG_FLUSHED_LO, '1, 32'd0, "reset value of FLUSHED_LO");
+  expect_reg(REG_FLUSHED_HI, '1, 32'd0, "reset value of FLUSHED_HI");
+  for (int c = 3; c < NUM_CORES; c += 9) begin
+    expect_reg(REG_CORE_BASE + 16'(8 * c), '1, 32'd0, $sformatf("reset value of BASE_LO[%0d]", c));
+    expect_reg(REG_CORE_BASE + 16'(8 * c + 4), '1, 32'd0, $sformatf("reset value of BASE_HI[%0d]", c));
+  end
+
+  phase("addresses that hold no register");
+  foreach (unknown[i]) begin
+    ring.access(FLIT_READ, unknown[i], 32'h0, answer, got);
+    if (!got || answer[63:60] != FLIT_ERROR || answer[7:0] != RING_ERR_ADDRESS) begin
+      fail($sformatf("read of address %h answered by %h, expected ERROR code 3", unknown[i], answer));
+    end
+    ring.access(FLIT_WRITE, unknown[i], 32'hffff_ffff, answer, got);
+    if (!got || answer[63:60] != FLIT_ERROR || answer[7:0] != RING_ERR_ADDRESS) begin
+      fail($sformatf("write of address %h answered by %h, expected ERROR code 3", unknown[i], answer));
+    end
+  end
+
+  phase("fields of the read-write registers; writes to read-only ones are ignored");
+  reg_write(REG_CFG_BASE_LO, 32'hffff_ffff);
+  expect_reg(REG_CFG_BASE_LO, '1, 32'hffff_e000, "CFG_BASE_LO field");
+  reg_write(REG_CFG_BASE_HI, 32'hffff_ffff);
+  expect_reg(REG_CFG_BASE_HI, '1, 32'h0000_00ff, "CFG_BASE_HI field");
+  reg_write(REG_CORE_BASE + 16'd8 * 16'd37, 32'hffff_ffff);
+  expect_reg(REG_CORE_BASE + 16'd8 * 16'd37, '1, 32'hffff_fc00, "BASE_LO field");
+  reg_write(REG_CORE_BASE + 16'd8 * 16'd37 + 16'd4, 32'hffff_ffff);
+  expect_reg(REG_CORE_BASE + 16'd8 * 16'd37 + 16'd4, '1, 32'h0000_00ff, "BASE_HI field");
+  reg_write(REG_CTRL, 32'hffff_fff9);
+  expect_reg(REG_CTRL, '1, 32'h0000_0001, "CTRL fields");
+  reg_write(REG_CTRL, 32'd0);
+  reg_write(REG_ID, 32'h1234_5678);
+  expect_reg(REG_ID, '1, ENGINE_ID, "ID after a write");
+  reg_write(REG_STATUS, 32'hffff_ffff);
+  expect_reg(REG_STATUS, '1, 32'd0, "STATUS after a write");
+  reg_write(REG_BIST_FAIL, 32'hffff_ffff);
+  expect_reg(REG_BIST_FAIL, '1, 32'd0, "BIST_FAIL after a write");
+  reg_write(REG_BIST_FAIL_HI, 32'hffff_ffff);
+  expect_reg(REG_BIST_FAIL_HI, '1, 32'd0, "BIST_FAIL_HI after a write");
+  reg_write(REG_FLUSHED_LO, 32'hffff_ffff);
+  expect_reg(REG_FLUSHED_LO, '1, 32'd0, "FLUSHED_LO after a write");
+  reg_write(REG_FLUSHED_HI, 32'hffff_ffff);
+  expect_reg(REG_FLUSHED_HI, '1, 32'd0, "FLUSHED_HI after a write");
+
+  phase("working engine");
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex", SOME_CORES);
+  for (int c = 0; c < NUM_CORES; c++) begin
+    if (SOME_CORES[c] && c % 4 == 1) begin
+      expect_reg(REG_CORE_BASE + 16'(8 * c), '1, core_base[c][31:0], $sformatf("BASE_LO[%0d]", c));
+      expect_reg(REG_CORE_BASE + 16'(8 * c + 4), '1, {24'd0, core_base[c][39:32]}, $sformatf("BASE_HI[%0d]", c));
+    end
+  end
+  expect_reg(REG_CORE_EN_LO, '1, SOME_CORES[31:0], "CORE_EN_LO");
+  expect_reg(REG_CORE_EN_HI, '1, SOME_CORES[63:32], "CORE_EN_HI");
+  expect_reg(REG_CTRL, '1, 32'd1, "CTRL");
+  cores.set_all(cores.RANDOM);
+  cores.accept_percent = 50;
+
+  phase("two requests back to back: the second is refused at once");
+  ring.send_queue.push_back(ring.flit(FLIT_READ, 6'd0, 6'd20, REG_ID, 32'd0));
+  ring.send_queue.push_back(ring.flit(FLIT_READ, 6'd0, 6'd21, REG_CTRL, 32'd0));
+  ring.answers.delete();
+  start = cycle;
+  while (ring.answers.size() < 2 && cycle - start < 1000) @(posedge ring_clk);
+  if (ring.answers.size() < 2) begin
+    fail("two ring requests back to back: expected an ERROR code 2 and a response");
+  end else begin
+    if (ring.answers[0][63:60] != FLIT_ERROR || ring.answers[0][53:48] != 6'd21 || ring.answers[0][7:0] != RING_ERR_BUSY) begin
+      fail($sformatf("second of two ring requests answered by %h, expected ERROR code 2 at once", ring.answers[0]));
+    end
+    if (ring.answers[1][63:60] != FLIT_READ_RESP || ring.answers[1][53:48] != 6'd20 || ring.answers[1][31:0] != ENGINE_ID) begin
+      fail($sformatf("first of two ring requests answered by %h, expected the ID", ring.answers[1]));
+    end
+  end
+  ring.answers.delete();
+
+  phase("dense foreign traffic: responses wait for an empty slot");
+  ring.foreign_percent = 90;
+  for (int i = 0; i < 4; i++) expect_reg(REG_ID, '1, ENGINE_ID, "ID under dense ring traffic");
+  ring.foreign_percent = 20;
+
+  phase("dropped messages are counted; a write clears the count");
+  cores.set_all(cores.IGNORE);
+  begin
+    int earlier = dropped;
+    logic [31:0] count;
+    expect_reg(REG_DROPPED, '1, 32'd0, "DROPPED before dropped messages");
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] word = message(OP_SET, $urandom_range(63), $urandom_range(IDS - 1));
+      if (i % 3 == 0) word[31:30] = 2'b10;
+      else if (i % 3 == 1) word[31:30] = 2'b11;
+      else word[23:13] = 11'd1 << (i % 11);
+      ingress.push(word);
+      push_random(3, 0, 25, 0);
+    end
+    wait_quiet(20, 5000, "dropped messages");
+    expect_reg(REG_DROPPED, '1, 32'(dropped - earlier), "DROPPED count");
+    reg_write(REG_DROPPED, 32'd0);
+    expect_reg(REG_DROPPED, '1, 32'd0, "DROPPED after a write");
+  end
+
+  phase("core enable and sleep vectors");
+  write_cores(REG_CORE_EN_LO, SOME_CORES & 64'h5a5a_a5a5_0ff0_f00f);
+  expect_reg(REG_CORE_EN_LO, '1, SOME_CORES[31:0] & 32'h0ff0_f00f, "CORE_EN_LO pattern");
+  expect_reg(REG_CORE_EN_HI, '1, SOME_CORES[63:32] & 32'h5a5a_a5a5, "CORE_EN_HI pattern");
+  write_cores(REG_CORE_EN_LO, SOME_CORES);
+
+  // BIST is ignored while the engine is enabled and while a configuration load runs
+  reg_write(REG_CTRL, 32'd5);
+  expect_reg(REG_STATUS, 32'h6, 32'h0, "BIST start while enabled is ignored");
+  memory.start_load();
+  reg_write(REG_CTRL, 32'd2);
+  engine_enable = 1'b0;
+  registers_changed(OFFER_AFTER_WRITE);
+  reg_write(REG_CTRL, 32'd4);
+  expect_reg(REG_STATUS, 32'h6, 32'h0, "BIST start during a configuration load is ignored");
+  do reg_read(REG_STATUS, data); while (data[0]);
+  cfg_mixed_until = cycle + 64;
+  reg_write(REG_CTRL, 32'd1);
+  settle("before BIST");
+
+  // BIST of all 40 SRAMs, after every core is flushed and the engine disabled
+  flush_cores(active, "flush before BIST");
+  write_cores(REG_SLEEP_LO, active);
+  reg_write(REG_CTRL, 32'd0);
+  write_cores(REG_CORE_EN_LO, '0);
+  wait_quiet(20, 5000, "before BIST");
+  start = cycle;
+  reg_write(REG_CTRL, 32'd4);
+  do begin
+    reg_read(REG_STATUS, data);
+    if (cycle - start > 200000) begin
+      fail("BIST not done within 200000 cycles");
+      break;
+    end
+  end while (!data[2]);
+  $display("FIGURE bist_cycles %0d", cycle - start);
+  if (data[3] || data[1]) fail($sformatf("STATUS %h after BIST, expected done without failure", data));
+  expect_reg(REG_BIST_FAIL, '1, 32'd0, "BIST_FAIL after BIST");
+  expect_reg(REG_BIST_FAIL_HI, '1, 32'd0, "BIST_FAIL_HI after BIST");
+
+  phase("the tables are examined again once enabled, and the engine works as earlier");
+  load_configuration("after BIST");
+  write_cores(REG_SLEEP_LO, '0);
+  write_cores(REG_CORE_EN_LO, active);
+  reg_write(REG_CTRL, 32'd1);
+  cores.set_all(cores.IGNORE);
+  settle("tables offered after BIST");
+  cores.set_all(cores.RANDOM);
+  push_random(800, 10, 25, 0);
+  wait_quiet(50, 20000, "traffic after BIST");
+  final_flush("ring");
+endtask
+
+// AXI ERROR RESPONSES
+task automatic test_axi_error();
+  logic [31:0] data;
+  int core = 9;                        // memory holds pending bits of this core in a few chunks
+  int chunk = -1;
+  int id;
+  int core_written = 17;
+  memory.read_latency_min = 20;
+  memory.read_latency_max = 60;
+  memory.write_latency_min = 20;
+  memory.write_latency_max = 60;
+  load_files("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  bring_up('1, ~((64'd1 << core) | (64'd1 << core_written)));
+  cores.set_all(cores.IGNORE);
+
+  phase("a failed fill brings nothing pending from memory");
+  for (int k = 0; k < CHUNKS && chunk < 0; k++) if (table_mem[core * CHUNKS + k] != '0) chunk = k;
+  id = random_id(chunk);
+  memory.error_resp = 2'b10;
+  memory.error_read_index = core * CHUNKS + chunk;
+  memory.first_error_kind = 0;
+  ingress.push(message(OP_SET, core, id));
+  wait_quiet(20, 5000, "failed fill");
+  flush_cores(64'd1 << core, "failed fill");
+  if (table_mem[core * CHUNKS + chunk] != (beat_t'(1) << (id % CHUNK_BITS))) begin
+    fail($sformatf("failed fill: chunk %0d of core %0d holds %h after the flush, expected only ID %0d", chunk, core, table_mem[core * CHUNKS + chunk], id));
+  end
+  reg_read(REG_AXI_ERR, data);
+  if (data != {1'b1, 1'b0, 20'd0, 2'b10, memory.first_error_id}) begin
+    fail($sformatf("AXI_ERR %h after a failed fill, expected valid, read, SLVERR, ID %h", data, memory.first_error_id));
+  end
+  expect_reg(REG_STATUS, 32'h10, 32'h10, "STATUS.axi_error after a failed fill");
+
+  phase("a failed write leaves memory as it was and is not recorded over the first error");
+  begin
+    int k = 5;
+    beat_t earlier = table_mem[core_written * CHUNKS + k];
+    memory.error_resp = 2'b11;
+    memory.error_write_index = core_written * CHUNKS + k;
+    ingress.push(message(OP_SET, core_written, CHUNK_BITS * k + 3));
+    wait_quiet(20, 5000, "failed write");
+    write_cores(REG_SLEEP_LO, 64'd1 << core_written);
+    wait_quiet(40, 5000, "failed write");
+    if (memory.error_write_index >= 0) begin
+      fail("failed write: the flush never wrote the chunk");
+    end else if (table_mem[core_written * CHUNKS + k] != earlier) begin
+      fail("failed write: memory changed although the write was answered with DECERR");
+    end
+    reg_read(REG_AXI_ERR, data);
+    if (data[31] != 1'b1 || data[30] != 1'b0) fail($sformatf("AXI_ERR %h, expected the first error (a read) to stay", data));
+  end
+  expect_reg(REG_FLUSHED_LO, 32'd1 << core_written, 32'd1 << core_written, "FLUSHED after a failed write");
+
+  phase("clearing AXI_ERR, then a new error is recorded");
+  reg_write(REG_AXI_ERR, 32'h8000_0000);
+  expect_reg(REG_AXI_ERR, 32'h8000_0000, 32'h0, "AXI_ERR after clearing");
+  expect_reg(REG_STATUS, 32'h10, 32'h0, "STATUS.axi_error after clearing");
+  memory.first_error_kind = 0;
+  memory.error_resp = 2'b10;
+  memory.error_write_index = core_written * CHUNKS + 5;
+  ingress.push(message(OP_SET, core_written, CHUNK_BITS * 5 + 4));
+  wait_quiet(40, 5000, "failed write-through");
+  reg_read(REG_AXI_ERR, data);
+  if (data != {1'b1, 1'b1, 20'd0, 2'b10, memory.first_error_id}) begin
+    fail($sformatf("AXI_ERR %h after a failed write-through, expected valid, write, SLVERR, ID %h", data, memory.first_error_id));
+  end
+  write_cores(REG_SLEEP_LO, '0);
+  write_cores(REG_CORE_EN_LO, '1);
+  reg_write(REG_AXI_ERR, 32'h8000_0000);
+
+  phase("a failed configuration read leaves its 32 IDs disabled");
+  memory.first_error_kind = 0;
+  memory.error_resp = 2'b11;
+  memory.error_cfg_word = 17;
+  load_configuration("failed configuration read");
+  reg_read(REG_AXI_ERR, data);
+  if (data[31:30] != 2'b10 || data[9:8] != 2'b11 || data[7] != 1'b1) begin
+    fail($sformatf("AXI_ERR %h after a failed configuration read, expected valid, read, DECERR, a loader ID", data));
+  end
+  reg_write(REG_AXI_ERR, 32'h8000_0000);
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int c = CORES_PER_PART * part + 1;
+    ingress.push(message(OP_SET, c, 17 * 32 + part));
+    ingress.push(message(OP_SET, c, 17 * 32 + 31 - part));
+  end
+  settle("failed configuration read");
+
+  phase("rare errors under random traffic");
+  $readmemh("tests/cases/cfg_main.hex", cfg_mem);
+  load_configuration("reload");
+  memory.read_error_permille = 8;
+  memory.write_error_permille = 8;
+  memory.error_resp = 2'b10;
+  cores.set_all(cores.RANDOM);
+  cores.accept_percent = 60;
+  push_random(800, 10, 25, 0);
+  wait_quiet(50, 30000, "random AXI errors");
+  memory.read_error_permille = 0;
+  memory.write_error_permille = 0;
+  expect_reg(REG_STATUS, 32'h10, 32'h10, "STATUS.axi_error after random errors");
+  final_flush("axi_error");
+endtask
+
+// RESETS
+// A write of CFG_BASE_LO is started, and a reset of the given domains falls offset_ps after its flit was sent
+task automatic reset_during_transfer(bit core_domain, bit ring_domain, int offset_ps, logic [31:0] value,
+                                     output logic [63:0] answer, output bit got);
+  int sent_before = ring.sent_cycle;
+  fork
+    ring.access(FLIT_WRITE, REG_CFG_BASE_LO, value, answer, got, 30);
+    begin
+      while (ring.sent_cycle == sent_before) @(negedge ring_clk);
+      #(offset_ps / 1000.0);
+      fork
+        if (core_domain) core_reset(CORE_RESET_CYCLES);
+        if (ring_domain) ring_reset(RING_RESET_CYCLES);
+      join
+    end
+  join
+endtask
+
+// Length of a plain register write in ring cycles, from its flit to its response
+task automatic measure_transfer(output int length);
+  logic [63:0] answer;
+  bit got;
+  ring.access(FLIT_WRITE, REG_CFG_BASE_LO, 32'h0000_2000, answer, got);
+  length = ring.answer_cycle - ring.sent_cycle;
+  $display("ring write takes %0d ring cycles from flit to response", length);
+endtask
+
+task automatic traffic_then_core_reset(int cycles, string what);
+  int start;
+  logic [63:0] answer;
+  bit got;
+  push_random(600, 10, 25, 5);
+  wait_cycles($urandom_range(50, 400));
+  fork
+    core_reset(cycles);
+    begin
+      // a request while the ring side sees the core domain in reset is refused at once
+      #(4 * RING_PERIOD);
+      ring.access(FLIT_READ, REG_ID, 32'd0, answer, got, 40);
+      if (!got || answer[63:60] != FLIT_ERROR || answer[7:0] != RING_ERR_RESET) begin
+        fail($sformatf("%s: ring read during the core reset answered by %h, expected ERROR code 1", what, answer));
+      end
+    end
+  join
+  // an access in the first cycle after the reset: the message waits, the ring read is served or refused
+  start = ingress.sent;
+  ring.access(FLIT_READ, REG_ID, 32'd0, answer, got);
+  if (!got || !(answer[63:60] == FLIT_READ_RESP && answer[31:0] == ENGINE_ID
+                || answer[63:60] == FLIT_ERROR && answer[7:0] == RING_ERR_RESET)) begin
+    fail($sformatf("%s: ring read just after the core reset answered by %h", what, answer));
+  end
+  expect_reg(REG_CTRL, '1, 32'd0, {what, ": CTRL after the core reset"});
+  expect_reg(REG_CORE_EN_LO, '1, 32'd0, {what, ": CORE_EN_LO after the core reset"});
+  expect_reg(REG_CORE_BASE + 16'd8 * 16'd9, '1, 32'd0, {what, ": BASE_LO[9] after the core reset"});
+  if (ingress.sent != start) fail($sformatf("%s: message taken after the core reset while CTRL.enable is 0", what));
+  after_core_reset(what);
+endtask
+
+task automatic test_reset_core();
+  int length;
+  memory.read_latency_min = 20;
+  memory.read_latency_max = 80;
+  memory.write_latency_min = 20;
+  memory.write_latency_max = 80;
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  cores.set_all(cores.RANDOM);
+  cores.accept_percent = 50;
+  cores.noise_percent = 2;
+
+  active = SOME_CORES;
+  traffic_then_core_reset(CORE_RESET_CYCLES, "core reset of minimum length");
+  traffic_then_core_reset(CORE_RESET_CYCLES, "second core reset of minimum length");
+  wait_quiet(50, 30000, "traffic after the core resets");
+  settle("after the core resets");
+
+  phase("a core reset in each core cycle of a ring transfer: the write never outlives the reset");
+  measure_transfer(length);
+  for (int offset = 0; offset < 5 * (length + 2); offset++) begin
+    logic [63:0] answer;
+    bit got;
+    reset_during_transfer(1'b1, 1'b0, 1000 * offset + $urandom_range(999), 32'h0044_6000 + 32'(offset) * 32'h2000, answer, got);
+    if (got && !(answer[63:60] == FLIT_WRITE_RESP || answer[63:60] == FLIT_ERROR && answer[7:0] == RING_ERR_RESET)) begin
+      fail($sformatf("ring write with a core reset %0d cycles after its flit answered by %h", offset, answer));
+    end
+    if (!got) fail($sformatf("ring write with a core reset %0d cycles after its flit: no answer", offset));
+    expect_reg(REG_CFG_BASE_LO, '1, 32'd0, $sformatf("CFG_BASE_LO after a core reset %0d cycles into its write", offset));
+  end
+  after_core_reset("after the resets during ring transfers");
+  push_random(1000, 10, 25, 5);
+  wait_quiet(50, 30000, "final traffic");
+  final_flush("reset_core");
+endtask
+
+task automatic test_reset_ring();
+  int length;
+  logic [31:0] data;
+  memory.read_latency_min = 20;
+  memory.read_latency_max = 80;
+  memory.write_latency_min = 20;
+  memory.write_latency_max = 80;
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  cores.set_all(cores.RANDOM);
+  cores.accept_percent = 50;
+  active = SOME_CORES;
+
+  phase("ring reset alone in mid-traffic: the core domain runs on and keeps its registers");
+  for (int turn = 0; turn < 3; turn++) begin
+    int earlier;
+    logic [63:0] answer;
+    bit got;
+    push_random(800, 0, 25, 0);
+    wait_cycles($urandom_range(50, 200));
+    earlier = ingress.sent;
+    ring_reset(turn == 2 ? 9 : RING_RESET_CYCLES);
+    if (ingress.sent == earlier) fail("messages stopped during the ring reset");
+    // a flit in the first ring cycle after the pin rises: served, refused or dropped while the node leaves reset;
+    // the reads below go in the first cycle after the release edges and must be served
+    ring.early = 1'b1;
+    ring.access(FLIT_READ, REG_ID, 32'd0, answer, got, 20);
+    ring.early = 1'b0;
+    if (got && !(answer[63:60] == FLIT_READ_RESP && answer[31:0] == ENGINE_ID || answer[63:60] == FLIT_ERROR && answer[7:0] == RING_ERR_RESET)) begin
+      fail($sformatf("ring read just after the ring reset answered by %h", answer));
+    end
+    expect_reg(REG_CTRL, '1, 32'd1, "CTRL kept over a ring reset");
+    expect_reg(REG_CORE_EN_HI, '1, 32'hffff_ffff, "CORE_EN_HI kept over a ring reset");
+    expect_reg(REG_CFG_BASE_LO, '1, cfg_base[31:0], "CFG_BASE_LO kept over a ring reset");
+  end
+
+  phase("a ring reset in each ring cycle of a transfer: the write may take effect, its response is lost");
+  measure_transfer(length);
+  data = 32'h0000_2000;
+  for (int offset = 0; offset <= length + 2; offset++) begin
+    logic [63:0] answer;
+    bit got;
+    logic [31:0] value = 32'h0066_0000 + 32'(offset) * 32'h2000;
+    reset_during_transfer(1'b0, 1'b1, 5000 * offset + $urandom_range(4999), value, answer, got);
+    begin
+      logic [31:0] now;
+      reg_read(REG_CFG_BASE_LO, now);
+      if (now != data && now != value) fail($sformatf("CFG_BASE_LO %h after a ring reset %0d cycles into its write, expected %h or %h", now, offset, data, value));
+      data = now;
+    end
+  end
+  reg_write(REG_CFG_BASE_LO, cfg_base[31:0]);
+  wait_quiet(50, 30000, "traffic after the ring resets");
+  final_flush("reset_ring");
+endtask
+
+task automatic test_reset_both();
+  int length;
+  logic [63:0] answer;
+  bit got;
+  memory.read_latency_min = 20;
+  memory.read_latency_max = 80;
+  memory.write_latency_min = 20;
+  memory.write_latency_max = 80;
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  cores.set_all(cores.RANDOM);
+  cores.accept_percent = 50;
+
+  phase("together at minimum length: the ring side answers ERROR code 1 until it sees the core domain out of reset");
+  active = SOME_CORES;
+  for (int turn = 0; turn < 2; turn++) begin
+    push_random(600, 10, 25, 0);
+    wait_cycles($urandom_range(50, 400));
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        case (turn)
+          0: ring_reset(RING_RESET_CYCLES);
+          1: begin #(3 * core_period); ring_reset(RING_RESET_CYCLES + 4); end
+          default: begin ring_reset(RING_RESET_CYCLES); end
+        endcase
+        ring.early = 1'b1;
+        ring.access(FLIT_READ, REG_ID, 32'd0, answer, got, 20);
+        ring.early = 1'b0;
+        if (got && !(answer[63:60] == FLIT_READ_RESP && answer[31:0] == ENGINE_ID || answer[63:60] == FLIT_ERROR && answer[7:0] == RING_ERR_RESET)) begin
+          fail($sformatf("ring read just after both resets answered by %h", answer));
+        end
+      end
+    join
+    expect_reg(REG_CTRL, '1, 32'd0, "CTRL after both resets");
+    after_core_reset("both resets");
+  end
+
+  phase("both resets in each ring cycle of a transfer");
+  measure_transfer(length);
+  for (int offset = 0; offset <= length + 2; offset++) begin
+    reset_during_transfer(1'b1, 1'b1, 5000 * offset + $urandom_range(4999), 32'h0088_0000 + 32'(offset) * 32'h2000, answer, got);
+    expect_reg(REG_CFG_BASE_LO, '1, 32'd0, $sformatf("CFG_BASE_LO after both resets %0d ring cycles into its write", offset));
+  end
+  after_core_reset("after both resets during ring transfers");
+  push_random(1000, 10, 25, 0);
+  wait_quiet(50, 30000, "final traffic");
+  final_flush("reset_both");
+endtask
