@@ -1,0 +1,21 @@
+source $::env(PROJECT_ROOT)/flow/common/flow.tcl
+
+open_stage 3_2_scan_chains.odb
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole design; each load gets its own beside it.
+repair_tie_fanout -separation 1 [join $::env(TIELO_CELL_AND_PORT) /]
+repair_tie_fanout -separation 1 [join $::env(TIEHI_CELL_AND_PORT) /]
+estimate_parasitics -placement
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# ELECTRICAL REPAIR
+repair_design
+
+# SETUP REPAIR
+repair_timing -setup -repair_tns $::env(REPAIR_TNS)
+report_stage_timing 3_3_place_repair
+
+save_stage 3_3_place_repair

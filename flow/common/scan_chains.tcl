@@ -1,0 +1,91 @@
+source $::env(PROJECT_ROOT)/flow/common/flow.tcl
+
+open_stage 3_1_place_global.odb
+
+set block [ord::get_db_block]
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { utl::error FLW 20 "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc distance {box inst} {
+    set cell [$inst getBBox]
+    expr {abs([$box xMin] + [$box xMax] - [$cell xMin] - [$cell xMax]) + abs([$box yMin] + [$box yMax] - [$cell yMin] - [$cell yMax])}
+}
+
+# CHAINS BY CLOCK
+# SCAN_CHAINS pairs each clock with the port indices of its chains, so that no chain mixes clocks. The flops of
+# a clock are taken in a serpentine over the placed rows and cut into chains of equal length, each one a band of
+# the core. SDFH has only QN, so each chain inverts at every flop; the shift patterns allow for it.
+foreach entry $::env(SCAN_CHAINS) {
+    lassign [split $entry :] clock indices
+    set indices [split $indices ,]
+
+    set flops {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        lappend flops [list [$box yMin] [$box xMin] $inst]
+    }
+    set rows [dict create]
+    foreach flop $flops { dict lappend rows [lindex $flop 0] $flop }
+    set order {}
+    set forward 1
+    foreach y [lsort -integer [dict keys $rows]] {
+        set row [lsort -integer -index 1 [dict get $rows $y]]
+        if {!$forward} { set row [lreverse $row] }
+        set forward [expr {!$forward}]
+        foreach flop $row { lappend order [lindex $flop 2] }
+    }
+
+    set count [llength $indices]
+    set length [expr {([llength $order] + $count - 1) / $count}]
+    foreach index $indices {
+        set chain [lrange $order 0 [expr {$length - 1}]]
+        set order [lrange $order $length end]
+
+        # Each chain starts at the end of its band nearer its scan_in pin, so that the pin's path stays short.
+        set pin [[$block findBTerm "scan_in\[$index\]"] getBBox]
+        if {[distance $pin [lindex $chain end]] < [distance $pin [lindex $chain 0]]} {
+            set chain [lreverse $chain]
+        }
+
+        # No chain ends on a synchroniser's first stage, whose output may be unsettled when the chain is unloaded.
+        if {[string match *stage1* [[lindex $chain end] getName]] && [llength $chain] > 1} {
+            set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+        }
+
+        set previous [port_net "scan_in\[$index\]"]
+        foreach inst $chain {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+
+        set out [$block findBTerm "scan_out\[$index\]"]
+        set old [$out getNet]
+        $out disconnect
+        $out connect $previous
+        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            set loads 0
+            foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            if {!$loads} {
+                foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+                odb::dbNet_destroy $old
+            }
+        }
+        puts "chain $index on $clock: [llength $chain] flops, ends at [[lindex $chain end] getName]"
+    }
+}
+
+check_constraints
+save_stage 3_2_scan_chains

@@ -1,0 +1,62 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# DESIGN
+export DESIGN_NAME = ipte
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_ROOT)/flow/ipte/func.sdc
+export FUNC_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export PROJECT_ROOT
+
+# LIBRARIES
+# The partitions enter as hardened macros: the abstract and the timing views written from the placed partition.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export PART_BUILD = $(PROJECT_ROOT)/build/ipte_part
+export ADDITIONAL_LEFS = $(PART_BUILD)/ipte_part.lef
+export ADDITIONAL_LIBS = $(PART_BUILD)/ipte_part_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_BUILD)/ipte_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_BUILD)/ipte_part_fast.lib
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# Two rows of four partitions, all R0; the die follows from the partition's size and these strips. The M7 strap
+# pitch is a multiple of the site width and of the M7 track pitch.
+export CORE_MARGIN = 1.08
+export WEST_STRIP = 14.0
+export EAST_STRIP = 4.0
+export SOUTH_STRIP = 30.0
+export NORTH_STRIP = 10.0
+export ROW_CHANNEL = 12.0
+export CHANNEL_MAX = 12.0
+export M7_STRAP_PITCH = 6.912
+export MACRO_HALO = 1.0
+
+# PINS
+export PIN_LAYER = M5
+export PIN_LAYER_WEST = M4
+export CLOCK_PIN_Y = 8.0
+
+# POWER GRID
+export M5_STRAP_PITCH = 5.4
+export M6_STRAP_PITCH = 5.4
+export M7_STRAP_OFFSET = 1.0
+export M8_STRAP_PITCH = 12.8
+export M9_STRAP_PITCH = 25.0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export MAX_SIGNAL_LAYER = M7
+export PLACE_MAX_DISPLACEMENT = 80 80
+export REPAIR_TNS = 100
+export PLACED_UTILISATION_MAX = 60
+
+# SCAN CHAINS
+# Each clock with the scan_in and scan_out indices of its chains; the partitions' chains use 0 to 15.
+export SCAN_CHAINS = core_clk:16,17,18 ring_clk:19

@@ -1,0 +1,47 @@
+source $::env(PROJECT_ROOT)/flow/common/flow.tcl
+
+open_stage 2_4_pins.odb
+
+# WELL TAPS
+# Rows are cut around each partition, so the top's cells stay in the strips and channels.
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# Rails and M5 and M6 straps serve the top's own cells; M7, M8 and M9 straps run over the whole die. The M9
+# straps are the supply pins, under the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(M8_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(M9_STRAP_PITCH) -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays here break the V6 and V8 cut spacing, so the cuts are spread.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION LANDINGS
+# The M7 straps land on each partition's M6 supply pins.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells ipte_part -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# SUPPLY CHECKS
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_5_grid

@@ -1,0 +1,49 @@
+source $::env(PROJECT_ROOT)/flow/common/flow.tcl
+
+open_stage 2_2_scan.odb
+
+# PARTITIONS
+# u_part_0 to u_part_3 form the south row, west to east, and u_part_4 to u_part_7 the north row above them.
+set block [ord::get_db_block]
+set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set parts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ipte_part"} { lappend parts $inst }
+}
+if {[llength $parts] != 8} {
+    utl::error FLW 11 "expected eight partitions, found [llength $parts]"
+}
+set width [[[lindex $parts 0] getMaster] getWidth]
+set height [[[lindex $parts 0] getMaster] getHeight]
+
+# COLUMN PITCH
+# The pitch is the largest multiple of the M7 strap pitch that keeps the channel within CHANNEL_MAX. The strap
+# pitch is itself a multiple of the site width and of the M7 track pitch, so every copy sees the same landings.
+set strap_pitch [expr {round($::env(M7_STRAP_PITCH) * $units)}]
+set pitch [expr {($width + round($::env(CHANNEL_MAX) * $units)) / $strap_pitch * $strap_pitch}]
+puts [format "partition %.3f x %.3f um, column pitch %.3f um, channel %.3f um" \
+    [expr {$width / double($units)}] [expr {$height / double($units)}] \
+    [expr {$pitch / double($units)}] [expr {($pitch - $width) / double($units)}]]
+
+# ROWS
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set x [expr {[$core xMin] + round($::env(WEST_STRIP) * $units) / $site_width * $site_width}]
+set south [expr {[$core yMin] + round($::env(SOUTH_STRIP) * $units) / $row_height * $row_height}]
+set north [expr {$south + ($height + round($::env(ROW_CHANNEL) * $units)) / $row_height * $row_height}]
+
+foreach part $parts {
+    regexp {(\d+)$} [$part getName] -> index
+    $part setOrient R0
+    $part setLocation [expr {$x + ($index % 4) * $pitch}] [expr {$index < 4 ? $south : $north}]
+    $part setPlacementStatus FIRM
+}
+puts [format "south row at %.3f um, north row at %.3f um, north strip %.3f um, east strip %.3f um" \
+    [expr {$south / double($units)}] [expr {$north / double($units)}] \
+    [expr {([$core yMax] - $north - $height) / double($units)}] \
+    [expr {([$core xMax] - $x - 3 * $pitch - $width) / double($units)}]]
+
+check_macros
+save_stage 2_3_macros

@@ -1,0 +1,29 @@
+include = "signoff/ipte.limits.toml"
+design = "designs/ipte.json"
+
+[files]
+synth = "build/ipte/1_synth.v"
+odb = "build/ipte/6_final.odb"
+gds = "build/ipte/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "ipte_part"
+lef = "build/ipte_part/ipte_part.lef"
+gds = "build/ipte_part/6_final.gds"
+lib = { slow = "build/ipte_part/ipte_part_slow.lib", fast = "build/ipte_part/ipte_part_fast.lib", typical = "build/ipte_part/ipte_part_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/ipte/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ipte/shift.sdc"]
