@@ -117,6 +117,7 @@ module ipte_part
   logic [LINES-1:0]                  line_sum_hit;
   logic [LINES-1:0][PRIO_W-1:0]      line_sum_prio;
   logic [LINES-1:0][BIT_W-1:0]       line_sum_bit;
+  logic [LINES-1:0]                  line_sum_valid;
   logic [LINES-1:0]                  line_busy;
   logic [LINES-1:0]                  line_reserved;
   logic [LINES-1:0]                  line_blocked;
@@ -695,6 +696,7 @@ module ipte_part
     .line_flag          (line_flag),
     .line_urgent        (line_urgent),
     .line_sum_hit       (line_sum_hit),
+    .line_sum_valid     (line_sum_valid),
     .line_sum_prio      (line_sum_prio),
     .line_busy          (line_busy),
     .line_waiting       (line_waiting),
@@ -890,6 +892,7 @@ module ipte_part
     .line_sum_hit  (line_sum_hit),
     .line_sum_prio (line_sum_prio),
     .line_sum_bit  (line_sum_bit),
+    .line_sum_valid (line_sum_valid),
     .epoch         (epoch),
     .hold          (hold),
     .core_dirty    (core_dirty)

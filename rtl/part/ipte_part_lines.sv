@@ -65,6 +65,7 @@ module ipte_part_lines
   output logic [LINES-1:0]                  line_sum_hit,
   output logic [LINES-1:0][PRIO_W-1:0]      line_sum_prio,
   output logic [LINES-1:0][BIT_W-1:0]       line_sum_bit,
+  output logic [LINES-1:0]                  line_sum_valid,   // cleared when the best is removed or the configuration changes
   output logic [CORES_PER_PART-1:0]         epoch,
   output logic [CORES_PER_PART-1:0]         hold,
   output logic [CORES_PER_PART-1:0]         core_dirty
@@ -74,7 +75,6 @@ module ipte_part_lines
   localparam logic [1:0] KIND_SET    = 2'd0;
   localparam logic [1:0] KIND_ACCEPT = 2'd2;
 
-  logic [LINES-1:0]  line_sum_valid;   // cleared when the best is removed or the configuration changes
   logic              update_set;
   logic              update_sum_valid;
   logic              update_sum_hit;

@@ -29,6 +29,7 @@ module ipte_part_miss
   input  logic [LINES-1:0]                  line_flag,
   input  logic [LINES-1:0]                  line_urgent,
   input  logic [LINES-1:0]                  line_sum_hit,
+  input  logic [LINES-1:0]                  line_sum_valid,
   input  logic [LINES-1:0][PRIO_W-1:0]      line_sum_prio,
   input  logic [LINES-1:0]                  line_busy,        // read-modify-write in flight
   input  logic [LINES-1:0]                  line_waiting,     // wait-buffer entries
@@ -166,7 +167,7 @@ module ipte_part_miss
                     && !(offer_valid[cur_core] && core_offer_chunk == line_tag[ln]);
       way_empty[w]   = way_allowed[w] && !line_pend[ln] && !line_dirty[ln];
       // Only a line with a valid summary is displaced by a fill-back
-      way_displace[w] = way_allowed[w] && !line_flag[ln] && !line_urgent[ln];
+      way_displace[w] = way_allowed[w] && line_sum_valid[ln] && !line_flag[ln] && !line_urgent[ln];
       way_key[w]      = line_sum_hit[ln] ? {1'b0, line_sum_prio[ln]} : (PRIO_W+1)'(64);
     end
   end
@@ -292,7 +293,8 @@ module ipte_part_miss
   assign fillback_stale   = state == MISS_PICK && cur_fillback && |way_cached;
 
   // COMMIT
-  // The victim is reserved from the commit state on, so its state is taken from registers a cycle old
+  // The victim is reserved from the commit state on, so its state is taken from registers a cycle old.
+  // A victim modified after it was picked, while its earlier write is outstanding, waits for the response.
   logic victim_ready;
   logic victim_dirty;
   logic commit_now;
@@ -301,7 +303,8 @@ module ipte_part_miss
     if (!rst_n || clear) begin
       victim_ready <= 1'b0;
     end else begin
-      victim_ready <= state == MISS_COMMIT && !commit_now && !line_busy[victim_line];
+      victim_ready <= state == MISS_COMMIT && !commit_now && !line_busy[victim_line]
+                      && !(line_dirty[victim_line] && line_wpend[victim_line]);
     end
   end
 
@@ -322,10 +325,12 @@ module ipte_part_miss
   assign commit_write   = victim_dirty;
   assign commit_spill   = line_valid[victim_line] && line_pend[victim_line];
 
-  // A victim with a rescan pending spills with an unknown priority
+  // A victim whose summary is void, or not yet scanned, spills with an unknown priority. A scan may
+  // have started on it in the cycle that it was picked.
   always_comb begin
     commit_spill_prio = line_sum_prio[victim_line];
-    if (line_flag[victim_line] || line_urgent[victim_line]) begin
+    if (line_flag[victim_line] || line_urgent[victim_line] || line_scanning[victim_line]
+        || !line_sum_valid[victim_line]) begin
       commit_spill_state = 2'b01;
     end else if (!line_sum_hit[victim_line]) begin
       commit_spill_state = 2'b10;
