@@ -61,7 +61,7 @@ part-scan-chains: part-place-global
 	$(call flow_step,ipte_part,3_2_scan_chains,common/scan_chains.tcl,3_1_place_global.odb,SCAN_CHAINS)
 
 part-place-repair: part-scan-chains
-	$(call flow_step,ipte_part,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS)
+	$(call flow_step,ipte_part,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS MAX_WIRE_LENGTH)
 
 part-place: part-place-repair
 	$(call flow_step,ipte_part,3_4_place_detail,common/place_detail.tcl,3_3_place_repair.odb,PLACE_MAX_DISPLACEMENT)
@@ -126,7 +126,7 @@ top-scan-chains: top-place-global
 	$(call flow_step,ipte,3_2_scan_chains,common/scan_chains.tcl,3_1_place_global.odb,SCAN_CHAINS)
 
 top-place-repair: top-scan-chains
-	$(call flow_step,ipte,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS)
+	$(call flow_step,ipte,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS MAX_WIRE_LENGTH)
 
 top-place: top-place-repair
 	$(call flow_step,ipte,3_4_place_detail,common/place_detail.tcl,3_3_place_repair.odb,PLACE_MAX_DISPLACEMENT)

@@ -249,33 +249,31 @@ def wire_layers(wire):
             layers.add(decoder.getVia().getTopLayer().getName())
 
 
-def next_scan_flop(net, depth=0):
-    for iterm in net.getITerms():
-        if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH"):
-            return iterm.getInst()
-    if depth < 8:
-        for iterm in net.getITerms():
-            master = iterm.getInst().getMaster().getName()
-            if iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master):
-                output = iterm.getInst().getFirstOutput()
-                if output is not None and output.getNet() is not None:
-                    found = next_scan_flop(output.getNet(), depth + 1)
-                    if found is not None:
-                        return found
+def buffered_nets(net):
+    # The net and every net behind the buffers and inverters that repair put on it, nearest first
+    found = [net]
+    seen = {net.getId()}
+    for current in found:
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal() or not re.match(r"(BUF|INV|HB)", iterm.getInst().getMaster().getName()):
+                continue
+            output = iterm.getInst().getFirstOutput()
+            if output is not None and output.getNet() is not None and output.getNet().getId() not in seen:
+                seen.add(output.getNet().getId())
+                found.append(output.getNet())
+    return found
+
+
+def next_scan_flop(net):
+    for current in buffered_nets(net):
+        for iterm in current.getITerms():
+            if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH"):
+                return iterm.getInst()
     return None
 
 
-def reaches_port(net, port, depth=0):
-    if any(bterm.getName() == port for bterm in net.getBTerms()):
-        return True
-    if depth < 8:
-        for iterm in net.getITerms():
-            master = iterm.getInst().getMaster().getName()
-            if iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master):
-                output = iterm.getInst().getFirstOutput()
-                if output is not None and output.getNet() is not None and reaches_port(output.getNet(), port, depth + 1):
-                    return True
-    return False
+def reaches_port(net, port):
+    return any(bterm.getName() == port for current in buffered_nets(net) for bterm in current.getBTerms())
 
 
 def check_chains(findings, block, settings):

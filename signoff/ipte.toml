@@ -27,3 +27,14 @@ sdc = ["flow/ipte/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/ipte/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the partitions' chains pass through"
+
+[power]
+workload = "test=workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

@@ -12,7 +12,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
-repair_design
+# Long wires are cut into buffered pieces: the slew limits alone leave a wire across the top unbuffered.
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # SETUP REPAIR
 repair_timing -setup -repair_tns $::env(REPAIR_TNS)
