@@ -324,7 +324,7 @@ module ipte_tb;
     if (memory.loader_reads != CFG_WORDS) begin
       fail($sformatf("%s: %0d loader reads for one load, expected %0d", what, memory.loader_reads, CFG_WORDS));
     end
-    // summaries made earlier the end of the load may still stand in the pipeline for a few cycles
+    // summaries made before the end of the load may still stand in the pipeline for a few cycles
     cfg_mixed_until = cycle + 64;
   endtask
 
@@ -353,9 +353,16 @@ module ipte_tb;
   endtask
 
   // RESETS
+  // The pin falls at a random point of a cycle, but not within 50 ps of a clock edge
+  function automatic real off_edge(real period);
+    int point = $urandom_range(50, 849);
+    return period * (point < 450 ? point : point + 100) / 1000.0;
+  endfunction
+
   task automatic core_reset(int cycles);
-    #(core_period * $urandom_range(999) / 1000.0);
-    if (verbose) $display("cycle %0d, ring cycle %0d: core reset for %0d cycles", cycle, ring.ring_cycle, cycles);
+    @(posedge core_clk);
+    #(off_edge(core_period));
+    if (verbose) $display("cycle %0d, ring cycle %0d, %0.3f ns: core reset for %0d cycles", cycle, ring.ring_cycle, $realtime, cycles);
     core_rst_n = 1'b0;
     engine_enable = 1'b0;
     core_enable = '0;
@@ -366,8 +373,9 @@ module ipte_tb;
   endtask
 
   task automatic ring_reset(int cycles);
-    #(RING_PERIOD * $urandom_range(999) / 1000.0);
-    if (verbose) $display("cycle %0d, ring cycle %0d: ring reset for %0d ring cycles", cycle, ring.ring_cycle, cycles);
+    @(posedge ring_clk);
+    #(off_edge(RING_PERIOD));
+    if (verbose) $display("cycle %0d, ring cycle %0d, %0.3f ns: ring reset for %0d ring cycles", cycle, ring.ring_cycle, $realtime, cycles);
     ring_rst_n = 1'b0;
     #(RING_PERIOD * cycles);
     ring_rst_n = 1'b1;
@@ -493,7 +501,7 @@ module ipte_tb;
         break;
       end
     end while ((flushed & which) != which);
-    wait_quiet_body(8, 5000, what);
+    wait_quiet_body(100, 5000, what);
     for (int c = 0; c < NUM_CORES; c++) begin
       if (which[c]) begin
         void'(compare_memory(c, 1'b1));
@@ -619,6 +627,16 @@ module ipte_tb;
   // TESTS
   `include "ipte_tb_tests.svh"
 
+  // The expected offers depend on the lines a core has, so the cases must have been made for this package
+  function automatic void check_cases();
+    logic [7:0] made_for [1];
+    made_for[0] = '0;
+    $readmemh("tests/cases/lines_per_core.hex", made_for);
+    if (int'(made_for[0]) != LINES_PER_CORE) begin
+      fail($sformatf("tests/cases were generated for LINES_PER_CORE %0d, the package has %0d: run python3 tests/gen_cases.py", made_for[0], LINES_PER_CORE));
+    end
+  endfunction
+
   // RUN
   initial begin
     string test;
@@ -629,7 +647,7 @@ module ipte_tb;
     scan_en = 1'b0;
     scan_in = '0;
     errors = 0;
-    warnings = 0;
+    memory_active_at = 0;
     dropped = 0;
     messages = 0;
     accepts = 0;
@@ -639,6 +657,7 @@ module ipte_tb;
     cfg_mixed_until = 0;
     for (int c = 0; c < NUM_CORES; c++) quiet_from[c] = 0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    check_cases();
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     choose_bases(0);

@@ -22,14 +22,13 @@ module ipte_tb_cores
   int respond_percent;                 // RANDOM: chance to answer an offer in a given cycle
   int accept_percent;                  // RANDOM: share of answers that accept
   int noise_percent;                   // responses to no offer, and the reserved code
-  int patience;                        // PATIENT: cycles an offer must stand earlier it is checked and accepted
-  bit check_offers;
+  int patience;                        // PATIENT: cycles an offer must stand before it is checked and accepted
   bit settled;                         // set by the bench while no message is in flight and memory is idle
   int trace_core;                      // offers and responses of this core are printed
 
   // STATE
   offer_t seen [NUM_CORES];            // sampled at this edge
-  offer_t previous [NUM_CORES];        // sampled at the edge earlier: the offer a response now refers to
+  offer_t previous [NUM_CORES];        // sampled at the edge before
   int stretch [NUM_CORES];
   int stretch_start [NUM_CORES];
   int answered [NUM_CORES];
@@ -39,22 +38,18 @@ module ipte_tb_cores
   int blank_from [NUM_CORES];
   bit blank_done [NUM_CORES];
   string reported [NUM_CORES];
-  int offers_valid [NUM_CORES];        // cycles with a valid offer, for the tests
   int reset_edges;                     // edges sampled since the core reset pin fell
 
   // RECORDS
   accept_t accepted [$];
   int releases;
-  int ignored_responses;
 
   initial begin
     respond_percent = 30;
     accept_percent = 60;
     noise_percent = 0;
     patience = 200;
-    check_offers = 1'b1;
     releases = 0;
-    ignored_responses = 0;
     reset_edges = 0;
     settled = 1'b0;
     if (!$value$plusargs("trace_core=%d", trace_core)) trace_core = -1;
@@ -71,7 +66,6 @@ module ipte_tb_cores
       released_at[c] = LONG_AGO;
       blank_done[c] = 1'b1;
       reported[c] = "";
-      offers_valid[c] = 0;
     end
   end
 
@@ -108,7 +102,7 @@ module ipte_tb_cores
         return $urandom_range(99) < accept_percent ? RESP_ACCEPT : RESP_RELEASE;
       end
       PATIENT: begin
-        if (cycle - stretch_start[c] < patience || !settled) return RESP_NONE;
+        if (cycle - stretch_start[c] < patience || cycle - memory_active_at < 40 || !settled) return RESP_NONE;
         verdict = settled_verdict(c, offer, 1'b1);
         if (verdict != "") fail(verdict);
         return RESP_ACCEPT;
@@ -133,10 +127,9 @@ module ipte_tb_cores
 
       // offers stand until the fourth edge after the reset pin falls, and are seen one edge later
       if (offer[OFFER_W-1]) begin
-        offers_valid[c]++;
         if (reset_edges >= 5) begin
           fail($sformatf("core %0d offered %s during the core reset", c, offer_text(offer)));
-        end else if (check_offers && core_rst_n) begin
+        end else if (core_rst_n) begin
           automatic string verdict = offer_verdict(c, offer);
           if (verdict != "" && verdict != reported[c]) fail(verdict);
           reported[c] = verdict;
@@ -151,7 +144,6 @@ module ipte_tb_cores
           answer = decide(c);
         end else if (!offer[OFFER_W-1] && noise_percent > 0 && $urandom_range(99) < noise_percent) begin
           answer = 2'($urandom_range(2) + 1);
-          ignored_responses++;
         end
       end
       if (answer == RESP_ACCEPT && offer[OFFER_W-1]) begin

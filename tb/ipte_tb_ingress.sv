@@ -11,14 +11,13 @@ module ipte_tb_ingress
 
   // QUEUE OF MESSAGES TO SEND
   logic [31:0] words [$];
-  int gaps [$];                        // idle cycles earlier each message is presented
+  int gaps [$];                        // idle cycles before each message is presented
 
   // RECORDS
   int sent;
   int last_sent;
-  int sent_to [NUM_CORES];
-  int held_cycles;                     // cycles with a message presented and not taken
   logic [31:0] log_word [$];           // every message taken while logging, for the flush checks
+  int stalls [$];                      // cycles in which a presented message was not taken
   int trace_core;                      // messages of this core are printed
   bit logging;
 
@@ -30,12 +29,8 @@ module ipte_tb_ingress
     presenting = 1'b0;
     sent = 0;
     last_sent = 0;
-    held_cycles = 0;
     logging = 1'b0;
     if (!$value$plusargs("trace_core=%d", trace_core)) trace_core = -1;
-    for (int c = 0; c < NUM_CORES; c++) begin
-      sent_to[c] = 0;
-    end
   end
 
   function automatic void push(logic [31:0] word, int gap = 0);
@@ -45,14 +40,6 @@ module ipte_tb_ingress
 
   function automatic bit empty();
     return words.size() == 0 && !presenting;
-  endfunction
-
-  // Forget what is not presented yet
-  function automatic void flush_queue();
-    while (words.size() > (presenting ? 1 : 0)) begin
-      void'(words.pop_back());
-      void'(gaps.pop_back());
-    end
   endfunction
 
   always @(posedge core_clk) begin
@@ -68,13 +55,12 @@ module ipte_tb_ingress
       end
       model_message(msg_data);
       sent++;
-      sent_to[msg_data[29:24]]++;
       last_sent = cycle;
       presenting = 1'b0;
       void'(words.pop_front());
       void'(gaps.pop_front());
-    end else if (msg_valid) begin
-      held_cycles++;
+    end else if (msg_valid && core_rst_n && stalls.size() < 64) begin
+      stalls.push_back(cycle);
     end
   end
 

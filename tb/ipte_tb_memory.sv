@@ -59,7 +59,6 @@ module ipte_tb_memory
   int ready_percent;
   int read_error_permille;
   int write_error_permille;
-  bit hold_reads;
   int error_read_index;                // next fill of this table word is answered with error_resp
   int error_cfg_word;                  // next loader read of this word is answered with error_resp
   int error_write_index;               // next write of this table word is answered with error_resp
@@ -74,8 +73,6 @@ module ipte_tb_memory
   bit        b_busy;
   transfer_t r_now;
   transfer_t b_now;
-  logic [1:0] r_resp_now;
-  logic [1:0] b_resp_now;
 
   // RECORDS FOR THE TESTS
   int read_count;
@@ -83,11 +80,9 @@ module ipte_tb_memory
   int loader_reads;
   int loader_outstanding;
   bit loader_words [CFG_WORDS];
-  int last_activity;
   int fill_time [TABLE_WORDS];         // cycle in which the last fill of each word was answered
   int first_error_kind;                // 0 none, 1 read, 2 write
   logic [AXI_ID_W-1:0] first_error_id;
-  logic [1:0] first_error_resp;
   bit open_seen;                       // rready and bready seen high since the last reset
   bit trace;
 
@@ -107,7 +102,6 @@ module ipte_tb_memory
     ready_percent = 100;
     read_error_permille = 0;
     write_error_permille = 0;
-    hold_reads = 1'b0;
     error_read_index = -1;
     error_cfg_word = -1;
     error_write_index = -1;
@@ -115,11 +109,9 @@ module ipte_tb_memory
     trace = $test$plusargs("trace_axi");
     first_error_kind = 0;
     first_error_id = '0;
-    first_error_resp = '0;
     read_count = 0;
     write_count = 0;
     loader_reads = 0;
-    last_activity = 0;
     for (int i = 0; i < TABLE_WORDS; i++) begin
       fill_time[i] = LONG_AGO;
     end
@@ -183,11 +175,10 @@ module ipte_tb_memory
     return r_busy && r_now.address == address;
   endfunction
 
-  function automatic void record_error(int kind, logic [AXI_ID_W-1:0] id, logic [1:0] resp);
+  function automatic void record_error(int kind, logic [AXI_ID_W-1:0] id);
     if (first_error_kind == 0) begin
       first_error_kind = kind;
       first_error_id = id;
-      first_error_resp = resp;
     end
   endfunction
 
@@ -231,7 +222,8 @@ module ipte_tb_memory
     end
     reads.push_back(request);
     read_count++;
-    if (trace) $display("cycle %0d: read %h id %h, core %0d chunk %0d", cycle, axi_araddr, axi_arid, request.index / CHUNKS, request.index % CHUNKS);
+    if (trace && axi_arid[7]) $display("cycle %0d: read %h id %h, configuration word %0d", cycle, axi_araddr, axi_arid, request.index);
+    if (trace && !axi_arid[7]) $display("cycle %0d: read %h id %h, core %0d chunk %0d", cycle, axi_araddr, axi_arid, request.index / CHUNKS, request.index % CHUNKS);
   endfunction
 
   // WRITE REQUESTS
@@ -290,10 +282,9 @@ module ipte_tb_memory
   endfunction
 
   // RESPONSES
-  function automatic int pick(ref transfer_t list [$], input bit ordered_hold);
+  function automatic int pick(ref transfer_t list [$]);
     int ready [$];
     bit older;
-    if (ordered_hold) return -1;
     foreach (list[i]) begin
       if (list[i].due <= cycle) begin
         older = 1'b0;
@@ -308,7 +299,7 @@ module ipte_tb_memory
   endfunction
 
   function automatic void present_read();
-    int chosen = pick(reads, hold_reads);
+    int chosen = pick(reads);
     logic [1:0] resp = AXI_OKAY;
     if (chosen < 0) return;
     r_now = reads[chosen];
@@ -329,12 +320,14 @@ module ipte_tb_memory
       if (r_now.index >= 0) begin
         fill_time[r_now.index] = cycle;
         if (resp != AXI_OKAY) fill_failed(r_now.index);
+        else diverged[r_now.index / CHUNKS][r_now.index % CHUNKS] = '0;
       end
     end
     if (resp != AXI_OKAY) begin
       axi_rdata = {8{$urandom()}};
-      record_error(1, r_now.id, resp);
+      record_error(1, r_now.id);
     end
+    if (trace && !r_now.id[7]) $display("cycle %0d: read data id %h, core %0d chunk %0d, resp %0d", cycle, r_now.id, r_now.index / CHUNKS, r_now.index % CHUNKS, resp);
     axi_rid = r_now.id;
     axi_rresp = resp;
     axi_rlast = 1'b1;
@@ -343,7 +336,7 @@ module ipte_tb_memory
   endfunction
 
   function automatic void present_write_response();
-    int chosen = pick(writes, 1'b0);
+    int chosen = pick(writes);
     logic [1:0] resp = AXI_OKAY;
     if (chosen < 0) return;
     b_now = writes[chosen];
@@ -353,11 +346,13 @@ module ipte_tb_memory
         resp = error_resp;
         error_write_index = -1;
         write_failed(b_now.index, b_now.data);
-        record_error(2, b_now.id, resp);
+        record_error(2, b_now.id);
       end else begin
         table_mem[b_now.index] = b_now.data;
+        diverged[b_now.index / CHUNKS][b_now.index % CHUNKS] = '0;
       end
     end
+    if (trace) $display("cycle %0d: write response id %h, core %0d chunk %0d, resp %0d", cycle, b_now.id, b_now.index / CHUNKS, b_now.index % CHUNKS, resp);
     axi_bid = b_now.id;
     axi_bresp = resp;
     axi_bvalid = 1'b1;
@@ -394,15 +389,15 @@ module ipte_tb_memory
       if (axi_awvalid && axi_awready) take_write_address();
       if (axi_wvalid && axi_wready) take_write_data();
       pair_writes();
+      if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rvalid || axi_bvalid) begin
+        memory_active_at = cycle;
+      end
       if (axi_rvalid && axi_rready) begin
         r_busy = 1'b0;
         if (r_now.id[7]) loader_outstanding--;
       end
       if (axi_bvalid && axi_bready) begin
         b_busy = 1'b0;
-      end
-      if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rvalid || axi_bvalid) begin
-        last_activity = cycle;
       end
     end
   end

@@ -17,7 +17,7 @@ package ipte_tb_pkg;
   // RUN STATE
   int cycle;
   int errors;
-  int warnings;
+  int memory_active_at;                  // last cycle with an AXI request or response
 
   function automatic void fail(string text);
     errors++;
@@ -57,6 +57,7 @@ package ipte_tb_pkg;
   beat_t unsure [NUM_CORES][CHUNKS];
   beat_t taken [NUM_CORES][CHUNKS];       // accepted since the last set
   beat_t fresh [NUM_CORES][CHUNKS];       // the last set found the ID clear
+  beat_t diverged [NUM_CORES][CHUNKS];    // after a failed fill or write, memory may differ from the cached line here
   int last_set [NUM_CORES][IDS];
   int last_clear [NUM_CORES][IDS];
   int last_accept [NUM_CORES][IDS];
@@ -69,15 +70,10 @@ package ipte_tb_pkg;
   bit best_valid [NUM_CORES];
   int best_id [NUM_CORES];
   int best_priority [NUM_CORES];
-  int unsure_count [NUM_CORES];
   int chunks_pending [NUM_CORES];
 
   function automatic bit is_pending(int core, int id);
     return pend[core][id / CHUNK_BITS][id % CHUNK_BITS];
-  endfunction
-
-  function automatic bit is_unsure(int core, int id);
-    return unsure[core][id / CHUNK_BITS][id % CHUNK_BITS];
   endfunction
 
   // REGISTERS AS WRITTEN
@@ -215,6 +211,7 @@ package ipte_tb_pkg;
           unsure[c][k] = '0;
           taken[c][k] = '0;
           fresh[c][k] = '0;
+          diverged[c][k] = '0;
         end
         for (int id = 0; id < IDS; id++) begin
           last_set[c][id] = LONG_AGO;
@@ -286,6 +283,7 @@ package ipte_tb_pkg;
       int core = index / CHUNKS;
       int k = index % CHUNKS;
       unsure[core][k] |= table_mem[index] & pend[core][k];
+      diverged[core][k] |= table_mem[index];
       stale[core] = 1'b1;
     endfunction
 
@@ -294,6 +292,7 @@ package ipte_tb_pkg;
       int core = index / CHUNKS;
       int k = index % CHUNKS;
       unsure[core][k] |= table_mem[index] ^ data;
+      diverged[core][k] |= table_mem[index] ^ data;
       stale[core] = 1'b1;
     endfunction
 
@@ -320,13 +319,11 @@ package ipte_tb_pkg;
       best_valid[core] = 1'b0;
       best_id[core] = 0;
       best_priority[core] = 64;
-      unsure_count[core] = 0;
       chunks_pending[core] = 0;
       for (int k = 0; k < CHUNKS; k++) begin
         if ((pend[core][k] | unsure[core][k]) != '0) begin
           chunks_pending[core]++;
         end
-        unsure_count[core] += $countones(unsure[core][k]);
         candidates = pend[core][k] & ~unsure[core][k] & enable_mask[k];
         if (candidates != '0) begin
           for (int b = 0; b < CHUNK_BITS; b++) begin
@@ -451,7 +448,7 @@ package ipte_tb_pkg;
       beat_t wrong;
       int count = 0;
       for (int k = 0; k < CHUNKS; k++) begin
-        wrong = (table_mem[core * CHUNKS + k] ^ pend[core][k]) & ~unsure[core][k];
+        wrong = (table_mem[core * CHUNKS + k] ^ pend[core][k]) & ~unsure[core][k] & ~diverged[core][k];
         if (wrong != '0) begin
           for (int b = 0; b < CHUNK_BITS; b++) begin
             if (wrong[b]) begin
@@ -472,7 +469,7 @@ package ipte_tb_pkg;
     static function void adopt_memory(int core);
       for (int k = 0; k < CHUNKS; k++) begin
         pend[core][k] = (pend[core][k] & ~unsure[core][k]) | (table_mem[core * CHUNKS + k] & unsure[core][k]);
-        unsure[core][k] = '0;
+        unsure[core][k] = diverged[core][k];
       end
       stale[core] = 1'b1;
     endfunction

@@ -32,9 +32,7 @@ module ipte_tb_ring
   logic [63:0] answers [$];                  // responses and errors for own requests, in arrival order
   logic [5:0] next_tag;
   int sent_cycle;
-  int taken_cycle;
   int answer_cycle;
-  int ring_errors_seen;
   bit verbose;
 
   initial begin
@@ -47,9 +45,10 @@ module ipte_tb_ring
     last_valid = 1'b0;
     open_valid = 1'b0;
     next_tag = '0;
+    sent_cycle = 0;
+    answer_cycle = 0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
-    ring_errors_seen = 0;
     verbose = $test$plusargs("verbose");
   end
 
@@ -71,7 +70,7 @@ module ipte_tb_ring
     return flit(kind, node, 6'd32 + 6'($urandom_range(31)), 16'($urandom()), $urandom());
   endfunction
 
-  // SAMPLING: each output slot follows the input slot of the edge earlier
+  // SAMPLING: each output slot follows the input slot of the edge before
   always @(posedge ring_clk) begin
     ring_cycle++;
     if (!ring_rst_n) begin
@@ -108,7 +107,6 @@ module ipte_tb_ring
           if (ring_out_data[63:60] == FLIT_ERROR && ring_out_data[53:48] == last_flit[53:48] && ring_out_data[59:54] == NODE) begin
             answers.push_back(ring_out_data);
             answer_cycle = ring_cycle;
-            ring_errors_seen++;
           end else begin
             fail($sformatf("ring request %h: its slot carries %h, expected empty or an error flit", last_flit, ring_out_data));
           end
@@ -116,7 +114,6 @@ module ipte_tb_ring
           if (open_valid) fail($sformatf("ring request %h taken while request %h is open", last_flit, open_flit));
           open_flit = last_flit;
           open_valid = 1'b1;
-          taken_cycle = ring_cycle;
         end
       end
       SLOT_EMPTY: begin
@@ -133,7 +130,6 @@ module ipte_tb_ring
         end else if (last_valid && is_request_for_node(last_flit)) begin
           open_flit = last_flit;
           open_valid = 1'b1;
-          taken_cycle = ring_cycle;
         end
       end
     endcase

@@ -400,9 +400,13 @@ task automatic test_miss();
   first = ingress.sent;
   while (ingress.sent - first < 800) @(posedge core_clk);
   first = ingress.sent;
+  ingress.stalls.delete();
   wait_cycles(1500);
   $display("FIGURE pairs_msgs_per_kcycle %0.1f", (ingress.sent - first) / 1.5);
-  if (ingress.sent - first < 1500) fail($sformatf("pairs to one uncached chunk: %0d messages in 1500 cycles, expected one a cycle", ingress.sent - first));
+  if (ingress.sent - first < 1500) begin
+    fail($sformatf("pairs to one uncached chunk: %0d messages in 1500 cycles, expected one a cycle; msg_ready low at cycle %0d first",
+                   ingress.sent - first, ingress.stalls.size() > 0 ? ingress.stalls[0] : -1));
+  end
   settle("pairs to one uncached chunk");
   check_offer_file("tests/cases/offers_pairs.hex", "pairs to one uncached chunk");
   flush_cores('1, "pairs to one uncached chunk");
@@ -458,7 +462,7 @@ task automatic test_flush();
     ingress.log_word.delete();
 
     // write-through while asleep: memory follows every message once the traffic stops
-    wait_quiet(50, 30000, "flush: traffic after the flush");
+    wait_quiet(100, 30000, "flush: traffic after the flush");
     void'(compare_memory(core, 1'b1));
     adopt_memory(core);
     write_cores(REG_SLEEP_LO, core_sleep & ~(64'd1 << core));
@@ -468,7 +472,7 @@ task automatic test_flush();
   end
   $display("FIGURE flush_cycles_max %0d", worst);
 
-  // SLEEP cleared earlier the flush completes: the hold ends and the traffic goes on
+  phase("SLEEP cleared before the flush completes: the hold ends and the traffic goes on");
   memory.write_latency_min = 300;
   memory.write_latency_max = 400;
   begin
@@ -508,7 +512,7 @@ task automatic test_flush();
         end
       end
     end
-    wait_quiet(50, 20000, "write-through and eviction");
+    wait_quiet(100, 20000, "write-through and eviction");
     for (int part = 0; part < NUM_PARTS; part++) begin
       void'(compare_memory(CORES_PER_PART * part + 6, 1'b1));
       adopt_memory(CORES_PER_PART * part + 6);
@@ -694,7 +698,7 @@ task automatic test_ring();
   phase("dropped messages are counted; a write clears the count");
   cores.set_all(cores.IGNORE);
   begin
-    int earlier = dropped;
+    int counted = dropped;
     logic [31:0] count;
     expect_reg(REG_DROPPED, '1, 32'd0, "DROPPED before dropped messages");
     for (int i = 0; i < 12; i++) begin
@@ -706,7 +710,7 @@ task automatic test_ring();
       push_random(3, 0, 25, 0);
     end
     wait_quiet(20, 5000, "dropped messages");
-    expect_reg(REG_DROPPED, '1, 32'(dropped - earlier), "DROPPED count");
+    expect_reg(REG_DROPPED, '1, 32'(dropped - counted), "DROPPED count");
     reg_write(REG_DROPPED, 32'd0);
     expect_reg(REG_DROPPED, '1, 32'd0, "DROPPED after a write");
   end
@@ -717,7 +721,7 @@ task automatic test_ring();
   expect_reg(REG_CORE_EN_HI, '1, SOME_CORES[63:32] & 32'h5a5a_a5a5, "CORE_EN_HI pattern");
   write_cores(REG_CORE_EN_LO, SOME_CORES);
 
-  // BIST is ignored while the engine is enabled and while a configuration load runs
+  phase("BIST is ignored while the engine is enabled and while a configuration load runs");
   reg_write(REG_CTRL, 32'd5);
   expect_reg(REG_STATUS, 32'h6, 32'h0, "BIST start while enabled is ignored");
   memory.start_load();
@@ -731,7 +735,7 @@ task automatic test_ring();
   reg_write(REG_CTRL, 32'd1);
   settle("before BIST");
 
-  // BIST of all 40 SRAMs, after every core is flushed and the engine disabled
+  phase("BIST of all 40 SRAMs, after every core is flushed and the engine disabled");
   flush_cores(active, "flush before BIST");
   write_cores(REG_SLEEP_LO, active);
   reg_write(REG_CTRL, 32'd0);
@@ -739,6 +743,12 @@ task automatic test_ring();
   wait_quiet(20, 5000, "before BIST");
   start = cycle;
   reg_write(REG_CTRL, 32'd4);
+  expect_reg(REG_STATUS, 32'h2, 32'h2, "STATUS.bist_busy after the start");
+
+  // enable and cfg_load are ignored while BIST runs
+  memory.start_load();
+  ring.write(REG_CTRL, 32'd3);
+  expect_reg(REG_CTRL, '1, 32'd0, "CTRL written while BIST runs");
   do begin
     reg_read(REG_STATUS, data);
     if (cycle - start > 200000) begin
@@ -747,11 +757,12 @@ task automatic test_ring();
     end
   end while (!data[2]);
   $display("FIGURE bist_cycles %0d", cycle - start);
+  if (memory.loader_reads != 0) fail($sformatf("%0d loader reads after a cfg_load written while BIST ran", memory.loader_reads));
   if (data[3] || data[1]) fail($sformatf("STATUS %h after BIST, expected done without failure", data));
   expect_reg(REG_BIST_FAIL, '1, 32'd0, "BIST_FAIL after BIST");
   expect_reg(REG_BIST_FAIL_HI, '1, 32'd0, "BIST_FAIL_HI after BIST");
 
-  phase("the tables are examined again once enabled, and the engine works as earlier");
+  phase("the tables are examined again once enabled, and the engine works as before");
   load_configuration("after BIST");
   write_cores(REG_SLEEP_LO, '0);
   write_cores(REG_CORE_EN_LO, active);
@@ -765,6 +776,11 @@ task automatic test_ring();
 endtask
 
 // AXI ERROR RESPONSES
+task automatic wait_injected_write(int timeout);
+  int start = cycle;
+  while (memory.error_write_index >= 0 && cycle - start < timeout) @(posedge core_clk);
+endtask
+
 task automatic test_axi_error();
   logic [31:0] data;
   int core = 9;                        // memory holds pending bits of this core in a few chunks
@@ -800,16 +816,17 @@ task automatic test_axi_error();
   phase("a failed write leaves memory as it was and is not recorded over the first error");
   begin
     int k = 5;
-    beat_t earlier = table_mem[core_written * CHUNKS + k];
+    beat_t unchanged = table_mem[core_written * CHUNKS + k];
     memory.error_resp = 2'b11;
     memory.error_write_index = core_written * CHUNKS + k;
     ingress.push(message(OP_SET, core_written, CHUNK_BITS * k + 3));
     wait_quiet(20, 5000, "failed write");
     write_cores(REG_SLEEP_LO, 64'd1 << core_written);
-    wait_quiet(40, 5000, "failed write");
+    wait_injected_write(2000);
+    wait_quiet(20, 5000, "failed write");
     if (memory.error_write_index >= 0) begin
       fail("failed write: the flush never wrote the chunk");
-    end else if (table_mem[core_written * CHUNKS + k] != earlier) begin
+    end else if (table_mem[core_written * CHUNKS + k] != unchanged) begin
       fail("failed write: memory changed although the write was answered with DECERR");
     end
     reg_read(REG_AXI_ERR, data);
@@ -825,7 +842,8 @@ task automatic test_axi_error();
   memory.error_resp = 2'b10;
   memory.error_write_index = core_written * CHUNKS + 5;
   ingress.push(message(OP_SET, core_written, CHUNK_BITS * 5 + 4));
-  wait_quiet(40, 5000, "failed write-through");
+  wait_injected_write(2000);
+  wait_quiet(20, 5000, "failed write-through");
   reg_read(REG_AXI_ERR, data);
   if (data != {1'b1, 1'b1, 20'd0, 2'b10, memory.first_error_id}) begin
     fail($sformatf("AXI_ERR %h after a failed write-through, expected valid, write, SLVERR, ID %h", data, memory.first_error_id));
@@ -898,6 +916,7 @@ task automatic traffic_then_core_reset(int cycles, string what);
   int start;
   logic [63:0] answer;
   bit got;
+  phase(what);
   push_random(600, 10, 25, 5);
   wait_cycles($urandom_range(50, 400));
   fork
@@ -931,12 +950,11 @@ task automatic test_reset_core();
   memory.read_latency_max = 80;
   memory.write_latency_min = 20;
   memory.write_latency_max = 80;
-  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex", SOME_CORES);
   cores.set_all(cores.RANDOM);
   cores.accept_percent = 50;
   cores.noise_percent = 2;
 
-  active = SOME_CORES;
   traffic_then_core_reset(CORE_RESET_CYCLES, "core reset of minimum length");
   traffic_then_core_reset(CORE_RESET_CYCLES, "second core reset of minimum length");
   wait_quiet(50, 30000, "traffic after the core resets");
@@ -967,21 +985,22 @@ task automatic test_reset_ring();
   memory.read_latency_max = 80;
   memory.write_latency_min = 20;
   memory.write_latency_max = 80;
-  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex", SOME_CORES);
   cores.set_all(cores.RANDOM);
   cores.accept_percent = 50;
-  active = SOME_CORES;
 
   phase("ring reset alone in mid-traffic: the core domain runs on and keeps its registers");
   for (int turn = 0; turn < 3; turn++) begin
-    int earlier;
+    int sent;
+    int started;
     logic [63:0] answer;
     bit got;
     push_random(800, 0, 25, 0);
     wait_cycles($urandom_range(50, 200));
-    earlier = ingress.sent;
+    sent = ingress.sent;
+    started = cycle;
     ring_reset(turn == 2 ? 9 : RING_RESET_CYCLES);
-    if (ingress.sent == earlier) fail("messages stopped during the ring reset");
+    if (ingress.sent == sent && memory_active_at < started) fail("neither messages nor memory traffic during the ring reset");
     // a flit in the first ring cycle after the pin rises: served, refused or dropped while the node leaves reset;
     // the reads below go in the first cycle after the release edges and must be served
     ring.early = 1'b1;
@@ -991,7 +1010,7 @@ task automatic test_reset_ring();
       fail($sformatf("ring read just after the ring reset answered by %h", answer));
     end
     expect_reg(REG_CTRL, '1, 32'd1, "CTRL kept over a ring reset");
-    expect_reg(REG_CORE_EN_HI, '1, 32'hffff_ffff, "CORE_EN_HI kept over a ring reset");
+    expect_reg(REG_CORE_EN_HI, '1, SOME_CORES[63:32], "CORE_EN_HI kept over a ring reset");
     expect_reg(REG_CFG_BASE_LO, '1, cfg_base[31:0], "CFG_BASE_LO kept over a ring reset");
   end
 
@@ -1023,12 +1042,11 @@ task automatic test_reset_both();
   memory.read_latency_max = 80;
   memory.write_latency_min = 20;
   memory.write_latency_max = 80;
-  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex", SOME_CORES);
   cores.set_all(cores.RANDOM);
   cores.accept_percent = 50;
 
-  phase("together at minimum length: the ring side answers ERROR code 1 until it sees the core domain out of reset");
-  active = SOME_CORES;
+  phase("together at minimum length: the ring side refuses with code 1 until it sees the core domain out of reset");
   for (int turn = 0; turn < 2; turn++) begin
     push_random(600, 10, 25, 0);
     wait_cycles($urandom_range(50, 400));

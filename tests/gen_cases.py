@@ -177,6 +177,7 @@ def pairs_trace(main, start):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
+    model.write_words(CASES / "lines_per_core.hex", [model.LINES_PER_CORE], 2, BY)
     main_config, _, virus = configurations()
     virus_image(virus)
     start = preload_image(main_config)
