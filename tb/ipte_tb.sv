@@ -273,9 +273,9 @@ module ipte_tb;
   // MEMORY LAYOUT AND SET-UP
   localparam logic [NUM_CORES-1:0] SOME_CORES = 64'h8421_1248_8421_1248;   // two cores a partition
   logic [NUM_CORES-1:0] active;                                          // cores with a table in memory
-  function automatic void choose_bases(int shift);
+  function automatic void choose_bases();
     for (int c = 0; c < NUM_CORES; c++) begin
-      core_base[c] = {(c % 8 == 5) ? 8'h2a : 8'h00, 32'h4000_0000 + 32'((c * 37 + shift) % 64) * 32'h400};
+      core_base[c] = {(c % 8 == 5) ? 8'h2a : 8'h00, 32'h4000_0000 + 32'((c * 37) % 64) * 32'h400};
     end
     cfg_base = 40'h7f_1234_6000;
   endfunction
@@ -660,7 +660,7 @@ module ipte_tb;
     check_cases();
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    choose_bases(0);
+    choose_bases();
     active = '0;
     choose_working_sets();
     for (int i = 0; i < TABLE_WORDS; i++) table_mem[i] = '0;
