@@ -116,11 +116,17 @@ module ipte_part_writeback
     end
   end
 
+  // Written slot by slot with constant slices: a variable part-select write reads back from Yosys
+  // as a shift with a negative offset, which Verilator evaluates wrongly.
   always_ff @(posedge clk) begin
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      if (alloc && slot_index == SLOT_W'(s)) begin
+        wslot_core[s*LCORE_W +: LCORE_W]  <= alloc_core;
+        wslot_chunk[s*CHUNK_W +: CHUNK_W] <= alloc_chunk;
+      end
+    end
     if (alloc) begin
-      wslot_core[slot_index*LCORE_W +: LCORE_W]  <= alloc_core;
-      wslot_chunk[slot_index*CHUNK_W +: CHUNK_W] <= alloc_chunk;
-      slot_line[slot_index]                      <= alloc_line;
+      slot_line[slot_index] <= alloc_line;
     end
   end
 
