@@ -95,12 +95,18 @@ module ipte
   logic                                 write_err_valid;
   logic [AXI_ID_W-1:0]                  write_err_id;
   logic [1:0]                           write_err_resp;
+  logic                                 read_idle;
+  logic                                 write_idle;
+  logic                                 bist_allowed;
 
   // MESSAGES
   logic [NUM_PARTS-1:0]                 dispatch_valid;
   logic [PMSG_W-1:0]                    dispatch_data;
   logic [NUM_PARTS-1:0]                 msg_credit;
   logic [NUM_CORES-1:0]                 hold;
+  logic [NUM_CORES-1:0]                 sleep_rise;
+  logic [NUM_CORES-1:0]                 early_waiting;
+  logic                                 early_leave;
 
   // READS AND FILLS
   logic [NUM_PARTS-1:0]                 rd_valid;
@@ -203,6 +209,9 @@ module ipte
     .msg_ready       (msg_ready),
     .msg_data        (msg_data),
     .hold            (hold),
+    .sleep_rise      (sleep_rise),
+    .early_waiting   (early_waiting),
+    .early_leave     (early_leave),
     .part_msg_valid  (dispatch_valid),
     .part_msg_data   (dispatch_data),
     .part_msg_credit (msg_credit),
@@ -253,7 +262,8 @@ module ipte
     .fill_cfg_addr  (fill_cfg_addr),
     .err_valid      (read_err_valid),
     .err_id         (read_err_id),
-    .err_resp       (read_err_resp)
+    .err_resp       (read_err_resp),
+    .idle           (read_idle)
   );
 
   ipte_axi_write u_axi_write (
@@ -282,7 +292,8 @@ module ipte
     .wb_resp_slot  (wb_resp_slot),
     .err_valid     (write_err_valid),
     .err_id        (write_err_id),
-    .err_resp      (write_err_resp)
+    .err_resp      (write_err_resp),
+    .idle          (write_idle)
   );
 
   // CONFIGURATION LOADER
@@ -301,13 +312,16 @@ module ipte
 
   // FLUSH SEQUENCER
   ipte_flush u_flush (
-    .clk        (core_clk),
-    .rst_n      (top_rst_n),
-    .sleep      (sleep),
-    .part_clean (flush_clean),
-    .flush_wt   (flush_wt),
-    .hold       (hold),
-    .flushed    (flushed)
+    .clk           (core_clk),
+    .rst_n         (top_rst_n),
+    .sleep         (sleep),
+    .part_clean    (flush_clean),
+    .early_waiting (early_waiting),
+    .early_leave   (early_leave),
+    .sleep_rise    (sleep_rise),
+    .flush_wt      (flush_wt),
+    .hold          (hold),
+    .flushed       (flushed)
   );
 
   // BIST SEQUENCER
@@ -325,6 +339,8 @@ module ipte
   );
 
   // REGISTER FILE
+  assign bist_allowed = read_idle && write_idle && (rd_valid == '0) && (wb_valid == '0);
+
   ipte_regfile u_regfile (
     .clk              (core_clk),
     .rst_n            (top_rst_n),
@@ -346,6 +362,7 @@ module ipte
     .core_base        (core_base),
     .cfg_busy         (cfg_busy),
     .bist_busy        (bist_running),
+    .bist_allowed     (bist_allowed),
     .bist_done        (bist_finished),
     .bist_fail        (bist_result),
     .flushed          (flushed),

@@ -47,11 +47,14 @@ module ipte_axi_read
   // ERROR REPORT
   output logic                              err_valid,
   output logic [AXI_ID_W-1:0]               err_id,
-  output logic [1:0]                        err_resp
+  output logic [1:0]                        err_resp,
+
+  output logic                              idle               // no read outstanding or on its way
 );
 
-  localparam int HEADER_W = LCORE_W + CHUNK_W + SLOT_W;
-  localparam int LOADER   = NUM_PARTS;
+  localparam int HEADER_W      = LCORE_W + CHUNK_W + SLOT_W;
+  localparam int LOADER        = NUM_PARTS;
+  localparam int OUTSTANDING_W = $clog2(NUM_PARTS * FILL_SLOTS + FILL_SLOTS + 1);
 
   logic [NUM_PARTS*HEADER_W-1:0] header;
   logic [NUM_PARTS-1:0]          ready_late;
@@ -88,6 +91,8 @@ module ipte_axi_read
   logic                          beat;
   logic                          beat_error;
   logic                          fill_clk;
+  logic                          address_taken;
+  logic [OUTSTANDING_W-1:0]      outstanding;
 
   // REQUEST ARBITRATION
   // A partition sees rd_ready through its input register, so its old request stays at the pins for one
@@ -229,6 +234,23 @@ module ipte_axi_read
   );
 
   assign axi_arvalid = address_valid && port_open;
+
+  // OUTSTANDING READS
+  assign address_taken = axi_arvalid && axi_arready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      idle        <= 1'b0;
+    end else begin
+      if (address_taken && !beat) begin
+        outstanding <= outstanding + 1'b1;
+      end else if (beat && !address_taken) begin
+        outstanding <= outstanding - 1'b1;
+      end
+      idle <= (outstanding == '0) && !select_valid && !issue_valid && !address_valid;
+    end
+  end
 
   // FILL BUS
   // Read data go straight from the port into the bus register; an error response delivers zeros.

@@ -41,13 +41,16 @@ module ipte_axi_write
   // ERROR REPORT
   output logic                              err_valid,
   output logic [AXI_ID_W-1:0]               err_id,
-  output logic [1:0]                        err_resp
+  output logic [1:0]                        err_resp,
+
+  output logic                              idle               // no write outstanding or on its way
 );
 
-  localparam int HEADER_W = LCORE_W + CHUNK_W + SLOT_W;
-  localparam int ENTRY_W  = HEADER_W + DATA_W;
-  localparam int HALF     = NUM_PARTS / 2;
-  localparam int COLUMNS  = NUM_PARTS / 2;
+  localparam int HEADER_W      = LCORE_W + CHUNK_W + SLOT_W;
+  localparam int ENTRY_W       = HEADER_W + DATA_W;
+  localparam int HALF          = NUM_PARTS / 2;
+  localparam int COLUMNS       = NUM_PARTS / 2;
+  localparam int OUTSTANDING_W = $clog2(NUM_PARTS * WRITE_SLOTS + 1);
 
   logic [NUM_PARTS*ENTRY_W-1:0] entry;
   logic [NUM_PARTS-1:0]         ready_late;
@@ -86,6 +89,8 @@ module ipte_axi_write
   logic                         address_valid;
   logic                         data_valid;
   logic                         beat;
+  logic                         address_taken;
+  logic [OUTSTANDING_W-1:0]     outstanding;
 
   // WRITEBACK ARBITRATION
   // As on the read side, a partition is masked until its pins can show the effect of wb_ready.
@@ -261,6 +266,23 @@ module ipte_axi_write
 
   // WRITE RESPONSES
   assign beat = axi_bvalid && port_open;
+
+  // OUTSTANDING WRITES
+  assign address_taken = axi_awvalid && axi_awready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      idle        <= 1'b0;
+    end else begin
+      if (address_taken && !beat) begin
+        outstanding <= outstanding + 1'b1;
+      end else if (beat && !address_taken) begin
+        outstanding <= outstanding - 1'b1;
+      end
+      idle <= (outstanding == '0) && !select_valid && !issue_valid && !address_valid && !data_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -15,6 +15,9 @@ module ipte_ingress
 
   // FLUSH HOLD
   input  logic [NUM_CORES-1:0]      hold,
+  input  logic [NUM_CORES-1:0]      sleep_rise,       // SLEEP 0->1 in this cycle
+  output logic [NUM_CORES-1:0]      early_waiting,    // a message taken before the rise is still here
+  output logic                      early_leave,
 
   // PARTITIONS
   output logic [NUM_PARTS-1:0]      part_msg_valid,
@@ -41,6 +44,11 @@ module ipte_ingress
   logic [NUM_PARTS-1:0]  credit_return;
   logic [CREDIT_W-1:0]   credit [NUM_PARTS];
   logic [NUM_PARTS-1:0]  credit_available;
+  logic                  take;
+  logic                  spare_valid;
+  logic [CORE_W-1:0]     spare_core;
+  logic                  main_early;
+  logic                  spare_early;
 
   // SKID AND INGRESS REGISTER
   assign accept_open = enable && port_open;
@@ -66,9 +74,48 @@ module ipte_ingress
   assign part      = core[CORE_W-1:LCORE_W];
   assign malformed = op[1] || (head[23:13] != '0);
   assign credit_ok = credit_available[part];
-  assign held      = hold[core];
+  assign held      = hold[core] && !main_early;
   assign fire      = head_valid && !malformed && credit_ok && !held;
   assign head_pop  = head_valid && (malformed || (credit_ok && !held));
+
+  // MESSAGES TAKEN BEFORE A FLUSH
+  // A message already in the skid when its core's SLEEP rises is marked early. It passes the hold, and the
+  // flush waits for it, so only messages taken after the rise are held. The marks follow the skid's moves.
+  assign take        = msg_valid && accept_open && skid_ready;
+  assign spare_valid = !skid_ready;
+
+  always_ff @(posedge clk) begin
+    if (take && head_valid && !head_pop) begin
+      spare_core <= msg_data[29:24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_early  <= 1'b0;
+      spare_early <= 1'b0;
+    end else begin
+      if (head_pop && spare_valid) begin
+        main_early <= spare_early || sleep_rise[spare_core];
+      end else if (head_pop || !head_valid) begin
+        main_early <= 1'b0;
+      end else begin
+        main_early <= main_early || sleep_rise[core];
+      end
+      if (take) begin
+        spare_early <= 1'b0;
+      end else begin
+        spare_early <= spare_valid && !head_pop && (spare_early || sleep_rise[spare_core]);
+      end
+    end
+  end
+
+  for (genvar c = 0; c < NUM_CORES; c++) begin : g_early
+    assign early_waiting[c] = (head_valid && main_early && (core == CORE_W'(c)))
+                           || (spare_valid && spare_early && (spare_core == CORE_W'(c)));
+  end
+
+  assign early_leave = head_pop && main_early;
 
   // DISPATCH REGISTER
   always_ff @(posedge clk) begin

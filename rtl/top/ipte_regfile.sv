@@ -28,6 +28,7 @@ module ipte_regfile
   // STATUS
   input  logic                        cfg_busy,
   input  logic                        bist_busy,
+  input  logic                        bist_allowed,       // memory idle, no fill or writeback request
   input  logic                        bist_done,
   input  logic [NUM_PARTS*5-1:0]      bist_fail,
   input  logic [NUM_CORES-1:0]        flushed,
@@ -215,8 +216,8 @@ module ipte_regfile
   end
 
   // CONTROL REGISTER
-  // BIST starts only from a disabled engine that stays disabled, and neither it nor a configuration
-  // load starts while the other runs.
+  // BIST starts only from a disabled engine that stays disabled and from an idle memory port, and neither
+  // BIST nor a configuration load starts while the other runs. While BIST runs, enable is not written either.
   assign write_ctrl     = do_write && (address == REG_CTRL);
   assign write_cfg_low  = do_write && (address == REG_CFG_BASE_LO);
   assign write_cfg_high = do_write && (address == REG_CFG_BASE_HI);
@@ -230,11 +231,11 @@ module ipte_regfile
       bist_start <= 1'b0;
       cfg_base   <= '0;
     end else begin
-      if (write_ctrl) begin
+      if (write_ctrl && !bist_busy) begin
         enable <= wdata[0];
       end
       cfg_start  <= write_ctrl && wdata[1] && !cfg_busy && !bist_busy;
-      bist_start <= write_ctrl && wdata[2] && !wdata[0] && !enable && !cfg_busy && !bist_busy;
+      bist_start <= write_ctrl && wdata[2] && !wdata[0] && !enable && !cfg_busy && !bist_busy && bist_allowed;
       if (write_cfg_low) begin
         cfg_base[18:0] <= wdata[31:13];
       end
