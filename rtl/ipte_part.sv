@@ -127,6 +127,8 @@ module ipte_part
   logic [CORES_PER_PART-1:0]         hold;
   logic [CORES_PER_PART-1:0]         offer_valid;
   logic [CORES_PER_PART*CHUNK_W-1:0] offer_chunk;
+  logic                              commit_valid;   // line allocated, the cycle after the commit
+  logic [LCORE_W-1:0]                commit_core;
 
   logic                  bist_active;
   logic                  bist_clear;
@@ -366,8 +368,12 @@ module ipte_part
   logic [BIT_W-1:0]   c4_bit;
   logic               c4_byte;
   logic               c4_zero;
+  logic               fill_done;     // the cycle after the fill write
+  logic [LINE_W-1:0]  fill_done_line;
+  logic               fill_done_zero;
   logic [DATA_W-1:0]  write_data;
-  logic               write_zero;
+  logic               rmw_zero;
+  logic               fill_zero;
 
   assign slot_fill   = fill_write && !bist_active;
   assign apply       = c3_valid && !slot_fill;
@@ -450,10 +456,12 @@ module ipte_part
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || bist_clear) begin
-      c2_valid <= 1'b0;
-      c3_valid <= 1'b0;
-      c4_valid <= 1'b0;
+      c2_valid  <= 1'b0;
+      c3_valid  <= 1'b0;
+      c4_valid  <= 1'b0;
+      fill_done <= 1'b0;
     end else begin
+      fill_done <= slot_fill;
       c2_valid <= grant_msg || grant_acc;
       c4_valid <= apply;
       if (c2_valid) begin
@@ -485,7 +493,11 @@ module ipte_part
       c4_kind <= c3_kind;
       c4_bit  <= c3_bit;
       c4_byte <= c3_byte;
-      c4_zero <= write_zero;
+      c4_zero <= rmw_zero;
+    end
+    if (slot_fill) begin
+      fill_done_line <= fill_line;
+      fill_done_zero <= fill_zero;
     end
   end
 
@@ -496,6 +508,9 @@ module ipte_part
     end
     if (c3_valid) begin
       line_busy[c3_line] = 1'b1;
+    end
+    if (fill_done) begin
+      line_busy[fill_done_line] = 1'b1;
     end
   end
 
@@ -581,21 +596,35 @@ module ipte_part
     .load_rmw       (load_rmw),
     .sram_rdata     (sram_rdata),
     .rmw_q          (rmw_q),
-    .write_data     (write_data),
-    .write_zero     (write_zero)
+    .write_data     (write_data)
   );
+
+  // ZERO CHECKS
+  // Each write source is checked from its own registers, so the check stays off the port select.
+  // A set never leaves a line empty.
+  logic [DATA_W-1:0] rmw_mask;
+  logic [DATA_W-1:0] fill_mask;
+
+  always_comb begin
+    rmw_mask = '0;
+    rmw_mask[c3_bit] = 1'b1;
+    fill_mask = '0;
+    fill_mask[fill_bit] = fill_op_valid;
+  end
+
+  assign rmw_zero  = c3_kind != KIND_SET && ~|(rmw_q & ~rmw_mask);
+  assign fill_zero = !(fill_op_valid && fill_kind == KIND_SET) && ~|(fill_q & ~fill_mask);
 
   // CONFIGURATION STORE
   logic                  scan_read;
   logic [CFG_ADDR_W-1:0] scan_addr;
   logic                  scan_granted;
-  logic [DATA_W-1:0]     cfg_raw;
+  logic [DATA_W-1:0]     cfg_word;
   logic [PRIO_W-1:0]     msg_prio;
   logic                  msg_enable;
 
   ipte_part_cfg_store u_cfg_store (
     .clk          (core_clk),
-    .scan_en      (scan_en),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_write_addr),
     .fill_q       (fill_q),
@@ -606,7 +635,7 @@ module ipte_part
     .scan_read    (scan_read),
     .scan_addr    (scan_addr),
     .scan_granted (scan_granted),
-    .raw_q        (cfg_raw),
+    .raw_word     (cfg_word),
     .bist_active  (bist_active),
     .bist_enable  (bist_cfg_enable),
     .bist_write   (bist_write),
@@ -629,12 +658,13 @@ module ipte_part
   logic               miss_req_op_valid;
   logic [1:0]         miss_req_kind;
   logic [BIT_W-1:0]   miss_req_bit;
-  logic               commit_valid;
-  logic [LCORE_W-1:0] commit_core;
+  logic               evict_valid;
+  logic [LCORE_W-1:0] evict_core;
+  logic [CHUNK_W-1:0] evict_chunk;
+  logic [LINE_W-1:0]  evict_line;
   logic [LINE_W-1:0]  commit_line;
   logic [CHUNK_W-1:0] commit_chunk;
   logic [CHUNK_W-1:0] commit_old_tag;
-  logic               commit_write;
   logic               commit_spill;
   logic [1:0]         commit_spill_state;
   logic [PRIO_W-1:0]  commit_spill_prio;
@@ -708,12 +738,15 @@ module ipte_part
     .victim_read_req    (miss_victim_req),
     .victim_read_line   (miss_victim_line),
     .victim_read_grant  (miss_victim_grant),
+    .evict_valid        (evict_valid),
+    .evict_core         (evict_core),
+    .evict_chunk        (evict_chunk),
+    .evict_line         (evict_line),
     .commit_valid       (commit_valid),
     .commit_core        (commit_core),
     .commit_line        (commit_line),
     .commit_chunk       (commit_chunk),
     .commit_old_tag     (commit_old_tag),
-    .commit_write       (commit_write),
     .commit_spill       (commit_spill),
     .commit_spill_state (commit_spill_state),
     .commit_spill_prio  (commit_spill_prio),
@@ -745,10 +778,10 @@ module ipte_part
     .rst_n         (core_rst_n),
     .clear         (bist_clear),
     .scan_en       (scan_en),
-    .evict_valid   (commit_valid && commit_write),
-    .evict_core    (commit_core),
-    .evict_chunk   (commit_old_tag),
-    .evict_line    (commit_line),
+    .evict_valid   (evict_valid),
+    .evict_core    (evict_core),
+    .evict_chunk   (evict_chunk),
+    .evict_line    (evict_line),
     .flush_wt      (flush_wt),
     .write_through (write_through),
     .line_valid    (line_valid),
@@ -825,7 +858,7 @@ module ipte_part
     .scan_addr     (scan_addr),
     .scan_granted  (scan_granted),
     .cfg_taken     ((c2_valid && c2_byte) || cfg_write),
-    .raw_q         (cfg_raw),
+    .raw_word      (cfg_word),
     .start_valid   (start_valid),
     .start_line    (start_line),
     .end_valid     (end_valid),
@@ -847,7 +880,6 @@ module ipte_part
     .cfg_done      (cfg_done),
     .apply_valid   (apply),
     .apply_line    (c3_line),
-    .apply_zero    (write_zero),
     .update_valid  (c4_valid),
     .update_line   (c4_line),
     .update_core   (c4_core),
@@ -862,7 +894,9 @@ module ipte_part
     .fill_core     (fill_core),
     .fill_op_valid (fill_op_valid),
     .fill_kind     (fill_kind),
-    .fill_zero     (write_zero),
+    .fill_done     (fill_done),
+    .fill_done_line (fill_done_line),
+    .fill_done_zero (fill_done_zero),
     .commit_valid  (commit_valid),
     .commit_line   (commit_line),
     .commit_chunk  (commit_chunk),
@@ -965,7 +999,7 @@ module ipte_part
     .addr        (bist_addr),
     .flip        (bist_flip),
     .pend_q      (rmw_q),
-    .cfg_q       (cfg_raw)
+    .cfg_word    (cfg_word)
   );
 
   // FLUSH STATUS

@@ -19,15 +19,16 @@ module ipte_part_bist
   output logic [CFG_ADDR_W-1:0] addr,
   output logic                  flip,           // background inverted at this word
 
-  // READ DATA, REGISTERED ONE CYCLE AFTER THE READ
-  input  logic [DATA_W-1:0]     pend_q,
-  input  logic [DATA_W-1:0]     cfg_q
+  // READ DATA
+  input  logic [DATA_W-1:0]     pend_q,         // registered, two cycles after the read
+  input  logic [DATA_W-1:0]     cfg_word        // SRAM output, one cycle after the read
 );
 
   localparam int PEND_WORDS = 64;
   localparam int LAST_ELEMENT = 5;
 
   logic                  start_q;
+  logic                  running;
   logic [2:0]            element;
   logic                  phase;        // second operation of a read-write pair
   logic                  draining;
@@ -39,7 +40,7 @@ module ipte_part_bist
   logic                  last_op;
   logic                  read_op;
   logic [1:0]            check_pend;
-  logic [1:0]            check_cfg;
+  logic                  check_cfg;
   logic [1:0]            check_flip;
   logic                  pend_mismatch;
   logic [3:0]            cfg_mismatch;
@@ -71,34 +72,34 @@ module ipte_part_bist
     endcase
   end
 
-  assign active      = bist_busy;
+  assign active      = running;
   assign write       = !read_op;
   assign flip        = value ^ addr[0];
-  assign pend_enable = bist_busy && !draining && addr < CFG_ADDR_W'(PEND_WORDS);
-  assign cfg_enable  = bist_busy && !draining;
+  assign pend_enable = running && !draining && addr < CFG_ADDR_W'(PEND_WORDS);
+  assign cfg_enable  = running && !draining;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bist_busy   <= 1'b0;
+      running     <= 1'b0;
       bist_done   <= 1'b0;
       element     <= '0;
       phase       <= 1'b0;
       addr        <= '0;
       draining    <= 1'b0;
       drain_count <= '0;
-    end else if (start_q && !bist_busy) begin
-      bist_busy   <= 1'b1;
+    end else if (start_q && !running) begin
+      running     <= 1'b1;
       bist_done   <= 1'b0;
       element     <= '0;
       phase       <= 1'b0;
       addr        <= '0;
       draining    <= 1'b0;
       drain_count <= '0;
-    end else if (bist_busy) begin
+    end else if (running) begin
       if (draining) begin
         drain_count <= drain_count + 1'b1;
         if (drain_count == 2'd2) begin
-          bist_busy <= 1'b0;
+          running <= 1'b0;
           bist_done <= 1'b1;
         end
       end else if (!single_op && !phase) begin
@@ -119,16 +120,32 @@ module ipte_part_bist
     end
   end
 
-  assign clear = bist_busy && draining && drain_count == 2'd2;
+  assign clear = running && draining && drain_count == 2'd2;
 
-  // COMPARE, TWO CYCLES AFTER EACH READ
+  // The pin gets its own copy of the busy flag, so the fanout of the internal one stays off the output path
+  (* keep *)
+  logic busy_pin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_pin <= 1'b0;
+    end else if (start_q && !running) begin
+      busy_pin <= 1'b1;
+    end else if (clear) begin
+      busy_pin <= 1'b0;
+    end
+  end
+
+  assign bist_busy = busy_pin;
+
+  // COMPARE, TWO CYCLES AFTER A PENDING READ AND ONE AFTER A CONFIGURATION READ
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_pend <= '0;
       check_cfg  <= '0;
     end else begin
       check_pend <= {check_pend[0], pend_enable && read_op};
-      check_cfg  <= {check_cfg[0], cfg_enable && read_op};
+      check_cfg  <= cfg_enable && read_op;
     end
   end
 
@@ -140,21 +157,21 @@ module ipte_part_bist
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      cfg_mismatch[s] = |(cfg_q[64*s +: 64] ^ ({32{2'b01}} ^ {64{check_flip[1]}}));
+      cfg_mismatch[s] = |(cfg_word[64*s +: 64] ^ ({32{2'b01}} ^ {64{check_flip[0]}}));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= '0;
-    end else if (start_q && !bist_busy) begin
+    end else if (start_q && !running) begin
       bist_fail <= '0;
     end else begin
       if (check_pend[1] && pend_mismatch) begin
         bist_fail[0] <= 1'b1;
       end
       for (int s = 0; s < 4; s++) begin
-        if (check_cfg[1] && cfg_mismatch[s]) begin
+        if (check_cfg && cfg_mismatch[s]) begin
           bist_fail[s+1] <= 1'b1;
         end
       end

@@ -3,7 +3,6 @@ module ipte_part_cfg_store
   import ipte_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    scan_en,
 
   // CONFIGURATION LOAD
   input  logic                    cfg_write,
@@ -20,7 +19,7 @@ module ipte_part_cfg_store
   input  logic                    scan_read,
   input  logic [CFG_ADDR_W-1:0]   scan_addr,
   output logic                    scan_granted,
-  output logic [DATA_W-1:0]       raw_q,        // the four words read two cycles earlier
+  output logic [DATA_W-1:0]       raw_word,     // the four words read in the last cycle
 
   // MEMORY BIST
   input  logic                    bist_active,
@@ -37,8 +36,6 @@ module ipte_part_cfg_store
   logic [CFG_ADDR_W-1:0] bank_addr [BANKS];
   logic [63:0]           bank_wdata [BANKS];
   logic [63:0]           bank_rdata [BANKS];
-  logic                  load_raw;
-  logic                  raw_clk;
   logic                  msg_read_q;
   logic [4:0]            msg_select_q;
   logic [63:0]           msg_word;
@@ -83,23 +80,13 @@ module ipte_part_cfg_store
     );
   end
 
-  // WORD REGISTER
+  // SET BYTE SELECT
   always_ff @(posedge clk) begin
-    load_raw     <= scan_granted || (bist_active && bist_enable && !bist_write);
     msg_read_q   <= msg_read && !bist_active && !cfg_write;
     msg_select_q <= msg_id[4:0];
   end
 
-  ipte_icg u_raw_icg (
-    .clk       (clk),
-    .enable    (load_raw),
-    .scan_en   (scan_en),
-    .gated_clk (raw_clk)
-  );
-
-  always_ff @(posedge raw_clk) begin
-    raw_q <= {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
-  end
+  assign raw_word = {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
 
   // BYTE OF A SET
   assign msg_word = bank_rdata[msg_select_q[4:3]];

@@ -10,7 +10,6 @@ module ipte_part_lines
   // READ-MODIFY-WRITE: LINE WRITE, THEN SUMMARY UPDATE IN THE NEXT CYCLE
   input  logic                              apply_valid,
   input  logic [LINE_W-1:0]                 apply_line,
-  input  logic                              apply_zero,
   input  logic                              update_valid,
   input  logic [LINE_W-1:0]                 update_line,
   input  logic [LCORE_W-1:0]                update_core,
@@ -27,7 +26,9 @@ module ipte_part_lines
   input  logic [LCORE_W-1:0]                fill_core,
   input  logic                              fill_op_valid,
   input  logic [1:0]                        fill_kind,
-  input  logic                              fill_zero,
+  input  logic                              fill_done,        // the cycle after the fill write
+  input  logic [LINE_W-1:0]                 fill_done_line,
+  input  logic                              fill_done_zero,
 
   // ALLOCATION OF A VICTIM
   input  logic                              commit_valid,
@@ -88,11 +89,25 @@ module ipte_part_lines
   logic [BIT_W-1:0]  sum_write_bit;
 
   // SUMMARY OF THE UPDATED LINE
-  assign update_set      = update_kind == KIND_SET;
-  assign update_sum_valid = line_sum_valid[update_line];
-  assign update_sum_hit  = line_sum_hit[update_line];
-  assign update_sum_prio = line_sum_prio[update_line];
-  assign update_sum_bit  = line_sum_bit[update_line];
+  // Taken in the cycle of the line write, as it will stand after that cycle, so the summary stage
+  // compares registers. No other update of that line can fall into that cycle.
+  assign update_set = update_kind == KIND_SET;
+
+  always_ff @(posedge clk) begin
+    if (apply_valid) begin
+      if (end_write && end_line == apply_line) begin
+        update_sum_valid <= !cfg_done;
+        update_sum_hit   <= end_hit && !cfg_done;
+        update_sum_prio  <= end_prio;
+        update_sum_bit   <= end_bit;
+      end else begin
+        update_sum_valid <= line_sum_valid[apply_line] && !cfg_done;
+        update_sum_hit   <= line_sum_hit[apply_line] && !cfg_done;
+        update_sum_prio  <= line_sum_prio[apply_line];
+        update_sum_bit   <= line_sum_bit[apply_line];
+      end
+    end
+  end
 
   // A clear or accept of the best ID voids the summary until the line is rescanned, and a set
   // leaves a void summary alone because the rescan will see it
@@ -120,6 +135,7 @@ module ipte_part_lines
     logic              e;
     logic              w;
     logic              q;
+    logic              z;
     if (!rst_n || clear) begin
       line_valid     <= '0;
       line_filling   <= '0;
@@ -139,6 +155,7 @@ module ipte_part_lines
         v     = commit_valid && commit_line == index;
         e     = end_write && end_line == index;
         w     = walk_valid && walk_line == index;
+        z     = fill_done && fill_done_line == index;
         q     = wresp_valid && wresp_line == index && line_valid[i] && !line_filling[i]
                 && line_tag[i] == wresp_chunk;
 
@@ -162,11 +179,11 @@ module ipte_part_lines
           line_wpend[i] <= 1'b0;
         end
 
-        // any bit pending
-        if (a) begin
-          line_pend[i] <= !apply_zero;
-        end else if (f) begin
-          line_pend[i] <= !fill_zero;
+        // any bit pending, known the cycle after the write
+        if (u) begin
+          line_pend[i] <= !update_zero;
+        end else if (z) begin
+          line_pend[i] <= !fill_done_zero;
         end else if (v) begin
           line_pend[i] <= 1'b0;
         end
@@ -205,15 +222,17 @@ module ipte_part_lines
         end
 
         // rescan wanted
+        // A configuration load that ends with the fill write leaves the summary void, so the line is
+        // scanned even when it holds nothing
         if (v) begin
           line_flag[i] <= 1'b0;
-        end else if (f) begin
-          line_flag[i] <= !fill_zero;
+        end else if (cfg_done && line_valid[i] && !line_filling[i]) begin
+          line_flag[i] <= 1'b1;
+        end else if (z) begin
+          line_flag[i] <= !fill_done_zero || !line_sum_valid[i];
         end else if (u && update_zero) begin
           line_flag[i] <= 1'b0;
         end else if ((u && clear_best && !update_covered) || (reflag_valid && reflag_line == index)) begin
-          line_flag[i] <= 1'b1;
-        end else if (cfg_done && line_valid[i] && !line_filling[i]) begin
           line_flag[i] <= 1'b1;
         end else if (start_valid && start_line == index) begin
           line_flag[i] <= 1'b0;

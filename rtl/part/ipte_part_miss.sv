@@ -17,7 +17,7 @@ module ipte_part_miss
   input  logic [PRIO_W:0]                   req_fillback_prio, // 0 unknown, 64 nothing enabled
   output logic                              idle,
   output logic                              fillback_allowed,
-  output logic                              fillback_stale,   // the spilled chunk is cached
+  output logic                              fillback_stale,   // the spilled chunk is cached, a cycle late
 
   // LINE STATE
   input  logic [LINES-1:0]                  line_valid,
@@ -44,12 +44,16 @@ module ipte_part_miss
   output logic [LINE_W-1:0]                 victim_read_line,
   input  logic                              victim_read_grant,
 
-  output logic                              commit_valid,
+  output logic                              evict_valid,      // dirty victim read granted in this cycle
+  output logic [LCORE_W-1:0]                evict_core,
+  output logic [CHUNK_W-1:0]                evict_chunk,
+  output logic [LINE_W-1:0]                 evict_line,
+
+  output logic                              commit_valid,     // the cycle after the commit
   output logic [LCORE_W-1:0]                commit_core,
   output logic [LINE_W-1:0]                 commit_line,
   output logic [CHUNK_W-1:0]                commit_chunk,
   output logic [CHUNK_W-1:0]                commit_old_tag,
-  output logic                              commit_write,     // dirty victim read for writeback
   output logic                              commit_spill,
   output logic [1:0]                        commit_spill_state,
   output logic [PRIO_W-1:0]                 commit_spill_prio,
@@ -88,6 +92,7 @@ module ipte_part_miss
 
   typedef enum logic [1:0] {
     MISS_IDLE,
+    MISS_LOOK,
     MISS_PICK,
     MISS_COMMIT
   } miss_state_t;
@@ -144,6 +149,7 @@ module ipte_part_miss
   logic [WAY_W-1:0]          rr_way;
   logic                      slot_found;
   logic [SLOT_W-1:0]         slot_index;
+  logic                      stale_now;
 
   function automatic logic [LINE_W-1:0] line_of(input logic [LCORE_W-1:0] core,
                                                 input logic [WAY_W-1:0] way);
@@ -172,6 +178,26 @@ module ipte_part_miss
     end
   end
 
+  // The way state of the core is registered in the look state, and the pick works from it. The commit
+  // state checks the victim again, so a change in between costs at most a worse choice.
+  logic [L-1:0]           look_free;
+  logic [L-1:0]           look_allowed;
+  logic [L-1:0]           look_empty;
+  logic [L-1:0]           look_displace;
+  logic [L-1:0][PRIO_W:0] look_key;
+  logic [L-1:0]           look_cached;
+
+  always_ff @(posedge clk) begin
+    if (state == MISS_LOOK) begin
+      look_free     <= way_free;
+      look_allowed  <= way_allowed;
+      look_empty    <= way_empty;
+      look_displace <= way_displace;
+      look_key      <= way_key;
+      look_cached   <= way_cached;
+    end
+  end
+
   // Worst displaceable line, where nothing enabled pending ranks last
   always_comb begin
     logic [7:0]             level_valid;
@@ -181,8 +207,8 @@ module ipte_part_miss
     level_key   = '0;
     level_way   = '0;
     for (int w = 0; w < L; w++) begin
-      level_valid[w] = way_displace[w];
-      level_key[w]   = way_key[w];
+      level_valid[w] = look_displace[w];
+      level_key[w]   = look_key[w];
       level_way[w]   = 3'(w);
     end
     for (int i = 0; i < 8; i += 2) begin
@@ -215,11 +241,11 @@ module ipte_part_miss
     empty_found = 1'b0;
     empty_way   = '0;
     for (int w = L - 1; w >= 0; w--) begin
-      if (way_free[w]) begin
+      if (look_free[w]) begin
         free_found = 1'b1;
         free_way   = WAY_W'(w);
       end
-      if (way_empty[w]) begin
+      if (look_empty[w]) begin
         empty_found = 1'b1;
         empty_way   = WAY_W'(w);
       end
@@ -233,14 +259,14 @@ module ipte_part_miss
     rr_found = 1'b0;
     rr_way   = '0;
     for (int w = L - 1; w >= 0; w--) begin
-      if (way_allowed[w] && WAY_W'(w) >= start) begin
+      if (look_allowed[w] && WAY_W'(w) >= start) begin
         rr_found = 1'b1;
         rr_way   = WAY_W'(w);
       end
     end
     if (!rr_found) begin
       for (int w = L - 1; w >= 0; w--) begin
-        if (way_allowed[w]) begin
+        if (look_allowed[w]) begin
           rr_found = 1'b1;
           rr_way   = WAY_W'(w);
         end
@@ -271,7 +297,7 @@ module ipte_part_miss
       pick_way   = rr_way;
     end
     // A fill-back whose chunk was cached meanwhile is dropped
-    if (cur_fillback && |way_cached) begin
+    if (cur_fillback && |look_cached) begin
       pick_found = 1'b0;
       pick_drop  = 1'b1;
     end
@@ -290,7 +316,7 @@ module ipte_part_miss
   end
 
   assign fillback_allowed = fillback_count < FB_W'(FB_MAX);
-  assign fillback_stale   = state == MISS_PICK && cur_fillback && |way_cached;
+  assign stale_now        = state == MISS_PICK && cur_fillback && |look_cached;
 
   // COMMIT
   // The victim is reserved from the commit state on, so its state is taken from registers a cycle old.
@@ -298,6 +324,8 @@ module ipte_part_miss
   logic victim_ready;
   logic victim_dirty;
   logic commit_now;
+  logic [1:0] spill_state;
+  logic [PRIO_W-1:0] spill_prio;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -317,25 +345,49 @@ module ipte_part_miss
 
   assign commit_now = victim_ready && (victim_dirty ? victim_read_grant : 1'b1);
 
-  assign commit_valid   = commit_now;
-  assign commit_core    = cur_core;
-  assign commit_line    = victim_line;
-  assign commit_chunk   = cur_chunk;
-  assign commit_old_tag = line_tag[victim_line];
-  assign commit_write   = victim_dirty;
-  assign commit_spill   = line_valid[victim_line] && line_pend[victim_line];
+  assign evict_valid = commit_now && victim_dirty;
+  assign evict_core  = cur_core;
+  assign evict_chunk = line_tag[victim_line];
+  assign evict_line  = victim_line;
 
   // A victim whose summary is void, or not yet scanned, spills with an unknown priority. A scan may
   // have started on it in the cycle that it was picked.
   always_comb begin
-    commit_spill_prio = line_sum_prio[victim_line];
+    spill_prio = line_sum_prio[victim_line];
     if (line_flag[victim_line] || line_urgent[victim_line] || line_scanning[victim_line]
         || !line_sum_valid[victim_line]) begin
-      commit_spill_state = 2'b01;
+      spill_state = 2'b01;
     end else if (!line_sum_hit[victim_line]) begin
-      commit_spill_state = 2'b10;
+      spill_state = 2'b10;
     end else begin
-      commit_spill_state = 2'b11;
+      spill_state = 2'b11;
+    end
+  end
+
+  // COMMIT REGISTER
+  // The line table and the spill vectors take the commit a cycle late, from registers. The victim stays
+  // reserved and the engine busy in that cycle, so nothing reads the old state of the line meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      commit_valid   <= 1'b0;
+      fillback_stale <= 1'b0;
+    end else begin
+      commit_valid   <= commit_now;
+      fillback_stale <= stale_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_now || stale_now) begin
+      commit_core  <= cur_core;
+      commit_chunk <= cur_chunk;
+    end
+    if (commit_now) begin
+      commit_line        <= victim_line;
+      commit_old_tag     <= line_tag[victim_line];
+      commit_spill       <= line_valid[victim_line] && line_pend[victim_line];
+      commit_spill_state <= spill_state;
+      commit_spill_prio  <= spill_prio;
     end
   end
 
@@ -344,10 +396,13 @@ module ipte_part_miss
     if (state == MISS_COMMIT) begin
       line_reserved[victim_line] = 1'b1;
     end
+    if (commit_valid) begin
+      line_reserved[commit_line] = 1'b1;
+    end
   end
 
   // STATE MACHINE
-  assign idle = state == MISS_IDLE;
+  assign idle = state == MISS_IDLE && !commit_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -359,14 +414,19 @@ module ipte_part_miss
       case (state)
         MISS_IDLE: begin
           if (req_valid) begin
-            state <= MISS_PICK;
+            state <= MISS_LOOK;
           end
+        end
+        MISS_LOOK: begin
+          state <= MISS_PICK;
         end
         MISS_PICK: begin
           if (pick_drop) begin
             state <= MISS_IDLE;
           end else if (pick_found && slot_found) begin
             state <= MISS_COMMIT;
+          end else begin
+            state <= MISS_LOOK;
           end
         end
         MISS_COMMIT: begin
@@ -518,6 +578,9 @@ module ipte_part_miss
     core_missing = '0;
     if (state != MISS_IDLE) begin
       core_missing[cur_core] = 1'b1;
+    end
+    if (commit_valid) begin
+      core_missing[commit_core] = 1'b1;
     end
   end
 

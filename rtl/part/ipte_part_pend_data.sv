@@ -25,8 +25,7 @@ module ipte_part_pend_data
 
   output logic [DATA_W-1:0]   sram_rdata,
   output logic [DATA_W-1:0]   rmw_q,
-  output logic [DATA_W-1:0]   write_data,
-  output logic                write_zero
+  output logic [DATA_W-1:0]   write_data
 );
 
   logic              fill_clk;
@@ -76,8 +75,6 @@ module ipte_part_pend_data
       write_data = base & ~mask;
     end
   end
-
-  assign write_zero = ~|write_data;
 
   // SRAM
   ipte_sram_pend u_sram (

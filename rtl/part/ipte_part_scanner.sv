@@ -43,7 +43,7 @@ module ipte_part_scanner
   output logic [CFG_ADDR_W-1:0]           scan_addr,
   input  logic                            scan_granted,
   input  logic                            cfg_taken,      // a load or a set's byte read has the SRAMs
-  input  logic [DATA_W-1:0]               raw_q,
+  input  logic [DATA_W-1:0]               raw_word,       // configuration words one cycle after the read
 
   // EVENTS TO THE LINE TABLE
   output logic                            start_valid,
@@ -145,7 +145,9 @@ module ipte_part_scanner
   logic                  s1_valid;
   logic                  s1_par;
   logic [2:0]            s1_word;
-  logic [31:0]           s1_pend;
+  logic [15:0]           s1_hit;          // best of each pair of IDs
+  logic [PRIO_W-1:0]     s1_prio [16];
+  logic [15:0]           s1_odd;
   logic                  s2_valid;
   logic                  s2_par;
   logic [2:0]            s2_word;
@@ -297,69 +299,66 @@ module ipte_part_scanner
     s0_word <= issue_word;
     s1_par  <= s0_par;
     s1_word <= s0_word;
-    s1_pend <= copy_q[32*s0_word +: 32];
     s2_par  <= s1_par;
     s2_word <= s1_word;
     s3_par  <= s2_par;
     s3_word <= s2_word;
   end
 
+  // PAIRS OF IDS, FROM THE SRAM OUTPUT
+  // Taken straight from the SRAM output, so each later stage has two compares
+  always_ff @(posedge clk) begin
+    logic [31:0] pend;
+    pend = copy_q[32*s0_word +: 32];
+    for (int k = 0; k < 16; k++) begin
+      logic h0;
+      logic h1;
+      h0 = pend[2*k] && raw_word[16*k];
+      h1 = pend[2*k+1] && raw_word[16*k+8];
+      if (h0 && (!h1 || raw_word[16*k+2 +: PRIO_W] <= raw_word[16*k+10 +: PRIO_W])) begin
+        s1_hit[k]  <= 1'b1;
+        s1_prio[k] <= raw_word[16*k+2 +: PRIO_W];
+        s1_odd[k]  <= 1'b0;
+      end else begin
+        s1_hit[k]  <= h1;
+        s1_prio[k] <= raw_word[16*k+10 +: PRIO_W];
+        s1_odd[k]  <= 1'b1;
+      end
+    end
+  end
+
   // STAGE 1: BEST OF EACH GROUP OF EIGHT IDS
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      logic             hit;
+      logic              hit;
       logic [PRIO_W-1:0] prio;
-      logic [2:0]       index;
-      hit   = 1'b0;
-      prio  = '1;
-      index = '0;
-      // Pairs, then pairs of pairs, so the tree is three compares deep
-      begin
-        logic [3:0]             hit_a;
-        logic [PRIO_W-1:0]      prio_a [4];
-        logic [2:0]             index_a [4];
-        logic [1:0]             hit_b;
-        logic [PRIO_W-1:0]      prio_b [2];
-        logic [2:0]             index_b [2];
-        for (int k = 0; k < 4; k++) begin
-          int   j0;
-          int   j1;
-          logic h0;
-          logic h1;
-          j0 = 8*g + 2*k;
-          j1 = j0 + 1;
-          h0 = s1_pend[j0] && raw_q[8*j0];
-          h1 = s1_pend[j1] && raw_q[8*j1];
-          if (h0 && (!h1 || raw_q[8*j0+2 +: PRIO_W] <= raw_q[8*j1+2 +: PRIO_W])) begin
-            hit_a[k]   = 1'b1;
-            prio_a[k]  = raw_q[8*j0+2 +: PRIO_W];
-            index_a[k] = 3'(2*k);
-          end else begin
-            hit_a[k]   = h1;
-            prio_a[k]  = raw_q[8*j1+2 +: PRIO_W];
-            index_a[k] = 3'(2*k + 1);
-          end
-        end
-        for (int k = 0; k < 2; k++) begin
-          if (hit_a[2*k] && (!hit_a[2*k+1] || prio_a[2*k] <= prio_a[2*k+1])) begin
-            hit_b[k]   = 1'b1;
-            prio_b[k]  = prio_a[2*k];
-            index_b[k] = index_a[2*k];
-          end else begin
-            hit_b[k]   = hit_a[2*k+1];
-            prio_b[k]  = prio_a[2*k+1];
-            index_b[k] = index_a[2*k+1];
-          end
-        end
-        if (hit_b[0] && (!hit_b[1] || prio_b[0] <= prio_b[1])) begin
-          hit   = 1'b1;
-          prio  = prio_b[0];
-          index = index_b[0];
+      logic [2:0]        index;
+      logic [1:0]        hit_b;
+      logic [PRIO_W-1:0] prio_b [2];
+      logic [2:0]        index_b [2];
+      for (int k = 0; k < 2; k++) begin
+        logic [3:0] a;
+        logic [3:0] b;
+        a = 4'(4*g + 2*k);
+        b = 4'(4*g + 2*k + 1);
+        if (s1_hit[a] && (!s1_hit[b] || s1_prio[a] <= s1_prio[b])) begin
+          hit_b[k]   = 1'b1;
+          prio_b[k]  = s1_prio[a];
+          index_b[k] = {1'(k), 1'b0, s1_odd[a]};
         end else begin
-          hit   = hit_b[1];
-          prio  = prio_b[1];
-          index = index_b[1];
+          hit_b[k]   = s1_hit[b];
+          prio_b[k]  = s1_prio[b];
+          index_b[k] = {1'(k), 1'b1, s1_odd[b]};
         end
+      end
+      if (hit_b[0] && (!hit_b[1] || prio_b[0] <= prio_b[1])) begin
+        hit   = 1'b1;
+        prio  = prio_b[0];
+        index = index_b[0];
+      end else begin
+        hit   = hit_b[1];
+        prio  = prio_b[1];
+        index = index_b[1];
       end
       s2_hit[g]   <= hit;
       s2_prio[g]  <= prio;
