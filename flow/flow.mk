@@ -88,8 +88,9 @@ TOP_SOURCES = rtl/ipte_pkg.sv $(filter-out rtl/lib/ipte_sram_%,$(wildcard rtl/li
 TOP_ORFS_RESULTS = build/ipte/orfs/results/asap7/ipte/base
 
 # TOP SYNTHESIS
+# The partitions' timing views come from the placed partition, so the top follows it.
 .PHONY: top-synth
-top-synth:
+top-synth: part-views
 	$(call flow_stage,ipte,1_synth) \
 	    --inputs $(TOP_SOURCES) flow/ipte/func.sdc build/ipte_part/ipte_part_slow.lib \
 	    --outputs $(TOP_ORFS_RESULTS)/1_2_yosys.v \
@@ -152,8 +153,16 @@ top-check: top-place
 # CI: the partition through detailed placement, with both checks
 flow-ci: part-check part-check-negative
 
-# PARTITION FEED POINTS
-# The vias where the top's M7 straps land on the partition's M6 straps are the partition's supply sources.
-.PHONY: part-feed-points
-part-feed-points: top-grid
-	python3 scripts/feed_points.py --output build/ipte_part/feed_points.toml build/ipte/2_5_grid.odb
+# POWER SOURCES
+# The partition is fed where the top's M7 straps land on its M6 straps, and the top by its bumps on the M9 straps.
+# Both files are committed, so the sign-off configurations read them without a build.
+.PHONY: power-sources
+power-sources: top-grid
+	python3 scripts/feed_points.py --output signoff/ipte_part_power.toml build/ipte/2_5_grid.odb
+	python3 scripts/bumps.py --output signoff/ipte_power.toml build/ipte/2_5_grid.odb
+
+# LAYOUT PICTURES
+.PHONY: pictures
+pictures: part-place top-place
+	python3 scripts/layout_picture.py --width 800 build/ipte_part/3_4_place_detail.odb runs/ipte_part_placed.png
+	python3 scripts/layout_picture.py --width 800 build/ipte/3_4_place_detail.odb runs/ipte_placed.png

@@ -1,4 +1,4 @@
-include = "signoff/ipte.limits.toml"
+include = ["signoff/ipte.limits.toml", "signoff/ipte_power.toml"]
 design = "designs/ipte.json"
 
 [files]
@@ -27,6 +27,14 @@ sdc = ["flow/ipte/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/ipte/shift.sdc"]
+
+# Scan data pins in functional mode: idle, but timed with half a cycle outside (the specification gives them no
+# budget outside shift). The partitions' chains pass through the top, so these pins reach the partitions' pins.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

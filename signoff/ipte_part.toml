@@ -1,4 +1,4 @@
-include = "signoff/ipte_part.limits.toml"
+include = ["signoff/ipte_part.limits.toml", "signoff/ipte_part_power.toml"]
 design = "designs/ipte_part.json"
 
 [files]

@@ -1,0 +1,58 @@
+Runs
+====
+
+Every run below was made with ``make`` from this repository on 2026-12-24, on the RTL as it stood at the time
+given (a commit, or the working state at that time). Timing is at the slow corner (SS, 0.63 V, 100 C) in
+functional mode, with ideal clocks and placement parasitics; hold is at the fast corner before any clock tree or
+hold repair. The SRAM timing views exist only at the typical corner, so every slack is an estimate. No run has
+reached global routing yet, so there is no overflow or DRC count.
+
+Partition (``ipte_part``)
+-------------------------
+
+=====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
+run    RTL                                    stage reached             WNS (ps)  TNS (ns)   hold (ps)  overflow    DRC    cells (synthesis / placed)
+=====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
+04:45  RTL of 04:45, LINES_PER_CORE 8         synthesis                 --        --         --         not run     --     59,351 / --
+04:56  RTL of 04:55, LINES_PER_CORE 8         global placement          --        --         --         not run     --     59,487 / --
+05:05  RTL of 05:05, LINES_PER_CORE 8         timing repair             -238      -944.7     +0.1       not run     --     56,076 / --
+05:58  RTL of 05:58, LINES_PER_CORE 8         detailed placement        -137.1    -444.1     +2.3       not run     --     55,943 / --
+06:49  RTL of 06:49, LINES_PER_CORE 8         detailed placement        -185.7    -377.8     -6.1       not run     --     57,150 / --
+07:31  commit ed85237, LINES_PER_CORE 8       detailed placement        -135.8    -285.6     -5.8       not run     --     57,752 / 61,128
+08:00  commit 278abc8, LINES_PER_CORE 4       detailed placement        -143.9    -75.3      -7.6       not run     --     43,883 / 46,469
+08:46  RTL of 08:35, LINES_PER_CORE 4         detailed placement        -5.2      -0.012     -4.0       not run     --     44,611 / 47,279
+09:18  RTL of 09:11, LINES_PER_CORE 4         detailed placement        -37.1     -0.29      +0.9       not run     --     44,369 / 46,823
+=====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
+
+- 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
+  the flow before the next run.
+- 05:05 stopped in detailed placement (``DPL-0036``) on port buffers under the SRAM bank, fixed by a larger
+  displacement. See ``part_placement.rst``.
+- 08:00 is the first run at ``LINES_PER_CORE`` 4. Its first floorplan was at 45.4% utilisation, so the die went
+  from 169.56 x 129.33 um to 162.756 x 118.26 um. See ``part_size.rst``.
+- 08:46 is the first run of the pipelined RTL. See ``part_pipelined.rst``.
+- 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
+  584 ps of cells into the synchronous resets), which still has no register in the partition.
+
+Top (``ipte``)
+--------------
+
+=====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
+run    RTL and partition views                     stage reached       WNS (ps)  TNS (ns)  hold (ps)  overflow  DRC    cells of its own / placed
+=====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
+06:40  top RTL of 06:40, partition of 05:58        detailed placement  -414      -8.1      +0.8       not run   --     33,600 / --
+07:05  top RTL of 07:05, partition of 06:49        detailed placement  -514.3    -7.9      +0.3       not run   --     33,613 / 73,641
+08:08  top RTL of 07:45, partition of 08:00        detailed placement  -465.9    -5.9      +1.2       not run   --     34,336 / 71,640
+08:55  top RTL of 07:45, partition of 08:46        detailed placement  -415.8    -5.1      +1.2       not run   --     34,336 / 71,255
+=====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
+
+Records
+-------
+
+- ``part_size.rst``: the first synthesis at ``LINES_PER_CORE`` 8, its split by unit, and the move to 4.
+- ``part_placement.rst``: the first placement of the partition and the later ones, logic depth on the worst paths.
+- ``part_pipelined.rst``: the partition with pipelined RTL, before and after.
+- ``top_placement.rst``: the top's placement and its reset distribution paths.
+
+Pictures of the placed levels (partition of 09:18, top of 08:55): ``ipte_part_placed.png`` and ``ipte_placed.png`` (cells green, flops yellow,
+macros blue, signal pins red).
