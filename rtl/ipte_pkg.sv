@@ -5,7 +5,7 @@ package ipte_pkg;
   localparam int NUM_PARTS       = 8;
   localparam int CORES_PER_PART  = 8;
   localparam int NUM_CORES       = NUM_PARTS * CORES_PER_PART;
-  localparam int LINES_PER_CORE  = 4;                        // 4 to 8, sized at the first synthesis
+  localparam int LINES_PER_CORE  = 8;                        // 4 to 8; below 8 the power virus stalls
   localparam int LINES           = CORES_PER_PART * LINES_PER_CORE;
   localparam int LINE_W          = $clog2(LINES);
   localparam int WAY_W           = $clog2(LINES_PER_CORE);
