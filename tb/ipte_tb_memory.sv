@@ -63,6 +63,9 @@ module ipte_tb_memory
   int error_cfg_word;                  // next loader read of this word is answered with error_resp
   int error_write_index;               // next write of this table word is answered with error_resp
   logic [1:0] error_resp;
+  bit hold_reads;                      // read data wait while set, except for table word pass_read_index
+  int pass_read_index;
+  bit hold_writes;                     // awready and wready stay low while set
 
   // STATE
   transfer_t reads [$];
@@ -106,6 +109,9 @@ module ipte_tb_memory
     error_cfg_word = -1;
     error_write_index = -1;
     error_resp = SLVERR;
+    hold_reads = 1'b0;
+    pass_read_index = -1;
+    hold_writes = 1'b0;
     trace = $test$plusargs("trace_axi");
     first_error_kind = 0;
     first_error_id = '0;
@@ -173,6 +179,13 @@ module ipte_tb_memory
       if (reads[i].address == address) return 1'b1;
     end
     return r_busy && r_now.address == address;
+  endfunction
+
+  function automatic bit index_read_outstanding(int index);
+    foreach (reads[i]) begin
+      if (!reads[i].id[7] && reads[i].index == index) return 1'b1;
+    end
+    return r_busy && !r_now.id[7] && r_now.index == index;
   endfunction
 
   function automatic void record_error(int kind, logic [AXI_ID_W-1:0] id);
@@ -298,8 +311,17 @@ module ipte_tb_memory
     return ready[$urandom_range(ready.size() - 1)];
   endfunction
 
+  // Held reads stay queued, so that on release every due read is answered in consecutive cycles
+  function automatic int pick_read();
+    if (!hold_reads) return pick(reads);
+    foreach (reads[i]) begin
+      if (!reads[i].id[7] && reads[i].index == pass_read_index && reads[i].due <= cycle) return i;
+    end
+    return -1;
+  endfunction
+
   function automatic void present_read();
-    int chosen = pick(reads);
+    int chosen = pick_read();
     logic [1:0] resp = AXI_OKAY;
     if (chosen < 0) return;
     r_now = reads[chosen];
@@ -414,8 +436,8 @@ module ipte_tb_memory
         present_write_response();
       end
       axi_arready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
-      axi_awready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
-      axi_wready = ready_percent >= 100 || $urandom_range(99) < ready_percent;
+      axi_awready = !hold_writes && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
+      axi_wready = !hold_writes && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
     end
   end
 

@@ -213,6 +213,9 @@ task automatic test_latency();
     for (int local_core = 0; local_core < CORES_PER_PART; local_core++) cores.mode[CORES_PER_PART * part + local_core] = cores.IGNORE;
   end
 
+  case_accept_under_fill();
+  case_fills_back_to_back();
+
   final_flush("latency");
 endtask
 
@@ -356,6 +359,8 @@ task automatic test_scan();
   end
   for (int kind = 0; kind < 4; kind++) cores.mode[lines[kind].core] = cores.IGNORE;
 
+  case_scan_yields();
+
   final_flush("scan");
 endtask
 
@@ -411,6 +416,10 @@ task automatic test_miss();
   check_offer_file("tests/cases/offers_pairs.hex", "pairs to one uncached chunk");
   flush_cores('1, "pairs to one uncached chunk");
   check_image_file("tests/cases/image_pairs.hex", "pairs to one uncached chunk");
+
+  case_queued_writeback();
+  case_spill_on_fill();
+  case_victim_before_replay();
 
   final_flush("miss");
 endtask
@@ -1080,4 +1089,405 @@ task automatic test_reset_both();
   push_random(1000, 10, 25, 0);
   wait_quiet(50, 30000, "final traffic");
   final_flush("reset_both");
+endtask
+
+// CASES FROM THE PROTOCOL MODELS
+// AXI requests of one watched core, by chunk
+int watched_core = -1;
+int reads_of [CHUNKS][$];
+int writes_of [CHUNKS][$];
+
+// The index is assigned in each branch, because an initialised declaration in an always block runs only once
+always @(posedge core_clk) begin
+  int index;
+  if (core_rst_n && watched_core >= 0) begin
+    if (axi_arvalid && axi_arready && !axi_arid[7]) begin
+      index = table_index(axi_araddr);
+      if (index >= 0 && index / CHUNKS == watched_core) reads_of[index % CHUNKS].push_back(cycle);
+    end
+    if (axi_awvalid && axi_awready) begin
+      index = table_index(axi_awaddr);
+      if (index >= 0 && index / CHUNKS == watched_core) writes_of[index % CHUNKS].push_back(cycle);
+    end
+  end
+end
+
+function automatic void watch(int core);
+  watched_core = core;
+  for (int k = 0; k < CHUNKS; k++) begin
+    reads_of[k].delete();
+    writes_of[k].delete();
+  end
+endfunction
+
+function automatic int requests_since(ref int times [$], input int from);
+  int count = 0;
+  foreach (times[i]) if (times[i] >= from) count++;
+  return count;
+endfunction
+
+function automatic int other_id(int chunk, int low, int high, int not_this);
+  for (int tries = 0; tries < 20; tries++) begin
+    int id = random_id(chunk, low, high);
+    if (id != not_this) return id;
+  end
+  return -1;
+endfunction
+
+// Clears of every pending ID of the core, so that nothing of it is spilled
+task automatic empty_core(int core, string what);
+  if (stale[core]) refresh_best(core);
+  for (int k = 0; k < CHUNKS; k++) begin
+    for (int b = 0; b < CHUNK_BITS; b++) begin
+      if (pend[core][k][b] || unsure[core][k][b]) ingress.push(message(OP_CLEAR, core, CHUNK_BITS * k + b));
+    end
+  end
+  wait_quiet(20, 20000, what);
+endtask
+
+// Sets to the chunks, repeated until a round misses no more, so that the lines hold exactly these chunks, dirty
+task automatic fill_lines(int core, int chunks [LINES_PER_CORE], int low, int high, string what);
+  for (int round = 0; round < 6; round++) begin
+    int start = cycle;
+    int missed = 0;
+    for (int i = 0; i < LINES_PER_CORE; i++) ingress.push(message(OP_SET, core, random_id(chunks[i], low, high)));
+    wait_quiet(20, 5000, what);
+    for (int i = 0; i < LINES_PER_CORE; i++) missed += requests_since(reads_of[chunks[i]], start);
+    if (missed == 0) return;
+  end
+  fail($sformatf("%s: the lines of core %0d still miss after 6 rounds of sets to its chunks", what, core));
+endtask
+
+// Line protocol model, counterexample 1
+task automatic case_queued_writeback();
+  string what = "fill of a chunk whose writeback still waits in the partition";
+  phase(what);
+  for (int turn = 0; turn < 2; turn++) begin
+    int core = 18 + 16 * turn;
+    int chunks [LINES_PER_CORE];
+    int fresh = (3 * LINES_PER_CORE + turn) % CHUNKS;
+    int victim;
+    int id;
+    int start;
+    for (int i = 0; i < LINES_PER_CORE; i++) chunks[i] = (3 * i + turn) % CHUNKS;
+    watch(core);
+    empty_core(core, what);
+    fill_lines(core, chunks, 0, 63, what);
+
+    // the victim's write waits at AWREADY while the next message misses on the victim
+    memory.hold_writes = 1'b1;
+    ingress.push(message(OP_SET, core, random_id(fresh)));
+    start = cycle;
+    while (!(axi_awvalid && table_index(axi_awaddr) / CHUNKS == core) && cycle - start < 500) @(posedge core_clk);
+    if (!axi_awvalid) begin
+      fail($sformatf("%s: the miss of core %0d chunk %0d wrote back no victim", what, core, fresh));
+      memory.hold_writes = 1'b0;
+      continue;
+    end
+    victim = table_index(axi_awaddr) % CHUNKS;
+    id = -1;
+    if (turn == 0) begin
+      id = other_id(victim, 0, 63, -1);
+      while (is_pending(core, id)) id = other_id(victim, 0, 63, id);
+    end else begin
+      for (int b = 0; b < CHUNK_BITS && id < 0; b++) begin
+        if (cfg_now[CHUNK_BITS * victim + b][0] && !pend[core][victim][b]) id = CHUNK_BITS * victim + b;
+      end
+    end
+    start = cycle;
+    ingress.push(message(turn == 0 ? OP_SET : OP_CLEAR, core, id));
+    wait_cycles(300);
+    if (requests_since(reads_of[victim], start) != 0) begin
+      fail($sformatf("%s: core %0d chunk %0d read while its writeback still waited for AWREADY", what, core, victim));
+    end
+    memory.hold_writes = 1'b0;
+    wait_quiet(20, 5000, what);
+    settle_core(core, what);
+    flush_cores(64'd1 << core, what);
+  end
+  watch(-1);
+endtask
+
+// Line protocol model, counterexample 2
+task automatic case_spill_on_fill();
+  string what = "a spilled chunk filled again by a message is not filled back a second time";
+  int core = 27;
+  int chunks [LINES_PER_CORE];
+  int fresh = 25;
+  int fresh_id;
+  int victim = -1;
+  int start;
+  phase(what);
+  for (int i = 0; i < LINES_PER_CORE; i++) chunks[i] = 3 * i + 1;
+  watch(core);
+  empty_core(core, what);
+  fill_lines(core, chunks, 30, 63, what);
+
+  // the miss of a new chunk spills a pending line, and a set to that chunk fills it again
+  start = cycle;
+  fresh_id = random_id(fresh, 30, 63);
+  ingress.push(message(OP_SET, core, fresh_id));
+  wait_quiet(20, 5000, what);
+  for (int i = 0; i < LINES_PER_CORE; i++) if (requests_since(writes_of[chunks[i]], start) > 0) victim = chunks[i];
+  if (victim < 0) begin
+    fail($sformatf("%s: the miss of core %0d chunk %0d evicted no pending line", what, core, fresh));
+    return;
+  end
+  start = cycle;
+  ingress.push(message(OP_SET, core, other_id(victim, 30, 63, -1)));
+  wait_quiet(20, 5000, what);
+  if (requests_since(reads_of[victim], start) != 1) fail($sformatf("%s: chunk %0d read %0d times by the set that misses on it", what, victim, requests_since(reads_of[victim], start)));
+
+  // an empty line starts the fill-back of the other spilled chunk
+  start = cycle;
+  ingress.push(message(OP_CLEAR, core, fresh_id));
+  wait_quiet(100, 5000, what);
+  settle_core(core, what);
+  if (requests_since(reads_of[victim], start) != 0) begin
+    fail($sformatf("%s: core %0d chunk %0d read again while it was cached", what, core, victim));
+  end
+  flush_cores(64'd1 << core, what);
+  watch(-1);
+endtask
+
+// Line protocol model, counterexample 3
+task automatic case_victim_before_replay();
+  string what = "a victim taken between a fill write and the replay of the messages waiting for that line";
+  int core = 45;
+  int chunks [LINES_PER_CORE];
+  int free [$];
+  int missed = 0;
+  phase(what);
+  for (int i = 0; i < LINES_PER_CORE; i++) chunks[i] = 3 * i + 2;
+  for (int k = 0; k < CHUNKS; k++) if (k % 3 != 2 || k >= 3 * LINES_PER_CORE) free.push_back(k);
+  watch(core);
+  empty_core(core, what);
+  fill_lines(core, chunks, 30, 63, what);
+
+  // two sets wait for the fill of A, and the miss of B comes delay cycles after A's fill data
+  for (int delay = 0; 2 * delay + 1 < free.size() && delay < 12; delay++) begin
+    int a = free[2 * delay];
+    int b = free[2 * delay + 1];
+    int index = core * CHUNKS + a;
+    int x = random_id(a, 0, 10);
+    int y = random_id(a, 11, 20);
+    int z = random_id(b, 30, 63);
+    int filled = memory.fill_time[index];
+    int start = cycle;
+    memory.hold_reads = 1'b1;
+    memory.pass_read_index = -1;
+    ingress.push(message(OP_SET, core, x));
+    ingress.push(message(OP_SET, core, y));
+    while (!memory.index_read_outstanding(index) && cycle - start < 300) @(posedge core_clk);
+    if (memory.index_read_outstanding(index)) missed++;
+    memory.pass_read_index = index;
+    while (memory.fill_time[index] == filled && cycle - start < 600) @(posedge core_clk);
+    ingress.push(message(OP_SET, core, z), delay);
+    wait_cycles(delay + 60);
+    memory.hold_reads = 1'b0;
+    memory.pass_read_index = -1;
+    wait_quiet(20, 5000, what);
+
+    // both sets of A are pending: x is offered, then y once x is cleared
+    settle_core(core, $sformatf("%s, B %0d cycles after A's fill", what, delay));
+    ingress.push(message(OP_CLEAR, core, x));
+    settle_core(core, $sformatf("%s, B %0d cycles after A's fill, first set cleared", what, delay));
+    ingress.push(message(OP_CLEAR, core, y));
+    ingress.push(message(OP_CLEAR, core, z));
+    wait_quiet(20, 5000, what);
+  end
+  if (missed == 0) fail($sformatf("%s: no set of chunk A missed", what));
+  settle_core(core, what);
+  flush_cores(64'd1 << core, what);
+  watch(-1);
+endtask
+
+// Line protocol model, counterexample 4
+task automatic case_accept_under_fill();
+  string what = "accept of an ID whose line is under fill";
+  int core = 52;
+  int chunks [LINES_PER_CORE];
+  int evicted = 0;
+  int accepted = 0;
+  phase(what);
+  for (int i = 0; i < LINES_PER_CORE; i++) chunks[i] = 2 * i;
+  watch(core);
+  empty_core(core, what);
+  fill_lines(core, chunks, 30, 63, what);
+
+  // x of A is offered, then z of another line beats it, a new chunk misses and w of A misses, and the core
+  // accepts x from 4 cycles before to 11 cycles after those messages. A stays one chunk for 8 turns, so that the
+  // round robin of victims reaches its line.
+  for (int offset = 0; offset < 16; offset++) begin
+    int a = chunks[offset / 8];
+    int other = chunks[3 + offset / 8];
+    int fresh = 2 * LINES_PER_CORE + 1 + offset;
+    int x = random_id(a, 6, 12);
+    int w = random_id(a, 13, 20);
+    int z = random_id(other, 0, 5);
+    int f = random_id(fresh, 30, 63);
+    int start;
+    int first;
+    if (x < 0 || w < 0 || z < 0 || f < 0) continue;
+    ingress.push(message(OP_SET, core, x));
+    settle_core(core, what);
+    memory.hold_reads = 1'b1;
+    memory.pass_read_index = -1;
+    start = cycle;
+    first = cores.accepted.size();
+    ingress.push(message(OP_SET, core, z), offset);
+    ingress.push(message(OP_SET, core, f));
+    ingress.push(message(OP_SET, core, w));
+    wait_cycles(4);
+    cores.mode[core] = cores.ACCEPT;
+    while (cores.accepted.size() == first && cycle - start < 100) @(posedge core_clk);
+    cores.mode[core] = cores.IGNORE;
+    if (cores.accepted.size() > first && cores.accepted[first].id == x) accepted++;
+    wait_cycles(100);
+    if (requests_since(reads_of[a], start) > 0) evicted++;
+    memory.hold_reads = 1'b0;
+    wait_quiet(20, 5000, what);
+    settle_core(core, $sformatf("%s, accept %0d cycles before the set of a better ID", what, 4 - offset));
+    ingress.push(message(OP_CLEAR, core, z));
+    settle_core(core, $sformatf("%s, accept %0d cycles before the set of a better ID, better ID cleared", what, 4 - offset));
+    // f stays pending, so that no line is left empty and the next victim comes from the round robin
+    ingress.push(message(OP_CLEAR, core, w));
+    ingress.push(message(OP_CLEAR, core, x));
+    wait_quiet(20, 5000, what);
+  end
+  $display("%s: x accepted in %0d turns, A evicted in %0d", what, accepted, evicted);
+  if (accepted == 0) fail($sformatf("%s: the core never accepted the ID of A", what));
+  settle_core(core, what);
+  flush_cores(64'd1 << core, what);
+  watch(-1);
+endtask
+
+// Eight sets of one line, each better than the last, and the cycles from the last one taken to its offer
+task automatic eight_sets(int core, int ids [8], int gap, output int latency, output int stalled);
+  int start;
+  int last;
+  ingress.stalls.delete();
+  ingress.push(message(OP_SET, core, ids[0]), gap);
+  for (int i = 1; i < 8; i++) ingress.push(message(OP_SET, core, ids[i]));
+  start = cycle;
+  while (!ingress.empty() && cycle - start < 500) @(posedge core_clk);
+  last = ingress.last_sent;
+  while (cores.seen[core] != offer_word(ids[7]) && cycle - start < 1000) @(posedge core_clk);
+  latency = cycle - last;
+  stalled = ingress.stalls.size();
+endtask
+
+// A miss of the next chunk that is not cached, then the eight sets gap cycles after its fill data
+task automatic sets_after_fill(int core, bit clear, ref int next_chunk, input int gap, string what, output int latency, output int stalled);
+  int ids [8];
+  int first;
+  latency = -1;
+  stalled = 0;
+  while (next_chunk < CHUNKS) begin
+    int chunk = next_chunk;
+    int index = core * CHUNKS + chunk;
+    int filled = memory.fill_time[index];
+    int start = cycle;
+    next_chunk++;
+    first = random_id(chunk, 60, 63);
+    for (int i = 0; i < 8; i++) ids[i] = random_id(chunk, 50 - 6 * i, 55 - 6 * i);
+    ingress.push(message(clear ? OP_CLEAR : OP_SET, core, first));
+    while (memory.fill_time[index] == filled && cycle - start < 400) @(posedge core_clk);
+    if (memory.fill_time[index] != filled) begin
+      eight_sets(core, ids, gap, latency, stalled);
+      settle_core(core, $sformatf("%s, sets from %0d cycles after the fill data", what, gap));
+      ingress.push(message(OP_CLEAR, core, first));
+      for (int i = 0; i < 8; i++) ingress.push(message(OP_CLEAR, core, ids[i]));
+      wait_quiet(20, 5000, what);
+      return;
+    end
+    ingress.push(message(OP_CLEAR, core, first));
+    wait_quiet(20, 5000, what);
+  end
+  fail($sformatf("%s: core %0d has no uncached chunk left", what, core));
+endtask
+
+// Partition pipeline model, counterexample 5
+// The reference for each gap is a clear that misses on an empty chunk, whose fill is written with the same timing but
+// starts no scan. One cycle more is allowed, because the scanner's copy read takes the pending SRAM in round robin
+// with messages.
+task automatic case_scan_yields();
+  string what = "sets whose configuration reads fall in the scan cycles after a fill";
+  int core = 50;
+  int next_chunk = 0;
+  phase(what);
+  empty_core(core, what);
+  for (int gap = 0; gap < 10; gap++) begin
+    int base;
+    int base_stalled;
+    int latency;
+    int stalled;
+    sets_after_fill(core, 1'b1, next_chunk, gap, what, base, base_stalled);
+    sets_after_fill(core, 1'b0, next_chunk, gap, what, latency, stalled);
+    if (base < 0 || latency < 0) break;
+    if (latency > base + 1 || stalled > base_stalled) begin
+      fail($sformatf("%s: sets %0d cycles after the fill data: the eighth offered %0d cycles after it was taken (%0d without a scan), message stalls %0d (%0d)",
+                     what, gap, latency, base, stalled, base_stalled));
+    end
+  end
+  settle_core(core, what);
+  flush_cores(64'd1 << core, what);
+endtask
+
+// Partition pipeline model, counterexample 6
+task automatic case_fills_back_to_back();
+  string what = "fills arriving back to back behind the writes of hit sets";
+  int core = 44;
+  int hit [2] = '{0, 1};
+  int next_chunk = 2;
+  int both = 0;
+  phase(what);
+  watch(core);
+  empty_core(core, what);
+  for (int round = 0; round < 4; round++) begin
+    int start = cycle;
+    ingress.push(message(OP_SET, core, random_id(hit[0], 40, 63)));
+    ingress.push(message(OP_SET, core, random_id(hit[1], 40, 63)));
+    wait_quiet(20, 5000, what);
+    if (requests_since(reads_of[hit[0]], start) + requests_since(reads_of[hit[1]], start) == 0) break;
+  end
+
+  for (int offset = 0; offset < 8; offset++) begin
+    int m [2];
+    int ids [2];
+    int start = cycle;
+    int first;
+    m[0] = next_chunk;
+    m[1] = next_chunk + 1;
+    next_chunk += 2;
+    ids[0] = random_id(m[0], 0, 10);
+    ids[1] = random_id(m[1], 11, 20);
+    memory.hold_reads = 1'b1;
+    memory.pass_read_index = -1;
+    ingress.push(message(OP_SET, core, ids[0]));
+    ingress.push(message(OP_SET, core, ids[1]));
+    while (!(memory.index_read_outstanding(core * CHUNKS + m[0]) && memory.index_read_outstanding(core * CHUNKS + m[1]))
+           && cycle - start < 300) @(posedge core_clk);
+    if (memory.index_read_outstanding(core * CHUNKS + m[0]) && memory.index_read_outstanding(core * CHUNKS + m[1])) both++;
+    wait_cycles(memory.read_latency_max);
+
+    // a hit set every cycle, and the held fills released offset cycles after the first is taken
+    first = ingress.sent;
+    for (int i = 0; i < 12; i++) ingress.push(message(OP_SET, core, random_id(hit[i % 2], 30, 63)));
+    while (ingress.sent == first) @(posedge core_clk);
+    wait_cycles(offset);
+    memory.hold_reads = 1'b0;
+    wait_quiet(20, 5000, what);
+
+    // both missed sets are applied: the better is offered, then the other once it is cleared
+    settle_core(core, $sformatf("%s, released %0d cycles after the first hit set", what, offset));
+    ingress.push(message(OP_CLEAR, core, ids[0]));
+    settle_core(core, $sformatf("%s, released %0d cycles after the first hit set, better ID cleared", what, offset));
+    ingress.push(message(OP_CLEAR, core, ids[1]));
+    wait_quiet(20, 5000, what);
+  end
+  if (both == 0) fail($sformatf("%s: never two fills outstanding at once", what));
+  settle_core(core, what);
+  flush_cores(64'd1 << core, what);
+  watch(-1);
 endtask
