@@ -41,9 +41,9 @@ run marked planned does not exist yet.
      - Flush never finishes while sets arrive. Sets for the flushing core come faster than write responses return,
        so a write-through is always outstanding and the finish condition never holds.
      - high
-     - The core's messages are held at the ingress head during the flush, and the flush ends when the partition
-       reports the core clean (see row 14, which shows why waiting only for writes issued before the last clean walk
-       was not enough).
+     - Messages of the core accepted after SLEEP rises are held at the ingress head during the flush, and the flush
+       ends when the partition reports the core clean (see row 14, which shows why waiting only for writes issued
+       before the last clean walk was not enough).
      - ``+test=flush``: a set for the flushing core every 8 cycles, FLUSHED within 600 cycles, memory against the
        model
    * - 4
@@ -52,7 +52,8 @@ run marked planned does not exist yet.
      - high
      - Read IDs are 8 bits, {loader, partition, slot}. Loader reads have bit 7 set and their data go only to the
        configuration stores.
-     - ``+test=config``: configuration load under miss traffic with read data returned out of order
+     - ``+test=config``: configuration load under miss traffic with read data returned out of order, and a second
+       load request ignored
    * - 5
      - Two writes of one chunk complete out of order. Two write-throughs of one line carry different IDs and the
        older is answered last. Memory holds the older data while the line is clean, and a later clean eviction loses
@@ -60,7 +61,8 @@ run marked planned does not exist yet.
      - high
      - At most one write a chunk is outstanding, no read or write of a chunk is issued while an earlier write of it
        has no response, and a line modified meanwhile stays dirty.
-     - ``+test=miss``: write-through and eviction on one chunk with writes reordered across IDs, memory checked
+     - ``+test=flush``: write-through and eviction on one chunk with writes reordered across IDs, and ``+test=miss``:
+       repeated eviction, with every AXI request checked by the bench's slave
    * - 6
      - A response is paired with an offer that has changed. The top drives A, then B. The core's accept of A arrives
        2 cycles later when the top holds B, so B is cleared unseen and A is taken again.
@@ -111,15 +113,16 @@ run marked planned does not exist yet.
        M4 pins need 127 to 137 um.
      - medium
      - Partition about 142 x 95 um, top about 620 x 250 um.
-     - planned: placed partition with legal macros and pin channels routed at global route
+     - partition placement runs in *Runs* (macro check at floorplan, detailed placement reached); pin channels
+       routed at global route planned
    * - N1
      - A BIST started during traffic meets a returning fill at the pending SRAM.
      - medium
      - BIST starts only while the engine is disabled, no configuration load runs, no AXI transaction is outstanding
        and no partition requests a fill or a writeback, and the start is ignored otherwise. While BIST runs the
        partitions request nothing, and writes that would enable the engine or start a load are ignored.
-     - ``+test=ring``: BIST ignored while the engine is enabled or a load runs, then BIST of every SRAM after every
-       core is flushed and the engine disabled
+     - ``+test=ring``: BIST ignored while the engine is enabled or a load runs, CTRL writes ignored while BIST runs,
+       then BIST of all 40 SRAMs after every core is flushed and the engine disabled
    * - N2
      - AXI error responses and the ring flit format are not stated, so neither can be checked.
      - low
@@ -127,7 +130,7 @@ run marked planned does not exist yet.
      - ``+test=axi_error`` for error responses on fills, writes and configuration reads, ``+test=ring`` for the
        flits, error codes and forwarding
    * - 13
-     - A spilled chunk is never offered. Every line of core c holds pending bits, and a set in a ninth chunk spills
+     - A spilled chunk is never offered. Every line of core c holds pending bits, and a set in one more chunk spills
        chunk K, which holds the core's best ID. Sets keep arriving for the cached chunks and the core accepts their
        IDs, but no line ever becomes free or empty, so K is never filled back.
      - high
@@ -139,9 +142,9 @@ run marked planned does not exist yet.
        no walk is clean. And a set still in the partition queue when the last clean walk ends is applied after the
        flush is reported, so FLUSHED is set while a line is dirty.
      - high
-     - The core's messages are held at the ingress head from the SLEEP write. After 8 cycles, when the partition
-       reports no dirty line, no write or fill outstanding, nothing queued and no accept waiting, FLUSHED is set and
-       the hold ends.
+     - Messages of the core accepted after SLEEP rises are held at the ingress head. Once the earlier ones have left
+       the ingress, and 8 cycles after the rise, FLUSHED is set when the partition reports no dirty line, no write or
+       fill outstanding, nothing queued and no accept waiting. The hold then ends.
      - ``+test=flush``, as for row 3, and every core flushed at once under traffic
    * - 15
      - Messages starve accepts. With messages ahead of accepts at the pending SRAM, a partition whose queue stays full
@@ -150,8 +153,8 @@ run marked planned does not exist yet.
      - high
      - Messages, accepts and scanner copies share the SRAM in round robin, and a waiting accept goes ahead of any
        later message to the same line.
-     - ``+test=latency``: full-rate messages into one partition whose cores accept every offer, wait between
-       accepts bounded
+     - ``+test=latency``: full-rate messages into one partition whose cores accept every offer, at most 400 cycles
+       between two accepts of one core
    * - 16
      - An offer is repeated, or a lower one made, after an accept. The accept of A removes line L's best. Until L is
        rescanned its summary either still shows A, which is offered and taken again, or is invalid, and the core is
@@ -168,7 +171,8 @@ run marked planned does not exist yet.
      - high
      - When a core's table is enabled, every chunk of it that is not cached is marked spilled with unknown priority,
        so it is filled back and examined.
-     - ``+test=scan``: pending bits left in memory are offered once the tables are enabled
+     - ``+test=scan``: pending bits left in memory are offered once the tables are enabled, ``+test=ring``: the
+       same after BIST, and the three reset runs
    * - 18
      - No rule says when a released interrupt is offered again. Offered again at once, it reaches the core that has
        just released it in the next cycle. Held like an accepted one until the epoch changes, which a release never
@@ -177,4 +181,4 @@ run marked planned does not exist yet.
      - After a release the offer is invalid for RELEASE_BLANK (4) cycles, then the best pending interrupt is offered
        as a new offer, which the core may answer even when the ID is unchanged.
      - ``+test=latency``: the offer disappears for 4 cycles after a release and comes back, with the bit still
-       pending
+       pending, and ``+test=miss`` with releasing cores

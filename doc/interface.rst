@@ -230,7 +230,7 @@ synchronous to ``core_clk``.
    * - ``core_rst_n``
      - in
      - 1
-     - synchronous reset, active low, already synchronised and distributed by the top
+     - synchronous reset, active low, synchronised and distributed by the top and registered again at the pin
    * - ``msg_valid``, ``msg_data``
      - in
      - 1, 17
@@ -467,10 +467,12 @@ order may be seen, and the row says what holds in both.
      - The response applies to the offer launched two edges before it was captured, whatever the core's offer is
        now. A response to an invalid offer is ignored.
    * - a flush against sets for the flushing core
-     - From the SLEEP write, the core's messages wait at the ingress head, which holds up every message behind them.
-       FLUSHED[c] is set within the bound given in *Interrupt pending-table engine*, section Flush and
-       write-through. When it is set, memory holds core c's table as the model has it after every message of c that
-       left the ingress. The waiting messages then flow and are written through.
+     - Messages of core c accepted at the south edge before SLEEP[c] rises are applied before FLUSHED[c] is set.
+       Those accepted after the rise wait at the ingress head, which holds up every message behind them. FLUSHED[c]
+       is set within the bound given in *Interrupt pending-table engine*, section Flush and write-through. When it
+       is set, memory holds core c's table as the model has it after every message of c accepted before the rise,
+       and IDs that later messages touch may hold either value. The waiting messages then flow and are written
+       through.
    * - clearing SLEEP before FLUSHED is set
      - The flush ends, FLUSHED[c] stays 0, the hold ends and the core returns to write-back.
    * - a configuration load against traffic
@@ -481,10 +483,10 @@ order may be seen, and the row says what holds in both.
      - Ignored.
    * - BIST against traffic
      - CTRL.bist_start is ignored unless CTRL.enable is 0 and stays 0 in that write, no configuration load or BIST
-       runs, no AXI transaction is outstanding and no partition has ``rd_valid`` or ``wb_valid`` high. While BIST
-       runs, writes to CTRL.enable and CTRL.cfg_load are ignored and the partitions raise neither ``rd_valid`` nor
-       ``wb_valid``. BIST clears every tag, summary and spill vector, so dirty lines and the configuration are
-       lost.
+       runs, no AXI transaction is outstanding or queued in the top and no partition has ``rd_valid`` or
+       ``wb_valid`` high. While BIST runs, writes to CTRL.enable and CTRL.cfg_load are ignored and the partitions
+       raise neither ``rd_valid`` nor ``wb_valid``. BIST clears every tag, summary and spill vector, so dirty lines
+       and the configuration are lost.
    * - CORE_EN rising against messages for that core
      - Every uncached chunk of the core is marked spilled with unknown priority. A message that misses on such a chunk
        fills it and clears its spill bit, so no chunk is held in two lines and each is examined once.
@@ -494,7 +496,9 @@ order may be seen, and the row says what holds in both.
        reached the ring side, in which case it gets its normal response. A write that reached the register file
        before the reset is undone by the reset.
    * - a ring request against a ring reset
-     - No response. A write whose request reached the core side before the ring reset may take effect.
+     - No response. A write whose request reached the core side before the ring reset may take effect. Flits that
+       arrive in the two ring edges after ``ring_rst_n`` rises may be dropped, because the reset synchroniser is still
+       releasing.
    * - two ring requests for this node
      - The first is served. A request that arrives while one is open is replaced at once by ERROR code 2.
    * - a write clearing DROPPED against a dropped message in the same cycle

@@ -36,14 +36,16 @@ until it is written back.
 
 The pending SRAM serves one access a cycle, granted in this order:
 
-#. the write of a read-modify-write in progress,
 #. a fill write,
+#. the write of a read-modify-write in progress,
 #. a victim read (eviction, write-through or flush walk),
 #. messages, accepts and scanner copies, in round robin.
 
-A waiting accept goes ahead of any later message to the same line. An access to a line starts only after the write
-of the previous access to that line. No read-modify-write is granted in the cycle right after another, so at most
-one completing write is in flight. Fills cannot be held off, so they wait for the SRAM in a buffer of 2 entries.
+A waiting accept goes ahead of any later message to the same line. The write of a read-modify-write follows its read
+by 2 cycles, and the next access to the same line can start one cycle after that write. Nothing is forwarded. A
+read-modify-write is granted only when no other is in flight. Fills cannot be held off, so a fill write goes ahead
+of a completing write, whose data wait in place for that cycle, and no second fill register is needed. Replays from
+the wait buffer go ahead of the queue head, and writebacks leave in the order of the writeback buffer.
 
 On a miss the partition takes a victim among the core's lines: an invalid line first, then a clean line with nothing
 pending, then round robin. The line that holds the core's current offer, a line with a fill outstanding and a line
@@ -56,15 +58,16 @@ full, the queue head waits.
 An accept for a line under fill joins the wait buffer in order and is applied, with its epoch flip, when it is
 replayed. If the wait buffer is full, it waits in its accept register. While an accept of a line waits, messages for
 that line wait too, so a later set never passes it. An accept is applied after every message that reached the
-partition before it, so the pending bits follow the order in which messages and accepts arrive at the partition.
+partition before it, and ahead of a message that arrives in the same cycle, so the pending bits follow the order in
+which messages and accepts arrive at the partition.
 
 AXI orders neither reads against writes nor writes with different IDs. A chunk therefore has at most one write
 outstanding, and no read or write of a chunk is issued while an earlier write of it has no response. A write counts
 as outstanding from the read of the line that it copies (victim read or write-through), not from its AXI request,
 because its data can wait in the writeback buffer for a grant while a new miss of the chunk would read old memory. A
 line modified while its write is outstanding stays dirty and is written again. Each partition has 16 fill slots and
-16 write slots. A fill slot is held from the read request until the data are written, a write slot from the
-writeback handshake until its response.
+16 write slots. A fill slot is held from the read request until the data are written, a write slot from the read of
+the line until its response.
 
 The top arbitrates AXI reads round robin over the 8 partitions and the configuration loader, and writes round robin
 over the partitions. Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is
@@ -75,13 +78,20 @@ Summaries, scanner and offers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each line has a summary in flops: its best enabled pending priority and ID, a valid bit and a rescan flag. A clear
-or accept of the best ID, a fill and a configuration load flag the line. The scanner serves flagged lines, those
-flagged by the removal of their best ID first and the others in round robin. It copies the line with one read of the
-pending SRAM, then reads all four configuration SRAMs, 32 IDs a cycle and 8 cycles for an uncontended line, keeps a
-running best and writes the summary at the end. A set, clear or accept that lands on the line under scan is applied to the copy and to the
-running best as well. A clear or accept of the running best restarts the scan. The scanner never holds up a
-message. In a cycle in which a granted set reads its configuration byte, the scanner skips its read and loses
-that cycle.
+or accept of the best ID and a configuration load flag the line. A fill write leaves a valid, empty summary and flags
+the line when any bit is set. A set does not update a summary that is not valid, because the rescan will see it.
+
+The scanner serves flagged lines, those flagged by the removal of their best ID first and the others in round robin.
+It copies the line with one read of the pending SRAM, then reads all four configuration SRAMs, 32 IDs a cycle and 8
+cycles for an uncontended line, keeps a running best and writes the summary at the end. Scans are pipelined, so an
+uncontended scan writes its summary 13 cycles after the copy read while the next line starts 8 cycles after it. In a
+cycle in which a granted set reads its configuration byte, the scanner skips its read and loses that cycle, so it
+never holds up a message.
+
+A set, clear or accept that lands on the line under scan is applied to the copy and to the running best as well,
+including an update in the last cycle of the scan. A clear or accept of the running best restarts the scan from the
+first word of the copy, without a new SRAM read. The rescan flag is cleared when the copy read is granted, and a
+clear or accept of the best ID during the line's own scan restarts that scan without flagging the line again.
 
 Each core has a resolver tree over its line summaries that picks the best enabled pending ID and registers it as the
 core's offer, together with the core's 1-bit epoch. The top drives that offer at the north edge, except for a core
@@ -93,7 +103,12 @@ keeps the last two offers of each core, pairs each response with the offer drive
 accept with that ID to the partition. It then drives the core's offer invalid until an offer with the other epoch
 arrives. The partition clears the bit, by a read-modify-write when the chunk is cached or by a fill when it was
 evicted meanwhile, and flips the core's epoch at the summary stage in the cycle that it applies the accept. The
-epoch travels with the data through every resolver stage, so no offer computed before the accept carries it.
+epoch travels with the data through every resolver stage, so no offer computed before the accept carries it. When
+the line is cached and nothing else waits, the summary stage comes 5 cycles after ``acc_valid`` reaches the partition
+pins, and ``cpu_epoch`` changes 2 cycles after the summary stage, behind the two resolver stages.
+
+Under full message load, with a core accepting every offer, the core's accepts are applied at least once every 400
+cycles. The round robin of messages, accepts and scanner copies at the pending SRAM is what bounds that wait.
 
 After an accept or a clear removes a line's best ID, the core's offer is held invalid until that line's rescan ends.
 A core is therefore never offered the ID it has just taken, nor a worse ID while a better one is still in that line.
@@ -116,24 +131,29 @@ When a core's table is enabled (``cpu_enable`` rising, from CORE_EN), every chun
 marked spilled with unknown priority. Pending bits left in memory, for example across a reset, are then read back
 and offered.
 
-So every pending interrupt is offered in time, and a core whose pending IDs fit in ``LINES_PER_CORE`` chunks is
-offered exactly its highest one.
+So every pending interrupt is offered in time. Once traffic stops and the engine settles, a core is offered its
+best pending priority, and a core whose pending IDs fit in ``LINES_PER_CORE`` chunks is offered exactly its highest
+interrupt.
 
 Flush and write-through
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Setting SLEEP[c] switches core c to write-through (``flush_wt``) and holds its messages at the ingress head. A core in
-write-through still has its sets and clears applied to the cache, every line it modifies is written back as soon as
-possible, a walk writes back every dirty line of the core, and the core gets no offer. The flush is complete when,
-8 cycles or more after it started, the partition reports ``flush_clean[c]``: no dirty line of the core, no write or
-fill outstanding for it, none of its messages in the queue, pipeline or wait buffer, and no accept waiting. The 8
-cycles let the messages dispatched before the hold reach the partition. One timer serves every core and restarts
-whenever any SLEEP bit rises. FLUSHED[c] is then set and the hold ends. Clearing SLEEP[c] before that ends the flush
-with FLUSHED[c] still 0.
+Setting SLEEP[c] switches core c to write-through (``flush_wt``). A core in write-through still has its sets and
+clears applied to the cache, every line it modifies is written back as soon as possible, a walk writes back every
+dirty line of the core, and the core gets no offer. Messages of the core accepted at the south edge before SLEEP[c]
+rises are applied before the flush completes. Those accepted after it are held at the ingress head until the flush
+completes.
+
+The flush is complete when no message of the core accepted before the rise is left in the ingress and, 8 cycles or
+more after the rise, the partition reports ``flush_clean[c]``: no dirty line of the core, no write or fill
+outstanding for it, none of its messages in the queue, pipeline or wait buffer, and no accept waiting. The 8 cycles
+let the dispatched messages reach the partition. One timer serves every core and restarts whenever any SLEEP bit
+rises and whenever a message accepted before a rise leaves the ingress. FLUSHED[c] is then set and the hold ends.
+Clearing SLEEP[c] before that ends the flush with FLUSHED[c] still 0.
 
 The core stays in write-through while SLEEP[c] is set, so memory holds every later message of the core as soon as
 its write is answered. Clearing SLEEP[c] clears FLUSHED[c] and returns the core to write-back. Because the hold is at
-the ingress head, a message of the flushing core stalls every message behind it until the flush ends.
+the ingress head, a held message of the flushing core stalls every message behind it until the flush ends.
 
 The flush must end within 600 ``core_clk`` cycles of the last SLEEP write that sets a bit, when memory takes a
 request every cycle and answers within 120 cycles. The longest chain is a message of the core that waits for the
@@ -156,12 +176,12 @@ nothing to its core's offer until it is rescanned, so offers lag a load by the r
 Memory BIST
 ~~~~~~~~~~~
 
-Writing CTRL.bist_start runs a March C- over every word of all five SRAMs of every partition, with a data
-background and its inverse. The top starts it only when CTRL.enable is low and stays low in that write, no
-configuration load or BIST runs, no AXI transaction is outstanding and no partition requests a fill or a writeback.
-It ignores the write otherwise. While BIST runs, writes to CTRL.enable and CTRL.cfg_load are ignored, and the
-partitions issue no fill or writeback requests. BIST destroys the SRAM contents, so at its end every line
-tag is invalid, every summary invalid and every spill vector clear. Its result is read from STATUS and BIST_FAIL.
+Writing CTRL.bist_start runs a March C- over every word of all five SRAMs of every partition, with a data background
+and its inverse. The top starts it only when CTRL.enable is low and stays low in that write, no configuration load
+or BIST runs, no AXI transaction is outstanding or queued in the top and no partition requests a fill or a
+writeback. It ignores the write otherwise. While BIST runs, writes to CTRL.enable and CTRL.cfg_load are ignored, and
+the partitions issue no fill or writeback requests. BIST destroys the SRAM contents, so at its end every line tag is
+invalid, every summary invalid and every spill vector clear. Its result is read from STATUS and BIST_FAIL.
 
 Dirty lines are lost when BIST starts, and the configuration must be loaded again. Software therefore sets SLEEP
 for every core and waits for FLUSHED before it clears CTRL.enable, clears CORE_EN, runs BIST and loads the
@@ -240,30 +260,33 @@ where P counts the partition's registers from its input register to its offer re
      - partition input register
      - relay register in the top
    * - 3
-     - tag match, pending and configuration SRAM addresses
+     - tag match, SRAM arbitration, pending and configuration SRAM addresses
      - partition input register
    * - 4
-     - SRAM data, bit set, summary compare
-     - tag match, SRAM addresses
+     - SRAM data, bit update
+     - tag match, SRAM arbitration, SRAM addresses
    * - 5
-     - line summary register
-     - SRAM data, bit set, summary compare
+     - line write, summary compare
+     - SRAM data, bit update
    * - 6
+     - line summary register
+     - line write, summary compare
+   * - 7
      - resolver stage
      - line summary register
-   * - 7
-     - resolver stage and partition offer register
-     - resolver stage
    * - 8
-     - relay register in the north strip
-     - resolver stage and partition offer register
+     - partition offer register
+     - resolver stage
    * - 9
+     - relay register in the north strip
+     - partition offer register
+   * - 10
      - north-edge output register
      - north-edge output register
 
-The plan is 9 cycles on both rows (P = 6), so up to 5 registers may be added for timing. The partition's budget is
-P at most 7, which gives 10 cycles. The latency run measures both rows and prints
-``FIGURE hit_latency_cycles`` for the worse of them.
+The partition takes P = 7 (its budget is 7 at most), so a hit takes 10 cycles on both rows, and up to 4 registers may
+still be added for timing. The latency run measures both rows and prints ``FIGURE hit_latency_cycles`` for the worse
+of them.
 
 
 Resets
@@ -280,7 +303,10 @@ Core domain alone (``core_rst_n``):
   ``axi_bready`` are low, and they stay low until the distributed reset has ended at every partition. The offers and
   the response registers are reset from the fourth ``core_clk`` edge after the fall. A response sampled before that
   reaches only a partition that is already in reset.
-- The synchronised reset reaches the partitions through a pipeline of registers in the top.
+- The synchronised reset reaches the partitions through a pipeline of registers: a stage for each row, a last
+  register for each partition, a register at the partition's pin and a copy for each group of its units. The
+  partitions' control registers are in reset from the sixth ``core_clk`` edge after the pin falls, and the ports
+  open at the seventh edge after the pin rises.
 - Every control register of the core domain returns to its reset value, including the register file. Tags, summaries,
   spill vectors, queues, slots and credits are cleared, and dirty lines are lost. Software flushes the cores first
   when memory must be kept up to date.
@@ -293,7 +319,8 @@ Core domain alone (``core_rst_n``):
 
 Ring domain alone (``ring_rst_n``):
 
-- ``ring_out_valid`` is low for the whole reset, and flits that arrive meanwhile are dropped.
+- ``ring_out_valid`` is low for the whole reset, and flits that arrive meanwhile are dropped, as may be those of
+  the two ring edges after the pin rises, while the synchroniser releases.
 - The register file lives in the core domain and keeps its contents. The core side ignores handshake edges while it
   sees the ring domain in reset, lets an access already started finish, and returns its acknowledge to idle.
 - A write whose request reached the core side before the ring reset may take effect, and its response is lost.
@@ -396,12 +423,20 @@ fields, access types and reset values are listed in *ipte ports and registers*, 
 Sizing parameter
 ----------------
 
-``LINES_PER_CORE`` is a constant of the package, 8 as planned and accepted from 4 to 8. The partition is instantiated
-without a parameter override, so the package is the only place to change it. It sets the lines of each core and so the
-tags, summaries and victim choice in flops, and the inputs of each resolver tree, which needs one stage less at 4.
-The pending SRAM is the same 64-word macro at any value. With fewer lines a core spills sooner, and the guarantee
-above reads "a core whose pending IDs fit in ``LINES_PER_CORE`` chunks".
+``LINES_PER_CORE`` is a constant of the package, accepted from 4 to 8, and it is 8. The partition is instantiated
+without a parameter override, so the package is the only place to change it. It sets the lines of each core and so
+the tags, summaries and victim choice in flops, and the inputs of each resolver tree. The pending SRAM is the same
+64-word macro at any value. With fewer lines a core spills sooner, and the guarantee above reads "a core whose
+pending IDs fit in ``LINES_PER_CORE`` chunks".
 
+Fewer lines do not sustain the rate. In the workload run (seeds 1 to 3) the engine took 902 to 928 messages per
+1,000 cycles at 4 lines a core, 973 to 984 at 6, 996 to 1,000 at 7 and 1,000 at 8, because a core with fewer lines
+has more misses waiting for a victim while fills take up to 120 cycles. Throughput is a function requirement and
+ranks above the size estimate, so the value is 8.
+
+At 8 lines a core the partition synthesizes to about 57,000 cells, 2.7 times the estimate of 21,000, and at 4 to
+about 44,000. The spill vector, the writeback buffers and the pending data path do not scale with the lines, so no
+value reaches the estimate. The runs and the split by unit are in *Partition size and LINES_PER_CORE*.
 
 Floorplan
 ---------
@@ -409,21 +444,33 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is about 142 x 95 um. The width comes from the SRAM bank along its south edge. The five macros are
-33.25 um (``fakeram7_64x256``) and four times 16.72 um (``fakeram_256x64``) wide, 100.1 um in all, and they carry
-1,077 signal pins on M4 along one vertical edge each. Placed in facing pairs, they share pin channels of about 8 um,
-about 34 um in all, so the bank needs 127 to 137 um. The height gives 13,490 um², of which the macros take 4,365 um².
-The remaining 9,100 um² hold about 21,000 cells at 54 % utilization. The first synthesis gives the real cell area,
-and the partition is resized then.
+The plan sized the partition at about 142 x 95 um from the estimate. The width came from the SRAM bank along its
+south edge. The five macros are 33.25 um (``fakeram7_64x256``) and four times 16.72 um (``fakeram_256x64``) wide,
+100.1 um in all, and they carry 1,077 signal pins on M4 along one vertical edge each. Placed in facing pairs, they
+share pin channels of about 8 um, about 34 um in all, so the bank needs 127 to 137 um. The height gave 13,490 um², of
+which the macros take 4,365 um², and the remaining 9,100 um² hold about 21,000 cells at 54 % utilization.
 
-The logic sits above the bank. The summaries and resolvers are in the north half, beside the CPU-interface pins on the
-north edge. Fill, read request, writeback, message and control pins are on the south edge, close to the bank.
-Signals use M1 to M5, and the power grid reaches M6, where its pins are.
+The synthesized partition is larger (see Sizing parameter). It is 169.56 x 129.33 um, sized for 54 % utilization at
+the start of placement after the scan flops are swapped in. Its width plus a channel of 10 to 12 um is a whole
+number of the top's M7 strap pitches.
+
+- The bank is placed along the south edge, centred below the clock pin. The pending SRAM faces west into a 12 um pin
+  channel of its own, and the four configuration SRAMs form two facing pairs (the first of each pair mirrored, MY)
+  that share one 8 um channel a pair. The backs of neighbouring SRAMs abut.
+- Each SRAM has a 2 um keep-out in which no cell is placed.
+- The logic sits above the bank, with the summaries and resolvers toward the north edge.
+- South edge: messages, fill requests and data, writebacks, flush, BIST, scan, reset and the per-core enables
+  (``cpu_enable`` comes from the register file in the south strip). North edge: offers, epochs and accepts. The
+  clock pin is at the centre of the south edge. Pins are on M5.
+- Signals use M2 to M5, and the power grid reaches M6, where its pins are.
 
 Top
 ~~~
 
-The top is about 620 x 250 um, 2.4 to 1 or a little over.
+The die follows from the partition. The four columns have a pitch of 179.712 um, 26 M7 strap pitches of 6.912 um,
+which leaves 10.15 um channels, and the rows are about 12 um apart. With a 14 um west strip, a 30 um south strip and
+a 10 um north strip the die is about 729 x 313 um, 2.3 to 1, against about 620 x 250 um and 2.4 to 1 in the plan
+from the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -435,33 +482,34 @@ The top is about 620 x 250 um, 2.4 to 1 or a little over.
      - 30
      - ingress, AXI master, loader, flush sequencer, register file, clock trunk
    * - south row
-     - 95
-     - partitions 0 to 3
+     - 129.33
+     - partitions 0 to 3 from the west
    * - middle channel
      - 12
      - repeaters, clock buffers
    * - north row
-     - 95
-     - partitions 4 to 7
+     - 129.33
+     - partitions 4 to 7 from the west
    * - north strip
      - 10
      - CPU-interface registers
 
-That is 242 um, and the edge keep-outs bring it to about 250 um. Across, four partitions and three 12 um channels take
-604 um, and the ring node's strip along the west edge brings the width to about 620 um. Channels between partitions
-hold only repeaters and clock buffers. Every partition is placed R0 at a pitch that is a multiple of the top's M7
-strap pitch, so every copy sees the same grid landing.
+Channels between partitions hold only repeaters and clock buffers. Every partition is placed R0, and because the
+column pitch is a multiple of the M7 strap pitch, every copy sees the same grid landing. The top's own cells fill
+about 11 % of the area outside the partitions, so the strips are sized by wiring, not by cell area.
 
 AXI and message pins are on the south edge, the 1,408 CPU-interface pins on the north edge, each column's pins above
-that column, and the ring, clocks, resets and test pins on the west edge.
+that column, and the ring, clocks, resets and test pins on the west edge, with ``core_clk`` 8 um above the southwest
+corner.
 
 M7 is the only signal layer over a partition, and it is vertical, so every horizontal top wire runs in a strip or a
-channel. In each column the north-edge pins of the south partition (offers, epochs and accepts, 280 wires) cross
-the north partition, and the south-edge pins of the north partition (fill and write data with their control, about
-620 wires) cross the south partition. Over a partition's 142 um width, M7 offers 2,218 tracks at its
-64 nm pitch, less those that the straps take. For the same reason write data are gathered on an AND-OR chain in each
-half of the south strip (about 760 wires across the busiest cut) and not on eight point-to-point buses (about
-1,500).
+channel. In each column the north-edge pins of the south partition (offers, epochs and accepts, 280 wires) cross the
+north partition, and the south-edge pins of the north partition (fill and write data with their control, about 620
+wires) cross the south partition. Over a partition's 169.56 um width, M7 offers 2,649 tracks at its 64 nm pitch. The
+M7 straps, a pair of 0.544 um straps every 6.912 um, take about a sixth of them.
+
+Because horizontal wires are confined to the strips, write data are gathered on an AND-OR chain in each half of the
+south strip (about 760 wires across the busiest cut) and not on eight point-to-point buses (about 1,500).
 
 
 Clocking
@@ -488,9 +536,9 @@ The clock uncertainty is 30 ps for setup and 8 ps for hold.
 ``core_clk`` enters at the southwest corner. A placed trunk runs east along the south strip with a tap up each
 vertical channel to the middle channel. Each partition's clock pin sits at the centre of its south edge, so the
 south row's pins are on the south strip and the north row's on the middle channel. The farthest pin, the north-east
-partition's, is about 700 um of trunk from the corner. The trunk is balanced to the partition pins within 30 ps, and
-the top's own registers are clocked at the partitions' mean register arrival, so the top tree is as deep as the trunk
-and a partition tree together.
+partition's, is about 810 um of trunk from the corner (about 640 um east and 170 um north). The trunk is balanced to
+the partition pins within 30 ps, and the top's own registers are clocked at the partitions' mean register arrival,
+so the top tree is as deep as the trunk and a partition tree together.
 
 .. list-table::
    :header-rows: 1
@@ -591,10 +639,38 @@ cycle, at both levels.
 Power and IR drop
 -----------------
 
-The partition grid has M1 and M2 rails, M5 and M6 straps, and a macro grid over the SRAMs. The top grid has M7, M8
-and M9 straps that land on the partitions' M6 pins. M8 and M9 carry power only. Bumps sit on a 50 um grid, VDD and
-VSS alternating along every row and column, and each feeds the M9 strap of its own rail below it. The bumps are the
-top's sources, and the top's M7 landings on M6 are the partition's.
+The power grid has these straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+   * - partition
+     - M1, M2
+     - rails on every row
+   * - partition
+     - M5
+     - 0.12 um, pitch 5.4 um, and 2.7 um over each SRAM, joining its M4 supply bars
+   * - partition
+     - M6
+     - 0.288 um, pitch 5.4 um, the partition's supply pins
+   * - top
+     - M7
+     - 0.544 um, pitch 6.912 um, over the whole die
+   * - top
+     - M8
+     - 1.6 um, pitch 12.8 um, power only
+   * - top
+     - M9
+     - 1.6 um, pitch 25 um, power only, the top's supply pins under the bumps
+
+The top's own cells in the strips and channels also have M1 and M2 rails and M5 and M6 straps. Each partition gets
+625 VDD and 600 VSS landings of M7 on its M6 straps, the same on every copy, and these are the partition's feed
+points. Via cuts between M6, M7 and M8 are spread to a 0.078 um pitch and between M8 and M9 to 0.114 um, because the
+default arrays break the kit's cut spacing. Bumps sit on a 50 um grid, VDD and VSS alternating along every row and
+column, and each feeds the M9 strap of its own rail below it.
 
 The load is the activity of the workload run, which is the power virus, with each macro added at its full figure
 when accessed every cycle: 4 mW for the 64x256 SRAM and 2.5 mW for each 256x64 SRAM, 14 mW a partition.
