@@ -60,7 +60,8 @@
       "+test=axi_error",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -71,6 +71,36 @@ module ipte_part
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // RESET
+  // The pin is registered once, then copied for each group of units. The copies are kept, because synthesis
+  // would otherwise merge registers that share an input, so each can be placed beside its own group.
+  localparam int RESET_COPIES = 8;
+
+  logic                    rst_pin_n;
+  logic [RESET_COPIES-1:0] rst_copy_n;
+  logic                    rst_front_n;                     // queue, accepts, wait buffer, pipeline
+  logic                    rst_miss_n;
+  logic                    rst_writeback_n;
+  logic                    rst_scanner_n;
+  logic                    rst_lines_n;
+  logic                    rst_spill_n;
+  logic                    rst_resolver_n;
+  logic                    rst_bist_n;
+
+  always_ff @(posedge core_clk) rst_pin_n <= core_rst_n;
+
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : g_reset
+    logic copy_n;
+
+    (* keep *)
+    always_ff @(posedge core_clk) copy_n <= rst_pin_n;
+
+    assign rst_copy_n[k] = copy_n;
+  end
+
+  assign {rst_bist_n, rst_resolver_n, rst_spill_n, rst_lines_n,
+          rst_scanner_n, rst_writeback_n, rst_miss_n, rst_front_n} = rst_copy_n;
+
   // BOUNDARY REGISTERS
   logic                  fill_arrive;
   logic [SLOT_W-1:0]     fill_arrive_slot;
@@ -81,7 +111,7 @@ module ipte_part
   logic                  cfg_done;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_front_n) begin
       fill_arrive   <= 1'b0;
       cfg_write     <= 1'b0;
       cfg_busy      <= 1'b0;
@@ -147,7 +177,7 @@ module ipte_part
 
   ipte_part_queue u_queue (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (rst_front_n),
     .msg_valid   (msg_valid),
     .msg_data    (msg_data),
     .msg_credit  (msg_credit),
@@ -175,7 +205,7 @@ module ipte_part
 
   ipte_part_accepts u_accepts (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (rst_front_n),
     .clear           (bist_clear),
     .acc_valid       (acc_valid),
     .acc_id          (acc_id),
@@ -250,7 +280,7 @@ module ipte_part
 
   ipte_part_waitbuf u_waitbuf (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_front_n),
     .clear         (bist_clear),
     .append        (wait_append),
     .append_kind   (wait_append_kind),
@@ -409,7 +439,7 @@ module ipte_part
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_front_n) begin
       rr_ptr <= '0;
     end else if (grant_msg) begin
       rr_ptr <= 2'd1;
@@ -455,7 +485,7 @@ module ipte_part
   assign msg_byte_read = grant_msg && rmw_kind == KIND_SET && !cfg_busy;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || bist_clear) begin
+    if (!rst_front_n || bist_clear) begin
       c2_valid  <= 1'b0;
       c3_valid  <= 1'b0;
       c4_valid  <= 1'b0;
@@ -568,7 +598,7 @@ module ipte_part
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_front_n) begin
       load_rmw  <= 1'b0;
       load_copy <= 1'b0;
     end else begin
@@ -704,7 +734,7 @@ module ipte_part
 
   ipte_part_miss u_miss (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_miss_n),
     .clear              (bist_clear),
     .req_valid          (miss_req_valid),
     .req_core           (miss_req_core),
@@ -775,7 +805,7 @@ module ipte_part
   // WRITEBACK
   ipte_part_writeback u_writeback (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_writeback_n),
     .clear         (bist_clear),
     .scan_en       (scan_en),
     .evict_valid   (evict_valid),
@@ -827,7 +857,7 @@ module ipte_part
 
   ipte_part_scanner u_scanner (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_scanner_n),
     .clear         (bist_clear),
     .scan_en       (scan_en),
     .cfg_busy      (cfg_busy),
@@ -875,7 +905,7 @@ module ipte_part
   // LINE TABLE
   ipte_part_lines u_lines (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (rst_lines_n),
     .clear         (bist_clear),
     .cfg_done      (cfg_done),
     .apply_valid   (apply),
@@ -935,7 +965,7 @@ module ipte_part
   // SPILL VECTORS
   ipte_part_spill u_spill (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (rst_spill_n),
     .clear              (bist_clear),
     .cpu_enable         (cpu_enable),
     .cfg_done           (cfg_done),
@@ -968,7 +998,7 @@ module ipte_part
 
     ipte_part_resolver u_resolver (
       .clk         (core_clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (rst_resolver_n),
       .sum_hit     (sum_hit),
       .sum_prio    (sum_prio),
       .sum_chunk   (sum_chunk),
@@ -986,7 +1016,7 @@ module ipte_part
   // MEMORY BIST
   ipte_part_bist u_bist (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (rst_bist_n),
     .bist_start  (bist_start),
     .bist_busy   (bist_busy),
     .bist_done   (bist_done),
@@ -1016,7 +1046,7 @@ module ipte_part
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_front_n) begin
       flush_clean <= '0;
     end else begin
       flush_clean <= ~(core_dirty | core_writing | core_filling | core_missing | core_queued

@@ -626,6 +626,7 @@ module ipte_tb;
 
   // TESTS
   `include "ipte_tb_tests.svh"
+  `include "ipte_tb_directed.svh"
 
   // The expected offers depend on the lines a core has, so the cases must have been made for this package
   function automatic void check_cases();
@@ -688,6 +689,7 @@ module ipte_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "directed":   test_directed();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

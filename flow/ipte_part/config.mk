@@ -30,8 +30,8 @@ export SYNTH_ARGS = -noabc
 # FLOORPLAN
 # Sized for 54% at the start of placement. The width plus a channel of 10 to 12 um must be a multiple of the
 # top's M7 strap pitch (6.912 um), which sets the column pitch of the top.
-export DIE_WIDTH = 162.756
-export DIE_HEIGHT = 118.26
+export DIE_WIDTH = 169.56
+export DIE_HEIGHT = 129.33
 export CORE_MARGIN = 1.08
 
 # MACROS

@@ -19,11 +19,9 @@ module ipte_reset (
   logic       top_stage;
   logic       cpu_stage;
   logic       cpu_far;
-  logic [7:0] part_stage;
-  logic [3:0] north_far;
-  logic       open_stage;
-  logic       open_far;
-  logic       open_q;
+  logic [1:0] row_stage;                 // south row, north row
+  logic [7:0] part_last;
+  logic [4:0] open_pipe;
 
   // SYNCHRONISERS
   ipte_rst_sync u_core_sync (
@@ -42,26 +40,48 @@ module ipte_reset (
 
   // CORE RESET DISTRIBUTION
   // Plain registers: the synchronised reset walks through them, so every copy is released on a known edge.
-  always_ff @(posedge core_clk) begin
-    root       <= core_sync_n;
-    top_stage  <= root;
-    cpu_stage  <= root;
-    cpu_far    <= cpu_stage;
-    part_stage <= {8{root}};
-    north_far  <= part_stage[7:4];
-    open_stage <= root;
-    open_far   <= open_stage;
-    open_q     <= open_far;
+  // The copies are kept, because synthesis would otherwise merge registers that share an input, and each row
+  // and each partition needs its own register placed beside it.
+  always_ff @(posedge core_clk) root <= core_sync_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) top_stage <= root;
+
+  (* keep *)
+  always_ff @(posedge core_clk) cpu_stage <= root;
+
+  (* keep *)
+  always_ff @(posedge core_clk) cpu_far <= cpu_stage;
+
+  for (genvar r = 0; r < 2; r++) begin : g_row
+    logic stage;
+
+    (* keep *)
+    always_ff @(posedge core_clk) stage <= root;
+
+    assign row_stage[r] = stage;
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_part
+    logic last;
+
+    (* keep *)
+    always_ff @(posedge core_clk) last <= row_stage[p / 4];
+
+    assign part_last[p] = last;
   end
 
   assign top_rst_n  = top_stage;
   assign cpu_rst_n  = cpu_far;
-  assign part_rst_n = {north_far, part_stage[3:0]};
+  assign part_rst_n = part_last;
 
   // PORT ENABLE
-  // The ports open one cycle after the last copy (north row, north strip) is released, and close
-  // with the synchroniser's asynchronous assertion, in the cycle that the pin falls.
-  assign core_up        = open_q;
-  assign core_port_open = open_q & core_sync_n;
+  // The partition copies are released two edges after root, and each partition registers its pin and then its
+  // own copies, so its control registers first run at the fifth edge after root. The ports open at that edge
+  // and close with the synchroniser's asynchronous assertion, in the cycle that the pin falls.
+  always_ff @(posedge core_clk) open_pipe <= {open_pipe[3:0], root};
+
+  assign core_up        = open_pipe[4];
+  assign core_port_open = open_pipe[4] & core_sync_n;
 
 endmodule
