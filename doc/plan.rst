@@ -305,8 +305,9 @@ Core domain alone (``core_rst_n``):
   reaches only a partition that is already in reset.
 - The synchronised reset reaches the partitions through a pipeline of registers: a stage for each row, a last
   register for each partition, a register at the partition's pin and a copy for each group of its units. The
-  partitions' control registers are in reset from the sixth ``core_clk`` edge after the pin falls, and the ports
-  open at the seventh edge after the pin rises.
+  partitions' control registers are in reset from the sixth ``core_clk`` edge after the pin falls. After the pin
+  rises, the synchroniser releases at the second edge, and the partitions' control registers first run, and the
+  ports open, at the eighth edge.
 - Every control register of the core domain returns to its reset value, including the register file. Tags, summaries,
   spill vectors, queues, slots and credits are cleared, and dirty lines are lost. Software flushes the cores first
   when memory must be kept up to date.
