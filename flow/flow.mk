@@ -166,3 +166,7 @@ power-sources: top-grid
 pictures: part-place top-place
 	python3 scripts/layout_picture.py --width 800 build/ipte_part/3_4_place_detail.odb runs/ipte_part_placed.png
 	python3 scripts/layout_picture.py --width 800 build/ipte/3_4_place_detail.odb runs/ipte_placed.png
+
+# BACK END OF EACH LEVEL
+include flow/ipte_part/backend.mk
+include flow/ipte/backend.mk

@@ -76,7 +76,7 @@ module ipte
   logic                                 core_port_open;
   logic                                 core_up;
   logic                                 top_rst_n;
-  logic                                 cpu_rst_n;
+  logic [NUM_PARTS-1:0]                 cpu_rst_n;
   logic [NUM_PARTS-1:0]                 part_rst_n;
   logic                                 ring_rst_n_sync;
 

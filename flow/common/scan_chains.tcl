@@ -20,6 +20,23 @@ proc distance {box inst} {
     expr {abs([$box xMin] + [$box xMax] - [$cell xMin] - [$cell xMax]) + abs([$box yMin] + [$box yMax] - [$cell yMin] - [$cell yMax])}
 }
 
+proc move_nearest {chain box position} {
+    set best 0
+    set best_distance ""
+    for {set i 0} {$i < [llength $chain]} {incr i} {
+        set inst [lindex $chain $i]
+        if {[string match *stage1* [$inst getName]]} continue
+        set d [distance $box $inst]
+        if {$best_distance eq "" || $d < $best_distance} {
+            set best $i
+            set best_distance $d
+        }
+    }
+    set inst [lindex $chain $best]
+    set chain [lreplace $chain $best $best]
+    return [linsert $chain $position $inst]
+}
+
 # CHAINS BY CLOCK
 # SCAN_CHAINS pairs each clock with the port indices of its chains, so that no chain mixes clocks. The flops of
 # a clock are taken in a serpentine over the placed rows and cut into chains of equal length, each one a band of
@@ -57,6 +74,11 @@ foreach entry $::env(SCAN_CHAINS) {
         if {[distance $pin [lindex $chain end]] < [distance $pin [lindex $chain 0]]} {
             set chain [lreverse $chain]
         }
+
+        # The flops nearest the chain's pins are moved to its ends, because the pins are also timed in functional
+        # mode and a band can lie far from them. The extra length falls on shift paths only.
+        set chain [move_nearest $chain [[$block findBTerm "scan_in\[$index\]"] getBBox] 0]
+        set chain [move_nearest $chain [[$block findBTerm "scan_out\[$index\]"] getBBox] end]
 
         # No chain ends on a synchroniser's first stage, whose output may be unsettled when the chain is unloaded.
         if {[string match *stage1* [[lindex $chain end] getName]] && [llength $chain] > 1} {

@@ -63,6 +63,7 @@ module ipte_axi_write
   logic [NUM_PARTS-1:0]         select;
   logic                         select_advance;
   logic [PART_W-1:0]            select_part;
+  logic [NUM_PARTS-1:0]         select_near;      // copies of select beside each partition's data
 
   logic [HALF-1:0]              west_select;
   logic [HALF-1:0]              east_select;
@@ -129,6 +130,19 @@ module ipte_axi_write
     end
   end
 
+  // The data chains read a copy of select for each partition, each placed beside that partition's writeback
+  // pins, because one register cannot drive the gates of all eight partitions across the strip in time.
+  for (genvar p = 0; p < NUM_PARTS; p++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_near[p] <= 1'b0;
+      end else if (grant_open) begin
+        select_near[p] <= grant[p];
+      end
+    end
+  end
+
   always_comb begin
     select_part = '0;
     for (int p = 0; p < NUM_PARTS; p++) begin
@@ -145,10 +159,10 @@ module ipte_axi_write
     localparam int WEST_SOUTH = k;
     localparam int EAST_SOUTH = COLUMNS - 1 - k;
 
-    assign west_select[2*k]     = select[WEST_SOUTH];
-    assign west_select[2*k+1]   = select[WEST_SOUTH + COLUMNS];
-    assign east_select[2*k]     = select[EAST_SOUTH];
-    assign east_select[2*k+1]   = select[EAST_SOUTH + COLUMNS];
+    assign west_select[2*k]     = select_near[WEST_SOUTH];
+    assign west_select[2*k+1]   = select_near[WEST_SOUTH + COLUMNS];
+    assign east_select[2*k]     = select_near[EAST_SOUTH];
+    assign east_select[2*k+1]   = select_near[EAST_SOUTH + COLUMNS];
 
     assign west_entry[2*k*ENTRY_W +: ENTRY_W]     = entry[WEST_SOUTH*ENTRY_W +: ENTRY_W];
     assign west_entry[(2*k+1)*ENTRY_W +: ENTRY_W] = entry[(WEST_SOUTH+COLUMNS)*ENTRY_W +: ENTRY_W];

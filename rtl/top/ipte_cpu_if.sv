@@ -3,7 +3,7 @@ module ipte_cpu_if
   import ipte_pkg::*;
 (
   input  logic                            clk,
-  input  logic                            rst_n,
+  input  logic [NUM_PARTS-1:0]            rst_n,                // one copy for each partition's cores
 
   // PARTITION OFFERS, CORE ORDER
   input  logic [NUM_CORES*OFFER_W-1:0]    part_offer,
@@ -31,7 +31,7 @@ module ipte_cpu_if
   // The south row's offers cross the north row and are registered once before the port logic.
   for (genvar c = 0; c < SOUTH_CORES; c++) begin : g_relay
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n[c / CORES_PER_PART]) begin
         south_offer[c*OFFER_W + OFFER_W-1] <= 1'b0;
       end else begin
         south_offer[c*OFFER_W + OFFER_W-1] <= part_offer[c*OFFER_W + OFFER_W-1];
@@ -44,11 +44,13 @@ module ipte_cpu_if
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      allow_near <= '0;
-    end else begin
-      allow_near <= allow;
+  for (genvar c = 0; c < NUM_CORES; c++) begin : g_allow
+    always_ff @(posedge clk) begin
+      if (!rst_n[c / CORES_PER_PART]) begin
+        allow_near[c] <= 1'b0;
+      end else begin
+        allow_near[c] <= allow[c];
+      end
     end
   end
 
@@ -59,7 +61,7 @@ module ipte_cpu_if
   for (genvar c = 0; c < NUM_CORES; c++) begin : g_core
     ipte_cpu_port u_port (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (rst_n[c / CORES_PER_PART]),
       .part_offer (offer[c*OFFER_W +: OFFER_W]),
       .part_epoch (epoch[c]),
       .allow      (allow_near[c]),

@@ -33,6 +33,8 @@ module ipte_cpu_port
   logic [BLANK_W-1:0] blank;
   logic [BLANK_W-1:0] blank_next;
   logic               show;
+  logic               shown_valid;        // copy of the output register for the history
+  logic [ID_W-1:0]    shown_id;
 
   // RESPONSE
   // The response register holds in cycle t the answer to the offer that the output register held in
@@ -44,13 +46,13 @@ module ipte_cpu_port
       answered_valid <= 1'b0;
     end else begin
       response       <= cpu_resp;
-      recent_valid   <= cpu_offer[OFFER_W-1];
+      recent_valid   <= shown_valid;
       answered_valid <= recent_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    recent_id   <= cpu_offer[ID_W-1:0];
+    recent_id   <= shown_id;
     answered_id <= recent_id;
   end
 
@@ -90,6 +92,23 @@ module ipte_cpu_port
 
   always_ff @(posedge clk) begin
     acc_id <= answered_id;
+  end
+
+  // OUTPUT COPY
+  // The history reads a copy of the output register, so that the output register is placed at its pins and the
+  // copy beside the history. The copy is kept, because synthesis would otherwise merge the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown_valid <= 1'b0;
+    end else begin
+      shown_valid <= show;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    shown_id <= part_offer[ID_W-1:0];
   end
 
 endmodule

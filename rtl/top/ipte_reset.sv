@@ -9,7 +9,7 @@ module ipte_reset (
   output logic       core_port_open,     // ports may take transfers
   output logic       core_up,            // core domain out of reset, toward the ring side
   output logic       top_rst_n,          // south strip
-  output logic       cpu_rst_n,          // north strip
+  output logic [7:0] cpu_rst_n,          // north strip, ports of each partition's cores
   output logic [7:0] part_rst_n,
   output logic       ring_rst_n
 );
@@ -18,7 +18,7 @@ module ipte_reset (
   logic       root;
   logic       top_stage;
   logic       cpu_stage;
-  logic       cpu_far;
+  logic [7:0] cpu_far;
   logic [1:0] row_stage;                 // south row, north row
   logic [7:0] part_last;
   logic [4:0] open_pipe;
@@ -50,8 +50,15 @@ module ipte_reset (
   (* keep *)
   always_ff @(posedge core_clk) cpu_stage <= root;
 
-  (* keep *)
-  always_ff @(posedge core_clk) cpu_far <= cpu_stage;
+  // The ports of each partition's cores get their own copy, because one register cannot reach all 64 ports.
+  for (genvar p = 0; p < 8; p++) begin : g_cpu
+    logic far;
+
+    (* keep *)
+    always_ff @(posedge core_clk) far <= cpu_stage;
+
+    assign cpu_far[p] = far;
+  end
 
   for (genvar r = 0; r < 2; r++) begin : g_row
     logic stage;
