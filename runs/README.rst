@@ -22,6 +22,8 @@ run    RTL                                    stage reached             WNS (ps)
 08:00  commit 278abc8, LINES_PER_CORE 4       detailed placement        -143.9    -75.3      -7.6       not run     --     43,883 / 46,469
 08:46  RTL of 08:35, LINES_PER_CORE 4         detailed placement        -5.2      -0.012     -4.0       not run     --     44,611 / 47,279
 09:18  RTL of 09:11, LINES_PER_CORE 4         detailed placement        -37.1     -0.29      +0.9       not run     --     44,369 / 46,823
+11:22  commit 57abca3, LINES_PER_CORE 8       detailed placement        -3.5      -0.047     +0.7       not run     --     56,853 / 63,254
+14:17  commit 5158614, LINES_PER_CORE 8       detailed placement        -3.5      -0.047     +0.2       not run     --     56,853 / 63,254
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -31,6 +33,9 @@ run    RTL                                    stage reached             WNS (ps)
 - 08:00 is the first run at ``LINES_PER_CORE`` 4. Its first floorplan was at 45.4% utilisation, so the die went
   from 169.56 x 129.33 um to 162.756 x 118.26 um. See ``part_size.rst``.
 - 08:46 is the first run of the pipelined RTL. See ``part_pipelined.rst``.
+- 11:22 is the first run at ``LINES_PER_CORE`` 8 on the 169.56 x 129.33 um die, with the reset pin registered
+  at the partition's boundary and copied for each group of units. See ``lines_per_core_8.rst``.
+- 14:17 differs from 11:22 only in the scan stitching (each chain ends at the flops nearest its pins).
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -44,12 +49,14 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 07:05  top RTL of 07:05, partition of 06:49        detailed placement  -514.3    -7.9      +0.3       not run   --     33,613 / 73,641
 08:08  top RTL of 07:45, partition of 08:00        detailed placement  -465.9    -5.9      +1.2       not run   --     34,336 / 71,640
 08:55  top RTL of 07:45, partition of 08:46        detailed placement  -415.8    -5.1      +1.2       not run   --     34,336 / 71,255
+11:59  commit 57abca3, partition of 11:22          detailed placement  -130.7    -9.5      +0.3       not run   --     34,411 / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 Records
 -------
 
 - ``part_size.rst``: the first synthesis at ``LINES_PER_CORE`` 8, its split by unit, and the move to 4.
+- ``lines_per_core_8.rst``: the power virus at 4 to 8 lines a core, and the move back to 8.
 - ``part_placement.rst``: the first placement of the partition and the later ones, logic depth on the worst paths.
 - ``part_pipelined.rst``: the partition with pipelined RTL, before and after.
 - ``top_placement.rst``: the top's placement and its reset distribution paths.
