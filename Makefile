@@ -8,6 +8,7 @@ all: part-place
 
 include flow/flow.mk
 include model/model.mk
+include flow/checks.mk
 
 # FUNCTION AT BOTH LEVELS
 bench:

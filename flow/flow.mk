@@ -119,7 +119,7 @@ top-grid: top-pins
 	$(call flow_step,ipte,2_5_grid,ipte/grid.tcl,2_4_pins.odb,MACRO_HALO M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M7_STRAP_OFFSET M8_STRAP_PITCH M9_STRAP_PITCH)
 
 # TOP PLACEMENT
-.PHONY: top-place-global top-scan-chains top-place-repair top-place
+.PHONY: top-place-global top-scan-chains top-place-repair top-place-detail top-place
 top-place-global: top-grid
 	$(call flow_step,ipte,3_1_place_global,common/place_global.tcl,2_5_grid.odb,PLACE_DENSITY)
 
@@ -129,8 +129,12 @@ top-scan-chains: top-place-global
 top-place-repair: top-scan-chains
 	$(call flow_step,ipte,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS MAX_WIRE_LENGTH)
 
-top-place: top-place-repair
+top-place-detail: top-place-repair
 	$(call flow_step,ipte,3_4_place_detail,common/place_detail.tcl,3_3_place_repair.odb,PLACE_MAX_DISPLACEMENT)
+
+# The top's long cross-die paths lose up to 80 ps in legalisation, so they are repaired again on the legal placement.
+top-place: top-place-detail
+	$(call flow_step,ipte,3_5_place_late,common/place_late.tcl,3_4_place_detail.odb,REPAIR_TNS PLACE_MAX_DISPLACEMENT)
 
 # FLOORPLAN AND SCAN CHECKS
 .PHONY: part-check part-check-negative top-check flow-ci
@@ -148,7 +152,7 @@ part-check-negative: part-place
 
 top-check: top-place
 	python3 scripts/check_floorplan.py --level ipte --chains \
-	    --start build/ipte/2_2_scan.odb build/ipte/3_4_place_detail.odb
+	    --start build/ipte/2_2_scan.odb build/ipte/3_5_place_late.odb
 
 # CI: the partition through detailed placement, with both checks
 flow-ci: part-check part-check-negative
@@ -165,7 +169,7 @@ power-sources: top-grid
 .PHONY: pictures
 pictures: part-place top-place
 	python3 scripts/layout_picture.py --width 800 build/ipte_part/3_4_place_detail.odb runs/ipte_part_placed.png
-	python3 scripts/layout_picture.py --width 800 build/ipte/3_4_place_detail.odb runs/ipte_placed.png
+	python3 scripts/layout_picture.py --width 800 build/ipte/3_5_place_late.odb runs/ipte_placed.png
 
 # BACK END OF EACH LEVEL
 include flow/ipte_part/backend.mk

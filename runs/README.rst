@@ -50,6 +50,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 08:08  top RTL of 07:45, partition of 08:00        detailed placement  -465.9    -5.9      +1.2       not run   --     34,336 / 71,640
 08:55  top RTL of 07:45, partition of 08:46        detailed placement  -415.8    -5.1      +1.2       not run   --     34,336 / 71,255
 11:59  commit 57abca3, partition of 11:22          detailed placement  -130.7    -9.5      +0.3       not run   --     34,411 / --
+15:24  commit 5158614, partition of the same run   late repair         -17.2     -0.035    +0.7       not run   --     36,571 / 91,841
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 Records
@@ -61,5 +62,5 @@ Records
 - ``part_pipelined.rst``: the partition with pipelined RTL, before and after.
 - ``top_placement.rst``: the top's placement and its reset distribution paths.
 
-Pictures of the placed levels (partition of 09:18, top of 08:55): ``ipte_part_placed.png`` and ``ipte_placed.png`` (cells green, flops yellow,
+Pictures of the placed levels (partition and top of the run of 15:24): ``ipte_part_placed.png`` and ``ipte_placed.png`` (cells green, flops yellow,
 macros blue, signal pins red).

@@ -98,6 +98,42 @@ logic and of up to 95 ps on the AXI write select-to-data path::
     worst slack max -415.8
     tns max -5097.1
 
+Runs of 11:59 and 15:24: copies near their loads, repair after legalisation
+----------------------------------------------------------------------------
+
+With the core reset registered at each partition's boundary (commit 57abca3), the run of 11:59 had no reset path
+into the partitions left. It failed by 131 ps on three paths of the top's own logic, each a register that drives
+loads across the die:
+
+==================================================================  ========  ==========================================
+path (start to end)                                                 slack     cause
+==================================================================  ========  ==========================================
+``u_cpu_if.g_core[15].u_port.cpu_offer[19]`` to ``scan_out[18]``   -130.7    chain ends far from its pin
+``u_axi_write.select[4]`` to ``u_axi_write.issue_data[122]``        -126.6    one select for all eight data chains
+``u_reset.cpu_rst_n`` to ``u_cpu_if.g_core[0].u_port.response[1]``  -113.6    one reset register for 64 ports
+``u_cpu_if.g_core[5].u_port.cpu_offer[6]`` to ``cpu_offer[106]``    -109.4    offer register pulled to the history
+==================================================================  ========  ==========================================
+
+Commit 5158614 gave each of these a copy near its loads: a CPU reset copy for each partition's eight ports, a copy
+of the write select beside each partition's data, a kept copy of the offer register for the history (so that the
+output register sits at its pins), and chains that end at the flops nearest their pins. Function is unchanged (all
+twelve bench runs pass on seeds 1 and 2).
+
+The run of 15:24 (clean checkout of commit 5158614, 6 threads) repaired to -0.1 ps, and detailed placement then
+lost 82 ps on the north-west partition's write data, whose gates stand in the crowded channel between the rows::
+
+    3_3_place_repair   worst slack max -0.1     tns max -0.1
+    3_4_place_detail   worst slack max -81.9    tns max -1827.2
+
+A repair on the legal placement followed by a second legalisation (``flow/common/place_late.tcl``, stage
+``3_5_place_late``) brought it within the target::
+
+    3_5_place_late     worst slack max -17.2    tns max -35.2    worst slack min 0.7
+
+The eight failing endpoints left are all ``u_axi_write.select_near[4]`` to ``issue_data`` bits (-17.2 to -0.3 ps).
+The top has 36,571 cells of its own at synthesis and 91,841 placed instances. The floorplan and scan check passed
+(placed utilisation 26.7% of the free area).
+
 Not checked
 -----------
 
