@@ -1120,7 +1120,9 @@ function automatic void watch(int core);
   end
 endfunction
 
-function automatic int requests_since(ref int times [$], input int from);
+// The times are passed by value, because a ref queue argument here makes Verilator emit a C++ declaration that the
+// compiler rejects once the output is split into groups
+function automatic int requests_since(int times [$], int from);
   int count = 0;
   foreach (times[i]) if (times[i] >= from) count++;
   return count;
