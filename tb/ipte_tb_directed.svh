@@ -74,73 +74,71 @@ task automatic directed_waitbuf_lines();
   if (used < 8) fail($sformatf("%s: only %0d turns held a fill", what, used));
 endtask
 
-// A set of x waits in the last wait entry, the entries below it are freed by another fill and refilled by sets of
-// a held line, and then a clear of x is taken into a lower entry. The clear must be applied after the set.
+// Sets of core p hold wait entries below a set of x, which waits behind the miss of its own line. The fill of p's
+// line frees the entries below, a clear of x is then taken into the lowest of them, and it must be applied after
+// the set. The set of x sits in the second, third and last entry in turn.
 task automatic directed_waitbuf_reuse();
   string what = "a clear taken into a lower wait entry than the set it follows";
   int p = 1;
   int q = 2;
-  int r = 6;
   int used = 0;
   phase(what);
   cores.set_all(cores.IGNORE);
   empty_core(p, what);
   empty_core(q, what);
-  empty_core(r, what);
   for (int turn = 0; turn < 6; turn++) begin
-    int k = turn % 3;
+    int below = 1 + turn % 3;
     int a = directed_chunk(p);
     int b = directed_chunk(q);
-    int d = directed_chunk(r);
-    int first [3];
-    int held [3];
+    int first [4];
+    int missed = random_id(b, 40, 63);
     int x = random_id(b, 0, 20);
     int start;
     bit held_a;
     bit held_b;
-    if (x < 0) x = random_id(b, 0, 63);
-    for (int i = 0; i < 3; i++) begin
-      first[i] = random_id(a, 0, 63);
-      held[i] = random_id(d, 0, 63);
-    end
+    if (missed < 0 || x < 0) continue;
+    for (int i = 0; i <= below; i++) first[i] = random_id(a, 0, 63);
     memory.hold_reads = 1'b1;
     memory.pass_read_index = -1;
-    for (int i = 0; i < 3; i++) ingress.push(message(OP_SET, p, first[i]));
-    ingress.push(message(OP_SET, q, x));
+    for (int i = 0; i <= below; i++) ingress.push(message(OP_SET, p, first[i]));
     wait_read_outstanding(p, a, 300, held_a);
+    ingress.push(message(OP_SET, q, missed));
+    ingress.push(message(OP_SET, q, x));
     wait_read_outstanding(q, b, 300, held_b);
+    wait_cycles(20);
     used += held_a && held_b;
 
-    // the fill of a frees the lower entries, while b stays held
+    // the fill of a frees the entries below x, while b stays held
     memory.pass_read_index = p * CHUNKS + a;
     start = cycle;
     while (memory.index_read_outstanding(p * CHUNKS + a) && cycle - start < 300) @(posedge core_clk);
-    wait_cycles(60);
+    wait_cycles(40);
     memory.pass_read_index = -1;
-    for (int i = 0; i < k; i++) ingress.push(message(OP_SET, r, held[i]));
-    ingress.push(message(OP_CLEAR, q, x));
-    wait_cycles(60);
+    ingress.push(message(OP_CLEAR, q, x), turn / 3);
+    wait_cycles(40);
     memory.hold_reads = 1'b0;
     wait_quiet(20, 5000, what);
-    settle_core(q, $sformatf("%s, %0d entries below it held", what, k));
+    settle_core(q, $sformatf("%s, set in wait entry %0d", what, below));
     if (is_pending(q, x)) fail($sformatf("%s: the model still holds ID %0d of core %0d", what, x, q));
 
-    for (int i = 0; i < 3; i++) ingress.push(message(OP_CLEAR, p, first[i]));
-    for (int i = 0; i < k; i++) ingress.push(message(OP_CLEAR, r, held[i]));
+    for (int i = 0; i <= below; i++) ingress.push(message(OP_CLEAR, p, first[i]));
+    ingress.push(message(OP_CLEAR, q, missed));
     wait_quiet(20, 5000, what);
   end
-  if (used < 3) fail($sformatf("%s: only %0d turns held both fills", what, used));
+  if (used < 4) fail($sformatf("%s: only %0d turns held both fills", what, used));
   settle_core(p, what);
   settle_core(q, what);
-  settle_core(r, what);
 endtask
 
-// Lines of the core hold enabled pending IDs, apart from one chunk that is given to evict. No chunk of that
-// kind may be filled back while every line of the core holds an enabled pending ID.
-task automatic directed_evicted_not_filled(int core, bit zero_fill, string what);
-  int chunks [LINES_PER_CORE];
-  int odd;
-  int odd_id;
+// Lines of the core hold enabled pending IDs, and one more chunk comes in by a single message that misses: a clear
+// of an empty chunk, or a set of a disabled ID. Once evicted, that chunk holds nothing to offer, so it is never
+// read again, neither over lines with enabled IDs nor into a clean empty line after a flush.
+// For the disabled ID, two lines of the helper core are rescanned just before the chunk's own scan, each finding an
+// ID of priority 5 or better. A line that finds nothing must not carry such a priority into the spill vector.
+task automatic directed_evicted_not_filled(int core, int helper, int odd_first, bit zero_fill, string what);
+  int chunks [LINES_PER_CORE - 1];
+  int best [2];
+  int odd = -1;
   int start;
   int evicted = -1;
   phase(what);
@@ -149,45 +147,89 @@ task automatic directed_evicted_not_filled(int core, bit zero_fill, string what)
   empty_core(core, what);
   directed_next[core] = 0;
   for (int i = 0; i < LINES_PER_CORE - 1; i++) chunks[i] = directed_chunk(core);
-  odd = directed_chunk(core);
-  chunks[LINES_PER_CORE - 1] = odd;
-  odd_id = zero_fill ? random_id(odd, 0, 63) : disabled_id(odd);
-  if (odd_id < 0) begin
-    fail($sformatf("%s: core %0d chunk %0d has no ID to use", what, core, odd));
-    watch(-1);
-    return;
-  end
-
-  // the lines hold the chunks: the odd one by a clear of an empty chunk, or by a set of a disabled ID
   for (int round = 0; round < 6; round++) begin
     int missed = 0;
     start = cycle;
     for (int i = 0; i < LINES_PER_CORE - 1; i++) ingress.push(message(OP_SET, core, random_id(chunks[i], 30, 63)));
-    ingress.push(message(zero_fill ? OP_CLEAR : OP_SET, core, odd_id));
     wait_quiet(20, 5000, what);
-    for (int i = 0; i < LINES_PER_CORE; i++) missed += requests_since(reads_of[chunks[i]], start);
+    for (int i = 0; i < LINES_PER_CORE - 1; i++) missed += requests_since(reads_of[chunks[i]], start);
     if (missed == 0) break;
   end
 
-  // misses of new chunks until the odd chunk is written back
-  start = cycle;
-  for (int i = 0; i < 3 * LINES_PER_CORE && evicted < 0; i++) begin
-    ingress.push(message(OP_SET, core, random_id(directed_chunk(core), 30, 63)));
+  // two lines of the helper core, each with two IDs of priority 5 or better
+  if (!zero_fill) begin
+    empty_core(helper, what);
+    for (int i = 0; i < 2; i++) begin
+      int chunk = directed_chunk(helper);
+      int one = random_id(chunk, 0, 5);
+      int two = other_id(chunk, 0, 5, one);
+      if (one < 0 || two < 0) begin
+        fail($sformatf("%s: chunk %0d has no two IDs of priority 5 or better", what, chunk));
+        watch(-1);
+        return;
+      end
+      best[i] = better(priority_of(one), one, priority_of(two), two) ? one : two;
+      ingress.push(message(OP_SET, helper, one));
+      ingress.push(message(OP_SET, helper, two));
+    end
     wait_quiet(20, 5000, what);
+    settle_core(helper, what);
+  end
+
+  // the odd chunk, missed by one message; a chunk still cached takes it as a hit, and the next one is tried
+  directed_next[core] = odd_first;
+  start = cycle;
+  for (int tries = 0; tries < 6 && odd < 0; tries++) begin
+    int chunk = directed_chunk(core);
+    int index = core * CHUNKS + chunk;
+    int id = zero_fill ? random_id(chunk, 0, 63) : disabled_id(chunk);
+    bit held;
+    if (id < 0) continue;
+    memory.hold_reads = 1'b1;
+    memory.pass_read_index = -1;
+    ingress.push(message(zero_fill ? OP_CLEAR : OP_SET, core, id));
+    wait_read_outstanding(core, chunk, 300, held);
+    if (held) begin
+      odd = chunk;
+      if (!zero_fill) begin
+        for (int i = 0; i < 2; i++) ingress.push(message(OP_CLEAR, helper, best[i]));
+        wait_cycles(80);
+      end
+      memory.pass_read_index = index;
+      while (memory.index_read_outstanding(index) && cycle - start < 2000) @(posedge core_clk);
+    end
+    memory.hold_reads = 1'b0;
+    memory.pass_read_index = -1;
+    wait_quiet(20, 5000, what);
+  end
+  if (odd < 0) begin
+    fail($sformatf("%s: no chunk of core %0d missed", what, core));
+    watch(-1);
+    return;
+  end
+  if (!zero_fill) settle_core(helper, what);
+
+  // misses of new chunks until the odd chunk is written back
+  for (int i = 0; i < 3 * LINES_PER_CORE && evicted < 0; i++) begin
+    if (requests_since(writes_of[odd], start) == 0) begin
+      ingress.push(message(OP_SET, core, random_id(directed_chunk(core), 30, 63)));
+      wait_quiet(20, 5000, what);
+    end
     if (requests_since(writes_of[odd], start) > 0) evicted = writes_of[odd][$];
   end
   if (evicted < 0) begin
     fail($sformatf("%s: core %0d chunk %0d never evicted", what, core, odd));
   end else begin
-    wait_quiet(200, 5000, what);
-    if (!zero_fill && requests_since(reads_of[odd], evicted) != 0) begin
-      fail($sformatf("%s: core %0d chunk %0d, holding only a disabled ID, filled back over lines with enabled IDs", what, core, odd));
+    wait_quiet(400, 5000, what);
+    if (requests_since(reads_of[odd], evicted) != 0) begin
+      fail($sformatf("%s: core %0d chunk %0d, holding nothing to offer, filled back over lines with enabled IDs", what, core, odd));
     end
 
-    // with every line empty, a chunk that held nothing pending is still not read
+    // with every line empty and clean, a chunk that held nothing pending is still not read
     if (zero_fill) begin
       empty_core(core, what);
-      wait_quiet(200, 5000, what);
+      flush_cores(64'd1 << core, what);
+      wait_quiet(400, 5000, what);
       if (requests_since(reads_of[odd], evicted) != 0) begin
         fail($sformatf("%s: core %0d chunk %0d, filled empty and evicted, read back %0d times", what, core, odd,
                        requests_since(reads_of[odd], evicted)));
@@ -196,8 +238,110 @@ task automatic directed_evicted_not_filled(int core, bit zero_fill, string what)
   end
   settle_core(core, what);
   empty_core(core, what);
+  if (!zero_fill) empty_core(helper, what);
   settle_core(core, what);
   flush_cores(64'd1 << core, what);
+  watch(-1);
+endtask
+
+// Neighbouring IDs 2k and 2k + 1, the odd one better, are pending under a better ID of the same line, which is then
+// cleared, so the rescan must find the odd one. Four cores take one position of the pair each, and four rounds
+// cover the 16 positions in a 32-bit word.
+task automatic directed_scan_pair();
+  string what = "the rescan picks the better ID of a neighbouring pair";
+  int pair [4];
+  int top [4];
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  for (int n = 0; n < 4; n++) empty_core(4 + n, what);
+  for (int round = 0; round < 4; round++) begin
+    for (int n = 0; n < 4; n++) begin
+      int position = 4 * round + n;
+      pair[n] = -1;
+      top[n] = -1;
+      for (int tries = 0; tries < 8 && top[n] < 0; tries++) begin
+        int chunk = directed_chunk(4 + n);
+        pair[n] = -1;
+        for (int w = 0; w < CHUNK_BITS / 32 && pair[n] < 0; w++) begin
+          int even = CHUNK_BITS * chunk + 32 * w + 2 * position;
+          if (cfg_now[even][0] && cfg_now[even + 1][0] && priority_of(even + 1) < priority_of(even) && priority_of(even + 1) > 0) begin
+            pair[n] = even;
+          end
+        end
+        if (pair[n] >= 0) top[n] = random_id(chunk, 0, priority_of(pair[n] + 1) - 1);
+      end
+      if (top[n] < 0) begin
+        fail($sformatf("%s: no chunk of core %0d has a pair at position %0d", what, 4 + n, position));
+        continue;
+      end
+      ingress.push(message(OP_SET, 4 + n, pair[n]));
+      ingress.push(message(OP_SET, 4 + n, pair[n] + 1));
+      ingress.push(message(OP_SET, 4 + n, top[n]));
+    end
+    wait_quiet(20, 5000, what);
+    for (int n = 0; n < 4; n++) settle_core(4 + n, what);
+    for (int n = 0; n < 4; n++) if (top[n] >= 0) ingress.push(message(OP_CLEAR, 4 + n, top[n]));
+    wait_quiet(20, 5000, what);
+    for (int n = 0; n < 4; n++) settle_core(4 + n, $sformatf("%s, IDs %0d and %0d", what, pair[n], pair[n] + 1));
+    for (int n = 0; n < 4; n++) begin
+      if (top[n] >= 0) begin
+        ingress.push(message(OP_CLEAR, 4 + n, pair[n]));
+        ingress.push(message(OP_CLEAR, 4 + n, pair[n] + 1));
+      end
+    end
+    wait_quiet(20, 5000, what);
+  end
+endtask
+
+// The table of the core is enabled again while its lines are clean and empty, so every chunk that is not cached is
+// read once. Those chunks hold nothing pending and are not read again, also once sets to other chunks have
+// displaced them and a flush has left clean empty lines.
+task automatic directed_examined_once(int core);
+  string what = "chunks found empty at enable are read once";
+  int first = -1;
+  bit used [CHUNKS];
+  int count = 0;
+  int start;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  watch(core);
+  empty_core(core, what);
+  flush_cores(64'd1 << core, what);
+  write_cores(REG_CORE_EN_LO, core_enable & ~(64'd1 << core));
+  start = cycle;
+  write_cores(REG_CORE_EN_LO, core_enable | (64'd1 << core));
+  wait_quiet(-300, 10000, what);
+  for (int k = 0; k < CHUNKS; k++) begin
+    used[k] = 1'b0;
+    if (requests_since(reads_of[k], start) > 1) fail($sformatf("%s: core %0d chunk %0d read %0d times after the enable", what, core, k, requests_since(reads_of[k], start)));
+    if (requests_since(reads_of[k], start) == 1 && (first < 0 || reads_of[k][$] < reads_of[first][$])) first = k;
+  end
+  if (first < 0) begin
+    fail($sformatf("%s: no chunk of core %0d read after the enable", what, core));
+    watch(-1);
+    return;
+  end
+
+  // sets to one chunk more than the core has lines, from the chunk after the one read first, then cleared and flushed
+  start = cycle;
+  for (int k = 1; k < CHUNKS && count <= LINES_PER_CORE; k++) begin
+    int chunk = (first + k) % CHUNKS;
+    int id = random_id(chunk, 30, 63);
+    if (id < 0) continue;
+    used[chunk] = 1'b1;
+    count++;
+    ingress.push(message(OP_SET, core, id));
+    wait_quiet(20, 5000, what);
+  end
+  empty_core(core, what);
+  flush_cores(64'd1 << core, what);
+  wait_quiet(400, 5000, what);
+  for (int k = 0; k < CHUNKS; k++) begin
+    if (!used[k] && requests_since(reads_of[k], start) != 0) begin
+      fail($sformatf("%s: core %0d chunk %0d, holding nothing and untouched by the sets, read %0d times", what, core, k, requests_since(reads_of[k], start)));
+    end
+  end
+  settle_core(core, what);
   watch(-1);
 endtask
 
@@ -211,7 +355,9 @@ task automatic test_directed();
 
   directed_waitbuf_lines();
   directed_waitbuf_reuse();
-  directed_evicted_not_filled(3, 1'b1, "a chunk filled empty by a clear and evicted is not spilled");
-  directed_evicted_not_filled(7, 1'b0, "a chunk holding only a disabled ID is spilled as the worst");
+  directed_evicted_not_filled(3, 0, 8, 1'b1, "a chunk filled empty by a clear and evicted is not spilled");
+  directed_evicted_not_filled(0, 6, 19, 1'b0, "a chunk holding only a disabled ID is spilled as the worst");
+  directed_examined_once(1);
+  directed_scan_pair();
   final_flush("directed");
 endtask
