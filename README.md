@@ -30,8 +30,8 @@ flow come from the run of 15:24 on a clean checkout of commit 5158614 at 6 threa
 | SLVT share | at most 32% of cells | 15.5% partition, 4.6% top (placed) | run of 15:24 |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains in the partition, 20 at the top (16 through the partitions) | `make scan-shift` on the placed databases of 14:17 (partition) and 13:16 (top) |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
-| Mutants | 85% of 30, 70% of 20 in control | top: pass; partition: 80% of 30 (control 85%) | CI dry run of commit 785683d (top); `--only mutants` at 14:36 (partition) |
-| Coverage of the RTL | 90% of lines and branches | 99.4% lines, 99.2% branches (all runs) | `--only coverage` on the RTL of 07:39; not in CI yet |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: pass | `--only mutants` on the bench of commit c6f7593 (partition); CI dry run of commit 785683d (top) |
+| Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | `--only coverage` at each level on the bench of commit c6f7593; not in CI yet |
 | Setup and hold in every mode, final grid | met | not measured: no level is routed | |
 | Insertion delay from the corner entry | at most 595 ps | not measured: no clock tree yet | |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | not measured | |
@@ -66,8 +66,11 @@ Open:
   729 x 313 um in place of 620 x 250 um.
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run at both levels; flat timing, IR drop,
   insertion delay and skew.
-- signoff/pending: the partition's mutants stand at 80% of 30 against 85%, with six survivors that need directed
-  bench cases.
+- Three partition mutants survive. Two are judged equivalent and are not set aside by the tool: 10 (a second
+  read of configuration bank 1 whose output is never sampled) and 23 (a wait entry's order bit that only delays a
+  replay, where order between lines is free). 19 changes only which flagged line is scanned first, and no test
+  could time messages to show it. The directed cases for 8, 17 and 28 were placed where those mutants sit, so a
+  redraw of the mutants may need new cases.
 - CI takes about 45 minutes on this machine, against an aim of 20: the top's mutants alone take about 20 minutes
   at six jobs.
 
