@@ -30,7 +30,7 @@ flow come from the run of 15:24 on a clean checkout of commit 5158614 at 6 threa
 | SLVT share | at most 32% of cells | 15.5% partition, 4.6% top (placed) | run of 15:24 |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains in the partition, 20 at the top (16 through the partitions) | `make scan-shift` on the placed databases of 14:17 (partition) and 13:16 (top) |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: pass | `--only mutants` on the bench of commit c6f7593 (partition); CI dry run of commit 785683d (top) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: 73% of 30 (pending), control 90% of 20 | CI dry run of commit c6f7593 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | `--only coverage` at each level on the bench of commit c6f7593; not in CI yet |
 | Setup and hold in every mode, final grid | met | not measured: no level is routed | |
 | Insertion delay from the corner entry | at most 595 ps | not measured: no clock tree yet | |
@@ -66,6 +66,9 @@ Open:
   729 x 313 um in place of 620 x 250 um.
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run at both levels; flat timing, IR drop,
   insertion delay and skew.
+- signoff/pending: the top's mutants, drawn afresh for the top RTL of commit 5158614, stand at 73% of 30 against
+  85%. The eight survivors (wait buffer line bit, accept waiting, spill priority commit, write-select copy reset,
+  base register write, early-message flag, flush early bit, clock-gate scan enable) need directed bench cases.
 - Three partition mutants survive. Two are judged equivalent and are not set aside by the tool: 10 (a second
   read of configuration bank 1 whose output is never sampled) and 23 (a wait entry's order bit that only delays a
   replay, where order between lines is free). 19 changes only which flagged line is scanned first, and no test
