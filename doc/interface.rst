@@ -9,7 +9,8 @@ pending-table engine*. This note lists what is seen at the ports and in the regi
 requests meet on one address or resource.
 
 Every port is synchronous to ``core_clk`` unless its row says otherwise. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. At power-on the ports are specified from the first edge of their clock, as given in *Interrupt
+pending-table engine*, section Resets.
 
 
 Formats

@@ -329,6 +329,12 @@ Ring domain alone (``ring_rst_n``):
 Both together, in any overlap, each domain follows its own rules. When the ring domain leaves reset first, it answers
 ERROR code 1 until it sees the core domain out of reset.
 
+At power-on both pins are low from the start, so there is no fall, and every register starts at an unknown value.
+The outputs are specified from the first edge of each clock, at which the domain's reset synchroniser takes the
+reset, and the rules above count from that edge as if the pin had fallen just after it. ``msg_ready`` and the AXI
+outputs are low after the first ``core_clk`` edge, the offers are reset from the fifth, and ``ring_out_valid`` is low
+after the first ``ring_clk`` edge. Nothing at the ports is specified before those edges.
+
 .. list-table::
    :header-rows: 1
 

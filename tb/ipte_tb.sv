@@ -644,6 +644,8 @@ module ipte_tb;
     int seed;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    core_power_on = 1'b1;
+    ring_power_on = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -672,8 +674,10 @@ module ipte_tb;
     // power-on reset of both domains
     #(40 * core_period);
     ring_rst_n = 1'b1;
+    ring_power_on = 1'b0;
     #(3.3);
     core_rst_n = 1'b1;
+    core_power_on = 1'b0;
     wait_cycles(40);
 
     $display("test %s", test);

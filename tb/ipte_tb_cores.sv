@@ -125,9 +125,10 @@ module ipte_tb_cores
         stretch_start[c] = cycle;
       end
 
-      // offers stand until the fourth edge after the reset pin falls, and are seen one edge later
+      // offers stand until the fourth edge after the reset pin falls, or the fifth of the power-on reset, and are
+      // seen one edge later
       if (offer[OFFER_W-1]) begin
-        if (reset_edges >= 5) begin
+        if (reset_edges >= (core_power_on ? 6 : 5)) begin
           fail($sformatf("core %0d offered %s during the core reset", c, offer_text(offer)));
         end else if (core_rst_n) begin
           automatic string verdict = offer_verdict(c, offer);

@@ -1,5 +1,6 @@
-// DIRECTED CASES OF PARTITION 0
-// Each case runs on cores 0 to 7, so that the partition whose sources are checked by mutants sees it.
+// DIRECTED CASES
+// The first cases run on cores 0 to 7, which the partition's own bench sees as u_part_0. The later ones use other
+// partitions too, because the top's bench checks all eight.
 int directed_next [NUM_CORES];            // next chunk of each core for the directed cases, above those filled back at enable
 
 function automatic int directed_chunk(int core);
@@ -345,6 +346,148 @@ task automatic directed_examined_once(int core);
   watch(-1);
 endtask
 
+// Clears of every pending ID of one chunk of the core
+task automatic clear_chunk(int core, int chunk);
+  if (stale[core]) refresh_best(core);
+  for (int b = 0; b < CHUNK_BITS; b++) begin
+    if (pend[core][chunk][b] || unsure[core][chunk][b]) ingress.push(message(OP_CLEAR, core, CHUNK_BITS * chunk + b));
+  end
+endtask
+
+// Five sets of one chunk: the first misses and its fill is held, the other four fill the wait buffer. Hits on the
+// seven other lines of the core follow, the best ID last. They need no wait entry, so the best must be offered while
+// the fill is still held. Before each round one line is emptied and flushed, so that it is the only clean line with
+// nothing pending and takes the miss, and the rounds go through every line of the core.
+task automatic directed_waitbuf_full(int core);
+  string what = "hits on the other lines pass a wait buffer full of sets for a held fill";
+  int chunks [LINES_PER_CORE];
+  int used = 0;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  watch(core);
+  empty_core(core, what);
+  for (int i = 0; i < LINES_PER_CORE; i++) chunks[i] = directed_chunk(core);
+  fill_lines(core, chunks, 30, 63, what);
+  for (int round = 0; round < LINES_PER_CORE; round++) begin
+    int fresh = directed_chunk(core);
+    int best = random_id(chunks[(round + 1) % LINES_PER_CORE], 0, 10);
+    int start;
+    bit held;
+    clear_chunk(core, chunks[round]);
+    wait_quiet(20, 5000, what);
+    flush_cores(64'd1 << core, what);
+
+    memory.hold_reads = 1'b1;
+    memory.pass_read_index = -1;
+    for (int i = 0; i <= WAIT_DEPTH; i++) ingress.push(message(OP_SET, core, random_id(fresh, 30, 63)));
+    wait_read_outstanding(core, fresh, 300, held);
+    wait_cycles(20);
+    for (int i = 1; i < LINES_PER_CORE; i++) begin
+      ingress.push(message(OP_SET, core, random_id(chunks[(round + i) % LINES_PER_CORE], 20, 29)));
+    end
+    ingress.push(message(OP_SET, core, best));
+    start = cycle;
+    while (cores.seen[core] != offer_word(best) && cycle - start < 300) @(posedge core_clk);
+    if (held && cores.seen[core] != offer_word(best)) begin
+      fail($sformatf("%s: core %0d not offered ID %0d within 300 cycles while the fill of chunk %0d was held", what, core, best, fresh));
+    end
+    used += held;
+    memory.hold_reads = 1'b0;
+    wait_quiet(20, 5000, what);
+    settle_core(core, $sformatf("%s, round %0d", what, round));
+    ingress.push(message(OP_CLEAR, core, best));
+    chunks[round] = fresh;
+  end
+  if (used < LINES_PER_CORE) fail($sformatf("%s: only %0d rounds held a fill", what, used));
+  empty_core(core, what);
+  settle_core(core, what);
+  flush_cores(64'd1 << core, what);
+  watch(-1);
+endtask
+
+// Every line of the core holds an ID of priority 2 or 3, except three: t of priority 0, which is offered, s1 of
+// priority 1 and s2 of priority 0 with a higher ID than t. New chunks miss until the chunks of s1 and s2 have both
+// been written back. Each is spilled with a priority that beats every cached line, so each must be filled back:
+// once t is cleared s2 is offered, and once s2 is cleared s1. Each line keeps an ID of priority 2 or 3 before its
+// best is cleared, because a line with nothing enabled pending would draw any spilled chunk back.
+task automatic directed_spill_priority(int core);
+  string what = "chunks spilled with a priority better than every cached line are filled back";
+  int chunks [LINES_PER_CORE];
+  int ids [LINES_PER_CORE];
+  int keep_t;
+  int keep_s2;
+  int misses = -1;
+  int start;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  watch(core);
+  empty_core(core, what);
+  for (int i = 0; i < LINES_PER_CORE; i++) begin
+    chunks[i] = directed_chunk(core);
+    case (i)
+      0, 2: ids[i] = random_id(chunks[i], 0, 0);
+      1: ids[i] = random_id(chunks[i], 1, 1);
+      default: ids[i] = random_id(chunks[i], 2, 3);
+    endcase
+    if (ids[i] < 0 || (i == 2 && ids[2] < ids[0])) begin
+      fail($sformatf("%s: chunk %0d has no ID of the priority needed", what, chunks[i]));
+      watch(-1);
+      return;
+    end
+  end
+  keep_t = random_id(chunks[0], 2, 3);
+  keep_s2 = random_id(chunks[2], 2, 3);
+
+  // the eight chunks, repeated until none misses
+  for (int round = 0; round < 6; round++) begin
+    int missed = 0;
+    start = cycle;
+    for (int i = 0; i < LINES_PER_CORE; i++) ingress.push(message(OP_SET, core, ids[i]));
+    wait_quiet(20, 5000, what);
+    for (int i = 0; i < LINES_PER_CORE; i++) missed += requests_since(reads_of[chunks[i]], start);
+    if (missed == 0) break;
+  end
+  settle_core(core, what);
+
+  start = cycle;
+  for (int i = 0; i < 3 * LINES_PER_CORE && misses < 0; i++) begin
+    int id = random_id(directed_chunk(core), 2, 3);
+    if (id >= 0) ingress.push(message(OP_SET, core, id));
+    wait_quiet(20, 5000, what);
+    if (requests_since(writes_of[chunks[1]], start) > 0 && requests_since(writes_of[chunks[2]], start) > 0) misses = i + 1;
+  end
+  if (misses < 0 || keep_t < 0 || keep_s2 < 0) begin
+    fail($sformatf("%s: chunks %0d and %0d of core %0d not both written back", what, chunks[1], chunks[2], core));
+  end else begin
+    wait_quiet(300, 5000, what);
+    ingress.push(message(OP_SET, core, keep_t));
+    ingress.push(message(OP_CLEAR, core, ids[0]));
+    settle_core(core, $sformatf("%s, chunks %0d and %0d spilled within %0d misses, t cleared", what, chunks[1], chunks[2], misses));
+    ingress.push(message(OP_SET, core, keep_s2));
+    ingress.push(message(OP_CLEAR, core, ids[2]));
+    settle_core(core, $sformatf("%s, s2 cleared", what));
+  end
+  empty_core(core, what);
+  settle_core(core, what);
+  flush_cores(64'd1 << core, what);
+  watch(-1);
+endtask
+
+// The core's own set is the last message through the ingress before its SLEEP rises. Nothing of the core is left in
+// the ingress, so the flush must end within the bound. Local core 6 of every partition takes a turn.
+task automatic directed_flush_last_message();
+  string what = "a flush right after the core's own message";
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 6;
+    int id = random_id(directed_chunk(core), 30, 63);
+    ingress.push(message(OP_SET, core, id));
+    wait_quiet(20, 5000, what);
+    flush_cores(64'd1 << core, $sformatf("%s, core %0d", what, core), FLUSH_BOUND);
+  end
+endtask
+
 task automatic test_directed();
   memory.read_latency_min = 20;
   memory.read_latency_max = 40;
@@ -359,5 +502,8 @@ task automatic test_directed();
   directed_evicted_not_filled(0, 6, 19, 1'b0, "a chunk holding only a disabled ID is spilled as the worst");
   directed_examined_once(1);
   directed_scan_pair();
+  directed_waitbuf_full(26);
+  directed_spill_priority(22);
+  directed_flush_last_message();
   final_flush("directed");
 endtask

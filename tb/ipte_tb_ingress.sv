@@ -22,11 +22,13 @@ module ipte_tb_ingress
   bit logging;
 
   bit presenting;
+  int reset_edges;                     // edges sampled since the core reset pin fell
 
   initial begin
     msg_valid = 1'b0;
     msg_data = '0;
     presenting = 1'b0;
+    reset_edges = 0;
     sent = 0;
     last_sent = 0;
     logging = 1'b0;
@@ -43,7 +45,8 @@ module ipte_tb_ingress
   endfunction
 
   always @(posedge core_clk) begin
-    if (!core_rst_n && msg_ready) begin
+    reset_edges = core_rst_n ? 0 : reset_edges + 1;
+    if (!core_rst_n && msg_ready && (reset_edges > 1 || !core_power_on)) begin
       fail("msg_ready high during the core reset");
     end
     if (msg_valid && msg_ready && core_rst_n) begin

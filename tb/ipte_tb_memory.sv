@@ -87,6 +87,7 @@ module ipte_tb_memory
   int first_error_kind;                // 0 none, 1 read, 2 write
   logic [AXI_ID_W-1:0] first_error_id;
   bit open_seen;                       // rready and bready seen high since the last reset
+  int reset_edges;                     // edges sampled since the core reset pin fell
   bit trace;
 
   // Previous handshake state for the stability checks
@@ -115,6 +116,7 @@ module ipte_tb_memory
     trace = $test$plusargs("trace_axi");
     first_error_kind = 0;
     first_error_id = '0;
+    reset_edges = 0;
     read_count = 0;
     write_count = 0;
     loader_reads = 0;
@@ -383,8 +385,9 @@ module ipte_tb_memory
 
   // SAMPLING AT THE CLOCK EDGE
   always @(posedge core_clk) begin
+    reset_edges = core_rst_n ? 0 : reset_edges + 1;
     if (!core_rst_n) begin
-      if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready) begin
+      if ((axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready) && (reset_edges > 1 || !core_power_on)) begin
         fail($sformatf("AXI port open during core reset: arvalid %0d awvalid %0d wvalid %0d rready %0d bready %0d", axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
       end
       drop_all();

@@ -19,6 +19,11 @@ package ipte_tb_pkg;
   int errors;
   int memory_active_at;                  // last cycle with an AXI request or response
 
+  // The power-on reset holds both pins low from time zero. With no fall, the synchronisers' asynchronous flops may
+  // take the reset only at their first clock edge, so outputs sampled at that edge are not judged.
+  bit core_power_on;                     // first core reset, until the pin rises
+  bit ring_power_on;
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 40) begin

@@ -23,6 +23,7 @@ module ipte_tb_ring
   // STATE
   int ring_cycle;
   int edges_since_release;
+  int reset_edges;                           // ring edges sampled since the reset pin fell
   logic [63:0] send_queue [$];
   slot_t last_kind;
   logic [63:0] last_flit;
@@ -40,6 +41,7 @@ module ipte_tb_ring
     early = 1'b0;
     ring_cycle = 0;
     edges_since_release = 0;
+    reset_edges = 0;
     last_kind = SLOT_IGNORED;
     last_flit = '0;
     last_valid = 1'b0;
@@ -73,8 +75,9 @@ module ipte_tb_ring
   // SAMPLING: each output slot follows the input slot of the edge before
   always @(posedge ring_clk) begin
     ring_cycle++;
+    reset_edges = ring_rst_n ? 0 : reset_edges + 1;
     if (!ring_rst_n) begin
-      if (ring_out_valid) fail("ring_out_valid high during the ring reset");
+      if (ring_out_valid && (reset_edges > 1 || !ring_power_on)) fail("ring_out_valid high during the ring reset");
       open_valid = 1'b0;
       edges_since_release = 0;
       last_kind = SLOT_IGNORED;

@@ -667,6 +667,15 @@ task automatic test_ring();
   reg_write(REG_FLUSHED_HI, 32'hffff_ffff);
   expect_reg(REG_FLUSHED_HI, '1, 32'd0, "FLUSHED_HI after a write");
 
+  // The values lie outside every table of the bench, so that an access through a base left over would be caught
+  phase("every BASE_LO register keeps its own value, and reading it changes nothing");
+  for (int c = 0; c < NUM_CORES; c++) reg_write(REG_CORE_BASE + 16'(8 * c), 32'hc000_0000 | 32'(c) * 32'h0001_3c00);
+  for (int pass = 1; pass <= 2; pass++) begin
+    for (int c = 0; c < NUM_CORES; c++) begin
+      expect_reg(REG_CORE_BASE + 16'(8 * c), '1, 32'hc000_0000 | 32'(c) * 32'h0001_3c00, $sformatf("BASE_LO[%0d], read %0d", c, pass));
+    end
+  end
+
   phase("working engine");
   setup("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex", SOME_CORES);
   for (int c = 0; c < NUM_CORES; c++) begin
