@@ -457,18 +457,24 @@ south edge. The five macros are 33.25 um (``fakeram7_64x256``) and four times 16
 share pin channels of about 8 um, about 34 um in all, so the bank needs 127 to 137 um. The height gave 13,490 um², of
 which the macros take 4,365 um², and the remaining 9,100 um² hold about 21,000 cells at 54 % utilization.
 
-The synthesized partition is larger (see Sizing parameter). It is 169.56 x 129.33 um, sized for 54 % utilization at
-the start of placement after the scan flops are swapped in. Its width plus a channel of 10 to 12 um is a whole
-number of the top's M7 strap pitches.
+The synthesized partition is larger (see Sizing parameter). We first sized it at 169.56 x 129.33 um for 54 %
+utilization at the start of placement, after the scan flops are swapped in. Global routing on M2 to M5 did not
+converge on that die. At 194.40 x 140.40 um the horizontal layers were still short, so the partition is now
+194.40 x 175.50 um, 35 % at the start, with wider pin channels (see the run record *Partition routing room and clock
+tree*). The 54 % target is not met.
 
-- The bank is placed along the south edge, centred below the clock pin. The pending SRAM faces west into a 12 um pin
+- The bank is placed along the south edge, centred below the clock pin. The pending SRAM faces west into a 20 um pin
   channel of its own, and the four configuration SRAMs form two facing pairs (the first of each pair mirrored, MY)
-  that share one 8 um channel a pair. The backs of neighbouring SRAMs abut.
+  that share one 12 um channel a pair. The backs of neighbouring SRAMs abut. Soft blockages keep global placement
+  out of the channels, which are left to the SRAM wires and their hold buffers.
 - Each SRAM has a 2 um keep-out in which no cell is placed.
 - The logic sits above the bank, with the summaries and resolvers toward the north edge.
 - South edge: messages, fill requests and data, writebacks, flush, BIST, scan, reset and the per-core enables
   (``cpu_enable`` comes from the register file in the south strip). North edge: offers, epochs and accepts. The
   clock pin is at the centre of the south edge. Pins are on M5.
+- The bank blocks M1 to M4 over most of the south edge, so the other south pins sit in the two spans beside it,
+  on adjacent M5 tracks where needed. Writebacks, messages, fill requests, scan and reset are on the west, next to
+  the pending SRAM's channel, and fill data, flush, BIST and the per-core enables on the east.
 - Signals use M2 to M5, and the power grid reaches M6, where its pins are.
 
 Top

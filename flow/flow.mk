@@ -55,32 +55,16 @@ part-grid: part-pins
 # PARTITION PLACEMENT
 .PHONY: part-place-global part-scan-chains part-place-repair part-place
 part-place-global: part-grid
-	$(call flow_step,ipte_part,3_1_place_global,common/place_global.tcl,2_5_grid.odb,PLACE_DENSITY)
+	$(call flow_step,ipte_part,3_1_place_global,common/place_global.tcl,2_5_grid.odb,PLACE_DENSITY PLACE_ROUTABILITY)
 
 part-scan-chains: part-place-global
 	$(call flow_step,ipte_part,3_2_scan_chains,common/scan_chains.tcl,3_1_place_global.odb,SCAN_CHAINS)
 
 part-place-repair: part-scan-chains
-	$(call flow_step,ipte_part,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS MAX_WIRE_LENGTH)
+	$(call flow_step,ipte_part,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS MAX_WIRE_LENGTH SCAN_ENABLE_PORT)
 
 part-place: part-place-repair
 	$(call flow_step,ipte_part,3_4_place_detail,common/place_detail.tcl,3_3_place_repair.odb,PLACE_MAX_DISPLACEMENT)
-
-# PARTITION VIEWS FOR THE TOP
-.PHONY: part-views
-part-views: part-place
-	$(call flow_stage,ipte_part,views_slow) \
-	    --inputs flow/ipte_part/views.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/3_4_place_detail.odb \
-	    --outputs build/ipte_part/ipte_part_slow.lib build/ipte_part/ipte_part.lef --settings VIEW_SOURCE SLOW_LIB_FILES \
-	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/ipte_part/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
-	$(call flow_stage,ipte_part,views_fast) \
-	    --inputs flow/ipte_part/views.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/3_4_place_detail.odb \
-	    --outputs build/ipte_part/ipte_part_fast.lib --settings VIEW_SOURCE FAST_LIB_FILES \
-	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/ipte_part/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
-	$(call flow_stage,ipte_part,views_typical) \
-	    --inputs flow/ipte_part/views.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/3_4_place_detail.odb \
-	    --outputs build/ipte_part/ipte_part_typical.lib --settings VIEW_SOURCE TYPICAL_LIB_FILES \
-	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/ipte_part/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical
 
 # TOP SOURCES
 # The partitions enter the top as hardened macros, by their abstract and timing views.
@@ -121,13 +105,13 @@ top-grid: top-pins
 # TOP PLACEMENT
 .PHONY: top-place-global top-scan-chains top-place-repair top-place-detail top-place
 top-place-global: top-grid
-	$(call flow_step,ipte,3_1_place_global,common/place_global.tcl,2_5_grid.odb,PLACE_DENSITY)
+	$(call flow_step,ipte,3_1_place_global,common/place_global.tcl,2_5_grid.odb,PLACE_DENSITY PLACE_ROUTABILITY)
 
 top-scan-chains: top-place-global
 	$(call flow_step,ipte,3_2_scan_chains,common/scan_chains.tcl,3_1_place_global.odb,SCAN_CHAINS)
 
 top-place-repair: top-scan-chains
-	$(call flow_step,ipte,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS MAX_WIRE_LENGTH)
+	$(call flow_step,ipte,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS MAX_WIRE_LENGTH SCAN_ENABLE_PORT)
 
 top-place-detail: top-place-repair
 	$(call flow_step,ipte,3_4_place_detail,common/place_detail.tcl,3_3_place_repair.odb,PLACE_MAX_DISPLACEMENT)
@@ -142,13 +126,18 @@ part-check: part-place
 	python3 scripts/check_floorplan.py --level ipte_part --chains \
 	    --start build/ipte_part/2_2_scan.odb build/ipte_part/3_4_place_detail.odb
 
-# The check must fail when it is told to expect the offers on the wrong edge.
+# The check must fail when it is told to expect the offers on the wrong edge, and on the starting utilisation when
+# no open item lists it.
 part-check-negative: part-place
 	mkdir -p build/ipte_part/reports
 	! python3 scripts/check_floorplan.py --level ipte_part --side cpu_offer=S \
 	    --start build/ipte_part/2_2_scan.odb build/ipte_part/3_4_place_detail.odb \
 	    > build/ipte_part/reports/check_negative.log 2>&1
 	grep '^FAIL .* pins on the wrong side' build/ipte_part/reports/check_negative.log
+	! python3 scripts/check_floorplan.py --level ipte_part --pending /dev/null \
+	    --start build/ipte_part/2_2_scan.odb build/ipte_part/3_4_place_detail.odb \
+	    > build/ipte_part/reports/check_negative_pending.log 2>&1
+	grep '^FAIL starting utilisation' build/ipte_part/reports/check_negative_pending.log
 
 top-check: top-place
 	python3 scripts/check_floorplan.py --level ipte --chains \

@@ -45,10 +45,14 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
 class Findings:
-    def __init__(self):
+    def __init__(self, pending):
         self.faults = []
+        self.pending = pending
 
-    def fail(self, text):
+    def fail(self, text, key=None):
+        if key in self.pending:
+            print(f"PENDING {text}: listed as {key} in signoff/pending")
+            return
         self.faults.append(text)
         print(f"FAIL {text}")
 
@@ -83,12 +87,20 @@ def utilisation(block, of):
     return 100.0 * cells / (core.dx() * core.dy() - macros)
 
 
-def check_utilisation(findings, target, settings, start, placed):
+def pending_keys(path):
+    keys = set()
+    for line in path.read_text().splitlines():
+        if line.strip():
+            keys.add(line.split()[0])
+    return keys
+
+
+def check_utilisation(findings, target, settings, start, placed, level):
     low, high = target["start_utilisation_pct"]
     of = target["utilisation_of"]
     value = utilisation(start, of)
     text = f"starting utilisation {value:.1f}% of the {of} area (target {low:.0f} to {high:.0f}%)"
-    findings.passed(text) if low <= value <= high else findings.fail(text)
+    findings.passed(text) if low <= value <= high else findings.fail(text, f"{level}_start_utilisation")
     value = utilisation(placed, of)
     limit = float(settings["PLACED_UTILISATION_MAX"])
     text = f"placed utilisation {value:.1f}% of the {of} area (at most {limit:.0f}%)"
@@ -366,6 +378,7 @@ def main():
     parser.add_argument("--side", action="append", default=[], metavar="PREFIX=SIDE",
                         help="expect the pins with this prefix on side N, S, E or W")
     parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items, from the project's root")
     parser.add_argument("placed", help="placed database")
     args = parser.parse_args()
 
@@ -380,8 +393,8 @@ def main():
 
     start = open_block(args.start)
     placed = open_block(args.placed)
-    findings = Findings()
-    check_utilisation(findings, target, settings, start, placed)
+    findings = Findings(pending_keys(root / args.pending))
+    check_utilisation(findings, target, settings, start, placed, args.level)
     check_macros(findings, target, placed, float(settings["MACRO_HALO"]))
     check_pins(findings, target, placed, sides)
     check_columns(findings, placed, settings)

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-6}
 threads=${CI_FLOW_THREADS:-8}
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -48,8 +48,10 @@ run part_early signoff run signoff/ipte_part.toml --early build/ipte_part/3_4_pl
   --out build/checks/ipte_part.early
 
 # TOP SYNTHESIS ON THE PARTITION'S PLACED VIEWS, THEN ITS EARLY CHECKS
-run top_synth make top-synth FLOW_THREADS="$threads"
-run top_early signoff run signoff/ipte.toml --early build/ipte/1_synth.v --out build/checks/ipte.early
+# Synthesis needs only the partition's pins and arcs, so CI takes them from the placed partition and skips its tree.
+run top_synth make top-synth FLOW_THREADS="$threads" PART_VIEW_SOURCE=3_4_place_detail
+run top_early signoff run signoff/ipte.toml --early build/ipte/1_synth.v -D part_views=build/ipte_part \
+  --out build/checks/ipte.early
 
 wait "$part_function"
 report part_function $?

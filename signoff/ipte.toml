@@ -1,6 +1,10 @@
 include = ["signoff/ipte.limits.toml", "signoff/ipte_power.toml"]
 design = "designs/ipte.json"
 
+# The partition's views: those of the routed partition by default, those of the placed one in CI
+[vars]
+part_views = "build/ipte_part/final"
+
 [files]
 synth = "build/ipte/1_synth.v"
 odb = "build/ipte/6_final.odb"
@@ -16,9 +20,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "ipte_part"
-lef = "build/ipte_part/ipte_part.lef"
+lef = "$part_views/ipte_part.lef"
 gds = "build/ipte_part/6_final.gds"
-lib = { slow = "build/ipte_part/ipte_part_slow.lib", fast = "build/ipte_part/ipte_part_fast.lib", typical = "build/ipte_part/ipte_part_typical.lib" }
+lib = { slow = "$part_views/ipte_part_slow.lib", fast = "$part_views/ipte_part_fast.lib", typical = "$part_views/ipte_part_typical.lib" }
 
 [[mode]]
 name = "func"

@@ -12,8 +12,12 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
-# Long wires are cut into buffered pieces: the slew limits alone leave a wire across the top unbuffered.
+# Long wires are cut into buffered pieces: the slew limits alone leave a wire across the top unbuffered. Both
+# modes hold the scan enable by case analysis, and repair would then leave its thousands of loads on one net, so
+# the case is lifted while the design is repaired.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 
 # SETUP REPAIR
 repair_timing -setup -repair_tns $::env(REPAIR_TNS)

@@ -28,15 +28,17 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# Sized for 54% at the start of placement. The width plus a channel of 10 to 12 um must be a multiple of the
-# top's M7 strap pitch (6.912 um), which sets the column pitch of the top.
-export DIE_WIDTH = 169.56
-export DIE_HEIGHT = 129.33
+# On the 169.56 x 129.33 um die, sized for 54% at the start of placement, global routing on M2 to M5 did not
+# converge. At 194.40 x 140.40 um the horizontal layers were still short (M2 at 105% and M4 at 98% of their usable
+# tracks, M3 at 67% and M5 at 43%), so the die is taller by a quarter as well.
+export DIE_WIDTH = 194.40
+export DIE_HEIGHT = 175.50
 export CORE_MARGIN = 1.08
 
 # MACROS
-export PENDING_CHANNEL = 12.0
-export PAIR_CHANNEL = 8.0
+# The pending SRAM brings 523 pins into its channel, and each configuration pair 276 into theirs.
+export PENDING_CHANNEL = 20.0
+export PAIR_CHANNEL = 12.0
 export MACRO_HALO = 2.0
 
 # PINS
@@ -49,7 +51,9 @@ export M6_STRAP_PITCH = 5.4
 export SRAM_STRAP_PITCH = 2.7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
+# At 35% the logic above the bank still overflowed M2 and M4 in its middle, while M3 and M5 had room.
+export PLACE_ROUTABILITY = 1
 export MAX_SIGNAL_LAYER = M5
 export PLACE_MAX_DISPLACEMENT = 80 80
 export REPAIR_TNS = 100
@@ -59,6 +63,41 @@ export PLACED_UTILISATION_MAX = 70
 # SCAN CHAINS
 # Each clock with the scan_in and scan_out indices of its chains
 export SCAN_CHAINS = core_clk:0,1
+export SCAN_ENABLE_PORT = scan_en
+
+# CLOCK TREE
+export CTS_WIRE_LAYER = M5
+# SLVT tree buffers took the ungated registers' mean latency from 283 to 246 ps, which the insertion limit needs.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+export CLOCK_GATE_CELL = ICGx*
+export CLOCK_GATE_CLONE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_SINKS = 10
+export CLOCK_GATE_GROUP = 6
+# A clone serves at most CLOCK_GATE_SINKS registers within CLOCK_GATE_DIAMETER um; one that spanned 83 um arrived
+# 60 ps after the rest.
+export CLOCK_GATE_DIAMETER = 20
+export CLOCK_GATE_BALANCE = 10
+export CTS_DELAY_BUF = BUFx2_ASAP7_75t_L
+# Register groups more than the window (ps) ahead of the latest group get a delay buffer, in at most this many passes
+export CLOCK_TRIM_WINDOW = 60
+export CLOCK_TRIM_PASSES = 4
+
+# TIMING REPAIR AFTER THE TREE
+# The hold margin covers flat timing across the levels (4 to 6 ps worse than the partition alone) and the step
+# from estimated to extracted wires. Each repair takes only the worst of the failing endpoints (a tenth after the
+# tree, a twentieth after global route), since one pass over all of them takes hours at this size.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TREE_REPAIR_TNS = 10
+
+# GLOBAL ROUTE
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export ROUTE_REPAIR_TNS = 5
 
 # VIEWS FOR THE TOP
-export VIEW_SOURCE = 3_4_place_detail
+export VIEW_SOURCE = 4_1_cts

@@ -53,11 +53,24 @@ set bank $pin_channel
 foreach inst [concat $pending $configuration] { incr bank [[$inst getMaster] getWidth] }
 incr bank [expr {2 * $pair_channel}]
 set x [expr {[$core xMin] + max(0, ([$core dx] - $bank) / 2) + $pin_channel}]
+set channels [list [expr {$x - $pin_channel}] $x]
 set x [place_sram [lindex $pending 0] $x $y R0]
 foreach {first second} $configuration {
     set x [place_sram $first $x $y MY]
+    lappend channels $x [expr {$x + $pair_channel}]
     set x [place_sram $second [expr {$x + $pair_channel}] $y R0]
 }
+
+# CHANNEL BLOCKAGES
+# Global placement would fill the pin channels with logic and leave no room for the wires and hold buffers of the
+# SRAM pins. Soft blockages keep it out, and legalisation may still put repair buffers there.
+set bank_top 0
+foreach inst [concat $pending $configuration] { set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}] }
+foreach {left right} $channels {
+    set blockage [odb::dbBlockage_create $block $left [$core yMin] $right $bank_top]
+    $blockage setSoft
+}
+puts "[expr {[llength $channels] / 2}] pin channels kept free of global placement"
 
 check_macros
 save_stage 2_3_macros

@@ -1,0 +1,30 @@
+source $::env(PROJECT_ROOT)/flow/common/flow.tcl
+
+set ::clock_tree_built 1
+open_stage 5_1_route_global.odb
+
+# DETAILED ROUTE
+# Signals stay below the grid's top layer, whose straps are the block's supply pins.
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+set route_args [list -output_drc $reports/5_2_route_detail.drc.rpt -output_maze $reports/5_2_route_detail.maze.log \
+    -top_routing_layer $::env(MAX_SIGNAL_LAYER) -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Each round of diodes or jumpers needs another detailed route.
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $reports/5_2_route_detail.antenna.rpt
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+report_design_area
+save_stage 5_2_route_detail

@@ -1,0 +1,88 @@
+source $::env(PROJECT_ROOT)/flow/common/flow.tcl
+
+set ::clock_tree_built 1
+open_stage 4_1_cts.odb
+
+# CLOCK CELLS
+# Repair buffers crowd the south edge, so the tree's cells are locked whenever cells are legalised.
+proc clock_cells {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] { lappend nets [[$block findBTerm [get_full_name $port]] getNet] }
+    }
+    set cells {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] || $inst in $cells} continue
+            lappend cells $inst
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+    return $cells
+}
+
+proc legalise_around_clock {} {
+    set cells [clock_cells]
+    foreach inst $cells { $inst setPlacementStatus LOCKED }
+    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+    foreach inst $cells { $inst setPlacementStatus PLACED }
+    puts "legalised with [llength $cells] clock cells locked"
+}
+
+# ROUTING RESOURCES
+# Each layer keeps a share of its tracks free for the detailed router.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# HIGH FANOUT NETS
+# The scan enable is held by case analysis in both modes, so repair left it unbuffered at placement with thousands
+# of loads. The case is lifted while its tree is built, and the constraints are read again afterwards.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+legalise_around_clock
+read_constraints $::env(FUNC_SDC)
+
+# GLOBAL ROUTE
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+pin_access
+global_route -congestion_report_file $reports/5_1_route_global.congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_1_route_global.before_repair
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+legalise_around_clock
+global_route -end_incremental -congestion_report_file $reports/5_1_route_global.congestion_design.rpt
+
+# TIMING REPAIR
+# ROUTE_REPAIR_ITERATIONS, where a level sets it, cuts setup repair off after that many moves, so that paths
+# that no move can mend do not hold it for hours.
+estimate_parasitics -global_routing
+set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) {*}$setup_limit -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+legalise_around_clock
+global_route -end_incremental -congestion_report_file $reports/5_1_route_global.congestion_timing.rpt
+check_placement -verbose
+
+# ANTENNAS
+repair_antennas -iterations 5
+check_antennas -report_file $reports/5_1_route_global.antenna.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_design_area
+report_stage_timing 5_1_route_global
+
+save_stage 5_1_route_global
