@@ -13,7 +13,7 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB_DIR = FLOW_HOME / "platforms/asap7/lib/NLDM"
 LIB_GROUPS = ["AO_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz", "OA_{vt}_SS_nldm_211120.lib.gz",
               "SIMPLE_{vt}_SS_nldm_211120.lib.gz", "SEQ_{vt}_SS_nldm_220123.lib"]
-MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram_256x64.sv"]
+MODELS = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/ICGx4_ASAP7_75t_L.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram_256x64.sv"]
 BENCH = "tb/scan/scan_shift_tb.sv"
 VERILATOR_CONFIG = "tb/scan/scan_shift.vlt"
 THREADS = 3

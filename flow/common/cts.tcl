@@ -147,13 +147,14 @@ foreach {iterm level} $hung {
 }
 
 # Each level puts a buffer at the centre of every group of nearby sinks, until one group is left for the root.
+# Nets are named apart from their drivers, since Verilator rejects an instance and a net of one name.
 proc add_level {sinks master name} {
     set block [ord::get_db_block]
     set inputs {}
     foreach group [split_sinks $sinks $::env(CLOCK_GATE_GROUP)] {
         set index [llength $::gate_buffers]
         set buffer [odb::dbInst_create $block $master ${name}_$index]
-        set net [odb::dbNet_create $block ${name}_$index]
+        set net [odb::dbNet_create $block ${name}_net_$index]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         foreach sink $group { [lindex $sink 0] connect $net }
@@ -244,7 +245,7 @@ while {1} {
     if {$free - $gated < $::env(CLOCK_GATE_BALANCE) || $links >= 12} break
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUF) -load_pins [get_pins clkgate_root/A] \
         -location [lmap value [[$block findInst clkgate_root] getLocation] { expr {$value / double($dbu)} }] \
-        -buffer_name clkgate_link_$links -net_name clkgate_link_$links
+        -buffer_name clkgate_link_$links -net_name clkgate_link_net_$links
     detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
     estimate_parasitics -placement
     incr links
@@ -277,7 +278,7 @@ for {set pass 0} {$pass < $::env(CLOCK_TRIM_PASSES)} {incr pass} {
         if {[dict get $means $driver] >= $latest - $::env(CLOCK_TRIM_WINDOW)} continue
         set location [lmap value [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] { expr {$value / double($dbu)} }]
         insert_buffer -buffer_cell $trim_master -load_pins $pins -location $location \
-            -buffer_name clktrim_${pass}_$early -net_name clktrim_${pass}_$early
+            -buffer_name clktrim_${pass}_$early -net_name clktrim_net_${pass}_$early
         incr early
     }
     puts [format "trim pass %d: %d groups more than %.0f ps ahead of the latest at %.1f ps delayed" $pass $early \
