@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run below was made with ``make`` from this repository on 2026-12-24, on the RTL as it stood at the time
-given (a commit, or the working state at that time). Timing is at the slow corner (SS, 0.63 V, 100 C) in
+Every run below was made with ``make`` from this repository on 2026-12-24, or on 2026-12-25 where the run's time
+carries that date, on the RTL as it stood at the time given (a commit, or the working state at that time). Timing is at the slow corner (SS, 0.63 V, 100 C) in
 functional mode, with ideal clocks and placement parasitics; hold is at the fast corner before any clock tree or
-hold repair. The SRAM timing views exist only at the typical corner, so every slack is an estimate. No run has
-reached global routing yet, so there is no overflow or DRC count.
+hold repair, except in runs that reached the clock tree, whose figures are after the tree and its repair. The SRAM
+timing views exist only at the typical corner, so every slack is an estimate. No run has finished global routing
+yet, so there is no overflow or DRC count.
 
 Partition (``ipte_part``)
 -------------------------
@@ -24,6 +25,8 @@ run    RTL                                    stage reached             WNS (ps)
 09:18  RTL of 09:11, LINES_PER_CORE 4         detailed placement        -37.1     -0.29      +0.9       not run     --     44,369 / 46,823
 11:22  commit 57abca3, LINES_PER_CORE 8       detailed placement        -3.5      -0.047     +0.7       not run     --     56,853 / 63,254
 14:17  commit 5158614, LINES_PER_CORE 8       detailed placement        -3.5      -0.047     +0.2       not run     --     56,853 / 63,254
+25/01  commit 5158614, die 194.40 x 175.50    clock tree                -5.0      -0.010     +8.8       stopped     --     56,853 / --
+25/02  commit 5158614, pins beside the bank   clock tree                +0.4      0.0        +7.8       stopped     --     56,853 / 60,410
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -36,6 +39,11 @@ run    RTL                                    stage reached             WNS (ps)
 - 11:22 is the first run at ``LINES_PER_CORE`` 8 on the 169.56 x 129.33 um die, with the reset pin registered
   at the partition's boundary and copied for each group of units. See ``lines_per_core_8.rst``.
 - 14:17 differs from 11:22 only in the scan stitching (each chain ends at the flops nearest its pins).
+- 25/01 (2026-12-25, 01:29) is the first run on the 194.40 x 175.50 um die. Its global route went into extra
+  iterations and was stopped. See ``part_routing_room.rst``.
+- 25/02 (2026-12-25, 02:26) places the south pins beside the SRAM bank and places for routability too. Its global
+  route was stopped after more than 20 extra iterations in 75 minutes. The placed count leaves out taps. See
+  ``part_routing_room.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -61,6 +69,8 @@ Records
 - ``part_placement.rst``: the first placement of the partition and the later ones, logic depth on the worst paths.
 - ``part_pipelined.rst``: the partition with pipelined RTL, before and after.
 - ``top_placement.rst``: the top's placement and its reset distribution paths.
+- ``part_routing_room.rst``: the partition's global routing on three dies, where its overflow lies, the placement
+  trials, and the partition's clock tree.
 
 Pictures of the placed levels (partition and top of the run of 15:24): ``ipte_part_placed.png`` and ``ipte_placed.png`` (cells green, flops yellow,
 macros blue, signal pins red).

@@ -105,14 +105,14 @@ With the core reset registered at each partition's boundary (commit 57abca3), th
 into the partitions left. It failed by 131 ps on three paths of the top's own logic, each a register that drives
 loads across the die:
 
-==================================================================  ========  ==========================================
-path (start to end)                                                 slack     cause
-==================================================================  ========  ==========================================
-``u_cpu_if.g_core[15].u_port.cpu_offer[19]`` to ``scan_out[18]``   -130.7    chain ends far from its pin
-``u_axi_write.select[4]`` to ``u_axi_write.issue_data[122]``        -126.6    one select for all eight data chains
-``u_reset.cpu_rst_n`` to ``u_cpu_if.g_core[0].u_port.response[1]``  -113.6    one reset register for 64 ports
-``u_cpu_if.g_core[5].u_port.cpu_offer[6]`` to ``cpu_offer[106]``    -109.4    offer register pulled to the history
-==================================================================  ========  ==========================================
+====================================================================  ======  ====================================
+path (start to end)                                                   slack   cause
+====================================================================  ======  ====================================
+``u_cpu_if.g_core[15].u_port.cpu_offer[19]`` to ``scan_out[18]``   -  130.7   chain ends far from its pin
+``u_axi_write.select[4]`` to ``u_axi_write.issue_data[122]``          -126.6  one select for all eight data chains
+``u_reset.cpu_rst_n`` to ``u_cpu_if.g_core[0].u_port.response[1]``    -113.6  one reset register for 64 ports
+``u_cpu_if.g_core[5].u_port.cpu_offer[6]`` to ``cpu_offer[106]``      -109.4  offer register pulled to the history
+====================================================================  ======  ====================================
 
 Commit 5158614 gave each of these a copy near its loads: a CPU reset copy for each partition's eight ports, a copy
 of the write select beside each partition's data, a kept copy of the offer register for the history (so that the
