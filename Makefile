@@ -3,8 +3,8 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench ci
-all: part-place
+.PHONY: all bench ci signoff
+all: top-final part-final-views
 
 include flow/flow.mk
 include model/model.mk
@@ -18,3 +18,13 @@ bench:
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Both levels are rebuilt to GDS and each is judged whole, then the project's own checks run on the final layouts.
+# Every part runs, and the target fails if any of them failed.
+signoff: top-final part-final-views
+	status=0; \
+	signoff run signoff/ipte_part.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ipte.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k flat-timing targets ir-drop scan-shift four-state SCAN_STAGE=6_final || status=1; \
+	exit $$status

@@ -59,7 +59,12 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 08:55  top RTL of 07:45, partition of 08:46        detailed placement  -415.8    -5.1      +1.2       not run   --     34,336 / 71,255
 11:59  commit 57abca3, partition of 11:22          detailed placement  -130.7    -9.5      +0.3       not run   --     34,411 / --
 15:24  commit 5158614, partition of the same run   late repair         -17.2     -0.035    +0.7       not run   --     36,571 / 91,841
+25/04  commit 5158614, partition views of 25/02     clock tree          -201.8    -30.1     +4.1       stopped   --     36,571 / 83,656
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
+
+- 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
+  Its global route was tried in scratch builds only and stopped (3.4 million of overflow at the first pass). The
+  placed count leaves out taps. See ``top_clock_and_route.rst``.
 
 Records
 -------
@@ -71,6 +76,9 @@ Records
 - ``top_placement.rst``: the top's placement and its reset distribution paths.
 - ``part_routing_room.rst``: the partition's global routing on three dies, where its overflow lies, the placement
   trials, and the partition's clock tree.
+- ``top_clock_and_route.rst``: the top's pin access on the partitions, its trunk and clock tree, and its global
+  routing trials. ``ipte_top_clock_tree.png`` is its tree-stage database.
 
-Pictures of the placed levels (partition and top of the run of 15:24): ``ipte_part_placed.png`` and ``ipte_placed.png`` (cells green, flops yellow,
+Pictures of the placed levels (partition of the run 25/02, top of the run of 15:24), made by ``make pictures``:
+``ipte_part_placed.png`` and ``ipte_placed.png`` (cells green, flops yellow,
 macros blue, signal pins red).

@@ -1,1 +1,39 @@
 # TOP CLOCK TREE, ROUTING AND FINAL VIEWS
+TOP_TREE_SETTINGS = CTS_WIRE_LAYER CTS_TRUNK_WIRE CTS_TRUNK_BUF CTS_TRUNK_DISTANCE CTS_TAP_BUF CTS_BUF_LIST CTS_ROOT_BUF \
+	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_TAP_SINKS CTS_DELAY_BUF CTS_DELAY_ESTIMATE CTS_TRIM_PASSES \
+	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TREE_REPAIR_TNS TREE_REPAIR_ITERATIONS PLACE_MAX_DISPLACEMENT
+TOP_ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS SCAN_ENABLE_PORT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+	ROUTE_REPAIR_TNS ROUTE_REPAIR_ITERATIONS PLACE_MAX_DISPLACEMENT
+
+# The partition's GDS is merged when it has been written; until then its cell stays empty in the top's GDS.
+TOP_PART_GDS = $(wildcard build/ipte_part/6_final.gds)
+
+# TOP CLOCK TREE
+# The trunk is balanced against the partition latency in the partition's slow and fast views.
+.PHONY: top-cts
+top-cts: top-place
+	$(call flow_step,ipte,4_1_cts,ipte/cts.tcl,3_5_place_late.odb,$(TOP_TREE_SETTINGS),build/ipte_part/ipte_part_slow.lib build/ipte_part/ipte_part_fast.lib)
+
+# TOP ROUTING
+.PHONY: top-route-global top-route-detail
+top-route-global: top-cts
+	$(call flow_step,ipte,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(TOP_ROUTE_SETTINGS))
+
+top-route-detail: top-route-global
+	$(call flow_step,ipte,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,)
+
+# TOP FINAL DATABASE, NETLIST, PARASITICS AND GDS
+.PHONY: top-final
+top-final: top-route-detail
+	$(call flow_stage,ipte,6_final) \
+	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_2_route_detail.odb \
+	    --outputs build/ipte/6_final.odb build/ipte/6_final.v build/ipte/6_final.sdc \
+	        build/ipte/6_final.spef $(TOP_ORFS_RESULTS)/6_final.def \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+	    -- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/common/final.tcl RUN_LOG_NAME_STEM=6_final
+	$(call flow_stage,ipte,6_gds) \
+	    --inputs $(TOP_ORFS_RESULTS)/6_final.def $(TOP_PART_GDS) \
+	    --outputs $(TOP_ORFS_RESULTS)/6_final.gds \
+	    --settings ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_GDS GDS_ALLOW_EMPTY \
+	    -- $(call flow_orfs,ipte) do-gds
+	cp $(TOP_ORFS_RESULTS)/6_final.gds build/ipte/6_final.gds

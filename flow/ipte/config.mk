@@ -62,3 +62,45 @@ export PLACED_UTILISATION_MAX = 60
 # SCAN CHAINS
 # Each clock with the scan_in and scan_out indices of its chains; the partitions' chains use 0 to 15.
 export SCAN_CHAINS = core_clk:16,17,18 ring_clk:19
+
+# CLOCK TREE
+# The trunk is placed by script from the corner entry and balanced to the partition pins; the trees below its taps
+# come from the tree builder. Trunk buffers are SLVT to keep the trunk within its share of the insertion delay.
+# Its runs are 140 um long at most, near the shortest delay per micron for this buffer on M6 and M7 at the slow
+# corner. The trunk wire is M6 (horizontal) and M7 (vertical): resistance and capacitance per micron, horizontal
+# then vertical, as the platform gives them.
+export CTS_WIRE_LAYER = M5
+export CTS_TRUNK_BUF = BUFx12f_ASAP7_75t_SL
+export CTS_TRUNK_DISTANCE = 140
+export CTS_TRUNK_WIRE = 0.0119 0.176 0.0125 0.147
+export CTS_TAP_BUF = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+# A clock gate with this many registers has a tap of its own
+export CTS_GATE_TAP_SINKS = 64
+export CTS_DELAY_BUF = BUFx2_ASAP7_75t_L
+# A link of the delay chains at the slow corner plus the fast corner, before one has been measured
+export CTS_DELAY_ESTIMATE = 35
+export CTS_TRIM_PASSES = 8
+
+# TIMING REPAIR AFTER THE TREE
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TREE_REPAIR_TNS = 10
+# Setup repair stops after this many moves (see cts.tcl); 300 took two minutes and left TNS at a third.
+export TREE_REPAIR_ITERATIONS = 300
+
+# GLOBAL ROUTE
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2
+export SCAN_ENABLE_PORT = scan_en
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export ROUTE_REPAIR_TNS = 5
+export ROUTE_REPAIR_ITERATIONS = 300
+
+# GDS
+# The partition's GDS is merged once it exists; until then its cell is left empty.
+export ADDITIONAL_GDS = $(wildcard $(PART_BUILD)/6_final.gds)
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,ipte_part)

@@ -30,9 +30,40 @@ set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set x [expr {[$core xMin] + round($::env(WEST_STRIP) * $units) / $site_width * $site_width}]
-set south [expr {[$core yMin] + round($::env(SOUTH_STRIP) * $units) / $row_height * $row_height}]
-set north [expr {$south + ($height + round($::env(ROW_CHANNEL) * $units)) / $row_height * $row_height}]
+
+# PIN TRACKS
+# A partition's pins lie on its own tracks, and both levels start their tracks at the die origin. Each copy
+# therefore stands on a common multiple of the site width and of the track pitch of every layer that carries its
+# pins. A copy off the top's M5 tracks left the detailed router no access point on its pins (DRT-0073).
+proc gcd {a b} { expr {$b ? [gcd $b [expr {$a % $b}]] : $a} }
+proc lcm {a b} { expr {$a / [gcd $a $b] * $b} }
+set x_grid $site_width
+set y_grid $row_height
+set pin_layers {}
+foreach mterm [[[lindex $parts 0] getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] { dict set pin_layers [[$box getTechLayer] getName] 1 }
+    }
+}
+foreach name [dict keys $pin_layers] {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set x_grid [lcm $x_grid [$layer getPitch]]
+    } else {
+        set y_grid [lcm $y_grid [$layer getPitch]]
+    }
+}
+if {$pitch % $x_grid} {
+    utl::error FLW 12 "column pitch [expr {$pitch / double($units)}] um is off the pin grid of [expr {$x_grid / double($units)}] um"
+}
+puts [format "partition pins on %s, copies on a grid of %.3f x %.3f um" [join [dict keys $pin_layers] ", "] \
+    [expr {$x_grid / double($units)}] [expr {$y_grid / double($units)}]]
+
+# The west strip rounds up, since the die leaves room at the east edge, and the rows round down.
+set x [expr {([$core xMin] + round($::env(WEST_STRIP) * $units) + $x_grid - 1) / $x_grid * $x_grid}]
+set south [expr {([$core yMin] + round($::env(SOUTH_STRIP) * $units)) / $y_grid * $y_grid}]
+set north [expr {($south + $height + round($::env(ROW_CHANNEL) * $units)) / $y_grid * $y_grid}]
 
 foreach part $parts {
     regexp {(\d+)$} [$part getName] -> index
