@@ -184,36 +184,6 @@ puts "[llength $gate_sinks] clock gates on [llength $gate_buffers] gate buffers"
 # The tree is legalised before repair adds its buffers, and its cells are locked whenever cells are legalised
 # after that. Without the lock, the hold buffers that crowd the fill registers at the south edge pushed clock gates
 # and buffers up to 40 um off their registers.
-proc clock_cells {} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach clock [all_clocks] {
-        foreach port [get_property $clock sources] { lappend nets [[$block findBTerm [get_full_name $port]] getNet] }
-    }
-    set cells {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] || $inst in $cells} continue
-            lappend cells $inst
-            set output [$inst getFirstOutput]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
-    }
-    return $cells
-}
-
-proc legalise_around_clock {} {
-    set cells [clock_cells]
-    foreach inst $cells { $inst setPlacementStatus LOCKED }
-    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
-    foreach inst $cells { $inst setPlacementStatus PLACED }
-    puts "legalised with [llength $cells] clock cells locked"
-}
-
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 
 # TREE TIMING

@@ -108,3 +108,36 @@ proc report_stage_timing {name} {
     report_checks -path_delay min -corner fast -group_path_count 5 >> $report
     puts "timing report $report"
 }
+
+# CLOCK CELLS
+# Buffers, inverters and clock gates reached from the clock ports. Once a tree is built they are locked whenever
+# cells are legalised, so that repair buffers do not push them off their loads.
+proc clock_cells {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] { lappend nets [[$block findBTerm [get_full_name $port]] getNet] }
+    }
+    set cells {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] || $inst in $cells} continue
+            lappend cells $inst
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+    return $cells
+}
+
+proc legalise_around_clock {} {
+    set cells [clock_cells]
+    foreach inst $cells { $inst setPlacementStatus LOCKED }
+    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+    foreach inst $cells { $inst setPlacementStatus PLACED }
+    puts "legalised with [llength $cells] clock cells locked"
+}

@@ -3,38 +3,6 @@ source $::env(PROJECT_ROOT)/flow/common/flow.tcl
 set ::clock_tree_built 1
 open_stage 4_1_cts.odb
 
-# CLOCK CELLS
-# Repair buffers crowd the south edge, so the tree's cells are locked whenever cells are legalised.
-proc clock_cells {} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach clock [all_clocks] {
-        foreach port [get_property $clock sources] { lappend nets [[$block findBTerm [get_full_name $port]] getNet] }
-    }
-    set cells {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] || $inst in $cells} continue
-            lappend cells $inst
-            set output [$inst getFirstOutput]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
-    }
-    return $cells
-}
-
-proc legalise_around_clock {} {
-    set cells [clock_cells]
-    foreach inst $cells { $inst setPlacementStatus LOCKED }
-    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
-    foreach inst $cells { $inst setPlacementStatus PLACED }
-    puts "legalised with [llength $cells] clock cells locked"
-}
-
 # ROUTING RESOURCES
 # Each layer keeps a share of its tracks free for the detailed router.
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {

@@ -509,29 +509,7 @@ proc links {delay need} { expr {$need > 0 ? int(floor(0.8 * $need / $delay)) : 0
 
 # CLOCK CELLS
 # From here on the clock cells are locked whenever cells are legalised, so that repair buffers do not push them
-# off their loads.
-proc clock_cells {} {
-    set nets {}
-    foreach clock [all_clocks] {
-        foreach port [get_property $clock sources] { lappend nets [[$::block findBTerm [get_full_name $port]] getNet] }
-    }
-    set cells {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] || $inst in $cells} continue
-            lappend cells $inst
-            set output [$inst getFirstOutput]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
-    }
-    return $cells
-}
-
-# Only the delay cells added since the last round move while the chains are trimmed.
+# off their loads. Only the delay cells added since the last round move while the chains are trimmed.
 proc legalise_new_delays {} {
     set new {}
     foreach inst [lrange $::delay_cells $::legal_delays end] { dict set new $inst 1 }
@@ -545,14 +523,6 @@ proc legalise_new_delays {} {
     detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
     foreach inst $locked { $inst setPlacementStatus PLACED }
     set ::legal_delays [llength $::delay_cells]
-}
-
-proc legalise_around_clock {} {
-    set cells [clock_cells]
-    foreach inst $cells { $inst setPlacementStatus LOCKED }
-    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
-    foreach inst $cells { $inst setPlacementStatus PLACED }
-    puts "legalised with [llength $cells] clock cells locked"
 }
 
 # BALANCE

@@ -6,14 +6,11 @@ module ICGx4_ASAP7_75t_L (
   output logic GCLK
 );
 
-  logic enable_latched;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latched;
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK,
+    .ENA,
+    .SE,
+    .GCLK
+  );
 
 endmodule
