@@ -480,10 +480,11 @@ tree*). The 54 % target is not met.
 Top
 ~~~
 
-The die follows from the partition. The four columns have a pitch of 179.712 um, 26 M7 strap pitches of 6.912 um,
-which leaves 10.15 um channels, and the rows are about 12 um apart. With a 14 um west strip, a 30 um south strip and
-a 10 um north strip the die is about 729 x 313 um, 2.3 to 1, against about 620 x 250 um and 2.4 to 1 in the plan
-from the estimate.
+The die follows from the partition. The four columns have a pitch of 200.448 um, 29 M7 strap pitches of 6.912 um,
+which leaves 6.05 um channels, and the rows are about 12 um apart. Each copy stands on a multiple of 0.432 um, the
+common grid of the sites and of the M5 tracks that carry the partition's pins, so that its pins lie on the top's
+tracks. With a 14 um west strip, a 30 um south strip and a 10 um north strip the die is 815.94 x 405.27 um, 2.0 to
+1, against about 620 x 250 um and 2.4 to 1 in the plan from the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -546,12 +547,17 @@ Clocking
 
 The clock uncertainty is 30 ps for setup and 8 ps for hold.
 
-``core_clk`` enters at the southwest corner. A placed trunk runs east along the south strip with a tap up each
-vertical channel to the middle channel. Each partition's clock pin sits at the centre of its south edge, so the
-south row's pins are on the south strip and the north row's on the middle channel. The farthest pin, the north-east
-partition's, is about 810 um of trunk from the corner (about 640 um east and 170 um north). The trunk is balanced to
-the partition pins within 30 ps, and the top's own registers are clocked at the partitions' mean register arrival,
-so the top tree is as deep as the trunk and a partition tree together.
+``core_clk`` enters at the southwest corner. A placed trunk runs east along the south strip from two roots at the
+entry, one for the partition pins and one for the top's own taps, with SLVT repeaters at most 140 um apart. Each
+partition's clock pin sits at the centre of its south edge, so the south row's pins are on the spine and a riser on
+M7 crosses each south partition to a buffer that drives the north partition's pin. The farthest pin, the
+north-east partition's, is about 920 um of trunk from the corner on the 815.94 x 405.27 um die. The trunk is
+balanced to the partition pins with delay chains, and the top's own registers are clocked at the partitions' mean
+register arrival, so the top tree is as deep as the trunk and a partition tree together.
+
+As built, the budget below is not met: the partition pins arrive at 374 to 398 ps, and the partition's own tree
+takes 204 to 333 ps in its views, so the latest register is 801 ps from the corner and the hierarchy's spread is
+223 ps (see the run record *Top clock tree and global route*).
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +592,9 @@ clocks through two-flop synchronisers. Flit data cross as held data, qualified b
 
 In scan shift both clocks run at 100 MHz from the same pins. Chains never mix clocks, the ring flops have a chain of
 their own, and no chain ends on the first stage of a synchroniser. Each partition has 2 chains and the top 3, plus
-the ring chain, 20 in all. Clock gates are ``ICGx1`` cells behind a wrapper with SE tied to ``scan_en``.
+the ring chain, 20 in all. Clock gates are ``ICGx1`` cells behind a wrapper with SE tied to ``scan_en``. The
+partition's tree copies each gate for every group of up to ten registers within 20 um and sizes the copies to
+``ICGx4``.
 
 Port budgets of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
