@@ -66,6 +66,22 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   Its global route was tried in scratch builds only and stopped (3.4 million of overflow at the first pass). The
   placed count leaves out taps. See ``top_clock_and_route.rst``.
 
+Sign-off runs
+-------------
+
+Whole runs of ``signoff run`` on 2026-12-25, before either level had a routed database. Every check that reads
+the final database failed with the tool's own line ``files.odb: there is no file build/ipte_part/6_final.odb``
+(or ``build/ipte/6_final.odb``); the others ran.
+
+==========  ============================  ======================================================================
+level       verdict                       checks that ran and passed
+==========  ============================  ======================================================================
+ipte_part   SIGNOFF FAIL (-j 4, 19 min)   lock, design, size, bench (15 of 15), coverage, mutants; gatesim 12 of
+                                          13 (its final-netlist item needs the database)
+ipte        SIGNOFF FAIL (-j 3, 42 min)   lock, design, bench (16 of 16), coverage, mutants, goals; gatesim, size
+                                          and equiv also need the routed partition's views, which do not exist yet
+==========  ============================  ======================================================================
+
 Records
 -------
 

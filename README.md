@@ -44,8 +44,9 @@ flow come from the runs recorded in runs/ (runs/README.rst lists them). The RTL 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%) and on placement parasitics, so it is an
 estimate.
 
-This design is **not signed off**. No level has been routed yet, and no whole `signoff run` has been made, since
-both need a routed database. The RTL is not frozen yet: the partition's routing room may still call for an RTL
+This design is **not signed off**. No level has been routed yet. A whole `signoff run` of each level was made
+before routing (runs/README.rst): both fail on every check that reads the routed database, and pass lock, design,
+bench, coverage and mutants. The RTL is not frozen yet: the partition's routing room may still call for an RTL
 change (fewer lines a core or narrower buses).
 
 ## Status
@@ -86,7 +87,7 @@ Open:
   judged equivalent and are not set aside by the tool, 10 (a second read of configuration bank 1 whose output is
   never sampled) and 23 (a wait entry's order bit that only delays a replay, where order between lines is free),
   and 19 changes only which flagged line is scanned first, which no test could time messages to show.
-- CI takes about 37 minutes on this machine (dry run of commit fdc4a12), against an aim of 20.
+- CI takes about 37 minutes on this machine (dry runs of commits fdc4a12 and 747d23b), against an aim of 20.
 
 ## Running it
 
