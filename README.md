@@ -25,9 +25,9 @@ flow come from the runs recorded in runs/ (runs/README.rst lists them). The RTL 
 | Flush under traffic | bounded (bench limit 600 cycles) | 485 cycles at most | bench run `+test=flush` |
 | Partition cells | about 21,000 | 56,853 at synthesis, 60,410 placed without taps (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/02 |
 | Partition starting utilisation | 54% | 35.0% (pending): global routing overflowed at 54% and at 44% | runs/part_routing_room.rst, `make part-check` |
-| Top cells of its own | about 15,000 | 36,571 at synthesis, 91,841 placed | runs/top_placement.rst |
+| Top cells of its own | about 15,000 | 36,571 at synthesis, 83,656 placed without taps | runs/top_placement.rst, run 25/04 |
 | Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | 0.0 ps placed, +0.4 ps after the tree (hold +7.8 ps) | run 25/02, stages 3_4_place_detail and 4_1_cts |
-| Setup at the slow corner, placed (top) | WNS no worse than -50 ps | -17.2 ps (TNS -0.035 ns) | run of 15:24, stage 3_5_place_late |
+| Setup at the slow corner, placed (top) | WNS no worse than -50 ps | -177.3 ps (TNS -0.79 ns) on the partition's tree-stage views, whose clock latency now counts; -17.2 ps on the placed partition's views | run 25/04 and run of 15:24, stage 3_5_place_late |
 | SLVT share | at most 32% of cells | 9.0% partition, 2.7% top, 8.1% whole (placed) | `make targets TARGETS_STAGE=3_4_place_detail`, partition of run 25/02 and the top placed on its views |
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.8% and 23.8% | the same run of `make targets` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,655 flops in the partition, 20 at the top (16 through the partitions) | `make scan-shift SCAN_STAGE=4_1_cts` on the tree-stage databases (partition of run 25/02, top on the partition views before the pin move) |
