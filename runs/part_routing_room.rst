@@ -94,11 +94,14 @@ density 0.50, padding of 1 and 2 sites in legalisation  -1.4, -3.3  82.3        
 density 0.60                                            -1.6        72.9           214,349
 density 0.60, padding of 1 site in global placement     -2.7        77.2           230,494
 adjustments 0.15 on M2 and 0.1 on M4, tree database     +0.4        68.4           179,814
+density 0.60 and those adjustments, tree database       -0.3        61.0           152,261
 CUGR (``-use_cugr``), tree database                     +0.4        --             548,073 (its own count)
 ======================================================  ==========  =============  =======================
 
-Spreading the cells made it worse, since the wires grew faster than the room: the demand on M2 rose with each
-step down in density. Routability-driven placement inflated the cells by only 1% and estimated its worst 0.5% of
+The combined trial went on through its tree (-0.3 ps, hold +4.8 ps) to the stage's own global route, which was
+stopped at its 26th extra iteration without an overflow figure. The M2 demand is the router's share of its usable
+tracks, which the lower adjustments enlarge. Spreading the cells made it worse, since the wires grew faster than
+the room: the demand on M2 rose with each step down in density. Routability-driven placement inflated the cells by only 1% and estimated its worst 0.5% of
 tiles at 1.30 of capacity. With its congestion taken from the global router (``-routability_use_grt``) it inflated
 them by 12% in three rounds and then stopped with a floating-point exception (exit 136) in the next
 timing-driven round.
