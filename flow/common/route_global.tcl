@@ -22,7 +22,8 @@ read_constraints $::env(FUNC_SDC)
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 pin_access
-global_route -congestion_report_file $reports/5_1_route_global.congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $reports/5_1_route_global.congestion.rpt \
+    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_1_route_global.before_repair
 

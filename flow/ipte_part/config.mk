@@ -95,6 +95,9 @@ export TREE_REPAIR_TNS = 10
 
 # GLOBAL ROUTE
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2
+# Extra iterations of global routing before it gives up and writes its congestion report. One iteration took about
+# two minutes on the partition and five on the top.
+export ROUTE_CONGESTION_ITERATIONS = 100
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export ROUTE_REPAIR_TNS = 5
