@@ -39,8 +39,9 @@ proc move_nearest {chain box position} {
 
 # CHAINS BY CLOCK
 # SCAN_CHAINS pairs each clock with the port indices of its chains, so that no chain mixes clocks. The flops of
-# a clock are taken in a serpentine over the placed rows and cut into chains of equal length, each one a band of
+# a clock are taken in a serpentine over horizontal bands and cut into chains of equal length, each one a band of
 # the core. SDFH has only QN, so each chain inverts at every flop; the shift patterns allow for it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock indices
     set indices [split $indices ,]
@@ -50,18 +51,28 @@ foreach entry $::env(SCAN_CHAINS) {
         set inst [sta::sta_to_db_inst $cell]
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
-        lappend flops [list [$box yMin] [$box xMin] $inst]
+        lappend flops [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
     }
-    set rows [dict create]
-    foreach flop $flops { dict lappend rows [lindex $flop 0] $flop }
+
+    # A serpentine through N flops spread over an area A is shortest with bands about sqrt(3A/N) high. Ordering
+    # by placed row alone sent every link across the core, since global placement leaves the flops off the rows.
+    set ys [lmap flop $flops { lindex $flop 0 }]
+    set xs [lmap flop $flops { lindex $flop 1 }]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - $bottom)}]
+    set rows_per_band [expr {max(1, round(sqrt(3.0 * $spread / [llength $flops]) / $row_height))}]
+    set band_height [expr {$rows_per_band * $row_height}]
+    set bands [dict create]
+    foreach flop $flops { dict lappend bands [expr {([lindex $flop 0] - $bottom) / $band_height}] $flop }
     set order {}
     set forward 1
-    foreach y [lsort -integer [dict keys $rows]] {
-        set row [lsort -integer -index 1 [dict get $rows $y]]
+    foreach band [lsort -integer [dict keys $bands]] {
+        set row [lsort -integer -index 1 [dict get $bands $band]]
         if {!$forward} { set row [lreverse $row] }
         set forward [expr {!$forward}]
         foreach flop $row { lappend order [lindex $flop 2] }
     }
+    puts "$clock: [llength $order] flops in [dict size $bands] bands of $rows_per_band rows"
 
     set count [llength $indices]
     set length [expr {([llength $order] + $count - 1) / $count}]
