@@ -4,8 +4,8 @@ ipte design review
 Before any design work the plan was reviewed by readers who had only the requirements and the plan. They worked
 concrete cases through it: area and pin counts against the floorplan, timing and IR budgets, the clock and power
 plans, and the design's own hazards. Rows 1 to 12 are their findings with the severity they gave. Rows N1 and N2 are
-points they noted without counting them, and rows 13 to 18 are cases found in a second reading of the plan. We graded
-those eight rows ourselves.
+points they noted without counting them, and rows 13 to 18 are cases found in a second reading of the plan. Row 19 came
+from the partition's first global routes and changes its floorplan. We graded those nine rows ourselves.
 
 Every fix is in *Interrupt pending-table engine* and *ipte ports and registers*. The last column names the bench
 run (``+test=NAME``) or the physical run that covers the case. Their results are kept with the runs, not here, and a
@@ -182,3 +182,15 @@ run marked planned does not exist yet.
        as a new offer, which the core may answer even when the ID is unchanged.
      - ``+test=latency``: the offer disappears for 4 cycles after a release and comes back, with the bit still
        pending, and ``+test=miss`` with releasing cores
+   * - 19
+     - A 256-bit bus crosses the partition's SRAM bank. With the bank centred on the south edge and a pin span on
+       each side, the fill data pins were east of the bank and the pending SRAM that their registers write was at
+       its west end. The bank blocks M1 to M4, so global routing took the bus and the clock nets of its registers
+       round it, and the fill registers were clocked up to 200 ps late. With fill and writeback swapped, the
+       writeback bus crossed the bank instead.
+     - high
+     - The bank ends at the east edge of the core and every south pin lies in one span west of it, beside the
+       pending SRAM's channel. The partition's clock pin moves from the centre of the south edge, which lies over
+       the pending SRAM, to the middle of that channel, where the top's trunk finds it.
+     - Partition runs 25/05 to 25/08 (``runs/part_bank_and_pins.rst``): global route without overflow, hold before
+       repair

@@ -473,8 +473,10 @@ tree*). The 54 % target is not met.
   (``cpu_enable`` comes from the register file in the south strip). North edge: offers, epochs and accepts. The
   clock pin is at the centre of the south edge. Pins are on M5.
 - The bank blocks M1 to M4 over most of the south edge, so the other south pins sit in the two spans beside it,
-  on adjacent M5 tracks where needed. Writebacks, messages, fill requests, scan and reset are on the west, next to
-  the pending SRAM's channel, and fill data, flush, BIST and the per-core enables on the east.
+  on adjacent M5 tracks where needed. Fill data, messages, fill requests, scan and reset are on the west, next to
+  the pending SRAM's channel, so that the fill registers lie between their pins and the SRAM that they write.
+  Writebacks, flush, BIST and the per-core enables are on the east. The rows beside each span are kept free of
+  global placement for 8 um, for the pins' port and hold buffers.
 - Signals use M2 to M5, and the power grid reaches M6, where its pins are.
 
 Top

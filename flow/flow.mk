@@ -47,7 +47,7 @@ part-macros: part-scan
 	$(call flow_step,ipte_part,2_3_macros,ipte_part/macros.tcl,2_2_scan.odb,PENDING_CHANNEL PAIR_CHANNEL)
 
 part-pins: part-macros
-	$(call flow_step,ipte_part,2_4_pins,ipte_part/pins.tcl,2_3_macros.odb,DIE_WIDTH PIN_LAYER PLACE_DENSITY)
+	$(call flow_step,ipte_part,2_4_pins,ipte_part/pins.tcl,2_3_macros.odb,DIE_WIDTH PIN_LAYER PIN_KEEPOUT PLACE_DENSITY)
 
 part-grid: part-pins
 	$(call flow_step,ipte_part,2_5_grid,ipte_part/grid.tcl,2_4_pins.odb,MACRO_HALO GRID_PIN_LAYER M5_STRAP_PITCH M6_STRAP_PITCH SRAM_STRAP_PITCH)

@@ -25,7 +25,7 @@ TARGETS = {
             "msg_": "S", "fill_": "S", "rd_": "S", "wb_": "S", "flush_": "S", "bist_": "S",
             "scan_": "S", "core_rst_n": "S", "core_clk": "S", "cpu_enable": "S", "cpu_": "N", "acc_": "N",
         },
-        "centred_pins": ["core_clk"],
+        "centred_pins": [],
         "macro_orientations": {"fakeram7_64x256": {"R0", "MY"}, "fakeram_256x64": {"R0", "MY"}},
         "scan_exempt": [],
     },

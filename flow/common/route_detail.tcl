@@ -4,11 +4,11 @@ set ::clock_tree_built 1
 open_stage 5_1_route_global.odb
 
 # DETAILED ROUTE
-# Signals stay below the grid's top layer, whose straps are the block's supply pins.
+# Signals stay at or below MAX_SIGNAL_LAYER (set_routing_layers in open_stage), under the grid's top layer.
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set route_args [list -output_drc $reports/5_2_route_detail.drc.rpt -output_maze $reports/5_2_route_detail.maze.log \
-    -top_routing_layer $::env(MAX_SIGNAL_LAYER) -verbose 1]
+    -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS

@@ -16,7 +16,7 @@ part-route-global: part-cts
 	$(call flow_step,ipte_part,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(PART_ROUTE_SETTINGS))
 
 part-route-detail: part-route-global
-	$(call flow_step,ipte_part,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,FILL_CELLS)
+	$(call flow_step,ipte_part,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,)
 
 # PARTITION FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The GDS is merged by the flow from the DEF that the final stage leaves in its results folder.

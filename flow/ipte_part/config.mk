@@ -43,6 +43,8 @@ export MACRO_HALO = 2.0
 
 # PINS
 export PIN_LAYER = M5
+# Rows kept free of global placement beside each span of south pins, for their port and hold buffers (um)
+export PIN_KEEPOUT = 8.0
 
 # POWER GRID
 export GRID_PIN_LAYER = M6
@@ -94,7 +96,10 @@ export HOLD_SLACK_MARGIN = 10
 export TREE_REPAIR_TNS = 10
 
 # GLOBAL ROUTE
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2
+# With the scan chains in bands the layers are used to 30 to 40%, and the only overflow left after the extra
+# iterations (32 gcell edges, at most 1 each) was in the rows beside the east pin span, where the fill inputs' hold
+# buffers stand. The horizontal layers keep a little less in reserve, as the router proposed.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.2
 # Extra iterations of global routing before it gives up and writes its congestion report. One iteration took about
 # two minutes on the partition and five on the top.
 export ROUTE_CONGESTION_ITERATIONS = 100

@@ -48,11 +48,15 @@ proc place_sram {inst x y orient} {
 set pin_channel [expr {round($::env(PENDING_CHANNEL) * $units / $site_width) * $site_width}]
 set pair_channel [expr {round($::env(PAIR_CHANNEL) * $units / $site_width) * $site_width}]
 
-# The bank is centred on the south edge, below the clock pin, with logic at both ends.
+# The bank ends at the east edge of the core, so that every south pin fits in one span west of it, next to the
+# pending SRAM's channel. With a span on each side of a centred bank, the fill or the writeback bus crossed the
+# bank, and global routing took its wires and their clock nets round it. Each SRAM's origin is rounded up to the
+# site grid, so the bank starts one site a macro further west.
 set bank $pin_channel
 foreach inst [concat $pending $configuration] { incr bank [[$inst getMaster] getWidth] }
-incr bank [expr {2 * $pair_channel}]
-set x [expr {[$core xMin] + max(0, ([$core dx] - $bank) / 2) + $pin_channel}]
+incr bank [expr {2 * $pair_channel + [llength [concat $pending $configuration]] * $site_width}]
+set x [expr {[$core xMax] - $bank}]
+set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width + $pin_channel}]
 set channels [list [expr {$x - $pin_channel}] $x]
 set x [place_sram [lindex $pending 0] $x $y R0]
 foreach {first second} $configuration {
