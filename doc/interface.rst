@@ -227,7 +227,7 @@ synchronous to ``core_clk``.
    * - ``core_clk``
      - in
      - 1
-     - core clock, pin at the centre of the south edge
+     - core clock, pin on the south edge in the pending SRAM's pin channel
    * - ``core_rst_n``
      - in
      - 1

@@ -463,20 +463,20 @@ converge on that die. At 194.40 x 140.40 um the horizontal layers were still sho
 194.40 x 175.50 um, 35 % at the start, with wider pin channels (see the run record *Partition routing room and clock
 tree*). The 54 % target is not met.
 
-- The bank is placed along the south edge, centred below the clock pin. The pending SRAM faces west into a 20 um pin
-  channel of its own, and the four configuration SRAMs form two facing pairs (the first of each pair mirrored, MY)
+- The bank is placed along the south edge and ends at the east edge of the core. The pending SRAM, at its west
+  end, faces west into a 20 um pin channel of its own, and the four configuration SRAMs form two facing pairs (the first of each pair mirrored, MY)
   that share one 12 um channel a pair. The backs of neighbouring SRAMs abut. Soft blockages keep global placement
   out of the channels, which are left to the SRAM wires and their hold buffers.
 - Each SRAM has a 2 um keep-out in which no cell is placed.
 - The logic sits above the bank, with the summaries and resolvers toward the north edge.
 - South edge: messages, fill requests and data, writebacks, flush, BIST, scan, reset and the per-core enables
   (``cpu_enable`` comes from the register file in the south strip). North edge: offers, epochs and accepts. The
-  clock pin is at the centre of the south edge. Pins are on M5.
-- The bank blocks M1 to M4 over most of the south edge, so the other south pins sit in the two spans beside it,
-  on adjacent M5 tracks where needed. Fill data, messages, fill requests, scan and reset are on the west, next to
-  the pending SRAM's channel, so that the fill registers lie between their pins and the SRAM that they write.
-  Writebacks, flush, BIST and the per-core enables are on the east. The rows beside each span are kept free of
-  global placement for 8 um, for the pins' port and hold buffers.
+  clock pin is in the middle of the pending SRAM's channel (58.9 um from the west edge), the one gap in the bank.
+  Pins are on M5.
+- The bank blocks M1 to M4 over most of the south edge, so the other 618 south pins sit in one span west of it
+  (1.08 to 46.92 um), on adjacent M5 tracks where needed. The fill registers and the writeback buffers then lie
+  between their pins and the pending SRAM, and neither 256-bit bus crosses the bank (review row 19). The rows
+  beside the span are kept free of global placement for 8 um, for the pins' port and hold buffers.
 - Signals use M2 to M5, and the power grid reaches M6, where its pins are.
 
 Top
@@ -551,8 +551,8 @@ The clock uncertainty is 30 ps for setup and 8 ps for hold.
 
 ``core_clk`` enters at the southwest corner. A placed trunk runs east along the south strip from two roots at the
 entry, one for the partition pins and one for the top's own taps, with SLVT repeaters at most 140 um apart. Each
-partition's clock pin sits at the centre of its south edge, so the south row's pins are on the spine and a riser on
-M7 crosses each south partition to a buffer that drives the north partition's pin. The farthest pin, the
+partition's clock pin sits on its south edge (in the pending SRAM's channel), so the south row's pins are on the
+spine and a riser on M7 crosses each south partition to a buffer that drives the north partition's pin. The farthest pin, the
 north-east partition's, is about 920 um of trunk from the corner on the 815.94 x 405.27 um die. The trunk is
 balanced to the partition pins with delay chains, and the top's own registers are clocked at the partitions' mean
 register arrival, so the top tree is as deep as the trunk and a partition tree together.
