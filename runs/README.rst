@@ -5,8 +5,8 @@ Every run below was made with ``make`` from this repository on 2026-12-24, or on
 carries that date, on the RTL as it stood at the time given (a commit, or the working state at that time). Timing is at the slow corner (SS, 0.63 V, 100 C) in
 functional mode, with ideal clocks and placement parasitics; hold is at the fast corner before any clock tree or
 hold repair, except in runs that reached the clock tree, whose figures are after the tree and its repair. The SRAM
-timing views exist only at the typical corner, so every slack is an estimate. No run has finished global routing
-yet, so there is no overflow or DRC count.
+timing views exist only at the typical corner, so every slack is an estimate. The overflow is the global route's
+final count, or its first pass where a run says so, and DRC is the detailed router's count.
 
 Partition (``ipte_part``)
 -------------------------
@@ -27,6 +27,10 @@ run    RTL                                    stage reached             WNS (ps)
 14:17  commit 5158614, LINES_PER_CORE 8       detailed placement        -3.5      -0.047     +0.2       not run     --     56,853 / 63,254
 25/01  commit 5158614, die 194.40 x 175.50    clock tree                -5.0      -0.010     +8.8       stopped     --     56,853 / --
 25/02  commit 5158614, pins beside the bank   clock tree                +0.4      0.0        +7.8       stopped     --     56,853 / 60,410
+25/05  scan chains in bands                   global route              +3.9      0.0        +6.8       32          --     56,853 / --
+25/06  M2 0.25, M4 0.15                       global route, repair      -283.4    --         -279.4     0           --     56,853 / --
+25/07  keep-out beside the pins               global route, repair      -68.6     --         -154.8     0           --     56,853 / --
+25/08  bank at the east edge (253395b)        final, GDS, views         -34.3     -1.63      +0.4       0           0      56,853 / 57,674
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -44,6 +48,12 @@ run    RTL                                    stage reached             WNS (ps)
 - 25/02 (2026-12-25, 02:26) places the south pins beside the SRAM bank and places for routability too. Its global
   route was stopped after more than 20 extra iterations in 75 minutes. The placed count leaves out taps. See
   ``part_routing_room.rst``.
+- 25/05 to 25/08 (2026-12-25, 07:50 to 11:03) have the scan chains in bands (``scan_chain_order.rst``). 25/05
+  stopped in global routing with 32 of overflow after 72 extra iterations; its figures are after the tree. 25/06
+  and 25/07 routed without overflow and were stopped in the repair after global routing; their figures are from
+  before that repair. 25/08 is the first routed partition: 0 violations after detailed routing, no antenna
+  violation, and the figures of its final stage with extracted parasitics (slow setup, fast hold). At its global
+  route it stood at -23.9 ps (TNS -0.31 ns, hold +10.0 ps) after repair. See ``part_bank_and_pins.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -60,11 +70,16 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 11:59  commit 57abca3, partition of 11:22          detailed placement  -130.7    -9.5      +0.3       not run   --     34,411 / --
 15:24  commit 5158614, partition of the same run   late repair         -17.2     -0.035    +0.7       not run   --     36,571 / 91,841
 25/04  commit 5158614, partition views of 25/02     clock tree          -201.8    -30.1     +4.1       stopped   --     36,571 / 83,656
+25/09  scan in bands, partition views of 25/07      clock tree          -54.1     -5.5      -3.9       stopped   --     36,571 / --
+25/10  commit 253395b, partition views of 25/08     clock tree          -59.8     -9.5      +5.2       695,990   --     36,571 / 52,234
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
   Its global route was tried in scratch builds only and stopped (3.4 million of overflow at the first pass). The
   placed count leaves out taps. See ``top_clock_and_route.rst``.
+- 25/09 and 25/10 (2026-12-25, 09:40 and 10:23) have the scan chains in bands and the scan data pins timed with
+  the whole cycle inside in functional mode. The overflow of 25/10 is its first pass, from a scratch copy of its
+  tree; 25/09's scratch global route ran 30 extra iterations without converging. See ``top_clock_and_route.rst``.
 
 Sign-off runs
 -------------
@@ -93,7 +108,13 @@ Records
 - ``part_routing_room.rst``: the partition's global routing on three dies, where its overflow lies, the placement
   trials, and the partition's clock tree.
 - ``top_clock_and_route.rst``: the top's pin access on the partitions, its trunk and clock tree, and its global
-  routing trials. ``ipte_top_clock_tree.png`` is its tree-stage database.
+  routing trials. ``ipte_top_clock_tree.png`` is its tree-stage database, and ``ipte_route_demand.png`` the
+  first pass of run 25/10's global route, drawn by ``scripts/route_demand.py``.
+- ``scan_chain_order.rst``: scan chains over unplaced rows as the cause of most of the routing demand, and the
+  chains in bands.
+- ``part_bank_and_pins.rst``: the partition's global routes on the banded chains, the fill bus across the SRAM
+  bank, and the bank at the east edge with one span of south pins. ``ipte_part_routed.png`` is the routed
+  partition of run 25/08 (``scripts/layout_picture.py``, fill cells left out).
 
 Pictures of the placed levels (partition of the run 25/02, top of the run of 15:24), made by ``make pictures``:
 ``ipte_part_placed.png`` and ``ipte_placed.png`` (cells green, flops yellow,

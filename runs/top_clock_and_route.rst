@@ -205,3 +205,48 @@ Not done or not checked
 - The trunk's double spacing and its M6 and M7 wire model are not confirmed by extraction.
 - Pin access of the full top was not run to the end (it ran 20 minutes on one thread at ``2_5_grid``).
 - Shift mode and the typical corner were not reported at this stage.
+
+On banded scan chains and the new partition floorplan
+-----------------------------------------------------
+
+The top was built again twice on 2026-12-25 with ``make -o part-views top-cts FLOW_THREADS=8``: run 25/09 on the
+views of partition run 25/07 (still the centred bank) and run 25/10 on those of run 25/08 (bank at the east edge,
+``part_bank_and_pins.rst``). Both have the scan chains in bands (``scan_chain_order.rst``) and the scan data pins
+timed in functional mode with the whole cycle inside (``flow/ipte/func.sdc``), which took the worst setup after the
+tree from -192.7 ps to -54.1 ps in run 25/09. Stage ``4_1_cts`` of run 25/10 (``build/ipte/reports/4_1_cts.tree.rpt``)::
+
+    partition tree at the slow corner from its view: 191.0 to 265.5 ps
+    slow corner
+      partition pins: 364.7 to 401.2 ps, skew 36.5 ps
+      top registers (11549): 601.7 to 680.9 ps, mean 640.4 ps, skew 79.2 ps
+      across the hierarchy: 555.6 to 680.9 ps, skew 125.2 ps
+
+=====================================  ================  ============  ============
+figure (slow corner unless named)      target            run 25/04     run 25/10
+=====================================  ================  ============  ============
+partition tree (view)                  200 ps            203.9-333.3   191.0-265.5
+insertion, latest register             at most 595 ps    801.2 ps      680.9 ps
+skew across the hierarchy              at most 100 ps    223.1 ps      125.2 ps
+setup WNS (func)                       0                 -201.8 ps     -59.8 ps
+hold WNS (fast, func)                  0                 +4.1 ps       +5.2 ps
+placed cells without taps              --                83,656        52,234
+first-pass overflow                    none              3,433,806     695,990
+=====================================  ================  ============  ============
+
+The setup misses after the tree are spread over the AXI read issue, the CPU interface ports and the AXI
+inputs, each by 50 to 60 ps. Insertion and skew are still over their limits.
+
+Global route still does not converge. On the tree of run 25/09 a scratch global route with 30 extra iterations
+ran 45 minutes without reaching zero, then took the non-default rules off 36 clock nets and started its
+iterations again, and was stopped there. ``ipte_route_demand.png`` is the first pass of run 25/10 drawn by
+``scripts/route_demand.py`` from its routing guides (red horizontal, green vertical wire per 2 um bin, each
+scaled to its 99.5th percentile)::
+
+    H hottest bins (x, y um, wire um): (284, 28) 634, (282, 28) 632, (280, 28) 631, (286, 28) 623
+    V hottest bins (x, y um, wire um): (226, 18) 357, (226, 16) 334, (296, 14) 333, (414, 110) 329
+
+Horizontal wire piles up in the south strip just below the south row, from the west end of ``u_part_1`` to the
+middle of the die, where the AXI read and write logic meets the partitions' pin spans. The vertical wire runs in
+the 6 um column channels, where M2 to M7 are open, and hardly over the partitions, where only M7 is. The
+next floorplan of the top must give the north row's fill and writeback wires M7 over the south partitions and
+keep them out of the column channels, and spread the south strip's logic along the pin spans. Not tried yet.

@@ -63,7 +63,7 @@ def main():
     fill(block.getCoreArea(), CORE)
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or not inst.isPlaced() or master.getType() in ("CORE_WELLTAP", "ENDCAP"):
+        if master.isBlock() or not inst.isPlaced() or master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
             continue
         fill(inst.getBBox(), FLOP if master.getName().startswith(("SDF", "DFF")) else CELL)
     for inst in block.getInsts():

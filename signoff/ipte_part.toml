@@ -59,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_err"]
+reason = "a failed fill needs no action in the partition, since the top returns zeros in place of the data (plan, AXI error responses); the pin is kept in the interface the top drives"
