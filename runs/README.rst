@@ -78,7 +78,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   Its global route was tried in scratch builds only and stopped (3.4 million of overflow at the first pass). The
   placed count leaves out taps. See ``top_clock_and_route.rst``.
 - 25/09 and 25/10 (2026-12-25, 09:40 and 10:23) have the scan chains in bands and the scan data pins timed with
-  the whole cycle inside in functional mode. The overflow of 25/10 is its first pass, from a scratch copy of its
+  the whole cycle inside in functional mode (since raised to 100 ps outside, not yet run). The overflow of 25/10 is its first pass, from a scratch copy of its
   tree; 25/09's scratch global route ran 30 extra iterations without converging. See ``top_clock_and_route.rst``.
 
 Sign-off runs

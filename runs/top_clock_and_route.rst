@@ -212,8 +212,9 @@ On banded scan chains and the new partition floorplan
 The top was built again twice on 2026-12-25 with ``make -o part-views top-cts FLOW_THREADS=8``: run 25/09 on the
 views of partition run 25/07 (still the centred bank) and run 25/10 on those of run 25/08 (bank at the east edge,
 ``part_bank_and_pins.rst``). Both have the scan chains in bands (``scan_chain_order.rst``) and the scan data pins
-timed in functional mode with the whole cycle inside (``flow/ipte/func.sdc``), which took the worst setup after the
-tree from -192.7 ps to -54.1 ps in run 25/09. Stage ``4_1_cts`` of run 25/10 (``build/ipte/reports/4_1_cts.tree.rpt``)::
+timed in functional mode with the whole cycle inside (0 ps outside), which took the worst setup after the tree from
+-192.7 ps to -54.1 ps in run 25/09. The sign-off's constraint check wants a budget above zero on them, so
+``flow/ipte/func.sdc`` now gives them 100 ps outside; no top run has been made with that yet. Stage ``4_1_cts`` of run 25/10 (``build/ipte/reports/4_1_cts.tree.rpt``)::
 
     partition tree at the slow corner from its view: 191.0 to 265.5 ps
     slow corner

@@ -32,13 +32,13 @@ sdc = ["flow/ipte/func.sdc"]
 name = "shift"
 sdc = ["flow/ipte/shift.sdc"]
 
-# Scan data pins in functional mode: idle, but timed with the whole cycle inside (the specification gives them no
-# budget outside shift). The partitions' chains pass through the top, so these pins reach the partitions' pins.
+# Scan data pins in functional mode: idle, but timed with a tenth of the cycle outside (the specification gives them
+# no budget outside shift). The partitions' chains pass through the top, so these pins reach the partitions' pins.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -85,8 +85,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Scan data pins on the west edge, idle in this mode, since only the tester drives and samples them, in shift
-# mode. They stay timed with the whole cycle inside: with 500 ps outside, the far partitions' chains missed by up
-# to 200 ps over the 800 um from the west edge. Each pin is on the clock of the chain that it feeds: chains 0 to
+# mode. They stay timed with 100 ps outside: with 500 ps, the far partitions' chains missed by up to 200 ps over
+# the 800 um from the west edge. Each pin is on the clock of the chain that it feeds: chains 0 to
 # 18 on the core clock and the ring node's chain 19 on the ring clock. Referred to the core clock, scan_in[19]
 # came under the crossing bound above with the core clock's latency added to its delay, on a path that never
 # crosses.
@@ -96,11 +96,11 @@ for {set index 0} {$index < 19} {incr index} {
     lappend core_scan_in "scan_in\[$index\]"
     lappend core_scan_out "scan_out\[$index\]"
 }
-set_input_delay {*}$core_outside -max 0 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[19]}]
+set_input_delay {*}$ring_outside -max 100 [get_ports {scan_in[19]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[19]}]
+set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[19]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[19]}]
