@@ -84,6 +84,20 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 Sign-off runs
 -------------
 
+Whole runs of ``signoff run signoff/ipte_part.toml`` on the routed partition of run 25/08 (2026-12-25). The first
+found four faults of the project's own files (``part_bank_and_pins.rst``); the second, after they were fixed,
+recorded its figures in ``signoff.csv``. Its failing items stand in ``signoff/pending``.
+
+==========  ==============================  ====================================================================
+run         verdict                         failed (all other checks passed)
+==========  ==============================  ====================================================================
+11:05       SIGNOFF FAIL (-j 8, 35 min)     structure (``fill_err`` unread), electrical (34 pins over 0.32 ns),
+                                            slack (setup -34.3 ps), ir (3.19%, stale feed points), rtl, record
+11:50       SIGNOFF FAIL (-j 10, 23 min)    electrical, slack, rtl; ir passes at 0.366% (2.56 mV) against 0.6%;
+                                            drc, lvs, routing, equiv, gatesim (24 of 24), bench (15 of 15),
+                                            coverage, mutants, crossings and clocks pass
+==========  ==============================  ====================================================================
+
 Whole runs of ``signoff run`` on 2026-12-25, before either level had a routed database. Every check that reads
 the final database failed with the tool's own line ``files.odb: there is no file build/ipte_part/6_final.odb``
 (or ``build/ipte/6_final.odb``); the others ran.

@@ -59,3 +59,39 @@ run                              first pass  extra        final     WNS before  
 fill and writeback pins swapped  51,878      42, stopped  --        --          --           --
 25/08, bank at the east edge     26,857      4            0         -92.0 ps    +2.9 ps      --
 ===============================  ==========  ===========  ========  ==========  ===========  ===========
+
+Routed partition
+----------------
+
+Run 25/08 went on through detailed routing (40 minutes on 8 threads, 0 violations after the last iteration, no
+antenna violation), the final stage with extracted parasitics, GDS and the hand-off views of each corner. The final
+stage's timing: setup -34.3 ps at the slow corner (TNS -1.63 ns), hold +0.4 ps at the fast corner. The scan shift
+simulation passed on its netlist (``scripts/scan_shift.py --levels part``, two chains of 3,655 flops, 7,311 bits
+back in order through each).
+
+The first whole ``signoff run signoff/ipte_part.toml`` on it (35 minutes with ``-j 8``) failed on five checks and
+could not record its figures, since ``runs/signoff.csv`` had no row yet::
+
+    FAIL  structure    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": fill_err
+    FAIL  electrical   fail slew/func/SS: 34 pins over; worst _062859_/A 0.3444 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -0.034322 ns (at least 0) ... 155 of 15314 endpoints miss, by 1.63 ns in all
+    FAIL  ir           fail drop/VDD: 3.1936 % (at most 0.6), 22.4 mV at clkbuf_leaf_199_core_clk (149.094, 172.53)
+    FAIL  rtl          fail registers: 2990 of 7209 registers' next states differ from the RTL
+
+- ``fill_err`` is read nowhere in the partition, since a failed fill needs no action there. It is now listed under
+  ``[[allow]]`` with that reason.
+- The drop sat at the north edge because the committed feed points (``signoff/ipte_part_power.toml``) were still
+  those of the 169.56 x 129.33 um die: no feed above y = 126.2 um or east of x = 167.6 um. They are generated
+  again from the top's grid of run 25/10 (1,787 landings of each rail in place of 1,176). Nothing checks yet that
+  the committed file matches the current die.
+- The RTL check pairs registers by name. 105 registers of the RTL (counters and pointers such as
+  ``u_queue.count``, ``u_miss.rr_ptr``, ``u_accepts.ahead``) have no partner in the netlist, and 117 netlist
+  registers have no name, so the next-state functions of the registers that read them differ. Yosys's FSM passes
+  recode such registers. A scratch synthesis with ``SYNTH_ARGS = -noabc -nofsm`` kept their names (28 unnamed
+  flops left of 31); the flow has not been run with it.
+
+An ECO stage was tried on the routed database (repair of slew, setup and hold on its extracted wires, then a
+detailed route of the touched nets). Repair reached +0.05 ps setup with 48 resized cells and 49 hold buffers, but
+the detailed route then started from 3,035,806 violations. The same session had run ``extract_parasitics`` on
+the routed database first, which drops the detailed router's patches, and that is the likely cause; it was not
+tried again. The run was stopped, and the stage is not in the flow.

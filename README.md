@@ -34,12 +34,12 @@ flow come from the runs recorded in runs/ (runs/README.rst lists them). The RTL 
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
 | Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: 93.3% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 4` at each level on the bench of commit e5bfd29 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: setup -34.3 ps in func at SS (155 of 15,314 endpoints, TNS -1.63 ns), hold met; top not routed | `signoff run signoff/ipte_part.toml`, run 25/08 |
-| Global route | no overflow | partition: none after 4 extra iterations, 0 violations after detailed routing; top: 695,990 at its first pass, not converged after 30 extra iterations | runs/part_bank_and_pins.rst, runs/top_clock_and_route.rst |
+| Setup and hold in every mode, final grid | met | partition: setup -34.3 ps in func at SS (155 of 15,314 endpoints, TNS -1.63 ns, pending), hold met (+0.4 ps), shift met; top not routed | `signoff run signoff/ipte_part.toml` of 11:50 on run 25/08 |
+| Global route | no overflow | partition: none after 4 extra iterations, 0 violations after detailed routing, DRC and LVS pass; top: 695,990 at its first pass, not converged after 30 extra iterations | runs/part_bank_and_pins.rst, runs/top_clock_and_route.rst |
 | Setup at the slow corner after the top's tree | met | -59.8 ps (TNS -9.5 ns), hold +5.2 ps | run 25/10, stage 4_1_cts |
 | Insertion delay from the corner entry | at most 595 ps | not met: 680.9 ps at the latest register after the top's tree (partition pins 365 to 401 ps, the partition's own tree 191 to 266 ps in its views) | runs/top_clock_and_route.rst, run 25/10 |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | hierarchy 125.2 ps after the top's tree (not met); partition spread after routing not yet measured by the project's script | runs/top_clock_and_route.rst, run 25/10 |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers | not measured | |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.366% (2.56 mV) from the top's M7 landings; both levels added and the clock buffers not measured on final layouts | `signoff run signoff/ipte_part.toml` of 11:50 on run 25/08 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics.
@@ -65,8 +65,8 @@ Closed so far:
   and stitched in bands by placement), the floorplan and scan check, and `signoff run --early` passing at both
   levels.
 - The partition through routing: its clock tree (clock-gate copies, SRAMs on the register tree, gated registers
-  balanced), global route without overflow, detailed route with no violation, an ECO stage on the extracted
-  routed database, GDS and hand-off views (LEF and Liberty at each corner, netlist, SPEF, SDC).
+  balanced), global route without overflow, detailed route with no violation, GDS and hand-off views (LEF and
+  Liberty at each corner, netlist, SPEF, SDC). Its last setup and slew misses wait for an ECO stage.
 - Mutants at both levels above their bars, and coverage in CI.
 - The scan shift simulation through every chain (on the routed partition and the top's tree-stage netlist) and
   the four-state reset simulation, each shown to fail on a bad input (`make scan-shift-negative`,
@@ -105,7 +105,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` also needs
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make part-place`, `make part-views`, `make top-place` | the flow of each level through placement, one database per stage under build/ |
 | `make part-cts`, `make part-route-global`, `make top-cts`, `make top-route-global` | clock trees and global routing of each level |
-| `make part-final-views`, `make top-final` | detailed routing, the ECO stage on the routed database, the final database, netlist, SDC, SPEF and GDS, and the partition's hand-off views (the top's not yet reached) |
+| `make part-final-views`, `make top-final` | detailed routing, the final database, netlist, SDC, SPEF and GDS, and the partition's hand-off views (the top's not yet reached) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then flat timing, targets, IR drop, scan shift and four-state on the final layouts |
 | `make targets`, `make flat-timing`, `make ir-drop` | utilisation and SLVT share, flat timing with insertion and skew, and static IR drop of both levels added (`TARGETS_STAGE` picks an earlier stage), each with a `-negative` twin |
 | `make top-check` | the floorplan and scan check of the placed top |
