@@ -26,5 +26,5 @@ signoff: top-final part-final-views
 	status=0; \
 	signoff run signoff/ipte_part.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/ipte.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k flat-timing targets ir-drop scan-shift four-state SCAN_STAGE=6_final || status=1; \
+	$(MAKE) -k flat-timing targets ir-drop scan-shift four-state power-sources-check SCAN_STAGE=6_final || status=1; \
 	exit $$status

@@ -482,11 +482,12 @@ tree*). The 54 % target is not met.
 Top
 ~~~
 
-The die follows from the partition. The four columns have a pitch of 200.448 um, 29 M7 strap pitches of 6.912 um,
-which leaves 6.05 um channels, and the rows are about 12 um apart. Each copy stands on a multiple of 0.432 um, the
+The die follows from the partition. The four columns have a pitch of 207.36 um, 30 M7 strap pitches of 6.912 um,
+which leaves 12.96 um channels, and the rows are 24 um apart. Each copy stands on a multiple of 0.432 um, the
 common grid of the sites and of the M5 tracks that carry the partition's pins, so that its pins lie on the top's
-tracks. With a 14 um west strip, a 30 um south strip and a 10 um north strip the die is 815.94 x 405.27 um, 2.0 to
-1, against about 620 x 250 um and 2.4 to 1 in the plan from the estimate.
+tracks. With a 14 um west strip, a 76 um south strip and a 10 um north strip the die is 836.676 x 463.32 um, 1.8
+to 1, against about 620 x 250 um and 2.4 to 1 in the plan from the estimate. The strips and channels are sized by
+the global route's counts of wires crossing them (run record *Top routing room*).
 
 .. list-table::
    :header-rows: 1
@@ -495,24 +496,25 @@ tracks. With a 14 um west strip, a 30 um south strip and a 10 um north strip the
      - height (um)
      - content
    * - south strip
-     - 30
+     - 76
      - ingress, AXI master, loader, flush sequencer, register file, clock trunk
    * - south row
-     - 129.33
+     - 175.5
      - partitions 0 to 3 from the west
    * - middle channel
-     - 12
-     - repeaters, clock buffers
+     - 24
+     - north-row relays, clock row nodes, repeaters
    * - north row
-     - 129.33
+     - 175.5
      - partitions 4 to 7 from the west
    * - north strip
      - 10
      - CPU-interface registers
 
-Channels between partitions hold only repeaters and clock buffers. Every partition is placed R0, and because the
-column pitch is a multiple of the M7 strap pitch, every copy sees the same grid landing. The top's own cells fill
-about 11 % of the area outside the partitions, so the strips are sized by wiring, not by cell area.
+The column channels between partitions take no cells: their rows are cut away and a placement blockage covers
+them, so the wires between the rows cross the partitions on M7 and do not detour to repeaters in the channels.
+Every partition is placed R0, and because the column pitch is a multiple of the M7 strap pitch, every copy sees
+the same grid landing. The strips are sized by wiring, not by cell area.
 
 AXI and message pins are on the south edge, the 1,408 CPU-interface pins on the north edge, each column's pins above
 that column, and the ring, clocks, resets and test pins on the west edge, with ``core_clk`` 8 um above the southwest
@@ -521,8 +523,10 @@ corner.
 M7 is the only signal layer over a partition, and it is vertical, so every horizontal top wire runs in a strip or a
 channel. In each column the north-edge pins of the south partition (offers, epochs and accepts, 280 wires) cross the
 north partition, and the south-edge pins of the north partition (fill and write data with their control, about 620
-wires) cross the south partition. Over a partition's 169.56 um width, M7 offers 2,649 tracks at its 64 nm pitch. The
-M7 straps, a pair of 0.544 um straps every 6.912 um, take about a sixth of them.
+wires) cross the south partition. Over a partition's 194.4 um width, M7 offers 3,037 tracks at its 64 nm pitch. The
+M7 straps, a pair of 0.544 um straps every 6.912 um, take about a sixth of them. Global routing counts every layer
+over a hardened block as blocked, so the flow reads the partition as a plain cell while global routing builds its
+grid (``GRT_CROSSABLE_BLOCKS``).
 
 Because horizontal wires are confined to the strips, write data are gathered on an AND-OR chain in each half of the
 south strip (about 760 wires across the busiest cut) and not on eight point-to-point buses (about 1,500).

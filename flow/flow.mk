@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 4
+# Results repeat exactly only at a fixed thread count, and every recorded run used 8.
+FLOW_THREADS ?= 8
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and the scan stage swaps those for SDFH.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -100,25 +101,25 @@ top-pins: top-macros
 	$(call flow_step,ipte,2_4_pins,ipte/pins.tcl,2_3_macros.odb,PIN_LAYER PIN_LAYER_WEST CLOCK_PIN_Y PLACE_DENSITY)
 
 top-grid: top-pins
-	$(call flow_step,ipte,2_5_grid,ipte/grid.tcl,2_4_pins.odb,MACRO_HALO M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M7_STRAP_OFFSET M8_STRAP_PITCH M9_STRAP_PITCH)
+	$(call flow_step,ipte,2_5_grid,ipte/grid.tcl,2_4_pins.odb,MACRO_HALO TAP_HALO_X M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M7_STRAP_OFFSET M8_STRAP_PITCH M9_STRAP_PITCH)
 
 # TOP PLACEMENT
 .PHONY: top-place-global top-scan-chains top-place-repair top-place-detail top-place
 top-place-global: top-grid
-	$(call flow_step,ipte,3_1_place_global,common/place_global.tcl,2_5_grid.odb,PLACE_DENSITY PLACE_ROUTABILITY)
+	$(call flow_step,ipte,3_1_place_global,common/place_global.tcl,2_5_grid.odb,SIGNAL_WIRE_RC PLACE_DENSITY PLACE_ROUTABILITY)
 
 top-scan-chains: top-place-global
-	$(call flow_step,ipte,3_2_scan_chains,common/scan_chains.tcl,3_1_place_global.odb,SCAN_CHAINS)
+	$(call flow_step,ipte,3_2_scan_chains,common/scan_chains.tcl,3_1_place_global.odb,SIGNAL_WIRE_RC SCAN_CHAINS)
 
 top-place-repair: top-scan-chains
-	$(call flow_step,ipte,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,REPAIR_TNS MAX_WIRE_LENGTH SCAN_ENABLE_PORT)
+	$(call flow_step,ipte,3_3_place_repair,common/place_repair.tcl,3_2_scan_chains.odb,SIGNAL_WIRE_RC REPAIR_TNS MAX_WIRE_LENGTH SCAN_ENABLE_PORT)
 
 top-place-detail: top-place-repair
-	$(call flow_step,ipte,3_4_place_detail,common/place_detail.tcl,3_3_place_repair.odb,PLACE_MAX_DISPLACEMENT)
+	$(call flow_step,ipte,3_4_place_detail,common/place_detail.tcl,3_3_place_repair.odb,SIGNAL_WIRE_RC PLACE_MAX_DISPLACEMENT)
 
 # The top's long cross-die paths lose up to 80 ps in legalisation, so they are repaired again on the legal placement.
 top-place: top-place-detail
-	$(call flow_step,ipte,3_5_place_late,common/place_late.tcl,3_4_place_detail.odb,REPAIR_TNS PLACE_MAX_DISPLACEMENT)
+	$(call flow_step,ipte,3_5_place_late,common/place_late.tcl,3_4_place_detail.odb,SIGNAL_WIRE_RC REPAIR_TNS PLACE_MAX_DISPLACEMENT)
 
 # FLOORPLAN AND SCAN CHECKS
 .PHONY: part-check part-check-negative top-check flow-ci
@@ -139,7 +140,7 @@ part-check-negative: part-place
 	    > build/ipte_part/reports/check_negative_pending.log 2>&1
 	grep '^FAIL starting utilisation' build/ipte_part/reports/check_negative_pending.log
 
-top-check: top-place
+top-check: top-place power-sources-check
 	python3 scripts/check_floorplan.py --level ipte --chains \
 	    --start build/ipte/2_2_scan.odb build/ipte/3_5_place_late.odb
 
@@ -153,6 +154,16 @@ flow-ci: part-check part-check-negative
 power-sources: top-grid
 	python3 scripts/feed_points.py --output signoff/ipte_part_power.toml build/ipte/2_5_grid.odb
 	python3 scripts/bumps.py --output signoff/ipte_power.toml build/ipte/2_5_grid.odb
+
+# The committed files must be those of the current grid: both are written again from it and compared. A file
+# left from an earlier die once fed the partition on its old outline only.
+.PHONY: power-sources-check
+power-sources-check: top-grid
+	mkdir -p build/checks
+	python3 scripts/feed_points.py --output build/checks/ipte_part_power.toml build/ipte/2_5_grid.odb
+	python3 scripts/bumps.py --output build/checks/ipte_power.toml build/ipte/2_5_grid.odb
+	diff -q signoff/ipte_part_power.toml build/checks/ipte_part_power.toml
+	diff -q signoff/ipte_power.toml build/checks/ipte_power.toml
 
 # LAYOUT PICTURES
 .PHONY: pictures

@@ -1,7 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/common/flow.tcl
 
 set ::clock_tree_built 1
-open_stage 5_2_route_detail.odb
+open_stage 5_4_eco.odb
 
 # DATABASE
 global_connect

@@ -16,6 +16,13 @@ proc open_stage {odb} {
     read_db $::env(BUILD_DIR)/$odb
     read_constraints $::env(FUNC_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    # A level may set its own estimate of signal wires for placement: resistance and capacitance per micron,
+    # horizontal then vertical.
+    if {[info exists ::env(SIGNAL_WIRE_RC)]} {
+        lassign $::env(SIGNAL_WIRE_RC) h_resistance h_capacitance v_resistance v_capacitance
+        set_wire_rc -signal -h_resistance $h_resistance -h_capacitance $h_capacitance \
+            -v_resistance $v_resistance -v_capacitance $v_capacitance
+    }
     set_dont_use $::env(DONT_USE_CELLS)
     set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
 }

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common/flow.tcl
+source $::env(PROJECT_ROOT)/flow/common/blocks.tcl
 
 set ::clock_tree_built 1
 open_stage 4_1_cts.odb
@@ -22,8 +23,10 @@ read_constraints $::env(FUNC_SDC)
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 pin_access
-global_route -congestion_report_file $reports/5_1_route_global.congestion.rpt \
-    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose
+with_crossable_blocks {
+    global_route -congestion_report_file $reports/5_1_route_global.congestion.rpt \
+        -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose
+}
 estimate_parasitics -global_routing
 report_stage_timing 5_1_route_global.before_repair
 

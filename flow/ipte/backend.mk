@@ -1,8 +1,8 @@
 # TOP CLOCK TREE, ROUTING AND FINAL VIEWS
-TOP_TREE_SETTINGS = CTS_WIRE_LAYER CTS_TRUNK_WIRE CTS_TRUNK_BUF CTS_TRUNK_DISTANCE CTS_TAP_BUF CTS_BUF_LIST CTS_ROOT_BUF \
+TOP_TREE_SETTINGS = SIGNAL_WIRE_RC CTS_WIRE_LAYER CTS_TRUNK_WIRE CTS_TRUNK_BUF CTS_TRUNK_DISTANCE CTS_TAP_BUF CTS_BUF_LIST CTS_ROOT_BUF \
 	CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_TAP_SINKS CTS_DELAY_BUF CTS_DELAY_ESTIMATE CTS_TRIM_PASSES \
 	SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TREE_REPAIR_TNS TREE_REPAIR_ITERATIONS PLACE_MAX_DISPLACEMENT
-TOP_ROUTE_SETTINGS = ROUTE_LAYER_ADJUSTMENTS SCAN_ENABLE_PORT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+TOP_ROUTE_SETTINGS = SIGNAL_WIRE_RC GRT_CROSSABLE_BLOCKS ROUTE_LAYER_ADJUSTMENTS SCAN_ENABLE_PORT SLEW_MARGIN CAP_MARGIN SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	ROUTE_REPAIR_TNS ROUTE_REPAIR_ITERATIONS PLACE_MAX_DISPLACEMENT ROUTE_CONGESTION_ITERATIONS
 
 # The partition's GDS is merged when it has been written; until then its cell stays empty in the top's GDS.
@@ -17,16 +17,29 @@ top-cts: top-place
 # TOP ROUTING
 .PHONY: top-route-global top-route-detail
 top-route-global: top-cts
-	$(call flow_step,ipte,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(TOP_ROUTE_SETTINGS))
+	$(call flow_step,ipte,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(TOP_ROUTE_SETTINGS),flow/common/blocks.tcl)
 
 top-route-detail: top-route-global
 	$(call flow_step,ipte,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,)
 
+# TOP REPAIR ON THE ROUTED DATABASE
+# The routed wires are extracted in a session of their own; repair then reads them, and every net is routed again.
+.PHONY: top-extract top-eco
+top-extract: top-route-detail
+	$(call flow_stage,ipte,5_3_extract) \
+	    --inputs flow/common/extract.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_2_route_detail.odb \
+	    --outputs build/ipte/5_3_extract.spef \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+	    -- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
+
+top-eco: top-extract
+	$(call flow_step,ipte,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(TOP_ROUTE_SETTINGS),build/ipte/5_3_extract.spef flow/common/blocks.tcl)
+
 # TOP FINAL DATABASE, NETLIST, PARASITICS AND GDS
 .PHONY: top-final
-top-final: top-route-detail
+top-final: top-eco
 	$(call flow_stage,ipte,6_final) \
-	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_2_route_detail.odb \
+	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_4_eco.odb \
 	    --outputs build/ipte/6_final.odb build/ipte/6_final.v build/ipte/6_final.sdc \
 	        build/ipte/6_final.spef $(TOP_ORFS_RESULTS)/6_final.def \
 	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \

@@ -23,7 +23,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_BUILD)/ipte_part_fast.lib
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Yosys's FSM pass recodes counters and pointers and renames their registers, which the RTL check then cannot
+# match; the registers keep their RTL encoding and names.
+export SYNTH_ARGS = -noabc -nofsm
 
 # FLOORPLAN
 # Two rows of four partitions, all R0; the die follows from the partition's size and these strips. The M7 strap
@@ -31,12 +33,22 @@ export SYNTH_ARGS = -noabc
 export CORE_MARGIN = 1.08
 export WEST_STRIP = 14.0
 export EAST_STRIP = 4.0
-export SOUTH_STRIP = 30.0
+# At a south strip of 30 um, a row channel of 12 um and column channels of 6 um, the first pass of global routing
+# left 695,990 overflow: about 1,900 nets crossed the south strip under u_part_1 where its horizontal layers hold
+# about 1,480, about 660 crossed the row channel where it holds about 590, and about 400 ran up each middle column
+# channel (2,824 repair buffers stood in the channels) where it holds about 300. At 48 um the strip still carried
+# about 2,080 nets under u_part_1 and its M2 overflowed. At 60 um, with M7 open over the partitions, the first pass
+# still overflowed horizontally under the AXI master (x = 275 to 400 um, about 9,300) and sent broadcast wires
+# over the bottom of the partitions, and the row channel at 18 um did the same into the north row. A channel of up
+# to CHANNEL_MAX gives column channels of 12.96 um, which take no cells (flow/ipte/macros.tcl).
+export SOUTH_STRIP = 76.0
 export NORTH_STRIP = 10.0
-export ROW_CHANNEL = 12.0
-export CHANNEL_MAX = 12.0
+export ROW_CHANNEL = 24.0
+export CHANNEL_MAX = 13.0
 export M7_STRAP_PITCH = 6.912
 export MACRO_HALO = 1.0
+# Rows are cut this far east and west of each partition, which takes the whole of each 12.96 um column channel
+export TAP_HALO_X = 6.5
 
 # PINS
 export PIN_LAYER = M5
@@ -54,9 +66,17 @@ export M9_STRAP_PITCH = 25.0
 export PLACE_DENSITY = 0.60
 export PLACE_ROUTABILITY = 0
 export MAX_SIGNAL_LAYER = M7
-export PLACE_MAX_DISPLACEMENT = 80 80
+# Global placement leaves about 1,000 cells over the partitions and repair adds buffers there; the nearest sites
+# are in the strips, up to 88 um away from a partition's middle, since the column channels take no cells.
+export PLACE_MAX_DISPLACEMENT = 100 120
 export REPAIR_TNS = 100
-export MAX_WIRE_LENGTH = 150
+# The wires between the rows cross a partition on M7, 200 to 300 um with no site on the way, so no repeater is
+# asked for below 400 um; slew repair still buffers the long wires of the strips.
+export MAX_WIRE_LENGTH = 400
+# Signal wires for placement: the mean of M2, M4 and M6 across, and M7 upright, the only vertical layer over a
+# partition (resistance in kilohm and capacitance in fF per micron, as the platform gives them). The platform's
+# single estimate (0.0323, 0.173) made every wire across a partition ask for a repeater.
+export SIGNAL_WIRE_RC = 0.0261 0.183 0.0125 0.147
 export PLACED_UTILISATION_MAX = 60
 
 # SCAN CHAINS
@@ -93,7 +113,11 @@ export TREE_REPAIR_TNS = 10
 export TREE_REPAIR_ITERATIONS = 300
 
 # GLOBAL ROUTE
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.2 M5 0.2
+# The horizontal layers keep a little less in reserve, as at the partition, whose detailed route was clean with it.
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.2
+# Global routing reads these blocks as plain cells while it builds its grid, so M7 over them stays open
+# (flow/common/blocks.tcl).
+export GRT_CROSSABLE_BLOCKS = ipte_part
 # Extra iterations of global routing before it gives up and writes its congestion report. One iteration took about
 # two minutes on the partition and five on the top.
 export ROUTE_CONGESTION_ITERATIONS = 100

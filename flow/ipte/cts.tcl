@@ -224,12 +224,11 @@ foreach {x column_net} [add_spine clk_top $top_root $entry_x [expr {$entry_y + [
 }
 
 # TRUNK WIRES
-# The trunk runs up to 900 um from the corner. Its nets are routed at double spacing, which lowers their
-# coupling. They keep the minimum width, because the kit's deck allows no even multiple of it on M4 to M7.
-create_ndr -name clock_trunk -spacing {M4:M7 *2}
-foreach inst $trunk_cells {
-    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
-}
+# The trunk runs up to 900 um from the corner on default wires. A rule of double spacing on M4 to M7 was tried
+# first: global routing then counted each trunk net at 200 tracks in every cell of its path, so each riser over a
+# south partition overflowed by about 200 along its whole length, and the first pass fell from 189,932 to 171,188
+# of overflow with the rules taken off all 774 nets that had one. The kit's deck allows no even multiple of the
+# minimum width on M4 to M7, so a wider rule is no way out.
 
 # CLOCK GATE COPIES
 # A clock gate whose registers lie nearest to more than one tap point gets a copy for each further tap point, and
@@ -368,8 +367,9 @@ detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 global_connect
 
 # REGISTER TREES
-# Only the tap nets, the gated nets and the ring clock get trees; the trunk stays as placed.
-clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] -sink_clustering_enable \
+# Only the tap nets, the gated nets and the ring clock get trees; the trunk stays as placed. The trees' nets take
+# default wires, as the trunk does (TRUNK WIRES).
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }]] -sink_clustering_enable -apply_ndr none \
     -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]

@@ -3,9 +3,10 @@ source $::env(PROJECT_ROOT)/flow/common/flow.tcl
 open_stage 2_4_pins.odb
 
 # WELL TAPS
-# Rows are cut around each partition, so the top's cells stay in the strips and channels.
+# Rows are cut around each partition, so the top's cells stay in the strips and the row channel. The rows of the
+# column channels are cut away whole (TAP_HALO_X of at least half a channel), since the channels take no cells.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+    -halo_width_x $::env(TAP_HALO_X) -halo_width_y $::env(MACRO_HALO)
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

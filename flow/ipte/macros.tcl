@@ -76,5 +76,19 @@ puts [format "south row at %.3f um, north row at %.3f um, north strip %.3f um, e
     [expr {([$core yMax] - $north - $height) / double($units)}] \
     [expr {([$core xMax] - $x - 3 * $pitch - $width) / double($units)}]]
 
+# COLUMN CHANNELS
+# At placement the repair buffers of the wires between the rows stood in the column channels, the only sites
+# between them, and global routing then ran those wires through the channels to reach the buffers (about 400 at
+# mid-height in a 6 um channel), while M7 over the partitions, their straight way across, carried 5% of its
+# tracks. The channels take no cells, so the wires cross on M7.
+# The row channel stays open where it meets them.
+for {set column 1} {$column < 4} {incr column} {
+    set left [expr {$x + ($column - 1) * $pitch + $width}]
+    set right [expr {$x + $column * $pitch}]
+    foreach bottom [list $south $north] {
+        odb::dbBlockage_create $block $left $bottom $right [expr {$bottom + $height}]
+    }
+}
+
 check_macros
 save_stage 2_3_macros

@@ -13,17 +13,30 @@ part-cts: part-place
 # PARTITION ROUTING
 .PHONY: part-route-global part-route-detail
 part-route-global: part-cts
-	$(call flow_step,ipte_part,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(PART_ROUTE_SETTINGS))
+	$(call flow_step,ipte_part,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(PART_ROUTE_SETTINGS),flow/common/blocks.tcl)
 
 part-route-detail: part-route-global
 	$(call flow_step,ipte_part,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,)
 
+# PARTITION REPAIR ON THE ROUTED DATABASE
+# The routed wires are extracted in a session of their own; repair then reads them, and every net is routed again.
+.PHONY: part-extract part-eco
+part-extract: part-route-detail
+	$(call flow_stage,ipte_part,5_3_extract) \
+	    --inputs flow/common/extract.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/5_2_route_detail.odb \
+	    --outputs build/ipte_part/5_3_extract.spef \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
+
+part-eco: part-extract
+	$(call flow_step,ipte_part,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(PART_ROUTE_SETTINGS),build/ipte_part/5_3_extract.spef flow/common/blocks.tcl)
+
 # PARTITION FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The GDS is merged by the flow from the DEF that the final stage leaves in its results folder.
 .PHONY: part-final
-part-final: part-route-detail
+part-final: part-eco
 	$(call flow_stage,ipte_part,6_final) \
-	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/5_2_route_detail.odb \
+	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/5_4_eco.odb \
 	    --outputs build/ipte_part/6_final.odb build/ipte_part/6_final.v build/ipte_part/6_final.sdc \
 	        build/ipte_part/6_final.spef $(PART_ORFS_RESULTS)/6_final.def \
 	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \

@@ -25,7 +25,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Yosys's FSM pass recodes counters and pointers and renames their registers, which the RTL check then cannot
+# match; the registers keep their RTL encoding and names.
+export SYNTH_ARGS = -noabc -nofsm
 
 # FLOORPLAN
 # On the 169.56 x 129.33 um die, sized for 54% at the start of placement, global routing on M2 to M5 did not
@@ -88,10 +90,11 @@ export CLOCK_TRIM_WINDOW = 60
 export CLOCK_TRIM_PASSES = 4
 
 # TIMING REPAIR AFTER THE TREE
-# The hold margin covers flat timing across the levels (4 to 6 ps worse than the partition alone) and the step
-# from estimated to extracted wires. Each repair takes only the worst of the failing endpoints (a tenth after the
-# tree, a twentieth after global route), since one pass over all of them takes hours at this size.
-export SETUP_SLACK_MARGIN = 0
+# Routed setup read 10.4 ps worse than after repair at global route (run 25/08: -23.9 to -34.3 ps), so repair
+# aims 20 ps above zero. The hold margin covers flat timing across the levels (4 to 6 ps worse than the partition
+# alone) and the step from estimated to extracted wires. Each repair takes only the worst of the failing endpoints
+# (a tenth after the tree, a twentieth after global route), since one pass over all of them takes hours at this size.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 export TREE_REPAIR_TNS = 10
 
@@ -103,7 +106,8 @@ export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.2
 # Extra iterations of global routing before it gives up and writes its congestion report. One iteration took about
 # two minutes on the partition and five on the top.
 export ROUTE_CONGESTION_ITERATIONS = 100
-export SLEW_MARGIN = 10
+# Routed slews passed the 320 ps limit on 34 pins (at most 344 ps) after repair at a margin of 10%.
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export ROUTE_REPAIR_TNS = 5
 

@@ -1,0 +1,92 @@
+source $::env(PROJECT_ROOT)/flow/common/flow.tcl
+source $::env(PROJECT_ROOT)/flow/common/blocks.tcl
+
+set ::clock_tree_built 1
+open_stage 5_2_route_detail.odb
+
+# EXTRACTED WIRES
+# Repair reads the routed wires' parasitics, written by the stage before in a session of its own. Nets that
+# repair changes are timed without wire until they are routed again, so the setup and hold margins of the
+# level apply here too.
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_3_extract.spef
+}
+report_stage_timing 5_4_eco.before
+report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco.before.electrical.rpt
+
+# STATE BEFORE REPAIR
+# Fill is taken out so that new and resized cells find room. Each other cell's master is kept, to find the cells
+# that repair adds, resizes or removes.
+remove_fillers
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Slew and capacitance first, then setup on every failing endpoint, then hold.
+with_crossable_blocks { global_route -start_incremental }
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_limit -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# LEGALISATION
+# Every cell that repair left alone is locked, so that only new and resized cells move.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        incr changed
+    }
+}
+foreach name [dict keys $cells_before] {
+    if {[$block findInst $name] eq "NULL"} { incr changed }
+}
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+with_crossable_blocks { global_route -end_incremental -congestion_report_file $reports/5_4_eco.congestion.rpt }
+puts "eco: $changed cells added, resized or removed"
+
+# DETAILED ROUTE
+# A router run on the old wires with new guides for the changed nets left shorts everywhere on the partition. The
+# wires are therefore taken off and every net is routed again on its guides.
+if {$changed} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    puts "eco: wires taken off $unrouted nets"
+    set route_args [list -output_drc $reports/5_4_eco.drc.rpt -output_maze $reports/5_4_eco.maze.log -verbose 1]
+    detailed_route {*}$route_args
+    set round 0
+    while {[check_antennas] && $round < 3} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr round
+    }
+}
+check_antennas -report_file $reports/5_4_eco.antenna.rpt
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+report_design_area
+save_stage 5_4_eco
