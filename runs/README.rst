@@ -31,6 +31,7 @@ run    RTL                                    stage reached             WNS (ps)
 25/06  M2 0.25, M4 0.15                       global route, repair      -283.4    --         -279.4     0           --     56,853 / --
 25/07  keep-out beside the pins               global route, repair      -68.6     --         -154.8     0           --     56,853 / --
 25/08  bank at the east edge (253395b)        final, GDS, views         -34.3     -1.63      +0.4       0           0      56,853 / 57,674
+25/11  -nofsm, margins 20, repair stage       final, GDS, views         -12.8     -0.13      +8.6       0           0      57,879 / 60,891
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -54,6 +55,13 @@ run    RTL                                    stage reached             WNS (ps)
   before that repair. 25/08 is the first routed partition: 0 violations after detailed routing, no antenna
   violation, and the figures of its final stage with extracted parasitics (slow setup, fast hold). At its global
   route it stood at -23.9 ps (TNS -0.31 ns, hold +10.0 ps) after repair. See ``part_bank_and_pins.rst``.
+- 25/11 (2026-12-25, 13:29 to 15:18, commit f821528 but for ``flow/common/blocks.tcl``, which its stages 5_1 and
+  5_4 did not yet source and which does nothing at the partition) synthesises with ``-nofsm``, repairs to a setup
+  margin of 20 ps and a slew margin of 20%, and adds the repair stage on the routed database (``5_3_extract``,
+  ``5_4_eco``). Global route: +7.9 ps after repair (hold +10.0 ps), no overflow. Routed: -37.1 ps (TNS -0.52 ns),
+  hold 0.0 ps; the repair stage reached +20.1 ps on the extracted wires with 18 slew buffers, 93 resized cells and
+  91 hold buffers, and after every net was routed again (0 violations, 38 minutes) the final stage read -12.8 ps.
+  The placed count is from ``scripts/targets.py`` on 6_final and leaves out taps and fill.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -72,6 +80,9 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 25/04  commit 5158614, partition views of 25/02     clock tree          -201.8    -30.1     +4.1       stopped   --     36,571 / 83,656
 25/09  scan in bands, partition views of 25/07      clock tree          -54.1     -5.5      -3.9       stopped   --     36,571 / --
 25/10  commit 253395b, partition views of 25/08     clock tree          -59.8     -9.5      +5.2       695,990   --     36,571 / 52,234
+25/12  strip 48, channels 12.96, views of 25/11     clock tree          -115.2    -37.0     +2.7       189,932   --     36,543 / --
+25/13  channels without cells, views of 25/11       clock tree          -43.0     -1.15     +7.5       696,609   --     36,543 / --
+25/14  strip 76, M7 open (f821528), views 25/11     global route        -283.5    -53.5     -52.4      0         --     36,543 / 58,475
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -81,12 +92,21 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   the whole cycle inside in functional mode (since raised to 100 ps outside, not yet run). The overflow of 25/10 is its first pass, from a scratch copy of its
   tree; 25/09's scratch global route ran 30 extra iterations without converging. See ``top_clock_and_route.rst``.
 
+- 25/12 to 25/14 (2026-12-25, 13:31 to 16:16) are the floorplan changes of ``top_routing_room.rst``; their overflow
+  is the first pass of global routing, 25/12's and 25/13's from scratch copies of their tree stage, and 25/14's
+  the final count of its stage ``5_1_route_global`` after 7 extra iterations. The tree stage of 25/14 stood at
+  -7.4 ps (TNS -0.09 ns, hold +1.3 ps); its placed count is the tree stage's, from ``scripts/targets.py``. Its
+  timing is that of the global routes with no repair on them: the first try of the stage was stopped after 50
+  minutes inside the electrical repair, and the stage was run again with ``SKIP_ROUTE_REPAIR`` (the repair is left
+  to the routed database).
+
 Sign-off runs
 -------------
 
-Whole runs of ``signoff run signoff/ipte_part.toml`` on the routed partition of run 25/08 (2026-12-25). The first
-found four faults of the project's own files (``part_bank_and_pins.rst``); the second, after they were fixed,
-recorded its figures in ``signoff.csv``. Its failing items stand in ``signoff/pending``.
+Whole runs of ``signoff run signoff/ipte_part.toml`` on the routed partition of runs 25/08 and 25/11 (2026-12-25).
+The first found four faults of the project's own files (``part_bank_and_pins.rst``); the second, after they were
+fixed, and the third, on run 25/11, recorded their figures in ``signoff.csv`` (``--record``). The failing items of
+the third stand in ``signoff/pending``.
 
 ==========  ==============================  ====================================================================
 run         verdict                         failed (all other checks passed)
@@ -96,6 +116,9 @@ run         verdict                         failed (all other checks passed)
 11:50       SIGNOFF FAIL (-j 10, 23 min)    electrical, slack, rtl; ir passes at 0.366% (2.56 mV) against 0.6%;
                                             drc, lvs, routing, equiv, gatesim (24 of 24), bench (15 of 15),
                                             coverage, mutants, crossings and clocks pass
+15:27       SIGNOFF OPEN (-j 8, 26 min)     run 25/11: every failing item is pending: slack (-12.8 ps, 22
+                                            endpoints), electrical (1 pin, 0.367 ns), rtl (2,995 registers not
+                                            shown equal); ir passes at 0.352% (2.47 mV); 24 checks pass
 ==========  ==============================  ====================================================================
 
 Whole runs of ``signoff run`` on 2026-12-25, before either level had a routed database. Every check that reads

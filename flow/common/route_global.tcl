@@ -30,22 +30,28 @@ with_crossable_blocks {
 estimate_parasitics -global_routing
 report_stage_timing 5_1_route_global.before_repair
 
-# ELECTRICAL REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-global_route -start_incremental
-legalise_around_clock
-global_route -end_incremental -congestion_report_file $reports/5_1_route_global.congestion_design.rpt
+# REPAIR ON GLOBAL ROUTES
+# Each repeater that repair adds here routes its nets again on the global grid before the next is timed. At the
+# top (a grid of 1,468 x 813 cells) the first electrical repair had not ended after 50 minutes, so a level may
+# leave its repair to the stage on the routed database (SKIP_ROUTE_REPAIR = 1).
+if {![info exists ::env(SKIP_ROUTE_REPAIR)] || !$::env(SKIP_ROUTE_REPAIR)} {
+    # ELECTRICAL REPAIR
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    global_route -start_incremental
+    legalise_around_clock
+    global_route -end_incremental -congestion_report_file $reports/5_1_route_global.congestion_design.rpt
 
-# TIMING REPAIR
-# ROUTE_REPAIR_ITERATIONS, where a level sets it, cuts setup repair off after that many moves, so that paths
-# that no move can mend do not hold it for hours.
-estimate_parasitics -global_routing
-set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) {*}$setup_limit -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_route -start_incremental
-legalise_around_clock
-global_route -end_incremental -congestion_report_file $reports/5_1_route_global.congestion_timing.rpt
+    # TIMING REPAIR
+    # ROUTE_REPAIR_ITERATIONS, where a level sets it, cuts setup repair off after that many moves, so that paths
+    # that no move can mend do not hold it for hours.
+    estimate_parasitics -global_routing
+    set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) {*}$setup_limit -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    global_route -start_incremental
+    legalise_around_clock
+    global_route -end_incremental -congestion_report_file $reports/5_1_route_global.congestion_timing.rpt
+}
 check_placement -verbose
 
 # ANTENNAS

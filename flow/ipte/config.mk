@@ -126,6 +126,9 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export ROUTE_REPAIR_TNS = 5
 export ROUTE_REPAIR_ITERATIONS = 300
+# Repair waits for the routed database (5_4_eco), where it reads extracted wires: on the global routes every new
+# repeater routed its nets again on the whole grid, and the first electrical repair had not ended after 50 minutes.
+export SKIP_ROUTE_REPAIR = 1
 
 # GDS
 # The partition's GDS is merged once it exists; until then its cell is left empty.

@@ -23,32 +23,32 @@ flow come from the runs recorded in runs/ (runs/README.rst lists them). The RTL 
 | Throughput, power virus | at least 1000 messages per kcycle | 1000.0 | bench run `+test=workload` |
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
 | Flush under traffic | bounded (bench limit 600 cycles) | 485 cycles at most | bench run `+test=flush` |
-| Partition cells | about 21,000 | 56,853 at synthesis, 57,674 placed and 59,792 routed without taps (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/08 |
+| Partition cells | about 21,000 | 57,879 at synthesis, 60,891 routed without taps and fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/11 |
 | Partition starting utilisation | 54% | 35.0% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` |
-| Top cells of its own | about 15,000 | 36,571 at synthesis, 52,234 placed without taps | runs/top_clock_and_route.rst, run 25/10 |
-| Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | +1.5 ps placed, +2.0 ps after the tree (hold +7.9 ps) | run 25/08, stages 3_4_place_detail and 4_1_cts |
-| Setup at the slow corner, placed (top) | WNS no worse than -50 ps | -6.5 ps (TNS -0.05 ns) on the partition's tree-stage views | run 25/10, stage 3_5_place_late |
-| SLVT share | at most 32% of cells | 10.4% partition (routed), 4.3% top (tree stage), 9.7% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/08 and 25/10 |
-| Utilisation after placement | 70% partition, 60% top outside the partitions | 36.6% (routed) and 17.4% (tree stage) | the same run of `scripts/targets.py` |
+| Top cells of its own | about 15,000 | 36,543 at synthesis, 58,475 after the tree without taps | runs/top_routing_room.rst, run 25/14 |
+| Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | +1.9 ps placed, +14.3 ps after the tree (hold +5.3 ps) | run 25/11, stages 3_4_place_detail and 4_1_cts |
+| Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +11.0 ps on the partition's tree-stage views, with the top's own wire estimate (with the platform's, -36.7 ps in run 25/10's floorplan) | run 25/14, stage 3_5_place_late |
+| SLVT share | at most 32% of cells | 10.7% partition (routed), 3.8% top (tree stage), 10.0% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/11 and 25/14 |
+| Utilisation after placement | 70% partition, 60% top outside the partitions | 36.8% (routed) and 7.9% (tree stage) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,655 flops in the routed partition; 20 at the top on tree-stage netlists (partition of run 25/02) | `scripts/scan_shift.py --levels part` on run 25/08's 6_final; `make scan-shift SCAN_STAGE=4_1_cts` (session of 2026-12-25, before the pin move) |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
 | Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: 93.3% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 4` at each level on the bench of commit e5bfd29 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: setup -34.3 ps in func at SS (155 of 15,314 endpoints, TNS -1.63 ns, pending), hold met (+0.4 ps), shift met; top not routed | `signoff run signoff/ipte_part.toml` of 11:50 on run 25/08 |
-| Global route | no overflow | partition: none after 4 extra iterations, 0 violations after detailed routing, DRC and LVS pass; top: 695,990 at its first pass, not converged after 30 extra iterations | runs/part_bank_and_pins.rst, runs/top_clock_and_route.rst |
-| Setup at the slow corner after the top's tree | met | -59.8 ps (TNS -9.5 ns), hold +5.2 ps | run 25/10, stage 4_1_cts |
-| Insertion delay from the corner entry | at most 595 ps | not met: 680.9 ps at the latest register after the top's tree (partition pins 365 to 401 ps, the partition's own tree 191 to 266 ps in its views) | runs/top_clock_and_route.rst, run 25/10 |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | hierarchy 125.2 ps after the top's tree (not met); partition spread after routing not yet measured by the project's script | runs/top_clock_and_route.rst, run 25/10 |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.366% (2.56 mV) from the top's M7 landings; both levels added and the clock buffers not measured on final layouts | `signoff run signoff/ipte_part.toml` of 11:50 on run 25/08 |
+| Setup and hold in every mode, final grid | met | partition: setup -12.8 ps in func at SS (22 of 15,293 endpoints, TNS -0.13 ns, pending), hold met (+7.4 ps), shift met; top not routed yet | `signoff run signoff/ipte_part.toml` of 15:27 on run 25/11 |
+| Global route | no overflow | partition: none, 0 violations after detailed routing and after the repair stage's new route, DRC and LVS pass; top: none after 7 extra iterations (its first pass had 695,990 in run 25/10) | runs/README.rst, runs/top_routing_room.rst, runs 25/11 and 25/14 |
+| Setup at the slow corner after the top's tree | met | -7.4 ps (TNS -0.09 ns), hold +1.3 ps | run 25/14, stage 4_1_cts |
+| Insertion delay from the corner entry | at most 595 ps | not met: 719.5 ps at the latest register after the top's tree (partition pins 397.5 to 428.3 ps, the partition's own tree 198.2 to 280.0 ps in its views) | `build/ipte/reports/4_1_cts.tree.rpt`, run 25/14 |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | hierarchy 123.8 ps after the top's tree (not met); the partition's register clock arrivals span 224.6 to 290.7 ps (66.1 ps) after its own tree stage (`report_clock_latency`); the project's script not yet run on final layouts | run 25/14, run 25/11 stage 4_1_cts |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.352% (2.47 mV) from the top's M7 landings; both levels added and the clock buffers not measured on final layouts | `signoff run signoff/ipte_part.toml` of 15:27 on run 25/11 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics.
 
-This design is **not signed off**. The partition is routed, with GDS and hand-off views from `make`, and a whole
-`signoff run` of it has been made (runs/README.rst). The top is built through its clock tree but does not route
-yet: its global route has not converged (runs/top_clock_and_route.rst), so it has no final database, GDS or whole
-sign-off run, and the flat timing and the IR drop of both levels added have not run on final layouts. The RTL is
-not frozen: the partition's RTL check asks for a synthesis change first (signoff/pending).
+This design is **not signed off**. The partition is routed, with GDS and hand-off views from `make`, and its latest
+whole `signoff run` ends OPEN with every failing item listed in signoff/pending (runs/README.rst). The top now
+routes globally without overflow (runs/top_routing_room.rst), but has no routed database, GDS or whole sign-off
+run yet, so the flat timing and the IR drop of both levels added have not run on final layouts. The RTL is not
+frozen: the partition's RTL check fails on the names of registers in unpacked arrays (signoff/pending).
 
 ## Status
 
@@ -65,28 +65,35 @@ Closed so far:
   and stitched in bands by placement), the floorplan and scan check, and `signoff run --early` passing at both
   levels.
 - The partition through routing: its clock tree (clock-gate copies, SRAMs on the register tree, gated registers
-  balanced), global route without overflow, detailed route with no violation, GDS and hand-off views (LEF and
-  Liberty at each corner, netlist, SPEF, SDC). Its last setup and slew misses wait for an ECO stage.
+  balanced), global route without overflow, detailed route with no violation, a repair stage on the routed
+  database's extracted wires (5_3_extract, 5_4_eco) that routes every net again, GDS and hand-off views (LEF and
+  Liberty at each corner, netlist, SPEF, SDC).
+- The top's floorplan for routing: column channels of 12.96 um that take no cells, so that the wires between the
+  rows cross the partitions on M7, and strips sized by the global route's counts; global routing reads the
+  partitions as plain cells while it builds its grid, since it otherwise counts M7 over them as blocked.
 - Mutants at both levels above their bars, and coverage in CI.
 - The scan shift simulation through every chain (on the routed partition and the top's tree-stage netlist) and
   the four-state reset simulation, each shown to fail on a bad input (`make scan-shift-negative`,
   `make four-state-negative`).
 - The project's scripts for flat timing with insertion and skew, utilisation and SLVT share, and static IR drop of
-  both levels added, each with a target that must fail on a bad input.
+  both levels added, each with a target that must fail on a bad input; `make power-sources-check`, which writes
+  the committed power sources again from the grid and compares them (it failed on the stale bump file after the
+  top's die changed).
 
 Open:
 
-- The top does not route: its first pass of global routing has about 700,000 of overflow, in the south strip
-  below the south row and in the column channels, and it did not converge in 30 extra iterations. Its floorplan
-  must move the north row's fill and writeback wires onto M7 over the south row and spread the south strip's
-  logic along the partitions' pin spans.
-- The partition's whole sign-off run fails on the items listed in signoff/pending with their figures.
-- Insertion (680.9 ps against 595 ps) and skew across the hierarchy (125.2 ps against 100 ps) after the top's
-  tree; the partition's own tree spans 191 to 266 ps in its views.
+- The top's detailed route, its repair stage on the routed database, final database, GDS and whole sign-off run.
+  The top leaves its repair to the routed database (`SKIP_ROUTE_REPAIR`): on its global routes, timing read
+  -283.5 ps before repair (hold -52.4 ps) against -7.4 ps after the tree, and repair there re-routed the grid for
+  each new repeater.
+- The partition's whole sign-off run ends OPEN on the items listed in signoff/pending with their figures (setup
+  -12.8 ps, one pin's slew, the RTL check).
+- Insertion (719.5 ps against 595 ps) and skew across the hierarchy (123.8 ps against 100 ps) after the top's
+  tree; the partition's own tree spans 198 to 280 ps in its views.
 - The partition's starting utilisation is 35% against 54% (signoff/pending).
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
-  partition is therefore about 2.7 times the specification's estimate of 21,000 cells, and the top die larger than
-  the plan's 620 x 250 um.
+  partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (836.676 x
+  463.32 um) larger than the plan's 620 x 250 um.
 - Top mutant 13 (an accept while a line still replays its wait entries) survives, and 32 changes only ring data
   that the specification leaves free while `ring_out_valid` is low. Three partition mutants survive: two are
   judged equivalent and are not set aside by the tool, 10 (a second read of configuration bank 1 whose output is
@@ -105,10 +112,11 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` also needs
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make part-place`, `make part-views`, `make top-place` | the flow of each level through placement, one database per stage under build/ |
 | `make part-cts`, `make part-route-global`, `make top-cts`, `make top-route-global` | clock trees and global routing of each level |
-| `make part-final-views`, `make top-final` | detailed routing, the final database, netlist, SDC, SPEF and GDS, and the partition's hand-off views (the top's not yet reached) |
+| `make part-final-views`, `make top-final` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database, netlist, SDC, SPEF and GDS, and the partition's hand-off views (the top's final stage not yet reached) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then flat timing, targets, IR drop, scan shift and four-state on the final layouts |
 | `make targets`, `make flat-timing`, `make ir-drop` | utilisation and SLVT share, flat timing with insertion and skew, and static IR drop of both levels added (`TARGETS_STAGE` picks an earlier stage), each with a `-negative` twin |
-| `make top-check` | the floorplan and scan check of the placed top |
+| `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check` |
+| `make power-sources` | writes the committed power sources (signoff/*_power.toml) from the top's grid |
 | `make scan-shift`, `make four-state` | the scan shift and four-state reset simulations, with `-negative` twins that must fail |
 | `make model` | the two Murphi models (outside CI) |
 
