@@ -146,13 +146,16 @@ Records
   trials, and the partition's clock tree.
 - ``top_clock_and_route.rst``: the top's pin access on the partitions, its trunk and clock tree, and its global
   routing trials. ``ipte_top_clock_tree.png`` is its tree-stage database, and ``ipte_route_demand.png`` the
-  first pass of run 25/10's global route, drawn by ``scripts/route_demand.py``.
+  first pass of run 25/10's global route, drawn by ``scripts/route_demand.py``; ``ipte_route_demand_25_14.png``
+  is the converged global route of run 25/14, and ``ipte_placed.png`` its placement.
+- ``top_routing_room.rst``: where the top's routing demand went, the column channels without cells, the partitions
+  open on M7 for global routing, and the converged global route of run 25/14.
 - ``scan_chain_order.rst``: scan chains over unplaced rows as the cause of most of the routing demand, and the
   chains in bands.
 - ``part_bank_and_pins.rst``: the partition's global routes on the banded chains, the fill bus across the SRAM
-  bank, and the bank at the east edge with one span of south pins. ``ipte_part_routed.png`` is the routed
-  partition of run 25/08 (``scripts/layout_picture.py``, fill cells left out).
+  bank, and the bank at the east edge with one span of south pins. ``ipte_part_routed.png`` is now the routed
+  partition of run 25/11 (``scripts/layout_picture.py``, fill cells left out).
 
-Pictures of the placed levels (partition of the run 25/02, top of the run of 15:24), made by ``make pictures``:
-``ipte_part_placed.png`` and ``ipte_placed.png`` (cells green, flops yellow,
-macros blue, signal pins red).
+Pictures of the placed levels, made by ``scripts/layout_picture.py`` as ``make pictures`` does:
+``ipte_part_placed.png`` (partition of run 25/02) and ``ipte_placed.png`` (top of run 25/14) (cells green, flops
+yellow, macros blue, signal pins red).

@@ -102,3 +102,32 @@ cells, and broadcast wires that the router sent across the bottom 15 um of the p
 (``fill_cfg_addr[4]`` from the south strip to ``u_part_0`` and ``u_part_1`` ran 207 um on M6 at 3 um above their
 south edge). The row channel did the same into the north row. The south strip went to 76 um and the row channel
 to 24 um, with the reserve on M2 and M4 lowered to the partition's 0.25 and 0.15.
+
+Result (run 25/14)
+------------------
+
+With the south strip at 76 um, the row channel at 24 um and the partitions open on M7, the stage
+``5_1_route_global`` of run 25/14 (commit f821528, partition views of run 25/11, die 836.676 x 463.32 um) ended
+with no overflow after 7 extra iterations of global routing::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3275057        671973           20.52%             0 /  0 /  0
+    M3             4104761        530312           12.92%             0 /  0 /  0
+    M4             3495989        740780           21.19%             0 /  0 /  0
+    M5             3033929        214659            7.08%             0 /  0 /  0
+    M6             2856536        515068           18.03%             0 /  0 /  0
+    M7             8757269        752617            8.59%             0 /  0 /  0
+    Total         25523541       3425409           13.42%             0 /  0 /  0
+
+``ipte_route_demand_25_14.png`` draws its guides (``scripts/route_demand.py``, 2 um bins, red horizontal, green
+vertical): the wires between the rows now cross the partitions upright, and the densest bins lie in the south
+strip under the AXI master at x = 290 to 330 um (up to 348 um of horizontal wire in a 2 um bin).
+``ipte_placed.png`` is its placed database (stage ``3_5_place_late``): the column channels are empty and the top's
+cells sit in the strips and the row channel.
+
+On the global routes, with no repair on them, setup read -283.5 ps (TNS -53.5 ns) and hold -52.4 ps, against
+-7.4 ps and +1.3 ps after the tree on placement estimates. The worst paths run along the strips on long buffered
+wires with slews up to 260 ps (``u_regfile.ring_bad_address`` to ``u_ring_node.result_data``, 83.6 ps of wire on
+one net). The repair there was stopped: each repeater that it added routed its nets again on the whole grid, and
+the first electrical repair had not ended after 50 minutes. The top leaves its repair to the stage on the routed
+database (``SKIP_ROUTE_REPAIR``), where parasitics are extracted once.

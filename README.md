@@ -30,7 +30,7 @@ flow come from the runs recorded in runs/ (runs/README.rst lists them). The RTL 
 | Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +11.0 ps on the partition's tree-stage views, with the top's own wire estimate (with the platform's, -36.7 ps in run 25/10's floorplan) | run 25/14, stage 3_5_place_late |
 | SLVT share | at most 32% of cells | 10.7% partition (routed), 3.8% top (tree stage), 10.0% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/11 and 25/14 |
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.8% (routed) and 7.9% (tree stage) | the same run of `scripts/targets.py` |
-| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,655 flops in the routed partition; 20 at the top on tree-stage netlists (partition of run 25/02) | `scripts/scan_shift.py --levels part` on run 25/08's 6_final; `make scan-shift SCAN_STAGE=4_1_cts` (session of 2026-12-25, before the pin move) |
+| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,650 flops in the routed partition; 20 at the top on tree-stage netlists (partition of run 25/02) | `scripts/scan_shift.py --levels part` on run 25/11's 6_final; `make scan-shift SCAN_STAGE=4_1_cts` (session of 2026-12-25, before the pin move) |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
 | Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: 93.3% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 4` at each level on the bench of commit e5bfd29 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | the same runs; coverage is in CI |
