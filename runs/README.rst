@@ -148,6 +148,8 @@ Records
   routing trials. ``ipte_top_clock_tree.png`` is its tree-stage database, and ``ipte_route_demand.png`` the
   first pass of run 25/10's global route, drawn by ``scripts/route_demand.py``; ``ipte_route_demand_25_14.png``
   is the converged global route of run 25/14, and ``ipte_placed.png`` its placement.
+- ``routed_repair.rst``: the repair stage on the routed database, its first try, its result on run 25/11, and a
+  route of the changed nets only that did not come clean.
 - ``top_routing_room.rst``: where the top's routing demand went, the column channels without cells, the partitions
   open on M7 for global routing, and the converged global route of run 25/14.
 - ``scan_chain_order.rst``: scan chains over unplaced rows as the cause of most of the routing demand, and the
