@@ -5,7 +5,8 @@ Before any design work the plan was reviewed by readers who had only the require
 concrete cases through it: area and pin counts against the floorplan, timing and IR budgets, the clock and power
 plans, and the design's own hazards. Rows 1 to 12 are their findings with the severity they gave. Rows N1 and N2 are
 points they noted without counting them, and rows 13 to 18 are cases found in a second reading of the plan. Row 19 came
-from the partition's first global routes and changes its floorplan. We graded those nine rows ourselves.
+from the partition's first global routes and changes its floorplan, and row 20 from the top's. We graded those ten
+rows ourselves.
 
 Every fix is in *Interrupt pending-table engine* and *ipte ports and registers*. The last column names the bench
 run (``+test=NAME``) or the physical run that covers the case. Their results are kept with the runs, not here, and a
@@ -194,3 +195,14 @@ run marked planned does not exist yet.
        the pending SRAM, to the middle of that channel, where the top's trunk finds it.
      - Partition runs 25/05 to 25/08 (``runs/part_bank_and_pins.rst``): global route without overflow, hold before
        repair
+   * - 20
+     - The wires between the rows do not cross the partitions. The plan sends the north row's fill and writeback
+       wires over the south row on M7, but repeaters on them could stand only in the column channels, the one set
+       of sites between the rows, so global routing drew them through channels of 6 um, and it also counted M7 over
+       every partition as blocked. The top's first pass left 695,990 of overflow with M7 at 7% of its tracks.
+     - high
+     - Column channels of 12.96 um that take no cells, so that no repeater pulls a wire into them; strips and the row
+       channel sized by the counts of wires that cross them; the partition read as a plain cell while global
+       routing builds its grid, so that M7 over it stays open.
+     - Top runs 25/12 to 25/14 (``runs/top_routing_room.rst``): global route without overflow after 7 extra
+       iterations

@@ -56,7 +56,7 @@ Closed so far:
 
 - The specification, interface tables and review table (doc/), and two Murphi models that found six faults in
   the plan as first written (doc/models.rst). Each fault is fixed in the specification and has a directed bench
-  phase. Later review cases (doc/design_review.rst, rows 13 to 19) are fixed in the design and covered by bench
+  phase. Later review cases (doc/design_review.rst, rows 13 to 20) are fixed in the design and covered by bench
   runs or layout runs.
 - The full RTL of both levels at full size (eight partitions, 40 SRAMs), the self-checking testbench with twelve
   runs and the Python reference model. The bench specifies the ports from the first clock edge after power-on.
