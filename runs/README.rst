@@ -98,7 +98,10 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   -7.4 ps (TNS -0.09 ns, hold +1.3 ps); its placed count is the tree stage's, from ``scripts/targets.py``. Its
   timing is that of the global routes with no repair on them: the first try of the stage was stopped after 50
   minutes inside the electrical repair, and the stage was run again with ``SKIP_ROUTE_REPAIR`` (the repair is left
-  to the routed database).
+  to the routed database). Its detailed route (``5_2_route_detail``, from 16:50 at 8 threads) had 40,002
+  violations after the first iteration (75 minutes) and 1,295 after the thirteenth (at 19:11, about 8 minutes an
+  iteration), mostly end-of-line keep-out, shorts and spacing on M2 to M4; it was still running when the session
+  ended, so the top has no routed database yet.
 
 Sign-off runs
 -------------

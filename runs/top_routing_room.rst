@@ -131,3 +131,8 @@ wires with slews up to 260 ps (``u_regfile.ring_bad_address`` to ``u_ring_node.r
 one net). The repair there was stopped: each repeater that it added routed its nets again on the whole grid, and
 the first electrical repair had not ended after 50 minutes. The top leaves its repair to the stage on the routed
 database (``SKIP_ROUTE_REPAIR``), where parasitics are extracted once.
+
+The detailed route of run 25/14 (stage ``5_2_route_detail``, 8 threads, from 16:50) counted 40,002 violations
+after its first iteration, which took 75 minutes, then 4,043 after the sixth, 2,642 after the tenth and 1,295 after
+the thirteenth (19:11), about 8 minutes an iteration, mostly end-of-line keep-out, shorts and spacing on M2 to M4.
+It had not ended when the session did.

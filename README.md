@@ -82,7 +82,8 @@ Closed so far:
 
 Open:
 
-- The top's detailed route, its repair stage on the routed database, final database, GDS and whole sign-off run.
+- The top's detailed route (run 25/14 had 1,295 violations after 13 iterations when the session ended), its repair
+  stage on the routed database, final database, GDS and whole sign-off run.
   The top leaves its repair to the routed database (`SKIP_ROUTE_REPAIR`): on its global routes, timing read
   -283.5 ps before repair (hold -52.4 ps) against -7.4 ps after the tree, and repair there re-routed the grid for
   each new repeater.
