@@ -27,10 +27,10 @@ PART_ORFS_RESULTS = build/ipte_part/orfs/results/asap7/ipte_part/base
 .PHONY: part-synth
 part-synth:
 	$(call flow_stage,ipte_part,1_synth) \
-	    --inputs $(PART_SOURCES) flow/ipte_part/func.sdc \
+	    --inputs $(PART_SOURCES) flow/ipte_part/func.sdc flow/common/synth.tcl \
 	    --outputs $(PART_ORFS_RESULTS)/1_2_yosys.v \
 	    --settings DESIGN_NAME SYNTH_HDL_FRONTEND ASAP7_USE_VT CORNER ADDITIONAL_LIBS SYNTH_HIERARCHICAL \
-	        ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE SYNTH_ARGS \
+	        ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE SYNTH_ARGS SYNTH_SCRIPT \
 	    -- $(call flow_orfs,ipte_part) 'VERILOG_FILES=$(abspath $(PART_SOURCES))' \
 	        do-yosys-canonicalize do-yosys
 	cp $(PART_ORFS_RESULTS)/1_2_yosys.v build/ipte_part/1_synth.v
@@ -77,10 +77,10 @@ TOP_ORFS_RESULTS = build/ipte/orfs/results/asap7/ipte/base
 .PHONY: top-synth
 top-synth: part-views
 	$(call flow_stage,ipte,1_synth) \
-	    --inputs $(TOP_SOURCES) flow/ipte/func.sdc build/ipte_part/ipte_part_slow.lib \
+	    --inputs $(TOP_SOURCES) flow/ipte/func.sdc build/ipte_part/ipte_part_slow.lib flow/common/synth.tcl \
 	    --outputs $(TOP_ORFS_RESULTS)/1_2_yosys.v \
 	    --settings DESIGN_NAME SYNTH_HDL_FRONTEND ASAP7_USE_VT CORNER ADDITIONAL_LIBS SYNTH_HIERARCHICAL \
-	        ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE SYNTH_ARGS \
+	        ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE SYNTH_ARGS SYNTH_SCRIPT SYNTH_KEEP_REGISTERS \
 	    -- $(call flow_orfs,ipte) 'VERILOG_FILES=$(abspath $(TOP_SOURCES))' \
 	        do-yosys-canonicalize do-yosys
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v build/ipte/1_synth.v

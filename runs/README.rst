@@ -32,6 +32,7 @@ run    RTL                                    stage reached             WNS (ps)
 25/07  keep-out beside the pins               global route, repair      -68.6     --         -154.8     0           --     56,853 / --
 25/08  bank at the east edge (253395b)        final, GDS, views         -34.3     -1.63      +0.4       0           0      56,853 / 57,674
 25/11  -nofsm, margins 20, repair stage       final, GDS, views         -12.8     -0.13      +8.6       0           0      57,879 / 60,891
+25/15  arrays as registers, repair if missed  final, GDS, views         +2.6      0.0        +0.3       0           0      58,346 / 61,013
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -62,6 +63,11 @@ run    RTL                                    stage reached             WNS (ps)
   hold 0.0 ps; the repair stage reached +20.1 ps on the extracted wires with 18 slew buffers, 93 resized cells and
   91 hold buffers, and after every net was routed again (0 violations, 38 minutes) the final stage read -12.8 ps.
   The placed count is from ``scripts/targets.py`` on 6_final and leaves out taps and fill.
+- 25/15 (2026-12-25, 19:59 to 21:59) synthesises with ``flow/common/synth.tcl``, which maps the unpacked arrays to
+  registers that keep their elements' names, and its repair stage keeps a routed database that meets its limits.
+  Global route: +11.1 ps after repair (hold +10.1 ps), no overflow; routed and extracted: +2.6 ps, hold +0.3 ps,
+  no slew or capacitance miss, so ``5_4_eco`` kept it. A first pass of its ``5_4_eco`` with repair and a new route
+  of every net had read -47.3 ps at the final stage. See ``first_full_pass.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -83,6 +89,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 25/12  strip 48, channels 12.96, views of 25/11     clock tree          -115.2    -37.0     +2.7       189,932   --     36,543 / --
 25/13  channels without cells, views of 25/11       clock tree          -43.0     -1.15     +7.5       696,609   --     36,543 / --
 25/14  strip 76, M7 open (f821528), views 25/11     global route        -283.5    -53.5     -52.4      0         --     36,543 / 58,475
+25/16  registers kept, views of routed 25/15       global route        -340.9    -107.1    -88.9      0         --     37,020 / 60,701
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -101,15 +108,22 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   to the routed database). Its detailed route (``5_2_route_detail``, from 16:50 at 8 threads) had 40,002
   violations after the first iteration (75 minutes) and 1,295 after the thirteenth (at 19:11, about 8 minutes an
   iteration), mostly end-of-line keep-out, shorts and spacing on M2 to M4; it was still running when the session
-  ended, so the top has no routed database yet.
+  ended, so the top has no routed database yet. Run again from the same global routes on 2026-12-25 from 19:53,
+  it reached 1,083 violations after its 15th iteration and was stopped at 22:27: from the tenth iteration on each
+  ran on about one thread and took longer (``first_full_pass.rst``).
+- 25/16 (2026-12-25, 22:49 to 23:07) keeps every register in synthesis, is built on the views of the routed
+  partition of run 25/15, estimates signal wires by the layers that 25/14's detailed route used, and places at a
+  density of 40%. After the tree: -22.4 ps (TNS -0.59 ns), hold +5.6 ps, insertion 669.9 ps, skew across the
+  hierarchy 98.4 ps. Its figures in the table are from its global routes with no repair; its placed count is the
+  tree stage's. See ``first_full_pass.rst``.
 
 Sign-off runs
 -------------
 
-Whole runs of ``signoff run signoff/ipte_part.toml`` on the routed partition of runs 25/08 and 25/11 (2026-12-25).
-The first found four faults of the project's own files (``part_bank_and_pins.rst``); the second, after they were
-fixed, and the third, on run 25/11, recorded their figures in ``signoff.csv`` (``--record``). The failing items of
-the third stand in ``signoff/pending``.
+Whole runs of ``signoff run signoff/ipte_part.toml`` on the routed partition of runs 25/08, 25/11 and 25/15
+(2026-12-25). The first found four faults of the project's own files (``part_bank_and_pins.rst``); the later ones
+recorded their figures in ``signoff.csv`` (``--record``), the last of them on run 25/15, whose failing item stands in
+``signoff/pending``.
 
 ==========  ==============================  ====================================================================
 run         verdict                         failed (all other checks passed)
@@ -122,6 +136,10 @@ run         verdict                         failed (all other checks passed)
 15:27       SIGNOFF OPEN (-j 8, 26 min)     run 25/11: every failing item is pending: slack (-12.8 ps, 22
                                             endpoints), electrical (1 pin, 0.367 ns), rtl (2,995 registers not
                                             shown equal); ir passes at 0.352% (2.47 mV); 24 checks pass
+21:59       SIGNOFF FAIL (-j 8, 24 min)     run 25/15: rtl and electrical pass, so their pending rows failed as
+                                            stale; slack open (hold -2.1 ps on one scan port path); 24 pass
+22:33       SIGNOFF OPEN (-j 6, 32 min)     run 25/15 with the rows updated: 26 checks pass; slack open (hold
+                                            -2.1 ps, setup +2.57 ps); ir 0.348% (2.43 mV); recorded
 ==========  ==============================  ====================================================================
 
 Whole runs of ``signoff run`` on 2026-12-25, before either level had a routed database. Every check that reads
@@ -151,6 +169,9 @@ Records
   routing trials. ``ipte_top_clock_tree.png`` is its tree-stage database, and ``ipte_route_demand.png`` the
   first pass of run 25/10's global route, drawn by ``scripts/route_demand.py``; ``ipte_route_demand_25_14.png``
   is the converged global route of run 25/14, and ``ipte_placed.png`` its placement.
+- ``first_full_pass.rst``: partition run 25/15 to GDS and its sign-off, the RTL check fixed in synthesis, the repair
+  stage kept off a routed database that meets its limits, the top's detailed route that did not converge, and top
+  run 25/16 to global routing with every register kept. ``ipte_route_demand_25_16.png`` draws 25/16's guides.
 - ``routed_repair.rst``: the repair stage on the routed database, its first try, its result on run 25/11, and a
   route of the changed nets only that did not come clean.
 - ``top_routing_room.rst``: where the top's routing demand went, the column channels without cells, the partitions
@@ -159,7 +180,7 @@ Records
   chains in bands.
 - ``part_bank_and_pins.rst``: the partition's global routes on the banded chains, the fill bus across the SRAM
   bank, and the bank at the east edge with one span of south pins. ``ipte_part_routed.png`` is now the routed
-  partition of run 25/11 (``scripts/layout_picture.py``, fill cells left out).
+  partition of run 25/15 (``scripts/layout_picture.py``, fill cells left out).
 
 Pictures of the placed levels, made by ``scripts/layout_picture.py`` as ``make pictures`` does:
 ``ipte_part_placed.png`` (partition of run 25/02) and ``ipte_placed.png`` (top of run 25/14) (cells green, flops

@@ -10,15 +10,15 @@ ipte_part,bench_msgs_per_kcycle,1000
 ipte_part,bench_pairs_msgs_per_kcycle,1000
 ipte_part,bench_virus_from_ns,7256
 ipte_part,bench_virus_to_ns,10256
-ipte_part,cell_area_um2,7900.74
+ipte_part,cell_area_um2,7876.07
 ipte_part,core_area_um2,33322.9
 ipte_part,die_area_um2,34117.2
 ipte_part,excepted_endpoints,0
 ipte_part,exceptions,2
-ipte_part,hold_slack_ns,0.007446
+ipte_part,hold_slack_ns,-0.002141
 ipte_part,period_ns,1
-ipte_part,power_mw,45.1703
-ipte_part,setup_slack_ns,-0.012785
-ipte_part,synth_cells,57874
-ipte_part,timed_endpoints,31522
-ipte_part,wire_length_um,526762
+ipte_part,power_mw,45.1819
+ipte_part,setup_slack_ns,0.00257
+ipte_part,synth_cells,58346
+ipte_part,timed_endpoints,31340
+ipte_part,wire_length_um,520180

@@ -16,77 +16,95 @@ foreach corner {slow fast} {
 report_stage_timing 5_4_eco.before
 report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco.before.electrical.rpt
 
-# STATE BEFORE REPAIR
-# Fill is taken out so that new and resized cells find room. Each other cell's master is kept, to find the cells
-# that repair adds, resizes or removes.
-remove_fillers
-set block [ord::get_db_block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# REPAIR
-# Slew and capacitance first, then setup on every failing endpoint, then hold.
-with_crossable_blocks { global_route -start_incremental }
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_limit -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# LEGALISATION
-# Every cell that repair left alone is locked, so that only new and resized cells move.
-set locked {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        incr changed
+# REPAIR ONLY WHERE THE ROUTED DATABASE MISSES
+# The repair is followed by a new detailed route of every net, which moves timing by tens of picoseconds either
+# way: on partition run 25/15 the routed database met setup (+2.6 ps) and hold (+0.3 ps) with no slew or
+# capacitance miss, and after 153 changed cells and the new route it read -47.3 ps. A routed database that meets
+# setup, hold, slew and capacitance on its extracted wires is therefore kept as it is, fill included. With
+# SKIP_ECO_REPAIR = 1 it is kept in any case, and the stage only reports it.
+set setup_met [expr {[sta::worst_slack_cmd max] >= 0}]
+set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]
+set electrical_met [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+puts "eco: setup met $setup_met, hold met $hold_met, slew and capacitance met $electrical_met"
+set skip_repair [expr {[info exists ::env(SKIP_ECO_REPAIR)] && $::env(SKIP_ECO_REPAIR)}]
+if {$skip_repair} {
+    puts "eco: repair skipped (SKIP_ECO_REPAIR), routed database kept"
+} elseif {$setup_met && $hold_met && $electrical_met} {
+    puts "eco: the routed database meets its limits, kept without repair"
+} else {
+    # STATE BEFORE REPAIR
+    # Fill is taken out so that new and resized cells find room. Each other cell's master is kept, to find the cells
+    # that repair adds, resizes or removes.
+    remove_fillers
+    set block [ord::get_db_block]
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [[$inst getMaster] getName]
     }
-}
-foreach name [dict keys $cells_before] {
-    if {[$block findInst $name] eq "NULL"} { incr changed }
-}
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-with_crossable_blocks { global_route -end_incremental -congestion_report_file $reports/5_4_eco.congestion.rpt }
-puts "eco: $changed cells added, resized or removed"
 
-# DETAILED ROUTE
-# A router run on the old wires with new guides for the changed nets left shorts everywhere on the partition. The
-# wires are therefore taken off and every net is routed again on its guides.
-if {$changed} {
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr unrouted
+    # REPAIR
+    # Slew and capacitance first, then setup on every failing endpoint, then hold.
+    with_crossable_blocks { global_route -start_incremental }
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] \
+        ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_limit -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+    # LEGALISATION
+    # Every cell that repair left alone is locked, so that only new and resized cells move.
+    set locked {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr changed
         }
     }
-    puts "eco: wires taken off $unrouted nets"
-    set route_args [list -output_drc $reports/5_4_eco.drc.rpt -output_maze $reports/5_4_eco.maze.log -verbose 1]
-    detailed_route {*}$route_args
-    set round 0
-    while {[check_antennas] && $round < 3} {
-        repair_antennas
+    foreach name [dict keys $cells_before] {
+        if {[$block findInst $name] eq "NULL"} { incr changed }
+    }
+    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    with_crossable_blocks { global_route -end_incremental -congestion_report_file $reports/5_4_eco.congestion.rpt }
+    puts "eco: $changed cells added, resized or removed"
+
+    # DETAILED ROUTE
+    # A router run on the old wires with new guides for the changed nets left shorts everywhere on the partition. The
+    # wires are therefore taken off and every net is routed again on its guides.
+    if {$changed} {
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr unrouted
+            }
+        }
+        puts "eco: wires taken off $unrouted nets"
+        set route_args [list -output_drc $reports/5_4_eco.drc.rpt -output_maze $reports/5_4_eco.maze.log -verbose 1]
         detailed_route {*}$route_args
-        incr round
+        set round 0
+        while {[check_antennas] && $round < 3} {
+            repair_antennas
+            detailed_route {*}$route_args
+            incr round
+        }
     }
-}
-check_antennas -report_file $reports/5_4_eco.antenna.rpt
+    check_antennas -report_file $reports/5_4_eco.antenna.rpt
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
+    # FILL
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+}
 
 report_design_area
 save_stage 5_4_eco

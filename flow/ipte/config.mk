@@ -26,6 +26,12 @@ export ADDER_MAP_FILE =
 # Yosys's FSM pass recodes counters and pointers and renames their registers, which the RTL check then cannot
 # match; the registers keep their RTL encoding and names.
 export SYNTH_ARGS = -noabc -nofsm
+# Unpacked arrays are mapped to registers before the coarse pass, so that their flops keep the elements' names, and
+# every register is kept (flow/common/synth.tcl). With the stock script synthesis merged the four north relays'
+# registers, which all take the same broadcast inputs, into one set that drove every north partition, and the
+# per-partition copies of the read and write selects likewise; the RTL check then left 559 registers unpaired.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
+export SYNTH_KEEP_REGISTERS = 1
 
 # FLOORPLAN
 # Two rows of four partitions, all R0; the die follows from the partition's size and these strips. The M7 strap
@@ -63,7 +69,11 @@ export M8_STRAP_PITCH = 12.8
 export M9_STRAP_PITCH = 25.0
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# In run 25/14 the cells of the AXI master's gather and fill paths (x = 270 to 400 um in the south strip) stood at
+# the placer's target of 60%, global routing met capacity there only after 7 extra iterations, and the detailed
+# router's last violations stayed in few places (its 14th and 15th iterations ran on about one thread, 16 and
+# 18 minutes each, and left 1,083). The target is lowered so that the strip's cells spread.
+export PLACE_DENSITY = 0.40
 export PLACE_ROUTABILITY = 0
 export MAX_SIGNAL_LAYER = M7
 # Global placement leaves about 1,000 cells over the partitions and repair adds buffers there; the nearest sites
@@ -73,10 +83,12 @@ export REPAIR_TNS = 100
 # The wires between the rows cross a partition on M7, 200 to 300 um with no site on the way, so no repeater is
 # asked for below 400 um; slew repair still buffers the long wires of the strips.
 export MAX_WIRE_LENGTH = 400
-# Signal wires for placement: the mean of M2, M4 and M6 across, and M7 upright, the only vertical layer over a
-# partition (resistance in kilohm and capacitance in fF per micron, as the platform gives them). The platform's
-# single estimate (0.0323, 0.173) made every wire across a partition ask for a repeater.
-export SIGNAL_WIRE_RC = 0.0261 0.183 0.0125 0.147
+# Signal wires for placement: resistance in kilohm and capacitance in fF per micron, across then upright, each the
+# mean of the platform's layer values weighted by the wire length that run 25/14's detailed route put on each
+# layer (M2, M4 and M6 across: 373, 439 and 288 mm; M3, M5 and M7 upright: 315, 128 and 429 mm). The first
+# estimate took M7 alone upright (0.0125, 0.147), and placement then read +11.0 ps where the global routes read
+# -283.5 ps. The platform's single estimate (0.0323, 0.173) made every wire across a partition ask for a repeater.
+export SIGNAL_WIRE_RC = 0.0269 0.184 0.0221 0.153
 export PLACED_UTILISATION_MAX = 60
 
 # SCAN CHAINS
@@ -129,6 +141,10 @@ export ROUTE_REPAIR_ITERATIONS = 300
 # Repair waits for the routed database (5_4_eco), where it reads extracted wires: on the global routes every new
 # repeater routed its nets again on the whole grid, and the first electrical repair had not ended after 50 minutes.
 export SKIP_ROUTE_REPAIR = 1
+# The repair stage on the routed database (5_4_eco) routes every net again, which at the top is another detailed
+# route of about three hours (run 25/14's took longer than that); in this pass it only reports the extracted timing and
+# keeps the routed database.
+export SKIP_ECO_REPAIR = 1
 
 # GDS
 # The partition's GDS is merged once it exists; until then its cell is left empty.

@@ -28,6 +28,9 @@ export ADDER_MAP_FILE =
 # Yosys's FSM pass recodes counters and pointers and renames their registers, which the RTL check then cannot
 # match; the registers keep their RTL encoding and names.
 export SYNTH_ARGS = -noabc -nofsm
+# Unpacked arrays are mapped to registers before the coarse pass, so that their flops keep the elements' names
+# (flow/common/synth.tcl); with the stock script 2,995 registers were not shown equal to the RTL (run 25/11).
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/common/synth.tcl
 
 # FLOORPLAN
 # On the 169.56 x 129.33 um die, sized for 54% at the start of placement, global routing on M2 to M5 did not
@@ -112,4 +115,6 @@ export CAP_MARGIN = 10
 export ROUTE_REPAIR_TNS = 5
 
 # VIEWS FOR THE TOP
-export VIEW_SOURCE = 4_1_cts
+# The top is built on views of the routed partition, so that its trunk is balanced against the latency and the
+# pin timing that the partition has once routed; CI builds the top's synthesis on the placed partition instead.
+export VIEW_SOURCE = 6_final

@@ -1,0 +1,167 @@
+First full pass
+===============
+
+This record covers partition run 25/15, made to GDS and signed off whole, the detailed route of top run 25/14, which
+did not converge, and top run 25/16, which takes the fixes that both called for. Every figure names its run; the
+runs were made with ``make`` at 8 threads on 2026-12-25.
+
+Partition run 25/15 (19:59 to 21:59)
+------------------------------------
+
+Synthesis with memories as registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL check of run 25/11 left 2,995 registers not shown equal to the RTL. Its netlist named the flops of the
+unpacked arrays by memory word: Yosys's coarse pass (``memory_share``, ``opt_mem_widen``) merged the words of
+``u_accepts.ahead`` (eight words of 4 bits) into two of 16, and ``memory_map`` named each flop by the wide word,
+so the check found no partner for them, nor for the registers that read them. ``flow/common/synth.tcl`` wraps the
+flow's synthesis script and maps every unpacked array to registers before the coarse pass, without merging ports or
+widening words; each flop then keeps the element's name (``u_accepts.ahead[0][0]`` and so on).
+
+In a scratch run (synthesis and floorplan of the partition, then ``signoff run --only rtl`` on that floorplan
+database), the RTL check passed: 7 of 7 items, every register paired, 4 of 22,869 compare points resting on 20,000
+random cycles (``u_waitbuf.entry_older``). Synthesis took 3 minutes and gave 58,346 cells (57,879 before).
+
+The wrapper later gained ``SYNTH_KEEP_REGISTERS``, which the partition does not set; a synthesis of the partition
+with the committed script wrote a netlist byte for byte equal to run 25/15's.
+
+Stages
+~~~~~~
+
+======================  ==========  =========  =========  ===================================================
+stage                   WNS (ps)    TNS (ns)   hold (ps)  note
+======================  ==========  =========  =========  ===================================================
+3_4_place_detail        +1.3        0.0        +0.1
+4_1_cts                 --          0.0        +5.8
+5_1_route_global        +11.1       0.0        +10.1      -53.8 ps before repair; no overflow
+5_2_route_detail        --          --         --         0 violations
+5_3_extract             +2.6        0.0        +0.3       extracted wires; no slew or capacitance miss
+5_4_eco                 +2.6        0.0        +0.3       kept without repair (see below)
+6_final                 +2.6        0.0        +0.3       12,352 um2 of cells, 37% of the core
+======================  ==========  =========  =========  ===================================================
+
+At the final stage the clock arrives at the registers between 168.6 and 250.6 ps (82.0 ps apart, rising edge at
+the slow corner, ``report_clock_latency``).
+
+The repair stage on a routed database that meets its limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass of run 25/15 through ``5_4_eco`` repaired the routed database to the level's margins (9 slew
+buffers, 80 cells resized, 63 hold buffers, 153 cells changed in all) and then routed every net again, as the stage
+did in run 25/11. Its final stage read -47.3 ps (TNS -6.34 ns, hold +9.7 ps), where the routed database had met
+setup (+2.6 ps), hold (+0.3 ps), slew and capacitance before the repair. The new route of every net moves timing by
+tens of picoseconds either way (run 25/11: 33 ps lost). The stage now keeps a routed database that meets setup,
+hold, slew and capacitance on its extracted wires, and repairs only one that misses; the final stage above is from
+that rule (``eco: the routed database meets its limits, kept without repair``).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/ipte_part.toml -j 8 --record`` (21:59, 24 minutes) passed 24 checks; the RTL check now
+passes (7 of 8 items; the eighth was the stale pending row), and so does electrical, so both rows were taken off
+``signoff/pending``. It read setup +2.57 ps, and hold -2.1 ps on one port path in func and shift at FF: ``scan_in[1]``
+to the SI pin of ``u_spill.entry_prio[244][2]``, whose input budget counts from the mean clock arrival (0.127 ns)
+while that flop's clock comes at 0.149 ns. The flow read +0.3 ps of hold on the same database. The row
+``ipte_part:slack`` now carries that figure. IR drop: VDD 0.348% (2.43 mV at ``clkload7``), VSS 0.314%, against
+0.6%. Mutants: 90% of 30 and 90% of 20 in control; besides survivors 10, 19 and 23 of earlier runs, 106
+(``ipte_part_bist.sv:111``, the last element's compare stuck at 0 as the condition of ``draining``) and 107
+(``ipte_part_spill.sv:116``, ``commit_spill`` inverted) survive on this netlist and have no better test yet.
+Coverage: 99.66% of lines and 99.57% of branches.
+
+The whole run was repeated once the pending rows were updated (see ``README.rst``, sign-off runs).
+
+Scan shift through both chains on the final netlist passed (``scripts/scan_shift.py --levels part`` on
+``6_final.odb``): 3,628 and 3,627 flops, 7,255 of 7,255 scan flops on a chain.
+
+Top run 25/14: detailed route
+-----------------------------
+
+The detailed route of run 25/14 (``5_2_route_detail``) was run again from its global routes at 19:53, at 8
+threads, and stopped at 22:27 during its 16th iteration. Violations after each iteration, with each iteration's
+elapsed and CPU time::
+
+    iteration   violations   elapsed   CPU
+    0           40,002       18:31     2:19:39
+    1           15,469       18:39     2:22:08
+    2           14,593        5:22       37:36
+    3            6,456        4:55       29:45
+    4            4,745        3:50       19:14
+    5            4,043        3:39       14:34
+    6            3,514        3:01       11:27
+    7            3,304        3:03       10:49
+    8            2,921        4:08       10:36
+    9            2,642        7:28       12:37
+    10           1,988        9:32       13:43
+    11           1,730       10:34       14:53
+    12           1,295       11:19       15:05
+    13           1,190       16:24       17:07
+    14           1,083       18:24       21:26
+
+From the tenth iteration on, the router ran on little more than one thread, since the violations left stood in
+few places, and each iteration took longer while removing about a tenth of them; at that rate it would have needed
+several hours more. After the 14th iteration they were mostly end-of-line keep-out (165 on M2, 109 on M3, 202 on
+M4) and shorts (134 on M2, 64 on M3, 51 on M4). The global route of run 25/14 met capacity in the AXI master's
+region of the south strip (x = 275 to 400 um) only after 7 extra iterations, and that is where its cells stood at
+the placer's target density of 60% (``ipte_placed.png``).
+
+Top synthesis with every register kept
+--------------------------------------
+
+Before run 25/16, ``signoff run --only rtl`` was run on scratch floorplan databases of the top (its own
+synthesis, partition views of run 25/11):
+
+==========================================================  ==========================  ==========  ===========
+synthesis                                                   registers not shown equal   RTL alone   netlist alone
+==========================================================  ==========================  ==========  ===========
+stock script (run 25/14's netlist, tree stage)              559 of 11,695               339         128
+arrays mapped to registers                                  536 of 11,788               243         32
+arrays mapped to registers, every register kept             1 of 11,944                 1           0
+==========================================================  ==========================  ==========  ===========
+
+The registers without partner were mostly the north relays' (``g_north[k].u_relay``): all four take the same
+broadcast inputs (``dispatch_data``, ``fill_data``, ``fill_cfg_addr`` and so on), and synthesis merged them into one
+set that drove all four north partitions, so the plan's relay beside each partition did not exist in the layout.
+The per-partition copies of the read and write selects were merged the same way. With ``SYNTH_KEEP_REGISTERS`` the
+wrapper marks every register as kept before synthesis optimises, so none is merged. The one register left is
+``u_ring_node.result_kind[3]``, whose every assigned value is 1 and which synthesis still replaced by a constant,
+so ``ring_out_data[63]`` differs from the RTL while that register holds its power-up value.
+
+Top run 25/16 (22:49 to 23:07)
+------------------------------
+
+Run 25/16 takes four changes, each from the runs above: synthesis with every register kept (``SYNTH_KEEP_REGISTERS``),
+the partition's views written from its routed database of run 25/15 (``VIEW_SOURCE = 6_final``) instead of its
+tree stage, a placement estimate of signal wires weighted by the layers that run 25/14's detailed route used
+(``SIGNAL_WIRE_RC`` 0.0269 and 0.184 across, 0.0221 and 0.153 upright, where upright was M7 alone before), and a
+placement density of 40% instead of 60%.
+
+======================  ==========  =========  =========  ===================================================
+stage                   WNS (ps)    TNS (ns)   hold (ps)  note
+======================  ==========  =========  =========  ===================================================
+1_synth                 --          --         --         37,020 cells (36,543 in run 25/14)
+3_3_place_repair        +0.6        0.0        +1.0       1,480 repair buffers in 479 nets
+3_4_place_detail        -24.4       -0.59      +1.0
+3_5_place_late          +4.7        0.0        +1.0
+4_1_cts                 -22.4       -0.59      +5.6       60,701 cells without taps (``scripts/targets.py``)
+5_1_route_global        -340.9      -107.1     -88.9      no repair (``SKIP_ROUTE_REPAIR``); no overflow
+======================  ==========  =========  =========  ===================================================
+
+Clock after the tree (``build/ipte/reports/4_1_cts.tree.rpt``): the partition's own tree reads 140.7 to 197.2 ps
+in its routed view at the slow corner (198.2 to 280.0 ps in run 25/11's tree-stage view), the partition pins 430.8 to
+462.6 ps, and the latest register 669.9 ps from the corner entry (719.5 ps in run 25/14), against 595 ps. Across
+the hierarchy the registers span 571.5 to 669.9 ps, 98.4 ps of skew at the slow corner and 95.4 ps at the fast one,
+against 100 ps (123.8 ps in run 25/14). These are the tree stage's figures on placement parasitics; the project's
+flat timing has not run on a routed top.
+
+Global routing ended with no overflow after 7 extra iterations, as in run 25/14, and 3,496,055 of demand
+(3,425,409). ``ipte_route_demand_25_16.png`` draws its guides: the densest bins are still in the south strip under
+the AXI master (x = 290 to 324 um, y = 32 to 50 um), up to 331 um of horizontal wire in a 2 um bin (348 um in run
+25/14). The lower placement density spread that region little.
+
+Timing on the global routes is no closer to the placement estimate than in run 25/14. The worst path runs from
+``u_axi_read.fill_data[163]`` in the south strip to the relay register ``g_north[1].u_relay.fill_data[163]`` in the
+row channel, through repair buffers that each drive up to 60 fF: one net of 59.6 fF has 230.9 ps of wire and a
+699 ps slew at its far pin. Its last net runs 197 um upright from the top of the south strip to the row channel,
+and global routing put it on M3 in the column channel west of ``u_part_1`` (x = 222.3 um), not on M7 over the
+partition: M3 has about three times M7's resistance a micron. A check of every guide of this run found none on M1
+to M6 inside a partition (2 um in from its edge), so the global routes respect the partitions' obstructions.

@@ -16,39 +16,42 @@ doc/design_review.rst and the protocol models are described in doc/models.rst.
 ## Targets and results
 
 Figures from the bench come from the Verilator build of the RTL at commit 5158614 (seeds 1 and 2). Figures from the
-flow come from the runs recorded in runs/ (runs/README.rst lists them). The RTL has not changed since commit 5158614.
+flow come from the runs recorded in runs/ (runs/README.rst lists them). The RTL has not changed since commit 5158614,
+and it is frozen there (doc/plan.rst, RTL freeze): a later RTL change needs a reason from a report, a review or a
+failing test.
 
 | target (specification) | limit | measured | made by |
 |---|---|---|---|
 | Throughput, power virus | at least 1000 messages per kcycle | 1000.0 | bench run `+test=workload` |
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
 | Flush under traffic | bounded (bench limit 600 cycles) | 485 cycles at most | bench run `+test=flush` |
-| Partition cells | about 21,000 | 57,879 at synthesis, 60,891 routed without taps and fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/11 |
-| Partition starting utilisation | 54% | 35.0% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` |
-| Top cells of its own | about 15,000 | 36,543 at synthesis, 58,475 after the tree without taps | runs/top_routing_room.rst, run 25/14 |
-| Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | +1.9 ps placed, +14.3 ps after the tree (hold +5.3 ps) | run 25/11, stages 3_4_place_detail and 4_1_cts |
-| Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +11.0 ps on the partition's tree-stage views, with the top's own wire estimate (with the platform's, -36.7 ps in run 25/10's floorplan) | run 25/14, stage 3_5_place_late |
-| SLVT share | at most 32% of cells | 10.7% partition (routed), 3.8% top (tree stage), 10.0% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/11 and 25/14 |
-| Utilisation after placement | 70% partition, 60% top outside the partitions | 36.8% (routed) and 7.9% (tree stage) | the same run of `scripts/targets.py` |
-| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,650 flops in the routed partition; 20 at the top on tree-stage netlists (partition of run 25/02) | `scripts/scan_shift.py --levels part` on run 25/11's 6_final; `make scan-shift SCAN_STAGE=4_1_cts` (session of 2026-12-25, before the pin move) |
+| Partition cells | about 21,000 | 58,346 at synthesis, 61,013 routed without taps and fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/15 |
+| Partition starting utilisation | 54% | 35.2% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` on run 25/15 |
+| Top cells of its own | about 15,000 | 37,020 at synthesis with every register kept, 60,701 after the tree without taps | runs/first_full_pass.rst, run 25/16 |
+| Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | +1.3 ps placed (hold +0.1 ps), TNS 0.0 after the tree (hold +5.8 ps) | run 25/15, stages 3_4_place_detail and 4_1_cts |
+| Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +4.7 ps on the routed partition's views, with the top's wire estimate weighted by run 25/14's routed layers; -340.9 ps on its global routes with no repair on them | run 25/16, stages 3_5_place_late and 5_1_route_global |
+| SLVT share | at most 32% of cells | 10.8% partition (routed), 4.6% top (tree stage), 10.1% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/15 and 25/16 |
+| Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% (routed) and 8.1% (tree stage) | the same run of `scripts/targets.py` |
+| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition; 20 at the top on its tree-stage netlist (11,918 scan flops of the top, 7,255 in each partition) | `scripts/scan_shift.py --levels part,top` on run 25/15's 6_final and run 25/16's 4_1_cts |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
 | Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: 93.3% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 4` at each level on the bench of commit e5bfd29 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: setup -12.8 ps in func at SS (22 of 15,293 endpoints, TNS -0.13 ns, pending), hold met (+7.4 ps), shift met; top not routed yet | `signoff run signoff/ipte_part.toml` of 15:27 on run 25/11 |
-| Global route | no overflow | partition: none, 0 violations after detailed routing and after the repair stage's new route, DRC and LVS pass; top: none after 7 extra iterations (its first pass had 695,990 in run 25/10) | runs/README.rst, runs/top_routing_room.rst, runs 25/11 and 25/14 |
-| Setup at the slow corner after the top's tree | met | -7.4 ps (TNS -0.09 ns), hold +1.3 ps | run 25/14, stage 4_1_cts |
-| Insertion delay from the corner entry | at most 595 ps | not met: 719.5 ps at the latest register after the top's tree (partition pins 397.5 to 428.3 ps, the partition's own tree 198.2 to 280.0 ps in its views) | `build/ipte/reports/4_1_cts.tree.rpt`, run 25/14 |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | hierarchy 123.8 ps after the top's tree (not met); the partition's register clock arrivals span 224.6 to 290.7 ps (66.1 ps) after its own tree stage (`report_clock_latency`); the project's script not yet run on final layouts | run 25/14, run 25/11 stage 4_1_cts |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.352% (2.47 mV) from the top's M7 landings; both levels added and the clock buffers not measured on final layouts | `signoff run signoff/ipte_part.toml` of 15:27 on run 25/11 |
+| Setup and hold in every mode, final grid | met | partition: setup met (+2.57 ps at SS), hold -2.1 ps in func and shift at FF on one scan port path (pending); top not routed | `signoff run signoff/ipte_part.toml` of 22:33 on run 25/15 |
+| Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations (run 25/16, as run 25/14), but the detailed route of run 25/14 did not converge (1,083 violations after 15 iterations, each then on about one thread) | runs/first_full_pass.rst |
+| Setup at the slow corner after the top's tree | met | -22.4 ps (TNS -0.59 ns), hold +5.6 ps | run 25/16, stage 4_1_cts |
+| Insertion delay from the corner entry | at most 595 ps | not met: 669.9 ps at the latest register after the top's tree (partition pins 430.8 to 462.6 ps, the partition's own tree 140.7 to 197.2 ps in its routed view) | `build/ipte/reports/4_1_cts.tree.rpt`, run 25/16 |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | hierarchy 98.4 ps at the slow corner and 95.4 ps at the fast one after the top's tree, on placement parasitics; the routed partition's registers span 168.6 to 250.6 ps (82.0 ps, `report_clock_latency` of its final stage); the project's flat timing not yet run, as the top is not routed | run 25/16 stage 4_1_cts, run 25/15 stage 6_final |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings; both levels added and the clock buffers not measured, as the top is not routed | `signoff run signoff/ipte_part.toml` of 22:33 on run 25/15 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
-routed figures use extracted parasitics; the top's use placement parasitics.
+routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
 This design is **not signed off**. The partition is routed, with GDS and hand-off views from `make`, and its latest
-whole `signoff run` ends OPEN with every failing item listed in signoff/pending (runs/README.rst). The top now
-routes globally without overflow (runs/top_routing_room.rst), but has no routed database, GDS or whole sign-off
-run yet, so the flat timing and the IR drop of both levels added have not run on final layouts. The RTL is not
-frozen: the partition's RTL check fails on the names of registers in unpacked arrays (signoff/pending).
+whole `signoff run` (22:33 on run 25/15) ends OPEN: 26 checks pass, the RTL check among them, and its one failing
+item, a hold miss of 2.1 ps on one scan port path, is listed in signoff/pending. The top routes globally without
+overflow, but its detailed route did not converge (runs/first_full_pass.rst), so it has no routed database, GDS or
+whole sign-off run, and the flat timing and the IR drop of both levels added have not run on final layouts. The RTL
+is frozen at commit 5158614 (doc/plan.rst, RTL freeze).
 
 ## Status
 
@@ -66,8 +69,12 @@ Closed so far:
   levels.
 - The partition through routing: its clock tree (clock-gate copies, SRAMs on the register tree, gated registers
   balanced), global route without overflow, detailed route with no violation, a repair stage on the routed
-  database's extracted wires (5_3_extract, 5_4_eco) that routes every net again, GDS and hand-off views (LEF and
-  Liberty at each corner, netlist, SPEF, SDC).
+  database's extracted wires (5_3_extract, 5_4_eco) that repairs only a database that misses and then routes every
+  net again, GDS and hand-off views (LEF and Liberty at each corner, netlist, SPEF, SDC). Its whole sign-off run
+  passes 26 checks, the RTL check among them since synthesis maps unpacked arrays to registers that keep their
+  names (flow/common/synth.tcl).
+- Top synthesis that keeps every register as the RTL writes it (the four north relays had been merged into one set),
+  and the top built on the routed partition's views (runs/first_full_pass.rst).
 - The top's floorplan for routing: column channels of 12.96 um that take no cells, so that the wires between the
   rows cross the partitions on M7, and strips sized by the global route's counts; global routing reads the
   partitions as plain cells while it builds its grid, since it otherwise counts M7 over them as blocked.
@@ -82,16 +89,19 @@ Closed so far:
 
 Open:
 
-- The top's detailed route (run 25/14 had 1,295 violations after 13 iterations when the session ended), its repair
-  stage on the routed database, final database, GDS and whole sign-off run.
-  The top leaves its repair to the routed database (`SKIP_ROUTE_REPAIR`): on its global routes, timing read
-  -283.5 ps before repair (hold -52.4 ps) against -7.4 ps after the tree, and repair there re-routed the grid for
-  each new repeater.
-- The partition's whole sign-off run ends OPEN on the items listed in signoff/pending with their figures (setup
-  -12.8 ps, one pin's slew, the RTL check).
-- Insertion (719.5 ps against 595 ps) and skew across the hierarchy (123.8 ps against 100 ps) after the top's
-  tree; the partition's own tree spans 198 to 280 ps in its views.
-- The partition's starting utilisation is 35% against 54% (signoff/pending).
+- The top's detailed route: run 25/14's did not converge (1,083 violations after 15 iterations, the last ones on
+  about one thread and 16 to 18 minutes each), so the top has no routed database, GDS or whole sign-off run, and
+  the flat timing, the IR drop of both levels added and the scan shift on the final netlists wait for it. Its
+  repair is left to the routed database (`SKIP_ROUTE_REPAIR`); on the global routes of run 25/16, with no repair,
+  setup reads -340.9 ps (hold -88.9 ps) against -22.4 ps after the tree, on long wires that global routing puts on
+  M3 in the column channels. The repair stage is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
+  net would be another detailed route of several hours.
+- The partition's whole sign-off run ends OPEN on one item, hold -2.1 ps on one scan port path (signoff/pending).
+- Top RTL check, on a scratch synthesis before run 25/16: 1 register of 11,944 not shown equal
+  (`u_ring_node.result_kind[3]`, which synthesis replaces by its only value, 1).
+- Insertion 669.9 ps against 595 ps after the top's tree (run 25/16); skew across the hierarchy 98.4 ps, within
+  100 ps, on placement parasitics only.
+- The partition's starting utilisation is 35.2% against 54% (signoff/pending).
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
   partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (836.676 x
   463.32 um) larger than the plan's 620 x 250 um.
@@ -99,7 +109,9 @@ Open:
   that the specification leaves free while `ring_out_valid` is low. Three partition mutants survive: two are
   judged equivalent and are not set aside by the tool, 10 (a second read of configuration bank 1 whose output is
   never sampled) and 23 (a wait entry's order bit that only delays a replay, where order between lines is free),
-  and 19 changes only which flagged line is scanned first, which no test could time messages to show.
+  and 19 changes only which flagged line is scanned first, which no test could time messages to show. On run
+  25/15's netlist two control mutants also survive, with no better test yet: 106 (the BIST's last-element compare
+  stuck at 0 as the condition of `draining`) and 107 (`commit_spill` inverted where the spill takes an entry).
 - CI takes about 31 to 37 minutes on this machine, against an aim of 20.
 
 ## Running it
