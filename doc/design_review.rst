@@ -5,8 +5,8 @@ Before any design work the plan was reviewed by readers who had only the require
 concrete cases through it: area and pin counts against the floorplan, timing and IR budgets, the clock and power
 plans, and the design's own hazards. Rows 1 to 12 are their findings with the severity they gave. Rows N1 and N2 are
 points they noted without counting them, and rows 13 to 18 are cases found in a second reading of the plan. Row 19 came
-from the partition's first global routes and changes its floorplan, and row 20 from the top's. We graded those ten
-rows ourselves.
+from the partition's first global routes and changes its floorplan, row 20 from the top's, and row 21 from the
+top's RTL check. The severities of those eleven rows are the project's own.
 
 Every fix is in *Interrupt pending-table engine* and *ipte ports and registers*. The last column names the bench
 run (``+test=NAME``) or the physical run that covers the case. Their results are kept with the runs, not here, and a
@@ -206,3 +206,12 @@ run marked planned does not exist yet.
        routing builds its grid, so that M7 over it stays open.
      - Top runs 25/12 to 25/14 (``runs/top_routing_room.rst``): global route without overflow after 7 extra
        iterations
+   * - 21
+     - The north row's relay registers are one set, not four. Every north relay takes the same broadcast inputs
+       (dispatch data, fill bus, configuration address), and synthesis merged registers with the same inputs, so one
+       register drove all four north partitions and the relay beside each partition did not exist in the layout. The
+       per-partition copies of the read and write selects were merged the same way.
+     - high
+     - Synthesis keeps every register as the RTL writes it (``SYNTH_KEEP_REGISTERS`` in the top's flow).
+     - The top's RTL check on a scratch synthesis (``runs/first_full_pass.rst``): 559 registers not shown equal
+       before, 1 after; top run 25/16 to global routing

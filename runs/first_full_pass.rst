@@ -70,6 +70,13 @@ Coverage: 99.66% of lines and 99.57% of branches.
 
 The whole run was repeated once the pending rows were updated (see ``README.rst``, sign-off runs).
 
+A scratch repair of that hold miss on the routed database (extracted wires read, fill out, ``repair_timing -hold``
+at a margin of 5 ps: 2 hold buffers, 4 nets touched; unchanged cells locked; the touched nets' wires destroyed;
+incremental global route; ``detailed_route``) did not get through: the detailed router again assigned tracks to
+every net (292,003 upright wires), as in the first try of the repair stage (``routed_repair.rst``), and grew to
+15.8 GB by 10% of its first iteration, when the machine ran out of memory (a CI run and a global routing trial
+were running beside it) and the session was killed. The miss stays in ``signoff/pending``.
+
 Scan shift through both chains on the final netlist passed (``scripts/scan_shift.py --levels part`` on
 ``6_final.odb``): 3,628 and 3,627 flops, 7,255 of 7,255 scan flops on a chain.
 
@@ -165,3 +172,26 @@ row channel, through repair buffers that each drive up to 60 fF: one net of 59.6
 and global routing put it on M3 in the column channel west of ``u_part_1`` (x = 222.3 um), not on M7 over the
 partition: M3 has about three times M7's resistance a micron. A check of every guide of this run found none on M1
 to M6 inside a partition (2 um in from its edge), so the global routes respect the partitions' obstructions.
+
+Global routing trials on run 25/16's tree stage (scratch, not in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial ran global routing on a copy of the tree stage with the stage's layer adjustments, then read timing on
+the global routes with no repair:
+
+=============================================================  ==========  =========  =========
+trial                                                          WNS (ps)    TNS (ns)   hold (ps)
+=============================================================  ==========  =========  =========
+stage ``5_1_route_global`` as run (for comparison)             -340.9      -107.1     -88.9
+``-critical_nets_percentage 10``, without the scan enable's    -419.2      -111.2     -67.5
+repair that the stage makes first
+M3 and M5 in the six column channels at 5% of their capacity   -349.4      -89.5      -76.5
+=============================================================  ==========  =========  =========
+
+A trial with ``-resistance_aware`` was stopped when the machine ran out of memory. Closing the column channels to
+upright wires below M7 lowered TNS by a sixth and left the worst path alone. That path in the last trial runs from
+``u_axi_read.fill_data[64]`` to ``g_north[0].u_relay.fill_data[64]`` through seven repair buffers of drive 2 to 10
+with 108 to 224 ps on each stage, and its launch clock, behind the fill data's clock gate, arrives 170 ps after the
+relay's (764.6 against 594.5 ps on the global routes). The repair at placement sized those buffers on estimated
+wires that global routing then made longer and put partly on M2 and M3; no repair reads the global or routed wires
+at the top yet.
