@@ -744,10 +744,10 @@ RTL freeze
 
 The RTL is frozen as it stands at commit 5158614, its last change. The first full pass (partition run 25/15 to GDS
 and a whole sign-off run, the top to its detailed route in run 25/14 and to global routing in run 25/16) called for
-no RTL change: the partition meets setup at sign-off and misses hold by 2.1 ps on one scan port path, a matter for
-layout repair; the RTL check's misses came from synthesis merging and renaming registers, fixed in the synthesis
-script; the top's setup misses on its global routes lie on wires in the strips that no repair had yet buffered. From
-here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+no RTL change: the partition passes its whole sign-off run, once a port buffer on one scan path took a slower
+threshold in its repair stage; the RTL check's misses came from synthesis merging and renaming registers, fixed in
+the synthesis script; the top's setup misses on its global routes lie on wires in the strips that no repair had yet
+buffered. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 
 Protocol models

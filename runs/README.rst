@@ -67,7 +67,9 @@ run    RTL                                    stage reached             WNS (ps)
   registers that keep their elements' names, and its repair stage keeps a routed database that meets its limits.
   Global route: +11.1 ps after repair (hold +10.1 ps), no overflow; routed and extracted: +2.6 ps, hold +0.3 ps,
   no slew or capacitance miss, so ``5_4_eco`` kept it. A first pass of its ``5_4_eco`` with repair and a new route
-  of every net had read -47.3 ps at the final stage. See ``first_full_pass.rst``.
+  of every net had read -47.3 ps at the final stage. The stage was run again at 00:07 with a hold fix in place (one
+  port buffer swapped to RVT; hold +3.5 ps in the flow), which the table's hold leaves out. See
+  ``first_full_pass.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -122,8 +124,7 @@ Sign-off runs
 
 Whole runs of ``signoff run signoff/ipte_part.toml`` on the routed partition of runs 25/08, 25/11 and 25/15
 (2026-12-25). The first found four faults of the project's own files (``part_bank_and_pins.rst``); the later ones
-recorded their figures in ``signoff.csv`` (``--record``), the last of them on run 25/15, whose failing item stands in
-``signoff/pending``.
+recorded their figures in ``signoff.csv`` (``--record``), the last of them on run 25/15, which passes.
 
 ==========  ==============================  ====================================================================
 run         verdict                         failed (all other checks passed)
@@ -140,6 +141,8 @@ run         verdict                         failed (all other checks passed)
                                             stale; slack open (hold -2.1 ps on one scan port path); 24 pass
 22:33       SIGNOFF OPEN (-j 6, 32 min)     run 25/15 with the rows updated: 26 checks pass; slack open (hold
                                             -2.1 ps, setup +2.57 ps); ir 0.348% (2.43 mV); recorded
+00:14       SIGNOFF PASS (-j 7, 28 min)     run 25/15 after the hold swap in its repair stage: 27 checks pass
+                                            (setup +2.57 ps, hold +1.2 ps, ir 0.348%); recorded
 ==========  ==============================  ====================================================================
 
 Whole runs of ``signoff run`` on 2026-12-25, before either level had a routed database. Every check that reads

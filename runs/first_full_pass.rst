@@ -68,14 +68,33 @@ while that flop's clock comes at 0.149 ns. The flow read +0.3 ps of hold on the 
 (``ipte_part_spill.sv:116``, ``commit_spill`` inverted) survive on this netlist and have no better test yet.
 Coverage: 99.66% of lines and 99.57% of branches.
 
-The whole run was repeated once the pending rows were updated (see ``README.rst``, sign-off runs).
+The whole run was repeated once the pending rows were updated (22:33, SIGNOFF OPEN: 26 checks pass, slack open on
+that hold miss), and again after the fix below (see ``README.rst``, sign-off runs).
 
 A scratch repair of that hold miss on the routed database (extracted wires read, fill out, ``repair_timing -hold``
 at a margin of 5 ps: 2 hold buffers, 4 nets touched; unchanged cells locked; the touched nets' wires destroyed;
 incremental global route; ``detailed_route``) did not get through: the detailed router again assigned tracks to
 every net (292,003 upright wires), as in the first try of the repair stage (``routed_repair.rst``), and grew to
 15.8 GB by 10% of its first iteration, when the machine ran out of memory (a CI run and a global routing trial
-were running beside it) and the session was killed. The miss stays in ``signoff/pending``.
+were running beside it) and the session was killed.
+
+Hold in place by a slower threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The miss lies on a path with one cell, the port buffer ``input9758`` (``BUFx2_ASAP7_75t_L``), and the flow read
+the mean clock arrival of that port's budget 2.4 ps later than sign-off did (129.5 against 127.1 ps at FF). The
+repair stage now mends hold in place where a level sets ``ECO_HOLD_MARGIN`` (the partition: 5 ps): on the worst hold
+path to each endpoint with less hold than that, a buffer or inverter of LVT or SLVT that drives that path alone
+becomes the same cell one threshold slower. The flavours differ only in their implant, so no wire changes, and
+setup, slew and capacitance are judged again before the database is kept. On run 25/15 (00:07) it swapped
+``input9758`` to ``BUFx2_ASAP7_75t_R``; the flow's worst hold went from +0.3 to +3.5 ps, setup stayed at +2.6 ps,
+and the database was kept without a new route. The final stage, GDS and views were written again from it.
+
+``signoff run signoff/ipte_part.toml -j 7 --record`` on it (00:14, 28 minutes) ended **SIGNOFF PASS**: 27 checks
+pass, setup +2.57 ps in func at SS, hold +1.2 ps in func and shift at FF (the same port path), IR drop 0.348% (VDD)
+and 0.314% (VSS), mutants 90% and 90% in control, coverage 99.66% of lines and 99.57% of branches. Only the
+starting utilisation stays in ``signoff/pending``, for the project's floorplan check. The top's run 25/16 was built
+on the views written before the swap, which differ only in the arc of ``scan_in[1]``.
 
 Scan shift through both chains on the final netlist passed (``scripts/scan_shift.py --levels part`` on
 ``6_final.odb``): 3,628 and 3,627 flops, 7,255 of 7,255 scan flops on a chain.

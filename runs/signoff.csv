@@ -15,7 +15,7 @@ ipte_part,core_area_um2,33322.9
 ipte_part,die_area_um2,34117.2
 ipte_part,excepted_endpoints,0
 ipte_part,exceptions,2
-ipte_part,hold_slack_ns,-0.002141
+ipte_part,hold_slack_ns,0.001226
 ipte_part,period_ns,1
 ipte_part,power_mw,45.1819
 ipte_part,setup_slack_ns,0.00257

@@ -29,7 +29,7 @@ part-extract: part-route-detail
 	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
 
 part-eco: part-extract
-	$(call flow_step,ipte_part,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(PART_ROUTE_SETTINGS),build/ipte_part/5_3_extract.spef flow/common/blocks.tcl)
+	$(call flow_step,ipte_part,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(PART_ROUTE_SETTINGS) ECO_HOLD_MARGIN,build/ipte_part/5_3_extract.spef flow/common/blocks.tcl)
 
 # PARTITION FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The GDS is merged by the flow from the DEF that the final stage leaves in its results folder.

@@ -113,6 +113,9 @@ export ROUTE_CONGESTION_ITERATIONS = 100
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export ROUTE_REPAIR_TNS = 5
+# Hold that the repair stage mends in place by slower thresholds (flow/common/eco.tcl); sign-off read the mean clock
+# arrival of the port budgets 2.4 ps earlier than the flow on run 25/15.
+export ECO_HOLD_MARGIN = 5
 
 # VIEWS FOR THE TOP
 # The top is built on views of the routed partition, so that its trunk is balanced against the latency and the

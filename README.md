@@ -36,22 +36,22 @@ failing test.
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
 | Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: 93.3% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 4` at each level on the bench of commit e5bfd29 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: setup met (+2.57 ps at SS), hold -2.1 ps in func and shift at FF on one scan port path (pending); top not routed | `signoff run signoff/ipte_part.toml` of 22:33 on run 25/15 |
+| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top not routed | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations (run 25/16, as run 25/14), but the detailed route of run 25/14 did not converge (1,083 violations after 15 iterations, each then on about one thread) | runs/first_full_pass.rst |
 | Setup at the slow corner after the top's tree | met | -22.4 ps (TNS -0.59 ns), hold +5.6 ps | run 25/16, stage 4_1_cts |
 | Insertion delay from the corner entry | at most 595 ps | not met: 669.9 ps at the latest register after the top's tree (partition pins 430.8 to 462.6 ps, the partition's own tree 140.7 to 197.2 ps in its routed view) | `build/ipte/reports/4_1_cts.tree.rpt`, run 25/16 |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | hierarchy 98.4 ps at the slow corner and 95.4 ps at the fast one after the top's tree, on placement parasitics; the routed partition's registers span 168.6 to 250.6 ps (82.0 ps, `report_clock_latency` of its final stage); the project's flat timing not yet run, as the top is not routed | run 25/16 stage 4_1_cts, run 25/15 stage 6_final |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings; both levels added and the clock buffers not measured, as the top is not routed | `signoff run signoff/ipte_part.toml` of 22:33 on run 25/15 |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings; both levels added and the clock buffers not measured, as the top is not routed | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
-This design is **not signed off**. The partition is routed, with GDS and hand-off views from `make`, and its latest
-whole `signoff run` (22:33 on run 25/15) ends OPEN: 26 checks pass, the RTL check among them, and its one failing
-item, a hold miss of 2.1 ps on one scan port path, is listed in signoff/pending. The top routes globally without
-overflow, but its detailed route did not converge (runs/first_full_pass.rst), so it has no routed database, GDS or
-whole sign-off run, and the flat timing and the IR drop of both levels added have not run on final layouts. The RTL
-is frozen at commit 5158614 (doc/plan.rst, RTL freeze).
+This design is **not signed off**. The partition is signed off on its own: run 25/15, routed with GDS and hand-off
+views from `make`, ends SIGNOFF PASS in its whole `signoff run` (00:14), with no pending item but its starting
+utilisation, which the project's floorplan check reads. The top routes globally without overflow, but its detailed
+route did not converge (runs/first_full_pass.rst), so it has no routed database, GDS or whole sign-off run, and the
+flat timing and the IR drop of both levels added have not run on final layouts. The RTL is frozen at commit 5158614
+(doc/plan.rst, RTL freeze).
 
 ## Status
 
@@ -70,9 +70,10 @@ Closed so far:
 - The partition through routing: its clock tree (clock-gate copies, SRAMs on the register tree, gated registers
   balanced), global route without overflow, detailed route with no violation, a repair stage on the routed
   database's extracted wires (5_3_extract, 5_4_eco) that repairs only a database that misses and then routes every
-  net again, GDS and hand-off views (LEF and Liberty at each corner, netlist, SPEF, SDC). Its whole sign-off run
-  passes 26 checks, the RTL check among them since synthesis maps unpacked arrays to registers that keep their
-  names (flow/common/synth.tcl).
+  net again, GDS and hand-off views (LEF and Liberty at each corner, netlist, SPEF, SDC). The RTL check passes
+  since synthesis maps unpacked arrays to registers that keep their names (flow/common/synth.tcl), and the repair
+  stage mends a few picoseconds of hold in place by slower thresholds, with no new route. The partition's whole
+  sign-off run ends SIGNOFF PASS (run 25/15).
 - Top synthesis that keeps every register as the RTL writes it (the four north relays had been merged into one set),
   and the top built on the routed partition's views (runs/first_full_pass.rst).
 - The top's floorplan for routing: column channels of 12.96 um that take no cells, so that the wires between the
@@ -96,7 +97,6 @@ Open:
   setup reads -340.9 ps (hold -88.9 ps) against -22.4 ps after the tree, on long wires that global routing puts on
   M3 in the column channels. The repair stage is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
   net would be another detailed route of several hours.
-- The partition's whole sign-off run ends OPEN on one item, hold -2.1 ps on one scan port path (signoff/pending).
 - Top RTL check, on a scratch synthesis before run 25/16: 1 register of 11,944 not shown equal
   (`u_ring_node.result_kind[3]`, which synthesis replaces by its only value, 1).
 - Insertion 669.9 ps against 595 ps after the top's tree (run 25/16); skew across the hierarchy 98.4 ps, within
@@ -110,8 +110,9 @@ Open:
   judged equivalent and are not set aside by the tool, 10 (a second read of configuration bank 1 whose output is
   never sampled) and 23 (a wait entry's order bit that only delays a replay, where order between lines is free),
   and 19 changes only which flagged line is scanned first, which no test could time messages to show. On run
-  25/15's netlist two control mutants also survive, with no better test yet: 106 (the BIST's last-element compare
-  stuck at 0 as the condition of `draining`) and 107 (`commit_spill` inverted where the spill takes an entry).
+  25/15's netlist two control mutants also survive, with no better test yet: the BIST's last-element compare stuck
+  at 0 as the condition of `draining` (rtl/part/ipte_part_bist.sv:111) and `commit_spill` inverted where the spill
+  takes an entry (rtl/part/ipte_part_spill.sv:116), numbered 107 and 109 in the sign-off run of 00:14.
 - CI takes about 31 to 37 minutes on this machine, against an aim of 20.
 
 ## Running it
