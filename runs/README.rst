@@ -117,7 +117,8 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   partition of run 25/15, estimates signal wires by the layers that 25/14's detailed route used, and places at a
   density of 40%. After the tree: -22.4 ps (TNS -0.59 ns), hold +5.6 ps, insertion 669.9 ps, skew across the
   hierarchy 98.4 ps. Its figures in the table are from its global routes with no repair; its placed count is the
-  tree stage's. See ``first_full_pass.rst``.
+  tree stage's. Its detailed route, from 23:52, had 427 violations after 12 iterations (against 1,730 for 25/14)
+  when the session ended. See ``first_full_pass.rst``.
 
 Sign-off runs
 -------------

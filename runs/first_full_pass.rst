@@ -192,6 +192,30 @@ and global routing put it on M3 in the column channel west of ``u_part_1`` (x = 
 partition: M3 has about three times M7's resistance a micron. A check of every guide of this run found none on M1
 to M6 inside a partition (2 um in from its edge), so the global routes respect the partitions' obstructions.
 
+Its detailed route (``5_2_route_detail``, 8 threads) started at 23:52 and was still running when this record was
+written (01:27); the session's stop ends it. Against run 25/14's, from the same flow on global routes of the same
+overflow, it removed violations about twice as fast:
+
+=========  ======================  ======================  ========================
+iteration  run 25/16 violations    run 25/14 violations    run 25/16 elapsed (m:s)
+=========  ======================  ======================  ========================
+0          35,319                  40,002                  19:39
+1          10,736                  15,469                  21:17
+2          9,345                   14,593                  6:39
+3          3,345                   6,456                   5:13
+4          2,187                   4,745                   2:33
+5          1,833                   4,043                   2:25
+6          1,599                   3,514                   2:19
+7          1,412                   3,304                   3:03
+8          1,181                   2,921                   3:04
+9          883                     2,642                   5:02
+10         489                     1,988                   5:39
+11         427                     1,730                   4:42
+=========  ======================  ======================  ========================
+
+From the ninth iteration on it too ran on little more than one thread. The lower placement density and the kept
+relay registers both changed between the runs, so the table does not separate their effects.
+
 Global routing trials on run 25/16's tree stage (scratch, not in the flow)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -49,7 +49,8 @@ routed figures use extracted parasitics; the top's use placement parasitics, or 
 This design is **not signed off**. The partition is signed off on its own: run 25/15, routed with GDS and hand-off
 views from `make`, ends SIGNOFF PASS in its whole `signoff run` (00:14), with no pending item but its starting
 utilisation, which the project's floorplan check reads. The top routes globally without overflow, but its detailed
-route did not converge (runs/first_full_pass.rst), so it has no routed database, GDS or whole sign-off run, and the
+route has not come clean (run 25/14's stalled at 1,083 violations, run 25/16's stood at 427 and still falling when
+the session ended; runs/first_full_pass.rst), so it has no routed database, GDS or whole sign-off run, and the
 flat timing and the IR drop of both levels added have not run on final layouts. The RTL is frozen at commit 5158614
 (doc/plan.rst, RTL freeze).
 
@@ -91,8 +92,9 @@ Closed so far:
 Open:
 
 - The top's detailed route: run 25/14's did not converge (1,083 violations after 15 iterations, the last ones on
-  about one thread and 16 to 18 minutes each), so the top has no routed database, GDS or whole sign-off run, and
-  the flat timing, the IR drop of both levels added and the scan shift on the final netlists wait for it. Its
+  about one thread and 16 to 18 minutes each); run 25/16's, at a placement density of 40%, had 427 after 12
+  iterations when the session ended. So the top has no routed database, GDS or whole sign-off run, and the flat
+  timing, the IR drop of both levels added and the scan shift on the final netlists wait for it. Its
   repair is left to the routed database (`SKIP_ROUTE_REPAIR`); on the global routes of run 25/16, with no repair,
   setup reads -340.9 ps (hold -88.9 ps) against -22.4 ps after the tree, on long wires that global routing puts on
   M3 in the column channels. The repair stage is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
@@ -113,7 +115,7 @@ Open:
   25/15's netlist two control mutants also survive, with no better test yet: the BIST's last-element compare stuck
   at 0 as the condition of `draining` (rtl/part/ipte_part_bist.sv:111) and `commit_spill` inverted where the spill
   takes an entry (rtl/part/ipte_part_spill.sv:116), numbered 107 and 109 in the sign-off run of 00:14.
-- CI takes about 31 to 37 minutes on this machine, against an aim of 20.
+- CI takes about 29 to 34 minutes on this machine (dry runs of this session), against an aim of 20.
 
 ## Running it
 
