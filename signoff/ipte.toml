@@ -1,5 +1,7 @@
 include = ["signoff/ipte.limits.toml", "signoff/ipte_power.toml"]
 design = "designs/ipte.json"
+# The layout holds eight copies of the partition, so the layout checks take several times the partition's time
+patience = 4
 
 # The partition's views: those of the routed partition by default, those of the placed one in CI
 [vars]
