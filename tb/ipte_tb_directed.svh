@@ -410,7 +410,10 @@ endtask
 // been written back. Each is spilled with a priority that beats every cached line, so each must be filled back:
 // once t is cleared s2 is offered, and once s2 is cleared s1. Each line keeps an ID of priority 2 or 3 before its
 // best is cleared, because a line with nothing enabled pending would draw any spilled chunk back.
-task automatic directed_spill_priority(int core);
+// The chunks of t, s1 and s2 follow each other from first_chunk, or from the core's next directed chunk. With
+// spill_worse, s1 is then left with only an ID worse than every cached line, and once spilled with that priority it
+// must not be read back.
+task automatic directed_spill_priority(int core, int first_chunk = -1, bit spill_worse = 1'b0);
   string what = "chunks spilled with a priority better than every cached line are filled back";
   int chunks [LINES_PER_CORE];
   int ids [LINES_PER_CORE];
@@ -418,10 +421,11 @@ task automatic directed_spill_priority(int core);
   int keep_s2;
   int misses = -1;
   int start;
-  phase(what);
+  phase($sformatf("%s, core %0d", what, core));
   cores.set_all(cores.IGNORE);
   watch(core);
   empty_core(core, what);
+  if (first_chunk >= 0) directed_next[core] = first_chunk;
   for (int i = 0; i < LINES_PER_CORE; i++) begin
     chunks[i] = directed_chunk(core);
     case (i)
@@ -466,10 +470,176 @@ task automatic directed_spill_priority(int core);
     ingress.push(message(OP_SET, core, keep_s2));
     ingress.push(message(OP_CLEAR, core, ids[2]));
     settle_core(core, $sformatf("%s, s2 cleared", what));
+    if (spill_worse) begin
+      int worse = random_id(chunks[1], 40, 63);
+      int evicted = -1;
+      start = cycle;
+      if (worse >= 0) ingress.push(message(OP_SET, core, worse));
+      ingress.push(message(OP_CLEAR, core, ids[1]));
+      settle_core(core, $sformatf("%s, s1 left with a worse ID", what));
+      for (int i = 0; i < 3 * LINES_PER_CORE && evicted < 0; i++) begin
+        if (requests_since(writes_of[chunks[1]], start) == 0) begin
+          int id = random_id(directed_chunk(core), 2, 3);
+          if (id >= 0) ingress.push(message(OP_SET, core, id));
+          wait_quiet(20, 5000, what);
+        end
+        if (requests_since(writes_of[chunks[1]], start) > 0) evicted = writes_of[chunks[1]][$];
+      end
+      if (worse < 0 || evicted < 0) begin
+        fail($sformatf("%s: chunk %0d of core %0d, left with a worse ID, never written back", what, chunks[1], core));
+      end else begin
+        wait_quiet(300, 5000, what);
+        if (requests_since(reads_of[chunks[1]], evicted) != 0) begin
+          fail($sformatf("%s: core %0d chunk %0d, spilled with priority %0d, read back over lines of priority 2 and 3",
+                         what, core, chunks[1], priority_of(worse)));
+        end
+      end
+    end
   end
   empty_core(core, what);
   settle_core(core, what);
   flush_cores(64'd1 << core, what);
+  watch(-1);
+endtask
+
+// Sets of one uncached chunk: the first misses and its fill is held, x of priority 5 or better is the first in the
+// wait buffer, and seven more follow it there and in the queue. Once the fill is released x is replayed first and
+// offered while the later sets still wait, and the core accepts it delay cycles after it appears. The accept must
+// join the wait buffer behind those sets and be applied once, so that the epoch flips once and the core is offered
+// again.
+task automatic directed_accept_replay(int core);
+  string what = "an accept of an ID whose line replays its wait entries";
+  int used = 0;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  empty_core(core, what);
+  for (int delay = 0; delay < 3; delay++) begin
+    int chunk;
+    int first;
+    int x;
+    int later [7];
+    int start;
+    int taken;
+    bit held = 1'b0;
+
+    // a chunk still cached takes the sets as hits, and the next one is tried
+    for (int tries = 0; tries < 4 && !held; tries++) begin
+      chunk = directed_chunk(core);
+      first = random_id(chunk, 40, 63);
+      x = random_id(chunk, 0, 5);
+      if (first < 0 || x < 0) continue;
+      for (int i = 0; i < 7; i++) later[i] = random_id(chunk, 30, 63);
+      memory.hold_reads = 1'b1;
+      memory.pass_read_index = -1;
+      ingress.push(message(OP_SET, core, first));
+      ingress.push(message(OP_SET, core, x));
+      for (int i = 0; i < 7; i++) ingress.push(message(OP_SET, core, later[i]));
+      wait_read_outstanding(core, chunk, 300, held);
+      if (!held) begin
+        memory.hold_reads = 1'b0;
+        wait_quiet(20, 5000, what);
+        empty_core(core, what);
+      end
+    end
+    if (!held) continue;
+    wait_cycles(30);
+
+    // the fill is released, and the core accepts x delay cycles after its offer appears
+    memory.pass_read_index = core * CHUNKS + chunk;
+    start = cycle;
+    while (cores.seen[core] != offer_word(x) && cycle - start < 200) @(posedge core_clk);
+    repeat (delay) @(posedge core_clk);
+    @(negedge core_clk);
+    taken = cores.accepted.size();
+    cores.mode[core] = cores.ACCEPT;
+    while (cores.accepted.size() == taken && cycle - start < 300) @(posedge core_clk);
+    @(negedge core_clk);
+    cores.mode[core] = cores.IGNORE;
+    if (cores.accepted.size() > taken && cores.accepted[taken].id == x) used++;
+    memory.hold_reads = 1'b0;
+    memory.pass_read_index = -1;
+    wait_quiet(20, 5000, what);
+    settle_core(core, $sformatf("%s, accepted %0d cycles after the offer", what, delay));
+    empty_core(core, what);
+  end
+  if (used < 3) fail($sformatf("%s: x accepted under a held fill in only %0d of 3 turns", what, used));
+  settle_core(core, what);
+  flush_cores(64'd1 << core, what);
+endtask
+
+// After a flush the lines of core 4 are clean and empty, so a miss takes its first way, line 32 of the partition.
+// That line is rescanned last before a configuration load, which flags every line. The scanner serves them in
+// round robin from the line after 32, so line 32 comes last, and core 5 must be offered again before core 4.
+task automatic directed_scan_after_load();
+  string what = "lines flagged by a configuration load are rescanned in round robin";
+  int low = 4;
+  int high = 5;
+  int chunk = -1;
+  int x [2];
+  int y;
+  int back [2];
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  watch(low);
+  empty_core(low, what);
+  empty_core(high, what);
+  flush_cores(64'd1 << low, what);
+  for (int tries = 0; tries < 4 && chunk < 0; tries++) begin
+    int k = directed_chunk(low);
+    int start = cycle;
+    x[0] = random_id(k, 10, 19);
+    x[1] = random_id(k, 20, 29);
+    if (x[0] < 0 || x[1] < 0) continue;
+    ingress.push(message(OP_SET, low, x[0]));
+    ingress.push(message(OP_SET, low, x[1]));
+    wait_quiet(20, 5000, what);
+    if (requests_since(reads_of[k], start) > 0) begin
+      chunk = k;
+    end else begin
+      empty_core(low, what);
+      flush_cores(64'd1 << low, what);
+    end
+  end
+  y = random_id(directed_chunk(high), 0, 63);
+  if (chunk < 0 || y < 0) begin
+    fail($sformatf("%s: no chunk of core %0d missed into a clean empty line", what, low));
+    watch(-1);
+    return;
+  end
+  ingress.push(message(OP_SET, high, y));
+  wait_quiet(20, 5000, what);
+
+  // every scan flagged so far ends, then line 32 alone is rescanned
+  wait_cycles(8 * LINES + 100);
+  ingress.push(message(OP_CLEAR, low, x[0]));
+  settle_core(low, what);
+
+  memory.start_load();
+  fork
+    load_configuration(what);
+    begin
+      int start;
+      while (memory.loader_reads < CFG_WORDS) @(posedge core_clk);
+      start = cycle;
+      while ((cores.seen[low][OFFER_W-1] || cores.seen[high][OFFER_W-1]) && cycle - start < 2000) @(posedge core_clk);
+      back = '{-1, -1};
+      while ((back[0] < 0 || back[1] < 0) && cycle - start < 3000) begin
+        @(posedge core_clk);
+        if (back[0] < 0 && cores.seen[low][OFFER_W-1]) back[0] = cycle;
+        if (back[1] < 0 && cores.seen[high][OFFER_W-1]) back[1] = cycle;
+      end
+    end
+  join
+  if (back[0] < 0 || back[1] < 0) begin
+    fail($sformatf("%s: cores %0d and %0d offered again at cycles %0d and %0d", what, low, high, back[0], back[1]));
+  end else if (back[0] < back[1]) begin
+    fail($sformatf("%s: core %0d, whose line was rescanned just before the load, offered again at cycle %0d, before core %0d at cycle %0d",
+                   what, low, back[0], high, back[1]));
+  end
+  settle_core(low, what);
+  settle_core(high, what);
+  empty_core(low, what);
+  empty_core(high, what);
   watch(-1);
 endtask
 
@@ -504,6 +674,10 @@ task automatic test_directed();
   directed_scan_pair();
   directed_waitbuf_full(26);
   directed_spill_priority(22);
+  // again on a core that the partition's own bench sees
+  directed_spill_priority(7, 2, 1'b1);
+  directed_accept_replay(9);
+  directed_scan_after_load();
   directed_flush_last_message();
   final_flush("directed");
 endtask
