@@ -658,6 +658,107 @@ task automatic directed_flush_last_message();
   end
 endtask
 
+// Local core 3 of every partition holds a line with a best ID and a second ID on word 0. The best is cleared, and the
+// time until the second is offered is taken, once for the clear alone and once with a set of the second ID gap
+// cycles after the clear. That set lands on the line under scan, on a word in the pipeline or on the running best,
+// and must be applied to the copy and the running best without restarting the scan. The scan loses one cycle to the
+// set's configuration read and may lose one to the round robin at the pending SRAM, so two cycles more are allowed.
+task automatic rescan_return(int best [NUM_PARTS], int second [NUM_PARTS], int gap, output int back [NUM_PARTS]);
+  logic [31:0] at [int];
+  int order [NUM_PARTS];
+  int taken [$];
+  int first = ingress.sent;
+  int start = cycle;
+  int last = -1;
+  int left = NUM_PARTS;
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 3;
+    at[2 * part] = message(OP_CLEAR, core, best[part]);
+    if (gap > 0) at[2 * part + gap] = message(OP_SET, core, second[part]);
+    back[part] = -1;
+  end
+  foreach (at[t]) begin
+    if (t % 2 == 0 && t < 2 * NUM_PARTS) order[t / 2] = ingress.words.size();
+    ingress.push(at[t], last < 0 ? 0 : t - last - 1);
+    last = t;
+  end
+
+  // acceptance cycles of the messages, in order
+  while (left > 0 && cycle - start < 300) begin
+    @(negedge core_clk);
+    if (ingress.sent - first > taken.size()) taken.push_back(ingress.last_sent);
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      if (back[part] < 0 && taken.size() > order[part] && cores.seen[CORES_PER_PART * part + 3] == offer_word(second[part])) begin
+        back[part] = cycle - taken[order[part]];
+        left--;
+      end
+    end
+  end
+  wait_quiet(4, 2000, "rescan return");
+
+  // the best is set again, and being better than the summary it is offered without a scan
+  for (int part = 0; part < NUM_PARTS; part++) ingress.push(message(OP_SET, CORES_PER_PART * part + 3, best[part]));
+  start = cycle;
+  left = NUM_PARTS;
+  while (left > 0 && cycle - start < 200) begin
+    @(negedge core_clk);
+    left = 0;
+    for (int part = 0; part < NUM_PARTS; part++) left += cores.seen[CORES_PER_PART * part + 3] != offer_word(best[part]);
+  end
+  wait_cycles(16);
+endtask
+
+task automatic directed_set_during_rescan();
+  string what = "a set of the running best during a rescan does not restart it";
+  int best [NUM_PARTS];
+  int second [NUM_PARTS];
+  int alone [NUM_PARTS];
+  int back [NUM_PARTS];
+  int gaps [3] = '{9, 11, 13};
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 3;
+    best[part] = -1;
+    second[part] = -1;
+    empty_core(core, what);
+    for (int tries = 0; tries < 4 && second[part] < 0; tries++) begin
+      int chunk = directed_chunk(core);
+      best[part] = random_id(chunk, 0, 9);
+      for (int b = 0; b < 32; b++) begin
+        int id = CHUNK_BITS * chunk + b;
+        if (second[part] < 0 && id != best[part] && cfg_now[id][0] && priority_of(id) >= 20 && priority_of(id) <= 40) second[part] = id;
+      end
+      if (best[part] < 0) second[part] = -1;
+    end
+    if (second[part] < 0) begin
+      fail($sformatf("%s: no chunk of core %0d has the two IDs needed", what, core));
+      return;
+    end
+    ingress.push(message(OP_SET, core, second[part]));
+    ingress.push(message(OP_SET, core, best[part]));
+  end
+  wait_quiet(20, 5000, what);
+  for (int part = 0; part < NUM_PARTS; part++) settle_core(CORES_PER_PART * part + 3, what);
+
+  rescan_return(best, second, 0, alone);
+  foreach (gaps[g]) begin
+    rescan_return(best, second, gaps[g], back);
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      int core = CORES_PER_PART * part + 3;
+      if (verbose) $display("%s: core %0d, set %0d cycles after the clear, offer back after %0d cycles, %0d without the set", what, core, gaps[g], back[part], alone[part]);
+      if (alone[part] < 0 || back[part] < 0 || back[part] > alone[part] + 2) begin
+        fail($sformatf("%s: core %0d offered ID %0d %0d cycles after the clear of ID %0d when it was set again %0d cycles after the clear, %0d cycles without that set",
+                       what, core, second[part], back[part], best[part], gaps[g], alone[part]));
+      end
+    end
+  end
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    settle_core(CORES_PER_PART * part + 3, what);
+    empty_core(CORES_PER_PART * part + 3, what);
+  end
+endtask
+
 task automatic test_directed();
   memory.read_latency_min = 20;
   memory.read_latency_max = 40;
@@ -679,5 +780,6 @@ task automatic test_directed();
   directed_accept_replay(9);
   directed_scan_after_load();
   directed_flush_last_message();
+  directed_set_during_rescan();
   final_flush("directed");
 endtask
