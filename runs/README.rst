@@ -118,7 +118,9 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   density of 40%. After the tree: -22.4 ps (TNS -0.59 ns), hold +5.6 ps, insertion 669.9 ps, skew across the
   hierarchy 98.4 ps. Its figures in the table are from its global routes with no repair; its placed count is the
   tree stage's. Its detailed route, from 23:52, had 427 violations after 12 iterations (against 1,730 for 25/14)
-  when the session ended. See ``first_full_pass.rst``.
+  when the session ended. Started again on 2026-12-26 at 02:04, it repeated those iterations exactly and came
+  down to one violation after 46, its later iterations taking up to 44 minutes each; the IR drop of both levels
+  was measured on its global routes. See ``first_full_pass.rst``.
 
 Sign-off runs
 -------------
@@ -175,7 +177,10 @@ Records
   is the converged global route of run 25/14, and ``ipte_placed.png`` its placement.
 - ``first_full_pass.rst``: partition run 25/15 to GDS and its sign-off, the RTL check fixed in synthesis, the repair
   stage kept off a routed database that meets its limits, the top's detailed route that did not converge, and top
-  run 25/16 to global routing with every register kept. ``ipte_route_demand_25_16.png`` draws 25/16's guides.
+  run 25/16 to global routing with every register kept, its detailed route to one violation, and the power
+  sources at the bumps. ``ipte_route_demand_25_16.png`` draws 25/16's guides; ``ipte_ir_vdd_25_16.png`` and
+  ``ipte_ir_vdd_25_16_bump_centres.png`` are the top's VDD drop on its global routes with the bumps fed under
+  their pads and at their centres.
 - ``routed_repair.rst``: the repair stage on the routed database, its first try, its result on run 25/11, and a
   route of the changed nets only that did not come clean.
 - ``top_routing_room.rst``: where the top's routing demand went, the column channels without cells, the partitions

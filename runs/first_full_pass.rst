@@ -238,3 +238,79 @@ with 108 to 224 ps on each stage, and its launch clock, behind the fill data's c
 relay's (764.6 against 594.5 ps on the global routes). The repair at placement sized those buffers on estimated
 wires that global routing then made longer and put partly on M2 and M3; no repair reads the global or routed wires
 at the top yet.
+
+Top run 25/16 on 2026-12-26
+---------------------------
+
+Detailed route to the end
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of run 25/16 was started again from its global routes at 02:04 (``make -o part-synth -o
+part-views top-route-detail FLOW_THREADS=8``, the partition's views left as run 25/16 read them). At the same
+thread count it repeated the first attempt exactly, 35,319 violations after the first iteration and 427 after the
+twelfth, and went on:
+
+=========  ==========  ===================  =========================
+iteration  violations  elapsed (h:m:s)      kind
+=========  ==========  ===================  =========================
+12         336         0:06:11              optimisation
+16         128         0:07:33              optimisation
+18         60          0:03:39              optimisation
+20         15          0:03:07              guides tiles
+25         10          0:02:36              optimisation
+27         5           0:02:40              stubborn tiles
+32         3           0:03:58              stubborn tiles
+43         2           0:43:52              stubborn tiles
+46         1           0:37:32              stubborn tiles
+48         1           0:17:16              stubborn tiles
+=========  ==========  ===================  =========================
+
+From the 21st iteration the router alternates plain passes with passes over the tiles that hold violations
+("guides tiles" and "stubborn tiles"). The stubborn passes mended the last violations one at a time, and from the
+43rd they grew from 2 to 4 minutes to 17 to 44 minutes each, on about four threads (3 h 6 min of CPU for the
+43rd). At the time of this record (07:10) the 53rd iteration had been running for 40 minutes with one violation
+left, so the top has no routed database yet. At this rate the remaining iterations up to the router's limit of 64
+would take hours more for the last violation. Run 25/14's route (above) never came this close.
+
+Power sources at the bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/ir_drop.py`` was run on run 25/16's global routes (both levels' databases at that stage, the partition's
+of run 25/15's final stage, with the activity of the workload on both netlists from ``scripts/ir_activity.py``,
+whose simulator built in 31.7 minutes and ran the workload in 0.2). With one source point at each bump's centre,
+the top's drop rose from south to north across the die, the north row's landings on the partitions reading 13.8 to
+15.3 mV against 7.4 to 9.4 mV in the south row, as if only the southern row of bumps fed the grid
+(``ipte_ir_vdd_25_16_bump_centres.png``). The grid analysis joins a source only to a node inside its 0.5 um box, and
+the M9 nodes lie where the rail's M8 straps cross; the bump rows, 50 um apart, miss those crossings (12.8 um apart)
+by up to 6.4 um, so most bumps fed nothing. ``scripts/bumps.py`` now feeds each bump's M9 strap at every crossing
+with its rail's M8 straps under a 16 um pad, 96 points for the 72 VDD bumps and 88 for the 72 VSS bumps, and
+``signoff/ipte_power.toml`` was written again from it (``make power-sources``). At 1.25 times the virus power (375.2
+mW at the top with its eight partitions, 44.1 mW in the partition that draws most):
+
+==========================================  ================  ================  ==========
+item                                        bump centres      pads              limit
+==========================================  ================  ================  ==========
+VDD, top alone                              3.192%            1.317%            2.25%
+VDD, both levels added                      3.256%            1.058%            3%
+VDD, top clock cells                        3.192%            1.087%            1.5%
+VDD, partition clock cells with the top's   3.080%            0.883%            2%
+VSS, top alone                              2.496%            1.188%            2.25%
+VSS, both levels added                      2.321%            1.142%            3%
+VSS, top clock cells                        2.496%            1.188%            1.5%
+VSS, partition clock cells with the top's   2.161%            0.981%            2%
+==========================================  ================  ================  ==========
+
+The partition's own share stays 0.537% (VDD) and 0.501% (VSS) in this script, and every item now passes, on
+global routes; ``ipte_ir_vdd_25_16.png`` is the top's VDD map with the pads, its worst spots in the AXI master's
+region of the south strip. These are the project script's figures: the top's own sign-off run, which reads the same
+``signoff/ipte_power.toml``, has not yet been made.
+
+Flat timing on placement estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.py --placed 4_1_cts`` ran both levels' tree-stage databases of runs 25/15 and 25/16 in one
+session a mode and corner (3.5 minutes each, 7.7 in all at three jobs), so the script is known to handle the
+full design. On placement estimates its figures are not the design's, and the script marks its clock figures as
+estimates: insertion read 1,176.3 ps (669.9 ps in the tree stage's own report), and 0.41% of the top's drivers had
+no parasitics, which it fails. It reads the sign-off runs' netlists and extracted parasitics once the top is
+routed.

@@ -34,24 +34,24 @@ failing test.
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% (routed) and 8.1% (tree stage) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition; 20 at the top on its tree-stage netlist (11,918 scan flops of the top, 7,255 in each partition) | `scripts/scan_shift.py --levels part,top` on run 25/15's 6_final and run 25/16's 4_1_cts |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 90% of 30, control 90% of 20; top: 93.3% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 4` at each level on the bench of commit e5bfd29 |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 93.3% of 30, control 95% of 20; top: 96.7% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit bd5a820 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top not routed | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15 |
-| Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations (run 25/16, as run 25/14), but the detailed route of run 25/14 did not converge (1,083 violations after 15 iterations, each then on about one thread) | runs/first_full_pass.rst |
+| Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations (run 25/16), and its detailed route down to 1 violation after 46 iterations, not ended at the time of this record | runs/first_full_pass.rst |
 | Setup at the slow corner after the top's tree | met | -22.4 ps (TNS -0.59 ns), hold +5.6 ps | run 25/16, stage 4_1_cts |
 | Insertion delay from the corner entry | at most 595 ps | not met: 669.9 ps at the latest register after the top's tree (partition pins 430.8 to 462.6 ps, the partition's own tree 140.7 to 197.2 ps in its routed view) | `build/ipte/reports/4_1_cts.tree.rpt`, run 25/16 |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | hierarchy 98.4 ps at the slow corner and 95.4 ps at the fast one after the top's tree, on placement parasitics; the routed partition's registers span 168.6 to 250.6 ps (82.0 ps, `report_clock_latency` of its final stage); the project's flat timing not yet run, as the top is not routed | run 25/16 stage 4_1_cts, run 25/15 stage 6_final |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings; both levels added and the clock buffers not measured, as the top is not routed | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15 |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst) |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
 This design is **not signed off**. The partition is signed off on its own: run 25/15, routed with GDS and hand-off
 views from `make`, ends SIGNOFF PASS in its whole `signoff run` (00:14), with no pending item but its starting
-utilisation, which the project's floorplan check reads. The top routes globally without overflow, but its detailed
-route has not come clean (run 25/14's stalled at 1,083 violations, run 25/16's stood at 427 and still falling when
-the session ended; runs/first_full_pass.rst), so it has no routed database, GDS or whole sign-off run, and the
-flat timing and the IR drop of both levels added have not run on final layouts. The RTL is frozen at commit 5158614
+utilisation, which the project's floorplan check reads. The top routes globally without overflow, and its detailed
+route came down to one violation but had not ended at the time of this record (runs/first_full_pass.rst), so it
+has no routed database, GDS or whole sign-off run, and the flat timing has not run on final layouts. The IR drop of
+both levels added passes on the top's global routes (`scripts/ir_drop.py`). The RTL is frozen at commit 5158614
 (doc/plan.rst, RTL freeze).
 
 ## Status
@@ -88,17 +88,23 @@ Closed so far:
   both levels added, each with a target that must fail on a bad input; `make power-sources-check`, which writes
   the committed power sources again from the grid and compares them (it failed on the stale bump file after the
   top's die changed).
+- The top's power sources: each bump feeds its M9 strap at the crossings with its rail's M8 straps under a 16 um
+  pad (scripts/bumps.py). With one point at each bump's centre, off the grid's nodes, the top's drop on its
+  global routes read 3.19% at 1.25 times the virus power, rising from south to north; with the pads, 1.32%, and
+  every item of `scripts/ir_drop.py` passes on those routes (runs/first_full_pass.rst).
 
 Open:
 
-- The top's detailed route: run 25/14's did not converge (1,083 violations after 15 iterations, the last ones on
-  about one thread and 16 to 18 minutes each); run 25/16's, at a placement density of 40%, had 427 after 12
-  iterations when the session ended. So the top has no routed database, GDS or whole sign-off run, and the flat
-  timing, the IR drop of both levels added and the scan shift on the final netlists wait for it. Its
-  repair is left to the routed database (`SKIP_ROUTE_REPAIR`); on the global routes of run 25/16, with no repair,
-  setup reads -340.9 ps (hold -88.9 ps) against -22.4 ps after the tree, on long wires that global routing puts on
-  M3 in the column channels. The repair stage is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
-  net would be another detailed route of several hours.
+- The top's detailed route: run 25/16's, started again from its global routes, came down to 3 violations after
+  41 iterations (2 h 20 min at 8 threads) and to 1 after 46, but its later iterations (the router's stubborn tiles)
+  took 17 to 44 minutes each on about four threads, and it was still running at the end of this record
+  (runs/first_full_pass.rst). So the top has no routed database, GDS or whole sign-off run yet, and the flat
+  timing and the scan shift on the final netlists wait for it. Its repair is left to the routed database
+  (`SKIP_ROUTE_REPAIR`); on the global routes of run 25/16, with no repair, setup reads -340.9 ps against -22.4
+  ps after the tree, on long wires that global routing puts on M3 in the column channels, and hold -88.9 ps on
+  a scan path between two registers of the register file whose clocks arrive 154 ps apart at the fast corner.
+  The repair stage is off at the top (`SKIP_ECO_REPAIR`), since its new route of every net would be another
+  detailed route of several hours.
 - Top RTL check, on a scratch synthesis before run 25/16: 1 register of 11,944 not shown equal
   (`u_ring_node.result_kind[3]`, which synthesis replaces by its only value, 1).
 - Insertion 669.9 ps against 595 ps after the top's tree (run 25/16); skew across the hierarchy 98.4 ps, within
@@ -107,15 +113,21 @@ Open:
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
   partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (836.676 x
   463.32 um) larger than the plan's 620 x 250 um.
-- Top mutant 13 (an accept while a line still replays its wait entries) survives, and 32 changes only ring data
-  that the specification leaves free while `ring_out_valid` is low. Three partition mutants survive: two are
-  judged equivalent and are not set aside by the tool, 10 (a second read of configuration bank 1 whose output is
-  never sampled) and 23 (a wait entry's order bit that only delays a replay, where order between lines is free),
-  and 19 changes only which flagged line is scanned first, which no test could time messages to show. On run
-  25/15's netlist two control mutants also survive, with no better test yet: the BIST's last-element compare stuck
-  at 0 as the condition of `draining` (rtl/part/ipte_part_bist.sv:111) and `commit_spill` inverted where the spill
-  takes an entry (rtl/part/ipte_part_spill.sv:116), numbered 107 and 109 in the sign-off run of 00:14.
-- CI takes about 29 to 34 minutes on this machine (dry runs of this session), against an aim of 20.
+- Mutant survivors without a test. Partition: 10 (a second read of configuration bank 1 whose output is never
+  sampled), 23 (a wait entry's order bit that only delays a replay, where order between lines is free) and the
+  BIST's last-element compare stuck at 0 as the condition of `draining` (rtl/part/ipte_part_bist.sv:111: the
+  element register then ends at 6 instead of 5, and no BIST output differs in any cycle; the tool's proof did not
+  decide). Top: 32 (the ring reset synchroniser stuck, which changes only ring data that the specification leaves
+  free while `ring_out_valid` is low) and a scanner mutant that drops `!abort[0]` from `end_par`
+  (rtl/part/ipte_part_scanner.sv:452), which can differ only when both accumulators finish in one cycle; a
+  property check in a scratch run (Yosys and ABC's `pdr`, with the update pipeline's spacing rule) showed that
+  never happens and that the outputs never differ, and is not kept in the repository. Directed cases now catch
+  the spill's `commit_spill` inverted, the rescan order after a configuration load, an accept during a line's
+  wait-entry replays and a rescan killed by a set (tb/ipte_tb_directed.svh).
+- CI takes about 28 to 29 minutes on this machine (dry runs on clean clones of commits f7ba09a and bd5a820),
+  against an aim of 20. In both, and in every whole top run so far, the top's mutants check did not try its
+  survivors for equivalence, since its Yosys was killed (exit -9; in a scratch run it had grown to 19.2 GB when the
+  kernel's out-of-memory killer stopped it); the score passes without those proofs.
 
 ## Running it
 
