@@ -9,6 +9,9 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set route_args [list -output_drc $reports/5_2_route_detail.drc.rpt -output_maze $reports/5_2_route_detail.maze.log \
     -verbose 1]
+if {[info exists ::env(ROUTE_DETAIL_ITERATIONS)]} {
+    lappend route_args -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS)
+}
 detailed_route {*}$route_args
 
 # ANTENNAS

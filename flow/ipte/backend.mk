@@ -20,7 +20,7 @@ top-route-global: top-cts
 	$(call flow_step,ipte,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(TOP_ROUTE_SETTINGS),flow/common/blocks.tcl)
 
 top-route-detail: top-route-global
-	$(call flow_step,ipte,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,)
+	$(call flow_step,ipte,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,ROUTE_DETAIL_ITERATIONS)
 
 # TOP REPAIR ON THE ROUTED DATABASE
 # The routed wires are extracted in a session of their own; repair then reads them, and every net is routed again.

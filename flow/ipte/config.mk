@@ -146,6 +146,12 @@ export SKIP_ROUTE_REPAIR = 1
 # keeps the routed database.
 export SKIP_ECO_REPAIR = 1
 
+# DETAILED ROUTE
+# Run 25/16's detailed route had 3 violations after 42 iterations (2 h 24 min at 8 threads). Its later stubborn-tile
+# iterations took 17 to over 60 minutes each, and three hours went on two of those violations, so the router stops
+# after 42 iterations and the violations left stand at sign-off.
+export ROUTE_DETAIL_ITERATIONS = 42
+
 # GDS
 # The partition's GDS is merged once it exists; until then its cell is left empty.
 export ADDITIONAL_GDS = $(wildcard $(PART_BUILD)/6_final.gds)
