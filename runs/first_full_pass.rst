@@ -270,7 +270,12 @@ From the 21st iteration the router alternates plain passes with passes over the 
 43rd they grew from 2 to 4 minutes to 17 to 44 minutes each, on about four threads (3 h 6 min of CPU for the
 43rd). At the time of this record (07:10) the 53rd iteration had been running for 40 minutes with one violation
 left, so the top has no routed database yet. At this rate the remaining iterations up to the router's limit of 64
-would take hours more for the last violation. Run 25/14's route (above) never came this close.
+would take hours more for the last violation. Run 25/14's route (above) never came this close. The one violation
+left after the 46th iteration is a metal spacing on M3.
+
+The flow now stops the top's router after 42 iterations (``ROUTE_DETAIL_ITERATIONS`` in ``flow/ipte/config.mk``),
+where run 25/16 stood at 3 violations after 2 h 24 min; the violations left then stand at sign-off. That setting
+was committed after this run had started, so no top database has been routed with it yet.
 
 Power sources at the bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

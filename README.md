@@ -97,8 +97,9 @@ Open:
 
 - The top's detailed route: run 25/16's, started again from its global routes, came down to 3 violations after
   41 iterations (2 h 20 min at 8 threads) and to 1 after 46, but its later iterations (the router's stubborn tiles)
-  took 17 to 44 minutes each on about four threads, and it was still running at the end of this record
-  (runs/first_full_pass.rst). So the top has no routed database, GDS or whole sign-off run yet, and the flat
+  took 17 to over 60 minutes each on about four threads, and it was still running at the end of this record
+  (runs/first_full_pass.rst). The flow now stops the top's router after 42 iterations (3 violations in that run),
+  and no top database has been routed with that limit yet. So the top has no routed database, GDS or whole sign-off run yet, and the flat
   timing and the scan shift on the final netlists wait for it. Its repair is left to the routed database
   (`SKIP_ROUTE_REPAIR`); on the global routes of run 25/16, with no repair, setup reads -340.9 ps against -22.4
   ps after the tree, on long wires that global routing puts on M3 in the column channels, and hold -88.9 ps on
