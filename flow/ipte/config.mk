@@ -153,6 +153,7 @@ export SKIP_ECO_REPAIR = 1
 export ROUTE_DETAIL_ITERATIONS = 42
 
 # GDS
-# The partition's GDS is merged once it exists; until then its cell is left empty.
+# The partition's GDS is merged once it exists; until then its cell is left empty. The SRAMs have only abstracts in
+# the kit, so their cells stay empty in the partition's GDS, as at the partition's own merge.
 export ADDITIONAL_GDS = $(wildcard $(PART_BUILD)/6_final.gds)
-export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,ipte_part)
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,fakeram.*|ipte_part)
