@@ -52,3 +52,49 @@ reason = "scan flops are swapped in and stitched after synthesis; the partitions
 workload = "test=workload"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+# Every transfer is one beat of a whole 32-byte chunk, so the burst fields, the strobes and the low address bits
+# never change, and the write ID's top bit is kept for the read side's loader.
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast",
+    "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+    "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awid[7]"]
+reason = "every transfer is a single beat of an aligned 32-byte chunk (ipte ports and registers, Formats): length 0, size 5, incrementing burst, every strobe set, last on every beat, address bits 4 to 0 zero; a write ID is {0, partition, write slot}, so its bit 7 is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read is one beat (ipte ports and registers, Top ports), so the flag carries nothing"
+
+# CLOCK-DOMAIN CROSSINGS
+# The ring node and the register file meet by a four-phase request and acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.ring_up", "u_regfile.ring_ack", "u_reset.open_pipe[4]"]
+reason = "request, acknowledge and each domain's up level are levels that stay put until the other side has seen them, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write", "u_ring_node.address", "u_ring_node.wdata"]
+to = ["u_regfile.write", "u_regfile.address", "u_regfile.wdata"]
+reason = "the ring node holds the request from before the request rises until the acknowledge has fallen, and the register file loads it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.ring_rdata", "u_regfile.ring_bad_address"]
+to = ["u_ring_node.result_data", "u_ring_node.result_kind"]
+reason = "the register file holds the answer while the acknowledge is high, and the ring node's result gate opens on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2"]
+reason = "asserted at once through the synchroniser's asynchronous-reset flops and released after two core clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.stage1", "u_reset.u_ring_sync.stage2"]
+reason = "asserted at once through the synchroniser's asynchronous-reset flops and released after two ring clock edges"
