@@ -98,7 +98,7 @@ top-macros: top-scan
 	$(call flow_step,ipte,2_3_macros,ipte/macros.tcl,2_2_scan.odb,WEST_STRIP SOUTH_STRIP ROW_CHANNEL CHANNEL_MAX M7_STRAP_PITCH)
 
 top-pins: top-macros
-	$(call flow_step,ipte,2_4_pins,ipte/pins.tcl,2_3_macros.odb,PIN_LAYER PIN_LAYER_WEST CLOCK_PIN_Y PLACE_DENSITY)
+	$(call flow_step,ipte,2_4_pins,ipte/pins.tcl,2_3_macros.odb,PIN_LAYER PIN_LAYER_WEST CLOCK_PIN_Y AXI_READ_PIN_SPAN PLACE_DENSITY)
 
 top-grid: top-pins
 	$(call flow_step,ipte,2_5_grid,ipte/grid.tcl,2_4_pins.odb,MACRO_HALO TAP_HALO_X M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M7_STRAP_OFFSET M8_STRAP_PITCH M9_STRAP_PITCH)

@@ -4,6 +4,13 @@ source $::env(PROJECT_ROOT)/flow/common/blocks.tcl
 set ::clock_tree_built 1
 open_stage 4_1_cts.odb
 
+# CLOCK LAYERS
+# A level may keep its clock nets on the upper layers. At the top, global routing put the trunk's 120 um runs on M4,
+# at 1.7 times the resistance of M6, and the trunk arrived 90 ps later than the tree was balanced for.
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
+    set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+}
+
 # ROUTING RESOURCES
 # Each layer keeps a share of its tracks free for the detailed router.
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
@@ -33,8 +40,38 @@ report_stage_timing 5_1_route_global.before_repair
 # REPAIR ON GLOBAL ROUTES
 # Each repeater that repair adds here routes its nets again on the global grid before the next is timed. At the
 # top (a grid of 1,468 x 813 cells) the first electrical repair had not ended after 50 minutes, so a level may
-# leave its repair to the stage on the routed database (SKIP_ROUTE_REPAIR = 1).
-if {![info exists ::env(SKIP_ROUTE_REPAIR)] || !$::env(SKIP_ROUTE_REPAIR)} {
+# leave its repair to the stage on the routed database (SKIP_ROUTE_REPAIR = 1), or repair in rounds
+# (ROUTE_REPAIR_ROUNDS, below).
+set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
+if {[info exists ::env(SKIP_ROUTE_REPAIR)] && $::env(SKIP_ROUTE_REPAIR)} {
+    puts "repair on global routes skipped (SKIP_ROUTE_REPAIR)"
+} elseif {[info exists ::env(ROUTE_REPAIR_ROUNDS)]} {
+    # REPAIR IN ROUNDS
+    # Each round times the global routes from a SPEF of their parasitics, with placement estimates only on the nets
+    # that repair changes, and then routes those nets again, incrementally. Repeaters on a long net come out shorter
+    # than the global route makes them, so a round repairs what the last one's routes still miss.
+    for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+        estimate_parasitics -global_routing -spef_file $::env(BUILD_DIR)/5_1_route_global.round.spef
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(BUILD_DIR)/5_1_route_global.round_$corner.spef
+        }
+        puts "repair round $round"
+        with_crossable_blocks { global_route -start_incremental }
+        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) {*}$setup_limit
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+        legalise_around_clock
+        with_crossable_blocks {
+            global_route -end_incremental -congestion_report_file $reports/5_1_route_global.congestion_round$round.rpt
+        }
+        estimate_parasitics -global_routing
+        report_worst_slack -max -digits 1
+        report_tns -max -digits 1
+        report_worst_slack -min -digits 1
+    }
+    file delete $::env(BUILD_DIR)/5_1_route_global.round_slow.spef $::env(BUILD_DIR)/5_1_route_global.round_fast.spef
+} else {
     # ELECTRICAL REPAIR
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     global_route -start_incremental
@@ -45,7 +82,6 @@ if {![info exists ::env(SKIP_ROUTE_REPAIR)] || !$::env(SKIP_ROUTE_REPAIR)} {
     # ROUTE_REPAIR_ITERATIONS, where a level sets it, cuts setup repair off after that many moves, so that paths
     # that no move can mend do not hold it for hours.
     estimate_parasitics -global_routing
-    set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) {*}$setup_limit -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     global_route -start_incremental

@@ -60,6 +60,8 @@ export TAP_HALO_X = 6.5
 export PIN_LAYER = M5
 export PIN_LAYER_WEST = M4
 export CLOCK_PIN_Y = 8.0
+# Span of the south edge for the AXI read channel (um)
+export AXI_READ_PIN_SPAN = 360-480
 
 # POWER GRID
 export M5_STRAP_PITCH = 5.4
@@ -136,11 +138,18 @@ export ROUTE_CONGESTION_ITERATIONS = 100
 export SCAN_ENABLE_PORT = scan_en
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-export ROUTE_REPAIR_TNS = 5
-export ROUTE_REPAIR_ITERATIONS = 300
-# Repair waits for the routed database (5_4_eco), where it reads extracted wires: on the global routes every new
-# repeater routed its nets again on the whole grid, and the first electrical repair had not ended after 50 minutes.
-export SKIP_ROUTE_REPAIR = 1
+# Clock nets on M6 and M7 only. Global routing had put the trunk's runs along the south edge on M4, and with these
+# layers the trunk on the global routes arrives as the tree stage balanced it (316.7 against 312.0 ps at the east
+# column node), and setup on the first global routes moved from -340.9 to -274.0 ps.
+export CLOCK_ROUTING_LAYERS = M6-M7
+# Repair on the global routes in three rounds (flow/common/route_global.tcl). In a trial on the tree stage of run
+# 25/16's settings with the AXI read pins in the middle, setup went from -309.0 to -204.5, -167.8 and -150.0 ps
+# after the rounds, TNS from -92.7 to -35.9 ns, and hold from -74.3 to -4.4 ps; the rounds took 25 minutes at 4
+# threads (runs/top_global_route_timing.rst).
+export ROUTE_REPAIR_ROUNDS = 3
+export ROUTE_REPAIR_TNS = 100
+export ROUTE_REPAIR_ITERATIONS = 2000
+export SKIP_ROUTE_REPAIR = 0
 # The repair stage on the routed database (5_4_eco) routes every net again, which at the top is another detailed
 # route of about three hours (run 25/14's took longer than that); in this pass it only reports the extracted timing and
 # keeps the routed database.

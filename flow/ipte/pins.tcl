@@ -19,7 +19,12 @@ place_pin -pin_name core_clk -layer $::env(PIN_LAYER_WEST) -location [list 0 $::
 set_io_pin_constraint -region left:* -pin_names [port_names {ring_* core_rst_n test_mode scan_*}]
 
 # SOUTH EDGE
-set_io_pin_constraint -region bottom:* -pin_names [port_names {axi_* msg_*}]
+set_io_pin_constraint -region bottom:* -pin_names [port_names {axi_a* axi_b* axi_w* msg_*}]
+
+# The read channel sits at the middle of the south edge, so that the fill registers behind it lie midway between
+# the partitions they feed. Placed by connection, these pins went to the east end (x = 2 to 686 um, median 628), and
+# fill data then ran up to 660 um to the north row's relays.
+set_io_pin_constraint -region bottom:$::env(AXI_READ_PIN_SPAN) -pin_names [port_names {axi_r*}]
 
 # NORTH EDGE
 # The offers and responses of each partition's eight cores lie above that partition's column, so the south row's

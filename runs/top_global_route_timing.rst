@@ -1,0 +1,104 @@
+Top timing on global routes
+===========================
+
+Run 25/16 is the first top routed to the end (``first_full_pass.rst``). Its extracted timing at the repair stage,
+which only reports at the top (``SKIP_ECO_REPAIR``), is far from closure:
+
+=============================  ==========  =========  =========  ===========================================
+top, run 25/16                 WNS (ps)    TNS (ns)   hold (ps)  clock latency of the top's registers (ps)
+=============================  ==========  =========  =========  ===========================================
+4_1_cts (placement estimates)  -22.4       -0.59      +5.6       595.5 to 669.9
+5_1_route_global               -340.9      -107.1     -88.9      --
+5_4_eco (extracted)            -452.8      -126.1     -98.6      468.8 to 770.3
+=============================  ==========  =========  =========  ===========================================
+
+The latency is that of ``report_clock_latency`` in the final stage (slow corner). We looked for the causes on
+run 25/16's global routes and tried each fix on a scratch copy of the tree stage. The trials below ran in scratch
+builds at 4 threads (run 25/16 used 8), from run 25/16's commit with the change named, and none of them was
+routed in detail.
+
+Trunk on M4
+-----------
+
+The trunk's horizontal runs along the south edge (about 120 um from repeater to repeater) were routed on M4,
+whose resistance per micron is 1.7 times that of M6, so the trunk reached the east column node 90 ps later than
+the tree stage had balanced it for. The tree stage models the trunk on M6 and M7 (``CTS_TRUNK_WIRE``); the
+vertical risers were on M7 as modelled. Held to M6 and M7 in global routing (``set_routing_layers -clock
+M6-M7``), the clock nets took no overflow and the trunk arrived as balanced:
+
+=======================================  ==================  ==========  =========  =========
+global routes of run 25/16's tree stage  east node (ps)      WNS (ps)    TNS (ns)   hold (ps)
+=======================================  ==================  ==========  =========  =========
+tree stage estimate                      312.0               -22.4       -0.59      +5.6
+clock nets on M4 to M7 (run 25/16)       401.9               -340.9      -107.1     -88.9
+clock nets on M6 and M7                  316.7               -274.0      -75.4      -62.4
+=======================================  ==================  ==========  =========  =========
+
+The east node is the output of ``clk_top_6``, the last trunk repeater, at the slow corner.
+
+AXI read pins at the east end
+-----------------------------
+
+The read channel's 269 pins were placed by connection over x = 2 to 686 um (median 628 um), so the 256 fill
+registers stood at x = 576 to 687 um and fill data ran up to 660 um west and north to the north row's relays, the
+worst class on the first global routes (570 endpoints, worst -338.5 ps as read back from the routes' SPEF). With the pins held to x = 360 to 480 um
+(``AXI_READ_PIN_SPAN``) the fill registers moved to x = 447 to 481 um. Placement then read +12.5 ps and the tree
+stage -18.8 ps (TNS -0.32 ns, hold +5.5 ps). On its global routes, with the clock nets on M4 to M7, setup read
+-337.2 ps (TNS -92.3 ns) and hold -141.2 ps; with the clock nets on M6 and M7, -309.0 ps (TNS -92.7 ns) and hold
+-74.3 ps. The fill class shrank from 570 to 103 endpoints, and the worst paths were now in the AXI write master
+and the register file.
+
+Repair on the global routes
+---------------------------
+
+No stage repaired the top after its tree, since repair timed on the global routes legalised and routed every
+repeater again as it was added: in a trial its electrical repair was still in its first iteration after 20
+minutes. Repair that reads the global routes' parasitics from a SPEF is fast (2 to 3 minutes), but it times the
+nets that it changes on placement estimates, so the new wires come out longer after they are routed again. In
+rounds, each starting from the last round's global routes (incremental routing of the changed nets), from the
+tree stage with the read pins in the middle and the clock nets on M6 and M7:
+
+==========================  ==========  =========  =========  ===================================
+round                       WNS (ps)    TNS (ns)   hold (ps)  time (s): SPEF and repair, routing
+==========================  ==========  =========  =========  ===================================
+first global routes         -309.0      -92.7      -74.3      --
+after round 1               -204.5      -36.7      -4.4       152, 308
+after round 2               -167.8      -34.4      -4.4       144, 49
+after round 3               -150.0      -35.9      -4.4       129, 715
+==========================  ==========  =========  =========  ===================================
+
+Hold closes in the first round. Setup repair estimated each round at -2.3 to -66.6 ps before the nets were routed
+again. With one round in which the changed nets were timed without wire, the new global routes read -218.8 ps
+(TNS -58.0 ns, hold -66.9 ps). Global routing with ``-resistance_aware`` stopped with GRT-0183 (heap underflow
+in 3D maze routing) on a signal net without a non-default rule.
+
+After three rounds these classes still miss, each a path that crosses much of the die in one cycle:
+
+====================================================  =========  ==========  ==========  =================
+from, to                                              endpoints  worst (ps)  TNS (ns)    wire delay (ps)
+====================================================  =========  ==========  ==========  =================
+``u_reset`` to ``u_regfile``                          174        -150.0      -14.8       261
+``u_ingress`` inside                                  10         -147.4      -0.7        235
+``u_part_4`` to ``u_cfg_loader``                      89         -134.3      -10.2       261
+``u_part_4`` to ``u_axi_read``                        18         -106.5      -1.2        260
+``u_axi_write`` inside                                27         -94.2       -0.7        251
+``u_axi_read.fill_data`` to the north relays          41         -91.0       -1.3        371
+``u_reset`` to ``u_cpu_if``                           167        -84.1       -6.7        171
+====================================================  =========  ==========  ==========  =================
+
+The wire delay is the mean over each class's worst paths of the delay from each driver to its load. The reset
+distribution drives the register file's 2,274 flops (x = 7 to 399 um) and the CPU interface (x = 76 to 828 um)
+from single registers, and the north-west partition's outputs reach the middle of the south strip over about
+450 um. These want register stages in the RTL. The repair in rounds, the clock layers and the read pins' span
+are in the flow for the next top run (``flow/ipte/config.mk``: ``ROUTE_REPAIR_ROUNDS``, ``CLOCK_ROUTING_LAYERS``,
+``AXI_READ_PIN_SPAN``); the trial of the committed script itself was stopped by the kernel's out-of-memory killer
+after 14 minutes, while a sign-off run filled the machine, so these figures are from the same commands in a
+scratch script.
+
+Not run or not known
+--------------------
+
+- No trial was routed in detail, so whether the clock nets on M6 and M7 (with their vias down to every clock
+  pin) route clean at the top is not known.
+- The trials ran at 4 threads and are not the flow's runs; their placement differs a little from one at 8.
+- Insertion delay after the trunk fix was not measured on a tree built for it.
