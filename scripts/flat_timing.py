@@ -14,6 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
+# The sign-off run writes its extraction under the names of its corners
+SPEF_NAMES = {"slow": "SS", "fast": "FF"}
 
 # LIMITS
 # Clock targets of the specification (Targets), counted from the core clock's pin at the southwest corner
@@ -85,7 +87,7 @@ def placed_views(out, stage, threads):
 
 def check_views(views):
     for level, folder in views.items():
-        for name in ["layout/final.v"] + [f"parasitics/{corner}.spef" for corner in CORNERS]:
+        for name in ["layout/final.v"] + [f"parasitics/{SPEF_NAMES[corner]}.spef" for corner in CORNERS]:
             if not (folder / name).is_file():
                 raise Missing(f"no {name} in the views of {level} ({folder})")
 
@@ -96,7 +98,7 @@ def session(mode, corner, views, out, libraries, clocks, skip_spef):
     folder.mkdir(parents=True, exist_ok=True)
     summary = folder / "summary.txt"
     summary.unlink(missing_ok=True)
-    env = dict(os.environ, FLAT_PART=str(views["ipte_part"]), FLAT_TOP=str(views["ipte"]), FLAT_CORNER=corner,
+    env = dict(os.environ, FLAT_PART=str(views["ipte_part"]), FLAT_TOP=str(views["ipte"]), FLAT_CORNER=corner, FLAT_SPEF=SPEF_NAMES[corner],
                FLAT_MODE=mode, FLAT_OUT=str(folder), FLAT_LIBS=libraries[corner], FLAT_CLOCKS=clocks,
                FLAT_SDC=str(ROOT / f"flow/ipte/{mode}.sdc"), FLAT_SKIP_SPEF=" ".join(skip_spef))
     started = time.time()

@@ -39,10 +39,10 @@ foreach copy $copies {
 # PARASITICS
 # The partition's extraction is read once for each copy, under its instance path.
 step parasitics
-read_spef $top_views/parasitics/$corner.spef
+read_spef $top_views/parasitics/$::env(FLAT_SPEF).spef
 foreach copy $copies {
     if {[lsearch -exact $::env(FLAT_SKIP_SPEF) $copy] >= 0} continue
-    read_spef -path $copy $part_views/parasitics/$corner.spef
+    read_spef -path $copy $part_views/parasitics/$::env(FLAT_SPEF).spef
 }
 report_parasitic_annotation -report_unannotated > $out/unannotated.txt
 

@@ -15,9 +15,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/layout/final.v
 
 # PARASITICS
-# The estimator appends the corner to the file name.
+# The estimator appends the corner to the file name; the files take the sign-off run's corner names.
 estimate_parasitics -placement -spef_file $out/parasitics/estimated.spef
-foreach corner {slow fast} {
-    file rename -force $out/parasitics/estimated_$corner.spef $out/parasitics/$corner.spef
+foreach {corner name} {slow SS fast FF} {
+    file rename -force $out/parasitics/estimated_$corner.spef $out/parasitics/$name.spef
 }
 puts "views of $odb written to $out"
