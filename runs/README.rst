@@ -91,7 +91,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 25/12  strip 48, channels 12.96, views of 25/11     clock tree          -115.2    -37.0     +2.7       189,932   --     36,543 / --
 25/13  channels without cells, views of 25/11       clock tree          -43.0     -1.15     +7.5       696,609   --     36,543 / --
 25/14  strip 76, M7 open (f821528), views 25/11     global route        -283.5    -53.5     -52.4      0         --     36,543 / 58,475
-25/16  registers kept, views of routed 25/15       global route        -340.9    -107.1    -88.9      0         --     37,020 / 60,701
+25/16  registers kept, views of routed 25/15       GDS                 -452.8    -126.1    -98.6      0         3      37,020 / 60,701
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -120,7 +120,10 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   tree stage's. Its detailed route, from 23:52, had 427 violations after 12 iterations (against 1,730 for 25/14)
   when the session ended. Started again on 2026-12-26 at 02:04, it repeated those iterations exactly and came
   down to one violation after 46, its later iterations taking up to 44 minutes each; the IR drop of both levels
-  was measured on its global routes. See ``first_full_pass.rst``.
+  was measured on its global routes. Routed again on 2026-12-26 from 08:45 with the router's limit of 42
+  iterations, it ended with 3 violations and went on to GDS; its figures in the table are now those of its
+  extracted wires at the repair stage, which only reports at the top. See ``first_full_pass.rst`` and, for the
+  causes of its timing, ``top_global_route_timing.rst``.
 
 Sign-off runs
 -------------
@@ -147,6 +150,13 @@ run         verdict                         failed (all other checks passed)
 00:14       SIGNOFF PASS (-j 7, 28 min)     run 25/15 after the hold swap in its repair stage: 27 checks pass
                                             (setup +2.57 ps, hold +1.2 ps, ir 0.348%); recorded
 ==========  ==============================  ====================================================================
+
+The top's first whole run on a routed database, on run 25/16 (2026-12-26, 12:47, -j 6, after three starts
+stopped by the out-of-memory killer), had no verdict at the time of this record: its drc check had checked 272 of
+790 windows in 66 minutes. Of the checks that had ended, 18 passed (lvs, power, gatesim 24 of 24, bench 16 of 16,
+mutants and coverage among them), and structure, crossings, slack, electrical, clocks, rtl, ir and routing failed
+(``first_full_pass.rst``). The entries for structure and crossings have been added since and pass in a run of
+those two checks on the same layout.
 
 Whole runs of ``signoff run`` on 2026-12-25, before either level had a routed database. Every check that reads
 the final database failed with the tool's own line ``files.odb: there is no file build/ipte_part/6_final.odb``
@@ -181,6 +191,9 @@ Records
   sources at the bumps. ``ipte_route_demand_25_16.png`` draws 25/16's guides; ``ipte_ir_vdd_25_16.png`` and
   ``ipte_ir_vdd_25_16_bump_centres.png`` are the top's VDD drop on its global routes with the bumps fed under
   their pads and at their centres.
+- ``top_global_route_timing.rst``: the causes of run 25/16's timing on its global routes (the trunk's runs on M4,
+  the AXI read pins at the east end, no repair after the tree) and the scratch trials of the fixes, which are in
+  the flow for the next top run. ``ipte_routed.png`` is the routed top of run 25/16, fill left out.
 - ``routed_repair.rst``: the repair stage on the routed database, its first try, its result on run 25/11, and a
   route of the changed nets only that did not come clean.
 - ``top_routing_room.rst``: where the top's routing demand went, the column channels without cells, the partitions

@@ -319,3 +319,82 @@ full design. On placement estimates its figures are not the design's, and the sc
 estimates: insertion read 1,176.3 ps (669.9 ps in the tree stage's own report), and 0.41% of the top's drivers had
 no parasitics, which it fails. It reads the sign-off runs' netlists and extracted parasitics once the top is
 routed.
+
+Top run 25/16 to GDS (2026-12-26)
+---------------------------------
+
+Routed database and GDS
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 25/16's detailed route was started again from its global routes at 08:45 with the router's limit of 42
+iterations (``make -o part-synth -o part-views top-route-detail FLOW_THREADS=8``, the partition's views left as run
+25/16 read them) and ended at 11:17 after 2 h 33 min with 3 violations, all metal spacing on M3. It laid 2.01 m of
+wire and 804,513 vias. ``make -o part-synth -o part-views top-final`` then extracted the routes (5_3_extract, 117
+s), kept the routed database at the repair stage (5_4_eco, which only reports at the top), wrote the final database,
+netlist, SDC and SPEF (6_final, 118 s) and merged the GDS with the partition's (6_gds, 29 s). The first merge
+stopped on the SRAMs' empty cells inside the partition's GDS, which the partition's own merge allows; the top now
+allows them too (``GDS_ALLOW_EMPTY``). ``ipte_routed.png`` is the routed top, fill left out.
+
+On its extracted wires the top is far from closure: setup -452.8 ps (TNS -126.1 ns) and hold -98.6 ps, with the
+top's registers clocked 468.8 to 770.3 ps from the corner entry at the slow corner. The causes and the fixes tried
+on global routes are in ``top_global_route_timing.rst``.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ipte.toml -j 6 --record`` was started on the routed top at 12:47. Three earlier starts (at
+-j 12, 10 and 8) were stopped by the kernel's out-of-memory killer after 8 to 12 minutes: the run's own process
+grows to about 16 GB on this layout and the mutant proofs' Yosys to 13 to 20 GB each, on a machine of 47 GB. In
+the run of 12:47 the proofs' Yosys was again the one killed, as in every whole top run so far, and the mutants
+check passed without trying its survivors for equivalence. At the time of this record (14:00) the drc check had
+checked 272 of its 790 windows in 66 minutes and was still running, so the run has no verdict and wrote no record
+yet; every other check had ended:
+
+============  ========  ============================================================================================
+check         result    figure or failure
+============  ========  ============================================================================================
+lock, size,   pass      design 14 of 14, placement 4 of 4, equiv 6 of 6, grid 7 of 7, parasitics 3 of 3, macros 7
+and 16 more             of 7, corners 11 of 11, sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3, lvs 7 of 7,
+                        power 4 of 4, gatesim 24 of 24, bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+structure     fail      70 constant AXI outputs and the unread ``axi_rlast`` not listed (listed since; passes 7 of 7)
+crossings     fail      124 ring-to-core crossings not listed (listed since; passes 7 of 7)
+slack         fail      setup -452.8 ps at SS (1,458 endpoints), hold -98.6 ps at FF (1,325 endpoints), output setup
+                        -33.8 ps, removal -20.2 ps on ``ring_rst_n`` in shift mode
+electrical    fail      3,358 pins over the 0.32 ns slew limit at SS (worst 1.131 ns), 3 over 46.08 fF
+clocks        fail      port registers 95.5 ps about their mean at SS (at most 50 ps), clock slew 336.3 ps at TT
+rtl           fail      ``u_ring_node.ring_out_data[63]``, whose RTL register ``response[63]`` is always 1
+ir            fail      VDD 4.35% (30.4 mV) and VSS 2.63% at the virus power, at most 1.8%
+routing       fail      the router's 3 M3 spacings, between VSS and signal nets at (293 to 298, 46) um
+drc           running   --
+============  ========  ============================================================================================
+
+The entries for structure and crossings were added to ``signoff/ipte.toml`` while the run went on, and ``--only
+structure,crossings`` on the same layout then passed both. Every other failing item stands in ``signoff/pending``
+with its figure. The mutants check's survivors in this draw were 15 (``u_reset.top_stage`` stuck in the AXI
+write master's reset), 23 (a bit of the flush sequencer's reset value), 24 (a relay gate's scan enable stuck at 0)
+and 101 (the scanner's ``!abort[0]``, found equivalent in an earlier scratch proof); 15, 23 and 24 have no test yet.
+
+The VDD drop peaks along the top row of the south strip (y = 75.9 um), just under the south partitions: 30.4 mV
+under ``u_part_0``, 20.9 and 22.4 mV under ``u_part_1`` and ``u_part_2``, against 8 to 12 mV elsewhere in the
+strip and up to 19 mV at the partitions' landings. ``scripts/ir_drop.py`` on the global routes of the same run read
+1.317% for the top at 1.25 times the virus power, so the two analyses disagree by more than a factor of three at
+that row; the project's script has not been run on the final layouts.
+
+Project scripts on the final layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  ============================================================================
+script                                  result on runs 25/15 and 25/16
+======================================  ============================================================================
+``make scan-shift SCAN_STAGE=6_final``  pass: 20 chains at the top, 2 in the partition, 11,918 and 7,255 scan flops
+``make four-state``                     pass: core, ring and both resets
+``make targets``                        pass: SLVT 10.8% partition, 4.6% top, 10.1% whole; top utilisation 8.1%
+``make flat-timing``                    fail: setup -452.8 ps at SS, hold -98.6 ps at FF, insertion 770.3 ps, skew
+                                        229.9 ps across the hierarchy (55.2 ps within a partition); 0.41% of the
+                                        top's drivers without parasitics
+``make ir-drop``                        not run on the final layouts (its activity simulator takes 18.5 GB to build,
+                                        and the sign-off run held the machine's memory)
+======================================  ============================================================================
+
+Flat timing's slow sessions were stopped once by the out-of-memory killer while the sign-off run went on and were
+run again alone (``--corner slow``). Its figures match the sign-off run's slack at SS and FF.

@@ -32,27 +32,27 @@ failing test.
 | Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +4.7 ps on the routed partition's views, with the top's wire estimate weighted by run 25/14's routed layers; -340.9 ps on its global routes with no repair on them | run 25/16, stages 3_5_place_late and 5_1_route_global |
 | SLVT share | at most 32% of cells | 10.8% partition (routed), 4.6% top (tree stage), 10.1% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/15 and 25/16 |
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% (routed) and 8.1% (tree stage) | the same run of `scripts/targets.py` |
-| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition; 20 at the top on its tree-stage netlist (11,918 scan flops of the top, 7,255 in each partition) | `scripts/scan_shift.py --levels part,top` on run 25/15's 6_final and run 25/16's 4_1_cts |
+| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (11,918 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 25/16 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
 | Mutants | 85% of 30, 70% of 20 in control | partition: 93.3% of 30, control 95% of 20; top: 96.7% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit bd5a820 |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top not routed | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15 |
-| Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations (run 25/16), and its detailed route down to 1 violation after 46 iterations, not ended at the time of this record | runs/first_full_pass.rst |
+| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -452.8 ps at SS (1,458 endpoints), hold -98.6 ps at FF, with no repair after its tree (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 12:47 on run 25/16 |
+| Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations, 3 M3 spacings left after its detailed route's 42 iterations, LVS passes (run 25/16) | runs/first_full_pass.rst |
 | Setup at the slow corner after the top's tree | met | -22.4 ps (TNS -0.59 ns), hold +5.6 ps | run 25/16, stage 4_1_cts |
-| Insertion delay from the corner entry | at most 595 ps | not met: 669.9 ps at the latest register after the top's tree (partition pins 430.8 to 462.6 ps, the partition's own tree 140.7 to 197.2 ps in its routed view) | `build/ipte/reports/4_1_cts.tree.rpt`, run 25/16 |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | hierarchy 98.4 ps at the slow corner and 95.4 ps at the fast one after the top's tree, on placement parasitics; the routed partition's registers span 168.6 to 250.6 ps (82.0 ps, `report_clock_latency` of its final stage); the project's flat timing not yet run, as the top is not routed | run 25/16 stage 4_1_cts, run 25/15 stage 6_final |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst) |
+| Insertion delay from the corner entry | at most 595 ps | not met: 770.3 ps at the latest register at SS on the final layouts (669.9 ps after the tree on placement estimates); the trunk's runs were routed on M4 | `make flat-timing` on run 25/16's sign-off outputs |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 229.9 ps at SS and 157.1 ps at FF on the final layouts | `make flat-timing` on run 25/16's sign-off outputs |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: not met, VDD 4.35% and VSS 2.63% at the virus power itself (at most 1.8%, pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 12:47 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
 This design is **not signed off**. The partition is signed off on its own: run 25/15, routed with GDS and hand-off
 views from `make`, ends SIGNOFF PASS in its whole `signoff run` (00:14), with no pending item but its starting
-utilisation, which the project's floorplan check reads. The top routes globally without overflow, and its detailed
-route came down to one violation but had not ended at the time of this record (runs/first_full_pass.rst), so it
-has no routed database, GDS or whole sign-off run, and the flat timing has not run on final layouts. The IR drop of
-both levels added passes on the top's global routes (`scripts/ir_drop.py`). The RTL is frozen at commit 5158614
-(doc/plan.rst, RTL freeze).
+utilisation, which the project's floorplan check reads. The top of run 25/16 is routed, with its GDS merged with
+the partition's, and its whole `signoff run` (runs/first_full_pass.rst) fails: it has had no repair since its
+clock tree, so slack, slew, clock spread and IR drop miss, and its router left 3 spacings. Each failing item
+stands in signoff/pending with its figure. The fixes for the top's next run are in the flow
+(runs/top_global_route_timing.rst). The RTL is frozen at commit 5158614 (doc/plan.rst, RTL freeze).
 
 ## Status
 
@@ -81,7 +81,11 @@ Closed so far:
   rows cross the partitions on M7, and strips sized by the global route's counts; global routing reads the
   partitions as plain cells while it builds its grid, since it otherwise counts M7 over them as blocked.
 - Mutants at both levels above their bars, and coverage in CI.
-- The scan shift simulation through every chain (on the routed partition and the top's tree-stage netlist) and
+- The top of run 25/16 routed to the router's limit (3 spacings left), extracted and merged with the partition's
+  GDS by `make top-final`, and its first whole `signoff run`: LVS, power, gate-level simulation, bench, mutants and
+  coverage pass on the routed top, and the logic checks pass once the constant AXI outputs and the ring-to-core
+  crossings were listed (runs/first_full_pass.rst).
+- The scan shift simulation through every chain (on both levels' final netlists, run 25/16) and
   the four-state reset simulation, each shown to fail on a bad input (`make scan-shift-negative`,
   `make four-state-negative`).
 - The project's scripts for flat timing with insertion and skew, utilisation and SLVT share, and static IR drop of
@@ -95,21 +99,28 @@ Closed so far:
 
 Open:
 
-- The top's detailed route: run 25/16's, started again from its global routes, came down to 3 violations after
-  41 iterations (2 h 20 min at 8 threads) and to 1 after 46, but its later iterations (the router's stubborn tiles)
-  took 17 to over 60 minutes each on about four threads, and it was still running at the end of this record
-  (runs/first_full_pass.rst). The flow now stops the top's router after 42 iterations (3 violations in that run),
-  and no top database has been routed with that limit yet. So the top has no routed database, GDS or whole sign-off run yet, and the flat
-  timing and the scan shift on the final netlists wait for it. Its repair is left to the routed database
-  (`SKIP_ROUTE_REPAIR`); on the global routes of run 25/16, with no repair, setup reads -340.9 ps against -22.4
-  ps after the tree, on long wires that global routing puts on M3 in the column channels, and hold -88.9 ps on
-  a scan path between two registers of the register file whose clocks arrive 154 ps apart at the fast corner.
-  The repair stage is off at the top (`SKIP_ECO_REPAIR`), since its new route of every net would be another
-  detailed route of several hours.
-- Top RTL check, on a scratch synthesis before run 25/16: 1 register of 11,944 not shown equal
-  (`u_ring_node.result_kind[3]`, which synthesis replaces by its only value, 1).
-- Insertion 669.9 ps against 595 ps after the top's tree (run 25/16); skew across the hierarchy 98.4 ps, within
-  100 ps, on placement parasitics only.
+- Top timing. Run 25/16 is routed and extracted with no repair after its tree: setup -452.8 ps, hold -98.6 ps,
+  3,358 pins over the slew limit (signoff/pending). On its global routes the trunk's runs lay on M4 and arrived 90
+  ps late, the AXI read pins sat at the east end, and repair timed on the global routes was too slow to run. The
+  flow now routes clock nets on M6 and M7, holds the read pins to the middle of the south edge, and repairs on
+  the global routes in three rounds. In scratch trials at 4 threads this took the first global routes from
+  -309.0 to -150.0 ps (hold -74.3 to -4.4 ps), and left seven classes of paths that cross much of the die in one
+  cycle (runs/top_global_route_timing.rst). No top has yet been routed in detail with these changes. A draft of
+  register stages for those paths (reset copies per region, a return relay for the north row, a fill register per
+  column) passes the bench with the hit latency unchanged, but its mutants were not run, so it is not in the
+  repository.
+- The repair stage on the routed database is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
+  net would be another detailed route of several hours. A route of the touched nets only was tried in scratch
+  runs; the detailed router needed about 15 GB on the partition for 26 nets, and the top's trials were stopped by
+  the machine's memory, so it is not in the flow.
+- Top IR drop at sign-off: VDD 4.35% at the virus power (at most 1.8%) in the top row of the south strip under
+  the south partitions, against 1.317% at 1.25 times that power from `scripts/ir_drop.py` on the global routes.
+  The two analyses are not reconciled yet, and the project's script has not run on the final layouts.
+- Top RTL check: 1 register of 11,944 not shown equal (`u_ring_node.ring_out_data[63]`, whose RTL source
+  register `response[63]` is always 1, so synthesis drops it); the whole top run of 12:47 reports it.
+- Insertion 770.3 ps against 595 ps and skew across the hierarchy 229.9 ps against 100 ps on run 25/16's final
+  layouts (flat timing at SS), with the trunk's runs on M4; the tree stage had read 669.9 and 98.4 ps on placement
+  estimates.
 - The partition's starting utilisation is 35.2% against 54% (signoff/pending).
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
   partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (836.676 x
@@ -141,7 +152,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` also needs
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make part-place`, `make part-views`, `make top-place` | the flow of each level through placement, one database per stage under build/ |
 | `make part-cts`, `make part-route-global`, `make top-cts`, `make top-route-global` | clock trees and global routing of each level |
-| `make part-final-views`, `make top-final` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database, netlist, SDC, SPEF and GDS, and the partition's hand-off views (the top's final stage not yet reached) |
+| `make part-final-views`, `make top-final` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database, netlist, SDC, SPEF and GDS, and the partition's hand-off views |
 | `make signoff` | every level to GDS, `signoff run` on each level, then flat timing, targets, IR drop, scan shift and four-state on the final layouts |
 | `make targets`, `make flat-timing`, `make ir-drop` | utilisation and SLVT share, flat timing with insertion and skew, and static IR drop of both levels added (`TARGETS_STAGE` picks an earlier stage), each with a `-negative` twin |
 | `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check` |
