@@ -91,9 +91,9 @@ distribution drives the register file's 2,274 flops (x = 7 to 399 um) and the CP
 from single registers, and the north-west partition's outputs reach the middle of the south strip over about
 450 um. These want register stages in the RTL. The repair in rounds, the clock layers and the read pins' span
 are in the flow for the next top run (``flow/ipte/config.mk``: ``ROUTE_REPAIR_ROUNDS``, ``CLOCK_ROUTING_LAYERS``,
-``AXI_READ_PIN_SPAN``); the trial of the committed script itself was stopped by the kernel's out-of-memory killer
-after 14 minutes, while a sign-off run filled the machine, so these figures are from the same commands in a
-scratch script.
+``AXI_READ_PIN_SPAN``). The table's rounds came from the same commands in a scratch script; the stage as committed
+(``make -o part-synth -o part-views top-route-global FLOW_THREADS=4`` in a scratch checkout, from the same tree
+stage) repeated every figure of the three rounds and ended in 27 minutes with no antenna violation.
 
 Not run or not known
 --------------------
