@@ -152,8 +152,8 @@ run         verdict                         failed (all other checks passed)
 ==========  ==============================  ====================================================================
 
 The top's first whole run on a routed database, on run 25/16 (2026-12-26, 12:47, -j 6, after three starts
-stopped by the out-of-memory killer), had no verdict at the time of this record: its drc check had checked 272 of
-790 windows in 66 minutes. Of the checks that had ended, 18 passed (lvs, power, gatesim 24 of 24, bench 16 of 16,
+stopped by the out-of-memory killer), has no verdict: it was stopped at 14:01, when its drc check had checked 313 of
+790 windows (335,213 items in their reports, mostly via widths against their metal). Of the checks that had ended, 18 passed (lvs, power, gatesim 24 of 24, bench 16 of 16,
 mutants and coverage among them), and structure, crossings, slack, electrical, clocks, rtl, ir and routing failed
 (``first_full_pass.rst``). The entries for structure and crossings have been added since and pass in a run of
 those two checks on the same layout.

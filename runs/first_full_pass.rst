@@ -346,9 +346,8 @@ Whole sign-off run
 -j 12, 10 and 8) were stopped by the kernel's out-of-memory killer after 8 to 12 minutes: the run's own process
 grows to about 16 GB on this layout and the mutant proofs' Yosys to 13 to 20 GB each, on a machine of 47 GB. In
 the run of 12:47 the proofs' Yosys was again the one killed, as in every whole top run so far, and the mutants
-check passed without trying its survivors for equivalence. At the time of this record (14:00) the drc check had
-checked 272 of its 790 windows in 66 minutes and was still running, so the run has no verdict and wrote no record
-yet; every other check had ended:
+check passed without trying its survivors for equivalence. At 14:00 the drc check had checked 272 of its 790
+windows in 66 minutes; every other check had ended:
 
 ============  ========  ============================================================================================
 check         result    figure or failure
@@ -365,7 +364,7 @@ clocks        fail      port registers 95.5 ps about their mean at SS (at most 5
 rtl           fail      ``u_ring_node.ring_out_data[63]``, whose RTL register ``response[63]`` is always 1
 ir            fail      VDD 4.35% (30.4 mV) and VSS 2.63% at the virus power, at most 1.8%
 routing       fail      the router's 3 M3 spacings, between VSS and signal nets at (293 to 298, 46) um
-drc           running   --
+drc           stopped   at 14:01, with 313 of 790 windows checked and 335,213 items in their reports (below)
 ============  ========  ============================================================================================
 
 The entries for structure and crossings were added to ``signoff/ipte.toml`` while the run went on, and ``--only
@@ -373,6 +372,13 @@ structure,crossings`` on the same layout then passed both. Every other failing i
 with its figure. The mutants check's survivors in this draw were 15 (``u_reset.top_stage`` stuck in the AXI
 write master's reset), 23 (a bit of the flush sequencer's reset value), 24 (a relay gate's scan enable stuck at 0)
 and 101 (the scanner's ``!abort[0]``, found equivalent in an earlier scratch proof); 15, 23 and 24 have no test yet.
+
+The run was stopped at 14:01 to free the machine, so it has no verdict and wrote no record. The drc windows
+checked by then reported 335,213 items, most of them the deck's rule that a via must be exactly as wide as the
+metal across it (V7.M8.AUX.2 117,012, V6.M7.AUX.2 59,041, V4.M5.AUX.2 47,921, V5.M6.AUX.2 41,360, V2.M3.AUX.2
+24,024), then LIG.S.4-5 12,451, M4.S.5 12,366 and GATE.S.1 1,476 (the exact gate pitch, for example at (290.9,
+38.8) um in the south strip). The partition alone passes drc, so these come from the top's grid, routes or rows;
+they are not traced yet.
 
 The VDD drop peaks along the top row of the south strip (y = 75.9 um), just under the south partitions: 30.4 mV
 under ``u_part_0``, 20.9 and 22.4 mV under ``u_part_1`` and ``u_part_2``, against 8 to 12 mV elsewhere in the

@@ -50,7 +50,8 @@ This design is **not signed off**. The partition is signed off on its own: run 2
 views from `make`, ends SIGNOFF PASS in its whole `signoff run` (00:14), with no pending item but its starting
 utilisation, which the project's floorplan check reads. The top of run 25/16 is routed, with its GDS merged with
 the partition's, and its whole `signoff run` (runs/first_full_pass.rst) fails: it has had no repair since its
-clock tree, so slack, slew, clock spread and IR drop miss, and its router left 3 spacings. Each failing item
+clock tree, so slack, slew, clock spread and IR drop miss, its router left 3 spacings, and the part of its
+drc that ran before the run was stopped reported 335,213 items, mostly via widths against their metal. Each failing item
 stands in signoff/pending with its figure. The fixes for the top's next run are in the flow
 (runs/top_global_route_timing.rst). The RTL is frozen at commit 5158614 (doc/plan.rst, RTL freeze).
 
