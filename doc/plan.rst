@@ -71,8 +71,12 @@ the line until its response.
 
 The top arbitrates AXI reads round robin over the 8 partitions and the configuration loader, and writes round robin
 over the partitions. Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is
-broadcast to every partition and qualified by the read ID. Write data are gathered on one AND-OR chain in each half
-of the south strip.
+broadcast to every partition and qualified by the read ID. The bus is registered once more in the south strip for
+each column, and that copy feeds the column's south partition and its north relay. Write data are gathered on one
+AND-OR chain in each half of the south strip. Every output of a north-row partition toward the south strip
+(credits, read requests, writebacks, ``flush_clean`` and the BIST flags) passes through a return relay register in
+the middle channel. The top therefore masks a north-row request for three cycles after its ``rd_ready`` or
+``wb_ready`` pulse, against one cycle in the south row.
 
 Summaries, scanner and offers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,12 +148,13 @@ dirty line of the core, and the core gets no offer. Messages of the core accepte
 rises are applied before the flush completes. Those accepted after it are held at the ingress head until the flush
 completes.
 
-The flush is complete when no message of the core accepted before the rise is left in the ingress and, 8 cycles or
+The flush is complete when no message of the core accepted before the rise is left in the ingress and, 9 cycles or
 more after the rise, the partition reports ``flush_clean[c]``: no dirty line of the core, no write or fill
-outstanding for it, none of its messages in the queue, pipeline or wait buffer, and no accept waiting. The 8 cycles
-let the dispatched messages reach the partition. One timer serves every core and restarts whenever any SLEEP bit
-rises and whenever a message accepted before a rise leaves the ingress. FLUSHED[c] is then set and the hold ends.
-Clearing SLEEP[c] before that ends the flush with FLUSHED[c] still 0.
+outstanding for it, none of its messages in the queue, pipeline or wait buffer, and no accept waiting. The 9 cycles
+let the dispatched messages reach the partition and its report return through the north row's return relay. One
+timer serves every core and restarts whenever any SLEEP bit rises and whenever a message accepted before a rise
+leaves the ingress. FLUSHED[c] is then set and the hold ends. Clearing SLEEP[c] before that ends the flush with
+FLUSHED[c] still 0.
 
 The core stays in write-through while SLEEP[c] is set, so memory holds every later message of the core as soon as
 its write is answered. Clearing SLEEP[c] clears FLUSHED[c] and returns the core to write-back. Because the hold is at
@@ -159,7 +164,7 @@ The flush must end within 600 ``core_clk`` cycles of the last SLEEP write that s
 request every cycle and answers within 120 cycles. The longest chain is a message of the core that waits for the
 fill of a chunk whose earlier write is outstanding (up to 120 cycles for that response and 128 for the fill). Its
 line is then written and, if it is modified again while that write is outstanding, written once more (up to 128
-cycles each, including the wait for the write channel). With the 8 cycles before the first check that is 512 cycles,
+cycles each, including the wait for the write channel). With the 9 cycles before the first check that is 513 cycles,
 and the walk of the other dirty lines runs alongside it.
 
 Configuration load
@@ -227,7 +232,8 @@ cycles (a fill and an accept) and serves one, so offers lag in the virus while n
 
 At full rate a partition misses once every 8 cycles, so 16 fill slots cover 128 cycles from read request to fill
 write. That leaves 8 cycles for the path through the top when memory answers in 120 cycles, the latency that the plan
-allows for. Write slots follow the same count. Over all partitions the AXI master carries one read and one write a
+allows for. The column fill register takes one of those cycles in both rows, and the north row's return relay one
+more there. Write slots follow the same count. Over all partitions the AXI master carries one read and one write a
 cycle, which the virus uses in full.
 
 Messages wait at the south edge only in the special cases above: a flush hold, a full wait buffer, or a queue that
@@ -308,6 +314,10 @@ Core domain alone (``core_rst_n``):
   partitions' control registers are in reset from the sixth ``core_clk`` edge after the pin falls. After the pin
   rises, the synchroniser releases at the second edge, and the partitions' control registers first run, and the
   ports open, at the eighth edge.
+- The top's own registers take copies of the synchronised reset at the same depth as the row stages, each placed
+  beside what it resets: one for the units of the south strip, one for the register file's control, one for the
+  base registers of each partition's cores, one for each column's fill register and relays, and for the
+  CPU-interface registers of each partition a chain of two. No copy drives registers across the whole strip.
 - Every control register of the core domain returns to its reset value, including the register file. Tags, summaries,
   spill vectors, queues, slots and credits are cleared, and dirty lines are lost. Software flushes the cores first
   when memory must be kept up to date.
@@ -497,13 +507,13 @@ the global route's counts of wires crossing them (run record *Top routing room*)
      - content
    * - south strip
      - 76
-     - ingress, AXI master, loader, flush sequencer, register file, clock trunk
+     - ingress, AXI master, column fill registers, loader, flush sequencer, register file, clock trunk
    * - south row
      - 175.5
      - partitions 0 to 3 from the west
    * - middle channel
      - 24
-     - north-row relays, clock row nodes, repeaters
+     - north-row relays and return relays, clock row nodes, repeaters
    * - north row
      - 175.5
      - partitions 4 to 7 from the west
@@ -742,12 +752,56 @@ take from new straps.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 5158614, its last change. The first full pass (partition run 25/15 to GDS
-and a whole sign-off run, the top to its detailed route in run 25/14 and to global routing in run 25/16) called for
-no RTL change: the partition passes its whole sign-off run, once a port buffer on one scan path took a slower
-threshold in its repair stage; the RTL check's misses came from synthesis merging and renaming registers, fixed in
-the synthesis script; the top's setup misses on its global routes lie on wires in the strips that no repair had yet
-buffered. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was first frozen at commit 5158614. The first full pass (partition run 25/15 to GDS and a whole sign-off
+run, the top to its detailed route in run 25/14 and to global routing in run 25/16) called for no RTL change: the
+partition passes its whole sign-off run, once a port buffer on one scan path took a slower threshold in its repair
+stage; the RTL check's misses came from synthesis merging and renaming registers, fixed in the synthesis script; the
+top's setup misses on its global routes lie on wires in the strips that no repair had yet buffered.
+
+After three rounds of repair, the top's global routes (scratch runs at 1 GHz, slow corner) still failed on
+register-to-register paths that cross much of the die in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - endpoints
+     - worst slack (ps)
+   * - reset distribution, register file (2,274 flops over x = 7 to 399 um)
+     - 174
+     - -150
+   * - reset distribution, CPU-interface registers (north strip and middle channel, x = 76 to 828 um)
+     - 167
+     - -84
+   * - north-west partition, configuration loader
+     - 89
+     - -134
+   * - north-west partition, AXI read master
+     - 18
+     - -106
+   * - fill data, north relays (x = 19 to 685 um in the middle channel)
+     - 41
+     - -91
+   * - within the ingress, within the AXI write side
+     - 10, 27
+     - -147, -94
+
+Before repair, fill data to the north relays and the south partitions was the worst class (565 endpoints, -338 ps).
+The RTL of the top was changed for these classes, and the partition and its ports were left as they were:
+
+- The reset distribution gives the register file, the columns and each partition's CPU-interface registers copies
+  of their own at the depth they had (see Resets), so no reset figure changed.
+- A return relay registers every output of a north-row partition toward the south strip, and the request masks,
+  the flush timer (9 cycles) and the BIST sequencer's settling time (7 cycles) take one cycle more for it.
+- A fill register in the south strip for each column feeds the column's south partition and its north relay. The
+  AXI read side reports idle only once its fill register is empty, so that BIST still starts after every fill has
+  been written.
+- The ring node keeps three bits of the response kind, because bit 3 is set in every response.
+
+No register was added on the message or offer path, and the bench's latency run on this change still measures a
+hit at 10 cycles on both rows. The paths within the ingress and the AXI write side were not changed. The freeze
+now stands at the commit that holds this change. From here on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 
 Protocol models

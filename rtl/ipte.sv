@@ -76,6 +76,9 @@ module ipte
   logic                                 core_port_open;
   logic                                 core_up;
   logic                                 top_rst_n;
+  logic                                 regfile_rst_n;
+  logic [NUM_PARTS-1:0]                 base_rst_n;
+  logic [NORTH-1:0]                     column_rst_n;
   logic [NUM_PARTS-1:0]                 cpu_rst_n;
   logic [NUM_PARTS-1:0]                 part_rst_n;
   logic                                 ring_rst_n_sync;
@@ -165,6 +168,32 @@ module ipte
   logic [31:0]                          ring_rdata;
   logic                                 ring_valid;
 
+  // COLUMN FILL REGISTERS
+  logic                                 column_fill_south  [NORTH];
+  logic                                 column_fill_north  [NORTH];
+  logic [SLOT_W-1:0]                    column_fill_slot   [NORTH];
+  logic                                 column_fill_err    [NORTH];
+  logic [DATA_W-1:0]                    column_fill_data   [NORTH];
+  logic                                 column_cfg_valid   [NORTH];
+  logic [CFG_ADDR_W-1:0]                column_cfg_addr    [NORTH];
+  logic                                 column_cfg_busy    [NORTH];
+
+  // NORTH ROW PARTITION OUTPUTS, AHEAD OF THE RETURN RELAYS
+  logic                                 north_msg_credit   [NORTH];
+  logic                                 north_rd_valid     [NORTH];
+  logic [LCORE_W-1:0]                   north_rd_core      [NORTH];
+  logic [CHUNK_W-1:0]                   north_rd_chunk     [NORTH];
+  logic [SLOT_W-1:0]                    north_rd_slot      [NORTH];
+  logic                                 north_wb_valid     [NORTH];
+  logic [LCORE_W-1:0]                   north_wb_core      [NORTH];
+  logic [CHUNK_W-1:0]                   north_wb_chunk     [NORTH];
+  logic [SLOT_W-1:0]                    north_wb_slot      [NORTH];
+  logic [DATA_W-1:0]                    north_wb_data      [NORTH];
+  logic [CORES_PER_PART-1:0]            north_flush_clean  [NORTH];
+  logic                                 north_bist_busy    [NORTH];
+  logic                                 north_bist_done    [NORTH];
+  logic [4:0]                           north_bist_fail    [NORTH];
+
   // NORTH ROW RELAY OUTPUTS
   logic                                 relay_msg_valid      [NORTH];
   logic [PMSG_W-1:0]                    relay_msg_data       [NORTH];
@@ -193,6 +222,9 @@ module ipte
     .core_port_open (core_port_open),
     .core_up        (core_up),
     .top_rst_n      (top_rst_n),
+    .regfile_rst_n  (regfile_rst_n),
+    .base_rst_n     (base_rst_n),
+    .column_rst_n   (column_rst_n),
     .cpu_rst_n      (cpu_rst_n),
     .part_rst_n     (part_rst_n),
     .ring_rst_n     (ring_rst_n_sync)
@@ -343,7 +375,8 @@ module ipte
 
   ipte_regfile u_regfile (
     .clk              (core_clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (regfile_rst_n),
+    .base_rst_n       (base_rst_n),
     .scan_en          (scan_en),
     .ring_request     (ring_request),
     .ring_up          (ring_up),
@@ -412,22 +445,48 @@ module ipte
     .acc_id     (acc_id)
   );
 
+  // COLUMN FILL REGISTERS
+  // One copy of the fill bus for each column, feeding its south partition and its north relay.
+  for (genvar c = 0; c < NORTH; c++) begin : g_column
+    ipte_column_fill u_fill (
+      .clk            (core_clk),
+      .rst_n          (column_rst_n[c]),
+      .scan_en        (scan_en),
+      .south_valid_in (fill_valid[c]),
+      .north_valid_in (fill_valid[NORTH + c]),
+      .slot_in        (fill_slot),
+      .err_in         (fill_err),
+      .data_in        (fill_data),
+      .cfg_valid_in   (fill_cfg_valid),
+      .cfg_addr_in    (fill_cfg_addr),
+      .cfg_busy_in    (cfg_busy),
+      .south_valid    (column_fill_south[c]),
+      .north_valid    (column_fill_north[c]),
+      .slot           (column_fill_slot[c]),
+      .err            (column_fill_err[c]),
+      .data           (column_fill_data[c]),
+      .cfg_valid      (column_cfg_valid[c]),
+      .cfg_addr       (column_cfg_addr[c]),
+      .cfg_busy       (column_cfg_busy[c])
+    );
+  end
+
   // NORTH ROW RELAYS
   for (genvar r = 0; r < NORTH; r++) begin : g_north
     ipte_north_relay u_relay (
       .clk               (core_clk),
-      .rst_n             (top_rst_n),
+      .rst_n             (column_rst_n[r]),
       .scan_en           (scan_en),
       .msg_valid_in      (dispatch_valid[NORTH + r]),
       .msg_data_in       (dispatch_data),
       .rd_ready_in       (rd_ready[NORTH + r]),
-      .fill_valid_in     (fill_valid[NORTH + r]),
-      .fill_slot_in      (fill_slot),
-      .fill_err_in       (fill_err),
-      .fill_data_in      (fill_data),
-      .fill_cfg_valid_in (fill_cfg_valid),
-      .fill_cfg_addr_in  (fill_cfg_addr),
-      .fill_cfg_busy_in  (cfg_busy),
+      .fill_valid_in     (column_fill_north[r]),
+      .fill_slot_in      (column_fill_slot[r]),
+      .fill_err_in       (column_fill_err[r]),
+      .fill_data_in      (column_fill_data[r]),
+      .fill_cfg_valid_in (column_cfg_valid[r]),
+      .fill_cfg_addr_in  (column_cfg_addr[r]),
+      .fill_cfg_busy_in  (column_cfg_busy[r]),
       .wb_ready_in       (wb_ready[NORTH + r]),
       .wb_resp_valid_in  (wb_resp_valid[NORTH + r]),
       .wb_resp_slot_in   (wb_resp_slot),
@@ -451,10 +510,45 @@ module ipte
       .flush_wt          (relay_flush_wt[r]),
       .bist_start        (relay_bist_start[r])
     );
+
+    ipte_north_return u_return (
+      .clk            (core_clk),
+      .rst_n          (column_rst_n[r]),
+      .scan_en        (scan_en),
+      .msg_credit_in  (north_msg_credit[r]),
+      .rd_valid_in    (north_rd_valid[r]),
+      .rd_core_in     (north_rd_core[r]),
+      .rd_chunk_in    (north_rd_chunk[r]),
+      .rd_slot_in     (north_rd_slot[r]),
+      .wb_valid_in    (north_wb_valid[r]),
+      .wb_core_in     (north_wb_core[r]),
+      .wb_chunk_in    (north_wb_chunk[r]),
+      .wb_slot_in     (north_wb_slot[r]),
+      .wb_data_in     (north_wb_data[r]),
+      .flush_clean_in (north_flush_clean[r]),
+      .bist_busy_in   (north_bist_busy[r]),
+      .bist_done_in   (north_bist_done[r]),
+      .bist_fail_in   (north_bist_fail[r]),
+      .msg_credit     (msg_credit[NORTH + r]),
+      .rd_valid       (rd_valid[NORTH + r]),
+      .rd_core        (rd_core[(NORTH + r)*LCORE_W +: LCORE_W]),
+      .rd_chunk       (rd_chunk[(NORTH + r)*CHUNK_W +: CHUNK_W]),
+      .rd_slot        (rd_slot[(NORTH + r)*SLOT_W +: SLOT_W]),
+      .wb_valid       (wb_valid[NORTH + r]),
+      .wb_core        (wb_core[(NORTH + r)*LCORE_W +: LCORE_W]),
+      .wb_chunk       (wb_chunk[(NORTH + r)*CHUNK_W +: CHUNK_W]),
+      .wb_slot        (wb_slot[(NORTH + r)*SLOT_W +: SLOT_W]),
+      .wb_data        (wb_data[(NORTH + r)*DATA_W +: DATA_W]),
+      .flush_clean    (flush_clean[(NORTH + r)*CORES_PER_PART +: CORES_PER_PART]),
+      .bist_busy      (bist_busy[NORTH + r]),
+      .bist_done      (bist_done[NORTH + r]),
+      .bist_fail      (bist_fail[(NORTH + r)*5 +: 5])
+    );
   end
 
   // PARTITIONS
-  // South row 0 to 3 west to east, north row 4 to 7 west to east; the north row's inputs come from the relays.
+  // South row 0 to 3 west to east, north row 4 to 7 west to east. The north row's inputs come from the relays,
+  // and its outputs toward the south strip pass through the return relays.
   ipte_part u_part_0 (
     .core_clk       (core_clk),
     .core_rst_n     (part_rst_n[0]),
@@ -466,13 +560,13 @@ module ipte
     .rd_core        (rd_core[0 +: LCORE_W]),
     .rd_chunk       (rd_chunk[0 +: CHUNK_W]),
     .rd_slot        (rd_slot[0 +: SLOT_W]),
-    .fill_valid     (fill_valid[0]),
-    .fill_slot      (fill_slot),
-    .fill_err       (fill_err),
-    .fill_data      (fill_data),
-    .fill_cfg_valid (fill_cfg_valid),
-    .fill_cfg_addr  (fill_cfg_addr),
-    .fill_cfg_busy  (cfg_busy),
+    .fill_valid     (column_fill_south[0]),
+    .fill_slot      (column_fill_slot[0]),
+    .fill_err       (column_fill_err[0]),
+    .fill_data      (column_fill_data[0]),
+    .fill_cfg_valid (column_cfg_valid[0]),
+    .fill_cfg_addr  (column_cfg_addr[0]),
+    .fill_cfg_busy  (column_cfg_busy[0]),
     .wb_valid       (wb_valid[0]),
     .wb_ready       (wb_ready[0]),
     .wb_core        (wb_core[0 +: LCORE_W]),
@@ -508,13 +602,13 @@ module ipte
     .rd_core        (rd_core[LCORE_W +: LCORE_W]),
     .rd_chunk       (rd_chunk[CHUNK_W +: CHUNK_W]),
     .rd_slot        (rd_slot[SLOT_W +: SLOT_W]),
-    .fill_valid     (fill_valid[1]),
-    .fill_slot      (fill_slot),
-    .fill_err       (fill_err),
-    .fill_data      (fill_data),
-    .fill_cfg_valid (fill_cfg_valid),
-    .fill_cfg_addr  (fill_cfg_addr),
-    .fill_cfg_busy  (cfg_busy),
+    .fill_valid     (column_fill_south[1]),
+    .fill_slot      (column_fill_slot[1]),
+    .fill_err       (column_fill_err[1]),
+    .fill_data      (column_fill_data[1]),
+    .fill_cfg_valid (column_cfg_valid[1]),
+    .fill_cfg_addr  (column_cfg_addr[1]),
+    .fill_cfg_busy  (column_cfg_busy[1]),
     .wb_valid       (wb_valid[1]),
     .wb_ready       (wb_ready[1]),
     .wb_core        (wb_core[LCORE_W +: LCORE_W]),
@@ -550,13 +644,13 @@ module ipte
     .rd_core        (rd_core[2*LCORE_W +: LCORE_W]),
     .rd_chunk       (rd_chunk[2*CHUNK_W +: CHUNK_W]),
     .rd_slot        (rd_slot[2*SLOT_W +: SLOT_W]),
-    .fill_valid     (fill_valid[2]),
-    .fill_slot      (fill_slot),
-    .fill_err       (fill_err),
-    .fill_data      (fill_data),
-    .fill_cfg_valid (fill_cfg_valid),
-    .fill_cfg_addr  (fill_cfg_addr),
-    .fill_cfg_busy  (cfg_busy),
+    .fill_valid     (column_fill_south[2]),
+    .fill_slot      (column_fill_slot[2]),
+    .fill_err       (column_fill_err[2]),
+    .fill_data      (column_fill_data[2]),
+    .fill_cfg_valid (column_cfg_valid[2]),
+    .fill_cfg_addr  (column_cfg_addr[2]),
+    .fill_cfg_busy  (column_cfg_busy[2]),
     .wb_valid       (wb_valid[2]),
     .wb_ready       (wb_ready[2]),
     .wb_core        (wb_core[2*LCORE_W +: LCORE_W]),
@@ -592,13 +686,13 @@ module ipte
     .rd_core        (rd_core[3*LCORE_W +: LCORE_W]),
     .rd_chunk       (rd_chunk[3*CHUNK_W +: CHUNK_W]),
     .rd_slot        (rd_slot[3*SLOT_W +: SLOT_W]),
-    .fill_valid     (fill_valid[3]),
-    .fill_slot      (fill_slot),
-    .fill_err       (fill_err),
-    .fill_data      (fill_data),
-    .fill_cfg_valid (fill_cfg_valid),
-    .fill_cfg_addr  (fill_cfg_addr),
-    .fill_cfg_busy  (cfg_busy),
+    .fill_valid     (column_fill_south[3]),
+    .fill_slot      (column_fill_slot[3]),
+    .fill_err       (column_fill_err[3]),
+    .fill_data      (column_fill_data[3]),
+    .fill_cfg_valid (column_cfg_valid[3]),
+    .fill_cfg_addr  (column_cfg_addr[3]),
+    .fill_cfg_busy  (column_cfg_busy[3]),
     .wb_valid       (wb_valid[3]),
     .wb_ready       (wb_ready[3]),
     .wb_core        (wb_core[3*LCORE_W +: LCORE_W]),
@@ -628,12 +722,12 @@ module ipte
     .core_rst_n     (part_rst_n[4]),
     .msg_valid      (relay_msg_valid[0]),
     .msg_data       (relay_msg_data[0]),
-    .msg_credit     (msg_credit[4]),
-    .rd_valid       (rd_valid[4]),
+    .msg_credit     (north_msg_credit[0]),
+    .rd_valid       (north_rd_valid[0]),
     .rd_ready       (relay_rd_ready[0]),
-    .rd_core        (rd_core[4*LCORE_W +: LCORE_W]),
-    .rd_chunk       (rd_chunk[4*CHUNK_W +: CHUNK_W]),
-    .rd_slot        (rd_slot[4*SLOT_W +: SLOT_W]),
+    .rd_core        (north_rd_core[0]),
+    .rd_chunk       (north_rd_chunk[0]),
+    .rd_slot        (north_rd_slot[0]),
     .fill_valid     (relay_fill_valid[0]),
     .fill_slot      (relay_fill_slot[0]),
     .fill_err       (relay_fill_err[0]),
@@ -641,12 +735,12 @@ module ipte
     .fill_cfg_valid (relay_fill_cfg_valid[0]),
     .fill_cfg_addr  (relay_fill_cfg_addr[0]),
     .fill_cfg_busy  (relay_fill_cfg_busy[0]),
-    .wb_valid       (wb_valid[4]),
+    .wb_valid       (north_wb_valid[0]),
     .wb_ready       (relay_wb_ready[0]),
-    .wb_core        (wb_core[4*LCORE_W +: LCORE_W]),
-    .wb_chunk       (wb_chunk[4*CHUNK_W +: CHUNK_W]),
-    .wb_slot        (wb_slot[4*SLOT_W +: SLOT_W]),
-    .wb_data        (wb_data[4*DATA_W +: DATA_W]),
+    .wb_core        (north_wb_core[0]),
+    .wb_chunk       (north_wb_chunk[0]),
+    .wb_slot        (north_wb_slot[0]),
+    .wb_data        (north_wb_data[0]),
     .wb_resp_valid  (relay_wb_resp_valid[0]),
     .wb_resp_slot   (relay_wb_resp_slot[0]),
     .cpu_enable     (relay_cpu_enable[0]),
@@ -655,11 +749,11 @@ module ipte
     .acc_valid      (acc_valid[4*CORES_PER_PART +: CORES_PER_PART]),
     .acc_id         (acc_id[4*CORES_PER_PART*ID_W +: CORES_PER_PART*ID_W]),
     .flush_wt       (relay_flush_wt[0]),
-    .flush_clean    (flush_clean[4*CORES_PER_PART +: CORES_PER_PART]),
+    .flush_clean    (north_flush_clean[0]),
     .bist_start     (relay_bist_start[0]),
-    .bist_busy      (bist_busy[4]),
-    .bist_done      (bist_done[4]),
-    .bist_fail      (bist_fail[4*5 +: 5]),
+    .bist_busy      (north_bist_busy[0]),
+    .bist_done      (north_bist_done[0]),
+    .bist_fail      (north_bist_fail[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[4*PART_SCAN_CHAINS +: PART_SCAN_CHAINS]),
     .scan_out       (scan_out[4*PART_SCAN_CHAINS +: PART_SCAN_CHAINS])
@@ -670,12 +764,12 @@ module ipte
     .core_rst_n     (part_rst_n[5]),
     .msg_valid      (relay_msg_valid[1]),
     .msg_data       (relay_msg_data[1]),
-    .msg_credit     (msg_credit[5]),
-    .rd_valid       (rd_valid[5]),
+    .msg_credit     (north_msg_credit[1]),
+    .rd_valid       (north_rd_valid[1]),
     .rd_ready       (relay_rd_ready[1]),
-    .rd_core        (rd_core[5*LCORE_W +: LCORE_W]),
-    .rd_chunk       (rd_chunk[5*CHUNK_W +: CHUNK_W]),
-    .rd_slot        (rd_slot[5*SLOT_W +: SLOT_W]),
+    .rd_core        (north_rd_core[1]),
+    .rd_chunk       (north_rd_chunk[1]),
+    .rd_slot        (north_rd_slot[1]),
     .fill_valid     (relay_fill_valid[1]),
     .fill_slot      (relay_fill_slot[1]),
     .fill_err       (relay_fill_err[1]),
@@ -683,12 +777,12 @@ module ipte
     .fill_cfg_valid (relay_fill_cfg_valid[1]),
     .fill_cfg_addr  (relay_fill_cfg_addr[1]),
     .fill_cfg_busy  (relay_fill_cfg_busy[1]),
-    .wb_valid       (wb_valid[5]),
+    .wb_valid       (north_wb_valid[1]),
     .wb_ready       (relay_wb_ready[1]),
-    .wb_core        (wb_core[5*LCORE_W +: LCORE_W]),
-    .wb_chunk       (wb_chunk[5*CHUNK_W +: CHUNK_W]),
-    .wb_slot        (wb_slot[5*SLOT_W +: SLOT_W]),
-    .wb_data        (wb_data[5*DATA_W +: DATA_W]),
+    .wb_core        (north_wb_core[1]),
+    .wb_chunk       (north_wb_chunk[1]),
+    .wb_slot        (north_wb_slot[1]),
+    .wb_data        (north_wb_data[1]),
     .wb_resp_valid  (relay_wb_resp_valid[1]),
     .wb_resp_slot   (relay_wb_resp_slot[1]),
     .cpu_enable     (relay_cpu_enable[1]),
@@ -697,11 +791,11 @@ module ipte
     .acc_valid      (acc_valid[5*CORES_PER_PART +: CORES_PER_PART]),
     .acc_id         (acc_id[5*CORES_PER_PART*ID_W +: CORES_PER_PART*ID_W]),
     .flush_wt       (relay_flush_wt[1]),
-    .flush_clean    (flush_clean[5*CORES_PER_PART +: CORES_PER_PART]),
+    .flush_clean    (north_flush_clean[1]),
     .bist_start     (relay_bist_start[1]),
-    .bist_busy      (bist_busy[5]),
-    .bist_done      (bist_done[5]),
-    .bist_fail      (bist_fail[5*5 +: 5]),
+    .bist_busy      (north_bist_busy[1]),
+    .bist_done      (north_bist_done[1]),
+    .bist_fail      (north_bist_fail[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[5*PART_SCAN_CHAINS +: PART_SCAN_CHAINS]),
     .scan_out       (scan_out[5*PART_SCAN_CHAINS +: PART_SCAN_CHAINS])
@@ -712,12 +806,12 @@ module ipte
     .core_rst_n     (part_rst_n[6]),
     .msg_valid      (relay_msg_valid[2]),
     .msg_data       (relay_msg_data[2]),
-    .msg_credit     (msg_credit[6]),
-    .rd_valid       (rd_valid[6]),
+    .msg_credit     (north_msg_credit[2]),
+    .rd_valid       (north_rd_valid[2]),
     .rd_ready       (relay_rd_ready[2]),
-    .rd_core        (rd_core[6*LCORE_W +: LCORE_W]),
-    .rd_chunk       (rd_chunk[6*CHUNK_W +: CHUNK_W]),
-    .rd_slot        (rd_slot[6*SLOT_W +: SLOT_W]),
+    .rd_core        (north_rd_core[2]),
+    .rd_chunk       (north_rd_chunk[2]),
+    .rd_slot        (north_rd_slot[2]),
     .fill_valid     (relay_fill_valid[2]),
     .fill_slot      (relay_fill_slot[2]),
     .fill_err       (relay_fill_err[2]),
@@ -725,12 +819,12 @@ module ipte
     .fill_cfg_valid (relay_fill_cfg_valid[2]),
     .fill_cfg_addr  (relay_fill_cfg_addr[2]),
     .fill_cfg_busy  (relay_fill_cfg_busy[2]),
-    .wb_valid       (wb_valid[6]),
+    .wb_valid       (north_wb_valid[2]),
     .wb_ready       (relay_wb_ready[2]),
-    .wb_core        (wb_core[6*LCORE_W +: LCORE_W]),
-    .wb_chunk       (wb_chunk[6*CHUNK_W +: CHUNK_W]),
-    .wb_slot        (wb_slot[6*SLOT_W +: SLOT_W]),
-    .wb_data        (wb_data[6*DATA_W +: DATA_W]),
+    .wb_core        (north_wb_core[2]),
+    .wb_chunk       (north_wb_chunk[2]),
+    .wb_slot        (north_wb_slot[2]),
+    .wb_data        (north_wb_data[2]),
     .wb_resp_valid  (relay_wb_resp_valid[2]),
     .wb_resp_slot   (relay_wb_resp_slot[2]),
     .cpu_enable     (relay_cpu_enable[2]),
@@ -739,11 +833,11 @@ module ipte
     .acc_valid      (acc_valid[6*CORES_PER_PART +: CORES_PER_PART]),
     .acc_id         (acc_id[6*CORES_PER_PART*ID_W +: CORES_PER_PART*ID_W]),
     .flush_wt       (relay_flush_wt[2]),
-    .flush_clean    (flush_clean[6*CORES_PER_PART +: CORES_PER_PART]),
+    .flush_clean    (north_flush_clean[2]),
     .bist_start     (relay_bist_start[2]),
-    .bist_busy      (bist_busy[6]),
-    .bist_done      (bist_done[6]),
-    .bist_fail      (bist_fail[6*5 +: 5]),
+    .bist_busy      (north_bist_busy[2]),
+    .bist_done      (north_bist_done[2]),
+    .bist_fail      (north_bist_fail[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[6*PART_SCAN_CHAINS +: PART_SCAN_CHAINS]),
     .scan_out       (scan_out[6*PART_SCAN_CHAINS +: PART_SCAN_CHAINS])
@@ -754,12 +848,12 @@ module ipte
     .core_rst_n     (part_rst_n[7]),
     .msg_valid      (relay_msg_valid[3]),
     .msg_data       (relay_msg_data[3]),
-    .msg_credit     (msg_credit[7]),
-    .rd_valid       (rd_valid[7]),
+    .msg_credit     (north_msg_credit[3]),
+    .rd_valid       (north_rd_valid[3]),
     .rd_ready       (relay_rd_ready[3]),
-    .rd_core        (rd_core[7*LCORE_W +: LCORE_W]),
-    .rd_chunk       (rd_chunk[7*CHUNK_W +: CHUNK_W]),
-    .rd_slot        (rd_slot[7*SLOT_W +: SLOT_W]),
+    .rd_core        (north_rd_core[3]),
+    .rd_chunk       (north_rd_chunk[3]),
+    .rd_slot        (north_rd_slot[3]),
     .fill_valid     (relay_fill_valid[3]),
     .fill_slot      (relay_fill_slot[3]),
     .fill_err       (relay_fill_err[3]),
@@ -767,12 +861,12 @@ module ipte
     .fill_cfg_valid (relay_fill_cfg_valid[3]),
     .fill_cfg_addr  (relay_fill_cfg_addr[3]),
     .fill_cfg_busy  (relay_fill_cfg_busy[3]),
-    .wb_valid       (wb_valid[7]),
+    .wb_valid       (north_wb_valid[3]),
     .wb_ready       (relay_wb_ready[3]),
-    .wb_core        (wb_core[7*LCORE_W +: LCORE_W]),
-    .wb_chunk       (wb_chunk[7*CHUNK_W +: CHUNK_W]),
-    .wb_slot        (wb_slot[7*SLOT_W +: SLOT_W]),
-    .wb_data        (wb_data[7*DATA_W +: DATA_W]),
+    .wb_core        (north_wb_core[3]),
+    .wb_chunk       (north_wb_chunk[3]),
+    .wb_slot        (north_wb_slot[3]),
+    .wb_data        (north_wb_data[3]),
     .wb_resp_valid  (relay_wb_resp_valid[3]),
     .wb_resp_slot   (relay_wb_resp_slot[3]),
     .cpu_enable     (relay_cpu_enable[3]),
@@ -781,11 +875,11 @@ module ipte
     .acc_valid      (acc_valid[7*CORES_PER_PART +: CORES_PER_PART]),
     .acc_id         (acc_id[7*CORES_PER_PART*ID_W +: CORES_PER_PART*ID_W]),
     .flush_wt       (relay_flush_wt[3]),
-    .flush_clean    (flush_clean[7*CORES_PER_PART +: CORES_PER_PART]),
+    .flush_clean    (north_flush_clean[3]),
     .bist_start     (relay_bist_start[3]),
-    .bist_busy      (bist_busy[7]),
-    .bist_done      (bist_done[7]),
-    .bist_fail      (bist_fail[7*5 +: 5]),
+    .bist_busy      (north_bist_busy[3]),
+    .bist_done      (north_bist_done[3]),
+    .bist_fail      (north_bist_fail[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7*PART_SCAN_CHAINS +: PART_SCAN_CHAINS]),
     .scan_out       (scan_out[7*PART_SCAN_CHAINS +: PART_SCAN_CHAINS])

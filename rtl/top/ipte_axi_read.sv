@@ -59,6 +59,7 @@ module ipte_axi_read
   logic [NUM_PARTS*HEADER_W-1:0] header;
   logic [NUM_PARTS-1:0]          ready_late;
   logic [NUM_PARTS-1:NUM_PARTS/2]          ready_later;
+  logic [NUM_PARTS-1:NUM_PARTS/2]          ready_latest;
   logic [NUM_PARTS-1:0]          blocked;
   logic [NUM_PARTS:0]            request;
   logic [NUM_PARTS:0]            grant;
@@ -96,7 +97,8 @@ module ipte_axi_read
 
   // REQUEST ARBITRATION
   // A partition sees rd_ready through its input register, so its old request stays at the pins for one
-  // cycle after the pulse (two in the north row, behind the relay); it is masked for that long.
+  // cycle after the pulse. The north row sees it behind a relay and is seen behind another, three cycles in
+  // all. The request is masked for that long.
   for (genvar p = 0; p < NUM_PARTS; p++) begin : g_request
     assign header[p*HEADER_W +: HEADER_W] = {rd_core[p*LCORE_W +: LCORE_W],
                                              rd_chunk[p*CHUNK_W +: CHUNK_W],
@@ -104,7 +106,8 @@ module ipte_axi_read
     if (p < NUM_PARTS / 2) begin : g_south
       assign blocked[p] = (select_valid && select[p]) || rd_ready[p] || ready_late[p];
     end else begin : g_north
-      assign blocked[p] = (select_valid && select[p]) || rd_ready[p] || ready_late[p] || ready_later[p];
+      assign blocked[p] = (select_valid && select[p]) || rd_ready[p] || ready_late[p] || ready_later[p]
+                          || ready_latest[p];
     end
   end
 
@@ -164,18 +167,20 @@ module ipte_axi_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      rd_ready    <= '0;
-      ready_late  <= '0;
-      ready_later <= '0;
+      rd_ready     <= '0;
+      ready_late   <= '0;
+      ready_later  <= '0;
+      ready_latest <= '0;
     end else begin
       if (select_advance) begin
         issue_valid <= 1'b1;
       end else if (issue_advance) begin
         issue_valid <= 1'b0;
       end
-      rd_ready    <= select_advance ? select[NUM_PARTS-1:0] : '0;
-      ready_late  <= rd_ready;
-      ready_later <= ready_late[NUM_PARTS-1:NUM_PARTS/2];
+      rd_ready     <= select_advance ? select[NUM_PARTS-1:0] : '0;
+      ready_late   <= rd_ready;
+      ready_later  <= ready_late[NUM_PARTS-1:NUM_PARTS/2];
+      ready_latest <= ready_later;
     end
   end
 
@@ -236,6 +241,8 @@ module ipte_axi_read
   assign axi_arvalid = address_valid && port_open;
 
   // OUTSTANDING READS
+  // The fill bus register counts as busy, so that BIST starts only after the column registers have passed on the
+  // last word.
   assign address_taken = axi_arvalid && axi_arready;
 
   always_ff @(posedge clk) begin
@@ -248,7 +255,8 @@ module ipte_axi_read
       end else if (beat && !address_taken) begin
         outstanding <= outstanding - 1'b1;
       end
-      idle <= (outstanding == '0) && !select_valid && !issue_valid && !address_valid;
+      idle <= (outstanding == '0) && !select_valid && !issue_valid && !address_valid && (fill_valid == '0)
+              && !fill_cfg_valid;
     end
   end
 

@@ -55,6 +55,7 @@ module ipte_axi_write
   logic [NUM_PARTS*ENTRY_W-1:0] entry;
   logic [NUM_PARTS-1:0]         ready_late;
   logic [NUM_PARTS-1:NUM_PARTS/2]         ready_later;
+  logic [NUM_PARTS-1:NUM_PARTS/2]         ready_latest;
   logic [NUM_PARTS-1:0]         blocked;
   logic [NUM_PARTS-1:0]         grant;
   logic                         grant_open;
@@ -103,7 +104,8 @@ module ipte_axi_write
     if (p < NUM_PARTS / 2) begin : g_south
       assign blocked[p] = (select_valid && select[p]) || wb_ready[p] || ready_late[p];
     end else begin : g_north
-      assign blocked[p] = (select_valid && select[p]) || wb_ready[p] || ready_late[p] || ready_later[p];
+      assign blocked[p] = (select_valid && select[p]) || wb_ready[p] || ready_late[p] || ready_later[p]
+                          || ready_latest[p];
     end
   end
 
@@ -197,18 +199,20 @@ module ipte_axi_write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      wb_ready    <= '0;
-      ready_late  <= '0;
-      ready_later <= '0;
+      wb_ready     <= '0;
+      ready_late   <= '0;
+      ready_later  <= '0;
+      ready_latest <= '0;
     end else begin
       if (select_advance) begin
         issue_valid <= 1'b1;
       end else if (issue_advance) begin
         issue_valid <= 1'b0;
       end
-      wb_ready    <= select_advance ? select : '0;
-      ready_late  <= wb_ready;
-      ready_later <= ready_late[NUM_PARTS-1:NUM_PARTS/2];
+      wb_ready     <= select_advance ? select : '0;
+      ready_late   <= wb_ready;
+      ready_later  <= ready_late[NUM_PARTS-1:NUM_PARTS/2];
+      ready_latest <= ready_later;
     end
   end
 

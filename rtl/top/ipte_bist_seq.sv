@@ -19,8 +19,8 @@ module ipte_bist_seq
 );
 
   // Cycles before the gathered flags belong to the new run: start register, north relay, partition
-  // input and flag registers, and the capture below.
-  localparam int SETTLE   = 6;
+  // input and flag registers, north return relay, and the capture below.
+  localparam int SETTLE   = 7;
   localparam int SETTLE_W = $clog2(SETTLE + 1);
 
   logic [NUM_PARTS-1:0] busy_seen;

@@ -16,9 +16,9 @@ module ipte_flush
 
   // Cycles from the hold, or from an early message leaving the ingress, until flush_clean covers every
   // message, accept and flush_wt already on their way: dispatch, north relay, partition input and its
-  // flush_clean register, the capture below, and the last accept of an offer driven before the core's
-  // offer was blanked.
-  localparam int SETTLE   = 8;
+  // flush_clean register, the north return relay, the capture below, and the last accept of an offer driven
+  // before the core's offer was blanked.
+  localparam int SETTLE   = 9;
   localparam int SETTLE_W = $clog2(SETTLE + 1);
 
   logic [NUM_CORES-1:0] sleep_last;

@@ -4,6 +4,7 @@ module ipte_regfile
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic [NUM_PARTS-1:0]        base_rst_n,         // one copy for each partition's bases
   input  logic                        scan_en,
 
   // RING HANDSHAKE (REQUEST DATA HELD BY THE RING SIDE)
@@ -282,23 +283,26 @@ module ipte_regfile
     logic        high_clk;
     logic [21:0] low;
     logic [7:0]  high;
+    logic        base_rst;
+
+    assign base_rst = !base_rst_n[c / CORES_PER_PART];
 
     ipte_icg u_low_gate (
       .clk       (clk),
-      .enable    ((do_write && hit_base && !base_high && (base_core == CORE_W'(c))) || !rst_n),
+      .enable    ((do_write && hit_base && !base_high && (base_core == CORE_W'(c))) || base_rst),
       .scan_en   (scan_en),
       .gated_clk (low_clk)
     );
 
     ipte_icg u_high_gate (
       .clk       (clk),
-      .enable    ((do_write && hit_base && base_high && (base_core == CORE_W'(c))) || !rst_n),
+      .enable    ((do_write && hit_base && base_high && (base_core == CORE_W'(c))) || base_rst),
       .scan_en   (scan_en),
       .gated_clk (high_clk)
     );
 
     always_ff @(posedge low_clk) begin
-      if (!rst_n) begin
+      if (base_rst) begin
         low <= '0;
       end else begin
         low <= wdata[31:10];
@@ -306,7 +310,7 @@ module ipte_regfile
     end
 
     always_ff @(posedge high_clk) begin
-      if (!rst_n) begin
+      if (base_rst) begin
         high <= '0;
       end else begin
         high <= wdata[7:0];

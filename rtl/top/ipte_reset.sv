@@ -9,6 +9,9 @@ module ipte_reset (
   output logic       core_port_open,     // ports may take transfers
   output logic       core_up,            // core domain out of reset, toward the ring side
   output logic       top_rst_n,          // south strip
+  output logic       regfile_rst_n,      // register file control
+  output logic [7:0] base_rst_n,         // base registers of each partition's cores
+  output logic [3:0] column_rst_n,       // fill and relay registers of each column
   output logic [7:0] cpu_rst_n,          // north strip, ports of each partition's cores
   output logic [7:0] part_rst_n,
   output logic       ring_rst_n
@@ -17,7 +20,9 @@ module ipte_reset (
   logic       core_sync_n;
   logic       root;
   logic       top_stage;
-  logic       cpu_stage;
+  logic       regfile_stage;
+  logic [7:0] base_stage;
+  logic [3:0] column_stage;
   logic [7:0] cpu_far;
   logic [1:0] row_stage;                 // south row, north row
   logic [7:0] part_last;
@@ -47,15 +52,39 @@ module ipte_reset (
   (* keep *)
   always_ff @(posedge core_clk) top_stage <= root;
 
+  // The register file's bases spread along half the strip, so each partition's group of bases has its own copy.
   (* keep *)
-  always_ff @(posedge core_clk) cpu_stage <= root;
+  always_ff @(posedge core_clk) regfile_stage <= root;
 
-  // The ports of each partition's cores get their own copy, because one register cannot reach all 64 ports.
+  for (genvar p = 0; p < 8; p++) begin : g_base
+    logic stage;
+
+    (* keep *)
+    always_ff @(posedge core_clk) stage <= root;
+
+    assign base_stage[p] = stage;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic stage;
+
+    (* keep *)
+    always_ff @(posedge core_clk) stage <= root;
+
+    assign column_stage[c] = stage;
+  end
+
+  // The ports of each partition's cores get their own chain of two copies, so that the far copy can sit beside
+  // the ports; one register cannot reach all 64 ports.
   for (genvar p = 0; p < 8; p++) begin : g_cpu
+    logic near;
     logic far;
 
     (* keep *)
-    always_ff @(posedge core_clk) far <= cpu_stage;
+    always_ff @(posedge core_clk) near <= root;
+
+    (* keep *)
+    always_ff @(posedge core_clk) far <= near;
 
     assign cpu_far[p] = far;
   end
@@ -78,9 +107,12 @@ module ipte_reset (
     assign part_last[p] = last;
   end
 
-  assign top_rst_n  = top_stage;
-  assign cpu_rst_n  = cpu_far;
-  assign part_rst_n = part_last;
+  assign top_rst_n     = top_stage;
+  assign regfile_rst_n = regfile_stage;
+  assign base_rst_n    = base_stage;
+  assign column_rst_n  = column_stage;
+  assign cpu_rst_n     = cpu_far;
+  assign part_rst_n    = part_last;
 
   // PORT ENABLE
   // The partition copies are released two edges after root, and each partition registers its pin and then its

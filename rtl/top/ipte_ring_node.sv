@@ -43,7 +43,7 @@ module ipte_ring_node
   logic        result_clk;
   logic        result_load;
   logic [5:0]  tag;
-  logic [3:0]  result_kind;
+  logic [2:0]  result_kind;        // bit 3 is set in every response kind
   logic [31:0] result_data;
   logic [63:0] response;
   logic [63:0] refusal;
@@ -133,21 +133,21 @@ module ipte_ring_node
 
   always_ff @(posedge result_clk) begin
     if (!core_alive) begin
-      result_kind <= FLIT_ERROR;
+      result_kind <= FLIT_ERROR[2:0];
       result_data <= {24'b0, RING_ERR_RESET};
     end else if (bad_address) begin
-      result_kind <= FLIT_ERROR;
+      result_kind <= FLIT_ERROR[2:0];
       result_data <= {24'b0, RING_ERR_ADDRESS};
     end else if (write) begin
-      result_kind <= FLIT_WRITE_RESP;
+      result_kind <= FLIT_WRITE_RESP[2:0];
       result_data <= '0;
     end else begin
-      result_kind <= FLIT_READ_RESP;
+      result_kind <= FLIT_READ_RESP[2:0];
       result_data <= rdata;
     end
   end
 
-  assign response = {result_kind, RING_NODE, tag, address, result_data};
+  assign response = {1'b1, result_kind, RING_NODE, tag, address, result_data};
 
   // OUTGOING FLIT
   // A taken request leaves its slot empty; the answer goes into the first empty slot.
