@@ -698,12 +698,14 @@ The power grid has these straps:
      - 0.544 um, pitch 6.912 um, over the whole die
    * - top
      - M8
-     - 1.6 um, pitch 12.8 um, power only
+     - 2.0 um, pitch 6.4 um, power only
    * - top
      - M9
-     - 1.6 um, pitch 25 um, power only, the top's supply pins under the bumps
+     - 8.0 um, pitch 25 um, power only, the top's supply pins under the bumps
 
-The top's own cells in the strips and channels also have M1 and M2 rails and M5 and M6 straps. Each partition gets
+The top's own cells in the strips and channels also have M1 and M2 rails and M5 and M6 straps, which stop 0.5 um
+short of each partition so that the rows next to it keep their vias to M5. Sign-off reads M7 to M9 at 0.4 ohm a
+square, so M8 and M9, which carry no signals, take wide straps (M8 has a maximum width of 2 um). Each partition gets
 625 VDD and 600 VSS landings of M7 on its M6 straps, the same on every copy, and these are the partition's feed
 points. Via cuts between M6, M7 and M8 are spread to a 0.078 um pitch and between M8 and M9 to 0.114 um, because the
 default arrays break the kit's cut spacing. Bumps sit on a 50 um grid, VDD and VSS alternating along every row and

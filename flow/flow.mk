@@ -101,7 +101,7 @@ top-pins: top-macros
 	$(call flow_step,ipte,2_4_pins,ipte/pins.tcl,2_3_macros.odb,PIN_LAYER PIN_LAYER_WEST CLOCK_PIN_Y AXI_READ_PIN_SPAN PLACE_DENSITY)
 
 top-grid: top-pins
-	$(call flow_step,ipte,2_5_grid,ipte/grid.tcl,2_4_pins.odb,MACRO_HALO TAP_HALO_X M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M7_STRAP_OFFSET M8_STRAP_PITCH M9_STRAP_PITCH)
+	$(call flow_step,ipte,2_5_grid,ipte/grid.tcl,2_4_pins.odb,MACRO_HALO GRID_HALO TAP_HALO_X M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M7_STRAP_OFFSET M8_STRAP_PITCH M9_STRAP_PITCH)
 
 # TOP PLACEMENT
 .PHONY: top-place-global top-scan-chains top-place-repair top-place-detail top-place

@@ -67,8 +67,9 @@ export AXI_READ_PIN_SPAN = 360-480
 export M5_STRAP_PITCH = 5.4
 export M6_STRAP_PITCH = 5.4
 export M7_STRAP_OFFSET = 1.0
-export M8_STRAP_PITCH = 12.8
+export M8_STRAP_PITCH = 6.4
 export M9_STRAP_PITCH = 25.0
+export GRID_HALO = 0.5
 
 # PLACEMENT
 # In run 25/14 the cells of the AXI master's gather and fill paths (x = 270 to 400 um in the south strip) stood at

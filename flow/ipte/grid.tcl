@@ -16,15 +16,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # Rails and M5 and M6 straps serve the top's own cells; M7, M8 and M9 straps run over the whole die. The M9
-# straps are the supply pins, under the bumps.
+# straps are the supply pins, under the bumps. Sign-off reads M7 to M9 at 0.4 ohm a square, and with M8 and M9
+# straps of 1.6 um (M8 every 12.8 um) the partitions' landings dropped 19 mV (2.7%) at the virus power. M8 and M9
+# carry no signals, so M8 takes its widest straps twice as often and M9 straps of 8 um: 8.5 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(M8_STRAP_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(M9_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch $::env(M8_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch $::env(M9_STRAP_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,8 +36,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION LANDINGS
-# The M7 straps land on each partition's M6 supply pins.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells ipte_part -halo [lrepeat 4 $::env(MACRO_HALO)]
+# The M7 straps land on each partition's M6 supply pins. The core grid stops GRID_HALO short of each partition.
+# At the macro halo of 1 um the M5 straps ended short of the south strip's top VDD rail, 1.08 um under the south
+# partitions, and that rail's cells dropped 30 mV.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells ipte_part -halo [lrepeat 4 $::env(GRID_HALO)]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
