@@ -53,6 +53,17 @@ workload = "test=workload"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 
+# CLOCK GATES UNDER SCAN ENABLE
+# The RTL has no scan flops, so there scan_en only opens the clock gates, which this run checks. On the stitched
+# netlist the same cycle shifts the chains instead, so the run is kept out of the design's bench and its netlist
+# simulations.
+[[extra_bench]]
+top = "ipte_tb"
+files = ["tb/ipte_tb_pkg.sv", "tb/ipte_tb_memory.sv", "tb/ipte_tb_ring.sv", "tb/ipte_tb_cores.sv", "tb/ipte_tb_ingress.sv",
+    "tb/ipte_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=clock_gates"]
+
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 # Every transfer is one beat of a whole 32-byte chunk, so the burst fields, the strobes and the low address bits
 # never change, and the write ID's top bit is kept for the read side's loader.

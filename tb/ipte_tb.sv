@@ -232,7 +232,7 @@ module ipte_tb;
       REG_CORE_EN_HI: enabled_after[63:32] = data;
       REG_SLEEP_LO: sleep_after[31:0] = data;
       REG_SLEEP_HI: sleep_after[63:32] = data;
-      default: ;
+      default:       ;
     endcase
     engine_enable |= enable_after;
     core_enable |= enabled_after;
@@ -627,6 +627,7 @@ module ipte_tb;
   // TESTS
   `include "ipte_tb_tests.svh"
   `include "ipte_tb_directed.svh"
+  `include "ipte_tb_part_cases.svh"
 
   // The expected offers depend on the lines a core has, so the cases must have been made for this package
   function automatic void check_cases();
@@ -682,19 +683,20 @@ module ipte_tb;
 
     $display("test %s", test);
     case (test)
-      "workload":   test_workload();
-      "latency":    test_latency();
-      "scan":       test_scan();
-      "miss":       test_miss();
-      "flush":      test_flush();
-      "config":     test_config();
-      "ring":       test_ring();
-      "axi_error":  test_axi_error();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      "directed":   test_directed();
-      default:      fail($sformatf("unknown test %s", test));
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "scan":        test_scan();
+      "miss":        test_miss();
+      "flush":       test_flush();
+      "config":      test_config();
+      "ring":        test_ring();
+      "axi_error":   test_axi_error();
+      "reset_core":  test_reset_core();
+      "reset_ring":  test_reset_ring();
+      "reset_both":  test_reset_both();
+      "directed":    test_directed();
+      "clock_gates": test_clock_gates();
+      default:       fail($sformatf("unknown test %s", test));
     endcase
 
     $display("messages %0d, dropped %0d, accepts %0d, releases %0d, reads %0d, writes %0d, cycles %0d",

@@ -294,6 +294,88 @@ task automatic directed_scan_pair();
   end
 endtask
 
+// An ID of the later block that is better than one of the earlier block, on some word of the chunk
+function automatic bit scan_block_ids(int chunk, int size, int pair, output int early, output int late);
+  for (int w = 0; w < CHUNK_BITS / 32; w++) begin
+    int first = CHUNK_BITS * chunk + 32 * w + 2 * size * pair;
+    late = -1;
+    early = -1;
+    for (int b = 0; b < size; b++) begin
+      int id = first + size + b;
+      if (cfg_now[id][0] && priority_of(id) > 0 && (late < 0 || priority_of(id) < priority_of(late))) late = id;
+    end
+    if (late < 0) continue;
+    for (int b = 0; b < size && early < 0; b++) begin
+      int id = first + b;
+      if (cfg_now[id][0] && priority_of(id) > priority_of(late)) early = id;
+    end
+    if (early >= 0) return 1'b1;
+  end
+  return 1'b0;
+endfunction
+
+// Two IDs of one word lie in neighbouring blocks of 2, 4, 8 or 16 IDs, the one in the later block better, under a
+// better ID of the same line, which is then cleared. The rescan must take the later block at every level of its
+// tree. Cores 4 to 7 of every partition take one of the 15 pairs of blocks each, in four rounds.
+task automatic directed_scan_blocks();
+  string what = "the rescan picks the better of two neighbouring blocks of a word";
+  int early [NUM_CORES];
+  int late [NUM_CORES];
+  int top [NUM_CORES];
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int n = 0; n < 4; n++) empty_core(CORES_PER_PART * part + 4 + n, what);
+  end
+  for (int round = 0; round < 4; round++) begin
+    int used [$];
+
+    // slots 0 to 7 are pairs of blocks of 2 IDs, 8 to 11 of 4, 12 and 13 of 8, and 14 and 15 the two halves
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int n = 0; n < 4; n++) begin
+        int core = CORES_PER_PART * part + 4 + n;
+        int slot = 4 * round + n;
+        int size = 2;
+        int pair = slot;
+        while (size < 16 && pair >= 16 / size) begin
+          pair -= 16 / size;
+          size *= 2;
+        end
+        if (size == 16) pair = 0;
+        top[core] = -1;
+        for (int tries = 0; tries < 8 && top[core] < 0; tries++) begin
+          int chunk = directed_chunk(core);
+          if (scan_block_ids(chunk, size, pair, early[core], late[core])) begin
+            top[core] = random_id(chunk, 0, priority_of(late[core]) - 1);
+          end
+        end
+        if (top[core] < 0) begin
+          fail($sformatf("%s: no chunk of core %0d has blocks of %0d IDs at pair %0d", what, core, size, pair));
+          continue;
+        end
+        used.push_back(core);
+        ingress.push(message(OP_SET, core, early[core]));
+        ingress.push(message(OP_SET, core, late[core]));
+        ingress.push(message(OP_SET, core, top[core]));
+      end
+    end
+    wait_quiet(20, 5000, what);
+    foreach (used[i]) settle_core(used[i], what);
+
+    foreach (used[i]) ingress.push(message(OP_CLEAR, used[i], top[used[i]]));
+    wait_quiet(20, 5000, what);
+    foreach (used[i]) begin
+      settle_core(used[i], $sformatf("%s, IDs %0d and %0d", what, early[used[i]], late[used[i]]));
+    end
+
+    foreach (used[i]) begin
+      ingress.push(message(OP_CLEAR, used[i], early[used[i]]));
+      ingress.push(message(OP_CLEAR, used[i], late[used[i]]));
+    end
+    wait_quiet(20, 5000, what);
+  end
+endtask
+
 // The table of the core is enabled again while its lines are clean and empty, so every chunk that is not cached is
 // read once. Those chunks hold nothing pending and are not read again, also once sets to other chunks have
 // displaced them and a flush has left clean empty lines.
@@ -773,6 +855,7 @@ task automatic test_directed();
   directed_evicted_not_filled(0, 6, 19, 1'b0, "a chunk holding only a disabled ID is spilled as the worst");
   directed_examined_once(1);
   directed_scan_pair();
+  directed_scan_blocks();
   directed_waitbuf_full(26);
   directed_spill_priority(22);
   // again on a core that the partition's own bench sees

@@ -215,6 +215,7 @@ task automatic test_latency();
 
   case_accept_under_fill();
   case_fills_back_to_back();
+  part_cases();
 
   final_flush("latency");
 endtask
@@ -791,6 +792,50 @@ task automatic test_ring();
   push_random(800, 10, 25, 0);
   wait_quiet(50, 20000, "traffic after BIST");
   final_flush("ring");
+endtask
+
+// CLOCK GATES UNDER SCAN ENABLE
+// In the RTL, scan_en only forces every clock gate open, so each gated register takes its input in that cycle. Those
+// that the ring reads back are checked: every core base and the enable and sleep masks take the register file's
+// last write data. On a stitched netlist the same cycle shifts the chains, so this test runs from an extra bench of
+// the RTL and not in the netlist simulations.
+task automatic test_clock_gates();
+  logic [31:0] value = $urandom() | 32'h0000_0401;
+  int core = $urandom_range(NUM_CORES - 1);
+  int start;
+
+  // The pulse also loads the enable masks, which start examinations of tables that memory does not hold, so no
+  // read is accepted until the core reset below
+  phase("scan_en high for one cycle while the engine is idle");
+  memory.ready_percent = 0;
+  reg_write(REG_CFG_BASE_LO, value);
+  wait_cycles(20);
+
+  // Away from a ring edge, so that the ring node's held request stays as it is
+  @(posedge ring_clk);
+  @(negedge core_clk);
+  scan_en = 1'b1;
+  @(negedge core_clk);
+  scan_en = 1'b0;
+
+  phase("the gated registers that the ring reads hold the last write data");
+  for (int c = 0; c < NUM_CORES; c++) begin
+    expect_reg(REG_CORE_BASE + 16'(8 * c), '1, {value[31:10], 10'd0}, $sformatf("BASE_LO[%0d] after scan_en", c));
+    expect_reg(REG_CORE_BASE + 16'(8 * c + 4), '1, {24'd0, value[7:0]}, $sformatf("BASE_HI[%0d] after scan_en", c));
+  end
+  expect_reg(REG_CORE_EN_LO, '1, value, "CORE_EN_LO after scan_en");
+  expect_reg(REG_CORE_EN_HI, '1, value, "CORE_EN_HI after scan_en");
+  expect_reg(REG_SLEEP_LO, '1, value, "SLEEP_LO after scan_en");
+  expect_reg(REG_SLEEP_HI, '1, value, "SLEEP_HI after scan_en");
+
+  phase("a core reset returns them to zero");
+  core_reset(CORE_RESET_CYCLES);
+  start = cycle;
+  while (!(axi_rready && axi_bready) && cycle - start < PORTS_OPEN_BOUND) @(posedge core_clk);
+  memory.ready_percent = 100;
+  expect_reg(REG_CORE_EN_LO, '1, 32'd0, "CORE_EN_LO after the core reset");
+  expect_reg(REG_SLEEP_LO, '1, 32'd0, "SLEEP_LO after the core reset");
+  expect_reg(REG_CORE_BASE + 16'(8 * core + 4), '1, 32'd0, $sformatf("BASE_HI[%0d] after the core reset", core));
 endtask
 
 // AXI ERROR RESPONSES
