@@ -33,9 +33,11 @@ def landings(block, instance, layer):
                 via = shape.getTechVia() or shape.getBlockVia()
                 if via.getBottomLayer().getName() != layer:
                     continue
+                # A via that straddles the partition's edge lands on no strap of the partition
                 x = (shape.xMin() + shape.xMax()) // 2
                 y = (shape.yMin() + shape.yMax()) // 2
-                if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
+                if (box.xMin() <= shape.xMin() and shape.xMax() <= box.xMax()
+                        and box.yMin() <= shape.yMin() and shape.yMax() <= box.yMax()):
                     found.add(((x - box.xMin()) / units, (y - box.yMin()) / units))
         if found:
             points[net.getName()] = sorted(found)

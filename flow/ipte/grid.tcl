@@ -36,10 +36,12 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION LANDINGS
-# The M7 straps land on each partition's M6 supply pins. The core grid stops GRID_HALO short of each partition.
-# At the macro halo of 1 um the M5 straps ended short of the south strip's top VDD rail, 1.08 um under the south
-# partitions, and that rail's cells dropped 30 mV.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells ipte_part -halo [lrepeat 4 $::env(GRID_HALO)]
+# The M7 straps land on each partition's M6 supply pins. The core grid stops a macro halo short of each partition,
+# and GRID_HALO short of its south edge: at 1 um the M5 straps ended short of the south strip's top VDD rail, 1.08 um
+# under the south partitions, and that rail's cells dropped 30 mV. On the east and west edges the halo stays, since
+# at 0.5 um the core's M6 straps reached into the partition to meet M7 straps that straddle its edge.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells ipte_part \
+    -halo [list $::env(MACRO_HALO) $::env(GRID_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
