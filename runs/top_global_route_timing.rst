@@ -95,6 +95,52 @@ are in the flow for the next top run (``flow/ipte/config.mk``: ``ROUTE_REPAIR_RO
 (``make -o part-synth -o part-views top-route-global FLOW_THREADS=4`` in a scratch checkout, from the same tree
 stage) repeated every figure of the three rounds and ended in 27 minutes with no antenna violation.
 
+Register stages in the RTL
+--------------------------
+
+Commit 30dfbc6 adds those stages at the top: a copy of the synchronised reset for the register file, for each
+partition's base registers and for each column, a chain of two copies for each partition's CPU-interface
+registers, a return relay for every output of a north-row partition, and a fill register for each column in the
+south strip. The partition and the message path are unchanged, and the bench still measures a hit at 10 cycles.
+The same tree stage settings were built again from synthesis, first in a scratch checkout with the old grid and
+then as run 26/01 with the grid of commit 45c63cf, both at 8 threads:
+
+==========================  ====================  ====================  ====================
+global routes               run 25/16 (trial)     30dfbc6, old grid     run 26/01
+==========================  ====================  ====================  ====================
+after the tree              -22.4 ps              -0.8 ps               -0.8 ps
+first pass, no repair       -309.0 / -92.7 ns     -246.8 / -46.4 ns     -246.6 / -36.7 ns
+after round 1               -204.5 / -36.7 ns     -139.5 / -11.1 ns     -179.2 / -15.7 ns
+after round 2               -167.8 / -34.4 ns     -184.8 / -20.2 ns     -163.3 / -13.1 ns
+after round 3               -150.0 / -35.9 ns     -143.0 / -12.9 ns     -132.5 / -7.07 ns
+hold after round 3          -4.4 ps               +5.0 ps               +7.6 ps
+==========================  ====================  ====================  ====================
+
+The rounds do not improve setup monotonically: each repair reaches its target on the routes it reads, and the
+nets that it changed are then routed again, some of them longer. TNS fell to a fifth. The classes that still miss
+were read from a fresh global route of run 26/01's stage in a scratch session (-125.0 ps, TNS -9.9 ns, 429
+endpoints; hold -52.0 ps on a scan path, since a fresh route differs from the stage's incremental ones):
+
+====================================================  =========  ==========  ==========  =================
+from, to                                              endpoints  worst (ps)  TNS (ns)    wire delay (ps)
+====================================================  =========  ==========  ==========  =================
+``u_axi_write`` inside (select to ``issue_data``)     29         -125.0      -1.05       265
+``u_reset`` to the AXI read and write masters,        17         -118.6      -0.96       215 to 248
+the ingress and the south outputs
+``u_part_0`` to ``u_axi_write``                       19         -92.1       -0.92       207
+``u_regfile`` inside (address to base gates)          68         -60.5       -1.96       176
+``u_axi_read`` inside                                 13         -56.7       -0.14       211
+``axi_rresp`` and ``cpu_resp`` inputs                 221        -42.7       -3.82       17 to 51
+``u_part_0`` to ``u_cfg_loader``                      58         -26.1       -0.84       141
+====================================================  =========  ==========  ==========  =================
+
+The reset copy of the south strip (``top_stage``) still reaches every unit there and the AXI ports, the write
+master's gather selects its data over about 400 um in one cycle, and the register file decodes its address for 64
+base gates in the cycle that opens them. The input classes are port budgets that the partition-side launch
+leaves short. These want another round of register stages: a reset copy for each south unit and the AXI ports, a
+stage in the write gather, a decode stage in the register file (its ring handshake has no fixed latency), and a
+return relay for the south row's write data.
+
 Not run or not known
 --------------------
 

@@ -15,10 +15,10 @@ doc/design_review.rst and the protocol models are described in doc/models.rst.
 
 ## Targets and results
 
-Figures from the bench come from the Verilator build of the RTL at commit 5158614 (seeds 1 and 2). Figures from the
-flow come from the runs recorded in runs/ (runs/README.rst lists them). The RTL has not changed since commit 5158614,
-and it is frozen there (doc/plan.rst, RTL freeze): a later RTL change needs a reason from a report, a review or a
-failing test.
+Figures from the bench come from the Verilator build of the RTL at commit 30dfbc6 (seeds 1 and 2). Figures from the
+flow come from the runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names. The RTL
+is frozen at commit 30dfbc6 (doc/plan.rst, RTL freeze), which added register stages at the top for the paths that
+crossed the die in one cycle: a later RTL change needs a reason from a report, a review or a failing test.
 
 | target (specification) | limit | measured | made by |
 |---|---|---|---|
@@ -126,17 +126,20 @@ Open:
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
   partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (836.676 x
   463.32 um) larger than the plan's 620 x 250 um.
-- Mutant survivors without a test. Partition: 10 (a second read of configuration bank 1 whose output is never
-  sampled), 23 (a wait entry's order bit that only delays a replay, where order between lines is free) and the
-  BIST's last-element compare stuck at 0 as the condition of `draining` (rtl/part/ipte_part_bist.sv:111: the
-  element register then ends at 6 instead of 5, and no BIST output differs in any cycle; the tool's proof did not
-  decide). Top: 32 (the ring reset synchroniser stuck, which changes only ring data that the specification leaves
-  free while `ring_out_valid` is low) and a scanner mutant that drops `!abort[0]` from `end_par`
-  (rtl/part/ipte_part_scanner.sv:452), which can differ only when both accumulators finish in one cycle; a
-  property check in a scratch run (Yosys and ABC's `pdr`, with the update pipeline's spacing rule) showed that
-  never happens and that the outputs never differ, and is not kept in the repository. Directed cases now catch
-  the spill's `commit_spill` inverted, the rescan order after a configuration load, an accept during a line's
-  wait-entry replays and a rescan killed by a set (tb/ipte_tb_directed.svh).
+- Mutant survivors. Directed cases now catch the scanner's stage-3 pick reading the other block of a pair, a
+  register-file clock gate whose scan enable is stuck at 0 (an extra bench run, `+test=clock_gates`, since on the
+  stitched netlist the same cycle shifts the chains), a spill entry compared against its neighbour's index, a
+  set replayed from the last wait entry one cycle late, and a line marked for spill after an empty fill; each was
+  shown to fail on a copy of the RTL with that change and to pass on the RTL itself. Left without a test, each with
+  its reason: the flush sequencer's reset value of `early` (a Yosys induction proof shows that no output differs),
+  the AXI write master's `select_near` without its reset (an SBY `abc pdr` proof with `scan_en` held at 0 shows
+  that no output differs), the BIST's last-element compare stuck at 0 as the condition of `element` (SBY `abc
+  pdr` from reset: no output differs), a second read of configuration bank 1 whose data no output uses, and a
+  scanner mutant that drops `!abort[0]` from `end_par` (rtl/part/ipte_part_scanner.sv:452), which can differ only
+  when both accumulators finish in one cycle; a property check in a scratch run (Yosys and ABC's `pdr`, with the
+  update pipeline's spacing rule) showed that never happens. The proofs ran in scratch folders and are not kept in
+  the repository. The replay case asks for equal replay timing from every wait entry, which the interface
+  document does not state.
 - CI takes about 28 to 29 minutes on this machine (dry runs on clean clones of commits f7ba09a and bd5a820),
   against an aim of 20. In both, and in every whole top run so far, the top's mutants check did not try its
   survivors for equivalence, since its Yosys was killed (exit -9; in a scratch run it had grown to 19.2 GB when the
