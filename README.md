@@ -101,24 +101,22 @@ Closed so far:
 Open:
 
 - Top timing. Run 25/16 is routed and extracted with no repair after its tree: setup -452.8 ps, hold -98.6 ps,
-  3,358 pins over the slew limit (signoff/pending). On its global routes the trunk's runs lay on M4 and arrived 90
-  ps late, the AXI read pins sat at the east end, and repair timed on the global routes was too slow to run. The
-  flow now routes clock nets on M6 and M7, holds the read pins to the middle of the south edge, and repairs on
-  the global routes in three rounds. In scratch trials at 4 threads this took the first global routes from
-  -309.0 to -150.0 ps (hold -74.3 to -4.4 ps), and left seven classes of paths that cross much of the die in one
-  cycle (runs/top_global_route_timing.rst). No top has yet been routed in detail with these changes. A draft of
-  register stages for those paths (reset copies per region, a return relay for the north row, a fill register per
-  column) passes the bench with the hit latency unchanged, but its mutants were not run, so it is not in the
-  repository.
+  3,358 pins over the slew limit (signoff/pending). The flow now routes clock nets on M6 and M7, holds the read pins
+  to the middle of the south edge and repairs on the global routes in three rounds, and the RTL (commit 30dfbc6)
+  registers the paths that crossed the die in one cycle. Run 26/01 (commit 45c63cf) reached -132.5 ps, TNS -7.07
+  ns and hold +7.6 ps on its global routes, against -340.9 ps, -107.1 ns and -88.9 ps for run 25/16; the classes
+  that still miss want another round of register stages (runs/top_global_route_timing.rst).
 - The repair stage on the routed database is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
   net would be another detailed route of several hours. A route of the touched nets only was tried in scratch
   runs; the detailed router needed about 15 GB on the partition for 26 nets, and the top's trials were stopped by
   the machine's memory, so it is not in the flow.
-- Top IR drop at sign-off: VDD 4.35% at the virus power (at most 1.8%) in the top row of the south strip under
-  the south partitions, against 1.317% at 1.25 times that power from `scripts/ir_drop.py` on the global routes.
-  The two analyses are not reconciled yet, and the project's script has not run on the final layouts.
-- Top RTL check: 1 register of 11,944 not shown equal (`u_ring_node.ring_out_data[63]`, whose RTL source
-  register `response[63]` is always 1, so synthesis drops it); the whole top run of 12:47 reports it.
+- Top IR drop at sign-off: VDD 4.35% at the virus power on run 25/16 (at most 1.8%), in the top row of the south
+  strip, whose VDD rail had no vias to M5, and 19 mV at the partitions' landings, since sign-off reads M7 to M9 at
+  0.4 ohm a square. The grid now has wide M8 and M9 straps and stops 0.5 um under the partitions' south edges
+  (doc/plan.rst, Power and IR drop); OpenROAD's grid analysis on run 25/16's final database with the grid rebuilt
+  so, the same load and the same sources read 8.8 mV (1.25%). `scripts/ir_drop.py` has not run on final layouts.
+- Top RTL check on run 25/16: `u_ring_node.ring_out_data[63]` had no RTL partner, since `response[63]` was
+  always 1; the RTL now keeps three bits of the response kind (commit 30dfbc6), not yet judged on a routed top.
 - Insertion 770.3 ps against 595 ps and skew across the hierarchy 229.9 ps against 100 ps on run 25/16's final
   layouts (flat timing at SS), with the trunk's runs on M4; the tree stage had read 669.9 and 98.4 ps on placement
   estimates.
