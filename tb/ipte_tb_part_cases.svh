@@ -196,6 +196,9 @@ task automatic case_zero_fill_not_spilled();
   string what = "chunks filled empty are not spilled";
   logic [NUM_CORES-1:0] which = 64'hff;
   int filled [CORES_PER_PART][LINES_PER_CORE];
+  int chunk_at [CORES_PER_PART][LINES_PER_CORE];
+  int missed [CORES_PER_PART];
+  int next [CORES_PER_PART];
   int last_read [CORES_PER_PART][CHUNKS];
   int shown = 0;
   phase(what);
@@ -204,22 +207,42 @@ task automatic case_zero_fill_not_spilled();
   for (int c = 0; c < CORES_PER_PART; c++) empty_core(c, what);
   flush_cores(which, what);
 
-  // a clear into every way; a chunk still cached takes it as a hit and is left out
+  // a clear into every way, to chunks 16 to 31 from 24 on; a chunk still cached takes it as a hit, and the next
+  // chunk is tried until every way has taken a miss. The sets below go to chunks 0 to 15.
   for (int c = 0; c < CORES_PER_PART; c++) begin
-    for (int w = 0; w < LINES_PER_CORE; w++) begin
-      filled[c][w] = memory.fill_time[c * CHUNKS + 3 * LINES_PER_CORE + w];
-      ingress.push(message(OP_CLEAR, c, CHUNK_BITS * (3 * LINES_PER_CORE + w) + $urandom_range(CHUNK_BITS - 1)));
+    missed[c] = 0;
+    next[c] = 0;
+  end
+  for (int round = 0; round < CHUNKS; round++) begin
+    int tried [CORES_PER_PART][$];
+    int earlier [CORES_PER_PART][$];
+    int short_cores = 0;
+    for (int c = 0; c < CORES_PER_PART; c++) begin
+      for (int k = missed[c]; k < LINES_PER_CORE && next[c] < CHUNKS - 2 * LINES_PER_CORE; k++) begin
+        int chunk = 2 * LINES_PER_CORE + (LINES_PER_CORE + next[c]) % (CHUNKS - 2 * LINES_PER_CORE);
+        next[c]++;
+        tried[c].push_back(chunk);
+        earlier[c].push_back(memory.fill_time[c * CHUNKS + chunk]);
+        ingress.push(message(OP_CLEAR, c, CHUNK_BITS * chunk + $urandom_range(CHUNK_BITS - 1)));
+      end
+      short_cores += tried[c].size() > 0;
+    end
+    if (short_cores == 0) break;
+    wait_quiet(20, 5000, what);
+    for (int c = 0; c < CORES_PER_PART; c++) begin
+      foreach (tried[c][t]) begin
+        int index = c * CHUNKS + tried[c][t];
+        if (memory.fill_time[index] != earlier[c][t] && missed[c] < LINES_PER_CORE) begin
+          chunk_at[c][missed[c]] = tried[c][t];
+          filled[c][missed[c]] = memory.fill_time[index];
+          missed[c]++;
+        end
+      end
     end
   end
-  wait_quiet(20, 5000, what);
   for (int c = 0; c < CORES_PER_PART; c++) begin
-    int missed = 0;
-    for (int w = 0; w < LINES_PER_CORE; w++) begin
-      int index = c * CHUNKS + 3 * LINES_PER_CORE + w;
-      filled[c][w] = memory.fill_time[index] == filled[c][w] ? -1 : memory.fill_time[index];
-      missed += filled[c][w] >= 0;
-    end
-    if (missed < LINES_PER_CORE - 2) fail($sformatf("%s: only %0d clears of core %0d missed", what, missed, c));
+    if (missed[c] < LINES_PER_CORE) fail($sformatf("%s: only %0d clears of core %0d missed", what, missed[c], c));
+    for (int w = missed[c]; w < LINES_PER_CORE; w++) filled[c][w] = -1;
   end
 
   // sets to new chunks until every chunk filled empty is written back
@@ -228,7 +251,7 @@ task automatic case_zero_fill_not_spilled();
     for (int c = 0; c < CORES_PER_PART; c++) begin
       bit waiting = 1'b0;
       for (int w = 0; w < LINES_PER_CORE; w++) begin
-        if (filled[c][w] >= 0 && written_at[c * CHUNKS + 3 * LINES_PER_CORE + w] < filled[c][w]) waiting = 1'b1;
+        if (filled[c][w] >= 0 && written_at[c * CHUNKS + chunk_at[c][w]] < filled[c][w]) waiting = 1'b1;
       end
       if (waiting) begin
         int id = random_id(round % (2 * LINES_PER_CORE), 30, 63);
@@ -241,8 +264,8 @@ task automatic case_zero_fill_not_spilled();
   end
   for (int c = 0; c < CORES_PER_PART; c++) begin
     for (int w = 0; w < LINES_PER_CORE; w++) begin
-      if (filled[c][w] >= 0 && written_at[c * CHUNKS + 3 * LINES_PER_CORE + w] < filled[c][w]) begin
-        fail($sformatf("%s: core %0d chunk %0d never evicted", what, c, 3 * LINES_PER_CORE + w));
+      if (filled[c][w] >= 0 && written_at[c * CHUNKS + chunk_at[c][w]] < filled[c][w]) begin
+        fail($sformatf("%s: core %0d chunk %0d never evicted", what, c, chunk_at[c][w]));
       end
     end
   end
