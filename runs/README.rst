@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` from this repository on 2026-12-24, or on 2026-12-25 where the run's time
+Every run below was made with ``make`` from this repository on 2026-12-24, or on a later day where the run's name or time
 carries that date, on the RTL as it stood at the time given (a commit, or the working state at that time). Timing is at the slow corner (SS, 0.63 V, 100 C) in
 functional mode, with ideal clocks and placement parasitics; hold is at the fast corner before any clock tree or
 hold repair, except in runs that reached the clock tree, whose figures are after the tree and its repair. The SRAM
@@ -92,6 +92,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 25/13  channels without cells, views of 25/11       clock tree          -43.0     -1.15     +7.5       696,609   --     36,543 / --
 25/14  strip 76, M7 open (f821528), views 25/11     global route        -283.5    -53.5     -52.4      0         --     36,543 / 58,475
 25/16  registers kept, views of routed 25/15       GDS                 -452.8    -126.1    -98.6      0         3      37,020 / 60,701
+26/01  RTL stages, grid of 45c63cf, views 25/15     global route        -132.5    -7.07     +7.6       0         --     41,334 / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -125,6 +126,18 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   extracted wires at the repair stage, which only reports at the top. See ``first_full_pass.rst`` and, for the
   causes of its timing, ``top_global_route_timing.rst``.
 
+- 26/01 (2026-12-26, 15:15 to 17:00 to global routing, commit 45c63cf at 8 threads) has the register stages of
+  commit 30dfbc6 and the wide M8 and M9 straps, with the core grid 0.5 um from every partition edge. After the tree:
+  -0.8 ps (TNS -0.003 ns), hold +5.3 ps. Global routes: -246.6 ps before repair, -132.5 ps (TNS -7.07 ns, hold
+  +7.6 ps) after three rounds, no overflow after 9 extra iterations, no antenna violation; the rounds inserted
+  6,570 hold buffers in their first round (3,736 hold endpoints, mostly scan paths), against 2,920 in the trial of
+  run 25/16. Its detailed route, from 17:03, had 45,576 violations after the first iteration (29 minutes, against
+  35,319 in 21 minutes for 25/16), 1,336 after the 13th and 1,081 after the 15th (at about 10 minutes an
+  iteration, few threads busy), and was stopped at 19:33: at that rate it would not have ended within the
+  session. Its grid also let the core's M6 straps reach 0.35 um into each partition's east edge (134 shapes),
+  fixed in commit 496b8c5, so the top is built again from its grid stage on that commit. See
+  ``top_global_route_timing.rst``.
+
 Sign-off runs
 -------------
 
@@ -149,6 +162,11 @@ run         verdict                         failed (all other checks passed)
                                             -2.1 ps, setup +2.57 ps); ir 0.348% (2.43 mV); recorded
 00:14       SIGNOFF PASS (-j 7, 28 min)     run 25/15 after the hold swap in its repair stage: 27 checks pass
                                             (setup +2.57 ps, hold +1.2 ps, ir 0.348%); recorded
+17:25       SIGNOFF FAIL (-j 4, 56 min)     run 25/15 on 2026-12-26, commit 45c63cf: 26 checks pass, drc among
+                                            them; ir stopped on a feed point that lay on no VSS wire of the
+                                            partition (a via of the top's grid straddling its edge, see run 26/01);
+                                            recorded. With the feed points of commit 496b8c5, ``--only ir``
+                                            passes at 0.348% (2.43 mV)
 ==========  ==============================  ====================================================================
 
 The top's first whole run on a routed database, on run 25/16 (2026-12-26, 12:47, -j 6, after three starts

@@ -24,21 +24,21 @@ crossed the die in one cycle: a later RTL change needs a reason from a report, a
 |---|---|---|---|
 | Throughput, power virus | at least 1000 messages per kcycle | 1000.0 | bench run `+test=workload` |
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
-| Flush under traffic | bounded (bench limit 600 cycles) | 485 cycles at most | bench run `+test=flush` |
+| Flush under traffic | bounded (bench limit 600 cycles) | 490 cycles at most | bench run `+test=flush` |
 | Partition cells | about 21,000 | 58,346 at synthesis, 61,013 routed without taps and fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/15 |
 | Partition starting utilisation | 54% | 35.2% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` on run 25/15 |
-| Top cells of its own | about 15,000 | 37,020 at synthesis with every register kept, 60,701 after the tree without taps | runs/first_full_pass.rst, run 25/16 |
+| Top cells of its own | about 15,000 | 41,334 at synthesis with every register kept (RTL 30dfbc6); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/01 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
 | Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | +1.3 ps placed (hold +0.1 ps), TNS 0.0 after the tree (hold +5.8 ps) | run 25/15, stages 3_4_place_detail and 4_1_cts |
 | Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +4.7 ps on the routed partition's views, with the top's wire estimate weighted by run 25/14's routed layers; -340.9 ps on its global routes with no repair on them | run 25/16, stages 3_5_place_late and 5_1_route_global |
 | SLVT share | at most 32% of cells | 10.8% partition (routed), 4.6% top (tree stage), 10.1% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/15 and 25/16 |
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% (routed) and 8.1% (tree stage) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (11,918 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 25/16 |
-| No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 5158614) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 93.3% of 30, control 95% of 20; top: 96.7% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit bd5a820 |
-| Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.59% lines, 99.40% branches | the same runs; coverage is in CI |
+| No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 30dfbc6) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 86.7% of 30, control 95% of 20; top: 96.7% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit 45c63cf, before the cases for its survivors |
+| Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.60% lines, 99.40% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -452.8 ps at SS (1,458 endpoints), hold -98.6 ps at FF, with no repair after its tree (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 12:47 on run 25/16 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations, 3 M3 spacings left after its detailed route's 42 iterations, LVS passes (run 25/16) | runs/first_full_pass.rst |
-| Setup at the slow corner after the top's tree | met | -22.4 ps (TNS -0.59 ns), hold +5.6 ps | run 25/16, stage 4_1_cts |
+| Setup at the slow corner after the top's tree | met | -0.8 ps (TNS -0.003 ns), hold +5.3 ps; -132.5 ps (TNS -7.07 ns, hold +7.6 ps) on its global routes after three rounds of repair | run 26/01, stages 4_1_cts and 5_1_route_global |
 | Insertion delay from the corner entry | at most 595 ps | not met: 770.3 ps at the latest register at SS on the final layouts (669.9 ps after the tree on placement estimates); the trunk's runs were routed on M4 | `make flat-timing` on run 25/16's sign-off outputs |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 229.9 ps at SS and 157.1 ps at FF on the final layouts | `make flat-timing` on run 25/16's sign-off outputs |
 | Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: not met, VDD 4.35% and VSS 2.63% at the virus power itself (at most 1.8%, pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 12:47 |
@@ -46,14 +46,14 @@ crossed the die in one cycle: a later RTL change needs a reason from a report, a
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
-This design is **not signed off**. The partition is signed off on its own: run 25/15, routed with GDS and hand-off
-views from `make`, ends SIGNOFF PASS in its whole `signoff run` (00:14), with no pending item but its starting
-utilisation, which the project's floorplan check reads. The top of run 25/16 is routed, with its GDS merged with
-the partition's, and its whole `signoff run` (runs/first_full_pass.rst) fails: it has had no repair since its
-clock tree, so slack, slew, clock spread and IR drop miss, its router left 3 spacings, and the part of its
-drc that ran before the run was stopped reported 335,213 items, mostly via widths against their metal. Each failing item
-stands in signoff/pending with its figure. The fixes for the top's next run are in the flow
-(runs/top_global_route_timing.rst). The RTL is frozen at commit 5158614 (doc/plan.rst, RTL freeze).
+This design is **not signed off**. The partition of run 25/15, routed with GDS and hand-off views from `make`,
+ended SIGNOFF PASS in its whole `signoff run` of 2026-12-26 00:14. Its whole run of 17:25 on commit 45c63cf passed
+26 checks and stopped in ir on a feed point that the top's grid of that commit gave it (a via straddling the
+partition's edge); with the feed points of commit 496b8c5 its `--only ir` run passes at 0.348%, and the whole run
+has not been repeated since the bench gained its new cases. The top's last routed database is run 25/16 (RTL
+before the freeze), whose whole `signoff run` fails (runs/first_full_pass.rst), each failing item in
+signoff/pending with its figure. The RTL is frozen at commit 30dfbc6 (doc/plan.rst, RTL freeze); run 26/01 of that
+RTL reached global routing at -132.5 ps, and its detailed route was stopped unfinished (runs/README.rst).
 
 ## Status
 
