@@ -34,7 +34,7 @@ crossed the die in one cycle: a later RTL change needs a reason from a report, a
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% (routed) and 8.1% (tree stage) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (11,918 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 25/16 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 30dfbc6) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 86.7% of 30, control 95% of 20; top: 96.7% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit 45c63cf, before the cases for its survivors |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 96.7% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit e4d8c8b |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.60% lines, 99.40% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -452.8 ps at SS (1,458 endpoints), hold -98.6 ps at FF, with no repair after its tree (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 12:47 on run 25/16 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations, 3 M3 spacings left after its detailed route's 42 iterations, LVS passes (run 25/16) | runs/first_full_pass.rst |
@@ -138,10 +138,12 @@ Open:
   update pipeline's spacing rule) showed that never happens. The proofs ran in scratch folders and are not kept in
   the repository. The replay case asks for equal replay timing from every wait entry, which the interface
   document does not state.
-- CI takes about 28 to 29 minutes on this machine (dry runs on clean clones of commits f7ba09a and bd5a820),
-  against an aim of 20. In both, and in every whole top run so far, the top's mutants check did not try its
-  survivors for equivalence, since its Yosys was killed (exit -9; in a scratch run it had grown to 19.2 GB when the
-  kernel's out-of-memory killer stopped it); the score passes without those proofs.
+  The CI run of commit e4d8c8b drew one survivor at the top that has no test yet: the miss unit's `commit_spill`
+  stuck at 0 in `commit_valid && commit_spill` (rtl/part/ipte_part_spill.sv:116, in `u_part_2`), which leaves a
+  spill entry's priority unchanged at a commit.
+- CI takes 32 to 39 minutes on this machine (dry runs on clean clones of commits 45c63cf and e4d8c8b, each beside
+  other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
+  the partition in the second).
 
 ## Running it
 
