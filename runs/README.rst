@@ -93,6 +93,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 25/14  strip 76, M7 open (f821528), views 25/11     global route        -283.5    -53.5     -52.4      0         --     36,543 / 58,475
 25/16  registers kept, views of routed 25/15       GDS                 -452.8    -126.1    -98.6      0         3      37,020 / 60,701
 26/01  RTL stages, grid of 45c63cf, views 25/15     global route        -132.5    -7.07     +7.6       0         --     41,334 / --
+26/02  RTL stages, grid of 496b8c5, views 25/15     global route        -80.0     -3.02     +8.5       0         --     41,334 / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -137,6 +138,13 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   session. Its grid also let the core's M6 straps reach 0.35 um into each partition's east edge (134 shapes),
   fixed in commit 496b8c5, so the top is built again from its grid stage on that commit. See
   ``top_global_route_timing.rst``.
+
+- 26/02 (2026-12-26, 19:35 to 21:05, commit 496b8c5's flow, at 8 threads in ``make``) is the top on the halo fix
+  of the grid: the core grid keeps 1 um on the partitions' east, west and north edges. After the tree it matches
+  26/01 (-0.8 ps, hold +5.3 ps). Global routes: -210.5 ps before repair, then -111.6, -96.6 and -80.0 ps (TNS
+  -3.02 ns, hold +8.5 ps) after the three rounds, no overflow after 9 extra iterations, no antenna violation,
+  4,826 hold buffers. Its first try of the global route stage was stopped by the out-of-memory killer while CI ran
+  beside it, and the stage was run again. Its detailed route has not been started.
 
 Sign-off runs
 -------------

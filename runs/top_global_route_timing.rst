@@ -116,6 +116,10 @@ after round 3               -150.0 / -35.9 ns     -143.0 / -12.9 ns     -132.5 /
 hold after round 3          -4.4 ps               +5.0 ps               +7.6 ps
 ==========================  ====================  ====================  ====================
 
+Run 26/02 repeats run 26/01 on the grid of commit 496b8c5, whose core grid keeps its 1 um halo on the
+partitions' east, west and north edges: -210.5 ps before repair, -111.6, -96.6 and -80.0 ps after the three
+rounds (TNS -3.02 ns, hold +8.5 ps), from the same tree stage figures.
+
 The rounds do not improve setup monotonically: each repair reaches its target on the routes it reads, and the
 nets that it changed are then routed again, some of them longer. TNS fell to a fifth. The classes that still miss
 were read from a fresh global route of run 26/01's stage in a scratch session (-125.0 ps, TNS -9.9 ns, 429

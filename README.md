@@ -38,7 +38,7 @@ crossed the die in one cycle: a later RTL change needs a reason from a report, a
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.60% lines, 99.40% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -452.8 ps at SS (1,458 endpoints), hold -98.6 ps at FF, with no repair after its tree (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 12:47 on run 25/16 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations, 3 M3 spacings left after its detailed route's 42 iterations, LVS passes (run 25/16) | runs/first_full_pass.rst |
-| Setup at the slow corner after the top's tree | met | -0.8 ps (TNS -0.003 ns), hold +5.3 ps; -132.5 ps (TNS -7.07 ns, hold +7.6 ps) on its global routes after three rounds of repair | run 26/01, stages 4_1_cts and 5_1_route_global |
+| Setup at the slow corner after the top's tree | met | -0.8 ps (TNS -0.003 ns), hold +5.3 ps; -80.0 ps (TNS -3.02 ns, hold +8.5 ps) on its global routes after three rounds of repair | run 26/02, stages 4_1_cts and 5_1_route_global |
 | Insertion delay from the corner entry | at most 595 ps | not met: 770.3 ps at the latest register at SS on the final layouts (669.9 ps after the tree on placement estimates); the trunk's runs were routed on M4 | `make flat-timing` on run 25/16's sign-off outputs |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 229.9 ps at SS and 157.1 ps at FF on the final layouts | `make flat-timing` on run 25/16's sign-off outputs |
 | Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: not met, VDD 4.35% and VSS 2.63% at the virus power itself (at most 1.8%, pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 12:47 |
@@ -53,7 +53,8 @@ partition's edge); with the feed points of commit 496b8c5 its `--only ir` run pa
 has not been repeated since the bench gained its new cases. The top's last routed database is run 25/16 (RTL
 before the freeze), whose whole `signoff run` fails (runs/first_full_pass.rst), each failing item in
 signoff/pending with its figure. The RTL is frozen at commit 30dfbc6 (doc/plan.rst, RTL freeze); run 26/01 of that
-RTL reached global routing at -132.5 ps, and its detailed route was stopped unfinished (runs/README.rst).
+RTL reached global routing at -132.5 ps and its detailed route was stopped unfinished, and run 26/02 on the current
+flow reached -80.0 ps on its global routes with no detailed route yet (runs/README.rst).
 
 ## Status
 
