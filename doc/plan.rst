@@ -72,11 +72,13 @@ the line until its response.
 The top arbitrates AXI reads round robin over the 8 partitions and the configuration loader, and writes round robin
 over the partitions. Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is
 broadcast to every partition and qualified by the read ID. The bus is registered once more in the south strip for
-each column, and that copy feeds the column's south partition and its north relay. Write data are gathered on one
-AND-OR chain in each half of the south strip. Every output of a north-row partition toward the south strip
-(credits, read requests, writebacks, ``flush_clean`` and the BIST flags) passes through a return relay register in
-the middle channel. The top therefore masks a north-row request for three cycles after its ``rd_ready`` or
-``wb_ready`` pulse, against one cycle in the south row.
+each column, and that copy feeds the column's south partition and its north relay. Write data are gathered in two
+steps: a register for each column takes the granted entry of its two partitions from beside their pins, and one OR
+chain in each half of the south strip joins the columns in the next cycle. Every output of a north-row partition
+toward the south strip (credits, read requests, writebacks, ``flush_clean`` and the BIST flags) passes through a
+return relay register in the middle channel, and the read requests and ``wb_valid`` of a south-row partition pass
+through one in the south strip. The top therefore masks a north-row request for three cycles after its
+``rd_ready`` or ``wb_ready`` pulse, and a south-row request for two.
 
 Summaries, scanner and offers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,8 +234,8 @@ cycles (a fill and an accept) and serves one, so offers lag in the virus while n
 
 At full rate a partition misses once every 8 cycles, so 16 fill slots cover 128 cycles from read request to fill
 write. That leaves 8 cycles for the path through the top when memory answers in 120 cycles, the latency that the plan
-allows for. The column fill register takes one of those cycles in both rows, and the north row's return relay one
-more there. Write slots follow the same count. Over all partitions the AXI master carries one read and one write a
+allows for. The column fill register takes one of those cycles in both rows, and each row's return relay one more.
+Write slots follow the same count, with one more cycle for the column register of the write gather. Over all partitions the AXI master carries one read and one write a
 cycle, which the virus uses in full.
 
 Messages wait at the south edge only in the special cases above: a flush hold, a full wait buffer, or a queue that
@@ -315,9 +317,11 @@ Core domain alone (``core_rst_n``):
   rises, the synchroniser releases at the second edge, and the partitions' control registers first run, and the
   ports open, at the eighth edge.
 - The top's own registers take copies of the synchronised reset at the same depth as the row stages, each placed
-  beside what it resets: one for the units of the south strip, one for the register file's control, one for the
-  base registers of each partition's cores, one for each column's fill register and relays, and for the
-  CPU-interface registers of each partition a chain of two. No copy drives registers across the whole strip.
+  beside what it resets: one for each unit of the south strip (ingress, AXI read and write masters, configuration
+  loader, flush sequencer, BIST sequencer) and one for each AXI master's port registers, one for the register
+  file's control, one for the base registers of each partition's cores, one for each column's fill register and
+  relays, and for the CPU-interface registers of each partition a chain of two. No copy drives registers across the
+  whole strip. The ports-open register has a copy beside the message port and beside each AXI master's ports.
 - Every control register of the core domain returns to its reset value, including the register file. Tags, summaries,
   spill vectors, queues, slots and credits are cleared, and dirty lines are lost. Software flushes the cores first
   when memory must be kept up to date.
@@ -374,8 +378,9 @@ The ring reset is long enough for these reasons:
 - The node's flit registers and its request register are cleared on the first ring edge under reset.
 - The core side must drop its acknowledge before the ring side leaves reset, so that the ring side starts from an
   idle handshake. The request falls on the first ring edge under reset (5 ns), the core side sees the fall through
-  its two-flop synchroniser within 3 core cycles and lowers its acknowledge one cycle later. That is 9 ns against the
-  20 ns of the reset and the two ring edges of the release. The core side takes a new request only while it sees the
+  its two-flop synchroniser within 3 core cycles and lowers its acknowledge one cycle later. An access taken just
+  before the fall first runs through its decode, access and read cycles, so the acknowledge falls within 11 ns of
+  the pin, against the 20 ns of the reset and the two ring edges of the release. The core side takes a new request only while it sees the
   ring domain out of reset.
 
 
@@ -804,6 +809,51 @@ No register was added on the message or offer path, and the bench's latency run 
 hit at 10 cycles on both rows. The paths within the ingress and the AXI write side were not changed. The freeze
 now stands at commit 30dfbc6, which holds this change. From here on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
+
+Runs 26/01 and 26/02 of that RTL still missed on their global routes after three rounds of repair (run 26/02: -80.0
+ps, TNS -3.02 ns), on these classes (from a fresh global route of run 26/01's stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - endpoints
+     - worst slack (ps)
+   * - within the AXI write side, the gather's selects to the issue register (about 400 um)
+     - 29
+     - -125
+   * - the south strip's reset copy, the AXI masters, the ingress and the AXI ports
+     - 17
+     - -119
+   * - south-west partition, AXI write master
+     - 19
+     - -92
+   * - within the register file, address to the 64 base clock gates
+     - 68
+     - -61
+   * - south-west partition, configuration loader
+     - 58
+     - -26
+
+The second round of register stages, again at the top only:
+
+- Each unit of the south strip and each AXI master's port registers take a reset copy of their own, and the
+  ports-open register a copy beside each port group (see Resets); no reset figure changed.
+- The write gather has a register for each column, loaded from beside its two partitions' pins in the cycle that
+  ``wb_ready`` is raised, and the issue stage ORs the four columns. Every write takes one cycle more.
+- A return relay for each south-row partition registers its read requests and ``wb_valid``; the request masks of
+  the south row take one cycle more for it.
+- The register file decodes the address in a cycle of its own into registered base and register selects and write
+  strobes, so that every base clock gate's enable comes from a register. An access takes one core cycle more, which
+  the ring handshake allows, since it has no fixed latency.
+
+The ``axi_rresp`` and ``cpu_resp`` inputs were left as they were: a register at ``cpu_resp`` would pair each
+response with the offer of three cycles before, which the interface does not allow, and one at ``axi_rresp`` would
+add a cycle to every fill. The bench still measures a hit at 10 cycles on both rows. A scratch build of this change
+at 4 threads (run 26/03, see the run records) reached -61.3 ps (TNS -3.72 ns, hold +8.8 ps) after the same three
+rounds of repair on its global routes; its worst paths remaining are CPU-interface selects and the gather's first
+cycle, where the placer put the kept copies beside their sources. The freeze stands at the commit that holds this
+change.
 
 
 Protocol models

@@ -73,9 +73,18 @@ module ipte
   localparam int NORTH = NUM_PARTS / 2;        // partitions 4 to 7 form the north row
 
   // RESETS
-  logic                                 core_port_open;
+  logic                                 ingress_open;
+  logic                                 read_open;
+  logic                                 write_open;
   logic                                 core_up;
-  logic                                 top_rst_n;
+  logic                                 ingress_rst_n;
+  logic                                 read_rst_n;
+  logic                                 read_port_rst_n;
+  logic                                 write_rst_n;
+  logic                                 write_port_rst_n;
+  logic                                 loader_rst_n;
+  logic                                 flush_rst_n;
+  logic                                 bist_rst_n;
   logic                                 regfile_rst_n;
   logic [NUM_PARTS-1:0]                 base_rst_n;
   logic [NORTH-1:0]                     column_rst_n;
@@ -178,7 +187,12 @@ module ipte
   logic [CFG_ADDR_W-1:0]                column_cfg_addr    [NORTH];
   logic                                 column_cfg_busy    [NORTH];
 
-  // NORTH ROW PARTITION OUTPUTS, AHEAD OF THE RETURN RELAYS
+  // PARTITION OUTPUTS, AHEAD OF THE RETURN RELAYS
+  logic                                 south_rd_valid     [NORTH];
+  logic [LCORE_W-1:0]                   south_rd_core      [NORTH];
+  logic [CHUNK_W-1:0]                   south_rd_chunk     [NORTH];
+  logic [SLOT_W-1:0]                    south_rd_slot      [NORTH];
+  logic                                 south_wb_valid     [NORTH];
   logic                                 north_msg_credit   [NORTH];
   logic                                 north_rd_valid     [NORTH];
   logic [LCORE_W-1:0]                   north_rd_core      [NORTH];
@@ -214,28 +228,37 @@ module ipte
 
   // RESET
   ipte_reset u_reset (
-    .core_clk       (core_clk),
-    .core_rst_pin_n (core_rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_pin_n (ring_rst_n),
-    .test_mode      (test_mode),
-    .core_port_open (core_port_open),
-    .core_up        (core_up),
-    .top_rst_n      (top_rst_n),
-    .regfile_rst_n  (regfile_rst_n),
-    .base_rst_n     (base_rst_n),
-    .column_rst_n   (column_rst_n),
-    .cpu_rst_n      (cpu_rst_n),
-    .part_rst_n     (part_rst_n),
-    .ring_rst_n     (ring_rst_n_sync)
+    .core_clk         (core_clk),
+    .core_rst_pin_n   (core_rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_pin_n   (ring_rst_n),
+    .test_mode        (test_mode),
+    .ingress_open     (ingress_open),
+    .read_open        (read_open),
+    .write_open       (write_open),
+    .core_up          (core_up),
+    .ingress_rst_n    (ingress_rst_n),
+    .read_rst_n       (read_rst_n),
+    .read_port_rst_n  (read_port_rst_n),
+    .write_rst_n      (write_rst_n),
+    .write_port_rst_n (write_port_rst_n),
+    .loader_rst_n     (loader_rst_n),
+    .flush_rst_n      (flush_rst_n),
+    .bist_rst_n       (bist_rst_n),
+    .regfile_rst_n    (regfile_rst_n),
+    .base_rst_n       (base_rst_n),
+    .column_rst_n     (column_rst_n),
+    .cpu_rst_n        (cpu_rst_n),
+    .part_rst_n       (part_rst_n),
+    .ring_rst_n       (ring_rst_n_sync)
   );
 
   // INGRESS
   ipte_ingress u_ingress (
     .clk             (core_clk),
-    .rst_n           (top_rst_n),
+    .rst_n           (ingress_rst_n),
     .scan_en         (scan_en),
-    .port_open       (core_port_open),
+    .port_open       (ingress_open),
     .enable          (enable),
     .msg_valid       (msg_valid),
     .msg_ready       (msg_ready),
@@ -259,14 +282,15 @@ module ipte
   assign axi_awburst = AXI_BURST_INCR;
   assign axi_wstrb   = '1;
   assign axi_wlast   = 1'b1;
-  assign axi_rready  = core_port_open;
-  assign axi_bready  = core_port_open;
+  assign axi_rready  = read_open;
+  assign axi_bready  = write_open;
 
   ipte_axi_read u_axi_read (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (read_rst_n),
+    .port_rst_n     (read_port_rst_n),
     .scan_en        (scan_en),
-    .port_open      (core_port_open),
+    .port_open      (read_open),
     .rd_valid       (rd_valid),
     .rd_ready       (rd_ready),
     .rd_core        (rd_core),
@@ -300,9 +324,10 @@ module ipte
 
   ipte_axi_write u_axi_write (
     .clk           (core_clk),
-    .rst_n         (top_rst_n),
+    .rst_n         (write_rst_n),
+    .port_rst_n    (write_port_rst_n),
     .scan_en       (scan_en),
-    .port_open     (core_port_open),
+    .port_open     (write_open),
     .wb_valid      (wb_valid),
     .wb_ready      (wb_ready),
     .wb_core       (wb_core),
@@ -331,7 +356,7 @@ module ipte
   // CONFIGURATION LOADER
   ipte_cfg_loader u_cfg_loader (
     .clk            (core_clk),
-    .rst_n          (top_rst_n),
+    .rst_n          (loader_rst_n),
     .start          (cfg_start),
     .load_valid     (load_valid),
     .load_word      (load_word),
@@ -345,7 +370,7 @@ module ipte
   // FLUSH SEQUENCER
   ipte_flush u_flush (
     .clk           (core_clk),
-    .rst_n         (top_rst_n),
+    .rst_n         (flush_rst_n),
     .sleep         (sleep),
     .part_clean    (flush_clean),
     .early_waiting (early_waiting),
@@ -359,7 +384,7 @@ module ipte
   // BIST SEQUENCER
   ipte_bist_seq u_bist_seq (
     .clk        (core_clk),
-    .rst_n      (top_rst_n),
+    .rst_n      (bist_rst_n),
     .start      (bist_start),
     .part_start (bist_part_start),
     .part_busy  (bist_busy),
@@ -471,6 +496,25 @@ module ipte
     );
   end
 
+  // SOUTH ROW RETURN RELAYS
+  // The memory requests of each south partition are registered once in the strip below it.
+  for (genvar r = 0; r < NORTH; r++) begin : g_south
+    ipte_south_return u_return (
+      .clk         (core_clk),
+      .rst_n       (column_rst_n[r]),
+      .rd_valid_in (south_rd_valid[r]),
+      .rd_core_in  (south_rd_core[r]),
+      .rd_chunk_in (south_rd_chunk[r]),
+      .rd_slot_in  (south_rd_slot[r]),
+      .wb_valid_in (south_wb_valid[r]),
+      .rd_valid    (rd_valid[r]),
+      .rd_core     (rd_core[r*LCORE_W +: LCORE_W]),
+      .rd_chunk    (rd_chunk[r*CHUNK_W +: CHUNK_W]),
+      .rd_slot     (rd_slot[r*SLOT_W +: SLOT_W]),
+      .wb_valid    (wb_valid[r])
+    );
+  end
+
   // NORTH ROW RELAYS
   for (genvar r = 0; r < NORTH; r++) begin : g_north
     ipte_north_relay u_relay (
@@ -548,18 +592,19 @@ module ipte
 
   // PARTITIONS
   // South row 0 to 3 west to east, north row 4 to 7 west to east. The north row's inputs come from the relays,
-  // and its outputs toward the south strip pass through the return relays.
+  // and its outputs toward the south strip pass through the return relays. The south row's memory requests pass
+  // through return relays of their own.
   ipte_part u_part_0 (
     .core_clk       (core_clk),
     .core_rst_n     (part_rst_n[0]),
     .msg_valid      (dispatch_valid[0]),
     .msg_data       (dispatch_data),
     .msg_credit     (msg_credit[0]),
-    .rd_valid       (rd_valid[0]),
+    .rd_valid       (south_rd_valid[0]),
     .rd_ready       (rd_ready[0]),
-    .rd_core        (rd_core[0 +: LCORE_W]),
-    .rd_chunk       (rd_chunk[0 +: CHUNK_W]),
-    .rd_slot        (rd_slot[0 +: SLOT_W]),
+    .rd_core        (south_rd_core[0]),
+    .rd_chunk       (south_rd_chunk[0]),
+    .rd_slot        (south_rd_slot[0]),
     .fill_valid     (column_fill_south[0]),
     .fill_slot      (column_fill_slot[0]),
     .fill_err       (column_fill_err[0]),
@@ -567,7 +612,7 @@ module ipte
     .fill_cfg_valid (column_cfg_valid[0]),
     .fill_cfg_addr  (column_cfg_addr[0]),
     .fill_cfg_busy  (column_cfg_busy[0]),
-    .wb_valid       (wb_valid[0]),
+    .wb_valid       (south_wb_valid[0]),
     .wb_ready       (wb_ready[0]),
     .wb_core        (wb_core[0 +: LCORE_W]),
     .wb_chunk       (wb_chunk[0 +: CHUNK_W]),
@@ -597,11 +642,11 @@ module ipte
     .msg_valid      (dispatch_valid[1]),
     .msg_data       (dispatch_data),
     .msg_credit     (msg_credit[1]),
-    .rd_valid       (rd_valid[1]),
+    .rd_valid       (south_rd_valid[1]),
     .rd_ready       (rd_ready[1]),
-    .rd_core        (rd_core[LCORE_W +: LCORE_W]),
-    .rd_chunk       (rd_chunk[CHUNK_W +: CHUNK_W]),
-    .rd_slot        (rd_slot[SLOT_W +: SLOT_W]),
+    .rd_core        (south_rd_core[1]),
+    .rd_chunk       (south_rd_chunk[1]),
+    .rd_slot        (south_rd_slot[1]),
     .fill_valid     (column_fill_south[1]),
     .fill_slot      (column_fill_slot[1]),
     .fill_err       (column_fill_err[1]),
@@ -609,7 +654,7 @@ module ipte
     .fill_cfg_valid (column_cfg_valid[1]),
     .fill_cfg_addr  (column_cfg_addr[1]),
     .fill_cfg_busy  (column_cfg_busy[1]),
-    .wb_valid       (wb_valid[1]),
+    .wb_valid       (south_wb_valid[1]),
     .wb_ready       (wb_ready[1]),
     .wb_core        (wb_core[LCORE_W +: LCORE_W]),
     .wb_chunk       (wb_chunk[CHUNK_W +: CHUNK_W]),
@@ -639,11 +684,11 @@ module ipte
     .msg_valid      (dispatch_valid[2]),
     .msg_data       (dispatch_data),
     .msg_credit     (msg_credit[2]),
-    .rd_valid       (rd_valid[2]),
+    .rd_valid       (south_rd_valid[2]),
     .rd_ready       (rd_ready[2]),
-    .rd_core        (rd_core[2*LCORE_W +: LCORE_W]),
-    .rd_chunk       (rd_chunk[2*CHUNK_W +: CHUNK_W]),
-    .rd_slot        (rd_slot[2*SLOT_W +: SLOT_W]),
+    .rd_core        (south_rd_core[2]),
+    .rd_chunk       (south_rd_chunk[2]),
+    .rd_slot        (south_rd_slot[2]),
     .fill_valid     (column_fill_south[2]),
     .fill_slot      (column_fill_slot[2]),
     .fill_err       (column_fill_err[2]),
@@ -651,7 +696,7 @@ module ipte
     .fill_cfg_valid (column_cfg_valid[2]),
     .fill_cfg_addr  (column_cfg_addr[2]),
     .fill_cfg_busy  (column_cfg_busy[2]),
-    .wb_valid       (wb_valid[2]),
+    .wb_valid       (south_wb_valid[2]),
     .wb_ready       (wb_ready[2]),
     .wb_core        (wb_core[2*LCORE_W +: LCORE_W]),
     .wb_chunk       (wb_chunk[2*CHUNK_W +: CHUNK_W]),
@@ -681,11 +726,11 @@ module ipte
     .msg_valid      (dispatch_valid[3]),
     .msg_data       (dispatch_data),
     .msg_credit     (msg_credit[3]),
-    .rd_valid       (rd_valid[3]),
+    .rd_valid       (south_rd_valid[3]),
     .rd_ready       (rd_ready[3]),
-    .rd_core        (rd_core[3*LCORE_W +: LCORE_W]),
-    .rd_chunk       (rd_chunk[3*CHUNK_W +: CHUNK_W]),
-    .rd_slot        (rd_slot[3*SLOT_W +: SLOT_W]),
+    .rd_core        (south_rd_core[3]),
+    .rd_chunk       (south_rd_chunk[3]),
+    .rd_slot        (south_rd_slot[3]),
     .fill_valid     (column_fill_south[3]),
     .fill_slot      (column_fill_slot[3]),
     .fill_err       (column_fill_err[3]),
@@ -693,7 +738,7 @@ module ipte
     .fill_cfg_valid (column_cfg_valid[3]),
     .fill_cfg_addr  (column_cfg_addr[3]),
     .fill_cfg_busy  (column_cfg_busy[3]),
-    .wb_valid       (wb_valid[3]),
+    .wb_valid       (south_wb_valid[3]),
     .wb_ready       (wb_ready[3]),
     .wb_core        (wb_core[3*LCORE_W +: LCORE_W]),
     .wb_chunk       (wb_chunk[3*CHUNK_W +: CHUNK_W]),

@@ -18,11 +18,12 @@ function automatic int case_chunk(int core);
 endfunction
 
 // A clear of an empty chunk that misses under held reads, and a set of that chunk, which then waits in the next free
-// wait entry. A chunk still cached takes both as hits, and the next one is tried.
+// wait entry. A chunk still cached takes both as hits, and the next one is tried. A core caches at most
+// LINES_PER_CORE chunks, so that many tries, and a few more for chunks with no ID of the range, reach one that misses.
 task automatic wait_behind_fill(int core, int low, int high, string what, output int chunk, output int id);
   bit held = 1'b0;
   id = -1;
-  for (int tries = 0; tries < 4 && !held; tries++) begin
+  for (int tries = 0; tries < LINES_PER_CORE + 4 && !held; tries++) begin
     int start = cycle;
     chunk = case_chunk(core);
     id = random_id(chunk, low, high);

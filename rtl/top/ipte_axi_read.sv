@@ -4,6 +4,7 @@ module ipte_axi_read
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              port_rst_n,       // read address and fill bus registers
   input  logic                              scan_en,
   input  logic                              port_open,
 
@@ -58,7 +59,7 @@ module ipte_axi_read
 
   logic [NUM_PARTS*HEADER_W-1:0] header;
   logic [NUM_PARTS-1:0]          ready_late;
-  logic [NUM_PARTS-1:NUM_PARTS/2]          ready_later;
+  logic [NUM_PARTS-1:0]          ready_later;
   logic [NUM_PARTS-1:NUM_PARTS/2]          ready_latest;
   logic [NUM_PARTS-1:0]          blocked;
   logic [NUM_PARTS:0]            request;
@@ -97,14 +98,14 @@ module ipte_axi_read
 
   // REQUEST ARBITRATION
   // A partition sees rd_ready through its input register, so its old request stays at the pins for one
-  // cycle after the pulse. The north row sees it behind a relay and is seen behind another, three cycles in
-  // all. The request is masked for that long.
+  // cycle after the pulse, and every partition is seen behind a return relay, two cycles in all. The north row
+  // also sees rd_ready behind a relay, three cycles in all. The request is masked for that long.
   for (genvar p = 0; p < NUM_PARTS; p++) begin : g_request
     assign header[p*HEADER_W +: HEADER_W] = {rd_core[p*LCORE_W +: LCORE_W],
                                              rd_chunk[p*CHUNK_W +: CHUNK_W],
                                              rd_slot[p*SLOT_W +: SLOT_W]};
     if (p < NUM_PARTS / 2) begin : g_south
-      assign blocked[p] = (select_valid && select[p]) || rd_ready[p] || ready_late[p];
+      assign blocked[p] = (select_valid && select[p]) || rd_ready[p] || ready_late[p] || ready_later[p];
     end else begin : g_north
       assign blocked[p] = (select_valid && select[p]) || rd_ready[p] || ready_late[p] || ready_later[p]
                           || ready_latest[p];
@@ -179,8 +180,8 @@ module ipte_axi_read
       end
       rd_ready     <= select_advance ? select[NUM_PARTS-1:0] : '0;
       ready_late   <= rd_ready;
-      ready_later  <= ready_late[NUM_PARTS-1:NUM_PARTS/2];
-      ready_latest <= ready_later;
+      ready_later  <= ready_late;
+      ready_latest <= ready_later[NUM_PARTS-1:NUM_PARTS/2];
     end
   end
 
@@ -228,7 +229,7 @@ module ipte_axi_read
     .WIDTH (AXI_ID_W + ADDR_W)
   ) u_address (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .scan_en   (scan_en),
     .in_valid  (issue_valid),
     .in_ready  (address_ready),
@@ -246,7 +247,7 @@ module ipte_axi_read
   assign address_taken = axi_arvalid && axi_arready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       outstanding <= '0;
       idle        <= 1'b0;
     end else begin
@@ -266,7 +267,7 @@ module ipte_axi_read
   assign beat_error = axi_rresp[1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       fill_valid     <= '0;
       fill_cfg_valid <= 1'b0;
       err_valid      <= 1'b0;

@@ -1,9 +1,10 @@
-// AXI write side: writeback arbitration, write data gathered on two AND-OR chains, and write responses.
+// AXI write side: writeback arbitration, write data gathered by column and then on two OR chains, and write responses.
 module ipte_axi_write
   import ipte_pkg::*;
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              port_rst_n,       // address, data and response registers
   input  logic                              scan_en,
   input  logic                              port_open,
 
@@ -48,13 +49,12 @@ module ipte_axi_write
 
   localparam int HEADER_W      = LCORE_W + CHUNK_W + SLOT_W;
   localparam int ENTRY_W       = HEADER_W + DATA_W;
-  localparam int HALF          = NUM_PARTS / 2;
   localparam int COLUMNS       = NUM_PARTS / 2;
   localparam int OUTSTANDING_W = $clog2(NUM_PARTS * WRITE_SLOTS + 1);
 
   logic [NUM_PARTS*ENTRY_W-1:0] entry;
   logic [NUM_PARTS-1:0]         ready_late;
-  logic [NUM_PARTS-1:NUM_PARTS/2]         ready_later;
+  logic [NUM_PARTS-1:0]         ready_later;
   logic [NUM_PARTS-1:NUM_PARTS/2]         ready_latest;
   logic [NUM_PARTS-1:0]         blocked;
   logic [NUM_PARTS-1:0]         grant;
@@ -66,10 +66,13 @@ module ipte_axi_write
   logic [PART_W-1:0]            select_part;
   logic [NUM_PARTS-1:0]         select_near;      // copies of select beside each partition's data
 
-  logic [HALF-1:0]              west_select;
-  logic [HALF-1:0]              east_select;
-  logic [HALF*ENTRY_W-1:0]      west_entry;
-  logic [HALF*ENTRY_W-1:0]      east_entry;
+  logic                         gather_valid;
+  logic                         gather_advance;
+  logic [NUM_PARTS-1:0]         gather_select;    // one-hot partition of the gathered entry
+  logic [PART_W-1:0]            gather_part;
+  logic [COLUMNS-1:0]           column_selected;
+  logic [COLUMNS-1:0]           column_loaded;    // column register holds the gathered entry
+  logic [ENTRY_W-1:0]           column_entry [COLUMNS];
   logic [ENTRY_W-1:0]           west_gathered;
   logic [ENTRY_W-1:0]           east_gathered;
 
@@ -95,14 +98,16 @@ module ipte_axi_write
   logic [OUTSTANDING_W-1:0]     outstanding;
 
   // WRITEBACK ARBITRATION
-  // As on the read side, a partition is masked until its pins can show the effect of wb_ready.
+  // As on the read side, a partition is masked until the request that reaches the arbiter can show the effect of
+  // wb_ready. A south partition's wb_valid comes through its return relay, while its entry is read from its pins,
+  // which hold it until the partition sees wb_ready.
   for (genvar p = 0; p < NUM_PARTS; p++) begin : g_request
     assign entry[p*ENTRY_W +: ENTRY_W] = {wb_core[p*LCORE_W +: LCORE_W],
                                           wb_chunk[p*CHUNK_W +: CHUNK_W],
                                           wb_slot[p*SLOT_W +: SLOT_W],
                                           wb_data[p*DATA_W +: DATA_W]};
     if (p < NUM_PARTS / 2) begin : g_south
-      assign blocked[p] = (select_valid && select[p]) || wb_ready[p] || ready_late[p];
+      assign blocked[p] = (select_valid && select[p]) || wb_ready[p] || ready_late[p] || ready_later[p];
     end else begin : g_north
       assign blocked[p] = (select_valid && select[p]) || wb_ready[p] || ready_late[p] || ready_later[p]
                           || ready_latest[p];
@@ -132,8 +137,8 @@ module ipte_axi_write
     end
   end
 
-  // The data chains read a copy of select for each partition, each placed beside that partition's writeback
-  // pins, because one register cannot drive the gates of all eight partitions across the strip in time.
+  // The column registers read a copy of select for each partition, each placed beside that partition's writeback
+  // entry, because one register cannot drive the gates of all eight partitions across the strip in time.
   for (genvar p = 0; p < NUM_PARTS; p++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
@@ -154,47 +159,76 @@ module ipte_axi_write
     end
   end
 
-  // WRITE DATA CHAINS
-  // One chain for each half of the south strip, each starting at its outer column; partition p and
-  // p + 4 share a column.
-  for (genvar k = 0; k < COLUMNS / 2; k++) begin : g_column
-    localparam int WEST_SOUTH = k;
-    localparam int EAST_SOUTH = COLUMNS - 1 - k;
+  // GATHER STAGE
+  // Each column register takes the selected entry of its two partitions (p and p + 4) from beside their pins, and
+  // holds zeros otherwise, so that the issue stage only has to OR the four columns. A column that held the last
+  // entry is cleared at the next advance. The registers also load during reset, when every select copy is low, so
+  // that they start at zero.
+  assign select_advance = select_valid && (!gather_valid || gather_advance);
+  assign gather_advance = gather_valid && (!issue_valid || issue_advance);
 
-    assign west_select[2*k]     = select_near[WEST_SOUTH];
-    assign west_select[2*k+1]   = select_near[WEST_SOUTH + COLUMNS];
-    assign east_select[2*k]     = select_near[EAST_SOUTH];
-    assign east_select[2*k+1]   = select_near[EAST_SOUTH + COLUMNS];
-
-    assign west_entry[2*k*ENTRY_W +: ENTRY_W]     = entry[WEST_SOUTH*ENTRY_W +: ENTRY_W];
-    assign west_entry[(2*k+1)*ENTRY_W +: ENTRY_W] = entry[(WEST_SOUTH+COLUMNS)*ENTRY_W +: ENTRY_W];
-    assign east_entry[2*k*ENTRY_W +: ENTRY_W]     = entry[EAST_SOUTH*ENTRY_W +: ENTRY_W];
-    assign east_entry[(2*k+1)*ENTRY_W +: ENTRY_W] = entry[(EAST_SOUTH+COLUMNS)*ENTRY_W +: ENTRY_W];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather_valid  <= 1'b0;
+      column_loaded <= '0;
+    end else begin
+      if (select_advance) begin
+        gather_valid  <= 1'b1;
+        column_loaded <= column_selected;
+      end else if (gather_advance) begin
+        gather_valid <= 1'b0;
+      end
+    end
   end
 
-  ipte_gather #(
-    .WIDTH (ENTRY_W),
-    .N     (HALF)
-  ) u_west_chain (
-    .select   (west_select),
-    .data     (west_entry),
-    .gathered (west_gathered)
-  );
+  always_ff @(posedge clk) begin
+    if (select_advance) begin
+      gather_select <= select;
+      gather_part   <= select_part;
+    end
+  end
 
-  ipte_gather #(
-    .WIDTH (ENTRY_W),
-    .N     (HALF)
-  ) u_east_chain (
-    .select   (east_select),
-    .data     (east_entry),
-    .gathered (east_gathered)
-  );
+  for (genvar k = 0; k < COLUMNS; k++) begin : g_column
+    logic [1:0]           pair_select;
+    logic [2*ENTRY_W-1:0] pair_entry;
+    logic [ENTRY_W-1:0]   pair_gathered;
+    logic                 column_clk;
+    logic [ENTRY_W-1:0]   held;
+
+    assign pair_select        = {select_near[k + COLUMNS], select_near[k]};
+    assign pair_entry         = {entry[(k + COLUMNS)*ENTRY_W +: ENTRY_W], entry[k*ENTRY_W +: ENTRY_W]};
+    assign column_selected[k] = select_near[k] || select_near[k + COLUMNS];
+
+    ipte_gather #(
+      .WIDTH (ENTRY_W),
+      .N     (2)
+    ) u_pair (
+      .select   (pair_select),
+      .data     (pair_entry),
+      .gathered (pair_gathered)
+    );
+
+    ipte_icg u_gate (
+      .clk       (clk),
+      .enable    ((select_advance && (column_selected[k] || column_loaded[k])) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      held <= pair_gathered;
+    end
+
+    assign column_entry[k] = held;
+  end
 
   // ISSUE STAGE
-  // The writeback is taken from the chains in the cycle that wb_ready is raised, so the partition's
-  // data need to stay only until it sees wb_ready.
-  assign select_advance = select_valid && (!issue_valid || issue_advance);
-  assign issue_advance  = issue_valid && address_ready && data_ready;
+  // The column registers are ORed for each half of the south strip, from its outer column in. The writeback was
+  // taken into the column registers in the cycle that wb_ready was raised, so the partition's data need to stay
+  // only until it sees wb_ready.
+  assign west_gathered = column_entry[0] | column_entry[1];
+  assign east_gathered = column_entry[COLUMNS-1] | column_entry[COLUMNS-2];
+  assign issue_advance = issue_valid && address_ready && data_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,21 +238,21 @@ module ipte_axi_write
       ready_later  <= '0;
       ready_latest <= '0;
     end else begin
-      if (select_advance) begin
+      if (gather_advance) begin
         issue_valid <= 1'b1;
       end else if (issue_advance) begin
         issue_valid <= 1'b0;
       end
       wb_ready     <= select_advance ? select : '0;
       ready_late   <= wb_ready;
-      ready_later  <= ready_late[NUM_PARTS-1:NUM_PARTS/2];
-      ready_latest <= ready_later;
+      ready_later  <= ready_late;
+      ready_latest <= ready_later[NUM_PARTS-1:NUM_PARTS/2];
     end
   end
 
   ipte_icg u_issue_gate (
     .clk       (clk),
-    .enable    (select_advance),
+    .enable    (gather_advance),
     .scan_en   (scan_en),
     .gated_clk (issue_clk)
   );
@@ -228,11 +262,11 @@ module ipte_axi_write
   assign gathered_core = gathered[ENTRY_W-1 -: LCORE_W];
 
   for (genvar c = 0; c < NUM_CORES; c++) begin : g_owner
-    assign owner[c] = select[c / CORES_PER_PART] && (gathered_core == LCORE_W'(c % CORES_PER_PART));
+    assign owner[c] = gather_select[c / CORES_PER_PART] && (gathered_core == LCORE_W'(c % CORES_PER_PART));
   end
 
   always_ff @(posedge issue_clk) begin
-    issue_part                 <= select_part;
+    issue_part                 <= gather_part;
     issue_owner                <= owner;
     issue_chunk                <= gathered[DATA_W+SLOT_W +: CHUNK_W];
     issue_slot                 <= gathered[DATA_W +: SLOT_W];
@@ -255,7 +289,7 @@ module ipte_axi_write
     .WIDTH (AXI_ID_W + ADDR_W)
   ) u_address (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .scan_en   (scan_en),
     .in_valid  (issue_advance),
     .in_ready  (address_ready),
@@ -269,7 +303,7 @@ module ipte_axi_write
     .WIDTH (DATA_W)
   ) u_data (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .scan_en   (scan_en),
     .in_valid  (issue_advance),
     .in_ready  (data_ready),
@@ -289,7 +323,7 @@ module ipte_axi_write
   assign address_taken = axi_awvalid && axi_awready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       outstanding <= '0;
       idle        <= 1'b0;
     end else begin
@@ -298,12 +332,12 @@ module ipte_axi_write
       end else if (beat && !address_taken) begin
         outstanding <= outstanding - 1'b1;
       end
-      idle <= (outstanding == '0) && !select_valid && !issue_valid && !address_valid && !data_valid;
+      idle <= (outstanding == '0) && !select_valid && !gather_valid && !issue_valid && !address_valid && !data_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       wb_resp_valid <= '0;
       err_valid     <= 1'b0;
     end else begin

@@ -42,8 +42,11 @@ module ipte_regfile
   input  logic [1:0]                  write_err_resp
 );
 
-  typedef enum logic [1:0] {
+  localparam int NAMED = 15;             // registers other than the core bases
+
+  typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     ACCESS,
     READ,
     ANSWER
@@ -60,19 +63,25 @@ module ipte_regfile
   logic [15:0]           address;
   logic [31:0]           wdata;
 
+  logic                  decode;
   logic                  access;
   logic                  read;
-  logic                  do_write;
+  logic                  decode_write;
   logic                  hit_base;
   logic [CORE_W-1:0]     base_core;
   logic                  base_high;
-  logic                  known;
+  logic [NAMED-1:0]      named_hit;
+  logic [NAMED-1:0]      named_select;          // one-hot, valid in ACCESS
+  logic [NAMED*32-1:0]   named_value;
+  logic [NUM_CORES-1:0]  base_select;           // one-hot, valid in ACCESS
+  logic                  known_decoded;
   logic                  known_read;
   logic [31:0]           other;
   logic [31:0]           other_read;
+  logic [29:0]           base_selected;
   logic [31:0]           rdata;
 
-  logic                  write_ctrl;
+  logic                  write_ctrl;            // write strobes, valid in ACCESS
   logic                  write_cfg_low;
   logic                  write_cfg_high;
   logic                  write_dropped;
@@ -101,6 +110,7 @@ module ipte_regfile
   // A request is taken only while the ring domain is out of reset; the acknowledge falls as soon as the
   // request does, so the ring side finds it low again when it leaves its own reset.
   assign capture = (state == IDLE) && request_seen && ring_alive;
+  assign decode  = state == DECODE;
   assign access  = state == ACCESS;
   assign read    = state == READ;
 
@@ -112,8 +122,11 @@ module ipte_regfile
       case (state)
         IDLE: begin
           if (capture) begin
-            state <= ACCESS;
+            state <= DECODE;
           end
+        end
+        DECODE: begin
+          state <= ACCESS;
         end
         ACCESS: begin
           state <= READ;
@@ -148,37 +161,95 @@ module ipte_regfile
 
   // ADDRESS DECODE
   // Core bases sit at 0x100 + 8c (low word) and 0x104 + 8c (high word), so the core number is
-  // {address[9], address[7:3]} wherever address[9:8] is 01 or 10.
-  assign do_write  = access && write;
-  assign hit_base  = (address[15:10] == '0) && (address[9] != address[8]) && (address[1:0] == '0);
-  assign base_core = {address[9], address[7:3]};
-  assign base_high = address[2];
+  // {address[9], address[7:3]} wherever address[9:8] is 01 or 10. The address is decoded in DECODE into one-hot
+  // selects and write strobes, registered for ACCESS, so that the 128 base clock gates and the read selection
+  // each take a register of their own, placed beside them, in the cycle that they use it.
+  assign decode_write = decode && write;
+  assign hit_base     = (address[15:10] == '0) && (address[9] != address[8]) && (address[1:0] == '0);
+  assign base_core    = {address[9], address[7:3]};
+  assign base_high    = address[2];
 
-  // READ MULTIPLEXER
-  // The read takes two cycles: the 64-way base selection and the other registers in ACCESS, the final
-  // choice in READ.
   always_comb begin
-    known = 1'b1;
-    other = '0;
+    named_hit = '0;
     case (address)
-      REG_ID:           other = ENGINE_ID;
-      REG_CTRL:         other = {31'b0, enable};
-      REG_STATUS:       other = {27'b0, err_valid, |bist_fail, bist_done, bist_busy, cfg_busy};
-      REG_CFG_BASE_LO:  other = {cfg_base[18:0], 13'b0};
-      REG_CFG_BASE_HI:  other = {24'b0, cfg_base[26:19]};
-      REG_DROPPED:      other = dropped;
-      REG_AXI_ERR:      other = {err_valid, err_write, 20'b0, err_resp, err_id};
-      REG_BIST_FAIL:    other = bist_fail[31:0];
-      REG_BIST_FAIL_HI: other = {24'b0, bist_fail[39:32]};
-      REG_CORE_EN_LO:   other = core_enable[31:0];
-      REG_CORE_EN_HI:   other = core_enable[63:32];
-      REG_SLEEP_LO:     other = sleep[31:0];
-      REG_SLEEP_HI:     other = sleep[63:32];
-      REG_FLUSHED_LO:   other = flushed[31:0];
-      REG_FLUSHED_HI:   other = flushed[63:32];
-      default:          known = hit_base;
+      REG_ID:           named_hit[0]  = 1'b1;
+      REG_CTRL:         named_hit[1]  = 1'b1;
+      REG_STATUS:       named_hit[2]  = 1'b1;
+      REG_CFG_BASE_LO:  named_hit[3]  = 1'b1;
+      REG_CFG_BASE_HI:  named_hit[4]  = 1'b1;
+      REG_DROPPED:      named_hit[5]  = 1'b1;
+      REG_AXI_ERR:      named_hit[6]  = 1'b1;
+      REG_BIST_FAIL:    named_hit[7]  = 1'b1;
+      REG_BIST_FAIL_HI: named_hit[8]  = 1'b1;
+      REG_CORE_EN_LO:   named_hit[9]  = 1'b1;
+      REG_CORE_EN_HI:   named_hit[10] = 1'b1;
+      REG_SLEEP_LO:     named_hit[11] = 1'b1;
+      REG_SLEEP_HI:     named_hit[12] = 1'b1;
+      REG_FLUSHED_LO:   named_hit[13] = 1'b1;
+      REG_FLUSHED_HI:   named_hit[14] = 1'b1;
+      default:          named_hit     = '0;
     endcase
   end
+
+  always_ff @(posedge clk) begin
+    named_select  <= decode ? named_hit : '0;
+    known_decoded <= hit_base || (named_hit != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ctrl     <= 1'b0;
+      write_cfg_low  <= 1'b0;
+      write_cfg_high <= 1'b0;
+      write_dropped  <= 1'b0;
+      write_axi_err  <= 1'b0;
+      write_mask     <= '0;
+    end else begin
+      write_ctrl     <= decode_write && named_hit[1];
+      write_cfg_low  <= decode_write && named_hit[3];
+      write_cfg_high <= decode_write && named_hit[4];
+      write_dropped  <= decode_write && named_hit[5];
+      write_axi_err  <= decode_write && named_hit[6] && wdata[31];
+      write_mask     <= {4{decode_write}} & named_hit[12:9];
+    end
+  end
+
+  // READ MULTIPLEXER
+  // The read takes two cycles after the decode: the 64-way base selection and the other registers in ACCESS, the
+  // final choice in READ.
+  assign named_value = {flushed[63:32],
+                        flushed[31:0],
+                        sleep[63:32],
+                        sleep[31:0],
+                        core_enable[63:32],
+                        core_enable[31:0],
+                        {24'b0, bist_fail[39:32]},
+                        bist_fail[31:0],
+                        {err_valid, err_write, 20'b0, err_resp, err_id},
+                        dropped,
+                        {24'b0, cfg_base[26:19]},
+                        {cfg_base[18:0], 13'b0},
+                        {27'b0, err_valid, |bist_fail, bist_done, bist_busy, cfg_busy},
+                        {31'b0, enable},
+                        ENGINE_ID};
+
+  ipte_gather #(
+    .WIDTH (32),
+    .N     (NAMED)
+  ) u_named (
+    .select   (named_select),
+    .data     (named_value),
+    .gathered (other)
+  );
+
+  ipte_gather #(
+    .WIDTH (30),
+    .N     (NUM_CORES)
+  ) u_base (
+    .select   (base_select),
+    .data     (core_base),
+    .gathered (base_selected)
+  );
 
   ipte_icg u_read_gate (
     .clk       (clk),
@@ -188,9 +259,9 @@ module ipte_regfile
   );
 
   always_ff @(posedge read_clk) begin
-    base_read  <= core_base[base_core*30 +: 30];
+    base_read  <= base_selected;
     other_read <= other;
-    known_read <= known;
+    known_read <= known_decoded;
   end
 
   always_comb begin
@@ -219,12 +290,6 @@ module ipte_regfile
   // CONTROL REGISTER
   // BIST starts only from a disabled engine that stays disabled and from an idle memory port, and neither
   // BIST nor a configuration load starts while the other runs. While BIST runs, enable is not written either.
-  assign write_ctrl     = do_write && (address == REG_CTRL);
-  assign write_cfg_low  = do_write && (address == REG_CFG_BASE_LO);
-  assign write_cfg_high = do_write && (address == REG_CFG_BASE_HI);
-  assign write_dropped  = do_write && (address == REG_DROPPED);
-  assign write_axi_err  = do_write && (address == REG_AXI_ERR) && wdata[31];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable     <= 1'b0;
@@ -247,11 +312,6 @@ module ipte_regfile
   end
 
   // CORE ENABLE AND SLEEP
-  assign write_mask[0] = do_write && (address == REG_CORE_EN_LO);
-  assign write_mask[1] = do_write && (address == REG_CORE_EN_HI);
-  assign write_mask[2] = do_write && (address == REG_SLEEP_LO);
-  assign write_mask[3] = do_write && (address == REG_SLEEP_HI);
-
   for (genvar m = 0; m < 4; m++) begin : g_mask
     logic [31:0] bits;
 
@@ -284,19 +344,37 @@ module ipte_regfile
     logic [21:0] low;
     logic [7:0]  high;
     logic        base_rst;
+    logic        base_hit;
+    logic        write_low;              // write strobes, valid in ACCESS
+    logic        write_high;
 
     assign base_rst = !base_rst_n[c / CORES_PER_PART];
+    assign base_hit = hit_base && (base_core == CORE_W'(c));
+
+    always_ff @(posedge clk) begin
+      base_select[c] <= decode && base_hit;
+    end
+
+    always_ff @(posedge clk) begin
+      if (base_rst) begin
+        write_low  <= 1'b0;
+        write_high <= 1'b0;
+      end else begin
+        write_low  <= decode_write && base_hit && !base_high;
+        write_high <= decode_write && base_hit && base_high;
+      end
+    end
 
     ipte_icg u_low_gate (
       .clk       (clk),
-      .enable    ((do_write && hit_base && !base_high && (base_core == CORE_W'(c))) || base_rst),
+      .enable    (write_low || base_rst),
       .scan_en   (scan_en),
       .gated_clk (low_clk)
     );
 
     ipte_icg u_high_gate (
       .clk       (clk),
-      .enable    ((do_write && hit_base && base_high && (base_core == CORE_W'(c))) || base_rst),
+      .enable    (write_high || base_rst),
       .scan_en   (scan_en),
       .gated_clk (high_clk)
     );
