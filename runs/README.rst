@@ -94,6 +94,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 25/16  registers kept, views of routed 25/15       GDS                 -452.8    -126.1    -98.6      0         3      37,020 / 60,701
 26/01  RTL stages, grid of 45c63cf, views 25/15     global route        -132.5    -7.07     +7.6       0         --     41,334 / --
 26/02  RTL stages, grid of 496b8c5, views 25/15     global route        -80.0     -3.02     +8.5       0         --     41,334 / --
+26/03  second RTL round, scratch, 4 threads         global route        -61.3     -3.72     +8.8       0         --     41,036 / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -146,6 +147,12 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   4,826 hold buffers. Its first try of the global route stage was stopped by the out-of-memory killer while CI ran
   beside it, and the stage was run again. Its detailed route has not been started.
 
+- 26/03 (2026-12-26, 22:30 to 23:52, in a scratch checkout at 4 threads, so not the flow's own run) has the second
+  round of register stages at the top (doc/plan.rst, RTL freeze) on 26/02's flow and grid. After the tree: +3.4 ps
+  (TNS 0.0), hold -10.1 ps on scan paths. Global routes: -149.0 ps (TNS -9.68 ns, hold -60.0 ps) before repair,
+  then -72.6, -56.5 and -61.3 ps (TNS -3.72 ns, hold +8.8 ps) after the three rounds, no overflow after 9 extra
+  iterations, no antenna violation. See ``top_global_route_timing.rst``.
+
 Sign-off runs
 -------------
 
@@ -175,6 +182,10 @@ run         verdict                         failed (all other checks passed)
                                             partition (a via of the top's grid straddling its edge, see run 26/01);
                                             recorded. With the feed points of commit 496b8c5, ``--only ir``
                                             passes at 0.348% (2.43 mV)
+21:39       SIGNOFF PASS (-j 4, 57 min)     run 25/15 on 2026-12-26, commit 2a31c4c (the bench with its new cases,
+                                            the feed points of commit 496b8c5): 27 checks pass (setup +2.57 ps,
+                                            hold +1.2 ps, ir 0.348% and 0.314%, bench 15 of 15, gatesim 24 of
+                                            24, mutants 96.7% and 95%, coverage 99.66% and 99.57%); recorded
 ==========  ==============================  ====================================================================
 
 The top's first whole run on a routed database, on run 25/16 (2026-12-26, 12:47, -j 6, after three starts

@@ -145,6 +145,47 @@ leaves short. These want another round of register stages: a reset copy for each
 stage in the write gather, a decode stage in the register file (its ring handshake has no fixed latency), and a
 return relay for the south row's write data.
 
+Second round of register stages
+--------------------------------
+
+The classes above are registered in a second round of stages at the top (doc/plan.rst, RTL freeze): a reset copy
+for each south unit and each AXI master's ports, a column register in the write gather, a return relay for each
+south-row partition's read requests and ``wb_valid``, and a decode cycle in the register file. Run 26/03 built that
+RTL on 26/02's flow in a scratch checkout at 4 threads:
+
+==========================  ====================  ====================
+stage                       run 26/02             run 26/03
+==========================  ====================  ====================
+after the tree              -0.8 ps, hold +5.3    +3.4 ps, hold -10.1
+first pass, no repair       -210.5 / -38.1 ns     -149.0 / -9.68 ns
+after round 1               -111.6 / -7.47 ns     -72.6 / -3.59 ns
+after round 2               -96.6 / -7.90 ns      -56.5 / -3.45 ns
+after round 3               -80.0 / -3.02 ns      -61.3 / -3.72 ns
+hold after round 3          +8.5 ps               +8.8 ps
+cells, nets                 71,487 / 72,452       72,862 / 73,414
+==========================  ====================  ====================
+
+The stage's saved routes of run 26/03, timed again in a scratch session (-61.3 ps, TNS -3.71 ns, 196 endpoints),
+have none of the five classes of run 26/01 left. Grouped the same way, 26/02's saved routes still had the write
+gather at -80.0 ps, the register file at -53.2 ps and ``u_part_0`` to ``u_cfg_loader`` at -33.9 ps. What misses in
+run 26/03:
+
+====================================================  =========  ==========  ==========  =================
+from, to                                              endpoints  worst (ps)  TNS (ns)    wire delay (ps)
+====================================================  =========  ==========  ==========  =================
+``u_cpu_if`` inside, ``allow_near`` to ``cpu_offer``  60         -61.3       -1.97       221
+``u_axi_write`` gather, select copy to column 3       85         -46.9       -1.57       294
+``axi_rresp`` to ``u_axi_read.fill_data``             45         -7.0        -0.16       82
+``u_ingress`` inside, ``u_bist_seq`` to ``u_part_0``  3          -4.3        -0.01       126 to 414
+``cpu_resp``, ``axi_arready`` inputs                  3          -2.7        0.00        3 to 11
+====================================================  =========  ==========  ==========  =================
+
+Both large classes come from where the placer put kept register copies: every select copy of the write gather
+stands beside the arbiter at x = 355 to 373 um, while column 3's registers stand at x = 491 to 571 um and partition
+3 spans x = 637 to 832 um; ``allow_near[28]`` stands in the south strip at (452, 71) um, far from its port
+registers at x = 710 to 758 um and y above 254 um (in run 26/02 it stood at (617, 256) um). These want placement
+guidance for the copies, not more stages.
+
 Not run or not known
 --------------------
 
