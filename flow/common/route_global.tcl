@@ -11,48 +11,6 @@ if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
     set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 }
 
-# SHORT CLOCK NETS AS SIGNALS
-# Global routing takes the clock layers for every net marked as a clock. With M6 and M7 that gave each of the top's
-# 3,094 clock nets, most of them under 20 um, a via stack from M6 to every clock pin, and the detailed route of
-# run 26/02 stalled on cut spacing and end-of-line misses from M2 to M4 (657 violations after 16 iterations, then
-# 2,729). Clock nets whose pins span less than CLOCK_ROUTING_MIN_SPAN (um, half-perimeter) are therefore marked as
-# signals while this stage routes, and are clock nets again before the database is kept.
-set short_clock_nets {}
-if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && [info exists ::env(CLOCK_ROUTING_MIN_SPAN)]} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set long 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} {
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-        }
-        set span 0.0
-        if {[llength $xs] > 1} {
-            set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-        }
-        if {$span < $::env(CLOCK_ROUTING_MIN_SPAN)} {
-            $net setSigType SIGNAL
-            lappend short_clock_nets $net
-        } else {
-            incr long
-        }
-    }
-    puts "clock nets on $::env(CLOCK_ROUTING_LAYERS): $long; routed as signals: [llength $short_clock_nets]"
-}
-
 # ROUTING RESOURCES
 # Each layer keeps a share of its tracks free for the detailed router.
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
@@ -141,5 +99,4 @@ estimate_parasitics -global_routing
 report_design_area
 report_stage_timing 5_1_route_global
 
-foreach net $short_clock_nets { $net setSigType CLOCK }
 save_stage 5_1_route_global

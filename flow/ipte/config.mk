@@ -143,9 +143,6 @@ export CAP_MARGIN = 10
 # layers the trunk on the global routes arrives as the tree stage balanced it (316.7 against 312.0 ps at the east
 # column node), and setup on the first global routes moved from -340.9 to -274.0 ps.
 export CLOCK_ROUTING_LAYERS = M6-M7
-# Only clock nets whose pins span at least this much (um) take those layers: the trunk, the partition taps and the
-# upper tree levels (about 400 nets). The rest route as signals (flow/common/route_global.tcl).
-export CLOCK_ROUTING_MIN_SPAN = 40
 # Repair on the global routes in three rounds (flow/common/route_global.tcl). In a trial on the tree stage of run
 # 25/16's settings with the AXI read pins in the middle, setup went from -309.0 to -204.5, -167.8 and -150.0 ps
 # after the rounds, TNS from -92.7 to -35.9 ns, and hold from -74.3 to -4.4 ps; the rounds took 25 minutes at 4
