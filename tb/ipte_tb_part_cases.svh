@@ -1,5 +1,5 @@
 // PARTITION CASES
-// They run on cores 0 to 7, which partition 0 serves.
+// They run on cores 0 to 7, which partition 0 serves, except the last, which takes every core of every partition.
 int case_next [NUM_CORES];                // next chunk of each core for these cases
 int written_at [TABLE_WORDS];             // cycle of the last write address taken for each table word
 
@@ -291,8 +291,201 @@ task automatic case_zero_fill_not_spilled();
   end
 endtask
 
+// The n-th core in an order that takes each partition in turn, so that a run of messages keeps every partition busy
+// and no partition's queue holds up the ingress for the others
+function automatic int spread_core(int n);
+  return CORES_PER_PART * (n % NUM_PARTS) + n / NUM_PARTS;
+endfunction
+
+// Lowest priority above the given one that chunks first to first + count - 1 all have
+function automatic int common_priority(int first, int count, int above);
+  for (int p = above + 1; p < 64; p++) begin
+    bit found = 1'b1;
+    for (int i = 0; i < count; i++) if (random_id((first + i) % CHUNKS, p, p) < 0) found = 1'b0;
+    if (found) return p;
+  end
+  return -1;
+endfunction
+
+// Cycle by which the scanner has rescanned every line that chunks first to first + count - 1 of every core filled
+// since from, at 8 cycles a line and one scanner a partition
+function automatic int rescans_done(int from, int first, int count);
+  int done = from;
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int times [$];
+    for (int local_core = 0; local_core < CORES_PER_PART; local_core++) begin
+      for (int i = 0; i < count; i++) begin
+        int filled = memory.fill_time[(CORES_PER_PART * part + local_core) * CHUNKS + (first + i) % CHUNKS];
+        if (filled >= from) times.push_back(filled);
+      end
+    end
+    times.sort();
+    foreach (times[k]) if (times[k] + 8 * (times.size() - k) > done) done = times[k] + 8 * (times.size() - k);
+  end
+  return done;
+endfunction
+
+// Chunks first to first + count - 1 of the core: each is cached, and each that was out at from was read since
+function automatic bit chunks_cached(int core, int first, int count, int from, bit were_out);
+  for (int i = 0; i < count; i++) begin
+    int index = core * CHUNKS + (first + i) % CHUNKS;
+    if (were_out ? memory.fill_time[index] < from || memory.fill_time[index] <= written_at[index]
+                 : written_at[index] >= from && memory.fill_time[index] <= written_at[index]) return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
+// The chunks of a turn are cached. Those of later turns were spilled when their turn began, except the first.
+function automatic bit turn_cached(int core, int turn, int from);
+  int first = (LINES_PER_CORE - 1) * turn;
+  if (turn == 0) return chunks_cached(core, first, LINES_PER_CORE, from, 1'b0);
+  return chunks_cached(core, first, 1, from, 1'b0) && chunks_cached(core, first + 1, LINES_PER_CORE - 1, from, 1'b1);
+endfunction
+
+// Chunks first to first + count - 1 of the core were read since from and written back after that read
+function automatic bit chunks_left_out(int core, int first, int count, int from);
+  for (int i = 0; i < count; i++) begin
+    int index = core * CHUNKS + (first + i) % CHUNKS;
+    if (memory.fill_time[index] < from || written_at[index] <= memory.fill_time[index]) return 1'b0;
+  end
+  return 1'b1;
+endfunction
+
+// Every spill entry of every partition is written once with a known priority, and only that priority can bring its
+// chunk back. In a turn each core holds one chunk with its best ID, which stays offered, and LINES_PER_CORE - 1 kept
+// chunks whose best IDs share one priority. Sets to as many further chunks, of a worse priority, then miss one after
+// another, and the round robin evicts each kept chunk once. An evicted chunk is spilled with a priority that beats
+// the line that took its place, so it must be filled back, and the further chunks are then written back and spilled
+// in turn. They are the chunks kept in the next turn, so the priority grows worse from turn to turn. The turns move
+// on by LINES_PER_CORE - 1 chunks until every chunk of every core has been kept, with all 64 cores together.
+// The sets of one core are pushed back to back, so they reach its partition as one run of misses, and no fill-back
+// takes the miss engine between them and moves the round robin.
+task automatic case_spill_entries();
+  string what = "every spill entry brings its chunk back over worse lines";
+  int step = LINES_PER_CORE - 1;
+  int turns = (CHUNKS + step - 1) / step;
+  int level [$];
+  int latency [4] = '{memory.read_latency_min, memory.read_latency_max, memory.write_latency_min, memory.write_latency_max};
+  int shown = 0;
+  int start;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+
+  // the kept priority of each turn, and one more for the chunks set in the last turn
+  level.push_back(common_priority(0, step, 1));
+  for (int turn = 1; turn <= turns; turn++) level.push_back(common_priority(step * turn, step + 1, level[turn - 1]));
+  foreach (level[turn]) begin
+    if (level[turn] < 0) begin
+      fail($sformatf("%s: chunks %0d to %0d have no common priority for turn %0d", what, step * turn % CHUNKS, (step * turn + step) % CHUNKS, turn));
+      return;
+    end
+  end
+
+  memory.read_latency_min = 8;
+  memory.read_latency_max = 16;
+  memory.write_latency_min = 8;
+  memory.write_latency_max = 16;
+  for (int i = 0; i < TABLE_WORDS; i++) written_at[i] = LONG_AGO;
+  for (int k = 0; k < CHUNKS; k++) for (int n = 0; n < NUM_CORES; n++) clear_chunk(spread_core(n), k);
+  wait_quiet(20, 20000, what);
+
+  // the first turn's chunks
+  start = cycle;
+  if (random_id(step, 0, 1) < 0) begin
+    fail($sformatf("%s: chunk %0d has no ID of priority 0 or 1", what, step));
+    return;
+  end
+  for (int n = 0; n < NUM_CORES; n++) ingress.push(message(OP_SET, spread_core(n), random_id(step, 0, 1)));
+  for (int i = 0; i < step; i++) begin
+    for (int n = 0; n < NUM_CORES; n++) ingress.push(message(OP_SET, spread_core(n), random_id(i, level[0], level[0])));
+  end
+
+  for (int turn = 0; turn < turns && shown == 0; turn++) begin
+    int first = step * turn;
+    int offered = first + step;
+    int burst;
+
+    // every chunk of the turn cached, then every line that they filled rescanned
+    if (turn == 0) wait_quiet(400, 20000, what);
+    while (cycle - start < 10000) begin
+      int missing = 0;
+      wait_cycles(20);
+      for (int c = 0; c < NUM_CORES; c++) missing += !turn_cached(c, turn, start);
+      if (missing == 0 && ingress.empty()) break;
+    end
+    for (int c = 0; c < NUM_CORES && shown < 8; c++) begin
+      if (!turn_cached(c, turn, start)) begin
+        fail($sformatf("%s: chunks %0d to %0d of core %0d not all cached %0d cycles after their sets", what, first % CHUNKS, offered % CHUNKS, c, cycle - start));
+        shown++;
+      end
+    end
+    if (shown > 0) break;
+    while (cycle < rescans_done(start, first, step + 1) + 40) @(posedge core_clk);
+
+    // the sets of each core back to back
+    burst = cycle;
+    for (int n = 0; n < NUM_CORES; n++) begin
+      for (int i = 0; i < step; i++) begin
+        int chunk = (offered + 1 + i) % CHUNKS;
+        int id = -1;
+        for (int tries = 0; tries < 20 && id < 0; tries++) begin
+          id = random_id(chunk, level[turn + 1], level[turn + 1]);
+          if (id >= 0 && is_pending(spread_core(n), id)) id = -1;
+        end
+        if (id >= 0) ingress.push(message(OP_SET, spread_core(n), id));
+      end
+    end
+    while (cycle - burst < 5000) begin
+      int left = 0;
+      wait_cycles(20);
+      for (int c = 0; c < NUM_CORES; c++) begin
+        if (!chunks_left_out(c, offered + 1, step, burst) || !chunks_cached(c, first, step, burst, 1'b1)) left++;
+      end
+      if (left == 0) break;
+    end
+    for (int c = 0; c < NUM_CORES; c++) begin
+      for (int i = 0; i < step && shown < 8; i++) begin
+        int index = c * CHUNKS + (first + i) % CHUNKS;
+        if (memory.fill_time[index] < burst || memory.fill_time[index] <= written_at[index]) begin
+          fail($sformatf("%s: core %0d chunk %0d, kept at priority %0d, not read back after the misses from cycle %0d to chunks %0d to %0d of priority %0d (last written back at cycle %0d, last read at cycle %0d)",
+                         what, c, (first + i) % CHUNKS, level[turn], burst, (offered + 1) % CHUNKS, (offered + step) % CHUNKS, level[turn + 1],
+                         written_at[index], memory.fill_time[index]));
+          shown++;
+        end
+      end
+      if (shown == 0 && !chunks_left_out(c, offered + 1, step, burst)) begin
+        fail($sformatf("%s: chunks %0d to %0d of core %0d, of priority %0d, not all missed and written back over the kept chunks",
+                       what, (offered + 1) % CHUNKS, (offered + step) % CHUNKS, c, level[turn + 1]));
+        shown++;
+      end
+    end
+    if (verbose) $display("%s: turn %0d, kept chunks from %0d at priority %0d, filled back within %0d cycles", what, turn, first, level[turn], cycle - burst);
+
+    // the turn's chunks emptied, then the first and the offered chunk of the next turn set
+    start = cycle;
+    if (turn < turns - 1) begin
+      if (random_id((offered + step) % CHUNKS, 0, 1) < 0) begin
+        fail($sformatf("%s: chunk %0d has no ID of priority 0 or 1", what, (offered + step) % CHUNKS));
+        break;
+      end
+      for (int i = 0; i <= step; i++) for (int n = 0; n < NUM_CORES; n++) clear_chunk(spread_core(n), (first + i) % CHUNKS);
+      for (int n = 0; n < NUM_CORES; n++) begin
+        ingress.push(message(OP_SET, spread_core(n), random_id(offered % CHUNKS, level[turn + 1], level[turn + 1])));
+        ingress.push(message(OP_SET, spread_core(n), random_id((offered + step) % CHUNKS, 0, 1)));
+      end
+    end
+  end
+  for (int k = 0; k < CHUNKS; k++) for (int n = 0; n < NUM_CORES; n++) clear_chunk(spread_core(n), k);
+  wait_quiet(20, 20000, what);
+  memory.read_latency_min = latency[0];
+  memory.read_latency_max = latency[1];
+  memory.write_latency_min = latency[2];
+  memory.write_latency_max = latency[3];
+endtask
+
 task automatic part_cases();
   case_replay_from_last_entry();
   case_spill_kept_by_neighbours();
   case_zero_fill_not_spilled();
+  case_spill_entries();
 endtask
