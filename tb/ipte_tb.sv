@@ -7,7 +7,7 @@ module ipte_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam int FLUSH_BOUND = 600;          // SLEEP write to FLUSHED, memory answering within 120 cycles
   localparam int PORTS_OPEN_BOUND = 64;      // core reset release to rready and bready high
-  localparam int WATCHDOG_CYCLES = 60_000;
+  localparam int WATCHDOG_CYCLES = 70_000;
 
   // CLOCKS AND RESETS
   real core_period;

@@ -841,6 +841,171 @@ task automatic directed_set_during_rescan();
   end
 endtask
 
+// With every write response held, cores of each partition miss on chunks that they do not cache, so that their
+// dirty victims take write slots 0 to 7. A clear of each victim's chunk then misses while that write has no response,
+// and its own victim takes one of slots 8 to 15: the fill read must wait for the response, which the memory model
+// checks. The first writes are then answered, and the chunks in slots 8 to 15 are missed the same way. The chunks
+// hold nothing pending, so no line is scanned, spilled or offered, and every line stays dirty. Two rounds are run,
+// because a slot whose core alone was not written keeps the core that the write-through walk points at, which is the
+// right one about one time in eight.
+localparam int SLOT_VICTIMS = LINES_PER_CORE / 2;      // misses of one core in each half
+int slot_word [NUM_PARTS][WRITE_SLOTS];                // table word written from each slot, or -1
+bit slot_covered [NUM_PARTS][WRITE_SLOTS];             // its chunk missed while the write had no response
+
+function automatic int slots_written(int part);
+  int count = 0;
+  for (int s = 0; s < WRITE_SLOTS; s++) count += memory.slot_write(part, s) >= 0;
+  return count;
+endfunction
+
+task automatic wait_slots_written(int count, int timeout, output bit reached);
+  int start = cycle;
+  do begin
+    @(posedge core_clk);
+    reached = 1'b1;
+    for (int part = 0; part < NUM_PARTS; part++) if (slots_written(part) != count) reached = 1'b0;
+  end while (!reached && cycle - start < timeout);
+endtask
+
+// Clears of the chunks written from the slots, each a miss under its own outstanding write
+task automatic miss_written_chunks(string what);
+  bit reached;
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int s = 0; s < WRITE_SLOTS; s++) begin
+      int word = memory.slot_write(part, s);
+      slot_word[part][s] = word;
+      if (word >= 0) ingress.push(message(OP_CLEAR, word / CHUNKS, CHUNK_BITS * (word % CHUNKS) + $urandom_range(CHUNK_BITS - 1)));
+    end
+  end
+  wait_slots_written(WRITE_SLOTS, 2000, reached);
+  if (!reached) begin
+    fail($sformatf("%s: the misses under outstanding writes did not fill every write slot", what));
+    return;
+  end
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int s = 0; s < WRITE_SLOTS; s++) if (slot_word[part][s] >= 0) slot_covered[part][s] = 1'b1;
+  end
+endtask
+
+task automatic directed_write_slots();
+  string what = "a fill waits for the write of its own chunk in every write slot";
+  int core_count = (WRITE_SLOTS / 2 + SLOT_VICTIMS - 1) / SLOT_VICTIMS;     // cores used in each partition
+  int chunks [NUM_CORES][$];
+  logic [NUM_CORES-1:0] used = '0;
+  int missing = 0;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+
+  // nothing pending in the cores used, and after a flush every line clean and empty
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int n = 0; n < core_count; n++) begin
+      int core = CORES_PER_PART * part + n;
+      used[core] = 1'b1;
+      if (stale[core]) refresh_best(core);
+      for (int k = 0; k < CHUNKS; k++) begin
+        for (int b = 0; b < CHUNK_BITS; b++) begin
+          if (pend[core][k][b] || unsure[core][k][b]) ingress.push(message(OP_CLEAR, core, CHUNK_BITS * k + b));
+        end
+      end
+    end
+  end
+  wait_quiet(20, 20000, what);
+  flush_cores(used, what);
+
+  // empty chunks: the lines, then two rounds of new ones
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int n = 0; n < core_count; n++) begin
+      int core = CORES_PER_PART * part + n;
+      for (int k = 0; k < CHUNKS; k++) begin
+        if (pend[core][k] == '0 && unsure[core][k] == '0 && table_mem[core * CHUNKS + k] == '0) chunks[core].push_back(k);
+      end
+      if (chunks[core].size() < LINES_PER_CORE + 2 * SLOT_VICTIMS) begin
+        fail($sformatf("%s: core %0d has only %0d empty chunks", what, core, chunks[core].size()));
+        return;
+      end
+    end
+  end
+
+  // clears of the line chunks, which take the empty lines, repeated until none misses
+  for (int round = 0; round < 6; round++) begin
+    int missed = 0;
+    int filled [NUM_CORES][LINES_PER_CORE];
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int n = 0; n < core_count; n++) begin
+        int core = CORES_PER_PART * part + n;
+        for (int i = 0; i < LINES_PER_CORE; i++) begin
+          filled[core][i] = memory.fill_time[core * CHUNKS + chunks[core][i]];
+          ingress.push(message(OP_CLEAR, core, CHUNK_BITS * chunks[core][i] + $urandom_range(CHUNK_BITS - 1)));
+        end
+      end
+    end
+    wait_quiet(20, 5000, what);
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int n = 0; n < core_count; n++) begin
+        int core = CORES_PER_PART * part + n;
+        for (int i = 0; i < LINES_PER_CORE; i++) missed += memory.fill_time[core * CHUNKS + chunks[core][i]] != filled[core][i];
+      end
+    end
+    if (missed == 0) break;
+    if (round == 5) begin
+      fail($sformatf("%s: the lines still miss after 6 rounds of clears", what));
+      return;
+    end
+  end
+
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int s = 0; s < WRITE_SLOTS; s++) slot_covered[part][s] = 1'b0;
+  end
+  for (int round = 0; round < 2; round++) begin
+    bit reached;
+
+    // misses of new chunks, whose victims take the first half of the slots
+    memory.hold_responses = 1'b1;
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int n = 0; n < core_count; n++) begin
+        int core = CORES_PER_PART * part + n;
+        for (int e = 0; e < SLOT_VICTIMS && n * SLOT_VICTIMS + e < WRITE_SLOTS / 2; e++) begin
+          int chunk = chunks[core][LINES_PER_CORE + round * SLOT_VICTIMS + e];
+          ingress.push(message(OP_CLEAR, core, CHUNK_BITS * chunk + $urandom_range(CHUNK_BITS - 1)));
+        end
+      end
+    end
+    wait_slots_written(WRITE_SLOTS / 2, 2000, reached);
+    if (!reached) begin
+      fail($sformatf("%s: the misses of new chunks did not take half of the write slots in every partition", what));
+      break;
+    end
+    miss_written_chunks(what);
+
+    // the first half is answered, and the chunks in the other half miss
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int s = 0; s < WRITE_SLOTS; s++) begin
+        int word = memory.slot_write(part, s);
+        if (word >= 0 && word != slot_word[part][s]) memory.response_held[word] = 1'b1;
+      end
+    end
+    memory.hold_responses = 1'b0;
+    wait_slots_written(WRITE_SLOTS / 2, 2000, reached);
+    if (!reached) begin
+      fail($sformatf("%s: the first half of the writes was not answered", what));
+      break;
+    end
+    memory.hold_responses = 1'b1;
+    miss_written_chunks(what);
+    memory.hold_responses = 1'b0;
+    for (int i = 0; i < TABLE_WORDS; i++) memory.response_held[i] = 1'b0;
+    wait_quiet(20, 5000, what);
+  end
+  memory.hold_responses = 1'b0;
+  for (int i = 0; i < TABLE_WORDS; i++) memory.response_held[i] = 1'b0;
+  wait_quiet(20, 5000, what);
+
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int s = 0; s < WRITE_SLOTS; s++) missing += !slot_covered[part][s];
+  end
+  if (missing > 0) fail($sformatf("%s: %0d write slots never held a write whose chunk missed", what, missing));
+endtask
+
 task automatic test_directed();
   memory.read_latency_min = 20;
   memory.read_latency_max = 40;
@@ -864,5 +1029,6 @@ task automatic test_directed();
   directed_scan_after_load();
   directed_flush_last_message();
   directed_set_during_rescan();
+  directed_write_slots();
   final_flush("directed");
 endtask

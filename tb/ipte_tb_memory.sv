@@ -66,6 +66,8 @@ module ipte_tb_memory
   bit hold_reads;                      // read data wait while set, except for table word pass_read_index
   int pass_read_index;
   bit hold_writes;                     // awready and wready stay low while set
+  bit hold_responses;                  // write responses wait while set
+  bit response_held [TABLE_WORDS];     // a write of this table word waits for its response while set
 
   // STATE
   transfer_t reads [$];
@@ -113,6 +115,10 @@ module ipte_tb_memory
     hold_reads = 1'b0;
     pass_read_index = -1;
     hold_writes = 1'b0;
+    hold_responses = 1'b0;
+    for (int i = 0; i < TABLE_WORDS; i++) begin
+      response_held[i] = 1'b0;
+    end
     trace = $test$plusargs("trace_axi");
     first_error_kind = 0;
     first_error_id = '0;
@@ -181,6 +187,18 @@ module ipte_tb_memory
       if (reads[i].address == address) return 1'b1;
     end
     return r_busy && r_now.address == address;
+  endfunction
+
+  // Table word of the outstanding write with ID {0, part, slot}, or -1
+  function automatic int slot_write(int part, int slot);
+    logic [AXI_ID_W-1:0] id = {1'b0, PART_W'(part), SLOT_W'(slot)};
+    foreach (writes[i]) begin
+      if (writes[i].id == id) return writes[i].index;
+    end
+    foreach (addresses[i]) begin
+      if (addresses[i].id == id) return addresses[i].index;
+    end
+    return b_busy && b_now.id == id ? b_now.index : -1;
   endfunction
 
   function automatic bit index_read_outstanding(int index);
@@ -297,11 +315,11 @@ module ipte_tb_memory
   endfunction
 
   // RESPONSES
-  function automatic int pick(ref transfer_t list [$]);
+  function automatic int pick(ref transfer_t list [$], input bit write_list = 1'b0);
     int ready [$];
     bit older;
     foreach (list[i]) begin
-      if (list[i].due <= cycle) begin
+      if (list[i].due <= cycle && !(write_list && list[i].index >= 0 && response_held[list[i].index])) begin
         older = 1'b0;
         for (int j = 0; j < i; j++) begin
           if (list[j].id == list[i].id) older = 1'b1;
@@ -359,8 +377,9 @@ module ipte_tb_memory
     r_busy = 1'b1;
   endfunction
 
+  // Held write responses stay queued, as held reads do
   function automatic void present_write_response();
-    int chosen = pick(writes);
+    int chosen = hold_responses ? -1 : pick(writes, 1'b1);
     logic [1:0] resp = AXI_OKAY;
     if (chosen < 0) return;
     b_now = writes[chosen];
