@@ -95,6 +95,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 26/01  RTL stages, grid of 45c63cf, views 25/15     global route        -132.5    -7.07     +7.6       0         --     41,334 / --
 26/02  RTL stages, grid of 496b8c5, views 25/15     global route        -80.0     -3.02     +8.5       0         --     41,334 / --
 26/03  second RTL round, scratch, 4 threads         global route        -61.3     -3.72     +8.8       0         --     41,036 / --
+26/04  second RTL round (cfcde73), views 25/15      global route        -61.3     -3.68     +7.3       0         --     41,036 / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -145,13 +146,24 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   26/01 (-0.8 ps, hold +5.3 ps). Global routes: -210.5 ps before repair, then -111.6, -96.6 and -80.0 ps (TNS
   -3.02 ns, hold +8.5 ps) after the three rounds, no overflow after 9 extra iterations, no antenna violation,
   4,826 hold buffers. Its first try of the global route stage was stopped by the out-of-memory killer while CI ran
-  beside it, and the stage was run again. Its detailed route has not been started.
+  beside it, and the stage was run again. Its detailed route (from 21:39, 8 threads) went as 26/01's: 45,551
+  violations after the first iteration, 849 after the 13th, 657 after the 15th and 16th, and 2,729 after the
+  17th, from the 10th on at 10 to 20 minutes an iteration on about one thread. It was stopped at 01:00. Nearly
+  all misses were on M2 to M4 and their vias (end-of-line keep-out, shorts, spacing, V3 and V4 cut spacing).
 
 - 26/03 (2026-12-26, 22:30 to 23:52, in a scratch checkout at 4 threads, so not the flow's own run) has the second
   round of register stages at the top (doc/plan.rst, RTL freeze) on 26/02's flow and grid. After the tree: +3.4 ps
   (TNS 0.0), hold -10.1 ps on scan paths. Global routes: -149.0 ps (TNS -9.68 ns, hold -60.0 ps) before repair,
   then -72.6, -56.5 and -61.3 ps (TNS -3.72 ns, hold +8.8 ps) after the three rounds, no overflow after 9 extra
   iterations, no antenna violation. See ``top_global_route_timing.rst``.
+
+- 26/04 (2026-12-27, from 01:01, commit cfcde73 at 8 threads in ``make``) is the second RTL round in the flow's
+  own build. Up to global routing it repeats 26/03 to the picosecond: after the tree +3.4 ps, hold -10.1 ps;
+  global routes -149.0 ps (TNS -9.39 ns, hold -60.0 ps), then -72.6, -93.1 and -61.3 ps (TNS -3.68 ns, hold +7.3
+  ps) after the three rounds, 5,445 hold buffers in the first round, no overflow. It was global-routed with the
+  change of commit 2951407, which was meant to keep clock nets under 40 um off M6 and M7 and did not (see
+  ``top_global_route_timing.rst``). Its detailed route started at 02:20 and was still running when these records
+  were written.
 
 Sign-off runs
 -------------

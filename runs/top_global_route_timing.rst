@@ -186,6 +186,32 @@ stands beside the arbiter at x = 355 to 373 um, while column 3's registers stand
 registers at x = 710 to 758 um and y above 254 um (in run 26/02 it stood at (617, 256) um). These want placement
 guidance for the copies, not more stages.
 
+Detailed routing with the clock nets on M6 and M7
+-------------------------------------------------
+
+Runs 26/01 and 26/02 did not route in detail within a session: both fell to about 1,000 and 650 violations in 15
+iterations and then stalled, on M2 to M4 and their vias, with each late iteration taking 10 to 20 minutes on
+about one thread. Run 25/16, with the clock nets on the default layers (M4 to M7), had routed to 3 violations in
+2.5 hours. The likely cause is the clock layers: with ``CLOCK_ROUTING_LAYERS = M6-M7`` every clock net takes M6 or
+M7, and 2,172 of the top's 3,094 clock nets span less than 20 um (most are links between the tree's delay
+buffers), so each gets a via stack from M6 down to its clock pins. The global routes show it (guides on each layer,
+clock nets only):
+
+=================  ======  ======  ======  ======  ======  ======  ======
+clock net guides   M1      M2      M3      M4      M5      M6      M7
+=================  ======  ======  ======  ======  ======  ======  ======
+run 25/16          17,051  25,609  13,581  8,241   3,401   800     169
+run 26/02          19,586  29,667  15,404  6,495   5,162   6,881   2,217
+=================  ======  ======  ======  ======  ======  ======  ======
+
+Commit 2951407 marked clock nets under 40 um as signals while the stage routed, to keep only the trunk, the
+partition taps and the upper tree levels (416 nets) on M6 and M7. Run 26/04 shows that global routing takes its
+clock nets from the timer and not from the net's signal type: 1,647 of its 2,907 clock nets under 40 um still had
+guides on M6 or M7 (7,186 guides), so the change was reverted. That the stacks are the cause is not proven: no run
+with the clock nets on M4 to M7 and the register stages has been routed in detail. Ways to keep the short nets
+low that were not tried: route the trunk's few nets on M6 and M7 by the trunk stage itself, or let global routing
+take the clock nets on M4 to M7 and balance the trunk for M4.
+
 Not run or not known
 --------------------
 

@@ -15,30 +15,31 @@ doc/design_review.rst and the protocol models are described in doc/models.rst.
 
 ## Targets and results
 
-Figures from the bench come from the Verilator build of the RTL at commit 30dfbc6 (seeds 1 and 2). Figures from the
+Figures from the bench come from the Verilator build of the RTL at commit cfcde73 (seeds 1 and 2). Figures from the
 flow come from the runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names. The RTL
-is frozen at commit 30dfbc6 (doc/plan.rst, RTL freeze), which added register stages at the top for the paths that
-crossed the die in one cycle: a later RTL change needs a reason from a report, a review or a failing test.
+is frozen at commit cfcde73 (doc/plan.rst, RTL freeze), whose second round of register stages at the top followed
+the classes that the global routes of runs 26/01 and 26/02 still missed: a later RTL change needs a reason from a
+report, a review or a failing test.
 
 | target (specification) | limit | measured | made by |
 |---|---|---|---|
 | Throughput, power virus | at least 1000 messages per kcycle | 1000.0 | bench run `+test=workload` |
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
-| Flush under traffic | bounded (bench limit 600 cycles) | 490 cycles at most | bench run `+test=flush` |
+| Flush under traffic | bounded (bench limit 600 cycles) | 465 cycles at most | bench run `+test=flush` |
 | Partition cells | about 21,000 | 58,346 at synthesis, 61,013 routed without taps and fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/15 |
 | Partition starting utilisation | 54% | 35.2% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` on run 25/15 |
-| Top cells of its own | about 15,000 | 41,334 at synthesis with every register kept (RTL 30dfbc6); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/01 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
+| Top cells of its own | about 15,000 | 41,036 at synthesis with every register kept (RTL cfcde73); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/04 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
 | Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | +1.3 ps placed (hold +0.1 ps), TNS 0.0 after the tree (hold +5.8 ps) | run 25/15, stages 3_4_place_detail and 4_1_cts |
 | Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +4.7 ps on the routed partition's views, with the top's wire estimate weighted by run 25/14's routed layers; -340.9 ps on its global routes with no repair on them | run 25/16, stages 3_5_place_late and 5_1_route_global |
 | SLVT share | at most 32% of cells | 10.8% partition (routed), 4.6% top (tree stage), 10.1% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/15 and 25/16 |
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% (routed) and 8.1% (tree stage) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (11,918 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 25/16 |
-| No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit 30dfbc6) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 96.7% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit e4d8c8b |
-| Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.60% lines, 99.40% branches | the same runs; coverage is in CI |
+| No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 86.7% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit 3778cbf |
+| Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.78% lines, 99.56% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -452.8 ps at SS (1,458 endpoints), hold -98.6 ps at FF, with no repair after its tree (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 12:47 on run 25/16 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations, 3 M3 spacings left after its detailed route's 42 iterations, LVS passes (run 25/16) | runs/first_full_pass.rst |
-| Setup at the slow corner after the top's tree | met | -0.8 ps (TNS -0.003 ns), hold +5.3 ps; -80.0 ps (TNS -3.02 ns, hold +8.5 ps) on its global routes after three rounds of repair | run 26/02, stages 4_1_cts and 5_1_route_global |
+| Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
 | Insertion delay from the corner entry | at most 595 ps | not met: 770.3 ps at the latest register at SS on the final layouts (669.9 ps after the tree on placement estimates); the trunk's runs were routed on M4 | `make flat-timing` on run 25/16's sign-off outputs |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 229.9 ps at SS and 157.1 ps at FF on the final layouts | `make flat-timing` on run 25/16's sign-off outputs |
 | Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: not met, VDD 4.35% and VSS 2.63% at the virus power itself (at most 1.8%, pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 12:47 |
@@ -47,14 +48,13 @@ Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so i
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
 This design is **not signed off**. The partition of run 25/15, routed with GDS and hand-off views from `make`,
-ended SIGNOFF PASS in its whole `signoff run` of 2026-12-26 00:14. Its whole run of 17:25 on commit 45c63cf passed
-26 checks and stopped in ir on a feed point that the top's grid of that commit gave it (a via straddling the
-partition's edge); with the feed points of commit 496b8c5 its `--only ir` run passes at 0.348%, and the whole run
-has not been repeated since the bench gained its new cases. The top's last routed database is run 25/16 (RTL
-before the freeze), whose whole `signoff run` fails (runs/first_full_pass.rst), each failing item in
-signoff/pending with its figure. The RTL is frozen at commit 30dfbc6 (doc/plan.rst, RTL freeze); run 26/01 of that
-RTL reached global routing at -132.5 ps and its detailed route was stopped unfinished, and run 26/02 on the current
-flow reached -80.0 ps on its global routes with no detailed route yet (runs/README.rst).
+ends SIGNOFF PASS in its whole `signoff run` of 2026-12-26 21:39 on commit 2a31c4c (27 checks, with the bench's
+new cases and the feed points of commit 496b8c5). The top's last routed database is run 25/16 (RTL before the
+freeze), whose whole `signoff run` fails (runs/first_full_pass.rst), each failing item in signoff/pending with its
+figure. No top of the frozen RTL has been routed in detail: runs 26/01 and 26/02 stalled at about 1,000 and 650
+violations, most likely on the via stacks of clock nets held to M6 and M7 (runs/top_global_route_timing.rst), and
+run 26/04 of the RTL at cfcde73 reached -61.3 ps on its global routes, with its detailed route started on the
+same clock layers (runs/README.rst).
 
 ## Status
 
@@ -103,14 +103,21 @@ Open:
 
 - Top timing. Run 25/16 is routed and extracted with no repair after its tree: setup -452.8 ps, hold -98.6 ps,
   3,358 pins over the slew limit (signoff/pending). The flow now routes clock nets on M6 and M7, holds the read pins
-  to the middle of the south edge and repairs on the global routes in three rounds, and the RTL (commit 30dfbc6)
-  registers the paths that crossed the die in one cycle. Run 26/01 (commit 45c63cf) reached -132.5 ps, TNS -7.07
-  ns and hold +7.6 ps on its global routes, against -340.9 ps, -107.1 ns and -88.9 ps for run 25/16; the classes
-  that still miss want another round of register stages (runs/top_global_route_timing.rst).
+  to the middle of the south edge and repairs on the global routes in three rounds, and the RTL registers the paths
+  that crossed the die in one cycle in two rounds (commits 30dfbc6 and cfcde73). Run 26/04 (cfcde73) reached
+  -61.3 ps, TNS -3.68 ns and hold +7.3 ps on its global routes, against -340.9 ps, -107.1 ns and -88.9 ps for run
+  25/16. What still misses there comes from where the placer put kept register copies (the write gather's select
+  copies and the CPU interface's `allow_near`), which wants placement guidance (runs/top_global_route_timing.rst).
+- Top detailed routing. With every clock net on M6 and M7 (`CLOCK_ROUTING_LAYERS`), 26/01 and 26/02 stalled after
+  15 to 17 iterations on M2 to M4 and their vias; run 25/16, with its clock nets on M4 to M7, had routed to 3
+  violations. Marking the short clock nets as signals did not keep them off M6 and M7, since global routing takes
+  its clock nets from the timer (reverted). Not yet tried: routing the trunk's nets on M6 and M7 by the trunk stage,
+  or the default clock layers with the trunk balanced for M4.
 - The repair stage on the routed database is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
   net would be another detailed route of several hours. A route of the touched nets only was tried in scratch
-  runs; the detailed router needed about 15 GB on the partition for 26 nets, and the top's trials were stopped by
-  the machine's memory, so it is not in the flow.
+  runs. On run 25/16's routed database, repair on the extracted wires (2,658 hold buffers, 487 resized cells, 16,243
+  nets to route again) was followed by a detailed route that used about 8 GB and stopped after 20 minutes on a pin
+  without access point (DRT-1231) that the repair had not touched; it is not in the flow.
 - Top IR drop at sign-off: VDD 4.35% at the virus power on run 25/16 (at most 1.8%), in the top row of the south
   strip, whose VDD rail had no vias to M5, and 19 mV at the partitions' landings, since sign-off reads M7 to M9 at
   0.4 ohm a square. The grid now has wide M8 and M9 straps and stops 0.5 um under the partitions' south edges
@@ -128,21 +135,26 @@ Open:
 - Mutant survivors. Directed cases now catch the scanner's stage-3 pick reading the other block of a pair, a
   register-file clock gate whose scan enable is stuck at 0 (an extra bench run, `+test=clock_gates`, since on the
   stitched netlist the same cycle shifts the chains), a spill entry compared against its neighbour's index, a
-  set replayed from the last wait entry one cycle late, and a line marked for spill after an empty fill; each was
-  shown to fail on a copy of the RTL with that change and to pass on the RTL itself. Left without a test, each with
-  its reason: the flush sequencer's reset value of `early` (a Yosys induction proof shows that no output differs),
-  the AXI write master's `select_near` without its reset (an SBY `abc pdr` proof with `scan_en` held at 0 shows
-  that no output differs), the BIST's last-element compare stuck at 0 as the condition of `element` (SBY `abc
-  pdr` from reset: no output differs), a second read of configuration bank 1 whose data no output uses, and a
-  scanner mutant that drops `!abort[0]` from `end_par` (rtl/part/ipte_part_scanner.sv:452), which can differ only
-  when both accumulators finish in one cycle; a property check in a scratch run (Yosys and ABC's `pdr`, with the
-  update pipeline's spacing rule) showed that never happens. The proofs ran in scratch folders and are not kept in
-  the repository. The replay case asks for equal replay timing from every wait entry, which the interface
-  document does not state.
-  The CI run of commit e4d8c8b drew one survivor at the top that has no test yet: the miss unit's `commit_spill`
-  stuck at 0 in `commit_valid && commit_spill` (rtl/part/ipte_part_spill.sv:116, in `u_part_2`), which leaves a
-  spill entry's priority unchanged at a commit.
-- CI takes 32 to 39 minutes on this machine (dry runs on clean clones of commits 45c63cf and e4d8c8b, each beside
+  set replayed from the last wait entry one cycle late, a line marked for spill after an empty fill, a spill
+  entry whose priority is never written (every entry of every partition is now written and read back), and a
+  write slot whose core or chunk is not written at allocation (a case misses on chunks whose writes are held
+  without response, in all 16 write slots of every partition); each was shown to fail on a copy of the RTL with
+  that change and to pass on the RTL itself. Left without a test, each with its reason: the flush sequencer's
+  reset value of `early` (a Yosys induction proof shows that no output differs), the BIST's last-element compare
+  stuck at 0 as the condition of `element` (SBY `abc pdr` from reset: no output differs), a second read of
+  configuration bank 1 whose data no output uses, a scanner mutant that drops `!abort[0]` from `end_par`
+  (rtl/part/ipte_part_scanner.sv:452), which can differ only when both accumulators finish in one cycle (a
+  property check with Yosys and ABC's `pdr` and the update pipeline's spacing rule showed that never happens), the
+  register file's `decode` stuck at 1 in its base selects (ABC `dprove` on a miter of both register files with
+  `scan_en` at 0: equivalent), and the AXI write master's `select_near` without its reset. That last one is
+  equivalent only for resets that hold the distributed reset low for 3 cycles or more (ABC `dprove` on the write
+  master behind its relays); with 2 cycles, which only a pulse of the pin shorter than a cycle gives, a column
+  register of the write gather can keep a partition's entry through the reset. The specification's minimum of 32
+  cycles rules that out, so no test within it can catch the mutant. Every proof assumes `scan_en` at 0 and ran in a
+  scratch folder; none is kept in the repository. The replay case asks for equal replay timing from every wait
+  entry, which the interface document does not state, and with `+seed=3` it fails to find a chunk of core 5 that
+  misses (a weakness of the case; CI runs seed 1).
+- CI took 30 minutes in a dry run on a clean clone of commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
   other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
   the partition in the second).
 
