@@ -162,8 +162,9 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   global routes -149.0 ps (TNS -9.39 ns, hold -60.0 ps), then -72.6, -93.1 and -61.3 ps (TNS -3.68 ns, hold +7.3
   ps) after the three rounds, 5,445 hold buffers in the first round, no overflow. It was global-routed with the
   change of commit 2951407, which was meant to keep clock nets under 40 um off M6 and M7 and did not (see
-  ``top_global_route_timing.rst``). Its detailed route started at 02:20 and was still running when these records
-  were written.
+  ``top_global_route_timing.rst``). Its detailed route started at 02:20 and was stopped at 03:00 after its first
+  iteration (48,466 violations), to leave the machine's memory to a CI run; on the same clock layers it was not
+  expected to converge.
 
 Sign-off runs
 -------------

@@ -35,7 +35,7 @@ report, a review or a failing test.
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% (routed) and 8.1% (tree stage) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (11,918 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 25/16 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 86.7% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit 3778cbf |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 96.7% of 30 (one more proved equivalent by the tool), control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit 0e6deff |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.78% lines, 99.56% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -452.8 ps at SS (1,458 endpoints), hold -98.6 ps at FF, with no repair after its tree (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 12:47 on run 25/16 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations, 3 M3 spacings left after its detailed route's 42 iterations, LVS passes (run 25/16) | runs/first_full_pass.rst |
@@ -53,8 +53,8 @@ new cases and the feed points of commit 496b8c5). The top's last routed database
 freeze), whose whole `signoff run` fails (runs/first_full_pass.rst), each failing item in signoff/pending with its
 figure. No top of the frozen RTL has been routed in detail: runs 26/01 and 26/02 stalled at about 1,000 and 650
 violations, most likely on the via stacks of clock nets held to M6 and M7 (runs/top_global_route_timing.rst), and
-run 26/04 of the RTL at cfcde73 reached -61.3 ps on its global routes, with its detailed route started on the
-same clock layers (runs/README.rst).
+run 26/04 of the RTL at cfcde73 reached -61.3 ps on its global routes; its detailed route, on the same clock
+layers, was stopped after the first iteration (runs/README.rst).
 
 ## Status
 
@@ -154,7 +154,8 @@ Open:
   scratch folder; none is kept in the repository. The replay case asks for equal replay timing from every wait
   entry, which the interface document does not state, and with `+seed=3` it fails to find a chunk of core 5 that
   misses (a weakness of the case; CI runs seed 1).
-- CI took 30 minutes in a dry run on a clean clone of commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
+- CI took 38 minutes in a dry run on a clean clone of commit 0e6deff (with a detailed route beside it for its first 13
+  minutes), 30 on commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
   other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
   the partition in the second).
 
