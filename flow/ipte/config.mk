@@ -139,10 +139,14 @@ export ROUTE_CONGESTION_ITERATIONS = 100
 export SCAN_ENABLE_PORT = scan_en
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-# Clock nets on M6 and M7 only. Global routing had put the trunk's runs along the south edge on M4, and with these
-# layers the trunk on the global routes arrives as the tree stage balanced it (316.7 against 312.0 ps at the east
-# column node), and setup on the first global routes moved from -340.9 to -274.0 ps.
-export CLOCK_ROUTING_LAYERS = M6-M7
+# The trunk on M6 and M7, routed first and alone. Global routing had put its runs along the south edge on M4, and
+# on these layers the trunk arrives as the tree stage balanced it (316.7 against 312.0 ps at the east column node
+# of run 25/16). The other clock nets keep M4 to M7: with all of them on M6 and M7, every link between delay cells
+# got a via stack from M1, and the detailed routes of runs 26/01 and 26/02 stalled at 650 to 1,000 violations on
+# M2 to M4. A trunk net is a clock net of at least CLOCK_TRUNK_SPAN um driven by a cell that the tree stage fixed.
+export CLOCK_ROUTING_LAYERS = M4-M7
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_TRUNK_SPAN = 40
 # Repair on the global routes in three rounds (flow/common/route_global.tcl). In a trial on the tree stage of run
 # 25/16's settings with the AXI read pins in the middle, setup went from -309.0 to -204.5, -167.8 and -150.0 ps
 # after the rounds, TNS from -92.7 to -35.9 ns, and hold from -74.3 to -4.4 ps; the rounds took 25 minutes at 4
