@@ -12,6 +12,11 @@ set route_args [list -output_drc $reports/5_2_route_detail.drc.rpt -output_maze 
 if {[info exists ::env(ROUTE_DETAIL_ITERATIONS)]} {
     lappend route_args -droute_end_iter $::env(ROUTE_DETAIL_ITERATIONS)
 }
+# A route that stalls is judged by where its violations stay, so a level may have them written every few
+# iterations (ROUTE_DETAIL_REPORT_STEP).
+if {[info exists ::env(ROUTE_DETAIL_REPORT_STEP)]} {
+    lappend route_args -drc_report_iter_step $::env(ROUTE_DETAIL_REPORT_STEP)
+}
 detailed_route {*}$route_args
 
 # ANTENNAS

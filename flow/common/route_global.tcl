@@ -11,58 +11,6 @@ if {[info exists ::env(CLOCK_ROUTING_LAYERS)]} {
     set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 }
 
-# TRUNK ROUTES
-# Where a level routes its trunk in a stage of its own (CLOCK_TRUNK_LAYERS), those routes replace the trunk's in
-# the timer's routes and in the detailed router's guides. Segments are read back for every net, since reading them
-# drops the routes of any net that the file leaves out.
-proc take_trunk_routes {} {
-    set build $::env(BUILD_DIR)
-    set routes [dict create]
-    foreach file [list $build/5_1_route_global.segments $build/4_2_trunk_route.segments] {
-        set stream [open $file]
-        set name ""
-        foreach line [split [read $stream] \n] {
-            if {$line eq ""} continue
-            if {$name eq ""} {
-                set name $line
-                set lines {}
-            } elseif {$line eq ")"} {
-                dict set routes $name [join [concat [list $name] $lines [list ")"]] \n]
-                set name ""
-            } else {
-                lappend lines $line
-            }
-        }
-        close $stream
-        if {$name ne ""} { utl::error FLW 31 "$file ends inside the routes of $name" }
-    }
-    set stream [open $build/5_1_route_global.segments w]
-    puts $stream [join [dict values $routes] \n]
-    close $stream
-    read_global_route_segments $build/5_1_route_global.segments
-
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set nets [dict create]
-    set stream [open $build/4_2_trunk_route.guides]
-    while {[gets $stream line] >= 0} {
-        lassign $line name layer via x0 y0 x1 y1 congested to_term jumper
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { utl::error FLW 32 "trunk net $name is not in the design" }
-        if {![dict exists $nets $name]} {
-            foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-            dict set nets $name 1
-        }
-        set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-        set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $guide setIsConnectedToTerm $to_term
-        $guide setIsJumper $jumper
-    }
-    close $stream
-    file delete $build/5_1_route_global.segments
-    puts "trunk routes: [dict size $nets] nets from 4_2_trunk_route"
-}
-set trunk_routes [info exists ::env(CLOCK_TRUNK_LAYERS)]
 
 # ROUTING RESOURCES
 # Each layer keeps a share of its tracks free for the detailed router.
@@ -86,10 +34,6 @@ pin_access
 with_crossable_blocks {
     global_route -congestion_report_file $reports/5_1_route_global.congestion.rpt \
         -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -verbose
-}
-if {$trunk_routes} {
-    write_global_route_segments $::env(BUILD_DIR)/5_1_route_global.segments
-    take_trunk_routes
 }
 estimate_parasitics -global_routing
 report_stage_timing 5_1_route_global.before_repair
@@ -152,10 +96,36 @@ repair_antennas -iterations 5
 check_antennas -report_file $reports/5_1_route_global.antenna.rpt
 global_connect
 
-if {$trunk_routes} {
-    write_global_route_segments $::env(BUILD_DIR)/5_1_route_global.segments
-    take_trunk_routes
+# TRUNK GUIDES
+# Where a level routes its trunk in a stage of its own (CLOCK_TRUNK_LAYERS), the detailed router takes the trunk's
+# guides from there. The timer still reads the trunk as routed here, on M4 to M7, so the stage's timing is somewhat
+# pessimistic toward the east partitions. Run 26/05 read the trunk's routes back into global routing before repair
+# (read_global_route_segments), and its detailed route began with 83,171 violations (14,051 shorts on M2) and still
+# had 68,773 halfway through its second iteration, against 48,466 at the start for run 26/04. The cause was not
+# traced, and the routes are no longer read back.
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set trunk [dict create]
+    set stream [open $::env(BUILD_DIR)/4_2_trunk_route.guides]
+    while {[gets $stream line] >= 0} {
+        lassign $line name layer via x0 y0 x1 y1 congested to_term jumper
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { utl::error FLW 32 "trunk net $name is not in the design" }
+        if {![dict exists $trunk $name]} {
+            foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+            dict set trunk $name 1
+        }
+        set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] \
+            $congested]
+        $guide setIsConnectedToTerm $to_term
+        $guide setIsJumper $jumper
+    }
+    close $stream
+    puts "trunk guides: [dict size $trunk] nets from 4_2_trunk_route"
 }
+
 estimate_parasitics -global_routing
 report_design_area
 report_stage_timing 5_1_route_global

@@ -15,22 +15,22 @@ top-cts: top-place
 	$(call flow_step,ipte,4_1_cts,ipte/cts.tcl,3_5_place_late.odb,$(TOP_TREE_SETTINGS),build/ipte_part/ipte_part_slow.lib build/ipte_part/ipte_part_fast.lib)
 
 # TOP ROUTING
-# The trunk is routed first, alone, on its own layers, and global routing of the rest takes its routes over.
+# The trunk is routed first, alone, on its own layers, and the detailed router takes its guides from there.
 .PHONY: top-route-trunk top-route-global top-route-detail
 top-route-trunk: top-cts
 	$(call flow_stage,ipte,4_2_trunk_route) \
 	    --inputs flow/ipte/trunk_route.tcl flow/common/flow.tcl flow/common/blocks.tcl flow/ipte/func.sdc \
 	        build/ipte/4_1_cts.odb \
-	    --outputs build/ipte/4_2_trunk_route.segments build/ipte/4_2_trunk_route.guides \
+	    --outputs build/ipte/4_2_trunk_route.guides \
 	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES MAX_SIGNAL_LAYER \
 	        GRT_CROSSABLE_BLOCKS ROUTE_LAYER_ADJUSTMENTS CLOCK_TRUNK_LAYERS CLOCK_TRUNK_SPAN \
 	    -- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/ipte/trunk_route.tcl RUN_LOG_NAME_STEM=4_2_trunk_route
 
 top-route-global: top-route-trunk
-	$(call flow_step,ipte,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(TOP_ROUTE_SETTINGS) CLOCK_TRUNK_LAYERS,flow/common/blocks.tcl build/ipte/4_2_trunk_route.segments build/ipte/4_2_trunk_route.guides)
+	$(call flow_step,ipte,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(TOP_ROUTE_SETTINGS) CLOCK_TRUNK_LAYERS,flow/common/blocks.tcl build/ipte/4_2_trunk_route.guides)
 
 top-route-detail: top-route-global
-	$(call flow_step,ipte,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,ROUTE_DETAIL_ITERATIONS)
+	$(call flow_step,ipte,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,ROUTE_DETAIL_ITERATIONS ROUTE_DETAIL_REPORT_STEP)
 
 # TOP REPAIR ON THE ROUTED DATABASE
 # The routed wires are extracted in a session of their own; repair then reads them, and every net is routed again.

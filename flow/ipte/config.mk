@@ -165,6 +165,7 @@ export SKIP_ECO_REPAIR = 1
 # iterations took 17 to over 60 minutes each, and three hours went on two of those violations, so the router stops
 # after 42 iterations and the violations left stand at sign-off.
 export ROUTE_DETAIL_ITERATIONS = 42
+export ROUTE_DETAIL_REPORT_STEP = 2
 
 # GDS
 # The partition's GDS is merged once it exists; until then its cell is left empty. The SRAMs have only abstracts in

@@ -6,7 +6,7 @@ open_stage 4_1_cts.odb
 
 # TRUNK NETS
 # The trunk and the tap gates' feeds are the long clock nets that the tree stage placed and fixed. They are routed
-# here alone on CLOCK_TRUNK_LAYERS, and global routing of everything else takes these routes over. The clock layer
+# here alone on CLOCK_TRUNK_LAYERS, and the detailed router takes their guides from here. The clock layer
 # range of global routing applies to every clock net that drives no register, and held to M6 and M7 it gave each of
 # the 2,172 links under 20 um between delay cells a via stack from M1 to M6.
 set block [ord::get_db_block]
@@ -36,9 +36,7 @@ set_nets_to_route $trunk
 pin_access
 with_crossable_blocks { global_route -verbose }
 
-# ROUTES AND GUIDES
-# The segments give the timer its routes, and the guides the detailed router its.
-write_global_route_segments $::env(BUILD_DIR)/4_2_trunk_route.segments
+# GUIDES
 set guides [open $::env(BUILD_DIR)/4_2_trunk_route.guides w]
 foreach name $trunk {
     set net [$block findNet $name]
