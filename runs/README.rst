@@ -96,6 +96,8 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 26/02  RTL stages, grid of 496b8c5, views 25/15     global route        -80.0     -3.02     +8.5       0         --     41,334 / --
 26/03  second RTL round, scratch, 4 threads         global route        -61.3     -3.72     +8.8       0         --     41,036 / --
 26/04  second RTL round (cfcde73), views 25/15      global route        -61.3     -3.68     +7.3       0         --     41,036 / --
+26/05  trunk routed alone, routes read back          global route        -69.7     -5.83     -3.4       0         --     41,036 / --
+26/06  trunk routed alone, its guides only           global route        -60.1     -2.07     -23.7      0         --     41,036 / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -165,6 +167,15 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   ``top_global_route_timing.rst``). Its detailed route started at 02:20 and was stopped at 03:00 after its first
   iteration (48,466 violations), to leave the machine's memory to a CI run; on the same clock layers it was not
   expected to converge.
+
+- 26/05 (2026-12-27, 05:05 to 05:54, commits 1e92b6d at 8 threads in ``make``, from 26/04's tree stage) routes the
+  trunk's 49 nets alone on M6 and M7 (stage ``4_2_trunk_route``) and the other clock nets on M4 to M7, and read the
+  trunk's routes back into global routing before repair. Its detailed route began with 83,171 violations and was
+  stopped in its second iteration (68,773). See ``top_global_route_timing.rst``.
+- 26/06 (2026-12-27, from 07:05, commit 9f22ca7 at 8 threads in ``make``) takes only the trunk's guides, after
+  repair; the timer reads the trunk mostly on M4, so its figures are somewhat pessimistic. 21,226 hold buffers.
+  Detailed route from 07:55: 45,442, 15,882 and 15,334 violations after iterations 0 to 2, 11,003 of them in the
+  register file's area of the south strip (``top_global_route_timing.rst``).
 
 Sign-off runs
 -------------

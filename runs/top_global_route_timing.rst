@@ -212,10 +212,78 @@ with the clock nets on M4 to M7 and the register stages has been routed in detai
 low that were not tried: route the trunk's few nets on M6 and M7 by the trunk stage itself, or let global routing
 take the clock nets on M4 to M7 and balance the trunk for M4.
 
+Trunk routed alone
+------------------
+
+Stage ``4_2_trunk_route`` (``flow/ipte/trunk_route.tcl``) routes the trunk's nets globally by themselves on M6 and
+M7: the clock nets of at least 40 um whose driver the tree stage fixed, 49 in run 26/05 (the spine, the row and
+column runs, the partition and top roots, and the tap gates' feeds). Global routing of everything else then has
+the clock layers M4 to M7, as in run 25/16, and takes the trunk's guides from that stage. Trunk guides (nets
+``clk_top_*`` and ``clk_part_*``, length of the guide boxes):
+
+=================  ========  ======  ======  ========
+trunk guides (um)  M4        M5      M6      M7
+=================  ========  ======  ======  ========
+run 25/16          1,376     468     59      2,370
+run 26/05          177       86      1,316   2,708
+=================  ========  ======  ======  ========
+
+Clock net guides on M6 and M7 came back to 903 and 215 (25/16: 800 and 169, 26/04: 7,186 in all). Two ways of
+handing the trunk over were run, both from 26/04's tree stage (commit cfcde73, 8 threads):
+
+- Run 26/05 read the trunk's routes back into global routing before repair (``read_global_route_segments``, all
+  nets' segments with the trunk's replaced), so that the timer saw the trunk on M6 and M7. Its global routes read
+  -69.7 ps (TNS -5.83 ns, hold -3.4 ps), but its detailed route began with 83,171 violations (14,051 M2 shorts) and
+  still had 68,773 halfway through the second iteration, so it was stopped. Why reading the routes back spoiled it
+  was not traced; the incremental routes of repair's 5,458 new hold buffers are the likely place.
+- Run 26/06 takes only the guides, after repair. The timer reads the trunk as routed with the others, mostly on
+  M4, so its figures are somewhat pessimistic toward the east partitions. Before repair -141.5 ps (TNS -9.34 ns,
+  hold -65.4 ps), after the three rounds -60.1 ps (TNS -2.07 ns, hold -23.7 ps on five ``cpu_resp`` inputs), no
+  overflow. The worst setup class is ``allow_near[26]`` to core 26's ``cpu_offer`` registers (10 endpoints).
+
+Detailed route of run 26/06
+---------------------------
+
+The detailed route (8 threads, from 07:55) follows run 26/02's almost count for count, so over its first
+iterations the clock layers made little difference:
+
+=========  ========  ========  ========
+iteration  0         1         2
+=========  ========  ========  ========
+run 26/02  45,551    15,873    15,232
+run 26/06  45,442    15,882    15,334
+=========  ========  ========  ========
+
+The router's report after the second iteration (``ROUTE_DETAIL_REPORT_STEP = 2``) places 11,003 of the 15,334
+violations in one area of the south strip, x = 240 to 320 um and y = 20 to 80 um, on M2 to M4 (EOL keep-out 6,752,
+shorts 2,950, metal spacing 2,097 in the whole report). That area holds the register file, 1,088 of the tree's
+1,640 delay cells and many hold buffers, and has filled up since run 25/16:
+
+===============================  ===========  ===========
+x = 240 to 320, y = 20 to 80 um  run 25/16    run 26/06
+===============================  ===========  ===========
+cell area                        1,360 um2    2,210 um2
+share of the area                28%          46%
+hold buffers                     1,295        3,864
+register file cells              1,154        1,635
+scan flops                       1,317        2,284
+delay cells of the tree          816          1,088
+===============================  ===========  ===========
+
+The second RTL round added the register file's decode cycle, whose registered selects and strobes stand there,
+and the hold buffers came with repair on the global routes. The whole top has 21,226 hold buffers in run 26/06
+(9,529 in 25/16); counted by the first pin that each chain of them drives, 6,073 chains end on scan data pins,
+where consecutive flops of a chain hang on different branches of the tree, and 2,031 on D pins.
+
 Not run or not known
 --------------------
 
-- No trial was routed in detail, so whether the clock nets on M6 and M7 (with their vias down to every clock
-  pin) route clean at the top is not known.
-- The trials ran at 4 threads and are not the flow's runs; their placement differs a little from one at 8.
-- Insertion delay after the trunk fix was not measured on a tree built for it.
+- No top of the frozen RTL has been routed in detail to the end. Run 26/06's detailed route was still running at
+  the time of this record; its last figures are in ``README.rst``.
+- Whether the area above can route at its present fill is not known. Two changes are wanted and were not run:
+  scan chains ordered along the tree's leaves after the tree, so that consecutive flops share a branch and the
+  scan data hops need far fewer hold buffers, and more room for the register file and the delay cells in
+  placement.
+- The trials of the earlier sections ran at 4 threads and are not the flow's runs; their placement differs a
+  little from one at 8.
+- Insertion delay after the trunk fix was not measured on a routed top.
