@@ -175,7 +175,9 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 - 26/06 (2026-12-27, from 07:05, commit 9f22ca7 at 8 threads in ``make``) takes only the trunk's guides, after
   repair; the timer reads the trunk mostly on M4, so its figures are somewhat pessimistic. 21,226 hold buffers.
   Detailed route from 07:55: 45,442, 15,882 and 15,334 violations after iterations 0 to 2, 11,003 of them in the
-  register file's area of the south strip (``top_global_route_timing.rst``).
+  register file's area of the south strip, then down to 104 after iteration 21 (11:08), all in a 40 um square of
+  that area. It was stopped there at the end of the session, before its limit of 42 iterations, so its routes
+  were not saved (``top_global_route_timing.rst``).
 
 Sign-off runs
 -------------

@@ -244,15 +244,20 @@ handing the trunk over were run, both from 26/04's tree stage (commit cfcde73, 8
 Detailed route of run 26/06
 ---------------------------
 
-The detailed route (8 threads, from 07:55) follows run 26/02's almost count for count, so over its first
-iterations the clock layers made little difference:
+The detailed route (8 threads, from 07:55) follows run 26/02's almost count for count over its first three
+iterations, and then goes on down where 26/02 stalled:
 
-=========  ========  ========  ========
-iteration  0         1         2
-=========  ========  ========  ========
-run 26/02  45,551    15,873    15,232
-run 26/06  45,442    15,882    15,334
-=========  ========  ========  ========
+=========  ========  ========  ========  ======  ======  ======  ======  ======  ======  ======
+iteration  0         1         2         3       6       10      13      16      18      21
+=========  ========  ========  ========  ======  ======  ======  ======  ======  ======  ======
+run 25/16  35,319    10,736    9,345     3,345   1,599   489     262     128     60      11
+run 26/02  45,551    15,873    15,232    5,466   2,862   1,250   849     657     --      --
+run 26/06  45,442    15,882    15,334    4,796   1,791   614     375     238     139     104
+=========  ========  ========  ========  ======  ======  ======  ======  ======  ======  ======
+
+Run 26/02 was stopped after iteration 17 (2,729). Run 26/06 took 3 hours 13 minutes to iteration 21 and about 6
+minutes an iteration there; it was stopped at the end of the session, before its limit of 42 iterations, so its
+routes were not saved.
 
 The router's report after the second iteration (``ROUTE_DETAIL_REPORT_STEP = 2``) places 11,003 of the 15,334
 violations in one area of the south strip, x = 240 to 320 um and y = 20 to 80 um, on M2 to M4 (EOL keep-out 6,752,
@@ -270,6 +275,9 @@ scan flops                       1,317        2,284
 delay cells of the tree          816          1,088
 ===============================  ===========  ===========
 
+After iteration 18 all 139 violations stood within x = 260 to 300 um and y = 40 to 80 um (93 of them in x = 260
+to 280 um, y = 40 to 60 um), on M2 to M5.
+
 The second RTL round added the register file's decode cycle, whose registered selects and strobes stand there,
 and the hold buffers came with repair on the global routes. The whole top has 21,226 hold buffers in run 26/06
 (9,529 in 25/16); counted by the first pin that each chain of them drives, 6,073 chains end on scan data pins,
@@ -278,8 +286,8 @@ where consecutive flops of a chain hang on different branches of the tree, and 2
 Not run or not known
 --------------------
 
-- No top of the frozen RTL has been routed in detail to the end. Run 26/06's detailed route was still running at
-  the time of this record; its last figures are in ``README.rst``.
+- No top of the frozen RTL has been routed in detail to the end. Run 26/06's detailed route was stopped after
+  iteration 21 (104 violations), so nothing after it (extraction, final stage, GDS, sign-off) was run on it.
 - Whether the area above can route at its present fill is not known. Two changes are wanted and were not run:
   scan chains ordered along the tree's leaves after the tree, so that consecutive flops share a branch and the
   scan data hops need far fewer hold buffers, and more room for the register file and the delay cells in

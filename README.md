@@ -51,10 +51,11 @@ This design is **not signed off**. The partition of run 25/15, routed with GDS a
 ends SIGNOFF PASS in its whole `signoff run` of 2026-12-26 21:39 on commit 2a31c4c (27 checks, with the bench's
 new cases and the feed points of commit 496b8c5). The top's last routed database is run 25/16 (RTL before the
 freeze), whose whole `signoff run` fails (runs/first_full_pass.rst), each failing item in signoff/pending with its
-figure. No top of the frozen RTL has been routed in detail: runs 26/01 and 26/02 stalled at about 1,000 and 650
-violations, most likely on the via stacks of clock nets held to M6 and M7 (runs/top_global_route_timing.rst), and
-run 26/04 of the RTL at cfcde73 reached -61.3 ps on its global routes; its detailed route, on the same clock
-layers, was stopped after the first iteration (runs/README.rst).
+figure. No top of the frozen RTL has been routed in detail to the end. Runs 26/01 and 26/02 stalled at about
+1,000 and 650 violations. Run 26/06 routes the trunk alone on M6 and M7 and the other clock nets on M4 to M7; its
+global routes read -60.1 ps (TNS -2.07 ns, hold -23.7 ps), and its detailed route came down to 104 violations
+after 22 iterations and was stopped there, unsaved, at the end of a session (runs/README.rst,
+runs/top_global_route_timing.rst).
 
 ## Status
 
@@ -108,11 +109,16 @@ Open:
   -61.3 ps, TNS -3.68 ns and hold +7.3 ps on its global routes, against -340.9 ps, -107.1 ns and -88.9 ps for run
   25/16. What still misses there comes from where the placer put kept register copies (the write gather's select
   copies and the CPU interface's `allow_near`), which wants placement guidance (runs/top_global_route_timing.rst).
-- Top detailed routing. With every clock net on M6 and M7 (`CLOCK_ROUTING_LAYERS`), 26/01 and 26/02 stalled after
-  15 to 17 iterations on M2 to M4 and their vias; run 25/16, with its clock nets on M4 to M7, had routed to 3
-  violations. Marking the short clock nets as signals did not keep them off M6 and M7, since global routing takes
-  its clock nets from the timer (reverted). Not yet tried: routing the trunk's nets on M6 and M7 by the trunk stage,
-  or the default clock layers with the trunk balanced for M4.
+- Top detailed routing. With every clock net on M6 and M7, 26/01 and 26/02 stalled after 15 to 17 iterations on
+  M2 to M4 and their vias; run 25/16, with its clock nets on M4 to M7, had routed to 3 violations. The flow now
+  routes the trunk's 49 nets alone on M6 and M7 (stage `4_2_trunk_route`) and the rest of the clock on M4 to M7.
+  Run 26/06's detailed route on that flow began as 26/02's (45,442, 15,882 and 15,334 violations) but then went
+  on down (238 after 17 iterations, against 657 for 26/02, and 104 after 22). Its violations stood mostly in one
+  area of the south strip that holds the register file, most of the tree's delay cells and 3,864 hold buffers at
+  46% of cell area (28% in run 25/16). The top has 21,226 hold buffers, 6,073 chains of them on scan data pins, since consecutive
+  chain flops hang on different branches of the tree. Ordering the chains along the tree's leaves after the tree
+  halved the hold buffers at global route in a scratch trial but cost setup there (-102.5 ps against -60.1 ps), and
+  is not in the flow.
 - The repair stage on the routed database is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
   net would be another detailed route of several hours. A route of the touched nets only was tried in scratch
   runs. On run 25/16's routed database, repair on the extracted wires (2,658 hold buffers, 487 resized cells, 16,243
