@@ -97,7 +97,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 26/03  second RTL round, scratch, 4 threads         global route        -61.3     -3.72     +8.8       0         --     41,036 / --
 26/04  second RTL round (cfcde73), views 25/15      global route        -61.3     -3.68     +7.3       0         --     41,036 / --
 26/05  trunk routed alone, routes read back          global route        -69.7     -5.83     -3.4       0         --     41,036 / --
-26/06  trunk routed alone, its guides only           global route        -60.1     -2.07     -23.7      0         --     41,036 / --
+26/06  trunk routed alone, its guides only           GDS                 -259.7    -34.78    -52.8      0         5      41,036 / 79,677
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -173,11 +173,13 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   trunk's routes back into global routing before repair. Its detailed route began with 83,171 violations and was
   stopped in its second iteration (68,773). See ``top_global_route_timing.rst``.
 - 26/06 (2026-12-27, from 07:05, commit 9f22ca7 at 8 threads in ``make``) takes only the trunk's guides, after
-  repair; the timer reads the trunk mostly on M4, so its figures are somewhat pessimistic. 21,226 hold buffers.
-  Detailed route from 07:55: 45,442, 15,882 and 15,334 violations after iterations 0 to 2, 11,003 of them in the
-  register file's area of the south strip, then down to 104 after iteration 21 (11:08), all in a 40 um square of
-  that area. It was stopped there at the end of the session, before its limit of 42 iterations, so its routes
-  were not saved (``top_global_route_timing.rst``).
+  repair. Its global routes read -60.1 ps (TNS -2.07 ns, hold -23.7 ps), with 21,226 hold buffers. A first
+  detailed route from 07:55 came down to 104 violations after iteration 21 and was stopped unsaved at the end of
+  a session (``top_global_route_timing.rst``). The second, from the saved global routes at commit dd2a10c (same
+  stage key), repeated it count for count and ended after 42 iterations with 5 violations at 15:36; extraction,
+  final stage and GDS followed by 15:43. The figures in the table are on the extracted wires (no repair at the
+  top after routing), and the placed count is sign-off's, with the hold buffers. Its whole sign-off run is below;
+  see ``top_run_26_06.rst``.
 
 Sign-off runs
 -------------
@@ -221,6 +223,12 @@ mutants and coverage among them), and structure, crossings, slack, electrical, c
 (``first_full_pass.rst``). The entries for structure and crossings have been added since and pass in a run of
 those two checks on the same layout.
 
+The top's first whole run with a verdict is on run 26/06 (2026-12-27, 15:44, commit dd2a10c, -j 10, 72 minutes,
+``--record``): SIGNOFF FAIL, 20 checks pass. rtl and ir pass but for their pending rows, which still described
+run 25/16; gatesim fails on the directed run from one random start (22 of 24); levels fails since the partition's
+PASS predates the top's second RTL round; routing, drc (M9.W.5 on the 8.0 um M9 straps), slack, clocks and
+electrical are open. See ``top_run_26_06.rst``.
+
 Whole runs of ``signoff run`` on 2026-12-25, before either level had a routed database. Every check that reads
 the final database failed with the tool's own line ``files.odb: there is no file build/ipte_part/6_final.odb``
 (or ``build/ipte/6_final.odb``); the others ran.
@@ -256,7 +264,10 @@ Records
   their pads and at their centres.
 - ``top_global_route_timing.rst``: the causes of run 25/16's timing on its global routes (the trunk's runs on M4,
   the AXI read pins at the east end, no repair after the tree) and the scratch trials of the fixes, which are in
-  the flow for the next top run. ``ipte_routed.png`` is the routed top of run 25/16, fill left out.
+  the flow for the next top run.
+- ``top_run_26_06.rst``: top run 26/06, the first top of the frozen RTL routed to the end, its extracted timing,
+  its whole sign-off run and the project's checks on it, and the scratch trials for the next run.
+  ``ipte_routed.png`` is now its routed top, fill left out.
 - ``routed_repair.rst``: the repair stage on the routed database, its first try, its result on run 25/11, and a
   route of the changed nets only that did not come clean.
 - ``top_routing_room.rst``: where the top's routing demand went, the column channels without cells, the partitions

@@ -333,7 +333,7 @@ wire and 804,513 vias. ``make -o part-synth -o part-views top-final`` then extra
 s), kept the routed database at the repair stage (5_4_eco, which only reports at the top), wrote the final database,
 netlist, SDC and SPEF (6_final, 118 s) and merged the GDS with the partition's (6_gds, 29 s). The first merge
 stopped on the SRAMs' empty cells inside the partition's GDS, which the partition's own merge allows; the top now
-allows them too (``GDS_ALLOW_EMPTY``). ``ipte_routed.png`` is the routed top, fill left out.
+allows them too (``GDS_ALLOW_EMPTY``). ``ipte_routed.png`` has since been drawn again from run 26/06.
 
 On its extracted wires the top is far from closure: setup -452.8 ps (TNS -126.1 ns) and hold -98.6 ps, with the
 top's registers clocked 468.8 to 770.3 ps from the corner entry at the slow corner. The causes and the fixes tried

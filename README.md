@@ -31,31 +31,31 @@ report, a review or a failing test.
 | Top cells of its own | about 15,000 | 41,036 at synthesis with every register kept (RTL cfcde73); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/04 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
 | Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | +1.3 ps placed (hold +0.1 ps), TNS 0.0 after the tree (hold +5.8 ps) | run 25/15, stages 3_4_place_detail and 4_1_cts |
 | Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +4.7 ps on the routed partition's views, with the top's wire estimate weighted by run 25/14's routed layers; -340.9 ps on its global routes with no repair on them | run 25/16, stages 3_5_place_late and 5_1_route_global |
-| SLVT share | at most 32% of cells | 10.8% partition (routed), 4.6% top (tree stage), 10.1% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/4_1_cts.odb`, runs 25/15 and 25/16 |
-| Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% (routed) and 8.1% (tree stage) | the same run of `scripts/targets.py` |
-| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (11,918 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 25/16 |
+| SLVT share | at most 32% of cells | 10.8% partition (routed), 2.8% top (routed), 9.7% whole | `make targets` on runs 25/15 and 26/06 |
+| Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% and 10.5% (both routed) | the same run of `make targets` |
+| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
 | Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 96.7% of 30 (one more proved equivalent by the tool), control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit 0e6deff |
 | Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.78% lines, 99.56% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -452.8 ps at SS (1,458 endpoints), hold -98.6 ps at FF, with no repair after its tree (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 12:47 on run 25/16 |
-| Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none after 7 extra iterations, 3 M3 spacings left after its detailed route's 42 iterations, LVS passes (run 25/16) | runs/first_full_pass.rst |
+| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none, 5 violations left at one spot after its detailed route's 42 iterations, LVS passes (run 26/06) | runs/first_full_pass.rst, runs/top_run_26_06.rst |
 | Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
-| Insertion delay from the corner entry | at most 595 ps | not met: 770.3 ps at the latest register at SS on the final layouts (669.9 ps after the tree on placement estimates); the trunk's runs were routed on M4 | `make flat-timing` on run 25/16's sign-off outputs |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 229.9 ps at SS and 157.1 ps at FF on the final layouts | `make flat-timing` on run 25/16's sign-off outputs |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: not met, VDD 4.35% and VSS 2.63% at the virus power itself (at most 1.8%, pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 12:47 |
+| Insertion delay from the corner entry | at most 595 ps | not met: 717.9 ps at the latest register at SS on the final layouts (495.3 ps at FF); run 25/16 read 770.3 ps with the trunk's runs on M4 | `make flat-timing` on run 26/06's sign-off outputs |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 181.9 ps at SS and 141.4 ps at FF on the final layouts | `make flat-timing` on run 26/06's sign-off outputs |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.21% and VSS 0.93% at the virus power itself (at most 1.8%) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 2026-12-27 15:44 on run 26/06 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
 This design is **not signed off**. The partition of run 25/15, routed with GDS and hand-off views from `make`,
 ends SIGNOFF PASS in its whole `signoff run` of 2026-12-26 21:39 on commit 2a31c4c (27 checks, with the bench's
-new cases and the feed points of commit 496b8c5). The top's last routed database is run 25/16 (RTL before the
-freeze), whose whole `signoff run` fails (runs/first_full_pass.rst), each failing item in signoff/pending with its
-figure. No top of the frozen RTL has been routed in detail to the end. Runs 26/01 and 26/02 stalled at about
-1,000 and 650 violations. Run 26/06 routes the trunk alone on M6 and M7 and the other clock nets on M4 to M7; its
-global routes read -60.1 ps (TNS -2.07 ns, hold -23.7 ps), and its detailed route came down to 104 violations
-after 22 iterations and was stopped there, unsaved, at the end of a session (runs/README.rst,
-runs/top_global_route_timing.rst).
+new cases and the feed points of commit 496b8c5). The top of the frozen RTL is routed, extracted and merged to
+GDS by `make` in run 26/06 (5 router violations left after 42 iterations). Its whole `signoff run` of 2026-12-27
+15:44 ends SIGNOFF FAIL with 20 checks passing (runs/top_run_26_06.rst): setup -259.7 ps and hold -52.8 ps on the
+extracted wires, with no repair after routing; the directed bench run fails from one random start on the RTL and
+both netlists; the 8.0 um M9 straps break the kit's 2.0 um width limit; the partition's PASS predates the top's
+second RTL round; and the rows for rtl and ir had gone stale, since both now pass (VDD 1.21% at the virus power).
+signoff/pending holds every open item with its figure from that run.
 
 ## Status
 
@@ -88,7 +88,11 @@ Closed so far:
   GDS by `make top-final`, and its first whole `signoff run`: LVS, power, gate-level simulation, bench, mutants and
   coverage pass on the routed top, and the logic checks pass once the constant AXI outputs and the ring-to-core
   crossings were listed (runs/first_full_pass.rst).
-- The scan shift simulation through every chain (on both levels' final netlists, run 25/16) and
+- The top of the frozen RTL routed to the router's limit (run 26/06), extracted and merged to GDS by `make
+  top-final`, and its whole `signoff run`: the RTL check now passes (every register paired), and so does static
+  IR drop at sign-off (VDD 1.21%, VSS 0.93% at the virus power, at most 1.8%) on the grid of commit 496b8c5, with
+  LVS, power, equivalence, structure, crossings, bench, mutants and coverage (runs/top_run_26_06.rst).
+- The scan shift simulation through every chain (on both levels' final netlists, runs 25/16 and 26/06) and
   the four-state reset simulation, each shown to fail on a bad input (`make scan-shift-negative`,
   `make four-state-negative`).
 - The project's scripts for flat timing with insertion and skew, utilisation and SLVT share, and static IR drop of
@@ -102,38 +106,34 @@ Closed so far:
 
 Open:
 
-- Top timing. Run 25/16 is routed and extracted with no repair after its tree: setup -452.8 ps, hold -98.6 ps,
-  3,358 pins over the slew limit (signoff/pending). The flow now routes clock nets on M6 and M7, holds the read pins
-  to the middle of the south edge and repairs on the global routes in three rounds, and the RTL registers the paths
-  that crossed the die in one cycle in two rounds (commits 30dfbc6 and cfcde73). Run 26/04 (cfcde73) reached
-  -61.3 ps, TNS -3.68 ns and hold +7.3 ps on its global routes, against -340.9 ps, -107.1 ns and -88.9 ps for run
-  25/16. What still misses there comes from where the placer put kept register copies (the write gather's select
-  copies and the CPU interface's `allow_near`), which wants placement guidance (runs/top_global_route_timing.rst).
-- Top detailed routing. With every clock net on M6 and M7, 26/01 and 26/02 stalled after 15 to 17 iterations on
-  M2 to M4 and their vias; run 25/16, with its clock nets on M4 to M7, had routed to 3 violations. The flow now
-  routes the trunk's 49 nets alone on M6 and M7 (stage `4_2_trunk_route`) and the rest of the clock on M4 to M7.
-  Run 26/06's detailed route on that flow began as 26/02's (45,442, 15,882 and 15,334 violations) but then went
-  on down (238 after 17 iterations, against 657 for 26/02, and 104 after 22). Its violations stood mostly in one
-  area of the south strip that holds the register file, most of the tree's delay cells and 3,864 hold buffers at
-  46% of cell area (28% in run 25/16). The top has 21,226 hold buffers, 6,073 chains of them on scan data pins, since consecutive
-  chain flops hang on different branches of the tree. Ordering the chains along the tree's leaves after the tree
-  halved the hold buffers at global route in a scratch trial but cost setup there (-102.5 ps against -60.1 ps), and
-  is not in the flow.
+- Top timing. Run 26/06 is routed and extracted with no repair after routing: setup -259.7 ps (512 endpoints),
+  hold -52.8 ps, 3,368 pins over the slew limit (signoff/pending), where its global routes had read -60.1 ps,
+  -23.7 ps and about 200 slew misses. The worst class is the write gather's select copies, which the placer puts
+  beside the arbiter, far from their columns' registers; on the extracted wires their buffer trees lose 100 to
+  120 ps a branch. Three scratch trials from the same netlist to global routing, none of them in the flow yet
+  (runs/top_run_26_06.rst): the copies moved toward their loads after global placement with routability-driven
+  placement, the scan chains ordered again after the tree by clock leaf (hold buffers 21,226 to about 13,000),
+  and a design-wide slew limit in the SDC so that repair sees the partition pins' slew (up to 2.1 ns otherwise,
+  since the partition's views carry no limit). Together they read -42.5 ps, TNS -0.41 ns and hold -38.4 ps on
+  the global routes.
 - The repair stage on the routed database is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
-  net would be another detailed route of several hours. A route of the touched nets only was tried in scratch
-  runs. On run 25/16's routed database, repair on the extracted wires (2,658 hold buffers, 487 resized cells, 16,243
-  nets to route again) was followed by a detailed route that used about 8 GB and stopped after 20 minutes on a pin
-  without access point (DRT-1231) that the repair had not touched; it is not in the flow.
-- Top IR drop at sign-off: VDD 4.35% at the virus power on run 25/16 (at most 1.8%), in the top row of the south
-  strip, whose VDD rail had no vias to M5, and 19 mV at the partitions' landings, since sign-off reads M7 to M9 at
-  0.4 ohm a square. The grid now has wide M8 and M9 straps and stops 0.5 um under the partitions' south edges
-  (doc/plan.rst, Power and IR drop); OpenROAD's grid analysis on run 25/16's final database with the grid rebuilt
-  so, the same load and the same sources read 8.8 mV (1.25%). `scripts/ir_drop.py` has not run on final layouts.
-- Top RTL check on run 25/16: `u_ring_node.ring_out_data[63]` had no RTL partner, since `response[63]` was
-  always 1; the RTL now keeps three bits of the response kind (commit 30dfbc6), not yet judged on a routed top.
-- Insertion 770.3 ps against 595 ps and skew across the hierarchy 229.9 ps against 100 ps on run 25/16's final
-  layouts (flat timing at SS), with the trunk's runs on M4; the tree stage had read 669.9 and 98.4 ps on placement
-  estimates.
+  net would be another detailed route of about four hours (run 26/06: 3 h 52 min at 8 threads). A route of the
+  touched nets only was tried in scratch runs on run 25/16's routed database (16,243 nets to route again, a first
+  pass of 79,711 violations, and a pin without access point, DRT-1231); it is not in the flow.
+- The top's 8.0 um M9 straps break the kit's M9.W.5 (at most 2.0 um): 66 markers in the drc check of run 26/06.
+  They were widened from 1.6 um for the drop at the partitions' landings, and must become several straps of at
+  most 2.0 um with the same metal.
+- The directed bench run fails from the second of gatesim's random starts, on the RTL as on both netlists: a set
+  whose fill has returned is not offered within the bench's 400 cycles while another core's fill is held. The
+  bench's own runs start without random state and pass. Its cause is not yet found (signoff/pending).
+- `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
+  routes only (runs/first_full_pass.rst), not yet on final layouts.
+- The partition's sign-off PASS (2026-12-26 21:39) predates the top's second RTL round, so the top's levels check
+  fails until the partition's whole run is made again on the present RTL.
+- Insertion 717.9 ps against 595 ps and skew across the hierarchy 181.9 ps against 100 ps on run 26/06's final
+  layouts (flat timing at SS). The partition's own tree took 256 to 324 ps from its clock pin in its tree trials
+  (runs/part_routing_room.rst), against 200 ps in the plan, and the top's own registers are delayed to match the
+  partitions' (the latest at SS is `u_axi_write.g_column[1].held[145]`).
 - The partition's starting utilisation is 35.2% against 54% (signoff/pending).
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
   partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (836.676 x
