@@ -184,8 +184,10 @@ Not run or not known
 
 - No repair on the routed database at the top; the global routes' estimate of the write gather's branches was far
   too short, and the extracted setup is 200 ps worse.
-- The sign-off run was not repeated with the pending rows brought up to date, so its verdict stays FAIL; the
-  partition's whole run is being made again on the present RTL for the levels check.
+- The sign-off run was not repeated with the pending rows brought up to date, so its verdict stays FAIL. The
+  partition's whole run was started again on the present RTL for the levels check (17:08, -j 10), and its coverage
+  check ended in an error (``test=latency`` without a verdict after 20 minutes) while the machine ran short of
+  memory; it has to be made again with the machine to itself.
 - Why 0.40% of the top's drivers have no parasitics in the flat timing is not traced.
 - ``make ir-drop`` (both levels' drop added, at 1.25 times the virus power, and at the clock buffers) was not
   run on these final layouts: it was stopped while building its gate-level simulation for the activity (19 GB)
