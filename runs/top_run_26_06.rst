@@ -187,7 +187,10 @@ Not run or not known
 - The sign-off run was not repeated with the pending rows brought up to date, so its verdict stays FAIL. The
   partition's whole run was started again on the present RTL for the levels check (17:08, -j 10), and its coverage
   check ended in an error (``test=latency`` without a verdict after 20 minutes) while the machine ran short of
-  memory; it has to be made again with the machine to itself.
+  memory; it has to be made again with the machine to itself. That run (SIGNOFF FAIL, 25 checks pass) also
+  failed gatesim on the same directed run from the same random start, on the partition's own netlists, which had
+  passed on commit 2a31c4c; its figures replace the partition's in ``signoff.csv`` (the bench's figures moved with
+  the present RTL and bench, for example the flush bound from 490 to 465 cycles).
 - Why 0.40% of the top's drivers have no parasitics in the flat timing is not traced.
 - ``make ir-drop`` (both levels' drop added, at 1.25 times the virus power, and at the clock buffers) was not
   run on these final layouts: it was stopped while building its gate-level simulation for the activity (19 GB)

@@ -49,7 +49,8 @@ routed figures use extracted parasitics; the top's use placement parasitics, or 
 
 This design is **not signed off**. The partition of run 25/15, routed with GDS and hand-off views from `make`,
 ends SIGNOFF PASS in its whole `signoff run` of 2026-12-26 21:39 on commit 2a31c4c (27 checks, with the bench's
-new cases and the feed points of commit 496b8c5). The top of the frozen RTL is routed, extracted and merged to
+new cases and the feed points of commit 496b8c5); on the present RTL and bench its run fails gatesim on one
+random start of the directed bench run, as the top's does. The top of the frozen RTL is routed, extracted and merged to
 GDS by `make` in run 26/06 (5 router violations left after 42 iterations). Its whole `signoff run` of 2026-12-27
 15:44 ends SIGNOFF FAIL with 20 checks passing (runs/top_run_26_06.rst): setup -259.7 ps and hold -52.8 ps on the
 extracted wires, with no repair after routing; the directed bench run fails from one random start on the RTL and
@@ -128,8 +129,10 @@ Open:
   bench's own runs start without random state and pass. Its cause is not yet found (signoff/pending).
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
-- The partition's sign-off PASS (2026-12-26 21:39) predates the top's second RTL round, so the top's levels check
-  fails until the partition's whole run is made again on the present RTL.
+- The partition's sign-off PASS (2026-12-26 21:39, commit 2a31c4c) predates the top's second RTL round, so the
+  top's levels check fails. The partition's whole run made again on the present tree (2026-12-27 17:08) ends
+  SIGNOFF FAIL: gatesim fails on the same directed run from the same random start, and coverage ended in an error
+  while the machine ran short of memory (runs/top_run_26_06.rst).
 - Insertion 717.9 ps against 595 ps and skew across the hierarchy 181.9 ps against 100 ps on run 26/06's final
   layouts (flat timing at SS). The partition's own tree took 256 to 324 ps from its clock pin in its tree trials
   (runs/part_routing_room.rst), against 200 ps in the plan, and the top's own registers are delayed to match the
