@@ -113,6 +113,16 @@ The RTL bench fails in the same way when it is started from the same random stat
 start, so the failure is not a synthesis or layout effect. The bench's own runs start without random state, which
 is why the bench check passes.
 
+The cause is in the bench. With seed 2 the run fails from a zero start as well, and so do seeds 7 and 8 of 1 to
+24; a random start only decides whether the bench's clocks make an edge at time 0, which shifts its random
+stream. The case empties core 6 with clears and then waits for 20 cycles without memory traffic before it holds
+the fills, but clears that hit make no traffic, and some were still queued. One of them missed, its fill was
+held, and with core 2's sets the wait buffer's four entries filled, so core 6's set waited behind the queue head,
+as the plan's pending-cache rules require (the queue head waits while the wait buffer is full). A drain of 100
+such cycles in that step passes from starts 1 to 3, from a zero start with seeds 1 to 24 and from all ones in a
+scratch build, and the other twelve bench runs still pass; it lengthens the directed run to about 65,000 of its
+70,000-cycle watchdog. It is not yet in the bench.
+
 Project checks
 --------------
 
@@ -195,4 +205,4 @@ Not run or not known
 - ``make ir-drop`` (both levels' drop added, at 1.25 times the virus power, and at the clock buffers) was not
   run on these final layouts: it was stopped while building its gate-level simulation for the activity (19 GB)
   beside the partition's sign-off run, to leave that run its memory.
-- The cause of the directed run's failure from a random start is not yet known.
+- The bench's longer drain was run in a scratch build only; neither level's gatesim check has run with it.

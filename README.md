@@ -126,7 +126,10 @@ Open:
   most 2.0 um with the same metal.
 - The directed bench run fails from the second of gatesim's random starts, on the RTL as on both netlists: a set
   whose fill has returned is not offered within the bench's 400 cycles while another core's fill is held. The
-  bench's own runs start without random state and pass. Its cause is not yet found (signoff/pending).
+  bench's own runs start without random state and pass. The fault is the bench's: the case's step that empties
+  a core waits only 20 cycles without memory traffic, while clears that hit are still queued, and seeds 2, 7 and
+  8 fail from a zero start too. A longer drain passes in a scratch build and is not yet in the bench
+  (runs/top_run_26_06.rst).
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
 - The partition's sign-off PASS (2026-12-26 21:39, commit 2a31c4c) predates the top's second RTL round, so the
