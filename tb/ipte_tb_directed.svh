@@ -67,7 +67,7 @@ task automatic directed_waitbuf_lines();
       for (int i = 0; i < 3; i++) ingress.push(message(OP_CLEAR, low, x[i]));
       ingress.push(message(OP_CLEAR, high, y));
       ingress.push(message(OP_CLEAR, high, random_id(shift, 0, 63)));
-      wait_quiet(20, 5000, what);
+      wait_quiet(DRAIN_CYCLES, 5000, what);
     end
     settle_core(low, what);
     settle_core(high, what);
@@ -124,7 +124,7 @@ task automatic directed_waitbuf_reuse();
 
     for (int i = 0; i <= below; i++) ingress.push(message(OP_CLEAR, p, first[i]));
     ingress.push(message(OP_CLEAR, q, missed));
-    wait_quiet(20, 5000, what);
+    wait_quiet(DRAIN_CYCLES, 5000, what);
   end
   if (used < 4) fail($sformatf("%s: only %0d turns held both fills", what, used));
   settle_core(p, what);
@@ -152,7 +152,7 @@ task automatic directed_evicted_not_filled(int core, int helper, int odd_first, 
     int missed = 0;
     start = cycle;
     for (int i = 0; i < LINES_PER_CORE - 1; i++) ingress.push(message(OP_SET, core, random_id(chunks[i], 30, 63)));
-    wait_quiet(20, 5000, what);
+    wait_quiet(DRAIN_CYCLES, 5000, what);
     for (int i = 0; i < LINES_PER_CORE - 1; i++) missed += requests_since(reads_of[chunks[i]], start);
     if (missed == 0) break;
   end

@@ -1198,7 +1198,7 @@ task automatic empty_core(int core, string what);
       if (pend[core][k][b] || unsure[core][k][b]) ingress.push(message(OP_CLEAR, core, CHUNK_BITS * k + b));
     end
   end
-  wait_quiet(20, 20000, what);
+  wait_quiet(DRAIN_CYCLES, 20000, what);
 endtask
 
 // Sets to the chunks, repeated until a round misses no more, so that the lines hold exactly these chunks, dirty
@@ -1207,7 +1207,7 @@ task automatic fill_lines(int core, int chunks [LINES_PER_CORE], int low, int hi
     int start = cycle;
     int missed = 0;
     for (int i = 0; i < LINES_PER_CORE; i++) ingress.push(message(OP_SET, core, random_id(chunks[i], low, high)));
-    wait_quiet(20, 5000, what);
+    wait_quiet(DRAIN_CYCLES, 5000, what);
     for (int i = 0; i < LINES_PER_CORE; i++) missed += requests_since(reads_of[chunks[i]], start);
     if (missed == 0) return;
   end
