@@ -265,7 +265,7 @@ module ipte_tb_memory
     request.id = axi_awid;
     request.address = axi_awaddr;
     request.index = table_index(axi_awaddr);
-    request.due = 0;
+    request.due = cycle;                // the latency counts from the address handshake
     request.data = '0;
     if (axi_awlen != 8'd0 || axi_awsize != AXI_SIZE_32B || axi_awburst != AXI_BURST_INCR || axi_awaddr[4:0] != '0) begin
       fail($sformatf("write of %h: burst len %0d size %0d type %0d, expected one aligned 32-byte INCR beat", axi_awaddr, axi_awlen, axi_awsize, axi_awburst));
@@ -307,7 +307,7 @@ module ipte_tb_memory
     while (addresses.size() > 0 && data_beats.size() > 0) begin
       request = addresses.pop_front();
       request.data = data_beats.pop_front();
-      request.due = cycle + latency(write_latency_min, write_latency_max);
+      request.due += latency(write_latency_min, write_latency_max);
       writes.push_back(request);
       write_count++;
       if (trace) $display("cycle %0d: write %h id %h, core %0d chunk %0d, data %h", cycle, request.address, request.id, request.index / CHUNKS, request.index % CHUNKS, request.data);

@@ -1,21 +1,30 @@
 // WORKLOAD: THE POWER VIRUS
-// Every message misses on a chunk that its core has not touched for 12 messages, so it evicts a dirty line. The
-// tables in memory hold random pending bits on disabled IDs of those chunks only, so fills and writebacks carry
-// random data while every offer comes from a message and is accepted.
+// Message i goes to partition i mod 8, and each core takes its 12 chunks in rotation, so every message misses on a
+// chunk that its core has not touched for 12 messages and evicts a dirty line. The tables in memory hold dense
+// pending bits with nine IDs in ten enabled, so every line has something to scan and every core is offered and
+// accepts. Memory answers each read and write 120 cycles after its address handshake.
 localparam int VIRUS_CHUNKS = 12;         // chunk (c + 2j) % 32 of core c, j < 12, as in the memory image
-localparam int VIRUS_MESSAGES = 4600;
+localparam int VIRUS_MESSAGES = 6200;
 localparam int VIRUS_WARM_UP = 1000;
-localparam int VIRUS_WINDOW = 3000;
+localparam int VIRUS_WINDOW = 4000;
+localparam int VIRUS_LATENCY = 120;
+localparam int ACCEPT_GAP_BOUND = 400;    // cycles between applied accepts of a core under full load
 
 task automatic test_workload();
   int next_chunk [NUM_CORES];
+  int last_accept [NUM_CORES];
   int first;
+  int first_accept;
   int counted;
+  int window_start;
+  int gap_worst = 0;
+  int gap_core = -1;
+  real rate;
   real from_ns;
-  memory.read_latency_min = 90;
-  memory.read_latency_max = 110;
-  memory.write_latency_min = 90;
-  memory.write_latency_max = 110;
+  memory.read_latency_min = VIRUS_LATENCY;
+  memory.read_latency_max = VIRUS_LATENCY;
+  memory.write_latency_min = VIRUS_LATENCY;
+  memory.write_latency_max = VIRUS_LATENCY;
   setup("tests/cases/cfg_virus.hex", "tests/cases/mem_virus.hex");
   cores.set_all(cores.ACCEPT);
 
@@ -25,20 +34,53 @@ task automatic test_workload();
     int core = CORES_PER_PART * part + (i / NUM_PARTS) % CORES_PER_PART;
     int chunk = (core + 2 * next_chunk[core]) % CHUNKS;
     next_chunk[core] = (next_chunk[core] + 1) % VIRUS_CHUNKS;
-    ingress.push(message(OP_SET, core, CHUNK_BITS * chunk + 8 * $urandom_range(31)));
+    ingress.push(message($urandom_range(99) < 20 ? OP_CLEAR : OP_SET, core, CHUNK_BITS * chunk + $urandom_range(CHUNK_BITS - 1)));
   end
 
   phase("steady-state window");
   first = ingress.sent;
   while (ingress.sent - first < VIRUS_WARM_UP) @(posedge core_clk);
   first = ingress.sent;
+  first_accept = cores.accepted.size();
+  ingress.stalls.delete();
+  window_start = cycle;
   from_ns = $realtime;
   wait_cycles(VIRUS_WINDOW);
   counted = ingress.sent - first;
+  rate = 1000.0 * counted / VIRUS_WINDOW;
   $display("FIGURE virus_from_ns %0d", int'(from_ns));
   $display("FIGURE virus_to_ns %0d", int'($realtime));
-  $display("FIGURE msgs_per_kcycle %0.1f", 1000.0 * counted / VIRUS_WINDOW);
+  $display("FIGURE msgs_per_kcycle %0.1f", rate);
 
+  // The window's ends count as accepts, so a core never served in it shows the whole window
+  for (int c = 0; c < NUM_CORES; c++) last_accept[c] = window_start;
+  for (int i = first_accept; i < cores.accepted.size(); i++) begin
+    int c = cores.accepted[i].core;
+    if (cores.accepted[i].when > cycle) break;
+    if (cores.accepted[i].when - last_accept[c] > gap_worst) begin
+      gap_worst = cores.accepted[i].when - last_accept[c];
+      gap_core = c;
+    end
+    last_accept[c] = cores.accepted[i].when;
+  end
+  for (int c = 0; c < NUM_CORES; c++) begin
+    if (cycle - last_accept[c] > gap_worst) begin
+      gap_worst = cycle - last_accept[c];
+      gap_core = c;
+    end
+  end
+  $display("FIGURE virus_accept_gap_cycles %0d", gap_worst);
+  if (rate < 1000.0) begin
+    fail($sformatf("workload: %0d messages in %0d cycles, expected one a cycle; msg_ready low at cycle %0d first", counted,
+                   VIRUS_WINDOW, ingress.stalls.size() > 0 ? ingress.stalls[0] : -1));
+  end
+  if (gap_worst > ACCEPT_GAP_BOUND) begin
+    fail($sformatf("workload: core %0d went %0d cycles without an applied accept, at most %0d allowed", gap_core, gap_worst,
+                   ACCEPT_GAP_BOUND));
+  end
+
+  // with every core accepting, the dense tables would keep the engine busy for tens of thousands of cycles
+  cores.set_all(cores.IGNORE);
   wait_quiet(100, 40000, "workload drain");
   settle("after the workload");
   final_flush("workload");

@@ -24,7 +24,7 @@ def disabled_ids(config, chunk):
 def configurations():
     main = model.Config.random(random.Random(11), enabled=0.75)
     alt = model.Config.random(random.Random(12), enabled=0.5)
-    virus = model.Config.random(random.Random(13), every=8)
+    virus = model.Config.random(random.Random(13), enabled=0.9)
     model.write_config(CASES / "cfg_main.hex", main, BY)
     model.write_config(CASES / "cfg_alt.hex", alt, BY)
     model.write_config(CASES / "cfg_virus.hex", virus, BY)
@@ -35,17 +35,16 @@ def configurations():
 VIRUS_CHUNKS = 12
 
 
-def virus_image(virus):
-    """Random pending bits on disabled IDs of the chunks that the workload uses, chunk (c + 2j) % 32 of core c for
-    j < 12, so that fills and writebacks carry random data without adding offers."""
+def virus_image():
+    """Dense random pending bits, about half of each chunk, in the chunks that the workload uses, chunk (c + 2j) % 32
+    of core c for j < 12. With nine IDs in ten enabled every line has offers to scan, and fills and writebacks carry
+    random data."""
     rng = random.Random(21)
-    masks = [virus.enable_mask(chunk) for chunk in range(model.CHUNKS)]
-    full = (1 << model.CHUNK_BITS) - 1
     image = [0] * (model.CORES * model.CHUNKS)
     for core in range(model.CORES):
         for j in range(VIRUS_CHUNKS):
             chunk = (core + 2 * j) % model.CHUNKS
-            image[core * model.CHUNKS + chunk] = rng.getrandbits(model.CHUNK_BITS) & (full ^ masks[chunk])
+            image[core * model.CHUNKS + chunk] = rng.getrandbits(model.CHUNK_BITS)
     model.write_image(CASES / "mem_virus.hex", image, BY)
 
 
@@ -178,8 +177,8 @@ def pairs_trace(main, start):
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     model.write_words(CASES / "lines_per_core.hex", [model.LINES_PER_CORE], 2, BY)
-    main_config, _, virus = configurations()
-    virus_image(virus)
+    main_config, _, _ = configurations()
+    virus_image()
     start = preload_image(main_config)
     spill_trace(main_config, start)
     mixed = mix_trace(main_config, start)
