@@ -641,7 +641,97 @@ task automatic test_config();
   cores.set_all(cores.RANDOM);
   push_random(800, 10, 25, 0);
   wait_quiet(50, 30000, "traffic after the second load");
+
+  case_clear_at_load_start();
   final_flush("config");
+endtask
+
+// A configuration load started at a falling ring edge, and the cycles from that edge to the loader's first read.
+// The ring clock is exactly five core cycles, so the delay is the same for every load of a run.
+task automatic load_from_ring_edge(string what, output int delay);
+  int edge_cycle;
+  @(negedge ring_clk);
+  edge_cycle = cycle;
+  delay = -1;
+  fork
+    load_configuration(what);
+    begin
+      while (!(axi_arvalid && axi_arid[7])) @(posedge core_clk);
+      delay = cycle - edge_cycle;
+    end
+  join
+endtask
+
+// Clears of a line's running best, one for each read-modify-write the line can take, straddle the cycle in which a
+// configuration load starts, so that one of them restarts the scan of the line as the load aborts it. The first
+// clear flags the line, and the others follow once its scan has started, because a line under read-modify-write
+// is not copied. The core then
+// misses on twice as many chunks as it has lines while the load runs, so the line holds another chunk when the
+// load ends. Every offer is checked, and the aborted scan must not write its result into the line. The clears
+// start one cycle later in each turn, over two periods of the read-modify-write rate.
+localparam int KILL_CLEARS = 16;
+localparam int KILL_GAP = 6;                 // the first clear flags the line, and its scan starts in this gap
+localparam int KILL_LEAD = 27;               // cycles from the second clear's message to the loader's first read
+
+task automatic case_clear_at_load_start();
+  string what = "a clear of a line's running best in the cycle in which a configuration load starts";
+  int delay;
+  int turns_run = 0;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  memory.read_latency_min = 30;
+  memory.read_latency_max = 40;
+  load_from_ring_edge(what, delay);
+  $display("%s: loader's first read %0d cycles after the ring edge", what, delay);
+  settle(what);
+
+  for (int turn = 0; turn < 12; turn++) begin
+    int core = CORES_PER_PART * (turn % NUM_PARTS) + 3 + 2 * (turn / NUM_PARTS);
+    int chunk = (5 * turn + 7) % CHUNKS;
+    int word_zero [$];
+    int edge_cycle;
+    int measured;
+    for (int b = 0; b < 32; b++) if (cfg_now[CHUNK_BITS * chunk + b][0]) word_zero.push_back(CHUNK_BITS * chunk + b);
+    word_zero.sort() with (priority_of(item) * IDS + item);
+    if (word_zero.size() <= KILL_CLEARS) continue;
+
+    // the line holds word zero's enabled IDs, and those after the cleared ones stay pending
+    foreach (word_zero[i]) ingress.push(message(OP_SET, core, word_zero[i]));
+    wait_quiet(DRAIN_CYCLES, 5000, what);
+    settle_core(core, what);
+
+    // the load starts at a later falling ring edge when the loader's delay is shorter than the lead
+    @(negedge ring_clk);
+    begin
+      int lead = KILL_LEAD + KILL_GAP + 1;
+      int edges = delay < lead ? (lead - delay + 4) / 5 : 0;
+      int gap = delay + 5 * edges - lead + turn % 6;
+      for (int i = 0; i < KILL_CLEARS; i++) ingress.push(message(OP_CLEAR, core, word_zero[i]), i == 0 ? gap : (i == 1 ? KILL_GAP : 0));
+      for (int i = 0; i < 2 * LINES_PER_CORE; i++) begin
+        int fresh = (chunk + 1 + i) % CHUNKS;
+        int id = -1;
+        for (int b = CHUNK_BITS - 1; b >= CHUNK_BITS / 2 && id < 0; b--) if (cfg_now[CHUNK_BITS * fresh + b][0]) id = CHUNK_BITS * fresh + b;
+        if (id >= 0) ingress.push(message(OP_SET, core, id));
+      end
+      repeat (edges) @(negedge ring_clk);
+    end
+    edge_cycle = cycle;
+    fork
+      load_configuration(what);
+      begin
+        while (!(axi_arvalid && axi_arid[7])) @(posedge core_clk);
+        measured = cycle - edge_cycle;
+      end
+    join
+    if (measured != delay) $display("%s: turn %0d, loader's first read %0d cycles after the edge", what, turn, measured);
+    wait_quiet(DRAIN_CYCLES, 20000, what);
+    settle_core(core, $sformatf("%s, turn %0d", what, turn));
+    turns_run++;
+    empty_core(core, what);
+  end
+  if (turns_run < 8) fail($sformatf("%s: only %0d turns found a chunk with enough enabled IDs in word zero", what, turns_run));
+  memory.read_latency_min = 10;
+  memory.read_latency_max = 40;
 endtask
 
 // REGISTER RING AND MEMORY BIST
