@@ -18,6 +18,7 @@ module ipte_tb_ingress
   int last_sent;
   logic [31:0] log_word [$];           // every message taken while logging, for the flush checks
   int stalls [$];                      // cycles in which a presented message was not taken
+  int stalled;                         // count of those cycles
   int trace_core;                      // messages of this core are printed
   bit logging;
 
@@ -30,6 +31,7 @@ module ipte_tb_ingress
     presenting = 1'b0;
     reset_edges = 0;
     sent = 0;
+    stalled = 0;
     last_sent = 0;
     logging = 1'b0;
     if (!$value$plusargs("trace_core=%d", trace_core)) trace_core = -1;
@@ -62,8 +64,9 @@ module ipte_tb_ingress
       presenting = 1'b0;
       void'(words.pop_front());
       void'(gaps.pop_front());
-    end else if (msg_valid && core_rst_n && stalls.size() < 64) begin
-      stalls.push_back(cycle);
+    end else if (msg_valid && core_rst_n) begin
+      stalled++;
+      if (stalls.size() < 64) stalls.push_back(cycle);
     end
   end
 

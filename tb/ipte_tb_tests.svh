@@ -579,7 +579,89 @@ task automatic test_flush();
   push_random(1200, 0, 25, 0);
   wait_cycles(400);
   flush_cores('1, "flush of every core under traffic");
+
+  case_flush_under_fill_back();
   final_flush("flush");
+endtask
+
+// The tables are enabled under full-rate traffic, so every chunk that is not cached is marked spilled and read back,
+// with memory answering in one cycle. After FILL_BACK_CYCLES local core 4 of every partition gets three sets outside
+// the chunks of the traffic, which are likely to miss, and then SLEEP. Each partition has one core to flush, as in a
+// flush of one core, and the flushes must end within the bound while the other cores' messages keep flowing.
+localparam int FILL_BACK_CYCLES = 900;
+
+task automatic case_flush_under_fill_back();
+  string what = "flush while the tables are read back";
+  logic [NUM_CORES-1:0] sleepers = '0;
+  logic [NUM_CORES-1:0] flushed;
+  int start;
+  int stalled;
+  int answered;
+  bit traffic = 1'b1;
+  bit asleep = 1'b0;
+  phase(what);
+  for (int part = 0; part < NUM_PARTS; part++) sleepers[CORES_PER_PART * part + 4] = 1'b1;
+
+  // a core reset empties every line, and the tables come back with CORE_EN still clear
+  core_reset(CORE_RESET_CYCLES);
+  start = cycle;
+  while (!(axi_rready && axi_bready) && cycle - start < PORTS_OPEN_BOUND) @(posedge core_clk);
+  load_files("tests/cases/cfg_main.hex", "tests/cases/mem_preload.hex");
+  bring_up('1, '0);
+  cores.set_all(cores.RANDOM);
+  memory.read_latency_min = 1;
+  memory.read_latency_max = 1;
+  memory.write_latency_min = 1;
+  memory.write_latency_max = 1;
+
+  fork
+    // one message a cycle over four chunks of every core, none for the sleepers once they are asleep
+    while (traffic) begin
+      while (ingress.words.size() < 4) begin
+        int core;
+        do core = $urandom_range(NUM_CORES - 1); while (asleep && sleepers[core]);
+        ingress.push(message($urandom_range(99) < 25 ? OP_CLEAR : OP_SET, core,
+                             CHUNK_BITS * working[core][$urandom_range(3)] + $urandom_range(CHUNK_BITS - 1)));
+      end
+      @(posedge core_clk);
+    end
+    begin
+      start = cycle;
+      stalled = ingress.stalled;
+      write_cores(REG_CORE_EN_LO, '1);
+      wait_cycles(FILL_BACK_CYCLES - (cycle - start));
+      $display("FIGURE fill_back_stall_cycles %0d", ingress.stalled - stalled);
+      for (int c = 0; c < NUM_CORES; c++) begin
+        for (int i = 4; i < 7 && sleepers[c]; i++) ingress.push(message(OP_SET, c, CHUNK_BITS * working[c][i] + $urandom_range(CHUNK_BITS - 1)));
+      end
+      asleep = 1'b1;
+      write_cores(REG_SLEEP_LO, core_sleep | sleepers);
+      answered = cycle;
+      do begin
+        int asked = cycle;
+        read_cores(REG_FLUSHED_LO, flushed);
+        if ((flushed & sleepers) != sleepers && asked - answered > FLUSH_BOUND) begin
+          fail($sformatf("%s: FLUSHED %h %0d cycles after the SLEEP write, expected %h", what, flushed, asked - answered, sleepers));
+          break;
+        end
+      end while ((flushed & sleepers) != sleepers);
+      $display("FIGURE fill_back_flush_cycles %0d", cycle - answered);
+      traffic = 1'b0;
+    end
+  join
+
+  wait_quiet(100, 30000, what);
+  for (int c = 0; c < NUM_CORES; c++) begin
+    if (sleepers[c]) begin
+      void'(compare_memory(c, 1'b1));
+      adopt_memory(c);
+    end
+  end
+  write_cores(REG_SLEEP_LO, core_sleep & ~sleepers);
+  memory.read_latency_min = 60;
+  memory.read_latency_max = 120;
+  memory.write_latency_min = 60;
+  memory.write_latency_max = 120;
 endtask
 
 // Memory of a core at FLUSHED against the model. Every message taken before the SLEEP write was sent must be in
