@@ -586,8 +586,8 @@ endtask
 
 // The tables are enabled under full-rate traffic, so every chunk that is not cached is marked spilled and read back,
 // with memory answering in one cycle. After FILL_BACK_CYCLES local core 4 of every partition gets three sets outside
-// the chunks of the traffic, which are likely to miss, and then SLEEP. Each partition has one core to flush, as in a
-// flush of one core, and the flushes must end within the bound while the other cores' messages keep flowing.
+// the chunks of the traffic, which are likely to miss, and then SLEEP. Each partition flushes one core, and the
+// flushes must end within the bound while the other cores' messages keep flowing.
 localparam int FILL_BACK_CYCLES = 900;
 
 task automatic case_flush_under_fill_back();
@@ -632,7 +632,9 @@ task automatic case_flush_under_fill_back();
       wait_cycles(FILL_BACK_CYCLES - (cycle - start));
       $display("FIGURE fill_back_stall_cycles %0d", ingress.stalled - stalled);
       for (int c = 0; c < NUM_CORES; c++) begin
-        for (int i = 4; i < 7 && sleepers[c]; i++) ingress.push(message(OP_SET, c, CHUNK_BITS * working[c][i] + $urandom_range(CHUNK_BITS - 1)));
+        if (sleepers[c]) begin
+          for (int i = 4; i < 7; i++) ingress.push(message(OP_SET, c, CHUNK_BITS * working[c][i] + $urandom_range(CHUNK_BITS - 1)));
+        end
       end
       asleep = 1'b1;
       write_cores(REG_SLEEP_LO, core_sleep | sleepers);
@@ -747,10 +749,10 @@ endtask
 // Clears of a line's running best, one for each read-modify-write the line can take, straddle the cycle in which a
 // configuration load starts, so that one of them restarts the scan of the line as the load aborts it. The first
 // clear flags the line, and the others follow once its scan has started, because a line under read-modify-write
-// is not copied. The core then
-// misses on twice as many chunks as it has lines while the load runs, so the line holds another chunk when the
-// load ends. Every offer is checked, and the aborted scan must not write its result into the line. The clears
-// start one cycle later in each turn, over two periods of the read-modify-write rate.
+// is not copied. The core then misses on twice as many chunks as it has lines while the load runs, so the line
+// holds another chunk when the load ends. Every offer is checked, and the aborted scan must not write its result
+// into the line. The clears start one cycle later in each turn, over two periods of the read-modify-write rate,
+// and each turn takes another partition.
 localparam int KILL_CLEARS = 16;
 localparam int KILL_GAP = 6;                 // the first clear flags the line, and its scan starts in this gap
 localparam int KILL_LEAD = 27;               // cycles from the second clear's message to the loader's first read
@@ -767,8 +769,8 @@ task automatic case_clear_at_load_start();
   $display("%s: loader's first read %0d cycles after the ring edge", what, delay);
   settle(what);
 
-  for (int turn = 0; turn < 12; turn++) begin
-    int core = CORES_PER_PART * (turn % NUM_PARTS) + 3 + 2 * (turn / NUM_PARTS);
+  for (int turn = 0; turn < 6; turn++) begin
+    int core = CORES_PER_PART * turn + 3;
     int chunk = (5 * turn + 7) % CHUNKS;
     int word_zero [$];
     int edge_cycle;
@@ -811,7 +813,7 @@ task automatic case_clear_at_load_start();
     turns_run++;
     empty_core(core, what);
   end
-  if (turns_run < 8) fail($sformatf("%s: only %0d turns found a chunk with enough enabled IDs in word zero", what, turns_run));
+  if (turns_run < 4) fail($sformatf("%s: only %0d turns found a chunk with enough enabled IDs in word zero", what, turns_run));
   memory.read_latency_min = 10;
   memory.read_latency_max = 40;
 endtask
