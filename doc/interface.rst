@@ -85,7 +85,8 @@ Top ports
    * - ``msg_valid``
      - in
      - 1
-     - a message is presented
+     - a message is presented. It is transferred at an edge at which ``msg_valid`` and ``msg_ready`` are both high,
+       and ``msg_valid`` may fall before that.
    * - ``msg_ready``
      - out
      - 1
@@ -366,7 +367,8 @@ listed is answered with ERROR code 3.
    * - 0x014
      - DROPPED
      - RO, any write clears
-     - count of dropped messages, saturating at 0xFFFFFFFF
+     - count of dropped messages, saturating at 0xFFFFFFFF. A message is counted when it leaves the ingress head, so
+       the count waits while a message ahead of it is held or short of credits.
    * - 0x018
      - AXI_ERR
      - RO, write 1 to bit 31 clears
@@ -414,7 +416,8 @@ listed is answered with ERROR code 3.
      - bits 7:0 are BASE[c][39:32]
 
 A base register is changed only while its core's table is disabled and flushed. A read or write issued before the
-change uses the old address.
+change uses the old address. The core's lines stay cached across the change, and a line modified later is written to
+the new base, so the table at the new base must hold the same contents as the old one.
 
 
 Where requests meet
@@ -444,7 +447,8 @@ order may be seen, and the row says what holds in both.
        later contents. A line modified while its write is outstanding stays dirty and is written again.
    * - a read and a write of the same chunk
      - No read or write of a chunk is issued while an earlier write of it has no response, and a write counts from
-       the read of its line until its response. A fill therefore returns what was last written.
+       the read of its line until its response. No write of a chunk is issued while a fill of it is outstanding. A
+       fill therefore returns what was last written.
    * - messages for different lines of the same core
      - Order free. A message can pass one that waits for a fill. The offer is the best of what has been applied.
    * - accepts of different cores in one partition

@@ -163,11 +163,11 @@ its write is answered. Clearing SLEEP[c] clears FLUSHED[c] and returns the core 
 the ingress head, a held message of the flushing core stalls every message behind it until the flush ends.
 
 The flush must end within 600 ``core_clk`` cycles of the last SLEEP write that sets a bit, when memory takes a
-request every cycle and answers within 120 cycles. The longest chain is a message of the core that waits for the
-fill of a chunk whose earlier write is outstanding (up to 120 cycles for that response and 128 for the fill). Its
-line is then written and, if it is modified again while that write is outstanding, written once more (up to 128
-cycles each, including the wait for the write channel). With the 9 cycles before the first check that is 513 cycles,
-and the walk of the other dirty lines runs alongside it.
+request every cycle and answers within 120 cycles (counted as in Throughput). The longest chain is a message of the
+core that waits for the fill of a chunk whose earlier write is outstanding (up to 120 cycles for that response and
+128 for the fill). Its line is then written and, if it is modified again while that write is outstanding, written
+once more (up to 128 cycles each, including the wait for the write channel). With the 9 cycles before the first check
+that is 513 cycles, and the walk of the other dirty lines runs alongside it.
 
 Configuration load
 ~~~~~~~~~~~~~~~~~~
@@ -234,7 +234,8 @@ cycles (a fill and an accept) and serves one, so offers lag in the virus while n
 
 At full rate a partition misses once every 8 cycles, so 16 fill slots cover 128 cycles from read request to fill
 write. That leaves 8 cycles for the path through the top when memory answers in 120 cycles, the latency that the plan
-allows for. The column fill register takes one of those cycles in both rows, and each row's return relay one more.
+allows for. It counts from the AR handshake to the R handshake, and from the later of the AW and W handshakes to the
+B handshake. The column fill register takes one of those cycles in both rows, and each row's return relay one more.
 Write slots follow the same count, with one more cycle for the column register of the write gather. Over all partitions the AXI master carries one read and one write a
 cycle, which the virus uses in full.
 
@@ -324,7 +325,8 @@ Core domain alone (``core_rst_n``):
   whole strip. The ports-open register has a copy beside the message port and beside each AXI master's ports.
 - Every control register of the core domain returns to its reset value, including the register file. Tags, summaries,
   spill vectors, queues, slots and credits are cleared, and dirty lines are lost. Software flushes the cores first
-  when memory must be kept up to date.
+  when memory must be kept up to date. The configuration SRAMs keep their contents, so the configuration needs no
+  new load unless the reset cut a load or BIST short.
 - The AXI interconnect's port is reset by the same pin, so no transfer is outstanding after the reset.
 - After the reset, CTRL.enable is low, so ``msg_ready`` stays low until the register is written. ``axi_rready`` and
   ``axi_bready`` are high as soon as the ports open.
@@ -366,10 +368,11 @@ The core reset is long enough for these reasons:
   window without shortening it.
 - One edge under reset clears every pipeline, queue and slot, because every valid bit is reset.
 - The ring side must close an open request before the core side leaves reset, so that no request from before the
-  reset is served after it. The core domain's ports-open register falls 4 core edges after the pin, the ring side
-  sees it through a two-flop synchroniser within 3 ring cycles (15 ns), and it drops its request at the next ring
-  edge (5 ns). That is 24 ns of the 32 ns, and the core side's request synchroniser is held in reset until two edges
-  after the pin rises, so it samples the dropped request.
+  reset is served after it. The ring side synchronises the last stage of the ports-open pipeline (``core_up``),
+  which falls at the sixth ``core_clk`` edge after the pin. It sees the fall through a two-flop synchroniser within
+  3 ring cycles (15 ns) and drops its request at the next ring edge (5 ns), about 26 ns after the pin and within the
+  32 ns of the reset. The core side's request synchroniser is reset by the register file's copy, one stage behind
+  the root register, and first samples at the fifth edge after the pin rises, so it samples the dropped request.
 - The interconnect's AXI port is reset by the same pin. Its own minimum must be no longer than 32 cycles, which the
   integration checks.
 
@@ -394,10 +397,11 @@ The engine never back-pressures read data or write responses. A response of SLVE
 - A failed read returns zeros in place of its data. The partition is told by ``fill_err`` and needs no other action.
   A failed fill therefore brings nothing pending from memory, and a failed configuration read leaves its 32 IDs
   disabled.
-- A failed write is counted as complete and the line stays clean.
+- A failed write is counted as complete and the line stays clean. Memory keeps the chunk's earlier contents, so a
+  later fill can bring back the earlier value of IDs set or cleared since.
 
-The engine goes on as after OKAY in every case. Pending bits of a failed fill or write can be lost, and the record in
-AXI_ERR tells software so.
+The engine goes on as after OKAY in every case. After a failed fill or write, pending bits can be lost and cleared IDs
+can be pending again, and the record in AXI_ERR tells software so.
 
 
 Ring flit
