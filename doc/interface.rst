@@ -415,6 +415,9 @@ listed is answered with ERROR code 3.
      - RW
      - bits 7:0 are BASE[c][39:32]
 
+A new value of CTRL.enable, CORE_EN or SLEEP gates or allows the offers from the second ``core_clk`` edge after the
+register takes it, which is before the write response leaves the ring node.
+
 A base register is changed only while its core's table is disabled and flushed. A read or write issued before the
 change uses the old address. The core's lines stay cached across the change, and a line modified later is written to
 the new base, so the table at the new base must hold the same contents as the old one.
@@ -483,7 +486,10 @@ order may be seen, and the row says what holds in both.
    * - a configuration load against traffic
      - Messages, fills and writebacks go on, and loader reads share the read channel in round robin. Pending bits are
        unchanged. During the load, summaries are not updated by sets and offers come from summaries made before it.
-       After the load, every line is rescanned, and once the rescans end the offers follow the new configuration.
+       After the load, every line is rescanned at 8 cycles a line. With no messages arriving, the rescans end about
+       540 cycles after ``fill_cfg_busy`` falls at the partition pins (more when fill-backs replace empty lines
+       meanwhile), and the offers then follow the new configuration for the cached lines. Spilled chunks come back
+       as described in *Interrupt pending-table engine*, section Spill.
    * - CTRL.cfg_load while a load runs
      - Ignored.
    * - BIST against traffic

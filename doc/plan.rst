@@ -139,7 +139,10 @@ and offered.
 
 So every pending interrupt is offered in time. Once traffic stops and the engine settles, a core is offered its
 best pending priority, and a core whose pending IDs fit in ``LINES_PER_CORE`` chunks is offered exactly its highest
-interrupt.
+interrupt. With memory answering within 120 cycles, the offers are exact 16,000 cycles after the last message. The
+fill-backs set that time. A partition can hold 8 x (32 - 8) = 192 spilled chunks of unknown priority, which are
+filled back with at most 4 outstanding in the partition and about 135 cycles from the pick to the fill write, and a
+chunk that such a fill-back displaces can come back once more. With the rescans that is about 13,000 cycles.
 
 Flush and write-through
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,6 +341,8 @@ Ring domain alone (``ring_rst_n``):
 
 - ``ring_out_valid`` is low for the whole reset, and flits that arrive meanwhile are dropped, as may be those of
   the two ring edges after the pin rises, while the synchroniser releases.
+- Requests in the next 2 ring cycles are answered with ERROR code 1, while the ring side's synchroniser learns that
+  the core domain is up.
 - The register file lives in the core domain and keeps its contents. The core side ignores handshake edges while it
   sees the ring domain in reset, lets an access already started finish, and returns its acknowledge to idle.
 - A write whose request reached the core side before the ring reset may take effect, and its response is lost.
@@ -430,10 +435,12 @@ Error codes are 1 (core domain in reset), 2 (busy with an earlier request) and 3
 A flit that is not a request for this node (another node number, or a response kind) is forwarded unchanged one ring
 cycle later. A request for this node is taken off the ring and its slot leaves empty. It is replaced at once by an
 ERROR flit instead when the node is busy with an earlier request (code 2) or the core domain is in reset (code 1).
-Only one request is open at a time. The response of an accepted request is inserted in the first empty slot after
-the access completes. Every flit that the node sends carries its own node number and the tag and address of the
-request. The data field holds the register in a read response, zero in a write response, and the error code in bits
-7:0 (the rest zero) in an error flit.
+Only one request is open at a time. A request stays open until its handshake is back at idle, up to 1 ring cycle
+after its response has left, so a request in that cycle gets ERROR code 2. The response of an accepted request is
+inserted in the first empty slot after the access completes, so on a ring with empty slots it leaves at most 5 ring
+cycles after the request was taken. Every flit that the node sends carries its own node number and the tag and
+address of the request. The data field holds the register in a read response, zero in a write response, and the
+error code in bits 7:0 (the rest zero) in an error flit.
 
 
 Register map
