@@ -183,8 +183,9 @@ module ipte_part_scanner
       // A clear of the running best, or of an ID already on its way to it, voids the scan
       kill[p]       = acc_match[p] && !update_set
                    && ((acc_hit[p] && acc_bit[p] == update_bit) || in_flight[p]);
-      restart[p]    = kill[p] && issue_active && issue_par == 1'(p);
       commit_hit[p] = commit_valid && acc_active[p] && acc_line[p] == commit_line;
+      // An eviction or a configuration load ends the scan, even one that a clear would restart
+      restart[p]    = kill[p] && issue_active && issue_par == 1'(p) && !commit_hit[p] && !cfg_busy;
       abort[p]      = (kill[p] && !restart[p]) || commit_hit[p] || (cfg_busy && acc_active[p]);
     end
   end
