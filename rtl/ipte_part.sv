@@ -153,6 +153,7 @@ module ipte_part
   logic [LINES-1:0]                  line_blocked;
   logic [LINES-1:0]                  line_waiting;
   logic [LINES-1:0]                  line_scanning;
+  logic [LINES-1:0]                  line_kept;       // not to be taken as a victim
   logic [CORES_PER_PART-1:0]         epoch;
   logic [CORES_PER_PART-1:0]         hold;
   logic [CORES_PER_PART-1:0]         offer_valid;
@@ -711,6 +712,11 @@ module ipte_part
   logic [CORES_PER_PART-1:0] core_writing;
   logic [CORES_PER_PART-1:0] core_dirty;
 
+  // A line whose best ID was removed holds back its core's offer until its rescan, so it is kept like a line
+  // under scan. The scanner pauses during a configuration load, and the line may then go, so that no miss waits
+  // for the load.
+  assign line_kept = line_scanning | (line_urgent & {LINES{!cfg_busy}});
+
   always_comb begin
     miss_req_valid    = acc_to_miss || head_to_miss || fb_to_miss;
     miss_req_core     = fb_core;
@@ -760,7 +766,7 @@ module ipte_part
     .line_sum_prio      (line_sum_prio),
     .line_busy          (line_busy),
     .line_waiting       (line_waiting),
-    .line_scanning      (line_scanning),
+    .line_scanning      (line_kept),
     .offer_valid        (offer_valid),
     .offer_chunk        (offer_chunk),
     .line_reserved      (line_reserved),
@@ -866,6 +872,7 @@ module ipte_part
     .line_flag     (line_flag),
     .line_urgent   (line_urgent),
     .line_blocked  (line_blocked),
+    .line_reserved (line_reserved),
     .line_tag      (line_tag),
     .copy_req      (copy_req),
     .copy_line     (copy_line),

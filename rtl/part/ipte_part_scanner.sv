@@ -14,6 +14,7 @@ module ipte_part_scanner
   input  logic [LINES-1:0]                line_flag,
   input  logic [LINES-1:0]                line_urgent,
   input  logic [LINES-1:0]                line_blocked,
+  input  logic [LINES-1:0]                line_reserved,  // victim of a miss, to be evicted
   input  logic [LINES-1:0][CHUNK_W-1:0]   line_tag,
 
   // COPY READ
@@ -60,25 +61,38 @@ module ipte_part_scanner
 );
 
   localparam int WORDS = CHUNK_BITS / 32;
+  localparam int L     = LINES_PER_CORE;
 
   // LINE PICK
-  logic [LINES-1:0]      pick_eligible;
-  logic [LINES-1:0]      pick_urgent;
-  logic [LINES-1:0]      pick_use;
-  logic [LINES-1:0]      pick_upper;
-  logic [LINE_W-1:0]     pick_ptr;
-  logic                  pick_found;
-  logic [LINE_W-1:0]     pick_line;
-  logic                  cand_valid;
-  logic [LINE_W-1:0]     cand_line;
-  logic                  start;
+  // Cores take turns, so that a core whose lines were flagged by fills is served while other cores keep
+  // accepting. Within a core the line that holds back its offer goes first.
+  logic [LINES-1:0]                     pick_eligible;
+  logic [LINES-1:0]                     pick_urgent;
+  logic [CORES_PER_PART-1:0]            core_eligible;
+  logic [CORES_PER_PART-1:0][WAY_W-1:0] core_way;
+  logic [LCORE_W-1:0]                   core_ptr;
+  logic [CORES_PER_PART-1:0][WAY_W-1:0] way_ptr;
+  logic                                 pick_found;
+  logic [LCORE_W-1:0]                   pick_core;
+  logic [WAY_W-1:0]                     pick_way;
+  logic                                 cand_valid;
+  logic [LINE_W-1:0]                    cand_line;
+  logic [LCORE_W-1:0]                   cand_core;
+  logic [WAY_W-1:0]                     cand_way;
+  logic                                 start;
 
-  function automatic logic [LINE_W:0] first_set(input logic [LINES-1:0] vector);
-    logic [LINE_W:0] result;
+  // First set bit at or after start, wrapping around
+  function automatic logic [3:0] first_from(input logic [7:0] vector, input logic [2:0] start_at);
+    logic [3:0] result;
     result = '0;
-    for (int i = LINES - 1; i >= 0; i--) begin
+    for (int i = 7; i >= 0; i--) begin
       if (vector[i]) begin
-        result = {1'b1, LINE_W'(i)};
+        result = {1'b1, 3'(i)};
+      end
+    end
+    for (int i = 7; i >= 0; i--) begin
+      if (vector[i] && 3'(i) >= start_at) begin
+        result = {1'b1, 3'(i)};
       end
     end
     return result;
@@ -89,23 +103,33 @@ module ipte_part_scanner
     return prio_a < prio_b || (prio_a == prio_b && bit_a < bit_b);
   endfunction
 
-  assign pick_eligible = line_flag & line_valid & ~line_filling;
+  // A victim waiting for its eviction is passed over, which keeps the scanner from stalling on it
+  assign pick_eligible = line_flag & line_valid & ~line_filling & ~line_reserved;
   assign pick_urgent   = pick_eligible & line_urgent;
-  assign pick_use      = |pick_urgent ? pick_urgent : pick_eligible;
 
   always_comb begin
-    for (int i = 0; i < LINES; i++) begin
-      pick_upper[i] = pick_use[i] && LINE_W'(i) >= pick_ptr;
+    for (int c = 0; c < CORES_PER_PART; c++) begin
+      logic [7:0] any_lines;
+      logic [7:0] urgent_lines;
+      logic [3:0] any_pick;
+      logic [3:0] urgent_pick;
+      any_lines             = '0;
+      urgent_lines          = '0;
+      any_lines[L-1:0]      = pick_eligible[c*L +: L];
+      urgent_lines[L-1:0]   = pick_urgent[c*L +: L];
+      any_pick              = first_from(any_lines, 3'(way_ptr[c]));
+      urgent_pick           = first_from(urgent_lines, 3'(way_ptr[c]));
+      core_eligible[c]      = any_pick[3];
+      core_way[c]           = urgent_pick[3] ? WAY_W'(urgent_pick[2:0]) : WAY_W'(any_pick[2:0]);
     end
   end
 
   always_comb begin
-    logic [LINE_W:0] upper;
-    logic [LINE_W:0] any;
-    upper      = first_set(pick_upper);
-    any        = first_set(pick_use);
-    pick_found = any[LINE_W];
-    pick_line  = upper[LINE_W] ? upper[LINE_W-1:0] : any[LINE_W-1:0];
+    logic [3:0] core_pick;
+    core_pick  = first_from(core_eligible, core_ptr);
+    pick_found = core_pick[3];
+    pick_core  = core_pick[2:0];
+    pick_way   = core_way[pick_core];
   end
 
   always_ff @(posedge clk) begin
@@ -117,7 +141,9 @@ module ipte_part_scanner
   end
 
   always_ff @(posedge clk) begin
-    cand_line <= pick_line;
+    cand_line <= LINE_W'(int'(pick_core) * L) + LINE_W'(pick_way);
+    cand_core <= pick_core;
+    cand_way  <= pick_way;
   end
 
   // ISSUE STATE
@@ -223,9 +249,15 @@ module ipte_part_scanner
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      pick_ptr <= '0;
+      core_ptr <= '0;
+      way_ptr  <= '0;
     end else if (start) begin
-      pick_ptr <= (cand_line == LINE_W'(LINES - 1)) ? '0 : cand_line + 1'b1;
+      core_ptr <= cand_core + 1'b1;
+      if (cand_way == WAY_W'(L - 1)) begin
+        way_ptr[cand_core] <= '0;
+      end else begin
+        way_ptr[cand_core] <= cand_way + 1'b1;
+      end
     end
   end
 
