@@ -48,12 +48,13 @@ of a completing write, whose data wait in place for that cycle, and no second fi
 the wait buffer go ahead of the queue head, and writebacks leave in the order of the writeback buffer.
 
 On a miss the partition takes a victim among the core's lines: an invalid line first, then a clean line with nothing
-pending, then round robin. The line that holds the core's current offer, a line with a fill outstanding and a line
-with entries in the wait buffer are never taken. A dirty victim is read and written back. The fill read is issued
-once no write of that chunk is outstanding, and the message that missed is applied to the fill data as they are
-written. Messages for a line under fill go to a wait buffer of 4 entries and are replayed from its head after the
-fill write, and later messages for that line follow them there, so the queue keeps moving. When the wait buffer is
-full, the queue head waits.
+pending, then round robin. The line that holds the core's current offer, a line with a fill outstanding, a line with
+entries in the wait buffer and a line under scan are never taken. Outside a configuration load, neither is a line
+that waits for its rescan after its best ID was removed. A dirty victim is read and written back. The fill read is
+issued once no write of that chunk is outstanding, and the message that missed is applied to the fill data as they
+are written. Messages for a line under fill go to a wait buffer of 4 entries and are replayed from its head after
+the fill write, and later messages for that line follow them there, so the queue keeps moving. When the wait buffer
+is full, the queue head waits.
 
 An accept for a line under fill joins the wait buffer in order and is applied, with its epoch flip, when it is
 replayed. If the wait buffer is full, it waits in its accept register. While an accept of a line waits, messages for
@@ -87,17 +88,19 @@ Each line has a summary in flops: its best enabled pending priority and ID, a va
 or accept of the best ID and a configuration load flag the line. A fill write leaves a valid, empty summary and flags
 the line when any bit is set. A set does not update a summary that is not valid, because the rescan will see it.
 
-The scanner serves flagged lines, those flagged by the removal of their best ID first and the others in round robin.
-It copies the line with one read of the pending SRAM, then reads all four configuration SRAMs, 32 IDs a cycle and 8
-cycles for an uncontended line, keeps a running best and writes the summary at the end. Scans are pipelined, so an
-uncontended scan writes its summary 13 cycles after the copy read while the next line starts 8 cycles after it. In a
-cycle in which a granted set reads its configuration byte, the scanner skips its read and loses that cycle, so it
-never holds up a message.
+The scanner serves the partition's cores in turn, taking one flagged line of the next core that has one. Within a
+core, a line flagged by the removal of its best ID goes first and the others follow in round robin. A line chosen as
+the victim of a miss is passed over. The scanner copies the line with one read of the pending SRAM, then reads all
+four configuration SRAMs, 32 IDs a cycle and 8 cycles for an uncontended line, keeps a running best and writes the
+summary at the end. Scans are pipelined, so an uncontended scan writes its summary 13 cycles after the copy read
+while the next line starts 8 cycles after it. In a cycle in which a granted set reads its configuration byte, the
+scanner skips its read and loses that cycle, so it never holds up a message.
 
 A set, clear or accept that lands on the line under scan is applied to the copy and to the running best as well,
 including an update in the last cycle of the scan. A clear or accept of the running best restarts the scan from the
-first word of the copy, without a new SRAM read. The rescan flag is cleared when the copy read is granted, and a
-clear or accept of the best ID during the line's own scan restarts that scan without flagging the line again.
+first word of the copy, without a new SRAM read, while its words are still being read, and flags the line again
+after that. The eviction of the line and a configuration load end the scan without a summary, even in a cycle in
+which a clear would restart it. The rescan flag is cleared when the copy read is granted.
 
 Each core has a resolver tree over its line summaries that picks the best enabled pending ID and registers it as the
 core's offer, together with the core's 1-bit epoch. The top drives that offer at the north edge, except for a core
@@ -114,7 +117,17 @@ the line is cached and nothing else waits, the summary stage comes 5 cycles afte
 pins, and ``cpu_epoch`` changes 2 cycles after the summary stage, behind the two resolver stages.
 
 Under full message load, with a core accepting every offer, the core's accepts are applied at least once every 400
-cycles. The round robin of messages, accepts and scanner copies at the pending SRAM is what bounds that wait.
+cycles. The scanner's turns give the bound. An accept flags its line and holds the core's offer, and the line is
+kept from eviction until its rescan. Every core with a flagged line gets one scan in every 8, and the accepted line
+goes first within its core, so the rescan starts within 8 scans. A scan takes 8 cycles when nothing else wants the
+SRAMs. In the power virus the pending SRAM is busy 5 cycles in 8 (Throughput), and a copy read that finds it busy
+waits a cycle or two, so a scan takes about 9 cycles. From the copy read to the next accept at the summary stage
+takes 28 cycles (the latency run's back-to-back accepts), so a core accepts again within about 8 x 9 + 28 = 100
+cycles. A core without an offer is served the same way, since its turn scans one of its flagged lines.
+
+Longer gaps come from an accept whose line was evicted after the core's offer had moved to another line. Such an
+accept is applied by a fill, after up to two memory round trips of 128 cycles (a write slot for the victim, then the
+fill). The workload run checks the longest gap between a core's accepts against the bound.
 
 After an accept or a clear removes a line's best ID, the core's offer is held invalid until that line's rescan ends.
 A core is therefore never offered the ID it has just taken, nor a worse ID while a better one is still in that line.
@@ -229,8 +242,12 @@ every offer is accepted. In every 8 cycles a partition then needs these pending-
      - 5
 
 A miss needs no read of its own, because the tag match is done in flops. Accepts are bounded by the scanner, since a
-core's offer stays invalid after an accept until its line is rescanned. The scanner has two requests in every 8
-cycles (a fill and an accept) and serves one, so offers lag in the virus while no message waits.
+core's offer stays invalid after an accept until its line is rescanned. The fills alone ask the scanner for one line
+in 8 cycles, which is all that the configuration SRAMs allow, and every accept asks for one more. The turns of the
+cores share the scanner out (Summaries, scanner and offers). A core that keeps accepting spends its turns on its
+accepted line, so most of its filled lines are evicted before they are scanned. They are spilled with an unknown
+priority and filled back once the load eases. Offers therefore lag in the virus, while no message waits and every
+core's accepts keep to the 400-cycle bound.
 
 At full rate a partition misses once every 8 cycles, so 16 fill slots cover 128 cycles from read request to fill
 write. That leaves 8 cycles for the path through the top when memory answers in 120 cycles, the latency that the plan
