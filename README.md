@@ -155,7 +155,7 @@ Open:
   reset value of `early` (a Yosys induction proof shows that no output differs), the BIST's last-element compare
   stuck at 0 as the condition of `element` (SBY `abc pdr` from reset: no output differs), a second read of
   configuration bank 1 whose data no output uses, a scanner mutant that drops `!abort[0]` from `end_par`
-  (rtl/part/ipte_part_scanner.sv:452), which can differ only when both accumulators finish in one cycle (a
+  (rtl/part/ipte_part_scanner.sv:485), which can differ only when both accumulators finish in one cycle (a
   property check with Yosys and ABC's `pdr` and the update pipeline's spacing rule showed that never happens), the
   register file's `decode` stuck at 1 in its base selects (ABC `dprove` on a miter of both register files with
   `scan_en` at 0: equivalent), and the AXI write master's `select_near` without its reset. That last one is
