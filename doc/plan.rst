@@ -69,6 +69,12 @@ line modified while its write is outstanding stays dirty and is written again. E
 16 write slots. A fill slot is held from the read request until the data are written, a write slot from the read of
 the line until its response.
 
+Requests that can keep arriving are served in turn, so none waits behind a stream of others. The fill slots whose
+reads may go out take turns from the one after the last read request, the wait buffer replays from the entry after
+the last replay, and a victim read and the write-through walk alternate when both wait for the pending SRAM.
+Fill-backs are the exception. They take the miss engine only when no message or accept misses, so they use the
+cycles between misses, and at most 4 are outstanding.
+
 The top arbitrates AXI reads round robin over the 8 partitions and the configuration loader, and writes round robin
 over the partitions. Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is
 broadcast to every partition and qualified by the read ID. The bus is registered once more in the south strip for

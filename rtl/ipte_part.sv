@@ -367,6 +367,7 @@ module ipte_part
   logic               walk_req;
   logic [LINE_W-1:0]  walk_line;
   logic               walk_grant;
+  logic               walk_turn;
   logic               slot_victim;
   logic               slot_shared;
   logic               rmw_free;
@@ -408,8 +409,8 @@ module ipte_part
   assign slot_fill   = fill_write && !bist_active;
   assign apply       = c3_valid && !slot_fill;
   assign slot_victim = !slot_fill && !c3_valid && !bist_active && (miss_victim_req || walk_req);
-  assign miss_victim_grant = slot_victim && miss_victim_req;
-  assign walk_grant  = slot_victim && !miss_victim_req;
+  assign miss_victim_grant = slot_victim && miss_victim_req && !(walk_req && walk_turn);
+  assign walk_grant  = slot_victim && walk_req && !miss_victim_grant;
   assign slot_shared = !slot_fill && !c3_valid && !bist_active && !miss_victim_req && !walk_req;
   assign rmw_free    = !c2_valid && !c3_valid;
   assign msg_req     = slot_shared && rmw_free && (replay_valid || head_rmw_req);
@@ -436,6 +437,17 @@ module ipte_part
         else if (acc_req) grant_acc = 1'b1;
       end
     endcase
+  end
+
+  // Evictions and the write-through walk alternate when both wait
+  always_ff @(posedge core_clk) begin
+    if (!rst_front_n) begin
+      walk_turn <= 1'b0;
+    end else if (walk_grant) begin
+      walk_turn <= 1'b0;
+    end else if (miss_victim_grant && walk_req) begin
+      walk_turn <= 1'b1;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -588,7 +600,7 @@ module ipte_part
       op_set      = c3_kind == KIND_SET;
     end else if (slot_victim) begin
       sram_enable = 1'b1;
-      sram_addr   = miss_victim_req ? 6'(miss_victim_line) : 6'(walk_line);
+      sram_addr   = miss_victim_grant ? 6'(miss_victim_line) : 6'(walk_line);
     end else if (grant_copy) begin
       sram_enable = 1'b1;
       sram_addr   = 6'(copy_line);

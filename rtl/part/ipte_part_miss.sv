@@ -487,13 +487,16 @@ module ipte_part_miss
     end
   end
 
+  // Ready slots take turns, from the one after the last request
   always_comb begin
+    logic [SLOT_W-1:0] s;
     ready_found = 1'b0;
     ready_index = '0;
-    for (int s = FILL_SLOTS - 1; s >= 0; s--) begin
+    for (int i = FILL_SLOTS; i >= 1; i--) begin
+      s = rd_slot + SLOT_W'(i);
       if (slot_state[s] == SLOT_READY) begin
         ready_found = 1'b1;
-        ready_index = SLOT_W'(s);
+        ready_index = s;
       end
     end
   end
@@ -541,11 +544,13 @@ module ipte_part_miss
   end
 
   // READ REQUEST PORT
-  // One request every two cycles at most, so a grant is registered before the next pick
+  // One request every two cycles at most, so a grant is registered before the next pick. The slot number is
+  // reset, since the pick starts from it.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       rd_valid   <= 1'b0;
       rd_granted <= 1'b0;
+      rd_slot    <= '0;
     end else begin
       rd_granted <= rd_valid && rd_ready;
       if (rd_valid) begin
@@ -554,13 +559,13 @@ module ipte_part_miss
         end
       end else if (!rd_granted && ready_found) begin
         rd_valid <= 1'b1;
+        rd_slot  <= ready_index;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rd_valid && !rd_granted && ready_found) begin
-      rd_slot  <= ready_index;
       rd_core  <= slot_core[ready_index];
       rd_chunk <= slot_chunk[ready_index];
     end

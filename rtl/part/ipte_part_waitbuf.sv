@@ -38,6 +38,7 @@ module ipte_part_waitbuf
   logic [WAIT_DEPTH-1:0] eligible;
   logic [WAIT_DEPTH-1:0] taken;
   logic [IDX_W-1:0]      replay_index;
+  logic [IDX_W-1:0]      replay_last;
   logic [IDX_W-1:0]      free_index;
   logic                  free_found;
 
@@ -51,14 +52,25 @@ module ipte_part_waitbuf
     end
   end
 
+  // Replay in turn from the entry after the last one
   always_comb begin
+    logic [IDX_W-1:0] e;
     replay_valid = 1'b0;
     replay_index = '0;
-    for (int e = WAIT_DEPTH - 1; e >= 0; e--) begin
+    for (int i = WAIT_DEPTH; i >= 1; i--) begin
+      e = replay_last + IDX_W'(i);
       if (eligible[e]) begin
         replay_valid = 1'b1;
-        replay_index = IDX_W'(e);
+        replay_index = e;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      replay_last <= '0;
+    end else if (replay_take) begin
+      replay_last <= replay_index;
     end
   end
 
