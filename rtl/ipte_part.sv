@@ -159,6 +159,7 @@ module ipte_part
   logic [CORES_PER_PART*CHUNK_W-1:0] offer_chunk;
   logic                              commit_valid;   // line allocated, the cycle after the commit
   logic [LCORE_W-1:0]                commit_core;
+  logic [CHUNK_W-1:0]                commit_chunk;
 
   logic                  bist_active;
   logic                  bist_clear;
@@ -314,6 +315,8 @@ module ipte_part
   logic acc_to_miss;
   logic head_to_miss;
   logic fb_to_miss;
+  logic acc_committing;
+  logic head_committing;
   logic miss_idle;
   logic fillback_allowed;
   logic fb_valid;
@@ -335,10 +338,14 @@ module ipte_part
   assign acc_miss_req  = acc_ok && !acc_hit;
   assign acc_rmw_req   = acc_ok && acc_hit && !acc_filling && !acc_waiting && !acc_blocked;
 
+  // The line table takes a commit a cycle late, so a miss of the chunk just committed waits for that cycle
+  assign acc_committing  = commit_valid && commit_core == acc_sel_core && commit_chunk == acc_sel_id[ID_W-1 -: CHUNK_W];
+  assign head_committing = commit_valid && commit_core == head_core && commit_chunk == head_id[ID_W-1 -: CHUNK_W];
+
   assign acc_to_wait  = acc_wait_req && !wait_full;
   assign head_to_wait = head_wait_req && !wait_full && !acc_to_wait;
-  assign acc_to_miss  = acc_miss_req && miss_idle;
-  assign head_to_miss = head_miss_req && miss_idle && !acc_to_miss;
+  assign acc_to_miss  = acc_miss_req && miss_idle && !acc_committing;
+  assign head_to_miss = head_miss_req && miss_idle && !head_committing && !acc_to_miss;
   // A core in write-through gets no fill-backs, so that its flush can end; its spilled chunks wait
   assign fb_to_miss   = fb_valid && miss_idle && !acc_miss_req && !head_miss_req && fillback_allowed
                      && !bist_active && !write_through[fb_core];
@@ -705,7 +712,6 @@ module ipte_part
   logic [CHUNK_W-1:0] evict_chunk;
   logic [LINE_W-1:0]  evict_line;
   logic [LINE_W-1:0]  commit_line;
-  logic [CHUNK_W-1:0] commit_chunk;
   logic [CHUNK_W-1:0] commit_old_tag;
   logic               commit_spill;
   logic [1:0]         commit_spill_state;

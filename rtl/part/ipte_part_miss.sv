@@ -304,11 +304,12 @@ module ipte_part_miss
   end
 
   // FREE FILL SLOT
+  // A slot whose fill is written in this cycle may be taken at once, since the write reads its fields first
   always_comb begin
     slot_found = 1'b0;
     slot_index = '0;
     for (int s = FILL_SLOTS - 1; s >= 0; s--) begin
-      if (slot_state[s] == SLOT_FREE) begin
+      if (slot_state[s] == SLOT_FREE || (arrive_ok && fill_arrive_slot == SLOT_W'(s))) begin
         slot_found = 1'b1;
         slot_index = SLOT_W'(s);
       end
@@ -323,6 +324,9 @@ module ipte_part_miss
   // A victim modified after it was picked, while its earlier write is outstanding, waits for the response.
   logic victim_ready;
   logic victim_dirty;
+  logic write_found;
+  logic ready_waiting;
+  logic request_open;
   logic commit_now;
   logic [1:0] spill_state;
   logic [PRIO_W-1:0] spill_prio;
@@ -340,10 +344,13 @@ module ipte_part_miss
     victim_dirty <= line_valid[victim_line] && line_dirty[victim_line];
   end
 
-  assign victim_read_req  = victim_ready && victim_dirty && write_resources;
+  // A fill slot is taken only when its read request goes out in the same cycle, or when it must first wait for a
+  // write of its chunk, so no slot waits for the request register
+  assign request_open     = write_found || (!rd_valid && !ready_waiting);
+  assign victim_read_req  = victim_ready && victim_dirty && write_resources && request_open;
   assign victim_read_line = victim_line;
 
-  assign commit_now = victim_ready && (victim_dirty ? victim_read_grant : 1'b1);
+  assign commit_now = victim_ready && request_open && (victim_dirty ? victim_read_grant : 1'b1);
 
   assign evict_valid = commit_now && victim_dirty;
   assign evict_core  = cur_core;
@@ -402,7 +409,9 @@ module ipte_part_miss
   end
 
   // STATE MACHINE
-  assign idle = state == MISS_IDLE && !commit_valid;
+  // A new miss may start in the cycle after a commit, while the line table takes it. A miss of the committed chunk
+  // must wait for that cycle, which the partition checks against commit_core and commit_chunk.
+  assign idle = state == MISS_IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -464,9 +473,11 @@ module ipte_part_miss
 
   // FILL SLOTS
   logic [WRITE_SLOTS-1:0] write_match;
-  logic                   write_found;
   logic [SLOT_W-1:0]      write_index;
-  logic                   rd_granted;
+  logic                   rd_grant;
+  logic                   rd_free;
+  logic                   bypass;
+  logic [FILL_SLOTS-1:0]  ready;
   logic                   ready_found;
   logic [SLOT_W-1:0]      ready_index;
   logic                   arrive_ok;
@@ -487,6 +498,24 @@ module ipte_part_miss
     end
   end
 
+  // A slot committed in this cycle may be requested at once. The slot in the request register is not taken again
+  // while it waits for its grant.
+  always_comb begin
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      ready[s] = (slot_state[s] == SLOT_READY && !(rd_valid && rd_slot == SLOT_W'(s)))
+              || (commit_now && !write_found && slot_index == SLOT_W'(s));
+    end
+  end
+
+  always_comb begin
+    ready_waiting = 1'b0;
+    for (int s = 0; s < FILL_SLOTS; s++) begin
+      if (slot_state[s] == SLOT_READY) begin
+        ready_waiting = 1'b1;
+      end
+    end
+  end
+
   // Ready slots take turns, from the one after the last request
   always_comb begin
     logic [SLOT_W-1:0] s;
@@ -494,7 +523,7 @@ module ipte_part_miss
     ready_index = '0;
     for (int i = FILL_SLOTS; i >= 1; i--) begin
       s = rd_slot + SLOT_W'(i);
-      if (slot_state[s] == SLOT_READY) begin
+      if (ready[s]) begin
         ready_found = 1'b1;
         ready_index = s;
       end
@@ -515,7 +544,7 @@ module ipte_part_miss
           slot_state[s] <= SLOT_READY;
         end
       end
-      if (rd_granted) begin
+      if (rd_grant) begin
         slot_state[rd_slot] <= SLOT_OUT;
       end
       if (arrive_ok) begin
@@ -544,30 +573,28 @@ module ipte_part_miss
   end
 
   // READ REQUEST PORT
-  // One request every two cycles at most, so a grant is registered before the next pick. The slot number is
-  // reset, since the pick starts from it.
+  // The register takes the next request in the cycle of a grant. The slot number is reset, since the pick starts
+  // from it.
+  assign rd_grant = rd_valid && rd_ready;
+  assign rd_free  = !rd_valid || rd_ready;
+  assign bypass   = commit_now && !write_found && ready_index == slot_index;
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      rd_valid   <= 1'b0;
-      rd_granted <= 1'b0;
-      rd_slot    <= '0;
-    end else begin
-      rd_granted <= rd_valid && rd_ready;
-      if (rd_valid) begin
-        if (rd_ready) begin
-          rd_valid <= 1'b0;
-        end
-      end else if (!rd_granted && ready_found) begin
-        rd_valid <= 1'b1;
-        rd_slot  <= ready_index;
+      rd_valid <= 1'b0;
+      rd_slot  <= '0;
+    end else if (rd_free) begin
+      rd_valid <= ready_found;
+      if (ready_found) begin
+        rd_slot <= ready_index;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rd_valid && !rd_granted && ready_found) begin
-      rd_core  <= slot_core[ready_index];
-      rd_chunk <= slot_chunk[ready_index];
+    if (rd_free && ready_found) begin
+      rd_core  <= bypass ? cur_core : slot_core[ready_index];
+      rd_chunk <= bypass ? cur_chunk : slot_chunk[ready_index];
     end
   end
 

@@ -85,11 +85,12 @@ module ipte_part_writeback
   end
 
   // WRITE SLOT ALLOCATION
+  // A slot answered in this cycle may be taken at once
   always_comb begin
     slot_found = 1'b0;
     slot_index = '0;
     for (int s = WRITE_SLOTS - 1; s >= 0; s--) begin
-      if (!wslot_valid[s]) begin
+      if (!wslot_valid[s] || (wresp_valid && wresp_slot == SLOT_W'(s))) begin
         slot_found = 1'b1;
         slot_index = SLOT_W'(s);
       end
