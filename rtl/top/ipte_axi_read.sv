@@ -69,20 +69,11 @@ module ipte_axi_read
   logic                          select_valid;
   logic [NUM_PARTS:0]            select;
   logic [CFG_ADDR_W-1:0]         select_word;
+  logic [NUM_PARTS*30-1:0]       select_base;     // base of each partition's requesting core
   logic                          select_advance;
 
-  logic                          issue_valid;
-  logic                          issue_loader;
-  logic [PART_W-1:0]             issue_part;
-  logic [CFG_ADDR_W-1:0]         issue_word;
-  logic                          issue_advance;
-  logic [LCORE_W-1:0]            gathered_core;
-  logic [NUM_CORES-1:0]          owner;
-  logic [NUM_CORES-1:0]          issue_owner;     // one-hot {partition, core}, zero for the loader
-  logic [29:0]                   issue_base;
-  logic [CHUNK_W-1:0]            issue_chunk;
-  logic [SLOT_W-1:0]             issue_slot;
   logic [HEADER_W-1:0]           gathered;
+  logic [29:0]                   gathered_base;
   logic [PART_W-1:0]             select_part;
 
   logic                          address_ready;
@@ -127,6 +118,7 @@ module ipte_axi_read
   );
 
   // SELECT STAGE
+  // Each partition's base is looked up beside the arbitration, so that the address is complete one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
@@ -137,15 +129,27 @@ module ipte_axi_read
     end
   end
 
+  for (genvar p = 0; p < NUM_PARTS; p++) begin : g_base
+    logic [LCORE_W-1:0] core;
+
+    assign core = rd_core[p*LCORE_W +: LCORE_W];
+
+    always_ff @(posedge clk) begin
+      if (grant_open) begin
+        select_base[p*30 +: 30] <= core_base[(p*CORES_PER_PART + int'(core))*30 +: 30];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (grant_open) begin
       select_word <= load_word;
     end
   end
 
-  // ISSUE STAGE
+  // READ ADDRESS
   // The request fields are gathered from the partition pins in the cycle that rd_ready is raised.
-  assign select_advance = select_valid && (!issue_valid || issue_advance);
+  assign select_advance = select_valid && address_ready;
 
   ipte_gather #(
     .WIDTH (HEADER_W),
@@ -154,6 +158,15 @@ module ipte_axi_read
     .select   (select[NUM_PARTS-1:0]),
     .data     (header),
     .gathered (gathered)
+  );
+
+  ipte_gather #(
+    .WIDTH (30),
+    .N     (NUM_PARTS)
+  ) u_base (
+    .select   (select[NUM_PARTS-1:0]),
+    .data     (select_base),
+    .gathered (gathered_base)
   );
 
   always_comb begin
@@ -167,17 +180,11 @@ module ipte_axi_read
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
       rd_ready     <= '0;
       ready_late   <= '0;
       ready_later  <= '0;
       ready_latest <= '0;
     end else begin
-      if (select_advance) begin
-        issue_valid <= 1'b1;
-      end else if (issue_advance) begin
-        issue_valid <= 1'b0;
-      end
       rd_ready     <= select_advance ? select[NUM_PARTS-1:0] : '0;
       ready_late   <= rd_ready;
       ready_later  <= ready_late;
@@ -185,43 +192,13 @@ module ipte_axi_read
     end
   end
 
-  // The owner of the chunk is kept one-hot, so that the base lookup below is a plain AND-OR.
-  assign gathered_core = gathered[HEADER_W-1 -: LCORE_W];
-
-  for (genvar c = 0; c < NUM_CORES; c++) begin : g_owner
-    assign owner[c] = select[c / CORES_PER_PART] && (gathered_core == LCORE_W'(c % CORES_PER_PART));
-  end
-
-  always_ff @(posedge clk) begin
-    if (select_advance) begin
-      issue_loader <= select[LOADER];
-      issue_part   <= select_part;
-      issue_owner  <= owner;
-      issue_chunk  <= gathered[SLOT_W +: CHUNK_W];
-      issue_slot   <= gathered[SLOT_W-1:0];
-      issue_word   <= select_word;
-    end
-  end
-
-  // READ ADDRESS
-  assign issue_advance = issue_valid && address_ready;
-
-  ipte_gather #(
-    .WIDTH (30),
-    .N     (NUM_CORES)
-  ) u_base (
-    .select   (issue_owner),
-    .data     (core_base),
-    .gathered (issue_base)
-  );
-
   always_comb begin
-    if (issue_loader) begin
-      next_id      = {1'b1, PART_W'(0), issue_word[SLOT_W-1:0]};
-      next_address = {cfg_base, issue_word, 5'b0};
+    if (select[LOADER]) begin
+      next_id      = {1'b1, PART_W'(0), select_word[SLOT_W-1:0]};
+      next_address = {cfg_base, select_word, 5'b0};
     end else begin
-      next_id      = {1'b0, issue_part, issue_slot};
-      next_address = {issue_base, issue_chunk, 5'b0};
+      next_id      = {1'b0, select_part, gathered[SLOT_W-1:0]};
+      next_address = {gathered_base, gathered[SLOT_W +: CHUNK_W], 5'b0};
     end
   end
 
@@ -231,7 +208,7 @@ module ipte_axi_read
     .clk       (clk),
     .rst_n     (port_rst_n),
     .scan_en   (scan_en),
-    .in_valid  (issue_valid),
+    .in_valid  (select_valid),
     .in_ready  (address_ready),
     .in_data   ({next_id, next_address}),
     .out_valid (address_valid),
@@ -256,7 +233,7 @@ module ipte_axi_read
       end else if (beat && !address_taken) begin
         outstanding <= outstanding - 1'b1;
       end
-      idle <= (outstanding == '0) && !select_valid && !issue_valid && !address_valid && (fill_valid == '0)
+      idle <= (outstanding == '0) && !select_valid && !address_valid && (fill_valid == '0)
               && !fill_cfg_valid;
     end
   end

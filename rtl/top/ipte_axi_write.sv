@@ -47,8 +47,7 @@ module ipte_axi_write
   output logic                              idle               // no write outstanding or on its way
 );
 
-  localparam int HEADER_W      = LCORE_W + CHUNK_W + SLOT_W;
-  localparam int ENTRY_W       = HEADER_W + DATA_W;
+  localparam int ENTRY_W       = 30 + CHUNK_W + SLOT_W + DATA_W;   // {base, chunk, slot, data}
   localparam int COLUMNS       = NUM_PARTS / 2;
   localparam int OUTSTANDING_W = $clog2(NUM_PARTS * WRITE_SLOTS + 1);
 
@@ -65,29 +64,17 @@ module ipte_axi_write
   logic                         select_advance;
   logic [PART_W-1:0]            select_part;
   logic [NUM_PARTS-1:0]         select_near;      // copies of select beside each partition's data
+  logic [NUM_PARTS*30-1:0]      select_base;      // base of each partition's writing core
 
   logic                         gather_valid;
   logic                         gather_advance;
-  logic [NUM_PARTS-1:0]         gather_select;    // one-hot partition of the gathered entry
   logic [PART_W-1:0]            gather_part;
   logic [COLUMNS-1:0]           column_selected;
   logic [COLUMNS-1:0]           column_loaded;    // column register holds the gathered entry
   logic [ENTRY_W-1:0]           column_entry [COLUMNS];
   logic [ENTRY_W-1:0]           west_gathered;
   logic [ENTRY_W-1:0]           east_gathered;
-
-  logic                         issue_valid;
-  logic [PART_W-1:0]            issue_part;
-  logic [DATA_W-1:0]            issue_data;
-  logic                         issue_advance;
-  logic                         issue_clk;
   logic [ENTRY_W-1:0]           gathered;
-  logic [LCORE_W-1:0]           gathered_core;
-  logic [NUM_CORES-1:0]         owner;
-  logic [NUM_CORES-1:0]         issue_owner;      // one-hot {partition, core}
-  logic [29:0]                  issue_base;
-  logic [CHUNK_W-1:0]           issue_chunk;
-  logic [SLOT_W-1:0]            issue_slot;
 
   logic                         address_ready;
   logic                         data_ready;
@@ -102,7 +89,7 @@ module ipte_axi_write
   // wb_ready. A south partition's wb_valid comes through its return relay, while its entry is read from its pins,
   // which hold it until the partition sees wb_ready.
   for (genvar p = 0; p < NUM_PARTS; p++) begin : g_request
-    assign entry[p*ENTRY_W +: ENTRY_W] = {wb_core[p*LCORE_W +: LCORE_W],
+    assign entry[p*ENTRY_W +: ENTRY_W] = {select_base[p*30 +: 30],
                                           wb_chunk[p*CHUNK_W +: CHUNK_W],
                                           wb_slot[p*SLOT_W +: SLOT_W],
                                           wb_data[p*DATA_W +: DATA_W]};
@@ -127,6 +114,8 @@ module ipte_axi_write
   );
 
   // SELECT STAGE
+  // Each partition's base is looked up beside the arbitration, so that the address is complete in the column
+  // registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
@@ -134,6 +123,18 @@ module ipte_axi_write
     end else if (grant_open) begin
       select_valid <= grant != '0;
       select       <= grant;
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PARTS; p++) begin : g_base
+    logic [LCORE_W-1:0] core;
+
+    assign core = wb_core[p*LCORE_W +: LCORE_W];
+
+    always_ff @(posedge clk) begin
+      if (grant_open) begin
+        select_base[p*30 +: 30] <= core_base[(p*CORES_PER_PART + int'(core))*30 +: 30];
+      end
     end
   end
 
@@ -161,11 +162,11 @@ module ipte_axi_write
 
   // GATHER STAGE
   // Each column register takes the selected entry of its two partitions (p and p + 4) from beside their pins, and
-  // holds zeros otherwise, so that the issue stage only has to OR the four columns. A column that held the last
+  // holds zeros otherwise, so that the port registers only have to OR the four columns. A column that held the last
   // entry is cleared at the next advance. The registers also load during reset, when every select copy is low, so
   // that they start at zero.
   assign select_advance = select_valid && (!gather_valid || gather_advance);
-  assign gather_advance = gather_valid && (!issue_valid || issue_advance);
+  assign gather_advance = gather_valid && address_ready && data_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,8 +184,7 @@ module ipte_axi_write
 
   always_ff @(posedge clk) begin
     if (select_advance) begin
-      gather_select <= select;
-      gather_part   <= select_part;
+      gather_part <= select_part;
     end
   end
 
@@ -222,27 +222,13 @@ module ipte_axi_write
     assign column_entry[k] = held;
   end
 
-  // ISSUE STAGE
-  // The column registers are ORed for each half of the south strip, from its outer column in. The writeback was
-  // taken into the column registers in the cycle that wb_ready was raised, so the partition's data need to stay
-  // only until it sees wb_ready.
-  assign west_gathered = column_entry[0] | column_entry[1];
-  assign east_gathered = column_entry[COLUMNS-1] | column_entry[COLUMNS-2];
-  assign issue_advance = issue_valid && address_ready && data_ready;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
       wb_ready     <= '0;
       ready_late   <= '0;
       ready_later  <= '0;
       ready_latest <= '0;
     end else begin
-      if (gather_advance) begin
-        issue_valid <= 1'b1;
-      end else if (issue_advance) begin
-        issue_valid <= 1'b0;
-      end
       wb_ready     <= select_advance ? select : '0;
       ready_late   <= wb_ready;
       ready_later  <= ready_late;
@@ -250,40 +236,14 @@ module ipte_axi_write
     end
   end
 
-  ipte_icg u_issue_gate (
-    .clk       (clk),
-    .enable    (gather_advance),
-    .scan_en   (scan_en),
-    .gated_clk (issue_clk)
-  );
-
-  // The owner of the line is kept one-hot, so that the base lookup below is a plain AND-OR.
-  assign gathered      = west_gathered | east_gathered;
-  assign gathered_core = gathered[ENTRY_W-1 -: LCORE_W];
-
-  for (genvar c = 0; c < NUM_CORES; c++) begin : g_owner
-    assign owner[c] = gather_select[c / CORES_PER_PART] && (gathered_core == LCORE_W'(c % CORES_PER_PART));
-  end
-
-  always_ff @(posedge issue_clk) begin
-    issue_part                 <= gather_part;
-    issue_owner                <= owner;
-    issue_chunk                <= gathered[DATA_W+SLOT_W +: CHUNK_W];
-    issue_slot                 <= gathered[DATA_W +: SLOT_W];
-    issue_data                 <= gathered[DATA_W-1:0];
-  end
-
   // WRITE ADDRESS AND DATA
-  // Both slices take the write in the same cycle and then drain on their own channels.
-
-  ipte_gather #(
-    .WIDTH (30),
-    .N     (NUM_CORES)
-  ) u_base (
-    .select   (issue_owner),
-    .data     (core_base),
-    .gathered (issue_base)
-  );
+  // The column registers are ORed for each half of the south strip, from its outer column in, straight into both
+  // port slices, which take the write in the same cycle and then drain on their own channels. The writeback was
+  // taken into the column registers in the cycle that wb_ready was raised, so the partition's data need to stay
+  // only until it sees wb_ready.
+  assign west_gathered = column_entry[0] | column_entry[1];
+  assign east_gathered = column_entry[COLUMNS-1] | column_entry[COLUMNS-2];
+  assign gathered      = west_gathered | east_gathered;
 
   ipte_skid #(
     .WIDTH (AXI_ID_W + ADDR_W)
@@ -291,9 +251,10 @@ module ipte_axi_write
     .clk       (clk),
     .rst_n     (port_rst_n),
     .scan_en   (scan_en),
-    .in_valid  (issue_advance),
+    .in_valid  (gather_advance),
     .in_ready  (address_ready),
-    .in_data   ({1'b0, issue_part, issue_slot, issue_base, issue_chunk, 5'b0}),
+    .in_data   ({1'b0, gather_part, gathered[DATA_W +: SLOT_W], gathered[ENTRY_W-1 -: 30],
+                 gathered[DATA_W+SLOT_W +: CHUNK_W], 5'b0}),
     .out_valid (address_valid),
     .out_ready (axi_awready && port_open),
     .out_data  ({axi_awid, axi_awaddr})
@@ -305,9 +266,9 @@ module ipte_axi_write
     .clk       (clk),
     .rst_n     (port_rst_n),
     .scan_en   (scan_en),
-    .in_valid  (issue_advance),
+    .in_valid  (gather_advance),
     .in_ready  (data_ready),
-    .in_data   (issue_data),
+    .in_data   (gathered[DATA_W-1:0]),
     .out_valid (data_valid),
     .out_ready (axi_wready && port_open),
     .out_data  (axi_wdata)
@@ -332,7 +293,7 @@ module ipte_axi_write
       end else if (beat && !address_taken) begin
         outstanding <= outstanding - 1'b1;
       end
-      idle <= (outstanding == '0) && !select_valid && !gather_valid && !issue_valid && !address_valid && !data_valid;
+      idle <= (outstanding == '0) && !select_valid && !gather_valid && !address_valid && !data_valid;
     end
   end
 
