@@ -149,6 +149,7 @@ module ipte_part_miss
   logic [WAY_W-1:0]          rr_way;
   logic                      slot_found;
   logic [SLOT_W-1:0]         slot_index;
+  logic                      arrive_ok;
   logic                      stale_now;
 
   function automatic logic [LINE_W-1:0] line_of(input logic [LCORE_W-1:0] core,
@@ -480,7 +481,6 @@ module ipte_part_miss
   logic [FILL_SLOTS-1:0]  ready;
   logic                   ready_found;
   logic [SLOT_W-1:0]      ready_index;
-  logic                   arrive_ok;
 
   // Writes answered in this cycle are left out, so no fill waits on a response already gone
   always_comb begin
