@@ -243,7 +243,7 @@ synchronous to ``core_clk``.
    * - ``rd_valid``, ``rd_ready``
      - out, in
      - 1, 1
-     - fill read request, held until ``rd_ready``
+     - fill read request, held until ``rd_ready``. The next request may follow in the cycle after it.
    * - ``rd_core``, ``rd_chunk``, ``rd_slot``
      - out
      - 3, 5, 4

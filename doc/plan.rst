@@ -66,8 +66,11 @@ outstanding, and no read or write of a chunk is issued while an earlier write of
 as outstanding from the read of the line that it copies (victim read or write-through), not from its AXI request,
 because its data can wait in the writeback buffer for a grant while a new miss of the chunk would read old memory. A
 line modified while its write is outstanding stays dirty and is written again. Each partition has 16 fill slots and
-16 write slots. A fill slot is held from the read request until the data are written, a write slot from the read of
-the line until its response.
+16 write slots. A miss commits to its victim only when the read request register is free, and its fill slot is
+taken in the same cycle as the request goes out, so a slot is held from the read request until the cycle in which
+its data are written. A miss whose chunk still has a write outstanding takes its slot at the commit and sends its
+request after the write's response. A write slot is held from the read of the line until the cycle in which its
+response reaches the partition. The request register takes a new request in the cycle of a grant.
 
 Requests that can keep arriving are served in turn, so none waits behind a stream of others. The fill slots whose
 reads may go out take turns from the one after the last read request, the wait buffer replays from the entry after
@@ -238,14 +241,36 @@ A miss needs no read of its own, because the tag match is done in flops. Accepts
 core's offer stays invalid after an accept until its line is rescanned. The scanner has two requests in every 8
 cycles (a fill and an accept) and serves one, so offers lag in the virus while no message waits.
 
-At full rate a partition misses once every 8 cycles, so 16 fill slots cover 128 cycles from read request to fill
-write. That leaves 8 cycles for the path through the top when memory answers in 120 cycles, the latency that the plan
-allows for. The column fill register takes one of those cycles in both rows, and each row's return relay one more.
-Write slots follow the same count, with one more cycle for the column register of the write gather. Over all partitions the AXI master carries one read and one write a
-cycle, which the virus uses in full.
+At full rate a partition misses once every 8 cycles, so 16 fill slots allow 128 cycles from read request to fill
+write, and 16 write slots 128 cycles from victim read to response. Memory that answers in 120 cycles (the bench's
+model) completes a read or write 121 edges after its address handshake. The path through the top adds:
 
-Messages wait at the south edge only in the special cases above: a flush hold, a full wait buffer, or a queue that
-is short of credits because misses to one partition bunch together.
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - before the address handshake
+     - after the data or response handshake
+     - least hold, south and north row
+   * - fill
+     - 4 (return relay, select, port register)
+     - 3 (fill bus, column and partition input registers), 4 with the north relay
+     - 128, 129
+   * - write
+     - 7 (SRAM read, buffer, return relay, select, column and port registers)
+     - 2 (response and partition input registers), 3 with the north relay
+     - 130, 131
+
+When every message misses, the fill slots therefore have no margin at 120 cycles and the write slots are 2 to 3
+cycles short. A request also waits for the arbiter, since the AXI master carries one read and one write a cycle
+over all partitions, and a miss whose chunk is still being written waits for that response in its slot. In the
+workload run, where about nine messages in ten miss, the fill slots are held 130 to 135 cycles and the write slots
+129 to 131 (mean of each partition), so now and then a partition runs out of slots, its queue fills and the south
+edge waits. The run gives 994.5 to 1,000 messages per 1,000 cycles (seeds 1 to 3), against the goal of 1,000.
+
+Messages wait at the south edge in the special cases above (a flush hold, a full wait buffer, or a queue that is
+short of credits because misses to one partition bunch together) and when a partition's fill or write slots run
+out.
 
 
 Latency
@@ -457,10 +482,10 @@ the tags, summaries and victim choice in flops, and the inputs of each resolver 
 64-word macro at any value. With fewer lines a core spills sooner, and the guarantee above reads "a core whose
 pending IDs fit in ``LINES_PER_CORE`` chunks".
 
-Fewer lines do not sustain the rate. In the workload run (seeds 1 to 3) the engine took 902 to 928 messages per
-1,000 cycles at 4 lines a core, 973 to 984 at 6, 996 to 1,000 at 7 and 1,000 at 8, because a core with fewer lines
-has more misses waiting for a victim while fills take up to 120 cycles. Throughput is a function requirement and
-ranks above the size estimate, so the value is 8.
+Fewer lines do not sustain the rate. In the workload run at 120 cycles (seeds 1 to 3) the engine took 829 to 876
+messages per 1,000 cycles at 4 lines a core, 964 to 966 at 6, 990 to 998 at 7 and 994 to 1,000 at 8, because a core
+with fewer lines has more misses waiting for a victim, more accepts of evicted chunks and more fill-backs. Throughput
+is a function requirement and ranks above the size estimate, so the value is 8.
 
 At 8 lines a core the partition synthesizes to about 57,000 cells, 2.7 times the estimate of 21,000, and at 4 to
 about 44,000. The spill vector, the writeback buffers and the pending data path do not scale with the lines, so no
@@ -846,7 +871,7 @@ The second round of register stages, again at the top only:
 - Each unit of the south strip and each AXI master's port registers take a reset copy of their own, and the
   ports-open register a copy beside each port group (see Resets); no reset figure changed.
 - The write gather has a register for each column, loaded from beside its two partitions' pins in the cycle that
-  ``wb_ready`` is raised, and the issue stage ORs the four columns. Every write takes one cycle more.
+  ``wb_ready`` is raised, and the port registers OR the four columns.
 - A return relay for each south-row partition registers its read requests and ``wb_valid``; the request masks of
   the south row take one cycle more for it.
 - The register file decodes the address in a cycle of its own into registered base and register selects and write
