@@ -498,12 +498,10 @@ module ipte_part_miss
     end
   end
 
-  // A slot committed in this cycle may be requested at once. The slot in the request register is not taken again
-  // while it waits for its grant.
+  // The slot in the request register is not taken again while it waits for its grant
   always_comb begin
     for (int s = 0; s < FILL_SLOTS; s++) begin
-      ready[s] = (slot_state[s] == SLOT_READY && !(rd_valid && rd_slot == SLOT_W'(s)))
-              || (commit_now && !write_found && slot_index == SLOT_W'(s));
+      ready[s] = slot_state[s] == SLOT_READY && !(rd_valid && rd_slot == SLOT_W'(s));
     end
   end
 
@@ -573,16 +571,19 @@ module ipte_part_miss
   end
 
   // READ REQUEST PORT
-  // The register takes the next request in the cycle of a grant. The slot number is reset, since the pick starts
-  // from it.
+  // The register takes the next request in the cycle of a grant. A commit loads it directly, since it commits only
+  // while the register is empty and no other slot is ready. The slot number is reset, since the pick starts from it.
   assign rd_grant = rd_valid && rd_ready;
   assign rd_free  = !rd_valid || rd_ready;
-  assign bypass   = commit_now && !write_found && ready_index == slot_index;
+  assign bypass   = commit_now && !write_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       rd_valid <= 1'b0;
       rd_slot  <= '0;
+    end else if (bypass) begin
+      rd_valid <= 1'b1;
+      rd_slot  <= slot_index;
     end else if (rd_free) begin
       rd_valid <= ready_found;
       if (ready_found) begin
@@ -592,9 +593,12 @@ module ipte_part_miss
   end
 
   always_ff @(posedge clk) begin
-    if (rd_free && ready_found) begin
-      rd_core  <= bypass ? cur_core : slot_core[ready_index];
-      rd_chunk <= bypass ? cur_chunk : slot_chunk[ready_index];
+    if (bypass) begin
+      rd_core  <= cur_core;
+      rd_chunk <= cur_chunk;
+    end else if (rd_free && ready_found) begin
+      rd_core  <= slot_core[ready_index];
+      rd_chunk <= slot_chunk[ready_index];
     end
   end
 
