@@ -160,6 +160,7 @@ module ipte_part
   logic [CORES_PER_PART*CHUNK_W-1:0] offer_chunk;
   logic                              commit_valid;   // line allocated, the cycle after the commit
   logic [LCORE_W-1:0]                commit_core;
+  logic [CHUNK_W-1:0]                commit_chunk;
 
   logic                  bist_active;
   logic                  bist_clear;
@@ -315,6 +316,8 @@ module ipte_part
   logic acc_to_miss;
   logic head_to_miss;
   logic fb_to_miss;
+  logic acc_committing;
+  logic head_committing;
   logic miss_idle;
   logic fillback_allowed;
   logic fb_valid;
@@ -336,10 +339,14 @@ module ipte_part
   assign acc_miss_req  = acc_ok && !acc_hit;
   assign acc_rmw_req   = acc_ok && acc_hit && !acc_filling && !acc_waiting && !acc_blocked;
 
+  // The line table takes a commit a cycle late, so a miss of the chunk just committed waits for that cycle
+  assign acc_committing  = commit_valid && commit_core == acc_sel_core && commit_chunk == acc_sel_id[ID_W-1 -: CHUNK_W];
+  assign head_committing = commit_valid && commit_core == head_core && commit_chunk == head_id[ID_W-1 -: CHUNK_W];
+
   assign acc_to_wait  = acc_wait_req && !wait_full;
   assign head_to_wait = head_wait_req && !wait_full && !acc_to_wait;
-  assign acc_to_miss  = acc_miss_req && miss_idle;
-  assign head_to_miss = head_miss_req && miss_idle && !acc_to_miss;
+  assign acc_to_miss  = acc_miss_req && miss_idle && !acc_committing;
+  assign head_to_miss = head_miss_req && miss_idle && !head_committing && !acc_to_miss;
   // A core in write-through gets no fill-backs, so that its flush can end; its spilled chunks wait
   assign fb_to_miss   = fb_valid && miss_idle && !acc_miss_req && !head_miss_req && fillback_allowed
                      && !bist_active && !write_through[fb_core];
@@ -368,6 +375,7 @@ module ipte_part
   logic               walk_req;
   logic [LINE_W-1:0]  walk_line;
   logic               walk_grant;
+  logic               walk_turn;
   logic               slot_victim;
   logic               slot_shared;
   logic               rmw_free;
@@ -409,8 +417,8 @@ module ipte_part
   assign slot_fill   = fill_write && !bist_active;
   assign apply       = c3_valid && !slot_fill;
   assign slot_victim = !slot_fill && !c3_valid && !bist_active && (miss_victim_req || walk_req);
-  assign miss_victim_grant = slot_victim && miss_victim_req;
-  assign walk_grant  = slot_victim && !miss_victim_req;
+  assign miss_victim_grant = slot_victim && miss_victim_req && !(walk_req && walk_turn);
+  assign walk_grant  = slot_victim && walk_req && !miss_victim_grant;
   assign slot_shared = !slot_fill && !c3_valid && !bist_active && !miss_victim_req && !walk_req;
   assign rmw_free    = !c2_valid && !c3_valid;
   assign msg_req     = slot_shared && rmw_free && (replay_valid || head_rmw_req);
@@ -437,6 +445,17 @@ module ipte_part
         else if (acc_req) grant_acc = 1'b1;
       end
     endcase
+  end
+
+  // Evictions and the write-through walk alternate when both wait
+  always_ff @(posedge core_clk) begin
+    if (!rst_front_n) begin
+      walk_turn <= 1'b0;
+    end else if (walk_grant) begin
+      walk_turn <= 1'b0;
+    end else if (miss_victim_grant && walk_req) begin
+      walk_turn <= 1'b1;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -589,7 +608,7 @@ module ipte_part
       op_set      = c3_kind == KIND_SET;
     end else if (slot_victim) begin
       sram_enable = 1'b1;
-      sram_addr   = miss_victim_req ? 6'(miss_victim_line) : 6'(walk_line);
+      sram_addr   = miss_victim_grant ? 6'(miss_victim_line) : 6'(walk_line);
     end else if (grant_copy) begin
       sram_enable = 1'b1;
       sram_addr   = 6'(copy_line);
@@ -694,7 +713,6 @@ module ipte_part
   logic [CHUNK_W-1:0] evict_chunk;
   logic [LINE_W-1:0]  evict_line;
   logic [LINE_W-1:0]  commit_line;
-  logic [CHUNK_W-1:0] commit_chunk;
   logic [CHUNK_W-1:0] commit_old_tag;
   logic               commit_spill;
   logic [1:0]         commit_spill_state;
