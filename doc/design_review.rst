@@ -201,7 +201,7 @@ run marked planned does not exist yet.
        of sites between the rows, so global routing drew them through channels of 6 um, and it also counted M7 over
        every partition as blocked. The top's first pass left 695,990 of overflow with M7 at 7% of its tracks.
      - high
-     - Column channels of 12.96 um that take no cells, so that no repeater pulls a wire into them; strips and the row
+     - Column channels that take no cells, so that no repeater pulls a wire into them; strips and the row
        channel sized by the counts of wires that cross them; the partition read as a plain cell while global
        routing builds its grid, so that M7 over it stays open.
      - Top runs 25/12 to 25/14 (``runs/top_routing_room.rst``): global route without overflow after 7 extra

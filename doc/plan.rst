@@ -497,12 +497,13 @@ tree*). The 54 % target is not met.
 Top
 ~~~
 
-The die follows from the partition. The four columns have a pitch of 207.36 um, 30 M7 strap pitches of 6.912 um,
-which leaves 12.96 um channels, and the rows are 24 um apart. Each copy stands on a multiple of 0.432 um, the
-common grid of the sites and of the M5 tracks that carry the partition's pins, so that its pins lie on the top's
-tracks. With a 14 um west strip, a 76 um south strip and a 10 um north strip the die is 836.676 x 463.32 um, 1.8
-to 1, against about 620 x 250 um and 2.4 to 1 in the plan from the estimate. The strips and channels are sized by
-the global route's counts of wires crossing them (run record *Top routing room*).
+The die follows from the partition. The column pitch is the largest multiple of the 6.912 um M7 strap pitch that
+keeps a plain channel within the specification's 12 um. That is 29 strap pitches, 200.448 um, which leaves
+6.048 um channels (30 pitches would leave 12.96 um). The rows are 24 um apart. Each copy stands on a multiple of
+0.432 um, the common grid of the sites and of the M5 tracks that carry the partition's pins, so that its pins lie on
+the top's tracks. With a 14 um west strip, a 4 um east strip, a 76 um south strip and a 10 um north strip the die is
+815.94 x 463.32 um, 1.8 to 1, against about 620 x 250 um and 2.4 to 1 in the plan from the estimate. The strips
+and channels are sized by the global route's counts of wires crossing them (run record *Top routing room*).
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +573,7 @@ The clock uncertainty is 30 ps for setup and 8 ps for hold.
 entry, one for the partition pins and one for the top's own taps, with SLVT repeaters at most 140 um apart. Each
 partition's clock pin sits on its south edge (in the pending SRAM's channel), so the south row's pins are on the
 spine and a riser on M7 crosses each south partition to a buffer that drives the north partition's pin. The farthest pin, the
-north-east partition's, is about 920 um of trunk from the corner on the 815.94 x 405.27 um die. The trunk is
+north-east partition's, is about 930 um of trunk from the corner on the 815.94 x 463.32 um die. The trunk is
 balanced to the partition pins with delay chains, and the top's own registers are clocked at the partitions' mean
 register arrival, so the top tree is as deep as the trunk and a partition tree together.
 

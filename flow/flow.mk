@@ -122,7 +122,7 @@ top-place: top-place-detail
 	$(call flow_step,ipte,3_5_place_late,common/place_late.tcl,3_4_place_detail.odb,SIGNAL_WIRE_RC REPAIR_TNS PLACE_MAX_DISPLACEMENT)
 
 # FLOORPLAN AND SCAN CHECKS
-.PHONY: part-check part-check-negative top-check flow-ci
+.PHONY: part-check part-check-negative top-check top-check-negative flow-ci
 part-check: part-place
 	python3 scripts/check_floorplan.py --level ipte_part --chains \
 	    --start build/ipte_part/2_2_scan.odb build/ipte_part/3_4_place_detail.odb
@@ -143,6 +143,14 @@ part-check-negative: part-place
 top-check: top-place power-sources-check
 	python3 scripts/check_floorplan.py --level ipte --chains \
 	    --start build/ipte/2_2_scan.odb build/ipte/3_5_place_late.odb
+
+# With u_part_0 moved west by one M7 strap pitch, its channel to u_part_1 is 12.96 um wide and the check must fail.
+top-check-negative: top-place
+	mkdir -p build/ipte/reports
+	! python3 scripts/check_floorplan.py --level ipte --move u_part_0=-6.912 \
+	    --start build/ipte/2_2_scan.odb build/ipte/3_5_place_late.odb \
+	    > build/ipte/reports/check_negative.log 2>&1
+	grep '^FAIL plain channel u_part_0 to u_part_1 is 12.960 um wide' build/ipte/reports/check_negative.log
 
 # CI: the partition through detailed placement, with both checks
 flow-ci: part-check part-check-negative

@@ -41,8 +41,8 @@ x = 120 um, which holds about 590.
 Changes
 -------
 
-- Column channels of 12.96 um (``CHANNEL_MAX`` 13, 30 strap pitches, column pitch 207.36 um), as the plan's
-  12 um, and a south strip and a row channel sized for the counts above.
+- Column channels of 12.96 um (``CHANNEL_MAX`` 13, 30 strap pitches, column pitch 207.36 um), which is over the
+  specification's 12 um for a plain channel, and a south strip and a row channel sized for the counts above.
 - The column channels take no cells: a placement blockage over each row's height, and their rows cut away by the
   tap step (``TAP_HALO_X`` 6.5 um). A first try with the blockage alone failed legalisation
   (``DPL-0033``, 7,908 taps and end caps in blocked rows), and a blockage across the row channel too failed on the

@@ -28,6 +28,7 @@ TARGETS = {
         "centred_pins": [],
         "macro_orientations": {"fakeram7_64x256": {"R0", "MY"}, "fakeram_256x64": {"R0", "MY"}},
         "scan_exempt": [],
+        "plain_channel_max_um": None,
     },
     "ipte": {
         "start_utilisation_pct": (5.0, 60.0),
@@ -39,6 +40,7 @@ TARGETS = {
         "centred_pins": [],
         "macro_orientations": {"ipte_part": {"R0"}},
         "scan_exempt": ["DFFASRHQN*"],     # reset synchronisers, outside the chains
+        "plain_channel_max_um": 12.0,       # a channel between partitions that holds no cells
     },
 }
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -223,6 +225,48 @@ def check_columns(findings, block, settings):
         findings.passed("CPU-interface pins above their partitions")
 
 
+def check_channels(findings, target, block):
+    limit = target["plain_channel_max_um"]
+    parts = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if limit is None or len(parts) < 2:
+        return
+    cells = [inst.getBBox() for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+
+    def overlaps(box, x0, y0, x1, y1):
+        return x0 < box.xMax() and box.xMin() < x1 and y0 < box.yMax() and box.yMin() < y1
+
+    # Two partitions face each other across a channel when they overlap along it and no other partition lies
+    # between them. A channel that holds no cell is a plain one.
+    plain = 0
+    widest = 0.0
+    for first in parts:
+        for second in parts:
+            a = first.getBBox()
+            b = second.getBBox()
+            if a.xMax() <= b.xMin() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                gap = (a.xMax(), max(a.yMin(), b.yMin()), b.xMin(), min(a.yMax(), b.yMax()))
+                width = b.xMin() - a.xMax()
+            elif a.yMax() <= b.yMin() and a.xMin() < b.xMax() and b.xMin() < a.xMax():
+                gap = (max(a.xMin(), b.xMin()), a.yMax(), min(a.xMax(), b.xMax()), b.yMin())
+                width = b.yMin() - a.yMax()
+            else:
+                continue
+            if any(overlaps(other.getBBox(), *gap) for other in parts if other not in (first, second)):
+                continue
+            width = microns(block, width)
+            held = sum(1 for box in cells if overlaps(box, *gap))
+            name = f"{first.getName()} to {second.getName()}"
+            if held:
+                findings.passed(f"channel {name} {width:.3f} um wide holds {held} cells")
+                continue
+            plain += 1
+            widest = max(widest, width)
+            if width > limit:
+                findings.fail(f"plain channel {name} is {width:.3f} um wide (at most {limit:g} um)")
+    if widest <= limit:
+        findings.passed(f"{plain} plain channels, the widest {widest:.3f} um (at most {limit:g} um)")
+
+
 def check_scan(findings, target, block):
     flops = 0
     scan = 0
@@ -379,6 +423,8 @@ def main():
                         help="expect the pins with this prefix on side N, S, E or W")
     parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items, from the project's root")
+    parser.add_argument("--move", action="append", default=[], metavar="INSTANCE=UM",
+                        help="move an instance of the placed database east by this much before the checks")
     parser.add_argument("placed", help="placed database")
     args = parser.parse_args()
 
@@ -393,11 +439,20 @@ def main():
 
     start = open_block(args.start)
     placed = open_block(args.placed)
+    for item in args.move:
+        name, distance = item.split("=")
+        inst = placed.findInst(name)
+        status = inst.getPlacementStatus()
+        inst.setPlacementStatus("PLACED")
+        x, y = inst.getLocation()
+        inst.setLocation(x + round(float(distance) * placed.getDbUnitsPerMicron()), y)
+        inst.setPlacementStatus(status)
     findings = Findings(pending_keys(root / args.pending))
     check_utilisation(findings, target, settings, start, placed, args.level)
     check_macros(findings, target, placed, float(settings["MACRO_HALO"]))
     check_pins(findings, target, placed, sides)
     check_columns(findings, placed, settings)
+    check_channels(findings, target, placed)
     check_scan(findings, target, placed)
     if args.chains:
         check_chains(findings, placed, settings)

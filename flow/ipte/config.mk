@@ -45,15 +45,17 @@ export EAST_STRIP = 4.0
 # channel (2,824 repair buffers stood in the channels) where it holds about 300. At 48 um the strip still carried
 # about 2,080 nets under u_part_1 and its M2 overflowed. At 60 um, with M7 open over the partitions, the first pass
 # still overflowed horizontally under the AXI master (x = 275 to 400 um, about 9,300) and sent broadcast wires
-# over the bottom of the partitions, and the row channel at 18 um did the same into the north row. A channel of up
-# to CHANNEL_MAX gives column channels of 12.96 um, which take no cells (flow/ipte/macros.tcl).
+# over the bottom of the partitions, and the row channel at 18 um did the same into the north row. The column
+# channels take no cells (flow/ipte/macros.tcl), so the wires between the rows cross the partitions on M7. Within
+# the specification's 12 um for a plain channel the column pitch is 29 strap pitches and each channel 6.048 um
+# wide, since 30 pitches would leave 12.96 um.
 export SOUTH_STRIP = 76.0
 export NORTH_STRIP = 10.0
 export ROW_CHANNEL = 24.0
-export CHANNEL_MAX = 13.0
+export CHANNEL_MAX = 12.0
 export M7_STRAP_PITCH = 6.912
 export MACRO_HALO = 1.0
-# Rows are cut this far east and west of each partition, which takes the whole of each 12.96 um column channel
+# Rows are cut this far east and west of each partition, which takes the whole of each column channel
 export TAP_HALO_X = 6.5
 
 # PINS

@@ -81,7 +81,7 @@ Closed so far:
   sign-off run ends SIGNOFF PASS (run 25/15).
 - Top synthesis that keeps every register as the RTL writes it (the four north relays had been merged into one set),
   and the top built on the routed partition's views (runs/first_full_pass.rst).
-- The top's floorplan for routing: column channels of 12.96 um that take no cells, so that the wires between the
+- The top's floorplan for routing: column channels that take no cells, so that the wires between the
   rows cross the partitions on M7, and strips sized by the global route's counts; global routing reads the
   partitions as plain cells while it builds its grid, since it otherwise counts M7 over them as blocked.
 - Mutants at both levels above their bars, and coverage in CI.
@@ -142,7 +142,7 @@ Open:
   partitions' (the latest at SS is `u_axi_write.g_column[1].held[145]`).
 - The partition's starting utilisation is 35.2% against 54% (signoff/pending).
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
-  partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (836.676 x
+  partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (815.94 x
   463.32 um) larger than the plan's 620 x 250 um.
 - Mutant survivors. Directed cases now catch the scanner's stage-3 pick reading the other block of a pair, a
   register-file clock gate whose scan enable is stuck at 0 (an extra bench run, `+test=clock_gates`, since on the
@@ -185,7 +185,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` also needs
 | `make part-final-views`, `make top-final` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database, netlist, SDC, SPEF and GDS, and the partition's hand-off views |
 | `make signoff` | every level to GDS, `signoff run` on each level, then flat timing, targets, IR drop, scan shift and four-state on the final layouts |
 | `make targets`, `make flat-timing`, `make ir-drop` | utilisation and SLVT share, flat timing with insertion and skew, and static IR drop of both levels added (`TARGETS_STAGE` picks an earlier stage), each with a `-negative` twin |
-| `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check` |
+| `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check`, with a `-negative` twin |
 | `make power-sources` | writes the committed power sources (signoff/*_power.toml) from the top's grid |
 | `make scan-shift`, `make four-state` | the scan shift and four-state reset simulations, with `-negative` twins that must fail |
 | `make model` | the two Murphi models (outside CI) |
