@@ -707,15 +707,15 @@ The power grid has these straps:
      - 2.0 um, pitch 6.4 um, power only
    * - top
      - M9
-     - 8.0 um, pitch 25 um, power only, the top's supply pins under the bumps
+     - 2.0 um, pitch 6.25 um, VDD and VSS alternating, power only, the top's supply pins under the bumps
 
 The top's own cells in the strips and channels also have M1 and M2 rails and M5 and M6 straps, which stop 0.5 um
 short of each partition's south edge so that the rows under it keep their vias to M5. Sign-off reads M7 to M9 at 0.4
-ohm a square, so M8 and M9, which carry no signals, take wide straps (M8 has a maximum width of 2 um). Each
-partition gets 896 VDD and 891 VSS landings of M7 on its M6 straps, the same on every copy, and these are the
-partition's feed points. Via cuts between M6, M7 and M8 are spread to a 0.078 um pitch and between M8 and M9 to
-0.114 um, because the default arrays break the kit's cut spacing. Bumps sit on a 50 um grid, VDD and VSS alternating
-along every row and column, and each feeds the M9 strap of its own rail below it.
+ohm a square, so M8 and M9, which carry no signals, take their widest straps (2 um), and each M9 rail covers a
+third of the die's width. Each partition gets 896 VDD and 891 VSS landings of M7 on its M6 straps, the same on
+every copy, and these are the partition's feed points. Via cuts between M6, M7 and M8 are spread to a 0.078 um
+pitch and between M8 and M9 to 0.114 um, because the default arrays break the kit's cut spacing. Bumps sit on a 50 um grid, VDD and VSS alternating
+along every row and column, and each feeds the M9 straps of its own rail below its pad.
 
 The load is the activity of the workload run, which is the power virus, with each macro added at its full figure
 when accessed every cycle: 4 mW for the 64x256 SRAM and 2.5 mW for each 256x64 SRAM, 14 mW a partition.

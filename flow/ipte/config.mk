@@ -70,7 +70,7 @@ export M5_STRAP_PITCH = 5.4
 export M6_STRAP_PITCH = 5.4
 export M7_STRAP_OFFSET = 1.0
 export M8_STRAP_PITCH = 6.4
-export M9_STRAP_PITCH = 25.0
+export M9_STRAP_PITCH = 6.25
 export GRID_HALO = 0.5
 
 # PLACEMENT

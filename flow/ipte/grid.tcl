@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5 and M6 straps serve the top's own cells; M7, M8 and M9 straps run over the whole die. The M9
 # straps are the supply pins, under the bumps. Sign-off reads M7 to M9 at 0.4 ohm a square, and with M8 and M9
 # straps of 1.6 um (M8 every 12.8 um) the partitions' landings dropped 19 mV (2.7%) at the virus power. M8 and M9
-# carry no signals, so M8 takes its widest straps twice as often and M9 straps of 8 um: 8.5 mV.
+# carry no signals, so M8 takes its widest straps twice as often and M9 took straps of 8 um every 25 um: 8.5 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -26,7 +26,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $::env(M7_STRAP_PITCH) -offset $::env(M7_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch $::env(M8_STRAP_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch $::env(M9_STRAP_PITCH) -offset 2.0
+# The deck allows M9 wires of at most 2.0 um (M9.W.5), so the rails alternate in 2.0 um straps 3.125 um apart,
+# which keeps that metal. Groups of one rail's straps side by side, 1 to 2 um apart, were dropped by pdngen.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch $::env(M9_STRAP_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

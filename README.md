@@ -100,10 +100,10 @@ Closed so far:
   both levels added, each with a target that must fail on a bad input; `make power-sources-check`, which writes
   the committed power sources again from the grid and compares them (it failed on the stale bump file after the
   top's die changed).
-- The top's power sources: each bump feeds its M9 strap at the crossings with its rail's M8 straps under a 16 um
-  pad (scripts/bumps.py). With one point at each bump's centre, off the grid's nodes, the top's drop on its
-  global routes read 3.19% at 1.25 times the virus power, rising from south to north; with the pads, 1.32%, and
-  every item of `scripts/ir_drop.py` passes on those routes (runs/first_full_pass.rst).
+- The top's power sources: each bump feeds the M9 straps of its rail at their crossings with the rail's M8 straps
+  under a 16 um pad (scripts/bumps.py). With one point at each bump's centre, off the grid's nodes, the top's drop
+  on its global routes read 3.19% at 1.25 times the virus power, rising from south to north; with the pads, 1.32%,
+  and every item of `scripts/ir_drop.py` passes on those routes (runs/first_full_pass.rst).
 
 Open:
 
@@ -121,9 +121,9 @@ Open:
   net would be another detailed route of about four hours (run 26/06: 3 h 52 min at 8 threads). A route of the
   touched nets only was tried in scratch runs on run 25/16's routed database (16,243 nets to route again, a first
   pass of 79,711 violations, and a pin without access point, DRT-1231); it is not in the flow.
-- The top's 8.0 um M9 straps break the kit's M9.W.5 (at most 2.0 um): 66 markers in the drc check of run 26/06.
-  They were widened from 1.6 um for the drop at the partitions' landings, and must become several straps of at
-  most 2.0 um with the same metal.
+- Run 26/06's 8.0 um M9 straps break the kit's M9.W.5 (at most 2.0 um): 66 markers in its drc check. The grid
+  now has 2.0 um M9 straps of alternating rails, 3.125 um apart, with the same metal. Neither the drc nor the ir
+  check has run on it yet.
 - The directed bench run fails from the second of gatesim's random starts, on the RTL as on both netlists: a set
   whose fill has returned is not offered within the bench's 400 cycles while another core's fill is held. The
   bench's own runs start without random state and pass. The fault is the bench's: the case's step that empties
