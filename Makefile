@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all bench ci signoff
-all: top-final part-final-views
+all: top-final-views part-final-views
 
 include flow/flow.mk
 include model/model.mk
@@ -22,7 +22,7 @@ ci:
 # SIGN-OFF
 # Both levels are rebuilt to GDS and each is judged whole, then the project's own checks run on the final layouts.
 # Every part runs, and the target fails if any of them failed.
-signoff: top-final part-final-views
+signoff: top-final-views part-final-views
 	status=0; \
 	signoff run signoff/ipte_part.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/ipte.toml -j $(SIGNOFF_JOBS) || status=1; \

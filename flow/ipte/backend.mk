@@ -60,3 +60,23 @@ top-final: top-eco
 	    --settings ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_GDS GDS_ALLOW_EMPTY \
 	    -- $(call flow_orfs,ipte) do-gds
 	cp $(TOP_ORFS_RESULTS)/6_final.gds build/ipte/6_final.gds
+
+# TOP HAND-OFF VIEWS
+# The abstract and a timing model at each corner, from the final layout with its extracted wires, each corner in a
+# session of its own. TOP_VIEW_SOURCE names another stage's database to write them from.
+TOP_VIEW_SOURCE ?= 6_final
+TOP_FINAL_VIEWS ?= build/ipte/final
+
+top_view = $(call flow_stage,ipte,views_$(1)) \
+	--inputs flow/ipte/views.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/$(TOP_VIEW_SOURCE).odb \
+	    $(wildcard build/ipte/$(TOP_VIEW_SOURCE).spef) \
+	--outputs $(TOP_FINAL_VIEWS)/ipte_$(1).lib $(2) \
+	--settings $(3) \
+	-- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/ipte/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	    VIEW_CORNER=$(1) VIEW_SOURCE=$(TOP_VIEW_SOURCE) VIEW_DIR=$(CURDIR)/$(TOP_FINAL_VIEWS)
+
+.PHONY: top-final-views
+top-final-views: top-final
+	$(call top_view,slow,$(TOP_FINAL_VIEWS)/ipte.lef,SLOW_LIB_FILES)
+	$(call top_view,fast,,FAST_LIB_FILES)
+	$(call top_view,typical,,TYPICAL_LIB_FILES)

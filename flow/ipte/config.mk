@@ -18,6 +18,7 @@ export ADDITIONAL_LEFS = $(PART_BUILD)/ipte_part.lef
 export ADDITIONAL_LIBS = $(PART_BUILD)/ipte_part_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_BUILD)/ipte_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_BUILD)/ipte_part_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PART_BUILD)/ipte_part_typical.lib
 
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 0
