@@ -81,7 +81,7 @@ Closed so far:
   sign-off run ends SIGNOFF PASS (run 25/15).
 - Top synthesis that keeps every register as the RTL writes it (the four north relays had been merged into one set),
   and the top built on the routed partition's views (runs/first_full_pass.rst).
-- The top's floorplan for routing: column channels of 12.96 um that take no cells, so that the wires between the
+- The top's floorplan for routing: column channels that take no cells, so that the wires between the
   rows cross the partitions on M7, and strips sized by the global route's counts; global routing reads the
   partitions as plain cells while it builds its grid, since it otherwise counts M7 over them as blocked.
 - Mutants at both levels above their bars, and coverage in CI.
@@ -100,10 +100,10 @@ Closed so far:
   both levels added, each with a target that must fail on a bad input; `make power-sources-check`, which writes
   the committed power sources again from the grid and compares them (it failed on the stale bump file after the
   top's die changed).
-- The top's power sources: each bump feeds its M9 strap at the crossings with its rail's M8 straps under a 16 um
-  pad (scripts/bumps.py). With one point at each bump's centre, off the grid's nodes, the top's drop on its
-  global routes read 3.19% at 1.25 times the virus power, rising from south to north; with the pads, 1.32%, and
-  every item of `scripts/ir_drop.py` passes on those routes (runs/first_full_pass.rst).
+- The top's power sources: each bump feeds the M9 straps of its rail at their crossings with the rail's M8 straps
+  under a 16 um pad (scripts/bumps.py). With one point at each bump's centre, off the grid's nodes, the top's drop
+  on its global routes read 3.19% at 1.25 times the virus power, rising from south to north; with the pads, 1.32%,
+  and every item of `scripts/ir_drop.py` passes on those routes (runs/first_full_pass.rst).
 
 Open:
 
@@ -121,9 +121,9 @@ Open:
   net would be another detailed route of about four hours (run 26/06: 3 h 52 min at 8 threads). A route of the
   touched nets only was tried in scratch runs on run 25/16's routed database (16,243 nets to route again, a first
   pass of 79,711 violations, and a pin without access point, DRT-1231); it is not in the flow.
-- The top's 8.0 um M9 straps break the kit's M9.W.5 (at most 2.0 um): 66 markers in the drc check of run 26/06.
-  They were widened from 1.6 um for the drop at the partitions' landings, and must become several straps of at
-  most 2.0 um with the same metal.
+- Run 26/06's 8.0 um M9 straps break the kit's M9.W.5 (at most 2.0 um): 66 markers in its drc check. The grid
+  now has 2.0 um M9 straps of alternating rails, 3.125 um apart, with the same metal. Neither the drc nor the ir
+  check has run on it yet.
 - The directed bench run fails from the second of gatesim's random starts, on the RTL as on both netlists: a set
   whose fill has returned is not offered within the bench's 400 cycles while another core's fill is held. The
   bench's own runs start without random state and pass. The fault is the bench's: the case's step that empties
@@ -142,7 +142,7 @@ Open:
   partitions' (the latest at SS is `u_axi_write.g_column[1].held[145]`).
 - The partition's starting utilisation is 35.2% against 54% (signoff/pending).
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
-  partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (836.676 x
+  partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (815.94 x
   463.32 um) larger than the plan's 620 x 250 um.
 - Mutant survivors. Directed cases now catch the scanner's stage-3 pick reading the other block of a pair, a
   register-file clock gate whose scan enable is stuck at 0 (an extra bench run, `+test=clock_gates`, since on the
@@ -182,10 +182,10 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` also needs
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make part-place`, `make part-views`, `make top-place` | the flow of each level through placement, one database per stage under build/ |
 | `make part-cts`, `make part-route-global`, `make top-cts`, `make top-route-global` | clock trees and global routing of each level |
-| `make part-final-views`, `make top-final` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database, netlist, SDC, SPEF and GDS, and the partition's hand-off views |
+| `make part-final-views`, `make top-final-views` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database, netlist, SDC, SPEF and GDS, and each level's hand-off views (LEF, and Liberty at the slow, fast and typical corners) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then flat timing, targets, IR drop, scan shift and four-state on the final layouts |
 | `make targets`, `make flat-timing`, `make ir-drop` | utilisation and SLVT share, flat timing with insertion and skew, and static IR drop of both levels added (`TARGETS_STAGE` picks an earlier stage), each with a `-negative` twin |
-| `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check` |
+| `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check`, with a `-negative` twin |
 | `make power-sources` | writes the committed power sources (signoff/*_power.toml) from the top's grid |
 | `make scan-shift`, `make four-state` | the scan shift and four-state reset simulations, with `-negative` twins that must fail |
 | `make model` | the two Murphi models (outside CI) |
