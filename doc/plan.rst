@@ -915,6 +915,20 @@ rounds of repair on its global routes; its worst paths remaining are CPU-interfa
 cycle, where the placer put the kept copies beside their sources. The freeze stands at the commit that holds this
 change.
 
+Bench cases written from the specification then failed on the frozen RTL, and these partition and top changes
+answer them, each named in its commit:
+
+- A scan that an eviction or a configuration load ends is never restarted, so no summary of an aborted scan is
+  written (the configuration run's case of a clear of the running best at the start of a load).
+- The scanner serves the cores in turn and keeps a line whose best ID was removed from eviction until its rescan
+  (the workload run's longest gap between a core's accepts).
+- The read request, the wait buffer's replay and the victim read against the write-through walk take turns instead
+  of a fixed order (the flush run's case under fill-back load).
+- A fill slot is taken when its read request goes out, and the AXI masters look up each partition's base in the
+  arbitration cycle, so the issue stage is gone (the workload run's rate at 120-cycle memory).
+
+The hit latency is still 10 cycles on both rows. The freeze stands at commit ef3fa35, which holds these changes.
+
 
 Protocol models
 ---------------

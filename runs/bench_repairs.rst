@@ -1,0 +1,62 @@
+Bench cases against the frozen RTL
+==================================
+
+Four bench cases written from the specification failed on the RTL of commit cfcde73, the one frozen for runs 26/04
+to 26/06. The RTL of commit ef3fa35 answers them. Every figure here comes from the bench, either from the sign-off
+command's bench run in a CI dry run on a clean clone of ef3fa35 (default seed) or from direct Verilator builds of the
+same bench and RTL (seeds named). No layout has been made of ef3fa35 yet.
+
+Cases and results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and check
+     - commit cfcde73
+     - commit ef3fa35
+   * - config: every valid offer is pending and enabled at its configured priority, with a clear of a line's
+       running best in the cycle in which a configuration load starts
+     - 2 of 6 turns fail (core 3 offered ID 4363 at priority 40, core 27 ID 1045 at priority 50)
+     - passes, seeds 1 to 4
+   * - workload: longest gap between two applied accepts of a core (at most 400 cycles)
+     - 4,000 (the whole window: core 0 never accepted)
+     - 278 (default seed), 288 to 318 (seeds 1 to 6)
+   * - workload: messages per 1,000 cycles at 120-cycle memory (at least 1,000)
+     - 986.8 (default seed), 986.5 to 995.2 (seeds 1 to 3)
+     - 1000 (default seed); 1000.0, 994.5, 995.8 (seeds 1 to 3)
+   * - flush: FLUSHED within 600 cycles while about 2,000 spilled chunks are read back
+     - 735 cycles, 333 cycles of stall at the south edge (default seed); seeds 2, 3, 4 and 6 fail as well
+     - 180 cycles, no stall (default seed); 90 to 185 cycles, no stall (seeds 2 and 3)
+   * - directed: a core emptied before the next step, from a zero start
+     - seeds 2, 7 and 8 fail (the bench's 20-cycle drain)
+     - passes, seeds 1 to 8, with a 100-cycle drain
+
+Causes
+------
+
+- A clear or accept of a scan's running best formed a restart even in the cycle in which the line's eviction or a
+  configuration load aborted the scan, and the restart won. The issue then read the old chunk's configuration
+  against the stale copy and wrote its result into a line that held another chunk by then.
+- The scanner took lines flagged by the removal of their best ID while any existed. Under the power virus the
+  accepting cores nearly always had one, so the filled lines of other cores were evicted unscanned and those cores
+  got no offer. It now serves the cores in turn, and a line whose best ID was removed is kept from eviction until
+  its rescan (outside a configuration load).
+- The read request register took the lowest-numbered ready fill slot, so a demand fill in a high slot waited about
+  900 cycles behind fill-backs, its messages filled the wait buffer and the queue head held the south edge. The
+  read request, the wait buffer's replay and the victim read against the write-through walk now take turns.
+- A fill slot was taken at the victim commit and the request register issued at most every other cycle, so a slot
+  was held 130 to 135 cycles against the 128 that 16 slots allow. A slot is now taken when its request goes out and
+  the AXI masters' issue stage is gone (request to AR handshake 4 cycles, victim read to AW handshake 7).
+
+What is still open
+------------------
+
+- The rate at 120-cycle memory stays below 1,000 on seeds 2 and 3. A fill slot is held at least 128 cycles in the
+  south row and 129 in the north, a write slot 130 and 131 (doc/plan.rst, Throughput), so 16 slots have no margin.
+  The scratch run of the power virus in which every message misses, with 12,000 cycles measured, gives 928.5 to
+  947.0 (seeds 1 to 3); about 1% of its accepts land on evicted chunks and need fills of their own, so the read
+  channel would have to carry more than one read a cycle there.
+- At 4 lines a core the same workload gives 828.8 to 875.8 (scratch builds, seeds 1 to 3).
+- The mutant runs of the CI dry run leave three new survivors, listed in the README.
+- Gate-level simulation, the layout of both levels and their sign-off runs have not been made on ef3fa35.

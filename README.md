@@ -15,17 +15,21 @@ doc/design_review.rst and the protocol models are described in doc/models.rst.
 
 ## Targets and results
 
-Figures from the bench come from the Verilator build of the RTL at commit cfcde73 (seeds 1 and 2). Figures from the
-flow come from the runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names. The RTL
-is frozen at commit cfcde73 (doc/plan.rst, RTL freeze), whose second round of register stages at the top followed
-the classes that the global routes of runs 26/01 and 26/02 still missed: a later RTL change needs a reason from a
-report, a review or a failing test.
+Figures from the bench come from the sign-off command's bench run (default seed) in a CI dry run on a clean clone of
+commit ef3fa35, and other seeds from direct Verilator builds of the same RTL. Figures from the flow come from the
+runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names; every layout run so far
+predates commit ef3fa35. The RTL freeze (doc/plan.rst, RTL freeze) now stands at commit ef3fa35, whose changes each
+answer a bench case that failed on the RTL of commit cfcde73: a scan aborted by a configuration load that still
+wrote its summary, cores left without offers under the power virus, a demand fill starved by fill-backs, and the
+rate at 120-cycle memory. A later RTL change needs a reason from a report, a review or a failing test.
 
 | target (specification) | limit | measured | made by |
 |---|---|---|---|
-| Throughput, power virus | at least 1000 messages per kcycle | 1000.0 | bench run `+test=workload` |
+| Throughput, power virus, memory answering in 120 cycles | at least 1000 messages per kcycle | not met on every seed: 1000 with the default seed; 1000.0, 994.5 and 995.8 with seeds 1 to 3 (pending: 16 fill and write slots are held 130 to 135 cycles against the 128 they allow) | bench run `+test=workload` |
+| Accepts under the power virus | each core's accepts applied at least once every 400 cycles | 278 cycles at most | the same run (`virus_accept_gap_cycles`) |
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
-| Flush under traffic | bounded (bench limit 600 cycles) | 465 cycles at most | bench run `+test=flush` |
+| Flush under traffic | within 600 cycles of the SLEEP write | 465 cycles at most; 180 while about 2,000 spilled chunks are read back, with no stall at the south edge | bench run `+test=flush` (`fill_back_flush_cycles`, `fill_back_stall_cycles`) |
+| Plain channels of the top | at most 12 um | 6.048 um in the floorplan of commit ef3fa35 (no layout run yet); run 26/06 had 12.96 um | `make top-check` (scripts/check_floorplan.py) |
 | Partition cells | about 21,000 | 58,346 at synthesis, 61,013 routed without taps and fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/15 |
 | Partition starting utilisation | 54% | 35.2% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` on run 25/15 |
 | Top cells of its own | about 15,000 | 41,036 at synthesis with every register kept (RTL cfcde73); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/04 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
@@ -35,8 +39,8 @@ report, a review or a failing test.
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% and 10.5% (both routed) | the same run of `make targets` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 96.7% of 30 (one more proved equivalent by the tool), control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI run on a clean clone of commit 0e6deff |
-| Coverage of the RTL | 90% of lines and branches | partition 99.66% lines, 99.57% branches; top 99.78% lines, 99.56% branches | the same runs; coverage is in CI |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 93.3% of 30, control 90% of 20; top: 90.0% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI dry run on a clean clone of commit ef3fa35 |
+| Coverage of the RTL | 90% of lines and branches | partition 99.67% lines, 99.58% branches; top 99.78% lines, 99.57% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 2026-12-27 15:44 on run 26/06 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none, 5 violations left at one spot after its detailed route's 42 iterations, LVS passes (run 26/06) | runs/first_full_pass.rst, runs/top_run_26_06.rst |
 | Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
@@ -47,7 +51,8 @@ report, a review or a failing test.
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
-This design is **not signed off**. The partition of run 25/15, routed with GDS and hand-off views from `make`,
+This design is **not signed off**, and no layout of the present RTL (commit ef3fa35) exists yet: the layouts below
+are of the RTL before its last changes. The partition of run 25/15, routed with GDS and hand-off views from `make`,
 ends SIGNOFF PASS in its whole `signoff run` of 2026-12-26 21:39 on commit 2a31c4c (27 checks, with the bench's
 new cases and the feed points of commit 496b8c5); on the present RTL and bench its run fails gatesim on one
 random start of the directed bench run, as the top's does. The top of the frozen RTL is routed, extracted and merged to
@@ -124,12 +129,17 @@ Open:
 - Run 26/06's 8.0 um M9 straps break the kit's M9.W.5 (at most 2.0 um): 66 markers in its drc check. The grid
   now has 2.0 um M9 straps of alternating rails, 3.125 um apart, with the same metal. Neither the drc nor the ir
   check has run on it yet.
-- The directed bench run fails from the second of gatesim's random starts, on the RTL as on both netlists: a set
-  whose fill has returned is not offered within the bench's 400 cycles while another core's fill is held. The
-  bench's own runs start without random state and pass. The fault is the bench's: the case's step that empties
-  a core waits only 20 cycles without memory traffic, while clears that hit are still queued, and seeds 2, 7 and
-  8 fail from a zero start too. A longer drain passes in a scratch build and is not yet in the bench
-  (runs/top_run_26_06.rst).
+- The directed bench run failed from the second of gatesim's random starts in the sign-off runs of run 26/06 and
+  25/15. The fault was the bench's: its step that empties a core waited only 20 cycles without memory traffic while
+  clears that hit were still queued. The bench now drains for 100 cycles there and in three other steps, and the
+  directed run passes from a zero start with seeds 1 to 8 and from the random start that failed (direct Verilator
+  builds); gatesim has not run on it since.
+- The rate at 120-cycle memory: the workload run reaches 1,000 messages per 1,000 cycles with the default seed and
+  seed 1, and 994.5 and 995.8 with seeds 2 and 3. A fill slot is held at least 128 cycles in the south row and 129
+  in the north (4 cycles before the address handshake, 120 in memory, 3 or 4 through the top), a write slot 130
+  and 131, and waits at the arbiter add to that, while 16 slots allow 128 at one miss every 8 cycles
+  (doc/plan.rst, Throughput). The AXI IDs carry a 4-bit slot field, so more slots change the ID formats of the
+  interface document; that change is not made yet.
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
 - The partition's sign-off PASS (2026-12-26 21:39, commit 2a31c4c) predates the top's second RTL round, so the
@@ -166,7 +176,13 @@ Open:
   scratch folder; none is kept in the repository. The replay case asks for equal replay timing from every wait
   entry, which the interface document does not state, and with `+seed=3` it fails to find a chunk of core 5 that
   misses (a weakness of the case; CI runs seed 1).
-- CI took 38 minutes in a dry run on a clean clone of commit 0e6deff (with a detailed route beside it for its first 13
+- Survivors of the CI dry run on commit ef3fa35 that no case catches yet: in the partition's run, the wait buffer's
+  age compare with bit 5 of an entry's line stuck at 1 (rtl/part/ipte_part_waitbuf.sv:126) and the accept's chunk
+  compare at the commit stuck at 1 (rtl/ipte_part.sv:343); in the top's run, the scanner's restart with
+  `commit_hit` inverted (rtl/part/ipte_part_scanner.sv:214, in u_part_2). The top's run could not try its
+  survivors for equivalence, since that step's Yosys was killed for memory. The other survivors of those runs are
+  the ones listed above.
+- CI took 42 minutes in a dry run on a clean clone of commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
   minutes), 30 on commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
   other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
   the partition in the second).
