@@ -136,7 +136,7 @@ module ipte
   logic                                 load_valid;
   logic [CFG_ADDR_W-1:0]                load_word;
   logic                                 load_grant;
-  logic [FILL_SLOTS*4-1:0]              load_word_high;
+  logic [LOAD_SLOTS*4-1:0]              load_word_high;
 
   // WRITEBACKS
   logic [NUM_PARTS-1:0]                 wb_valid;
@@ -363,7 +363,7 @@ module ipte
     .load_grant     (load_grant),
     .load_word_high (load_word_high),
     .fill_cfg_valid (fill_cfg_valid),
-    .fill_slot      (fill_slot),
+    .fill_cfg_addr  (fill_cfg_addr),
     .busy           (cfg_busy)
   );
 

@@ -18,9 +18,11 @@ package ipte_pkg;
   localparam int CORE_W          = 6;
   localparam int LCORE_W         = 3;                        // core within a partition
   localparam int PART_W          = 3;
-  localparam int FILL_SLOTS      = 16;
-  localparam int SLOT_W          = 4;
-  localparam int WRITE_SLOTS     = 16;
+  localparam int FILL_SLOTS      = 20;                       // at most 24, codes 24 to 31 are the loader's
+  localparam int SLOT_W          = 5;
+  localparam int WRITE_SLOTS     = 20;
+  localparam int LOAD_SLOTS      = 16;
+  localparam int LOAD_SLOT_W     = 4;
   localparam int WAIT_DEPTH      = 4;
   localparam int PART_QUEUE      = 8;                        // partition queue, also the top's credits
   localparam int ADDR_W          = 40;
@@ -48,6 +50,7 @@ package ipte_pkg;
   localparam logic [1:0] AXI_OKAY   = 2'b00;
   localparam logic [2:0] AXI_SIZE_32B = 3'd5;
   localparam logic [1:0] AXI_BURST_INCR = 2'b01;
+  localparam logic [1:0] LOAD_CODE      = 2'b11;   // read ID bits 4 and 3 of a loader read
 
   // RING FLIT KINDS
   localparam logic [3:0] FLIT_READ       = 4'h1;

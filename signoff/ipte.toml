@@ -66,13 +66,13 @@ plusargs = ["+test=clock_gates"]
 
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 # Every transfer is one beat of a whole 32-byte chunk, so the burst fields, the strobes and the low address bits
-# never change, and the write ID's top bit is kept for the read side's loader.
+# never change.
 [[allow]]
 what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_wlast",
     "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
-    "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awid[7]"]
-reason = "every transfer is a single beat of an aligned 32-byte chunk (ipte ports and registers, Formats): length 0, size 5, incrementing burst, every strobe set, last on every beat, address bits 4 to 0 zero; a write ID is {0, partition, write slot}, so its bit 7 is 0"
+    "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "every transfer is a single beat of an aligned 32-byte chunk (ipte ports and registers, Formats): length 0, size 5, incrementing burst, every strobe set, last on every beat, address bits 4 to 0 zero"
 
 [[allow]]
 what = "unread_input"

@@ -842,12 +842,12 @@ task automatic directed_set_during_rescan();
 endtask
 
 // With every write response held, cores of each partition miss on chunks that they do not cache, so that their
-// dirty victims take write slots 0 to 7. A clear of each victim's chunk then misses while that write has no response,
-// and its own victim takes one of slots 8 to 15: the fill read must wait for the response, which the memory model
-// checks. The first writes are then answered, and the chunks in slots 8 to 15 are missed the same way. The chunks
-// hold nothing pending, so no line is scanned, spilled or offered, and every line stays dirty. Two rounds are run,
-// because a slot whose core alone was not written keeps the core that the write-through walk points at, which is the
-// right one about one time in eight.
+// dirty victims take the lower half of the write slots. A clear of each victim's chunk then misses while that write
+// has no response, and its own victim takes a slot of the upper half: the fill read must wait for the response, which
+// the memory model checks. The first writes are then answered, and the chunks in the upper half are missed the same
+// way. The chunks hold nothing pending, so no line is scanned, spilled or offered, and every line stays dirty. Two
+// rounds are run, because a slot whose core alone was not written keeps the core that the write-through walk points
+// at, which is the right one about one time in eight.
 localparam int SLOT_VICTIMS = LINES_PER_CORE / 2;      // misses of one core in each half
 int slot_word [NUM_PARTS][WRITE_SLOTS];                // table word written from each slot, or -1
 bit slot_covered [NUM_PARTS][WRITE_SLOTS];             // its chunk missed while the write had no response

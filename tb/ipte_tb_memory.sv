@@ -189,9 +189,9 @@ module ipte_tb_memory
     return r_busy && r_now.address == address;
   endfunction
 
-  // Table word of the outstanding write with ID {0, part, slot}, or -1
+  // Table word of the outstanding write with ID {part, slot}, or -1
   function automatic int slot_write(int part, int slot);
-    logic [AXI_ID_W-1:0] id = {1'b0, PART_W'(part), SLOT_W'(slot)};
+    logic [AXI_ID_W-1:0] id = {PART_W'(part), SLOT_W'(slot)};
     foreach (writes[i]) begin
       if (writes[i].id == id) return writes[i].index;
     end
@@ -203,9 +203,9 @@ module ipte_tb_memory
 
   function automatic bit index_read_outstanding(int index);
     foreach (reads[i]) begin
-      if (!reads[i].id[7] && reads[i].index == index) return 1'b1;
+      if (!loader_id(reads[i].id) && reads[i].index == index) return 1'b1;
     end
-    return r_busy && !r_now.id[7] && r_now.index == index;
+    return r_busy && !loader_id(r_now.id) && r_now.index == index;
   endfunction
 
   function automatic void record_error(int kind, logic [AXI_ID_W-1:0] id);
@@ -231,10 +231,10 @@ module ipte_tb_memory
     if (r_busy && r_now.id == axi_arid) begin
       fail($sformatf("read ID %h issued again while its earlier read is outstanding", axi_arid));
     end
-    if (axi_arid[7]) begin
+    if (loader_id(axi_arid)) begin
       request.index = cfg_index(axi_araddr);
-      if (request.index < 0 || axi_arid[6:4] != 3'd0) begin
-        fail($sformatf("loader read ID %h of %h, expected ID {1,000,slot} within the configuration table", axi_arid, axi_araddr));
+      if (request.index < 0 || axi_arid[7:6] != 2'd0) begin
+        fail($sformatf("loader read ID %h of %h, expected ID {00, slot[3], 11, slot[2:0]} within the configuration table", axi_arid, axi_araddr));
       end else begin
         if (loader_words[request.index]) fail($sformatf("configuration word %0d read twice in one load", request.index));
         loader_words[request.index] = 1'b1;
@@ -246,8 +246,8 @@ module ipte_tb_memory
       request.index = table_index(axi_araddr);
       if (request.index < 0) begin
         fail($sformatf("fill read of %h, which is in no core's table", axi_araddr));
-      end else if (request.index / CHUNKS / CORES_PER_PART != int'(axi_arid[6:4])) begin
-        fail($sformatf("fill read of core %0d chunk %0d carries ID %h of partition %0d", request.index / CHUNKS, request.index % CHUNKS, axi_arid, axi_arid[6:4]));
+      end else if (request.index / CHUNKS / CORES_PER_PART != int'(axi_arid[7:5]) || int'(axi_arid[4:0]) >= FILL_SLOTS) begin
+        fail($sformatf("fill read of core %0d chunk %0d carries ID %h (partition %0d slot %0d)", request.index / CHUNKS, request.index % CHUNKS, axi_arid, axi_arid[7:5], axi_arid[4:0]));
       end
       if (write_outstanding(axi_araddr)) begin
         fail($sformatf("fill read of core %0d chunk %0d issued while a write of the chunk has no response", request.index / CHUNKS, request.index % CHUNKS));
@@ -255,8 +255,8 @@ module ipte_tb_memory
     end
     reads.push_back(request);
     read_count++;
-    if (trace && axi_arid[7]) $display("cycle %0d: read %h id %h, configuration word %0d", cycle, axi_araddr, axi_arid, request.index);
-    if (trace && !axi_arid[7]) $display("cycle %0d: read %h id %h, core %0d chunk %0d", cycle, axi_araddr, axi_arid, request.index / CHUNKS, request.index % CHUNKS);
+    if (trace && loader_id(axi_arid)) $display("cycle %0d: read %h id %h, configuration word %0d", cycle, axi_araddr, axi_arid, request.index);
+    if (trace && !loader_id(axi_arid)) $display("cycle %0d: read %h id %h, core %0d chunk %0d", cycle, axi_araddr, axi_arid, request.index / CHUNKS, request.index % CHUNKS);
   endfunction
 
   // WRITE REQUESTS
@@ -273,7 +273,7 @@ module ipte_tb_memory
     if (request.index < 0) begin
       fail($sformatf("write of %h, which is in no core's table", axi_awaddr));
     end else begin
-      if (axi_awid[7] || request.index / CHUNKS / CORES_PER_PART != int'(axi_awid[6:4])) begin
+      if (request.index / CHUNKS / CORES_PER_PART != int'(axi_awid[7:5]) || int'(axi_awid[4:0]) >= WRITE_SLOTS) begin
         fail($sformatf("write of core %0d chunk %0d carries ID %h", request.index / CHUNKS, request.index % CHUNKS, axi_awid));
       end
       if (write_outstanding(axi_awaddr)) begin
@@ -335,7 +335,7 @@ module ipte_tb_memory
   function automatic int pick_read();
     if (!hold_reads) return pick(reads);
     foreach (reads[i]) begin
-      if (!reads[i].id[7] && reads[i].index == pass_read_index && reads[i].due <= cycle) return i;
+      if (!loader_id(reads[i].id) && reads[i].index == pass_read_index && reads[i].due <= cycle) return i;
     end
     return -1;
   endfunction
@@ -346,7 +346,7 @@ module ipte_tb_memory
     if (chosen < 0) return;
     r_now = reads[chosen];
     reads.delete(chosen);
-    if (r_now.id[7]) begin
+    if (loader_id(r_now.id)) begin
       if (r_now.index == error_cfg_word || (read_error_permille > 0 && $urandom_range(999) < read_error_permille)) begin
         resp = error_resp;
         error_cfg_word = -1;
@@ -369,7 +369,7 @@ module ipte_tb_memory
       axi_rdata = {8{$urandom()}};
       record_error(1, r_now.id);
     end
-    if (trace && !r_now.id[7]) $display("cycle %0d: read data id %h, core %0d chunk %0d, resp %0d", cycle, r_now.id, r_now.index / CHUNKS, r_now.index % CHUNKS, resp);
+    if (trace && !loader_id(r_now.id)) $display("cycle %0d: read data id %h, core %0d chunk %0d, resp %0d", cycle, r_now.id, r_now.index / CHUNKS, r_now.index % CHUNKS, resp);
     axi_rid = r_now.id;
     axi_rresp = resp;
     axi_rlast = 1'b1;
@@ -438,7 +438,7 @@ module ipte_tb_memory
       end
       if (axi_rvalid && axi_rready) begin
         r_busy = 1'b0;
-        if (r_now.id[7]) loader_outstanding--;
+        if (loader_id(r_now.id)) loader_outstanding--;
       end
       if (axi_bvalid && axi_bready) begin
         b_busy = 1'b0;

@@ -489,6 +489,11 @@ package ipte_tb_pkg;
     return reference::cfg_index(address);
   endfunction
 
+  // A loader read ID is {00, slot[3], 11, slot[2:0]}, and no partition uses slot codes 24 to 31
+  function automatic bit loader_id(logic [AXI_ID_W-1:0] id);
+    return id[4:3] == 2'b11;
+  endfunction
+
   function automatic void use_configuration(bit keep_old);
     reference::use_configuration(keep_old);
   endfunction

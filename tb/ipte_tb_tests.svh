@@ -740,7 +740,7 @@ task automatic load_from_ring_edge(string what, output int delay);
   fork
     load_configuration(what);
     begin
-      while (!(axi_arvalid && axi_arid[7])) @(posedge core_clk);
+      while (!(axi_arvalid && loader_id(axi_arid))) @(posedge core_clk);
       delay = cycle - edge_cycle;
     end
   join
@@ -803,7 +803,7 @@ task automatic case_clear_at_load_start();
     fork
       load_configuration(what);
       begin
-        while (!(axi_arvalid && axi_arid[7])) @(posedge core_clk);
+        while (!(axi_arvalid && loader_id(axi_arid))) @(posedge core_clk);
         measured = cycle - edge_cycle;
       end
     join
@@ -1137,7 +1137,7 @@ task automatic test_axi_error();
   memory.error_cfg_word = 17;
   load_configuration("failed configuration read");
   reg_read(REG_AXI_ERR, data);
-  if (data[31:30] != 2'b10 || data[9:8] != 2'b11 || data[7] != 1'b1) begin
+  if (data[31:30] != 2'b10 || data[9:8] != 2'b11 || !loader_id(data[7:0])) begin
     fail($sformatf("AXI_ERR %h after a failed configuration read, expected valid, read, DECERR, a loader ID", data));
   end
   reg_write(REG_AXI_ERR, 32'h8000_0000);
@@ -1371,7 +1371,7 @@ int writes_of [CHUNKS][$];
 always @(posedge core_clk) begin
   int index;
   if (core_rst_n && watched_core >= 0) begin
-    if (axi_arvalid && axi_arready && !axi_arid[7]) begin
+    if (axi_arvalid && axi_arready && !loader_id(axi_arid)) begin
       index = table_index(axi_araddr);
       if (index >= 0 && index / CHUNKS == watched_core) reads_of[index % CHUNKS].push_back(cycle);
     end

@@ -514,17 +514,27 @@ module ipte_part_miss
     end
   end
 
-  // Ready slots take turns, from the one after the last request
+  // Ready slots take turns, from the one after the last request. The slot count is not a power of two, so the
+  // first ready slot above rd_slot is taken, and the lowest ready slot when there is none.
   always_comb begin
-    logic [SLOT_W-1:0] s;
+    logic              later_found;
+    logic [SLOT_W-1:0] later_index;
     ready_found = 1'b0;
     ready_index = '0;
-    for (int i = FILL_SLOTS; i >= 1; i--) begin
-      s = rd_slot + SLOT_W'(i);
+    later_found = 1'b0;
+    later_index = '0;
+    for (int s = FILL_SLOTS - 1; s >= 0; s--) begin
       if (ready[s]) begin
         ready_found = 1'b1;
-        ready_index = s;
+        ready_index = SLOT_W'(s);
       end
+      if (ready[s] && SLOT_W'(s) > rd_slot) begin
+        later_found = 1'b1;
+        later_index = SLOT_W'(s);
+      end
+    end
+    if (later_found) begin
+      ready_index = later_index;
     end
   end
 

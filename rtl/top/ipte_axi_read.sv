@@ -19,7 +19,7 @@ module ipte_axi_read
   input  logic                              load_valid,
   input  logic [CFG_ADDR_W-1:0]             load_word,
   output logic                              load_grant,
-  input  logic [FILL_SLOTS*4-1:0]           load_word_high,   // upper word bits by loader slot
+  input  logic [LOAD_SLOTS*4-1:0]           load_word_high,   // upper word bits by loader slot
 
   // BASE ADDRESSES
   input  logic [NUM_CORES*30-1:0]           core_base,        // base[39:10] of each core's table
@@ -55,7 +55,7 @@ module ipte_axi_read
 
   localparam int HEADER_W      = LCORE_W + CHUNK_W + SLOT_W;
   localparam int LOADER        = NUM_PARTS;
-  localparam int OUTSTANDING_W = $clog2(NUM_PARTS * FILL_SLOTS + FILL_SLOTS + 1);
+  localparam int OUTSTANDING_W = $clog2(NUM_PARTS * FILL_SLOTS + LOAD_SLOTS + 1);
 
   logic [NUM_PARTS*HEADER_W-1:0] header;
   logic [NUM_PARTS-1:0]          ready_late;
@@ -83,6 +83,8 @@ module ipte_axi_read
 
   logic                          beat;
   logic                          beat_error;
+  logic                          beat_load;
+  logic [LOAD_SLOT_W-1:0]        load_slot;
   logic                          fill_clk;
   logic                          address_taken;
   logic [OUTSTANDING_W-1:0]      outstanding;
@@ -192,12 +194,13 @@ module ipte_axi_read
     end
   end
 
+  // A loader read takes slot codes 24 to 31 of partition codes 0 and 1, which no fill slot uses
   always_comb begin
     if (select[LOADER]) begin
-      next_id      = {1'b1, PART_W'(0), select_word[SLOT_W-1:0]};
+      next_id      = {2'b00, select_word[3], LOAD_CODE, select_word[2:0]};
       next_address = {cfg_base, select_word, 5'b0};
     end else begin
-      next_id      = {1'b0, select_part, gathered[SLOT_W-1:0]};
+      next_id      = {select_part, gathered[SLOT_W-1:0]};
       next_address = {gathered_base, gathered[SLOT_W +: CHUNK_W], 5'b0};
     end
   end
@@ -242,6 +245,8 @@ module ipte_axi_read
   // Read data go straight from the port into the bus register; an error response delivers zeros.
   assign beat       = axi_rvalid && port_open;
   assign beat_error = axi_rresp[1];
+  assign beat_load  = axi_rid[4:3] == LOAD_CODE;
+  assign load_slot  = {axi_rid[5], axi_rid[2:0]};
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -250,9 +255,9 @@ module ipte_axi_read
       err_valid      <= 1'b0;
     end else begin
       for (int p = 0; p < NUM_PARTS; p++) begin
-        fill_valid[p] <= beat && !axi_rid[AXI_ID_W-1] && (axi_rid[SLOT_W +: PART_W] == PART_W'(p));
+        fill_valid[p] <= beat && !beat_load && (axi_rid[SLOT_W +: PART_W] == PART_W'(p));
       end
-      fill_cfg_valid <= beat && axi_rid[AXI_ID_W-1];
+      fill_cfg_valid <= beat && beat_load;
       err_valid      <= beat && beat_error;
     end
   end
@@ -260,7 +265,7 @@ module ipte_axi_read
   always_ff @(posedge clk) begin
     fill_slot     <= axi_rid[SLOT_W-1:0];
     fill_err      <= beat_error;
-    fill_cfg_addr <= {load_word_high[axi_rid[SLOT_W-1:0]*4 +: 4], axi_rid[SLOT_W-1:0]};
+    fill_cfg_addr <= {load_word_high[load_slot*4 +: 4], load_slot};
     err_id        <= axi_rid;
     err_resp      <= axi_rresp;
   end

@@ -253,7 +253,7 @@ module ipte_axi_write
     .scan_en   (scan_en),
     .in_valid  (gather_advance),
     .in_ready  (address_ready),
-    .in_data   ({1'b0, gather_part, gathered[DATA_W +: SLOT_W], gathered[ENTRY_W-1 -: 30],
+    .in_data   ({gather_part, gathered[DATA_W +: SLOT_W], gathered[ENTRY_W-1 -: 30],
                  gathered[DATA_W+SLOT_W +: CHUNK_W], 5'b0}),
     .out_valid (address_valid),
     .out_ready (axi_awready && port_open),

@@ -10,25 +10,27 @@ module ipte_cfg_loader
   output logic                      load_valid,
   output logic [CFG_ADDR_W-1:0]     load_word,
   input  logic                      load_grant,
-  output logic [FILL_SLOTS*4-1:0]   load_word_high,
+  output logic [LOAD_SLOTS*4-1:0]   load_word_high,
 
   // RETURNED WORDS (FILL BUS)
   input  logic                      fill_cfg_valid,
-  input  logic [SLOT_W-1:0]         fill_slot,
+  input  logic [CFG_ADDR_W-1:0]     fill_cfg_addr,
 
   output logic                      busy              // also fill_cfg_busy
 );
 
   logic [CFG_ADDR_W:0]   next_word;
   logic [CFG_ADDR_W:0]   returned;
-  logic [FILL_SLOTS-1:0] outstanding;
-  logic [3:0]            word_high [FILL_SLOTS];
-  logic [SLOT_W-1:0]     next_slot;
-  logic                  last_return;
+  logic [LOAD_SLOTS-1:0]  outstanding;
+  logic [3:0]             word_high [LOAD_SLOTS];
+  logic [LOAD_SLOT_W-1:0] next_slot;
+  logic [LOAD_SLOT_W-1:0] returned_slot;
+  logic                   last_return;
 
   // ISSUE
   // Word w uses loader slot w mod 16, so a word waits only for the word sixteen before it.
-  assign next_slot   = next_word[SLOT_W-1:0];
+  assign next_slot     = next_word[LOAD_SLOT_W-1:0];
+  assign returned_slot = fill_cfg_addr[LOAD_SLOT_W-1:0];
   assign load_word   = next_word[CFG_ADDR_W-1:0];
   assign load_valid  = busy && !next_word[CFG_ADDR_W] && !outstanding[next_slot];
   assign last_return = fill_cfg_valid && (returned == (CFG_ADDR_W+1)'(CFG_WORDS - 1));
@@ -55,10 +57,10 @@ module ipte_cfg_loader
           busy <= 1'b0;
         end
       end
-      for (int s = 0; s < FILL_SLOTS; s++) begin
-        if (load_grant && (next_slot == SLOT_W'(s))) begin
+      for (int s = 0; s < LOAD_SLOTS; s++) begin
+        if (load_grant && (next_slot == LOAD_SLOT_W'(s))) begin
           outstanding[s] <= 1'b1;
-        end else if (fill_cfg_valid && (fill_slot == SLOT_W'(s))) begin
+        end else if (fill_cfg_valid && (returned_slot == LOAD_SLOT_W'(s))) begin
           outstanding[s] <= 1'b0;
         end
       end
@@ -67,14 +69,14 @@ module ipte_cfg_loader
 
   // WORD NUMBERS OF OUTSTANDING READS
   always_ff @(posedge clk) begin
-    for (int s = 0; s < FILL_SLOTS; s++) begin
-      if (load_grant && (next_slot == SLOT_W'(s))) begin
-        word_high[s] <= next_word[CFG_ADDR_W-1:SLOT_W];
+    for (int s = 0; s < LOAD_SLOTS; s++) begin
+      if (load_grant && (next_slot == LOAD_SLOT_W'(s))) begin
+        word_high[s] <= next_word[CFG_ADDR_W-1:LOAD_SLOT_W];
       end
     end
   end
 
-  for (genvar s = 0; s < FILL_SLOTS; s++) begin : g_high
+  for (genvar s = 0; s < LOAD_SLOTS; s++) begin : g_high
     assign load_word_high[s*4 +: 4] = word_high[s];
   end
 
