@@ -51,8 +51,8 @@ run marked planned does not exist yet.
      - The configuration loader has no AXI read ID. All 128 IDs {partition, slot} belong to fill slots, so a loader
        read reuses one. Its data land in a fill as pending bits while a chunk lands in the configuration stores.
      - high
-     - Read IDs are 8 bits, {loader, partition, slot}. Loader reads have bit 7 set and their data go only to the
-       configuration stores.
+     - Read IDs are 8 bits, {partition, slot}. Fill slots use slot codes 0 to 19, and loader reads take codes 24 to
+       31 of partition codes 0 and 1. Their data go only to the configuration stores.
      - ``+test=config``: configuration load under miss traffic with read data returned out of order, and a second
        load request ignored
    * - 5

@@ -32,9 +32,10 @@ Formats
    * - response of core c, ``cpu_resp[2c+1:2c]``
      - 00 none, 01 accept, 10 release, 11 reserved and ignored
    * - read ID ``axi_arid[7:0]``
-     - {loader, partition[2:0], slot[3:0]}: a fill is {0, p, fill slot}, a configuration read {1, 000, loader slot}
+     - a fill is {partition[2:0], fill slot[4:0]} with a fill slot of 0 to 19, a configuration read
+       {00, loader slot[3], 11, loader slot[2:0]}
    * - write ID ``axi_awid[7:0]``
-     - {0, partition[2:0], write slot[3:0]}
+     - {partition[2:0], write slot[4:0]} with a write slot of 0 to 19
 
 A message with a reserved op or with non-zero bits 23:13 is accepted, dropped and counted in DROPPED. Setting a bit
 that is already set, or clearing a clear bit, is an ordinary message. Among pending and enabled IDs a core is offered
@@ -118,7 +119,7 @@ Top ports
    * - ``axi_rid``
      - in
      - 8
-     - selects the partition and fill slot, or the loader slot when bit 7 is set
+     - selects the loader slot when bits 4:3 are 11, else the partition and fill slot
    * - ``axi_rdata``
      - in
      - 256
@@ -247,12 +248,12 @@ synchronous to ``core_clk``.
      - fill read request, held until ``rd_ready``. The next request may follow in the cycle after it.
    * - ``rd_core``, ``rd_chunk``, ``rd_slot``
      - out
-     - 3, 5, 4
+     - 3, 5, 5
      - local core, chunk and fill slot, read by the top at BASE[{p, ``rd_core``}] + 32 ``rd_chunk`` with ID
-       {0, p, ``rd_slot``}
+       {p, ``rd_slot``}
    * - ``fill_valid``, ``fill_slot``, ``fill_err``
      - in
-     - 1, 4, 1
+     - 1, 5, 1
      - one-cycle pulse of read data for this partition, always taken, with ``fill_err`` high when the data are zeros
        because of an error response
    * - ``fill_data``
@@ -274,11 +275,11 @@ synchronous to ``core_clk``.
      - writeback request, held stable until ``wb_ready`` (a one-cycle grant)
    * - ``wb_core``, ``wb_chunk``, ``wb_slot``, ``wb_data``
      - out
-     - 3, 5, 4, 256
-     - local core, chunk, write slot and data, written by the top with ID {0, p, ``wb_slot``}
+     - 3, 5, 5, 256
+     - local core, chunk, write slot and data, written by the top with ID {p, ``wb_slot``}
    * - ``wb_resp_valid``, ``wb_resp_slot``
      - in
-     - 1, 4
+     - 1, 5
      - one-cycle pulse, the write of that slot is answered
    * - ``cpu_enable``
      - in

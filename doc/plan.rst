@@ -66,8 +66,8 @@ AXI orders neither reads against writes nor writes with different IDs. A chunk t
 outstanding, and no read or write of a chunk is issued while an earlier write of it has no response. A write counts
 as outstanding from the read of the line that it copies (victim read or write-through), not from its AXI request,
 because its data can wait in the writeback buffer for a grant while a new miss of the chunk would read old memory. A
-line modified while its write is outstanding stays dirty and is written again. Each partition has 16 fill slots and
-16 write slots. A miss commits to its victim only when the read request register is free, and its fill slot is
+line modified while its write is outstanding stays dirty and is written again. Each partition has 20 fill slots and
+20 write slots (Throughput). A miss commits to its victim only when the read request register is free, and its fill slot is
 taken in the same cycle as the request goes out, so a slot is held from the read request until the cycle in which
 its data are written. A miss whose chunk still has a write outstanding takes its slot at the commit and sends its
 request after the write's response. A write slot is held from the read of the line until the cycle in which its
@@ -198,7 +198,7 @@ Configuration load
 ~~~~~~~~~~~~~~~~~~
 
 Writing CTRL.cfg_load starts the loader, which issues 256 single-beat reads of 32 bytes from CFG_BASE, up to 16
-outstanding, with read IDs ``{1, 000, slot}``. Each returned word goes to every partition at once and is written to
+outstanding, with read IDs ``{00, slot[3], 11, slot[2:0]}``, which no fill uses. Each returned word goes to every partition at once and is written to
 the four configuration SRAMs in that cycle, ahead of any other access of them. ``fill_cfg_busy`` is high from the
 start of the load until the cycle after the last word. Meanwhile the scanner pauses and sets do not update
 summaries, but messages, fills and writebacks go on. When ``fill_cfg_busy`` falls, every partition invalidates every
@@ -261,8 +261,8 @@ accepted line, so most of its filled lines are evicted before they are scanned. 
 priority and filled back once the load eases. Offers therefore lag in the virus, while no message waits and every
 core's accepts keep to the 400-cycle bound.
 
-At full rate a partition misses once every 8 cycles, so 16 fill slots allow 128 cycles from read request to fill
-write, and 16 write slots 128 cycles from victim read to response. Memory that answers in 120 cycles gives the R
+At full rate a partition misses once every 8 cycles, so N fill slots allow 8N cycles from read request to fill
+write, and N write slots 8N cycles from victim read to response. Memory that answers in 120 cycles gives the R
 handshake 120 cycles after the AR handshake and the B handshake 120 cycles after the AW handshake (in the bench's
 model, at the 121st edge). The path through the top adds:
 
@@ -282,12 +282,16 @@ model, at the 121st edge). The path through the top adds:
      - 2 (response and partition input registers), 3 with the north relay
      - 130, 131
 
-When every message misses, the fill slots therefore have no margin at 120 cycles and the write slots are 2 to 3
-cycles short. A request also waits for the arbiter, since the AXI master carries one read and one write a cycle
-over all partitions, and a miss whose chunk is still being written waits for that response in its slot. In the
-workload run, where about nine messages in ten miss, the fill slots are held 130 to 135 cycles and the write slots
-129 to 131 (mean of each partition), so now and then a partition runs out of slots, its queue fills and the south
-edge waits. The run gives 994.5 to 1,000 messages per 1,000 cycles (seeds 1 to 3), against the goal of 1,000.
+Sixteen slots (128 cycles) would leave the fill slots no margin and the write slots 2 to 3 cycles short. A slot is
+also held longer than the least hold, because a request waits for the arbiter (the AXI master carries one read and
+one write a cycle over all partitions), a miss whose chunk is still being written waits for that response in its
+slot, and misses to one partition bunch together. With 16 slots the workload run measured mean holds of 130 to 135
+cycles for fill slots and 129 to 131 for write slots, and the south edge waited now and then.
+
+Each partition therefore has 20 fill slots and 20 write slots, which allow 160 cycles, 29 to 32 cycles above the
+least hold. The slot field of the AXI IDs is 5 bits, and a partition uses slot codes 0 to 19. The loader's 16 reads
+take codes 24 to 31 of partition codes 0 and 1, so at most 24 slots fit without another ID bit. The workload run
+gives 1,000 messages per 1,000 cycles with no seed and with seeds 1 to 12.
 
 Messages wait at the south edge in the special cases above (a flush hold, a full wait buffer, or a queue that is
 short of credits because misses to one partition bunch together) and when a partition's fill or write slots run
@@ -510,9 +514,9 @@ the tags, summaries and victim choice in flops, and the inputs of each resolver 
 64-word macro at any value. With fewer lines a core spills sooner, and the guarantee above reads "a core whose
 pending IDs fit in ``LINES_PER_CORE`` chunks".
 
-Fewer lines do not sustain the rate. In the workload run at 120 cycles (seeds 1 to 3) the engine took 829 to 876
-messages per 1,000 cycles at 4 lines a core, 964 to 966 at 6, 990 to 998 at 7 and 994 to 1,000 at 8, because a core
-with fewer lines has more misses waiting for a victim, more accepts of evicted chunks and more fill-backs. Throughput
+Fewer lines do not sustain the rate. In the workload run at 120 cycles with 16 fill and 16 write slots a partition
+(seeds 1 to 3) the engine took 829 to 876 messages per 1,000 cycles at 4 lines a core, 964 to 966 at 6, 990 to 998
+at 7 and 994 to 1,000 at 8, because a core with fewer lines has more misses waiting for a victim, more accepts of evicted chunks and more fill-backs. Throughput
 is a function requirement and ranks above the size estimate, so the value is 8.
 
 At 8 lines a core the partition synthesizes to about 57,000 cells, 2.7 times the estimate of 21,000, and at 4 to

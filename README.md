@@ -150,7 +150,7 @@ Open:
   set replayed from the last wait entry one cycle late, a line marked for spill after an empty fill, a spill
   entry whose priority is never written (every entry of every partition is now written and read back), and a
   write slot whose core or chunk is not written at allocation (a case misses on chunks whose writes are held
-  without response, in all 16 write slots of every partition); each was shown to fail on a copy of the RTL with
+  without response, in all 20 write slots of every partition); each was shown to fail on a copy of the RTL with
   that change and to pass on the RTL itself. Left without a test, each with its reason: the flush sequencer's
   reset value of `early` (a Yosys induction proof shows that no output differs), the BIST's last-element compare
   stuck at 0 as the condition of `element` (SBY `abc pdr` from reset: no output differs), a second read of
