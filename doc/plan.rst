@@ -516,7 +516,9 @@ pending IDs fit in ``LINES_PER_CORE`` chunks".
 
 Fewer lines do not sustain the rate. In the workload run at 120 cycles with 16 fill and 16 write slots a partition
 (seeds 1 to 3) the engine took 829 to 876 messages per 1,000 cycles at 4 lines a core, 964 to 966 at 6, 990 to 998
-at 7 and 994 to 1,000 at 8, because a core with fewer lines has more misses waiting for a victim, more accepts of evicted chunks and more fill-backs. Throughput
+at 7 and 994 to 1,000 at 8, because a core with fewer lines has more misses waiting for a victim, more accepts of
+evicted chunks and more fill-backs. With 20 slots of each kind the same run gives 940 to 984 at 4 lines (seeds 1 to
+3) and 1,000 at 8 lines (no seed and seeds 1 to 12). The values 6 and 7 were not measured with 20 slots. Throughput
 is a function requirement and ranks above the size estimate, so the value is 8.
 
 At 8 lines a core the partition synthesizes to about 57,000 cells, 2.7 times the estimate of 21,000, and at 4 to
