@@ -67,10 +67,10 @@ outstanding, and no read or write of a chunk is issued while an earlier write of
 as outstanding from the read of the line that it copies (victim read or write-through), not from its AXI request,
 because its data can wait in the writeback buffer for a grant while a new miss of the chunk would read old memory. A
 line modified while its write is outstanding stays dirty and is written again. Each partition has 20 fill slots and
-20 write slots (Throughput). A miss commits to its victim only when the read request register is free, and its fill slot is
-taken in the same cycle as the request goes out, so a slot is held from the read request until the cycle in which
-its data are written. A miss whose chunk still has a write outstanding takes its slot at the commit and sends its
-request after the write's response. A write slot is held from the read of the line until the cycle in which its
+20 write slots (Throughput). A miss commits to its victim only when the read request register is free, and its fill
+slot is taken in the same cycle as the request goes out, so a slot is held from the read request until the cycle in
+which its data are written. A miss whose chunk still has a write outstanding takes its slot at the commit and sends
+its request after the write's response. A write slot is held from the read of the line until the cycle in which its
 response reaches the partition. The request register takes a new request in the cycle of a grant.
 
 Requests that can keep arriving are served in turn, so none waits behind a stream of others. The fill slots whose
@@ -198,12 +198,13 @@ Configuration load
 ~~~~~~~~~~~~~~~~~~
 
 Writing CTRL.cfg_load starts the loader, which issues 256 single-beat reads of 32 bytes from CFG_BASE, up to 16
-outstanding, with read IDs ``{00, slot[3], 11, slot[2:0]}``, which no fill uses. Each returned word goes to every partition at once and is written to
-the four configuration SRAMs in that cycle, ahead of any other access of them. ``fill_cfg_busy`` is high from the
-start of the load until the cycle after the last word. Meanwhile the scanner pauses and sets do not update
-summaries, but messages, fills and writebacks go on. When ``fill_cfg_busy`` falls, every partition invalidates every
-summary, flags every valid line for rescan and marks every spilled chunk's priority unknown. A line contributes
-nothing to its core's offer until it is rescanned, so offers lag a load by the rescan of every cached line.
+outstanding, with read IDs ``{00, slot[3], 11, slot[2:0]}``, which no fill uses. Each returned word goes to every
+partition at once and is written to the four configuration SRAMs in that cycle, ahead of any other access of them.
+``fill_cfg_busy`` is high from the start of the load until the cycle after the last word. Meanwhile the scanner
+pauses and sets do not update summaries, but messages, fills and writebacks go on. When ``fill_cfg_busy`` falls,
+every partition invalidates every summary, flags every valid line for rescan and marks every spilled chunk's
+priority unknown. A line contributes nothing to its core's offer until it is rescanned, so offers lag a load by the
+rescan of every cached line.
 
 Memory BIST
 ~~~~~~~~~~~
