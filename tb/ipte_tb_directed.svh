@@ -841,6 +841,117 @@ task automatic directed_set_during_rescan();
   end
 endtask
 
+// Local core 3 of every partition holds a best ID, a second on word 0 and a third on word 7. With gap > 0 the best is
+// cleared and the second gap cycles later, while the rescan still reads its words and holds the second as its running
+// best, so the scan restarts from its copy. With gap 0 only the second is cleared, with no scan running. The time from
+// the second's clear to the offer of the third is taken.
+task automatic restart_return(int best [NUM_PARTS], int second [NUM_PARTS], int third [NUM_PARTS], int gap,
+                             output int back [NUM_PARTS]);
+  logic [31:0] at [int];
+  int order [NUM_PARTS];
+  int taken [$];
+  int first = ingress.sent;
+  int start = cycle;
+  int last = -1;
+  int left = NUM_PARTS;
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 3;
+    if (gap > 0) at[2 * part] = message(OP_CLEAR, core, best[part]);
+    at[2 * part + gap] = message(OP_CLEAR, core, second[part]);
+    back[part] = -1;
+  end
+  foreach (at[t]) begin
+    if (t % 2 == gap % 2) order[(t - gap) / 2] = ingress.words.size();
+    ingress.push(at[t], last < 0 ? 0 : t - last - 1);
+    last = t;
+  end
+
+  // acceptance cycles of the messages, in order
+  while (left > 0 && cycle - start < 300) begin
+    @(negedge core_clk);
+    if (ingress.sent - first > taken.size()) taken.push_back(ingress.last_sent);
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      if (back[part] < 0 && taken.size() > order[part] && cores.seen[CORES_PER_PART * part + 3] == offer_word(third[part])) begin
+        back[part] = cycle - taken[order[part]];
+        left--;
+      end
+    end
+  end
+  wait_quiet(4, 2000, "restart return");
+
+  // both set again, each better than the summary, so offered without a scan
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    ingress.push(message(OP_SET, CORES_PER_PART * part + 3, second[part]));
+    ingress.push(message(OP_SET, CORES_PER_PART * part + 3, best[part]));
+  end
+  wait_quiet(20, 2000, "restart return");
+endtask
+
+// A restart reads no copy and waits for no turn of the line pick, so the third must come sooner than after a clear
+// with no scan running. A clear 9 cycles after the best lands while the last words are read. It is run twice,
+// because the two scans in flight alternate between two accumulators.
+task automatic directed_clear_during_rescan();
+  string what = "a clear of the running best during a rescan restarts it";
+  int best [NUM_PARTS];
+  int second [NUM_PARTS];
+  int third [NUM_PARTS];
+  int alone [NUM_PARTS];
+  int back [NUM_PARTS];
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 3;
+    best[part] = -1;
+    second[part] = -1;
+    third[part] = -1;
+    empty_core(core, what);
+    for (int tries = 0; tries < 4 && third[part] < 0; tries++) begin
+      int chunk = directed_chunk(core);
+      best[part] = random_id(chunk, 0, 9);
+      second[part] = -1;
+      for (int b = 0; b < 32; b++) begin
+        int id = CHUNK_BITS * chunk + b;
+        if (second[part] < 0 && id != best[part] && cfg_now[id][0] && priority_of(id) >= 20 && priority_of(id) <= 40) second[part] = id;
+      end
+      for (int b = CHUNK_BITS - 32; b < CHUNK_BITS; b++) begin
+        int id = CHUNK_BITS * chunk + b;
+        if (third[part] < 0 && id != best[part] && cfg_now[id][0] && priority_of(id) > 40) third[part] = id;
+      end
+      if (best[part] < 0 || second[part] < 0) third[part] = -1;
+    end
+    if (third[part] < 0) begin
+      fail($sformatf("%s: no chunk of core %0d has the three IDs needed", what, core));
+      return;
+    end
+    ingress.push(message(OP_SET, core, third[part]));
+    ingress.push(message(OP_SET, core, second[part]));
+    ingress.push(message(OP_SET, core, best[part]));
+  end
+  wait_quiet(20, 5000, what);
+  for (int part = 0; part < NUM_PARTS; part++) settle_core(CORES_PER_PART * part + 3, what);
+
+  // the second cleared with no scan running
+  for (int part = 0; part < NUM_PARTS; part++) ingress.push(message(OP_CLEAR, CORES_PER_PART * part + 3, best[part]));
+  wait_quiet(20, 2000, what);
+  restart_return(best, second, third, 0, alone);
+
+  for (int round = 0; round < 2; round++) begin
+    restart_return(best, second, third, 9, back);
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      int core = CORES_PER_PART * part + 3;
+      if (verbose) $display("%s: core %0d, third offered %0d cycles after the clear of the second, %0d with no scan running", what, core, back[part], alone[part]);
+      if (alone[part] < 0 || back[part] < 0 || back[part] >= alone[part]) begin
+        fail($sformatf("%s: core %0d offered ID %0d %0d cycles after the clear of ID %0d during the rescan that the clear of ID %0d started, and %0d cycles after that clear with no scan running",
+                       what, core, third[part], back[part], second[part], best[part], alone[part]));
+      end
+    end
+  end
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    settle_core(CORES_PER_PART * part + 3, what);
+    empty_core(CORES_PER_PART * part + 3, what);
+  end
+endtask
+
 // With every write response held, cores of each partition miss on chunks that they do not cache, so that their
 // dirty victims take write slots 0 to 7. A clear of each victim's chunk then misses while that write has no response,
 // and its own victim takes one of slots 8 to 15: the fill read must wait for the response, which the memory model
@@ -1029,6 +1140,7 @@ task automatic test_directed();
   directed_scan_after_load();
   directed_flush_last_message();
   directed_set_during_rescan();
+  directed_clear_during_rescan();
   directed_write_slots();
   final_flush("directed");
 endtask
