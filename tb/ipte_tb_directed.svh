@@ -131,6 +131,78 @@ task automatic directed_waitbuf_reuse();
   settle_core(q, what);
 endtask
 
+// A set of x of core q waits in wait entry 1 behind the held fill of its line. The fills of cores p and r are let
+// through in turn, so their entries 0 and 2 replay and the last replay is entry 2. A clear of x then takes entry 0,
+// which the replay visits before entry 1, and the clear must still be applied after the set.
+task automatic directed_waitbuf_wrap();
+  string what = "a clear in a wait entry that the replay visits before the set it follows";
+  int p = 1;
+  int q = 2;
+  int r = 3;
+  int a = directed_chunk(p);
+  int b = directed_chunk(q);
+  int c = directed_chunk(r);
+  int first [2];
+  int third [2];
+  int missed = random_id(b, 40, 63);
+  int x = random_id(b, 0, 20);
+  int start;
+  bit held [3];
+  phase(what);
+  if (missed < 0 || x < 0) begin
+    fail($sformatf("%s: chunk %0d of core %0d has no enabled ID in range", what, b, q));
+    return;
+  end
+  cores.set_all(cores.IGNORE);
+  empty_core(p, what);
+  empty_core(q, what);
+  empty_core(r, what);
+  for (int i = 0; i < 2; i++) begin
+    first[i] = random_id(a, 0, 63);
+    third[i] = random_id(c, 0, 63);
+  end
+
+  // one waiting set for each held fill, in entries 0, 1 and 2
+  memory.hold_reads = 1'b1;
+  memory.pass_read_index = -1;
+  for (int i = 0; i < 2; i++) ingress.push(message(OP_SET, p, first[i]));
+  wait_read_outstanding(p, a, 300, held[0]);
+  ingress.push(message(OP_SET, q, missed));
+  ingress.push(message(OP_SET, q, x));
+  wait_read_outstanding(q, b, 300, held[1]);
+  for (int i = 0; i < 2; i++) ingress.push(message(OP_SET, r, third[i]));
+  wait_read_outstanding(r, c, 300, held[2]);
+  wait_cycles(20);
+  if (!(held[0] && held[1] && held[2])) fail($sformatf("%s: a fill of cores %0d, %0d or %0d was not held", what, p, q, r));
+
+  // entry 0 replays, then entry 2
+  memory.pass_read_index = p * CHUNKS + a;
+  start = cycle;
+  while (memory.index_read_outstanding(p * CHUNKS + a) && cycle - start < 300) @(posedge core_clk);
+  wait_cycles(40);
+  memory.pass_read_index = r * CHUNKS + c;
+  start = cycle;
+  while (memory.index_read_outstanding(r * CHUNKS + c) && cycle - start < 300) @(posedge core_clk);
+  wait_cycles(40);
+  memory.pass_read_index = -1;
+
+  ingress.push(message(OP_CLEAR, q, x));
+  wait_cycles(40);
+  memory.hold_reads = 1'b0;
+  wait_quiet(20, 5000, what);
+  settle_core(q, what);
+
+  for (int i = 0; i < 2; i++) begin
+    ingress.push(message(OP_CLEAR, p, first[i]));
+    ingress.push(message(OP_CLEAR, r, third[i]));
+  end
+  ingress.push(message(OP_CLEAR, q, missed));
+  wait_quiet(DRAIN_CYCLES, 5000, what);
+  settle_core(p, what);
+  settle_core(q, what);
+  settle_core(r, what);
+endtask
+
 // Lines of the core hold enabled pending IDs, and one more chunk comes in by a single message that misses: a clear
 // of an empty chunk, or a set of a disabled ID. Once evicted, that chunk holds nothing to offer, so it is never
 // read again, neither over lines with enabled IDs nor into a clean empty line after a flush.
@@ -1016,6 +1088,7 @@ task automatic test_directed();
 
   directed_waitbuf_lines();
   directed_waitbuf_reuse();
+  directed_waitbuf_wrap();
   directed_evicted_not_filled(3, 0, 8, 1'b1, "a chunk filled empty by a clear and evicted is not spilled");
   directed_evicted_not_filled(0, 6, 19, 1'b0, "a chunk holding only a disabled ID is spilled as the worst");
   directed_examined_once(1);
