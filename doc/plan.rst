@@ -932,9 +932,10 @@ answer them, each named in its commit:
 - The read request, the wait buffer's replay and the victim read against the write-through walk take turns instead
   of a fixed order (the flush run's case under fill-back load).
 - A fill slot is taken when its read request goes out, and the AXI masters look up each partition's base in the
-  arbitration cycle, so the issue stage is gone (the workload run's rate at 120-cycle memory).
+  arbitration cycle, so the issue stage is gone. Each partition has 20 fill and 20 write slots, with a 5-bit slot
+  field in the AXI IDs (the workload run's rate at 120-cycle memory).
 
-The hit latency is still 10 cycles on both rows. The freeze stands at commit ef3fa35, which holds these changes.
+The hit latency is still 10 cycles on both rows. The freeze stands at commit cb5064d, which holds these changes.
 
 
 Protocol models

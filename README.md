@@ -16,20 +16,20 @@ doc/design_review.rst and the protocol models are described in doc/models.rst.
 ## Targets and results
 
 Figures from the bench come from the sign-off command's bench run (default seed) in a CI dry run on a clean clone of
-commit ef3fa35, and other seeds from direct Verilator builds of the same RTL. Figures from the flow come from the
+commit cb5064d, and other seeds from direct Verilator builds of the same RTL. Figures from the flow come from the
 runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names; every layout run so far
-predates commit ef3fa35. The RTL freeze (doc/plan.rst, RTL freeze) now stands at commit ef3fa35, whose changes each
+predates commit cb5064d. The RTL freeze (doc/plan.rst, RTL freeze) now stands at commit cb5064d, whose changes each
 answer a bench case that failed on the RTL of commit cfcde73: a scan aborted by a configuration load that still
 wrote its summary, cores left without offers under the power virus, a demand fill starved by fill-backs, and the
 rate at 120-cycle memory. A later RTL change needs a reason from a report, a review or a failing test.
 
 | target (specification) | limit | measured | made by |
 |---|---|---|---|
-| Throughput, power virus, memory answering in 120 cycles | at least 1000 messages per kcycle | not met on every seed: 1000 with the default seed; 1000.0, 994.5 and 995.8 with seeds 1 to 3 (pending: 16 fill and write slots are held 130 to 135 cycles against the 128 they allow) | bench run `+test=workload` |
+| Throughput, power virus, memory answering in 120 cycles | at least 1000 messages per kcycle | 1000 with the default seed; 1000.0 with seeds 1 to 12 (20 fill and 20 write slots a partition) | bench run `+test=workload` |
 | Accepts under the power virus | each core's accepts applied at least once every 400 cycles | 278 cycles at most | the same run (`virus_accept_gap_cycles`) |
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
 | Flush under traffic | within 600 cycles of the SLEEP write | 465 cycles at most; 180 while about 2,000 spilled chunks are read back, with no stall at the south edge | bench run `+test=flush` (`fill_back_flush_cycles`, `fill_back_stall_cycles`) |
-| Plain channels of the top | at most 12 um | 6.048 um in the floorplan of commit ef3fa35 (no layout run yet); run 26/06 had 12.96 um | `make top-check` (scripts/check_floorplan.py) |
+| Plain channels of the top | at most 12 um | 6.048 um in the floorplan of commit cb5064d (no layout run yet); run 26/06 had 12.96 um | `make top-check` (scripts/check_floorplan.py) |
 | Partition cells | about 21,000 | 58,346 at synthesis, 61,013 routed without taps and fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/15 |
 | Partition starting utilisation | 54% | 35.2% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` on run 25/15 |
 | Top cells of its own | about 15,000 | 41,036 at synthesis with every register kept (RTL cfcde73); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/04 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
@@ -51,7 +51,7 @@ rate at 120-cycle memory. A later RTL change needs a reason from a report, a rev
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
-This design is **not signed off**, and no layout of the present RTL (commit ef3fa35) exists yet: the layouts below
+This design is **not signed off**, and no layout of the present RTL (commit cb5064d) exists yet: the layouts below
 are of the RTL before its last changes. The partition of run 25/15, routed with GDS and hand-off views from `make`,
 ends SIGNOFF PASS in its whole `signoff run` of 2026-12-26 21:39 on commit 2a31c4c (27 checks, with the bench's
 new cases and the feed points of commit 496b8c5); on the present RTL and bench its run fails gatesim on one
@@ -134,12 +134,6 @@ Open:
   clears that hit were still queued. The bench now drains for 100 cycles there and in three other steps, and the
   directed run passes from a zero start with seeds 1 to 8 and from the random start that failed (direct Verilator
   builds); gatesim has not run on it since.
-- The rate at 120-cycle memory: the workload run reaches 1,000 messages per 1,000 cycles with the default seed and
-  seed 1, and 994.5 and 995.8 with seeds 2 and 3. A fill slot is held at least 128 cycles in the south row and 129
-  in the north (4 cycles before the address handshake, 120 in memory, 3 or 4 through the top), a write slot 130
-  and 131, and waits at the arbiter add to that, while 16 slots allow 128 at one miss every 8 cycles
-  (doc/plan.rst, Throughput). The AXI IDs carry a 4-bit slot field, so more slots change the ID formats of the
-  interface document; that change is not made yet.
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
 - The partition's sign-off PASS (2026-12-26 21:39, commit 2a31c4c) predates the top's second RTL round, so the
