@@ -64,3 +64,13 @@ What is still open
   to 3).
 - The mutant runs of the CI dry run leave three new survivors, listed in the README.
 - Gate-level simulation, the layout of both levels and their sign-off runs have not been made on ef3fa35.
+
+Partition layout of ef3fa35, to global routing
+----------------------------------------------
+
+A partition run of commit ef3fa35 (16 slots of each kind) with ``make part-views part-final-views
+FLOW_THREADS=8`` was stopped at the start of its detailed route, since the slot change followed. Its stages read
++4.5 ps setup and +8.9 ps hold after the clock tree, and after repair on the global routes -25.4 ps (TNS -0.82 ns),
+hold +10.0 ps, no overflow (run 25/15 of cfcde73 ends at +2.6 ps on its extracted wires). The worst paths run from
+the queue head's data (``u_queue.head_data``) to the queue's entry valid bits, through the decision to take the
+head; the path was not traced further. No layout of cb5064d has been made.
