@@ -39,7 +39,7 @@ rate at 120-cycle memory. A later RTL change needs a reason from a report, a rev
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% and 10.5% (both routed) | the same run of `make targets` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 93.3% of 30, control 90% of 20; top: 90.0% of 30, control 95% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI dry run on a clean clone of commit ef3fa35 |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 90% of 20; top: 90.0% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI dry run on a clean clone of commit cf2c8cd (RTL of cb5064d) |
 | Coverage of the RTL | 90% of lines and branches | partition 99.67% lines, 99.58% branches; top 99.78% lines, 99.57% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 2026-12-27 15:44 on run 26/06 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none, 5 violations left at one spot after its detailed route's 42 iterations, LVS passes (run 26/06) | runs/first_full_pass.rst, runs/top_run_26_06.rst |
@@ -170,12 +170,14 @@ Open:
   scratch folder; none is kept in the repository. The replay case asks for equal replay timing from every wait
   entry, which the interface document does not state, and with `+seed=3` it fails to find a chunk of core 5 that
   misses (a weakness of the case; CI runs seed 1).
-- Survivors of the CI dry run on commit ef3fa35 that no case catches yet: in the partition's run, the wait buffer's
-  age compare with bit 5 of an entry's line stuck at 1 (rtl/part/ipte_part_waitbuf.sv:126) and the accept's chunk
-  compare at the commit stuck at 1 (rtl/ipte_part.sv:343); in the top's run, the scanner's restart with
-  `commit_hit` inverted (rtl/part/ipte_part_scanner.sv:214, in u_part_2). The top's run could not try its
-  survivors for equivalence, since that step's Yosys was killed for memory. The other survivors of those runs are
-  the ones listed above.
+- Survivors of the CI dry run on the RTL of commit cb5064d that no case catches yet: in the partition's run, the
+  accept's chunk compare at the commit stuck at 1 (rtl/ipte_part.sv:343), which holds an accept's miss back in the
+  cycle after any miss commit of its core (a case that tried to catch it found the accept's line still cached, so
+  it caught nothing and was not kept); in the top's run, the write response's slot compare stuck at 1
+  (rtl/part/ipte_part_miss.sv:493, in u_part_2), not yet studied. The top's run could not try its survivors for
+  equivalence, since that step's Yosys was killed for memory. Cases now catch the wait buffer's age compare with a
+  line bit stuck at 1 and the scanner's restart with `commit_hit` inverted, survivors of the run on commit
+  ef3fa35. The other survivors are the ones listed above.
 - CI took 42 minutes in a dry run on a clean clone of commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
   minutes), 30 on commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
   other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
