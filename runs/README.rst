@@ -98,6 +98,8 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 26/04  second RTL round (cfcde73), views 25/15      global route        -61.3     -3.68     +7.3       0         --     41,036 / --
 26/05  trunk routed alone, routes read back          global route        -69.7     -5.83     -3.4       0         --     41,036 / --
 26/06  trunk routed alone, its guides only           GDS                 -259.7    -34.78    -52.8      0         5      41,036 / 79,677
+28/01  channels 6.048, M9 2.0 (fb90bb0), 4 thr.     global route        -48.5     -1.50     +1.2       0         --     41,036 / --
+28/04  copies, leaf order, slew limit, scratch      global route        -136.9    -0.89     -14.7      0         --     41,036 / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -180,6 +182,12 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   final stage and GDS followed by 15:43. The figures in the table are on the extracted wires (no repair at the
   top after routing), and the placed count is sign-off's, with the hold buffers. Its whole sign-off run is below;
   see ``top_run_26_06.rst``.
+- 28/01 (2026-12-28, 05:15 to 06:36, commit fb90bb0 at 4 threads in ``make``, on the views of the partition's
+  run of that morning) is the first top with 6.048 um column channels and 2.0 um M9 straps. After the tree
+  +12.8 ps, hold -28.5 ps; global routes -307.1 ps (TNS -8.83 ns, hold -89.2 ps) before repair and -48.5 ps
+  after the three rounds, with 23,312 hold buffers. 28/02 to 28/04 are scratch trials on its inputs (register
+  copies moved toward their loads, scan chains ordered by clock leaf, a design-wide slew limit); none is in the
+  flow. See ``top_closure_trials.rst``.
 
 Sign-off runs
 -------------
