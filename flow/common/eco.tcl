@@ -84,8 +84,12 @@ if {$skip_repair} {
 
     # REPAIR
     # Slew and capacitance first, then setup on every failing endpoint, then hold.
+    # The scan enable's case is lifted for the slew repair, as at global routing: on partition run 28/05 its
+    # routed net to the clock gate copies reached 527 ps at the gates' SE pins, where the limit is 320 ps.
     with_crossable_blocks { global_route -start_incremental }
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    read_constraints $::env(FUNC_SDC)
     set setup_limit [expr {[info exists ::env(ROUTE_REPAIR_ITERATIONS)] \
         ? [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)] : {}}]
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 {*}$setup_limit -verbose

@@ -27,7 +27,7 @@ top-route-trunk: top-cts
 	    -- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/ipte/trunk_route.tcl RUN_LOG_NAME_STEM=4_2_trunk_route
 
 top-route-global: top-route-trunk
-	$(call flow_step,ipte,5_1_route_global,common/route_global.tcl,4_1_cts.odb,$(TOP_ROUTE_SETTINGS) CLOCK_TRUNK_LAYERS,flow/common/blocks.tcl build/ipte/4_2_trunk_route.guides)
+	$(call flow_step,ipte,5_1_route_global,ipte/route_global.tcl,4_1_cts.odb,$(TOP_ROUTE_SETTINGS) CLOCK_TRUNK_LAYERS,flow/common/route_global.tcl flow/common/blocks.tcl build/ipte/4_2_trunk_route.guides)
 
 top-route-detail: top-route-global
 	$(call flow_step,ipte,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,ROUTE_DETAIL_ITERATIONS ROUTE_DETAIL_REPORT_STEP)
@@ -49,10 +49,10 @@ top-eco: top-extract
 .PHONY: top-final
 top-final: top-eco
 	$(call flow_stage,ipte,6_final) \
-	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_4_eco.odb \
+	    --inputs flow/common/final.tcl flow/common/swap.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_4_eco.odb \
 	    --outputs build/ipte/6_final.odb build/ipte/6_final.v build/ipte/6_final.sdc \
 	        build/ipte/6_final.spef $(TOP_ORFS_RESULTS)/6_final.def \
-	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_GUARD ECO_HOLD_MARGIN \
 	    -- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/common/final.tcl RUN_LOG_NAME_STEM=6_final
 	$(call flow_stage,ipte,6_gds) \
 	    --inputs $(TOP_ORFS_RESULTS)/6_final.def $(TOP_PART_GDS) \

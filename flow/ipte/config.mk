@@ -162,6 +162,11 @@ export SKIP_ROUTE_REPAIR = 0
 # route of about three hours (run 25/14's took longer than that); in this pass it only reports the extracted timing and
 # keeps the routed database.
 export SKIP_ECO_REPAIR = 1
+# What setup and hold miss on the final wires is mended in the final stage by threshold swaps alone, which need no
+# new route (flow/common/swap.tcl). Cells with less hold slack than the guard keep their threshold.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_GUARD = 15
+export ECO_HOLD_MARGIN = 5
 
 # DETAILED ROUTE
 # Run 25/16's detailed route had 3 violations after 42 iterations (2 h 24 min at 8 threads). Its later stubborn-tile

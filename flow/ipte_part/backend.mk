@@ -36,10 +36,10 @@ part-eco: part-extract
 .PHONY: part-final
 part-final: part-eco
 	$(call flow_stage,ipte_part,6_final) \
-	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/5_4_eco.odb \
+	    --inputs flow/common/final.tcl flow/common/swap.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/5_4_eco.odb \
 	    --outputs build/ipte_part/6_final.odb build/ipte_part/6_final.v build/ipte_part/6_final.sdc \
 	        build/ipte_part/6_final.spef $(PART_ORFS_RESULTS)/6_final.def \
-	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_GUARD ECO_HOLD_MARGIN \
 	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/common/final.tcl RUN_LOG_NAME_STEM=6_final
 	$(call flow_stage,ipte_part,6_gds) \
 	    --inputs $(PART_ORFS_RESULTS)/6_final.def \

@@ -1,0 +1,90 @@
+# THRESHOLD SWAPS IN PLACE
+# The flavours of a cell differ only in their implant, so a swap changes no wire and needs no new route.
+
+proc worst_slack_ps {delay} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+}
+
+proc threshold_step {name direction} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} { return "" }
+    set order {R L SL}
+    set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} { return "" }
+    return "$base[lindex $order $index]"
+}
+
+# Output pins of the data path of each endpoint's worst path with slack below the margin. The pins are collected
+# before any is queried further, since a query for the other analysis invalidates the found paths.
+proc data_path_outputs {delay margin} {
+    set outputs [dict create]
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 5000 \
+            -endpoint_path_count 1] {
+        set start [get_full_name [get_property $path_end startpoint]]
+        set data 0
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {!$data} {
+                if {$name eq $start} { set data 1 }
+                continue
+            }
+            if {[get_property $pin direction] eq "output"} { dict set outputs $name 1 }
+        }
+    }
+    return [dict keys $outputs]
+}
+
+# SETUP
+# Each round takes every combinational cell on the worst path of each endpoint below the setup margin one
+# threshold faster, unless the hold slack through its output is below the hold guard. Registers and clock gates
+# keep their threshold, so that clock-to-output and hold at their loads stay as the tree was balanced for.
+proc swap_for_setup {margin hold_guard rounds} {
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set swaps {}
+        foreach name [data_path_outputs max $margin] {
+            set pin [get_pins $name]
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
+            set faster [threshold_step $master faster]
+            if {$faster eq ""} continue
+            if {[get_property $pin slack_min] < $hold_guard} continue
+            lappend swaps $inst $faster
+        }
+        foreach {inst faster} $swaps {
+            replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+        }
+        set count [expr {[llength $swaps] / 2}]
+        incr total $count
+        puts "swap: setup round $round, $count cells one threshold faster,\
+            worst setup [format %.1f [worst_slack_ps max]] ps"
+        if {$count == 0 || [worst_slack_ps max] >= $margin} break
+    }
+    return $total
+}
+
+# HOLD
+# Every buffer or inverter on the worst path of each endpoint below the hold margin that drives that path alone
+# goes one threshold slower, unless its setup slack is below the setup margin.
+proc swap_for_hold {margin setup_margin} {
+    set swaps {}
+    foreach name [data_path_outputs min $margin] {
+        set pin [get_pins $name]
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(BUF|INV)} $master]} continue
+        set slower [threshold_step $master slower]
+        if {$slower eq ""} continue
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+        if {[llength $loads] != 1} continue
+        if {[get_property $pin slack_max] < $setup_margin} continue
+        lappend swaps $inst $slower
+    }
+    foreach {inst slower} $swaps {
+        replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+    }
+    set count [expr {[llength $swaps] / 2}]
+    puts "swap: hold, $count cells one threshold slower, worst hold [format %.1f [worst_slack_ps min]] ps"
+    return $count
+}
