@@ -1032,6 +1032,7 @@ endtask
 // rounds are run, because a slot whose core alone was not written keeps the core that the write-through walk points
 // at, which is the right one about one time in eight.
 localparam int SLOT_VICTIMS = LINES_PER_CORE / 2;      // misses of one core in each half
+localparam int FREED_MISSES = LINES_PER_CORE - 1;      // misses of one core that fill the write slots at the end
 int slot_word [NUM_PARTS][WRITE_SLOTS];                // table word written from each slot, or -1
 bit slot_covered [NUM_PARTS][WRITE_SLOTS];             // its chunk missed while the write had no response
 
@@ -1102,7 +1103,7 @@ task automatic directed_write_slots();
       for (int k = 0; k < CHUNKS; k++) begin
         if (pend[core][k] == '0 && unsure[core][k] == '0 && table_mem[core * CHUNKS + k] == '0) chunks[core].push_back(k);
       end
-      if (chunks[core].size() < LINES_PER_CORE + 2 * SLOT_VICTIMS) begin
+      if (chunks[core].size() < LINES_PER_CORE + 2 * SLOT_VICTIMS + FREED_MISSES) begin
         fail($sformatf("%s: core %0d has only %0d empty chunks", what, core, chunks[core].size()));
         return;
       end
@@ -1187,6 +1188,50 @@ task automatic directed_write_slots();
     for (int s = 0; s < WRITE_SLOTS; s++) missing += !slot_covered[part][s];
   end
   if (missing > 0) fail($sformatf("%s: %0d write slots never held a write whose chunk missed", what, missing));
+
+  // FREED SLOT AT THE COMMIT
+  // Misses of untouched chunks fill every write slot of each partition, with all responses held. A clear of the
+  // chunk written from slot 0 then misses, and its dirty victim waits for a write slot. Once the other responses
+  // flow, the first one frees a slot and the miss commits in that cycle, while its own write still has no response.
+  begin
+    string freed = "a miss committing as another write is answered still waits for the write of its own chunk";
+    int held_word [NUM_PARTS];
+    int writes_before;
+    bit reached;
+    phase(freed);
+    memory.hold_responses = 1'b1;
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      int pushed = 0;
+      for (int n = 0; n < core_count; n++) begin
+        int core = CORES_PER_PART * part + n;
+        for (int e = 0; e < FREED_MISSES && pushed < WRITE_SLOTS; e++) begin
+          int chunk = chunks[core][LINES_PER_CORE + 2 * SLOT_VICTIMS + e];
+          ingress.push(message(OP_CLEAR, core, CHUNK_BITS * chunk + $urandom_range(CHUNK_BITS - 1)));
+          pushed++;
+        end
+      end
+    end
+    wait_slots_written(WRITE_SLOTS, 2000, reached);
+    if (!reached) begin
+      fail($sformatf("%s: the misses did not fill every write slot", freed));
+    end else begin
+      for (int part = 0; part < NUM_PARTS; part++) begin
+        held_word[part] = memory.slot_write(part, 0);
+        memory.response_held[held_word[part]] = 1'b1;
+        ingress.push(message(OP_CLEAR, held_word[part] / CHUNKS, CHUNK_BITS * (held_word[part] % CHUNKS) + $urandom_range(CHUNK_BITS - 1)));
+      end
+      wait_cycles(100);
+      writes_before = memory.write_count;
+      memory.hold_responses = 1'b0;
+      wait_slots_written(1, 2000, reached);
+      if (!reached || memory.write_count - writes_before != NUM_PARTS) begin
+        fail($sformatf("%s: %0d victims written after the responses flowed, expected one a partition", freed, memory.write_count - writes_before));
+      end
+    end
+    memory.hold_responses = 1'b0;
+    for (int i = 0; i < TABLE_WORDS; i++) memory.response_held[i] = 1'b0;
+    wait_quiet(20, 5000, freed);
+  end
 endtask
 
 task automatic test_directed();
