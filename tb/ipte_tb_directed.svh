@@ -1234,6 +1234,144 @@ task automatic directed_write_slots();
   end
 endtask
 
+// Core 5 of every partition is offered x from line A while its other lines wait for held fills, and a set of a better
+// ID y waits for the fill of its chunk. Core 6 fills all its lines and misses again, so that the miss engine holds
+// that miss, and misses M and M2 of core 5 wait in the queue. Core 5 accepts x behind them, and a stream of misses of
+// core 5 follows. One partition at a time, y is then offered, M evicts A, M2 takes the miss engine and waits for a
+// victim, and the reads of both cores are answered. When M2 commits, the accept, which now misses, must take the miss
+// engine ahead of the stream. A single miss ahead would not do, because the accept would hit A between that miss's
+// pick and its commit. Chunk 0 is A, and chunks 1 to 7 are cached beside it at first. Chunks 8 to 14 replace them, 14
+// being y's, M and M2 take 15 and 16, and the stream takes the others.
+localparam int STREAM_MISSES = 22;
+
+function automatic int stream_chunk(int i);
+  return i < CHUNKS - 2 * LINES_PER_CORE - 1 ? 2 * LINES_PER_CORE + 1 + i : 1 + i - (CHUNKS - 2 * LINES_PER_CORE - 1);
+endfunction
+
+task automatic directed_accept_behind_misses();
+  string what = "an accept of an evicted chunk goes ahead of later misses of its core";
+  int x [NUM_PARTS];
+  int y [NUM_PARTS];
+  logic [NUM_CORES-1:0] used = '0;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+  for (int part = 0; part < NUM_PARTS; part++) used[CORES_PER_PART * part + 5 +: 2] = 2'b11;
+
+  // every chunk empty, the first eight of each core cached
+  for (int c = 0; c < NUM_CORES; c++) begin
+    if (!used[c]) continue;
+    if (stale[c]) refresh_best(c);
+    for (int k = 0; k < CHUNKS; k++) begin
+      for (int b = 0; b < CHUNK_BITS; b++) begin
+        if (pend[c][k][b] || unsure[c][k][b]) ingress.push(message(OP_CLEAR, c, CHUNK_BITS * k + b));
+      end
+    end
+  end
+  wait_quiet(DRAIN_CYCLES, 20000, what);
+  flush_cores(used, what);
+  for (int c = 0; c < NUM_CORES; c++) begin
+    for (int k = 0; k < CHUNKS && used[c]; k++) begin
+      if (pend[c][k] != '0 || unsure[c][k] != '0 || table_mem[c * CHUNKS + k] != '0) begin
+        fail($sformatf("%s: chunk %0d of core %0d is not empty after the flush", what, k, c));
+        return;
+      end
+    end
+  end
+  for (int round = 0; round < 6; round++) begin
+    int reads = memory.read_count;
+    for (int part = 0; part < NUM_PARTS; part++) begin
+      for (int n = 0; n < 2; n++) begin
+        for (int i = 0; i < LINES_PER_CORE; i++) ingress.push(message(OP_CLEAR, CORES_PER_PART * part + 5 + n, CHUNK_BITS * i));
+      end
+    end
+    wait_quiet(20, 5000, what);
+    if (memory.read_count == reads) break;
+    if (round == 5) begin
+      fail($sformatf("%s: the lines still miss after 6 rounds of clears", what));
+      return;
+    end
+  end
+
+  // x offered from A, the other lines under fill, y waiting, the miss engine held and M at the head
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    x[part] = random_id(0, 20, 40);
+    y[part] = random_id(2 * LINES_PER_CORE - 2, 0, 10);
+    if (x[part] < 0 || y[part] < 0) begin
+      fail($sformatf("%s: no IDs of the priorities wanted in the chunks of core %0d", what, CORES_PER_PART * part + 5));
+      return;
+    end
+    ingress.push(message(OP_SET, CORES_PER_PART * part + 5, x[part]));
+  end
+  wait_quiet(20, 5000, what);
+  for (int part = 0; part < NUM_PARTS; part++) settle_core(CORES_PER_PART * part + 5, what);
+  memory.hold_reads = 1'b1;
+  memory.pass_read_index = -1;
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 5;
+    for (int i = LINES_PER_CORE; i < 2 * LINES_PER_CORE - 1; i++) ingress.push(message(OP_CLEAR, core, CHUNK_BITS * i));
+    ingress.push(message(OP_SET, core, y[part]));
+  end
+  wait_cycles(100);
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int i = LINES_PER_CORE; i <= 2 * LINES_PER_CORE; i++) ingress.push(message(OP_CLEAR, CORES_PER_PART * part + 6, CHUNK_BITS * i));
+    ingress.push(message(OP_CLEAR, CORES_PER_PART * part + 5, CHUNK_BITS * (2 * LINES_PER_CORE - 1)));
+    ingress.push(message(OP_CLEAR, CORES_PER_PART * part + 5, CHUNK_BITS * (2 * LINES_PER_CORE)));
+  end
+  wait_cycles(150);
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 5;
+    int first = cores.accepted.size();
+    int start = cycle;
+    cores.mode[core] = cores.ACCEPT;
+    while (cores.accepted.size() == first && cycle - start < 20) @(posedge core_clk);
+    cores.mode[core] = cores.IGNORE;
+    if (cores.accepted.size() == first || cores.accepted[first].id != x[part]) begin
+      fail($sformatf("%s: core %0d did not accept ID %0d", what, core, x[part]));
+    end
+  end
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    for (int k = 0; k < CHUNKS; k++) memory.read_time[(CORES_PER_PART * part + 5) * CHUNKS + k] = LONG_AGO;
+    for (int i = 0; i < STREAM_MISSES; i++) ingress.push(message(OP_CLEAR, CORES_PER_PART * part + 5, CHUNK_BITS * stream_chunk(i)));
+  end
+
+  // one partition at a time: y offered, the miss engine let go, then the reads of both cores
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 5;
+    int y_word = core * CHUNKS + 2 * LINES_PER_CORE - 2;
+    int last_word = core * CHUNKS + stream_chunk(STREAM_MISSES - 1);
+    int start = cycle;
+    memory.read_passed[y_word] = 1'b1;
+    while (memory.fill_time[y_word] < start && cycle - start < 300) @(posedge core_clk);
+    wait_cycles(30);
+    memory.read_passed[(core + 1) * CHUNKS + LINES_PER_CORE] = 1'b1;
+    wait_cycles(100);
+    for (int i = 0; i < 2 * CHUNKS; i++) memory.read_passed[core * CHUNKS + i] = 1'b1;
+    start = cycle;
+    while (memory.read_time[last_word] == LONG_AGO && cycle - start < 1000) @(posedge core_clk);
+    wait_cycles(20);
+  end
+  memory.hold_reads = 1'b0;
+  for (int i = 0; i < TABLE_WORDS; i++) memory.read_passed[i] = 1'b0;
+  wait_quiet(DRAIN_CYCLES, 5000, what);
+
+  // the accept's fill read against those of the stream
+  for (int part = 0; part < NUM_PARTS; part++) begin
+    int core = CORES_PER_PART * part + 5;
+    int accept_read = memory.read_time[core * CHUNKS];
+    int ahead = 0;
+    for (int i = 0; i < STREAM_MISSES; i++) begin
+      int read = memory.read_time[core * CHUNKS + stream_chunk(i)];
+      ahead += read != LONG_AGO && read < accept_read;
+    end
+    if (accept_read == LONG_AGO) begin
+      fail($sformatf("%s: the accept of core %0d did not miss", what, core));
+    end else if (ahead > LINES_PER_CORE) begin
+      fail($sformatf("%s: %0d later misses of core %0d were read before the accept's chunk", what, ahead, core));
+    end
+    settle_core(core, what);
+  end
+endtask
+
 task automatic test_directed();
   memory.read_latency_min = 20;
   memory.read_latency_max = 40;
@@ -1260,5 +1398,6 @@ task automatic test_directed();
   directed_set_during_rescan();
   directed_clear_during_rescan();
   directed_write_slots();
+  directed_accept_behind_misses();
   final_flush("directed");
 endtask

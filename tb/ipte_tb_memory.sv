@@ -63,8 +63,9 @@ module ipte_tb_memory
   int error_cfg_word;                  // next loader read of this word is answered with error_resp
   int error_write_index;               // next write of this table word is answered with error_resp
   logic [1:0] error_resp;
-  bit hold_reads;                      // read data wait while set, except for table word pass_read_index
+  bit hold_reads;                      // read data wait while set, except for pass_read_index and read_passed words
   int pass_read_index;
+  bit read_passed [TABLE_WORDS];       // held reads of this table word are answered too
   bit hold_writes;                     // awready and wready stay low while set
   bit hold_responses;                  // write responses wait while set
   bit response_held [TABLE_WORDS];     // a write of this table word waits for its response while set
@@ -86,6 +87,7 @@ module ipte_tb_memory
   int loader_outstanding;
   bit loader_words [CFG_WORDS];
   int fill_time [TABLE_WORDS];         // cycle in which the last fill of each word was answered
+  int read_time [TABLE_WORDS];         // cycle of the first fill read of each word since the bench cleared it
   int first_error_kind;                // 0 none, 1 read, 2 write
   logic [AXI_ID_W-1:0] first_error_id;
   bit open_seen;                       // rready and bready seen high since the last reset
@@ -128,6 +130,8 @@ module ipte_tb_memory
     loader_reads = 0;
     for (int i = 0; i < TABLE_WORDS; i++) begin
       fill_time[i] = LONG_AGO;
+      read_time[i] = LONG_AGO;
+      read_passed[i] = 1'b0;
     end
     drop_all();
   end
@@ -252,6 +256,7 @@ module ipte_tb_memory
       if (write_outstanding(axi_araddr)) begin
         fail($sformatf("fill read of core %0d chunk %0d issued while a write of the chunk has no response", request.index / CHUNKS, request.index % CHUNKS));
       end
+      if (request.index >= 0 && read_time[request.index] == LONG_AGO) read_time[request.index] = cycle;
     end
     reads.push_back(request);
     read_count++;
@@ -335,7 +340,8 @@ module ipte_tb_memory
   function automatic int pick_read();
     if (!hold_reads) return pick(reads);
     foreach (reads[i]) begin
-      if (!loader_id(reads[i].id) && reads[i].index == pass_read_index && reads[i].due <= cycle) return i;
+      if (!loader_id(reads[i].id) && reads[i].index >= 0 && (reads[i].index == pass_read_index || read_passed[reads[i].index])
+          && reads[i].due <= cycle) return i;
     end
     return -1;
   endfunction
