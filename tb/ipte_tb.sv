@@ -207,6 +207,13 @@ module ipte_tb;
     return {op, 6'(core), 11'd0, 13'(id)};
   endfunction
 
+  // Edge of the last read data of a configuration load
+  int loader_last_beat;
+
+  always @(posedge core_clk) begin
+    if (axi_rvalid && axi_rready && loader_id(axi_rid)) loader_last_beat = cycle;
+  end
+
   function automatic offer_t offer_of(int core);
     return cpu_offer[OFFER_W*core +: OFFER_W];
   endfunction
@@ -300,6 +307,19 @@ module ipte_tb;
     for (int i = 0; i < TABLE_WORDS; i++) table_mem[i] = '0;
     $readmemh(config_file, cfg_mem);
     if (table_file != "") $readmemh(table_file, table_mem);
+  endfunction
+
+  // Random pending IDs in chunks_used chunks of every core, the chunks picked at random
+  function automatic void random_tables(int chunks_used, int ids_per_chunk);
+    for (int i = 0; i < TABLE_WORDS; i++) table_mem[i] = '0;
+    for (int c = 0; c < NUM_CORES; c++) begin
+      int order [CHUNKS];
+      for (int k = 0; k < CHUNKS; k++) order[k] = k;
+      order.shuffle();
+      for (int j = 0; j < chunks_used; j++) begin
+        for (int i = 0; i < ids_per_chunk; i++) table_mem[CHUNKS * c + order[j]][$urandom_range(CHUNK_BITS - 1)] = 1'b1;
+      end
+    end
   endfunction
 
   // Runs a configuration load of the words in cfg_mem and waits for its end
@@ -444,6 +464,27 @@ module ipte_tb;
     for (int c = 0; c < NUM_CORES; c++) begin
       void'(settled_verdict(c, offer_of(c), 1'b1));
     end
+  endtask
+
+  // Cycles from the edge counted as from until every core shows its settled offer, which it must then keep for 48
+  // cycles. Nothing else may change the model meanwhile.
+  task automatic wait_exact_offers(int from, int timeout, string what, output int took);
+    int stable = 0;
+    bit good;
+    took = -1;
+    while (stable < 48) begin
+      @(negedge core_clk);
+      good = 1'b1;
+      for (int c = 0; c < NUM_CORES && good; c++) begin
+        if (settled_verdict(c, offer_of(c), 1'b0) != "") good = 1'b0;
+      end
+      stable = good ? stable + 1 : 0;
+      if (cycle - from > timeout) begin
+        fail($sformatf("%s: offers not settled %0d cycles after the start", what, timeout));
+        return;
+      end
+    end
+    took = cycle - 47 - from;
   endtask
 
   // One core settles on the model's offer

@@ -403,8 +403,47 @@ task automatic test_scan();
   for (int kind = 0; kind < 4; kind++) cores.mode[lines[kind].core] = cores.IGNORE;
 
   case_scan_yields();
+  case_fill_back_settle();
 
   final_flush("scan");
+endtask
+
+// Every chunk of every core holds pending IDs, and the tables are enabled on empty lines with memory answering in 120
+// cycles, so every partition has 256 chunks of unknown priority to fill back.
+localparam int FILL_BACK_SETTLE_BOUND = 16000;
+
+task automatic case_fill_back_settle();
+  string what = "offers after the tables are enabled with every chunk pending";
+  int ids_per_chunk;
+  int start;
+  int took;
+  phase(what);
+  if (!$value$plusargs("settle_ids=%d", ids_per_chunk)) ids_per_chunk = 3;
+
+  // a core reset empties every line, and the tables come back with CORE_EN still clear
+  core_reset(CORE_RESET_CYCLES);
+  start = cycle;
+  while (!(axi_rready && axi_bready) && cycle - start < PORTS_OPEN_BOUND) @(posedge core_clk);
+  load_files("tests/cases/cfg_main.hex", "");
+  random_tables(CHUNKS, ids_per_chunk);
+  bring_up('1, '0);
+  cores.set_all(cores.IGNORE);
+  memory.read_latency_min = 120;
+  memory.read_latency_max = 120;
+  memory.write_latency_min = 120;
+  memory.write_latency_max = 120;
+
+  start = cycle;
+  write_cores(REG_CORE_EN_LO, '1);
+  wait_exact_offers(start, 40000, what, took);
+  $display("FIGURE fill_back_settle_cycles %0d", took);
+  if (took > FILL_BACK_SETTLE_BOUND) begin
+    fail($sformatf("%s: offers settled %0d cycles after the CORE_EN write, at most %0d allowed", what, took, FILL_BACK_SETTLE_BOUND));
+  end
+  memory.read_latency_min = 30;
+  memory.read_latency_max = 60;
+  memory.write_latency_min = 30;
+  memory.write_latency_max = 60;
 endtask
 
 // MISSES, EVICTION, WRITE-THROUGH AND PAIRS OF MESSAGES TO ONE UNCACHED CHUNK
@@ -727,7 +766,36 @@ task automatic test_config();
   wait_quiet(50, 30000, "traffic after the second load");
 
   case_clear_at_load_start();
+  case_rescan_after_load();
   final_flush("config");
+endtask
+
+// Every line of every core holds a pending chunk and no chunk is spilled, so a load leaves the scanner 64 lines a
+// partition and nothing else. fill_cfg_busy falls at the north row's pins 3 edges after the load's last read data,
+// the last summary is written 520 cycles later and the north edge shows it 4 cycles after that.
+localparam int RESCAN_BOUND = 527;
+
+task automatic case_rescan_after_load();
+  string what = "offers after a load that leaves every line of every core to rescan";
+  int start;
+  int took;
+  phase(what);
+  core_reset(CORE_RESET_CYCLES);
+  start = cycle;
+  while (!(axi_rready && axi_bready) && cycle - start < PORTS_OPEN_BOUND) @(posedge core_clk);
+  load_files("tests/cases/cfg_main.hex", "");
+  random_tables(LINES_PER_CORE, 3);
+  bring_up('1, '1);
+  cores.set_all(cores.IGNORE);
+  settle(what);
+
+  $readmemh("tests/cases/cfg_alt.hex", cfg_mem);
+  load_configuration(what);
+  wait_exact_offers(loader_last_beat, 5000, what, took);
+  $display("FIGURE load_rescan_cycles %0d", took);
+  if (took > RESCAN_BOUND) begin
+    fail($sformatf("%s: offers settled %0d cycles after the last read data of the load, at most %0d allowed", what, took, RESCAN_BOUND));
+  end
 endtask
 
 // A configuration load started at a falling ring edge, and the cycles from that edge to the loader's first read.
