@@ -159,12 +159,23 @@ When a core's table is enabled (``cpu_enable`` rising, from CORE_EN), every chun
 marked spilled with unknown priority. Pending bits left in memory, for example across a reset, are then read back
 and offered.
 
-So every pending interrupt is offered in time. Once traffic stops and the engine settles, a core is offered its
-best pending priority, and a core whose pending IDs fit in ``LINES_PER_CORE`` chunks is offered exactly its highest
-interrupt. With memory answering within 120 cycles, the offers are exact 16,000 cycles after the last message. The
-fill-backs set that time. A partition can hold 8 x (32 - 8) = 192 spilled chunks of unknown priority, which are
-filled back with at most 4 outstanding in the partition and about 135 cycles from the pick to the fill write, and a
-chunk that such a fill-back displaces can come back once more. With the rescans that is about 13,000 cycles.
+So every pending interrupt is offered in time. Once traffic stops and the engine settles, a core is offered its best
+pending priority, and a core whose pending IDs fit in ``LINES_PER_CORE`` chunks is offered exactly its highest
+interrupt. With memory answering within 120 cycles, the offers are exact within 16,000 cycles of the last message,
+configuration load or CORE_EN write. The fill-backs of chunks of unknown priority set that time. A partition holds
+the most of them, 8 x 32 = 256, when CORE_EN rises on empty lines, while a load or a miss that spills leaves at most
+8 x 24 = 192 behind full lines. At most 4 fill-backs are outstanding in a partition, each for at least 128 cycles
+from its commit to its fill write (Throughput), so filling back 256 chunks once takes at least 256 x 128 / 4 = 8,192
+cycles. It takes longer, because a fill-back whose core has no line that it may displace (the others under fill,
+flagged, offered or holding priority 0) is dropped, and its chunk waits for the walk's next pass. How often that
+happens depends on the line states, so the 16,000 cycles are a measured figure with margin, not a derived bound.
+
+The scan run measures the first case. It enables every table on empty lines with every chunk of every core pending
+and memory at 120 cycles, and fails when the offers are not exact 16,000 cycles after the CORE_EN write. With seeds
+1 to 10 and 1, 3, 8 or 30 pending IDs a chunk (``+settle_ids``) it took 4,949 to 11,064 cycles (commit b2af145), the
+longest with one ID a chunk, where a core's best priority is often in a single chunk. Fill-backs can go on after
+that, because a chunk that one displaces comes back once it beats a cached line, but they leave the offered priority
+as it is.
 
 Flush and write-through
 ~~~~~~~~~~~~~~~~~~~~~~~
