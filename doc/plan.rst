@@ -170,12 +170,12 @@ cycles. It takes longer, because a fill-back whose core has no line that it may 
 flagged, offered or holding priority 0) is dropped, and its chunk waits for the walk's next pass. How often that
 happens depends on the line states, so the 16,000 cycles are a measured figure with margin, not a derived bound.
 
-The scan run measures the first case. It enables every table on empty lines with every chunk of every core pending
-and memory at 120 cycles, and fails when the offers are not exact 16,000 cycles after the CORE_EN write. With seeds
-1 to 10 and 1, 3, 8 or 30 pending IDs a chunk (``+settle_ids``) it took 4,949 to 11,064 cycles (commit b2af145), the
-longest with one ID a chunk, where a core's best priority is often in a single chunk. Fill-backs can go on after
-that, because a chunk that one displaces comes back once it beats a cached line, but they leave the offered priority
-as it is.
+The bench run ``+test=scan`` measures the first case. It enables every table on empty lines with every chunk of
+every core pending and memory at 120 cycles, and fails when the offers are not exact 16,000 cycles after the CORE_EN
+write. With seeds 1 to 10 and 1, 3, 8 or 30 pending IDs a chunk (``+settle_ids``) it took 4,949 to 11,064 cycles
+(commit b2af145), the longest with one ID a chunk, where a core's best priority is often in a single chunk.
+Fill-backs can go on after that, because a chunk that one displaces comes back once it beats a cached line, but they
+leave the offered priority as it is.
 
 Flush and write-through
 ~~~~~~~~~~~~~~~~~~~~~~~
