@@ -33,6 +33,8 @@ run    RTL                                    stage reached             WNS (ps)
 25/08  bank at the east edge (253395b)        final, GDS, views         -34.3     -1.63      +0.4       0           0      56,853 / 57,674
 25/11  -nofsm, margins 20, repair stage       final, GDS, views         -12.8     -0.13      +8.6       0           0      57,879 / 60,891
 25/15  arrays as registers, repair if missed  final, GDS, views         +2.6      0.0        +0.3       0           0      58,346 / 61,013
+28/05  RTL of cb5064d (d27850b)               final, GDS, views         -29.7     -1.79      +7.1       0           0      60,484 / 65,222
+28/07  28/05 from repair, swaps (8f79445)     final, GDS, views         +0.1      0.0        +8.7       0           0      60,484 / 65,222
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -70,6 +72,11 @@ run    RTL                                    stage reached             WNS (ps)
   of every net had read -47.3 ps at the final stage. The stage was run again at 00:07 with a hold fix in place (one
   port buffer swapped to RVT; hold +3.5 ps in the flow), which the table's hold leaves out. See
   ``first_full_pass.rst``.
+- 28/05 (2026-12-28, 15:00 to 17:22, commit d27850b, 8 threads) is the first partition of the RTL of commit cb5064d.
+  Global route -5.7 ps after repair (hold +10.0 ps), no overflow; routed and extracted -10.1 ps, hold -0.8 ps,
+  and 49 SE pins over the slew limit, so ``5_4_eco`` repaired and routed every net again. 28/07 (18:13 to 19:09,
+  commit 8f79445) reran that stage with the scan enable visible to its slew repair, and the final stage's
+  threshold swaps then took -31.5 ps to +0.1 ps. See ``layout_cb5064d.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -100,6 +107,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 26/06  trunk routed alone, its guides only           GDS                 -259.7    -34.78    -52.8      0         5      41,036 / 79,677
 28/01  channels 6.048, M9 2.0 (fb90bb0), 4 thr.     global route        -48.5     -1.50     +1.2       0         --     41,036 / --
 28/04  copies, leaf order, slew limit, scratch      global route        -136.9    -0.89     -14.7      0         --     41,036 / --
+28/06  RTL of cb5064d, views of 28/05              global route        -50.1     -0.38     -49.6      0         --     47,882 / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -188,6 +196,11 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   after the three rounds, with 23,312 hold buffers. 28/02 to 28/04 are scratch trials on its inputs (register
   copies moved toward their loads, scan chains ordered by clock leaf, a design-wide slew limit); none is in the
   flow. See ``top_closure_trials.rst``.
+- 28/06 (2026-12-28, 17:26 to 19:09, commit d27850b, 8 threads, on the views of partition run 28/05) is the
+  first top of the RTL of commit cb5064d. Its global route crashed in setup repair (signal 11 in
+  ``removeNet`` from ``UnbufferMove``) and was run again with ``-skip_buffer_removal`` at the top (commit 8f79445):
+  -50.1 ps (TNS -0.38 ns), hold -49.6 ps on three ``cpu_resp`` inputs, 7,778 hold buffers, no overflow. See
+  ``layout_cb5064d.rst``.
 
 Sign-off runs
 -------------
@@ -222,6 +235,12 @@ run         verdict                         failed (all other checks passed)
                                             the feed points of commit 496b8c5): 27 checks pass (setup +2.57 ps,
                                             hold +1.2 ps, ir 0.348% and 0.314%, bench 15 of 15, gatesim 24 of
                                             24, mutants 96.7% and 95%, coverage 99.66% and 99.57%); recorded
+19:11       SIGNOFF FAIL (-j 8, 46 min)     run 28/07 on 2026-12-28, commit 367381c: 22 checks pass (setup
+                                            +0.06 ps, hold +8.7 ps, ir 0.31% and 0.33%, gatesim on both
+                                            netlists, bench 15 of 15, mutants 96.7% and 95%, coverage 99.67%
+                                            and 99.58%); electrical (45 SE pins), drc and lvs fail, gatesim
+                                            only on its stale pending row, and routing's rules step was killed
+                                            for memory beside a CI dry run; recorded
 ==========  ==============================  ====================================================================
 
 The top's first whole run on a routed database, on run 25/16 (2026-12-26, 12:47, -j 6, after three starts
@@ -273,6 +292,8 @@ Records
 - ``top_global_route_timing.rst``: the causes of run 25/16's timing on its global routes (the trunk's runs on M4,
   the AXI read pins at the east end, no repair after the tree) and the scratch trials of the fixes, which are in
   the flow for the next top run.
+- ``layout_cb5064d.rst``: partition runs 28/05 and 28/07 and top run 28/06 on the RTL of commit cb5064d, the
+  final stage's threshold swaps, and the partition's whole sign-off run on 28/07.
 - ``top_run_26_06.rst``: top run 26/06, the first top of the frozen RTL routed to the end, its extracted timing,
   its whole sign-off run and the project's checks on it, and the scratch trials for the next run.
   ``ipte_routed.png`` is now its routed top, fill left out.
@@ -284,7 +305,7 @@ Records
   chains in bands.
 - ``part_bank_and_pins.rst``: the partition's global routes on the banded chains, the fill bus across the SRAM
   bank, and the bank at the east edge with one span of south pins. ``ipte_part_routed.png`` is now the routed
-  partition of run 25/15 (``scripts/layout_picture.py``, fill cells left out).
+  partition of run 28/07 (``scripts/layout_picture.py``, fill cells left out).
 
 Pictures of the placed levels, made by ``scripts/layout_picture.py`` as ``make pictures`` does:
 ``ipte_part_placed.png`` (partition of run 25/02) and ``ipte_placed.png`` (top of run 25/14) (cells green, flops

@@ -1,0 +1,102 @@
+Layout of the RTL of commit cb5064d
+===================================
+
+The RTL of commit cb5064d (the scanner's turn-taking pick and restart rule, rotating picks in the miss engine, 20
+fill and 20 write slots) was laid out on 2026-12-28 by ``make part-views part-final-views FLOW_THREADS=8`` and
+``make -o part-synth -o part-views top-route-global FLOW_THREADS=8``. The partition went to GDS twice (runs 28/05
+and 28/07, the second from the repair stage on), and the top reached global routing on the views of 28/05.
+
+Partition, run 28/05 (commit d27850b)
+-------------------------------------
+
+Synthesis gave 60,484 cells (58,346 in run 25/15). After the tree the partition met setup by +19.7 ps (hold
++8.4 ps), and after three rounds of repair on the global routes it stood at -5.7 ps (TNS -45.3 ps, hold
++10.0 ps) with no overflow. The detailed route ended with 0 violations in 43 minutes. On its extracted wires the
+routed database missed all three limits of the repair stage::
+
+    worst slack max -10.1
+    tns max -94.5
+    worst slack min -0.8
+    u_pend_data.u_fill_icg.u_icg_clone27/SE  320.00  526.69 -206.69 (VIOLATED)
+
+Every failing setup path runs from ``u_accepts.sel_core[1]`` to the queue's entry registers (``entry_data``,
+``entry_valid``), through the accept's compare with the head and the pop. The slew misses are 49 SE pins of
+clock gate copies on one scan enable net of 80 loads, which repair at global routing had buffered on estimates:
+it runs from beside the miss engine's slots at (36, 60) um to the copies of the fill and read-modify-write data's
+clock gates at y = 6 to 55 um.
+The repair stage did not see them, since the scan enable's case analysis hides the net from ``repair_design``.
+It changed 220 cells and routed every net again (0 violations), and the final stage then read -29.7 ps (TNS
+-1.79 ns, hold +7.1 ps), with 42 SE pins still over the limit.
+
+Threshold swaps on the final wires
+----------------------------------
+
+On that final database the worst path's cells are mostly RVT (a BUFx4 copy of ``sel_core[1]`` alone takes 89 ps),
+and the partition has 10.6% SLVT cells against a limit of 32%. A scratch trial swapped each combinational cell on
+the worst path of every endpoint below 5 ps one threshold faster (RVT to LVT, LVT to SLVT), skipping cells with
+less than 15 ps of hold through them, and timed again after each round. 101 cells in six rounds took setup from
+-29.7 to +5.3 ps with hold unchanged, and no wire moved. This is now the final stage's last step at both levels
+(``flow/common/swap.tcl``, ``ECO_SETUP_MARGIN``, ``ECO_HOLD_GUARD``), followed by the slower swaps for hold where
+``ECO_HOLD_MARGIN`` is missed. The SPEF is written before the swaps, since they change no wire. The repair stage
+now lifts the scan enable's case for ``repair_design``, as global routing does.
+
+Partition, run 28/07 (commit 8f79445)
+-------------------------------------
+
+Run 28/07 reran the repair stage from 28/05's routed database with both changes. ``repair_design`` found 21 slew
+misses and inserted 23 buffers, the stage changed 220 cells, and the new route ended with 0 violations (the stage
+took 54 minutes with 8 threads). The final stage read -31.5 ps before the swaps, then::
+
+    swap: setup round 1, 112 cells one threshold faster, worst setup -8.8 ps
+    swap: setup round 2, 4 cells one threshold faster, worst setup -1.9 ps
+    swap: setup round 3, 3 cells one threshold faster, worst setup -1.4 ps
+    swap: setup round 4, 1 cells one threshold faster, worst setup 0.1 ps
+    swap: setup round 5, 0 cells one threshold faster, worst setup 0.1 ps
+
+so setup +0.1 ps (TNS 0.0), hold +8.7 ps, with 120 cells swapped and 10.7% SLVT. The round stopped short of its
+5 ps margin because no cell on the remaining paths was left to swap. The final database has 65,222 core cells.
+
+Its whole ``signoff run signoff/ipte_part.toml -j 8 --record`` (commit 367381c, the bench with the new cases)
+passes slack (36 of 36 items), clocks, corners, parasitics, sdc, constrained, exceptions, equiv, crossings, bench,
+coverage and the floorplan checks, and fails two checks:
+
+- electrical: 45 SE pins over the 320 ps slew limit at SS (worst ``u_pend_data.u_fill_icg.u_icg_clone8/SE``,
+  415 ps), 32 at TT and 33 at FF, in both modes. The buffer that repair added stands at (35, 51) um, 9 um from
+  the net's old driver, and drives 58 SE pins down to y = 6 um: 21 ps of slew at its output, 136 ps of wire delay and
+  409 ps of slew at the farthest gate. It was placed by estimates that the routed wire does not meet.
+- lvs: 13 wires, vias or pins of the database are missing from the GDS, all on M2 (the first at 33.054,
+  9.675 um). The one at that point is a 3 nm M2 stub with no extension, ``( 33060 * ) ( 33057 * 0 )`` in the
+  final DEF, left by the repair stage's new route; run 25/15, whose routed database was kept, had none. How the
+  GDS loses it was not traced.
+
+Top, run 28/06 (commit d27850b, global route with the flow of commit 8f79445)
+-----------------------------------------------------------------------------
+
+The top was built on the views of partition run 28/05. Synthesis gave 47,882 instances at the floorplan (41,036
+on commit cfcde73), and the tree stage read -13.7 ps (hold -18.2 ps). Its first global route crashed in the first
+repair round, in setup repair (signal 11 in ``grt::GlobalRouter::removeNet`` from ``rsz::UnbufferMove``), which
+had begun at -170.8 ps. With setup repair called with ``-skip_buffer_removal`` at the top
+(``flow/ipte/route_global.tcl``) the stage ended in 42 minutes with no overflow:
+
+======================  ==============  ==============  ==============
+after round             setup (ps)      TNS (ns)        hold (ps)
+======================  ==============  ==============  ==============
+before repair           -178.7          --              -74.3
+1                       -131.9          -7.01           -49.6
+2                       -106.4          -4.61           -49.6
+3                       -50.1           -0.38           -49.6
+======================  ==============  ==============  ==============
+
+The rounds inserted 7,778 hold buffers (23,312 in run 28/01) and 1,613 slew buffers, after 591 on the scan enable
+before global routing. The worst setup paths are the
+write gather's column 0 select copies to their held registers (-50.1 ps), as in 28/01 for column 3, and one
+offer register of core 58 to a north return relay (-29.8 ps). The hold misses are the unregistered ``cpu_resp``
+inputs of cores 58, 61 and 62 (-49.6, -48.5 and -7.0 ps), which hold repair left. The global route's wire is
+2,093,599 um. The top was not routed further, and its views would have to be built again on run 28/07.
+
+Not run
+-------
+
+The top on 28/07's views, any top detailed route, flat timing, scan shift, ``make ir-drop`` and ``make targets``
+on these layouts. The scan enable's slew at the clock gates is still to be mended in the flow: a patch that buffers
+the clock gates' SE pins by tile at their centroid was written but not run through a route.

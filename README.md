@@ -17,8 +17,9 @@ doc/design_review.rst and the protocol models are described in doc/models.rst.
 
 Figures from the bench come from the sign-off command's bench run (default seed) in a CI dry run on a clean clone of
 commit cb5064d, and other seeds from direct Verilator builds of the same RTL. Figures from the flow come from the
-runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names; every layout run so far
-predates commit cb5064d. The RTL freeze (doc/plan.rst, RTL freeze) now stands at commit cb5064d, whose changes each
+runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names. Runs 28/05 and 28/07 (the
+partition to GDS) and 28/06 (the top to global routing) are of the RTL of commit cb5064d (runs/layout_cb5064d.rst);
+the top's routed layouts are of earlier RTL. The RTL freeze (doc/plan.rst, RTL freeze) now stands at commit cb5064d, whose changes each
 answer a bench case that failed on the RTL of commit cfcde73: a scan aborted by a configuration load that still
 wrote its summary, cores left without offers under the power virus, a demand fill starved by fill-backs, and the
 rate at 120-cycle memory. A later RTL change needs a reason from a report, a review or a failing test.
@@ -29,39 +30,39 @@ rate at 120-cycle memory. A later RTL change needs a reason from a report, a rev
 | Accepts under the power virus | each core's accepts applied at least once every 400 cycles | 278 cycles at most | the same run (`virus_accept_gap_cycles`) |
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
 | Flush under traffic | within 600 cycles of the SLEEP write | 465 cycles at most; 180 while about 2,000 spilled chunks are read back, with no stall at the south edge | bench run `+test=flush` (`fill_back_flush_cycles`, `fill_back_stall_cycles`) |
-| Plain channels of the top | at most 12 um | 6.048 um in the floorplan of commit cb5064d (no layout run yet); run 26/06 had 12.96 um | `make top-check` (scripts/check_floorplan.py) |
-| Partition cells | about 21,000 | 58,346 at synthesis, 61,013 routed without taps and fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst, run 25/15 |
+| Plain channels of the top | at most 12 um | 6.048 um, six plain channels, in run 28/06 (placed and globally routed); run 26/06 had 12.96 um | scripts/check_floorplan.py as `make top-check` runs it, on run 28/06 |
+| Partition cells | about 21,000 | 60,484 at synthesis, 65,222 in the final database without fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst; runs 28/05 and 28/07 |
 | Partition starting utilisation | 54% | 35.2% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` on run 25/15 |
 | Top cells of its own | about 15,000 | 41,036 at synthesis with every register kept (RTL cfcde73); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/04 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
-| Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | +1.3 ps placed (hold +0.1 ps), TNS 0.0 after the tree (hold +5.8 ps) | run 25/15, stages 3_4_place_detail and 4_1_cts |
+| Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | -2.0 ps placed, +19.7 ps after the tree (hold +8.4 ps) | run 28/05, stages 3_4_place_detail and 4_1_cts |
 | Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +4.7 ps on the routed partition's views, with the top's wire estimate weighted by run 25/14's routed layers; -340.9 ps on its global routes with no repair on them | run 25/16, stages 3_5_place_late and 5_1_route_global |
-| SLVT share | at most 32% of cells | 10.8% partition (routed), 2.8% top (routed), 9.7% whole | `make targets` on runs 25/15 and 26/06 |
-| Utilisation after placement | 70% partition, 60% top outside the partitions | 36.7% and 10.5% (both routed) | the same run of `make targets` |
+| SLVT share | at most 32% of cells | 10.7% partition (final, after 120 threshold swaps), 2.8% top (global routes), 9.5% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/5_1_route_global.odb` on runs 28/07 and 28/06 |
+| Utilisation after placement | 70% partition, 60% top outside the partitions | 38.1% (final) and 12.1% (global routes) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 90% of 20; top: 90.0% of 30, control 90% of 20 | `--only lock,design,bench,mutants,coverage -j 6` at each level in a CI dry run on a clean clone of commit cf2c8cd (RTL of cb5064d) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 90.0% of 30, control 90% of 20 | partition: its whole `signoff run` on run 28/07 (commit 367381c); top: `--only lock,design,bench,mutants,coverage -j 6` in a CI dry run on a clean clone of commit cf2c8cd (RTL of cb5064d) |
 | Coverage of the RTL | 90% of lines and branches | partition 99.67% lines, 99.58% branches; top 99.78% lines, 99.57% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +2.57 ps at SS, hold +1.2 ps at FF); top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; the whole top run of 2026-12-27 15:44 on run 26/06 |
-| Global route | no overflow | partition: none, 0 violations after detailed routing, DRC and LVS pass (run 25/15); top: none, 5 violations left at one spot after its detailed route's 42 iterations, LVS passes (run 26/06) | runs/first_full_pass.rst, runs/top_run_26_06.rst |
+| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +0.06 ps at SS, hold +8.7 ps at FF) after threshold swaps on the final wires; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` on run 28/07; the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Global route | no overflow | partition: none, 0 violations after detailed routing and after the repair stage's new route (run 28/07), but its DRC and LVS fail on that new route (pending); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_cb5064d.rst, runs/top_run_26_06.rst |
 | Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
 | Insertion delay from the corner entry | at most 595 ps | not met: 717.9 ps at the latest register at SS on the final layouts (495.3 ps at FF); run 25/16 read 770.3 ps with the trunk's runs on M4 | `make flat-timing` on run 26/06's sign-off outputs |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 181.9 ps at SS and 141.4 ps at FF on the final layouts | `make flat-timing` on run 26/06's sign-off outputs |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.348% (2.43 mV) from the top's M7 landings (sign-off); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.21% and VSS 0.93% at the virus power itself (at most 1.8%) | `signoff run signoff/ipte_part.toml` of 00:14 on run 25/15; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.33% (2.27 mV, VSS; VDD 0.31%) from the top's M7 landings (sign-off, run 28/07); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.21% and VSS 0.93% at the virus power itself (at most 1.8%) | the partition's whole `signoff run` on run 28/07; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 2026-12-27 15:44 on run 26/06 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
-This design is **not signed off**, and no layout of the present RTL (commit cb5064d) exists yet: the layouts below
-are of the RTL before its last changes. The partition of run 25/15, routed with GDS and hand-off views from `make`,
-ends SIGNOFF PASS in its whole `signoff run` of 2026-12-26 21:39 on commit 2a31c4c (27 checks, with the bench's
-new cases and the feed points of commit 496b8c5); on the present RTL and bench its run fails gatesim on one
-random start of the directed bench run, as the top's does. The top of the frozen RTL is routed, extracted and merged to
-GDS by `make` in run 26/06 (5 router violations left after 42 iterations). Its whole `signoff run` of 2026-12-27
-15:44 ends SIGNOFF FAIL with 20 checks passing (runs/top_run_26_06.rst): setup -259.7 ps and hold -52.8 ps on the
-extracted wires, with no repair after routing; the directed bench run fails from one random start on the RTL and
-both netlists; the 8.0 um M9 straps break the kit's 2.0 um width limit; the partition's PASS predates the top's
-second RTL round; and the rows for rtl and ir had gone stale, since both now pass (VDD 1.21% at the virus power).
-signoff/pending holds every open item with its figure from that run.
+This design is **not signed off**. The partition of the present RTL (commit cb5064d) is routed, repaired and merged
+to GDS by `make` in run 28/07, and its whole `signoff run` (commit 367381c) ends SIGNOFF FAIL with 22 checks passing:
+slack passes in every mode (setup +0.06 ps at SS after 120 threshold swaps on the final wires, hold +8.7 ps),
+and so do gatesim on both netlists, bench, coverage, mutants, equivalence, IR drop (0.33%) and power. It fails
+electrical on 45 SE pins of the clock gate copies (415 ps against 320), drc and lvs on the repair stage's new route
+of every net (13 M2 shapes missing from the GDS, 17,841 V1 enclosure markers and 2,714 corner-spacing markers on
+M2 and M3 in the windows that the deck ran on), gatesim only on the stale pending row that this commit removes, and routing, whose rules
+step was killed for memory. The top of the present RTL reached global routing (run 28/06, on 28/05's views):
+-50.1 ps (TNS -0.38 ns), hold -49.6 ps on three `cpu_resp` inputs, no overflow. The top's routed layouts are of
+earlier RTL: run 26/06's whole `signoff run` of 2026-12-27 15:44 ends SIGNOFF FAIL with 20 checks passing
+(runs/top_run_26_06.rst). signoff/pending holds every open item with its figure.
 
 ## Status
 
@@ -83,7 +84,8 @@ Closed so far:
   net again, GDS and hand-off views (LEF and Liberty at each corner, netlist, SPEF, SDC). The RTL check passes
   since synthesis maps unpacked arrays to registers that keep their names (flow/common/synth.tcl), and the repair
   stage mends a few picoseconds of hold in place by slower thresholds, with no new route. The partition's whole
-  sign-off run ends SIGNOFF PASS (run 25/15).
+  sign-off run ended SIGNOFF PASS on run 25/15, the RTL before commit cb5064d. The final stage of both levels now
+  mends what setup and hold miss on the final wires by threshold swaps alone (flow/common/swap.tcl).
 - Top synthesis that keeps every register as the RTL writes it (the four north relays had been merged into one set),
   and the top built on the routed partition's views (runs/first_full_pass.rst).
 - The top's floorplan for routing: column channels that take no cells, so that the wires between the
@@ -112,6 +114,15 @@ Closed so far:
 
 Open:
 
+- The partition of run 28/07 fails three checks (runs/layout_cb5064d.rst). Its routed database (run 28/05's detailed
+  route) missed setup by 10.1 ps and hold by 0.8 ps, which threshold swaps mend without a new route, and slew at
+  49 SE pins of the clock gate copies, which needs buffers. The repair stage therefore routed every net again, and
+  that route left the 13 M2 shapes that the GDS lacks and the DRC markers, where run 25/15, whose routed database
+  was kept, passed both; the cause in the new route was not traced. Its repair, buffering the scan enable net on
+  estimates, still left 45 SE pins over the limit on the new wires. The way out is a scan enable that meets the
+  limit before the detailed route, so that the routed database is kept and only swapped. A repair that buffers the
+  clock gates' SE pins by tile at their centroid was written but not run through a route. The routing check's
+  rules step was killed for memory in the whole run.
 - Top timing. Run 26/06 is routed and extracted with no repair after routing: setup -259.7 ps (512 endpoints),
   hold -52.8 ps, 3,368 pins over the slew limit (signoff/pending), where its global routes had read -60.1 ps,
   -23.7 ps and about 200 slew misses. The worst class is the write gather's select copies, which the placer puts
@@ -121,7 +132,9 @@ Open:
   placement, the scan chains ordered again after the tree by clock leaf (hold buffers 21,226 to about 13,000),
   and a design-wide slew limit in the SDC so that repair sees the partition pins' slew (up to 2.1 ns otherwise,
   since the partition's views carry no limit). Together they read -42.5 ps, TNS -0.41 ns and hold -38.4 ps on
-  the global routes.
+  the global routes. On the present RTL and floorplan, run 28/06 read -50.1 ps (TNS -0.38 ns) on its global routes,
+  again from a select copy of the write gather (column 0), and hold -49.6 ps on the unregistered `cpu_resp` inputs
+  of cores 58 and 61, which hold repair left; the threshold swaps of the final stage now also run at the top.
 - The repair stage on the routed database is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
   net would be another detailed route of about four hours (run 26/06: 3 h 52 min at 8 threads). A route of the
   touched nets only was tried in scratch runs on run 25/16's routed database (16,243 nets to route again, a first
@@ -133,13 +146,11 @@ Open:
   25/15. The fault was the bench's: its step that empties a core waited only 20 cycles without memory traffic while
   clears that hit were still queued. The bench now drains for 100 cycles there and in three other steps, and the
   directed run passes from a zero start with seeds 1 to 8 and from the random start that failed (direct Verilator
-  builds); gatesim has not run on it since.
+  builds), and gatesim passes every run from every start on the partition's netlists of run 28/07. The top's gatesim
+  has not run since.
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
-- The partition's sign-off PASS (2026-12-26 21:39, commit 2a31c4c) predates the top's second RTL round, so the
-  top's levels check fails. The partition's whole run made again on the present tree (2026-12-27 17:08) ends
-  SIGNOFF FAIL: gatesim fails on the same directed run from the same random start, and coverage ended in an error
-  while the machine ran short of memory (runs/top_run_26_06.rst).
+- No top is built on the views of partition run 28/07 yet, so no top of the present RTL is routed.
 - Insertion 717.9 ps against 595 ps and skew across the hierarchy 181.9 ps against 100 ps on run 26/06's final
   layouts (flat timing at SS). The partition's own tree took 256 to 324 ps from its clock pin in its tree trials
   (runs/part_routing_room.rst), against 200 ps in the plan, and the top's own registers are delayed to match the
@@ -199,7 +210,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` also needs
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make part-place`, `make part-views`, `make top-place` | the flow of each level through placement, one database per stage under build/ |
 | `make part-cts`, `make part-route-global`, `make top-cts`, `make top-route-global` | clock trees and global routing of each level |
-| `make part-final-views`, `make top-final-views` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database, netlist, SDC, SPEF and GDS, and each level's hand-off views (LEF, and Liberty at the slow, fast and typical corners) |
+| `make part-final-views`, `make top-final-views` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database with threshold swaps on its extracted wires, netlist, SDC, SPEF and GDS, and each level's hand-off views (LEF, and Liberty at the slow, fast and typical corners) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then flat timing, targets, IR drop, scan shift and four-state on the final layouts |
 | `make targets`, `make flat-timing`, `make ir-drop` | utilisation and SLVT share, flat timing with insertion and skew, and static IR drop of both levels added (`TARGETS_STAGE` picks an earlier stage), each with a `-negative` twin |
 | `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check`, with a `-negative` twin |
