@@ -181,7 +181,7 @@ Open:
   scratch folder; none is kept in the repository. The replay case asks for equal replay timing from every wait
   entry, which the interface document does not state, and with `+seed=3` it fails to find a chunk of core 5 that
   misses (a weakness of the case; CI runs seed 1).
-- Survivors of the CI dry run on the RTL of commit cb5064d: directed cases now catch both. The partition's run left
+- Survivors of the CI dry run on the RTL of commit cb5064d, each with a directed case now. The partition's run left
   the accept's chunk compare at the commit stuck at 1 (rtl/ipte_part.sv:343), which holds an accept's miss back in
   the cycle after any miss commit of its core, so that a stream of later misses of that core keeps the accept from
   the miss engine. The case queues an accept behind two misses of its core, the first of which evicts the accepted
@@ -190,11 +190,14 @@ Open:
   (rtl/part/ipte_part_miss.sv:493, in u_part_2), which lets a miss that commits in the cycle of any write response
   read its chunk while the chunk's own write has no response. The case fills every write slot with held writes and
   lets the other responses flow while such a miss waits for a slot. Each was shown to fail on a scratch copy of the
-  RTL with the mutation and to pass on the RTL (run directed, direct Verilator builds; the RTL also with seeds 1 to
-  3). The top's run could not try its survivors for equivalence, since that step's Yosys was killed for memory.
+  RTL with the mutation in every partition and to pass on the RTL (run directed, direct Verilator builds; the RTL
+  also with seeds 1 to 3). The partition's whole sign-off run on run 28/07 no longer lists the first as a survivor.
+  The second still survives the top's mutant run in the CI dry run on commit 367381c, where the mutation is in
+  u_part_2 alone; why the case misses it there was not traced. The top's run could not try its survivors for
+  equivalence in either dry run, since that step's Yosys was killed for memory.
   Cases also catch the wait buffer's age compare with a line bit stuck at 1 and the scanner's restart with
   `commit_hit` inverted, survivors of the run on commit ef3fa35. The other survivors are the ones listed above.
-- CI took 42 minutes in a dry run on a clean clone of commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
+- CI took 41 minutes in a dry run on a clean clone of commit 367381c (beside a partition sign-off run), 42 on commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
   minutes), 30 on commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
   other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
   the partition in the second).
