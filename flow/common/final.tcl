@@ -1,31 +1,13 @@
 source $::env(PROJECT_ROOT)/flow/common/flow.tcl
-source $::env(PROJECT_ROOT)/flow/common/swap.tcl
 
 set ::clock_tree_built 1
 open_stage 5_4_eco.odb
 global_connect
 check_supply_pins
 
-# PARASITICS
-# The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
-}
-
-# THRESHOLD SWAPS ON THE FINAL WIRES
-# The repair stage's new route moves slack by tens of picoseconds either way, and the top keeps its routed
-# database unrepaired. What setup and hold miss on the final wires is mended here by swaps alone, so the SPEF
-# above stays true.
-if {[info exists ::env(ECO_SETUP_MARGIN)]} {
-    report_worst_slack -max -digits 1
-    swap_for_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_GUARD) 8
-}
-if {[info exists ::env(ECO_HOLD_MARGIN)] && [worst_slack_ps min] < $::env(ECO_HOLD_MARGIN)} {
-    swap_for_hold $::env(ECO_HOLD_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-}
+# THRESHOLD SWAPS
+# Found on the extracted wires by the swap stage; a swap moves no wire.
+source $::env(BUILD_DIR)/5_5_swap.tcl
 
 # DATABASE
 save_stage 6_final
@@ -45,6 +27,16 @@ write_sdc -no_timestamp $::env(BUILD_DIR)/6_final.sdc
 # The platform's KLayout technology finds its LEFs relative to the DEF, so the DEF goes to the flow's results
 # folder, where the GDS is merged.
 write_def $::env(RESULTS_DIR)/6_final.def
+
+# PARASITICS
+# The kit has one set of extraction rules, so both corners read the same SPEF. Extraction drops the router's patch
+# wires from the database in memory, so it comes after the database and the DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
+}
 
 # ROUTED TIMING
 report_clock_latency -clocks [all_clocks] -scenes slow

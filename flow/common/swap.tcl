@@ -5,6 +5,13 @@ proc worst_slack_ps {delay} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
 }
 
+# Every swap is kept as a line for the final stage, which makes it on the database as routed.
+set ::swap_lines {}
+proc swap_cell {inst master} {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    lappend ::swap_lines [list replace_cell [get_full_name $inst] $master]
+}
+
 proc threshold_step {name direction} {
     if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} { return "" }
     set order {R L SL}
@@ -53,7 +60,7 @@ proc swap_for_setup {margin hold_guard rounds} {
             lappend swaps $inst $faster
         }
         foreach {inst faster} $swaps {
-            replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+            swap_cell $inst $faster
         }
         set count [expr {[llength $swaps] / 2}]
         incr total $count
@@ -82,7 +89,7 @@ proc swap_for_hold {margin setup_margin} {
         lappend swaps $inst $slower
     }
     foreach {inst slower} $swaps {
-        replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+        swap_cell $inst $slower
     }
     set count [expr {[llength $swaps] / 2}]
     puts "swap: hold, $count cells one threshold slower, worst hold [format %.1f [worst_slack_ps min]] ps"

@@ -45,14 +45,24 @@ top-extract: top-route-detail
 top-eco: top-extract
 	$(call flow_step,ipte,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(TOP_ROUTE_SETTINGS) SKIP_ECO_REPAIR,build/ipte/5_3_extract.spef flow/common/blocks.tcl)
 
+# THRESHOLD SWAPS
+# The swaps are found on the repaired database's extracted wires and made by the final stage.
+.PHONY: top-swap
+top-swap: top-eco
+	$(call flow_stage,ipte,5_5_swap) \
+	    --inputs flow/common/swap_stage.tcl flow/common/swap.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_4_eco.odb \
+	    --outputs build/ipte/5_5_swap.tcl \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_GUARD ECO_HOLD_MARGIN \
+	    -- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/common/swap_stage.tcl RUN_LOG_NAME_STEM=5_5_swap
+
 # TOP FINAL DATABASE, NETLIST, PARASITICS AND GDS
 .PHONY: top-final
-top-final: top-eco
+top-final: top-swap
 	$(call flow_stage,ipte,6_final) \
-	    --inputs flow/common/final.tcl flow/common/swap.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_4_eco.odb \
+	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte/func.sdc build/ipte/5_4_eco.odb build/ipte/5_5_swap.tcl \
 	    --outputs build/ipte/6_final.odb build/ipte/6_final.v build/ipte/6_final.sdc \
 	        build/ipte/6_final.spef $(TOP_ORFS_RESULTS)/6_final.def \
-	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_GUARD ECO_HOLD_MARGIN \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
 	    -- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/common/final.tcl RUN_LOG_NAME_STEM=6_final
 	$(call flow_stage,ipte,6_gds) \
 	    --inputs $(TOP_ORFS_RESULTS)/6_final.def $(TOP_PART_GDS) \

@@ -162,7 +162,7 @@ export SKIP_ROUTE_REPAIR = 0
 # route of about three hours (run 25/14's took longer than that); in this pass it only reports the extracted timing and
 # keeps the routed database.
 export SKIP_ECO_REPAIR = 1
-# What setup and hold miss on the final wires is mended in the final stage by threshold swaps alone, which need no
+# What setup and hold miss on the final wires is mended in the swap stage by threshold swaps alone, which need no
 # new route (flow/common/swap.tcl). Cells with less hold slack than the guard keep their threshold.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_GUARD = 15

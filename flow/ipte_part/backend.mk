@@ -31,15 +31,25 @@ part-extract: part-route-detail
 part-eco: part-extract
 	$(call flow_step,ipte_part,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(PART_ROUTE_SETTINGS) ECO_HOLD_MARGIN,build/ipte_part/5_3_extract.spef flow/common/blocks.tcl)
 
+# THRESHOLD SWAPS
+# The swaps are found on the repaired database's extracted wires and made by the final stage.
+.PHONY: part-swap
+part-swap: part-eco
+	$(call flow_stage,ipte_part,5_5_swap) \
+	    --inputs flow/common/swap_stage.tcl flow/common/swap.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/5_4_eco.odb \
+	    --outputs build/ipte_part/5_5_swap.tcl \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_GUARD ECO_HOLD_MARGIN \
+	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/common/swap_stage.tcl RUN_LOG_NAME_STEM=5_5_swap
+
 # PARTITION FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The GDS is merged by the flow from the DEF that the final stage leaves in its results folder.
 .PHONY: part-final
-part-final: part-eco
+part-final: part-swap
 	$(call flow_stage,ipte_part,6_final) \
-	    --inputs flow/common/final.tcl flow/common/swap.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/5_4_eco.odb \
+	    --inputs flow/common/final.tcl flow/common/flow.tcl flow/ipte_part/func.sdc build/ipte_part/5_4_eco.odb build/ipte_part/5_5_swap.tcl \
 	    --outputs build/ipte_part/6_final.odb build/ipte_part/6_final.v build/ipte_part/6_final.sdc \
 	        build/ipte_part/6_final.spef $(PART_ORFS_RESULTS)/6_final.def \
-	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES ECO_SETUP_MARGIN ECO_HOLD_GUARD ECO_HOLD_MARGIN \
+	    --settings ASAP7_USE_VT CORNERS ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
 	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/common/final.tcl RUN_LOG_NAME_STEM=6_final
 	$(call flow_stage,ipte_part,6_gds) \
 	    --inputs $(PART_ORFS_RESULTS)/6_final.def \

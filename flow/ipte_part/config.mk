@@ -113,10 +113,10 @@ export ROUTE_CONGESTION_ITERATIONS = 100
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export ROUTE_REPAIR_TNS = 5
-# Hold that the repair stage and the final stage mend in place by slower thresholds (flow/common/swap.tcl); sign-off
+# Hold that the repair stage and the swap stage mend in place by slower thresholds (flow/common/swap.tcl); sign-off
 # read the mean clock arrival of the port budgets 2.4 ps earlier than the flow on run 25/15.
 export ECO_HOLD_MARGIN = 5
-# Setup that the final stage mends in place by faster thresholds on the extracted wires, leaving alone every cell
+# Setup that the swap stage mends in place by faster thresholds on the extracted wires, leaving alone every cell
 # with less hold slack than the guard. On the final wires of run 28/05 (-29.7 ps after the repair stage's new route)
 # 101 cells in six rounds gave +5.3 ps with hold unchanged at +7.1 ps.
 export ECO_SETUP_MARGIN = 5
