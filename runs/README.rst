@@ -76,7 +76,8 @@ run    RTL                                    stage reached             WNS (ps)
   Global route -5.7 ps after repair (hold +10.0 ps), no overflow; routed and extracted -10.1 ps, hold -0.8 ps,
   and 49 SE pins over the slew limit, so ``5_4_eco`` repaired and routed every net again. 28/07 (18:13 to 19:09,
   commit 8f79445) reran that stage with the scan enable visible to its slew repair, and the final stage's
-  threshold swaps then took -31.5 ps to +0.1 ps. See ``layout_cb5064d.rst``.
+  threshold swaps then took -31.5 ps to +0.1 ps. Its final stage was made again at 20:19 with the swaps found
+  in a stage of their own (commit db98311). See ``layout_cb5064d.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -240,7 +241,15 @@ run         verdict                         failed (all other checks passed)
                                             netlists, bench 15 of 15, mutants 96.7% and 95%, coverage 99.67%
                                             and 99.58%); electrical (45 SE pins), drc and lvs fail, gatesim
                                             only on its stale pending row, and routing's rules step was killed
-                                            for memory beside a CI dry run; recorded
+                                            for memory beside a CI dry run; recorded. The final stage had
+                                            extracted before writing the database and the DEF, which dropped the
+                                            router's patch wires: run alone, routing failed on 21,670 M2
+                                            minimum-area and 8,521 corner-spacing markers
+20:25       SIGNOFF FAIL (-j 10, 25 min)    run 28/07 with the swaps made before the database is written (commit
+                                            db98311): 24 checks pass (routing, slack +0.06 ps and hold +8.7 ps,
+                                            gatesim, mutants 96.7% and 95%, ir 0.33%); drc and lvs fail only on
+                                            the pending rows of the run before, now removed; electrical open on
+                                            its pending row (45 SE pins); recorded
 ==========  ==============================  ====================================================================
 
 The top's first whole run on a routed database, on run 25/16 (2026-12-26, 12:47, -j 6, after three starts

@@ -35,10 +35,10 @@ On that final database the worst path's cells are mostly RVT (a BUFx4 copy of ``
 and the partition has 10.6% SLVT cells against a limit of 32%. A scratch trial swapped each combinational cell on
 the worst path of every endpoint below 5 ps one threshold faster (RVT to LVT, LVT to SLVT), skipping cells with
 less than 15 ps of hold through them, and timed again after each round. 101 cells in six rounds took setup from
--29.7 to +5.3 ps with hold unchanged, and no wire moved. This is now the final stage's last step at both levels
+-29.7 to +5.3 ps with hold unchanged, and no wire moved. Both levels now do this after the repair stage
 (``flow/common/swap.tcl``, ``ECO_SETUP_MARGIN``, ``ECO_HOLD_GUARD``), followed by the slower swaps for hold where
-``ECO_HOLD_MARGIN`` is missed. The SPEF is written before the swaps, since they change no wire. The repair stage
-now lifts the scan enable's case for ``repair_design``, as global routing does.
+``ECO_HOLD_MARGIN`` is missed, first inside the final stage (commit 8f79445) and then in a stage of their own
+(below). The repair stage now lifts the scan enable's case for ``repair_design``, as global routing does.
 
 Partition, run 28/07 (commit 8f79445)
 -------------------------------------
@@ -56,18 +56,24 @@ took 54 minutes with 8 threads). The final stage read -31.5 ps before the swaps,
 so setup +0.1 ps (TNS 0.0), hold +8.7 ps, with 120 cells swapped and 10.7% SLVT. The round stopped short of its
 5 ps margin because no cell on the remaining paths was left to swap. The final database has 65,222 core cells.
 
-Its whole ``signoff run signoff/ipte_part.toml -j 8 --record`` (commit 367381c, the bench with the new cases)
-passes slack (36 of 36 items), clocks, corners, parasitics, sdc, constrained, exceptions, equiv, crossings, bench,
-coverage and the floorplan checks, and fails two checks:
+Its first whole ``signoff run signoff/ipte_part.toml -j 8 --record`` (19:11, commit 367381c, the bench with the new
+cases) passed slack (36 of 36 items), gatesim on both netlists, bench, coverage, mutants and IR drop, and failed
+drc, lvs and routing: 13 M2 shapes of the database were missing from the GDS (the first a 3 nm stub at 33.054,
+9.675 um), and the deck and the router's rules found 21,670 M2 minimum-area markers, 8,521 corner-spacing markers
+on M2 to M4 and 17,841 V1 enclosure markers. The tool's note named the cause: extraction drops the router's patch
+wires from the database in memory, and the final stage of commit 8f79445 extracted before it wrote the database
+and the DEF. The swaps are now found in a stage of their own (``5_5_swap``, commit db98311), which extracts and
+writes them as a list, and the final stage makes them on the database as routed, writes it and the DEF, and
+extracts last. The list held the same 120 swaps (+0.1 ps, hold +8.7 ps).
 
-- electrical: 45 SE pins over the 320 ps slew limit at SS (worst ``u_pend_data.u_fill_icg.u_icg_clone8/SE``,
-  415 ps), 32 at TT and 33 at FF, in both modes. The buffer that repair added stands at (35, 51) um, 9 um from
-  the net's old driver, and drives 58 SE pins down to y = 6 um: 21 ps of slew at its output, 136 ps of wire delay and
-  409 ps of slew at the farthest gate. It was placed by estimates that the routed wire does not meet.
-- lvs: 13 wires, vias or pins of the database are missing from the GDS, all on M2 (the first at 33.054,
-  9.675 um). The one at that point is a 3 nm M2 stub with no extension, ``( 33060 * ) ( 33057 * 0 )`` in the
-  final DEF, left by the repair stage's new route; run 25/15, whose routed database was kept, had none. How the
-  GDS loses it was not traced.
+The second whole run (20:25, commit db98311, ``-j 10``, 25 minutes, recorded) ends SIGNOFF FAIL with 24 checks
+passing: slack (setup +0.06 ps at SS, hold +8.7 ps at FF), routing, gatesim, bench, coverage, mutants (96.7% and
+95%), rtl, equiv, power and IR drop (0.33%). drc and lvs fail only on the pending rows that the first run had
+needed, which are now removed. electrical stays open on its pending row: 45 SE pins over the 320 ps slew limit
+at SS (worst ``u_pend_data.u_fill_icg.u_icg_clone8/SE``, 415 ps), 32 at TT and 33 at FF, in both modes. The buffer
+that repair added stands at (35, 51) um, 9 um from the net's old driver, and drives 58 SE pins down to y = 6 um:
+21 ps of slew at its output, 136 ps of wire delay and 409 ps of slew at the farthest gate. It was placed by
+estimates that the routed wire does not meet.
 
 Top, run 28/06 (commit d27850b, global route with the flow of commit 8f79445)
 -----------------------------------------------------------------------------

@@ -40,10 +40,10 @@ rate at 120-cycle memory. A later RTL change needs a reason from a report, a rev
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 38.1% (final) and 12.1% (global routes) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 90.0% of 30, control 90% of 20 | partition: its whole `signoff run` on run 28/07 (commit 367381c); top: `--only lock,design,bench,mutants,coverage -j 6` in a CI dry run on a clean clone of commit cf2c8cd (RTL of cb5064d) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 90.0% of 30, control 90% of 20 | partition: its whole `signoff run` of 20:25 on run 28/07 (commit db98311); top: `--only lock,design,bench,mutants,coverage -j 6` in a CI dry run on a clean clone of commit cf2c8cd (RTL of cb5064d) |
 | Coverage of the RTL | 90% of lines and branches | partition 99.67% lines, 99.58% branches; top 99.78% lines, 99.57% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +0.06 ps at SS, hold +8.7 ps at FF) after threshold swaps on the final wires; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` on run 28/07; the whole top run of 2026-12-27 15:44 on run 26/06 |
-| Global route | no overflow | partition: none, 0 violations after detailed routing and after the repair stage's new route (run 28/07), but its DRC and LVS fail on that new route (pending); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_cb5064d.rst, runs/top_run_26_06.rst |
+| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +0.06 ps at SS, hold +8.7 ps at FF) after threshold swaps on the final wires; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 20:25 on run 28/07; the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Global route | no overflow | partition: none, 0 violations after detailed routing and after the repair stage's new route, and routing, DRC and LVS pass at sign-off (run 28/07); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_cb5064d.rst, runs/top_run_26_06.rst |
 | Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
 | Insertion delay from the corner entry | at most 595 ps | not met: 717.9 ps at the latest register at SS on the final layouts (495.3 ps at FF); run 25/16 read 770.3 ps with the trunk's runs on M4 | `make flat-timing` on run 26/06's sign-off outputs |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 181.9 ps at SS and 141.4 ps at FF on the final layouts | `make flat-timing` on run 26/06's sign-off outputs |
@@ -53,14 +53,12 @@ Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so i
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
 This design is **not signed off**. The partition of the present RTL (commit cb5064d) is routed, repaired and merged
-to GDS by `make` in run 28/07, and its whole `signoff run` (commit 367381c) ends SIGNOFF FAIL with 22 checks passing:
-slack passes in every mode (setup +0.06 ps at SS after 120 threshold swaps on the final wires, hold +8.7 ps),
-and so do gatesim on both netlists, bench, coverage, mutants, equivalence, IR drop (0.33%) and power. It fails
-electrical on 45 SE pins of the clock gate copies (415 ps against 320), drc and lvs on the repair stage's new route
-of every net (13 M2 shapes missing from the GDS, 17,841 V1 enclosure markers and 2,714 corner-spacing markers on
-M2 and M3 in the windows that the deck ran on), gatesim only on the stale pending row that this commit removes, and routing, whose rules
-step was killed for memory. The top of the present RTL reached global routing (run 28/06, on 28/05's views):
--50.1 ps (TNS -0.38 ns), hold -49.6 ps on three `cpu_resp` inputs, no overflow. The top's routed layouts are of
+to GDS by `make` in run 28/07, and its whole `signoff run` of 20:25 (commit db98311) ends SIGNOFF FAIL with 24 checks
+passing: slack in every mode (setup +0.06 ps at SS after 120 threshold swaps on the final wires, hold +8.7 ps),
+routing, gatesim on both netlists, bench, coverage, mutants, equivalence, IR drop (0.33%) and power. Electrical
+stays open on 45 SE pins of the clock gate copies (415 ps against 320, signoff/pending), and drc and lvs failed only
+on two pending rows left from the run before, since removed. The top of the present RTL reached global routing
+(run 28/06, on 28/05's views): -50.1 ps (TNS -0.38 ns), hold -49.6 ps on three `cpu_resp` inputs, no overflow. The top's routed layouts are of
 earlier RTL: run 26/06's whole `signoff run` of 2026-12-27 15:44 ends SIGNOFF FAIL with 20 checks passing
 (runs/top_run_26_06.rst). signoff/pending holds every open item with its figure.
 
@@ -84,8 +82,9 @@ Closed so far:
   net again, GDS and hand-off views (LEF and Liberty at each corner, netlist, SPEF, SDC). The RTL check passes
   since synthesis maps unpacked arrays to registers that keep their names (flow/common/synth.tcl), and the repair
   stage mends a few picoseconds of hold in place by slower thresholds, with no new route. The partition's whole
-  sign-off run ended SIGNOFF PASS on run 25/15, the RTL before commit cb5064d. The final stage of both levels now
-  mends what setup and hold miss on the final wires by threshold swaps alone (flow/common/swap.tcl).
+  sign-off run ended SIGNOFF PASS on run 25/15, the RTL before commit cb5064d. At both levels a swap stage
+  (5_5_swap, flow/common/swap_stage.tcl) now finds threshold swaps that mend what setup and hold miss on the final
+  wires, and the final stage makes them, with no wire moved.
 - Top synthesis that keeps every register as the RTL writes it (the four north relays had been merged into one set),
   and the top built on the routed partition's views (runs/first_full_pass.rst).
 - The top's floorplan for routing: column channels that take no cells, so that the wires between the
@@ -114,15 +113,13 @@ Closed so far:
 
 Open:
 
-- The partition of run 28/07 fails three checks (runs/layout_cb5064d.rst). Its routed database (run 28/05's detailed
-  route) missed setup by 10.1 ps and hold by 0.8 ps, which threshold swaps mend without a new route, and slew at
-  49 SE pins of the clock gate copies, which needs buffers. The repair stage therefore routed every net again, and
-  that route left the 13 M2 shapes that the GDS lacks and the DRC markers, where run 25/15, whose routed database
-  was kept, passed both; the cause in the new route was not traced. Its repair, buffering the scan enable net on
-  estimates, still left 45 SE pins over the limit on the new wires. The way out is a scan enable that meets the
-  limit before the detailed route, so that the routed database is kept and only swapped. A repair that buffers the
-  clock gates' SE pins by tile at their centroid was written but not run through a route. The routing check's
-  rules step was killed for memory in the whole run.
+- The partition of run 28/07 misses the slew limit at 45 SE pins of the clock gate copies (runs/layout_cb5064d.rst).
+  Its routed database (run 28/05's detailed route) missed setup by 10.1 ps and hold by 0.8 ps, which threshold swaps
+  mend without a new route, and slew at 49 of those SE pins, which needs buffers. The repair stage therefore routed
+  every net again, and its repair, buffering the scan enable net on estimates, still left 45 pins over the limit on
+  the new wires. The way out is a scan enable that meets the limit before the detailed route, so that the routed
+  database is kept and only swapped. A repair that buffers the clock gates' SE pins by tile at their centroid was
+  written but not run through a route.
 - Top timing. Run 26/06 is routed and extracted with no repair after routing: setup -259.7 ps (512 endpoints),
   hold -52.8 ps, 3,368 pins over the slew limit (signoff/pending), where its global routes had read -60.1 ps,
   -23.7 ps and about 200 slew misses. The worst class is the write gather's select copies, which the placer puts
@@ -213,7 +210,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` also needs
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make part-place`, `make part-views`, `make top-place` | the flow of each level through placement, one database per stage under build/ |
 | `make part-cts`, `make part-route-global`, `make top-cts`, `make top-route-global` | clock trees and global routing of each level |
-| `make part-final-views`, `make top-final-views` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), the final database with threshold swaps on its extracted wires, netlist, SDC, SPEF and GDS, and each level's hand-off views (LEF, and Liberty at the slow, fast and typical corners) |
+| `make part-final-views`, `make top-final-views` | detailed routing, the repair stage on the routed database (5_3_extract, 5_4_eco), threshold swaps found on the extracted wires (5_5_swap), the final database, netlist, SDC, SPEF and GDS, and each level's hand-off views (LEF, and Liberty at the slow, fast and typical corners) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then flat timing, targets, IR drop, scan shift and four-state on the final layouts |
 | `make targets`, `make flat-timing`, `make ir-drop` | utilisation and SLVT share, flat timing with insertion and skew, and static IR drop of both levels added (`TARGETS_STAGE` picks an earlier stage), each with a `-negative` twin |
 | `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check`, with a `-negative` twin |
