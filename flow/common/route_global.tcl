@@ -24,6 +24,45 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 estimate_parasitics -placement
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# SCAN ENABLE AT THE CLOCK GATES
+# Copies of a clock gate stand with their registers, up to 50 um apart on one scan enable net. On partition run
+# 28/05 that net, buffered on placement estimates, read 377 ps at the copies' SE pins on the global routes and 527
+# ps once routed, against a limit of 320 ps. Where a level sets SCAN_ENABLE_TILE, the gates' SE pins on each net are
+# grouped in tiles of that size (um), and every tile with more than one gate gets a buffer at the gates' centroid.
+if {[info exists ::env(SCAN_ENABLE_TILE)]} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set tile [expr {round($::env(SCAN_ENABLE_TILE) * $dbu)}]
+    set groups [dict create]
+    foreach pin [get_pins -quiet -hierarchical */SE] {
+        set gate [get_cells -of_objects $pin]
+        if {![string match ICG* [get_property $gate ref_name]]} continue
+        lassign [[$block findInst [get_full_name $gate]] getLocation] x y
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend groups [list $net [expr {$x / $tile}] [expr {$y / $tile}]] [list $pin $x $y]
+    }
+    set count 0
+    dict for {key members} $groups {
+        if {[llength $members] < 2} continue
+        set pins {}
+        set x_sum 0
+        set y_sum 0
+        foreach member $members {
+            lassign $member pin x y
+            lappend pins $pin
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set location [list [expr {double($x_sum) / [llength $pins] / $dbu}] [expr {double($y_sum) / [llength $pins] / $dbu}]]
+        insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -load_pins $pins -location $location \
+            -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_net_$count
+        incr count
+    }
+    puts "scan enable: $count tile buffers at the clock gates"
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
 legalise_around_clock
 read_constraints $::env(FUNC_SDC)
 
@@ -59,7 +98,9 @@ if {[info exists ::env(SKIP_ROUTE_REPAIR)] && $::env(SKIP_ROUTE_REPAIR)} {
         }
         puts "repair round $round"
         with_crossable_blocks { global_route -start_incremental }
+        unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
         repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+        read_constraints $::env(FUNC_SDC)
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(ROUTE_REPAIR_TNS) {*}$setup_limit
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
         legalise_around_clock
@@ -74,7 +115,12 @@ if {[info exists ::env(SKIP_ROUTE_REPAIR)] && $::env(SKIP_ROUTE_REPAIR)} {
     file delete $::env(BUILD_DIR)/5_1_route_global.round_slow.spef $::env(BUILD_DIR)/5_1_route_global.round_fast.spef
 } else {
     # ELECTRICAL REPAIR
+    # Repair passes over a net that case analysis holds constant, so the scan enable's case is lifted here too. On
+    # run 28/05 its net to the clock gate copies kept 32 slew misses on the global routes with the case held, and
+    # one buffer mended them with the case lifted.
+    unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    read_constraints $::env(FUNC_SDC)
     global_route -start_incremental
     legalise_around_clock
     global_route -end_incremental -congestion_report_file $reports/5_1_route_global.congestion_design.rpt

@@ -140,7 +140,10 @@ export GRT_CROSSABLE_BLOCKS = ipte_part
 # two minutes on the partition and five on the top.
 export ROUTE_CONGESTION_ITERATIONS = 100
 export SCAN_ENABLE_PORT = scan_en
-export SLEW_MARGIN = 10
+export TEST_MODE_PORT = test_mode
+# Routed slews exceed the global routes' by tens of percent on long nets (at the partition, 377 ps on the global
+# routes against 527 ps routed), and the top has no repair on its routed database.
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 # The trunk on M6 and M7, routed first and alone. Global routing had put its runs along the south edge on M4, and
 # on these layers the trunk arrives as the tree stage balanced it (316.7 against 312.0 ps at the east column node

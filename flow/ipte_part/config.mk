@@ -111,6 +111,9 @@ export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.2
 export ROUTE_CONGESTION_ITERATIONS = 100
 # Routed slews passed the 320 ps limit on 34 pins (at most 344 ps) after repair at a margin of 10%.
 export SLEW_MARGIN = 20
+# The clock gates' scan enable gets a buffer in each tile of this size (um) before global routing
+export SCAN_ENABLE_TILE = 20
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export CAP_MARGIN = 10
 export ROUTE_REPAIR_TNS = 5
 # Hold that the repair stage and the swap stage mend in place by slower thresholds (flow/common/swap.tcl); sign-off
