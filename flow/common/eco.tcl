@@ -1,5 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/common/flow.tcl
 source $::env(PROJECT_ROOT)/flow/common/blocks.tcl
+source $::env(PROJECT_ROOT)/flow/common/swap.tcl
 
 set ::clock_tree_built 1
 open_stage 5_2_route_detail.odb
@@ -16,46 +17,6 @@ foreach corner {slow fast} {
 report_stage_timing 5_4_eco.before
 report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco.before.electrical.rpt
 
-# HOLD BY THRESHOLD VOLTAGE, IN PLACE
-# Sign-off times each corner in a session of its own, and on partition run 25/15 it put the mean clock arrival that
-# port budgets count from 2.4 ps earlier than the flow did: hold read +0.3 ps here and -2.1 ps at sign-off on the
-# same port path. Where a level sets ECO_HOLD_MARGIN (ps), each endpoint with less hold than that gets a slower cell
-# in place: on its worst hold path, every buffer or inverter of LVT or SLVT whose output drives that path alone is
-# swapped for the same cell one threshold slower (SLVT to LVT, LVT to RVT). The flavours differ only in their
-# implant, so no wire changes. Setup is checked again below, before the database is kept.
-proc slower_flavour {name} {
-    if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base vt]} {
-        return [expr {$vt eq "SL" ? "${base}L" : "${base}R"}]
-    }
-    return ""
-}
-if {![info exists ::env(SKIP_ECO_REPAIR)] || !$::env(SKIP_ECO_REPAIR)} {
-    if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-        set swaps 0
-        set margin $::env(ECO_HOLD_MARGIN)
-        foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
-                -endpoint_path_count 1] {
-            foreach point [get_property $path_end points] {
-                set pin [get_property $point pin]
-                set inst [get_cells -quiet -of_objects $pin]
-                if {$inst eq "" || [get_property $pin direction] ne "output"} continue
-                set master [get_property $inst ref_name]
-                if {![regexp {^(BUF|INV)} $master]} continue
-                set slower [slower_flavour $master]
-                if {$slower eq ""} continue
-                set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
-                if {[llength $loads] != 1} continue
-                puts "eco: [get_full_name $inst] $master -> $slower on the hold path to\
-                    [get_full_name [get_property $path_end endpoint]]"
-                replace_cell $inst [lindex [get_lib_cells */$slower] 0]
-                incr swaps
-            }
-        }
-        puts "eco: $swaps cells swapped to a slower threshold for hold"
-        report_worst_slack -min -digits 1
-    }
-}
-
 # REPAIR ONLY WHERE THE ROUTED DATABASE MISSES
 # The repair is followed by a new detailed route of every net, which moves timing by tens of picoseconds either
 # way: on partition run 25/15 the routed database met setup (+2.6 ps) and hold (+0.3 ps) with no slew or
@@ -67,6 +28,17 @@ set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]
 set electrical_met [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 puts "eco: setup met $setup_met, hold met $hold_met, slew and capacitance met $electrical_met"
 set skip_repair [expr {[info exists ::env(SKIP_ECO_REPAIR)] && $::env(SKIP_ECO_REPAIR)}]
+
+# THRESHOLD SWAPS BEFORE ANY REPAIR
+# Where only setup or hold misses, swaps in place may meet both without a new route (flow/common/swap.tcl). On
+# partition run 28/08 the routed database read -8.9 ps and hold -1.8 ps, and swaps alone gave +3.3 ps and +0.6 ps.
+if {!$skip_repair && $electrical_met && !($setup_met && $hold_met)} {
+    swap_for_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_GUARD) 8
+    swap_for_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 4
+    set setup_met [expr {[sta::worst_slack_cmd max] >= 0}]
+    set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]
+    puts "eco: after [llength $::swap_lines] swaps, setup met $setup_met, hold met $hold_met"
+}
 if {$skip_repair} {
     puts "eco: repair skipped (SKIP_ECO_REPAIR), routed database kept"
 } elseif {$setup_met && $hold_met && $electrical_met} {

@@ -72,26 +72,30 @@ proc swap_for_setup {margin hold_guard rounds} {
 }
 
 # HOLD
-# Every buffer or inverter on the worst path of each endpoint below the hold margin that drives that path alone
-# goes one threshold slower, unless its setup slack is below the setup margin.
-proc swap_for_hold {margin setup_margin} {
-    set swaps {}
-    foreach name [data_path_outputs min $margin] {
-        set pin [get_pins $name]
-        set inst [get_cells -of_objects $pin]
-        set master [get_property $inst ref_name]
-        if {![regexp {^(BUF|INV)} $master]} continue
-        set slower [threshold_step $master slower]
-        if {$slower eq ""} continue
-        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
-        if {[llength $loads] != 1} continue
-        if {[get_property $pin slack_max] < $setup_margin} continue
-        lappend swaps $inst $slower
+# Each round takes every combinational cell on the worst path of each endpoint below the hold margin one threshold
+# slower, unless the setup slack through its output is below the setup margin.
+proc swap_for_hold {margin setup_margin rounds} {
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set swaps {}
+        foreach name [data_path_outputs min $margin] {
+            set pin [get_pins $name]
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
+            set slower [threshold_step $master slower]
+            if {$slower eq ""} continue
+            if {[get_property $pin slack_max] < $setup_margin} continue
+            lappend swaps $inst $slower
+        }
+        foreach {inst slower} $swaps {
+            swap_cell $inst $slower
+        }
+        set count [expr {[llength $swaps] / 2}]
+        incr total $count
+        puts "swap: hold round $round, $count cells one threshold slower,\
+            worst hold [format %.1f [worst_slack_ps min]] ps, worst setup [format %.1f [worst_slack_ps max]] ps"
+        if {$count == 0 || [worst_slack_ps min] >= $margin} break
     }
-    foreach {inst slower} $swaps {
-        swap_cell $inst $slower
-    }
-    set count [expr {[llength $swaps] / 2}]
-    puts "swap: hold, $count cells one threshold slower, worst hold [format %.1f [worst_slack_ps min]] ps"
-    return $count
+    return $total
 }

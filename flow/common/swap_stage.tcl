@@ -24,7 +24,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     swap_for_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_GUARD) 8
 }
 if {[info exists ::env(ECO_HOLD_MARGIN)] && [worst_slack_ps min] < $::env(ECO_HOLD_MARGIN)} {
-    swap_for_hold $::env(ECO_HOLD_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+    swap_for_hold $::env(ECO_HOLD_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}] 4
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

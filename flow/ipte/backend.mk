@@ -43,7 +43,7 @@ top-extract: top-route-detail
 	    -- $(call flow_orfs,ipte) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
 
 top-eco: top-extract
-	$(call flow_step,ipte,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(TOP_ROUTE_SETTINGS) SKIP_ECO_REPAIR,build/ipte/5_3_extract.spef flow/common/blocks.tcl)
+	$(call flow_step,ipte,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(TOP_ROUTE_SETTINGS) SKIP_ECO_REPAIR,build/ipte/5_3_extract.spef flow/common/blocks.tcl flow/common/swap.tcl)
 
 # THRESHOLD SWAPS
 # The swaps are found on the repaired database's extracted wires and made by the final stage.

@@ -19,7 +19,8 @@ part-route-detail: part-route-global
 	$(call flow_step,ipte_part,5_2_route_detail,common/route_detail.tcl,5_1_route_global.odb,)
 
 # PARTITION REPAIR ON THE ROUTED DATABASE
-# The routed wires are extracted in a session of their own; repair then reads them, and every net is routed again.
+# The routed wires are extracted in a session of their own. Repair then reads them and first tries threshold swaps;
+# only if those leave a miss is every net routed again.
 .PHONY: part-extract part-eco
 part-extract: part-route-detail
 	$(call flow_stage,ipte_part,5_3_extract) \
@@ -29,7 +30,7 @@ part-extract: part-route-detail
 	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
 
 part-eco: part-extract
-	$(call flow_step,ipte_part,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(PART_ROUTE_SETTINGS) ECO_HOLD_MARGIN,build/ipte_part/5_3_extract.spef flow/common/blocks.tcl)
+	$(call flow_step,ipte_part,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(PART_ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_GUARD,build/ipte_part/5_3_extract.spef flow/common/blocks.tcl flow/common/swap.tcl)
 
 # THRESHOLD SWAPS
 # The swaps are found on the repaired database's extracted wires and made by the final stage.
