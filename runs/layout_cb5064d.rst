@@ -75,6 +75,63 @@ that repair added stands at (35, 51) um, 9 um from the net's old driver, and dri
 21 ps of slew at its output, 136 ps of wire delay and 409 ps of slew at the farthest gate. It was placed by
 estimates that the routed wire does not meet.
 
+Partition, run 28/08 (commits 994d986 and f0b3c85)
+---------------------------------------------------
+
+On 28/05's global routes (5_1) the copies' SE pins already read 377 ps against 320 ps (32 pins). A scratch session
+on that database showed why repair at global routing left them: ``repair_design`` with the scan enable's case held
+found no slew miss, and with the case lifted it inserted one buffer and left none. Two changes to
+``flow/common/route_global.tcl`` (commit 994d986) follow from that. Before global routing, the clock gates' SE pins
+on each net are grouped in 20 um tiles and every tile with two gates or more gets a ``BUFx4f`` at their centroid
+(``SCAN_ENABLE_TILE``, ``SCAN_ENABLE_BUFFER``; 12 buffers here), and the electrical repair on the global routes runs
+with the case lifted.
+
+Run 28/08 started from the tree stage of 28/05. Global routes: -4.9 ps (TNS -51.2 ps), hold +10.0 ps, no overflow,
+and no slew miss on the global routes with or without the case. The detailed route ended with 0 violations in 41
+minutes. On its extracted wires the routed database had no slew or capacitance miss, setup -8.9 ps (TNS -62.9 ps)
+and hold -1.8 ps.
+
+The repair stage now tries threshold swaps on the routed wires before any repair, and keeps the routed database
+when they meet setup and hold (commit f0b3c85). The hold swap takes any combinational cell on the worst hold path
+whose setup slack allows it, in rounds, where it had taken only single-load buffers; on 28/05's routed database
+the old rule left an SRAM enable at -0.8 ps and the new one reached +1.9 ps. On 28/08::
+
+    swap: setup round 1, 58 cells one threshold faster, worst setup -5.0 ps
+    swap: setup round 4, 6 cells one threshold faster, worst setup 3.3 ps
+    swap: hold round 1, 2 cells one threshold slower, worst hold 0.6 ps, worst setup 3.3 ps
+    eco: after 76 swaps, setup met 1, hold met 1
+    eco: the routed database meets its limits, kept without repair
+
+The stage took one minute, where the repair and new route of every net had taken 54. The swap stage then found
+nothing more (+3.3 ps, hold +0.6 ps). The last hold path is a scan path from ``u_miss.slot_bit[11][5]`` straight
+into the SI pin of ``u_scanner.copy_q[45]``, with no cell to swap.
+
+Sign-off of run 28/08
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ipte_part.toml -j 6 --record`` of 23:41 (commit f0b3c85) ends **SIGNOFF PASS** with 27 checks
+passing (41 minutes, beside the top's global route). A run before it at 22:50 failed only electrical, on the
+pending row of run 28/07, which had become stale. With the row removed, electrical passes (13 of 13 items, in
+``--only electrical``) and so does the whole second run.
+
+====================  =================================================================
+check                 figure
+====================  =================================================================
+slack                 setup +3.3 ps at SS, +244.9 ps at TT, +360.6 ps at FF; hold +0.6 ps
+                      at SS, +5.3 ps at TT, +4.9 ps at FF (both modes)
+electrical            no pin over its slew or capacitance limit
+routing, drc, lvs     pass
+mutants               96.7% of 30, control 95% of 20 (survivors 10 and 108 as listed)
+coverage              99.67% of lines, 99.58% of branches
+power                 45.2 mW in the workload
+ir                    0.33% (2.28 mV)
+placement             65,142 cells, utilisation 38.4% of the core
+====================  =================================================================
+
+Hold at SS (+0.6 ps) is below the 4 to 6 ps by which flat timing has read hold inside a partition worse than the
+partition alone, so flat timing across the hierarchy may show hold misses in the partition copies. It was not run
+on these layouts.
+
 Top, run 28/06 (commit d27850b, global route with the flow of commit 8f79445)
 -----------------------------------------------------------------------------
 

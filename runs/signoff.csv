@@ -39,15 +39,15 @@ ipte_part,bench_pairs_msgs_per_kcycle,1000
 ipte_part,bench_virus_accept_gap_cycles,277
 ipte_part,bench_virus_from_ns,9561
 ipte_part,bench_virus_to_ns,13561
-ipte_part,cell_area_um2,8329.92
+ipte_part,cell_area_um2,8323.61
 ipte_part,core_area_um2,33322.9
 ipte_part,die_area_um2,34117.2
 ipte_part,excepted_endpoints,0
 ipte_part,exceptions,2
-ipte_part,hold_slack_ns,0.00869
+ipte_part,hold_slack_ns,0.000583
 ipte_part,period_ns,1
-ipte_part,power_mw,45.2321
-ipte_part,setup_slack_ns,6.3e-05
+ipte_part,power_mw,45.2265
+ipte_part,setup_slack_ns,0.003334
 ipte_part,synth_cells,60479
 ipte_part,timed_endpoints,32282
-ipte_part,wire_length_um,539268
+ipte_part,wire_length_um,539326

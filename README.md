@@ -40,14 +40,14 @@ rate at 120-cycle memory. A later RTL change needs a reason from a report, a rev
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 38.1% (final) and 12.1% (global routes) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 90.0% of 30, control 90% of 20 | partition: its whole `signoff run` of 20:25 on run 28/07 (commit db98311); top: `--only lock,design,bench,mutants,coverage -j 6` in a CI dry run on a clean clone of commit cf2c8cd (RTL of cb5064d) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 90.0% of 30, control 90% of 20 | partition: its whole `signoff run` of 23:41 on run 28/08 (commit f0b3c85); top: `--only lock,design,bench,mutants,coverage -j 6` in a CI dry run on a clean clone of commit cf2c8cd (RTL of cb5064d) |
 | Coverage of the RTL | 90% of lines and branches | partition 99.67% lines, 99.58% branches; top 99.78% lines, 99.57% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS and FF (setup +0.06 ps at SS, hold +8.7 ps at FF) after threshold swaps on the final wires; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 20:25 on run 28/07; the whole top run of 2026-12-27 15:44 on run 26/06 |
-| Global route | no overflow | partition: none, 0 violations after detailed routing and after the repair stage's new route, and routing, DRC and LVS pass at sign-off (run 28/07); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_cb5064d.rst, runs/top_run_26_06.rst |
+| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS, TT and FF (setup +3.3 ps at SS, hold +0.6 ps at SS and +4.9 ps at FF) after 76 threshold swaps on the routed wires; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 23:41 on run 28/08; the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Global route | no overflow | partition: none, 0 violations after detailed routing, kept without a new route, and routing, DRC and LVS pass at sign-off (run 28/08); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_cb5064d.rst, runs/top_run_26_06.rst |
 | Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
 | Insertion delay from the corner entry | at most 595 ps | not met: 717.9 ps at the latest register at SS on the final layouts (495.3 ps at FF); run 25/16 read 770.3 ps with the trunk's runs on M4 | `make flat-timing` on run 26/06's sign-off outputs |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 181.9 ps at SS and 141.4 ps at FF on the final layouts | `make flat-timing` on run 26/06's sign-off outputs |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.33% (2.27 mV, VSS; VDD 0.31%) from the top's M7 landings (sign-off, run 28/07); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.21% and VSS 0.93% at the virus power itself (at most 1.8%) | the partition's whole `signoff run` on run 28/07; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.33% (2.28 mV) from the top's M7 landings (sign-off, run 28/08); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.21% and VSS 0.93% at the virus power itself (at most 1.8%) | the partition's whole `signoff run` on run 28/08; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 2026-12-27 15:44 on run 26/06 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
