@@ -35,6 +35,7 @@ run    RTL                                    stage reached             WNS (ps)
 25/15  arrays as registers, repair if missed  final, GDS, views         +2.6      0.0        +0.3       0           0      58,346 / 61,013
 28/05  RTL of cb5064d (d27850b)               final, GDS, views         -29.7     -1.79      +7.1       0           0      60,484 / 65,222
 28/07  28/05 from repair, swaps (8f79445)     final, GDS, views         +0.1      0.0        +8.7       0           0      60,484 / 65,222
+28/08  28/05 from tree, SE tiles (f0b3c85)    final, GDS, views         +3.3      0.0        +0.6       0           0      60,484 / 65,142
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -78,6 +79,10 @@ run    RTL                                    stage reached             WNS (ps)
   commit 8f79445) reran that stage with the scan enable visible to its slew repair, and the final stage's
   threshold swaps then took -31.5 ps to +0.1 ps. Its final stage was made again at 20:19 with the swaps found
   in a stage of their own (commit db98311). See ``layout_cb5064d.rst``.
+- 28/08 (2026-12-28, 21:37 to 22:46, commits 994d986 and f0b3c85, 8 threads) starts from 28/05's tree stage, with
+  the clock gates' scan enable buffered by tile before global routing and repaired there with its case lifted. Its
+  routed database had no slew miss and read -8.9 ps and hold -1.8 ps; 76 threshold swaps in the repair stage met
+  both, and the database was kept as routed. Its cell count is sign-off's. See ``layout_cb5064d.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -250,6 +255,11 @@ run         verdict                         failed (all other checks passed)
                                             gatesim, mutants 96.7% and 95%, ir 0.33%); drc and lvs fail only on
                                             the pending rows of the run before, now removed; electrical open on
                                             its pending row (45 SE pins); recorded
+22:50       SIGNOFF FAIL (-j 6, 37 min)     run 28/08 (commit f0b3c85): 26 checks pass; electrical fails only on
+                                            the stale pending row of run 28/07, since removed; recorded
+23:41       SIGNOFF PASS (-j 6, 41 min)     run 28/08 (commit f0b3c85): 27 checks pass (setup +3.3 ps, hold +0.6
+                                            ps at SS, ir 0.33%, gatesim 24 of 24, bench 15 of 15, mutants 96.7%
+                                            and 95%, coverage 99.67% and 99.58%); recorded
 ==========  ==============================  ====================================================================
 
 The top's first whole run on a routed database, on run 25/16 (2026-12-26, 12:47, -j 6, after three starts
@@ -301,8 +311,9 @@ Records
 - ``top_global_route_timing.rst``: the causes of run 25/16's timing on its global routes (the trunk's runs on M4,
   the AXI read pins at the east end, no repair after the tree) and the scratch trials of the fixes, which are in
   the flow for the next top run.
-- ``layout_cb5064d.rst``: partition runs 28/05 and 28/07 and top run 28/06 on the RTL of commit cb5064d, the
-  final stage's threshold swaps, and the partition's whole sign-off run on 28/07.
+- ``layout_cb5064d.rst``: partition runs 28/05, 28/07 and 28/08 and top run 28/06 on the RTL of commit cb5064d,
+  the threshold swaps, the scan enable at the clock gates, and the partition's whole sign-off runs on 28/07 and
+  28/08.
 - ``top_run_26_06.rst``: top run 26/06, the first top of the frozen RTL routed to the end, its extracted timing,
   its whole sign-off run and the project's checks on it, and the scratch trials for the next run.
   ``ipte_routed.png`` is now its routed top, fill left out.
@@ -314,7 +325,7 @@ Records
   chains in bands.
 - ``part_bank_and_pins.rst``: the partition's global routes on the banded chains, the fill bus across the SRAM
   bank, and the bank at the east edge with one span of south pins. ``ipte_part_routed.png`` is now the routed
-  partition of run 28/07 (``scripts/layout_picture.py``, fill cells left out).
+  partition of run 28/08 (``scripts/layout_picture.py``, fill cells left out).
 
 Pictures of the placed levels, made by ``scripts/layout_picture.py`` as ``make pictures`` does:
 ``ipte_part_placed.png`` (partition of run 25/02) and ``ipte_placed.png`` (top of run 25/14) (cells green, flops

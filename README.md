@@ -17,7 +17,7 @@ doc/design_review.rst and the protocol models are described in doc/models.rst.
 
 Figures from the bench come from the sign-off command's bench run (default seed) in a CI dry run on a clean clone of
 commit cb5064d, and other seeds from direct Verilator builds of the same RTL. Figures from the flow come from the
-runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names. Runs 28/05 and 28/07 (the
+runs recorded in runs/ (runs/README.rst lists them), each on the RTL that its row names. Runs 28/05, 28/07 and 28/08 (the
 partition to GDS) and 28/06 (the top to global routing) are of the RTL of commit cb5064d (runs/layout_cb5064d.rst);
 the top's routed layouts are of earlier RTL. The RTL freeze (doc/plan.rst, RTL freeze) now stands at commit cb5064d, whose changes each
 answer a bench case that failed on the RTL of commit cfcde73: a scan aborted by a configuration load that still
@@ -52,12 +52,11 @@ rate at 120-cycle memory. A later RTL change needs a reason from a report, a rev
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
-This design is **not signed off**. The partition of the present RTL (commit cb5064d) is routed, repaired and merged
-to GDS by `make` in run 28/07, and its whole `signoff run` of 20:25 (commit db98311) ends SIGNOFF FAIL with 24 checks
-passing: slack in every mode (setup +0.06 ps at SS after 120 threshold swaps on the final wires, hold +8.7 ps),
-routing, gatesim on both netlists, bench, coverage, mutants, equivalence, IR drop (0.33%) and power. Electrical
-stays open on 45 SE pins of the clock gate copies (415 ps against 320, signoff/pending), and drc and lvs failed only
-on two pending rows left from the run before, since removed. The top of the present RTL reached global routing
+This design is **not signed off**. The partition of the present RTL (commit cb5064d) is routed and merged to GDS by
+`make` in run 28/08, and its whole `signoff run` of 23:41 (commit f0b3c85) ends **SIGNOFF PASS** with 27 checks
+passing: slack in every mode (setup +3.3 ps and hold +0.6 ps at SS, hold +4.9 ps at FF, after 76 threshold swaps
+on the routed wires), electrical, routing, drc, lvs, gatesim on both netlists, bench, coverage, mutants,
+equivalence, IR drop (0.33%) and power. The top of the present RTL reached global routing
 (run 28/06, on 28/05's views): -50.1 ps (TNS -0.38 ns), hold -49.6 ps on three `cpu_resp` inputs, no overflow. The top's routed layouts are of
 earlier RTL: run 26/06's whole `signoff run` of 2026-12-27 15:44 ends SIGNOFF FAIL with 20 checks passing
 (runs/top_run_26_06.rst). signoff/pending holds every open item with its figure.
@@ -113,13 +112,6 @@ Closed so far:
 
 Open:
 
-- The partition of run 28/07 misses the slew limit at 45 SE pins of the clock gate copies (runs/layout_cb5064d.rst).
-  Its routed database (run 28/05's detailed route) missed setup by 10.1 ps and hold by 0.8 ps, which threshold swaps
-  mend without a new route, and slew at 49 of those SE pins, which needs buffers. The repair stage therefore routed
-  every net again, and its repair, buffering the scan enable net on estimates, still left 45 pins over the limit on
-  the new wires. The way out is a scan enable that meets the limit before the detailed route, so that the routed
-  database is kept and only swapped. A repair that buffers the clock gates' SE pins by tile at their centroid was
-  written but not run through a route.
 - Top timing. Run 26/06 is routed and extracted with no repair after routing: setup -259.7 ps (512 endpoints),
   hold -52.8 ps, 3,368 pins over the slew limit (signoff/pending), where its global routes had read -60.1 ps,
   -23.7 ps and about 200 slew misses. The worst class is the write gather's select copies, which the placer puts
@@ -143,7 +135,7 @@ Open:
   25/15. The fault was the bench's: its step that empties a core waited only 20 cycles without memory traffic while
   clears that hit were still queued. The bench now drains for 100 cycles there and in three other steps, and the
   directed run passes from a zero start with seeds 1 to 8 and from the random start that failed (direct Verilator
-  builds), and gatesim passes every run from every start on the partition's netlists of run 28/07. The top's gatesim
+  builds), and gatesim passes every run from every start on the partition's netlists of run 28/08. The top's gatesim
   has not run since.
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
@@ -188,7 +180,7 @@ Open:
   read its chunk while the chunk's own write has no response. The case fills every write slot with held writes and
   lets the other responses flow while such a miss waits for a slot. Each was shown to fail on a scratch copy of the
   RTL with the mutation in every partition and to pass on the RTL (run directed, direct Verilator builds; the RTL
-  also with seeds 1 to 3). The partition's whole sign-off run on run 28/07 no longer lists the first as a survivor.
+  also with seeds 1 to 3). The partition's whole sign-off runs on runs 28/07 and 28/08 no longer list the first as a survivor.
   The second still survives the top's mutant run in the CI dry run on commit 367381c, where the mutation is in
   u_part_2 alone; why the case misses it there was not traced. The top's run could not try its survivors for
   equivalence in either dry run, since that step's Yosys was killed for memory.
