@@ -1033,6 +1033,7 @@ endtask
 // at, which is the right one about one time in eight.
 localparam int SLOT_VICTIMS = LINES_PER_CORE / 2;      // misses of one core in each half
 localparam int FREED_MISSES = LINES_PER_CORE - 1;      // misses of one core that fill the write slots at the end
+localparam int FREED_STEP   = 80;                      // cycles between the responses let through at the end
 int slot_word [NUM_PARTS][WRITE_SLOTS];                // table word written from each slot, or -1
 bit slot_covered [NUM_PARTS][WRITE_SLOTS];             // its chunk missed while the write had no response
 
@@ -1190,13 +1191,19 @@ task automatic directed_write_slots();
   if (missing > 0) fail($sformatf("%s: %0d write slots never held a write whose chunk missed", what, missing));
 
   // FREED SLOT AT THE COMMIT
-  // Misses of untouched chunks fill every write slot of each partition, with all responses held. A clear of the
-  // chunk written from slot 0 then misses, and its dirty victim waits for a write slot. Once the other responses
-  // flow, the first one frees a slot and the miss commits in that cycle, while its own write still has no response.
+  // Misses of untouched chunks fill every write slot of each partition, and from then on the writes of the cores used
+  // are answered only when the bench lets them through, one a partition at a time. A chain of clears then misses on
+  // the chunks written from slots 1 to 19, each with a dirty victim, so each miss waits for a write slot and commits
+  // in the cycle of the next response while the write of its own chunk is held. Each response let through is that of
+  // the miss before, so every slot is tested in turn. Slot 0 is freed first and is reached last, by a miss on the
+  // victim that the first miss wrote there.
   begin
     string freed = "a miss committing as another write is answered still waits for the write of its own chunk";
-    int held_word [NUM_PARTS];
-    int writes_before;
+    int target [NUM_PARTS][WRITE_SLOTS];       // table word missed at each step of the chain
+    int target_slot [WRITE_SLOTS];             // its write slot
+    int answered [NUM_PARTS];                  // table word answered at the step
+    int answered_slot;
+    int untested = 0;
     bit reached;
     phase(freed);
     memory.hold_responses = 1'b1;
@@ -1215,18 +1222,45 @@ task automatic directed_write_slots();
     if (!reached) begin
       fail($sformatf("%s: the misses did not fill every write slot", freed));
     end else begin
-      for (int part = 0; part < NUM_PARTS; part++) begin
-        held_word[part] = memory.slot_write(part, 0);
-        memory.response_held[held_word[part]] = 1'b1;
-        ingress.push(message(OP_CLEAR, held_word[part] / CHUNKS, CHUNK_BITS * (held_word[part] % CHUNKS) + $urandom_range(CHUNK_BITS - 1)));
-      end
+      // fills done, then every write of the cores used held by its own word
       wait_cycles(100);
-      writes_before = memory.write_count;
-      memory.hold_responses = 1'b0;
-      wait_slots_written(1, 2000, reached);
-      if (!reached || memory.write_count - writes_before != NUM_PARTS) begin
-        fail($sformatf("%s: %0d victims written after the responses flowed, expected one a partition", freed, memory.write_count - writes_before));
+      for (int core = 0; core < NUM_CORES; core++) begin
+        if (used[core]) for (int k = 0; k < CHUNKS; k++) memory.response_held[core * CHUNKS + k] = 1'b1;
       end
+      memory.hold_responses = 1'b0;
+
+      // the chain, one clear a partition in turn, so that no partition's queue holds up another's
+      for (int step = 0; step < WRITE_SLOTS; step++) begin
+        target_slot[step] = (step + 1) % WRITE_SLOTS;
+        for (int part = 0; part < NUM_PARTS; part++) target[part][step] = -1;
+      end
+      for (int step = 0; step < WRITE_SLOTS - 1; step++) begin
+        for (int part = 0; part < NUM_PARTS; part++) begin
+          target[part][step] = memory.slot_write(part, target_slot[step]);
+          ingress.push(message(OP_CLEAR, target[part][step] / CHUNKS, CHUNK_BITS * (target[part][step] % CHUNKS) + $urandom_range(CHUNK_BITS - 1)));
+        end
+      end
+      for (int part = 0; part < NUM_PARTS; part++) answered[part] = memory.slot_write(part, 0);
+      answered_slot = 0;
+      wait_cycles(FREED_STEP);
+
+      // one response a partition a step, long enough apart for the released fill and the next miss to reach its commit
+      for (int step = 0; step < WRITE_SLOTS; step++) begin
+        for (int part = 0; part < NUM_PARTS; part++) if (answered[part] >= 0) memory.response_held[answered[part]] = 1'b0;
+        wait_cycles(FREED_STEP);
+        for (int part = 0; part < NUM_PARTS; part++) begin
+          int word = memory.slot_write(part, answered_slot);
+          if (word < 0 || word == answered[part]) begin
+            untested++;
+          end else if (step == 0) begin
+            target[part][WRITE_SLOTS - 1] = word;
+            ingress.push(message(OP_CLEAR, word / CHUNKS, CHUNK_BITS * (word % CHUNKS) + $urandom_range(CHUNK_BITS - 1)));
+          end
+          answered[part] = target[part][step];
+        end
+        answered_slot = target_slot[step];
+      end
+      if (untested > 0) fail($sformatf("%s: %0d of %0d misses in the chain did not commit on a response", freed, untested, NUM_PARTS * WRITE_SLOTS));
     end
     memory.hold_responses = 1'b0;
     for (int i = 0; i < TABLE_WORDS; i++) memory.response_held[i] = 1'b0;
