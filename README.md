@@ -183,15 +183,22 @@ Open:
   the cycle after any miss commit of its core, so that a stream of later misses of that core keeps the accept from
   the miss engine. The case queues an accept behind two misses of its core, the first of which evicts the accepted
   line, and a stream of 22 later misses follows. With the mutation, all 22 are read before the accept's chunk in
-  every partition; on the RTL none is. The top's run left the write response's slot compare stuck at 1
-  (rtl/part/ipte_part_miss.sv:493, in u_part_2), which lets a miss that commits in the cycle of any write response
-  read its chunk while the chunk's own write has no response. The case fills every write slot with held writes and
-  lets the other responses flow while such a miss waits for a slot. Each was shown to fail on a scratch copy of the
-  RTL with the mutation in every partition and to pass on the RTL (run directed, direct Verilator builds; the RTL
-  also with seeds 1 to 3). The partition's whole sign-off run on run 28/07 no longer lists the first as a survivor.
-  The second still survives the top's mutant run in the CI dry run on commit 367381c, where the mutation is in
-  u_part_2 alone; why the case misses it there was not traced. The top's run could not try its survivors for
-  equivalence in either dry run, since that step's Yosys was killed for memory.
+  every partition; on the RTL none is. It was shown to fail on a scratch copy of the RTL with the mutation in every
+  partition and to pass on the RTL (run directed, direct Verilator builds; the RTL also with seeds 1 to 3), and the
+  partition's whole sign-off run on run 28/07 no longer lists it as a survivor. The top's run left the write
+  response's slot compare stuck at 1 (rtl/part/ipte_part_miss.sv:493). The check mutates one unrolled index of the
+  loop in one partition, here write slot 18 of u_part_2, so a miss whose chunk's write waits in slot 18 may read the
+  chunk when it commits in the cycle of any other slot's response. It survived the CI dry run on commit 367381c,
+  whose case held only the write in slot 0. The case now fills every write slot with held writes, lets one response a
+  partition through at a time, and sends a chain of misses on the chunks written from each slot in turn, so that
+  every miss commits in the cycle of another slot's response while its own write is held. On a scratch copy of the
+  RTL with the mutation chosen at run time (direct Verilator build, run directed), it fails with the mutation in each
+  of the 20 slots of u_part_2 alone and in slot 18 of each partition alone, and passes with none (no seed, seeds 2
+  and 3). A bench built as the mutant check builds it, from the check's own mutated netlist of the CI dry run on
+  commit 367381c with this bench, fails run directed with mutant 92 selected and passes it with none. The bench
+  checks of both levels pass with the case (`signoff run --only lock,design,bench -j 2` on commit a766079). The
+  top's run could not try its survivors for equivalence in either dry run, since that step's Yosys was
+  killed for memory.
   Cases also catch the wait buffer's age compare with a line bit stuck at 1 and the scanner's restart with
   `commit_hit` inverted, survivors of the run on commit ef3fa35. The other survivors are the ones listed above.
 - CI took 41 minutes in a dry run on a clean clone of commit 367381c (beside a partition sign-off run), 42 on commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
