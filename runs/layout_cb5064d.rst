@@ -153,9 +153,28 @@ before repair           -178.7          --              -74.3
 The rounds inserted 7,778 hold buffers (23,312 in run 28/01) and 1,613 slew buffers, after 591 on the scan enable
 before global routing. The worst setup paths are the
 write gather's column 0 select copies to their held registers (-50.1 ps), as in 28/01 for column 3, and one
-offer register of core 58 to a north return relay (-29.8 ps). The hold misses are the unregistered ``cpu_resp``
-inputs of cores 58, 61 and 62 (-49.6, -48.5 and -7.0 ps), which hold repair left. The global route's wire is
-2,093,599 um. The top was not routed further, and its views would have to be built again on run 28/07.
+offer register of core 58 to a north return relay (-29.8 ps). The hold misses are the ``cpu_resp`` inputs of
+cores 58, 61 and 62 (-49.6, -48.5 and -7.0 ps), which hold repair left. The global route's wire is 2,093,599 um.
+The top was not routed further, and its views would have to be built again on a later partition run.
+
+A scratch session on the saved global routes (their own parasitics, both corners) read the worst of these paths
+as -26.9 ps at FF, from ``cpu_resp[122]`` through nine hold buffers and one AND gate into
+``u_cpu_if.g_core[61].u_port.response[0]``, whose setup at SS keeps +38.2 ps. The input's budget counts from the
+mean clock arrival of the top's registers, and the tree reaches the two ends of the path in different ways:
+
+=========================================  ==============  ==============
+clock arrival (ps)                         SS              FF
+=========================================  ==============  ==============
+mean (reference register, row tap)         660.9           373.0
+``g_core[61]`` response register (north)   584.2 (early)   502.2 (late)
+=========================================  ==============  ==============
+
+The reference branch passes 13 ``BUFx2`` delay cells of LVT (about 20 ps each at SS and 10 ps at FF), while the
+north branch runs through the SLVT trunk and a leaf whose 20 registers along the north strip give it 72 ps of wire
+delay at both corners. The port register is therefore 77 ps early at SS and 129 ps late at FF against the mean.
+Hold and setup of such a path leave an 11 ps window together, and a hold buffer costs about 2.5 times as much at SS
+as it gains at FF, so no buffer in the data path can meet both. The cause lies in the top's tree (delay chains
+against wire delay), as do the insertion delay and the skew across the hierarchy that remain open.
 
 Not run
 -------

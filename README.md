@@ -122,8 +122,9 @@ Open:
   and a design-wide slew limit in the SDC so that repair sees the partition pins' slew (up to 2.1 ns otherwise,
   since the partition's views carry no limit). Together they read -42.5 ps, TNS -0.41 ns and hold -38.4 ps on
   the global routes. On the present RTL and floorplan, run 28/06 read -50.1 ps (TNS -0.38 ns) on its global routes,
-  again from a select copy of the write gather (column 0), and hold -49.6 ps on the unregistered `cpu_resp` inputs
-  of cores 58 and 61, which hold repair left; the threshold swaps of the final stage now also run at the top.
+  again from a select copy of the write gather (column 0), and hold -49.6 ps on the `cpu_resp` inputs
+  of cores 58 and 61, which no data-path buffer can mend: against the mean clock arrival their registers are 77 ps
+  early at SS and 129 ps late at FF, since the tree balances delay chains against wire (runs/layout_cb5064d.rst); the threshold swaps of the final stage now also run at the top.
 - The repair stage on the routed database is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
   net would be another detailed route of about four hours (run 26/06: 3 h 52 min at 8 threads). A route of the
   touched nets only was tried in scratch runs on run 25/16's routed database (16,243 nets to route again, a first
