@@ -40,7 +40,7 @@ rate at 120-cycle memory. A later RTL change needs a reason from a report, a rev
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 38.1% (final) and 12.1% (global routes) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 90.0% of 30, control 90% of 20 | partition: its whole `signoff run` of 23:41 on run 28/08 (commit f0b3c85); top: `--only lock,design,bench,mutants,coverage -j 6` in a CI dry run on a clean clone of commit cf2c8cd (RTL of cb5064d) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 90.0% of 30, control 95% of 20 | partition: its whole `signoff run` of 23:41 on run 28/08 (commit f0b3c85); top: `--only lock,design,bench,mutants,coverage -j 6` in a CI dry run on a clean clone of commit 21866a5 (RTL of cb5064d) |
 | Coverage of the RTL | 90% of lines and branches | partition 99.67% lines, 99.58% branches; top 99.78% lines, 99.57% branches | the same runs; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met in func and shift at SS, TT and FF (setup +3.3 ps at SS, hold +0.6 ps at SS and +4.9 ps at FF) after 76 threshold swaps on the routed wires; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 23:41 on run 28/08; the whole top run of 2026-12-27 15:44 on run 26/06 |
 | Global route | no overflow | partition: none, 0 violations after detailed routing, kept without a new route, and routing, DRC and LVS pass at sign-off (run 28/08); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_cb5064d.rst, runs/top_run_26_06.rst |
@@ -140,7 +140,13 @@ Open:
   has not run since.
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
-- No top is built on the views of partition run 28/07 yet, so no top of the present RTL is routed.
+- No top of the present RTL is routed. Run 28/09 (from 22:52, commit f0b3c85, 8 threads) built the top on the views
+  of partition run 28/08, with test_mode's case lifted for electrical repair. After the tree: -30.9 ps, hold
+  -18.2 ps. Before global routing, repair with the case lifted found 2,450 slew misses at placement (4,790 buffers,
+  against 591 on the scan enable alone in run 28/06). On the global routes: -227.8 ps (TNS -20.6 ns), hold
+  -71.9 ps before repair; the first round found 1,203 slew misses (1,353 buffers, 882 hold buffers). The second
+  round's incremental global route ran from about 00:30 to 03:05 without ending and was stopped, so the stage
+  saved nothing; its cause was not traced.
 - Insertion 717.9 ps against 595 ps and skew across the hierarchy 181.9 ps against 100 ps on run 26/06's final
   layouts (flat timing at SS). The partition's own tree took 256 to 324 ps from its clock pin in its tree trials
   (runs/part_routing_room.rst), against 200 ps in the plan, and the top's own registers are delayed to match the
@@ -189,12 +195,14 @@ Open:
   of the 20 slots of u_part_2 alone and in slot 18 of each partition alone, and passes with none (no seed, seeds 2
   and 3). A bench built as the mutant check builds it, from the check's own mutated netlist of the CI dry run on
   commit 367381c with this bench, fails run directed with mutant 92 selected and passes it with none. The bench
-  checks of both levels pass with the case (`signoff run --only lock,design,bench -j 2` on commit a766079). The
-  top's run could not try its survivors for equivalence in either dry run, since that step's Yosys was
-  killed for memory.
+  checks of both levels pass with the case (`signoff run --only lock,design,bench -j 2` on commit a766079), and the
+  top's mutant check in the CI dry run on commit 21866a5 no longer lists 92 (90.0%, control 95%; its control
+  survivor is now the scanner's `!abort[0]` in u_part_3, listed above). The top's run could not try its survivors
+  for equivalence in any of these dry runs, since that step's Yosys was killed for memory. The partition's whole
+  sign-off run of 23:41 used the bench before this case.
   Cases also catch the wait buffer's age compare with a line bit stuck at 1 and the scanner's restart with
   `commit_hit` inverted, survivors of the run on commit ef3fa35. The other survivors are the ones listed above.
-- CI took 41 minutes in a dry run on a clean clone of commit 367381c (beside a partition sign-off run), 42 on commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
+- CI took 80 minutes in a dry run on a clean clone of commit 21866a5 (beside a top global route), 41 on commit 367381c (beside a partition sign-off run), 42 on commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
   minutes), 30 on commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
   other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
   the partition in the second).
