@@ -176,6 +176,18 @@ Hold and setup of such a path leave an 11 ps window together, and a hold buffer 
 as it gains at FF, so no buffer in the data path can meet both. The cause lies in the top's tree (delay chains
 against wire delay), as do the insertion delay and the skew across the hierarchy that remain open.
 
+Top, run 28/09 (commit f0b3c85, stopped)
+----------------------------------------
+
+The top was built again from synthesis on the views of partition run 28/08, with test_mode's case lifted for each
+electrical repair (``flow/ipte/route_global.tcl``) and a slew margin of 20%. The tree stage read -30.9 ps (hold
+-18.2 ps). Repair before global routing, with both cases lifted, found 2,450 slew misses on placement estimates and
+inserted 4,790 buffers (591 in 28/06, with only the scan enable lifted). The global routes read -227.8 ps (TNS
+-20.6 ns) and hold -71.9 ps before repair; the first round found 1,203 slew misses (1,353 buffers) and inserted
+882 hold buffers. The second round's incremental global route, after legalisation, ran from about 00:30 to 03:05
+on one or two threads without a line of output and was stopped, so the stage saved no database. Whether the
+added buffers or the lifted case caused it was not traced; 28/06's whole stage had taken 42 minutes.
+
 Not run
 -------
 
