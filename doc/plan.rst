@@ -67,17 +67,19 @@ outstanding, and no read or write of a chunk is issued while an earlier write of
 as outstanding from the read of the line that it copies (victim read or write-through), not from its AXI request,
 because its data can wait in the writeback buffer for a grant while a new miss of the chunk would read old memory. A
 line modified while its write is outstanding stays dirty and is written again. Each partition has 20 fill slots and
-20 write slots (Throughput). A miss commits to its victim only when the read request register is free, and its fill
-slot is taken in the same cycle as the request goes out, so a slot is held from the read request until the cycle in
-which its data are written. A miss whose chunk still has a write outstanding takes its slot at the commit and sends
-its request after the write's response. A write slot is held from the read of the line until the cycle in which its
+20 write slots (Throughput). A committed miss waits for the read request register in a queue of two, so the miss
+engine goes on to the next miss at once. Its fill slot is taken in the cycle in which its request enters the register,
+so a slot is held from the read request until the cycle in which its data are written. A miss whose chunk still has
+a write outstanding takes its slot at the commit and sends its request after the write's response. A write slot is held from the read of the line until the cycle in which its
 response reaches the partition. The request register takes a new request in the cycle of a grant.
 
 Requests that can keep arriving are served in turn, so none waits behind a stream of others. The fill slots whose
-reads may go out take turns from the one after the last read request, the wait buffer replays from the entry after
-the last replay, and a victim read and the write-through walk alternate when both wait for the pending SRAM.
-Fill-backs are the exception. They take the miss engine only when no message or accept misses, so they use the
-cycles between misses, and at most 4 are outstanding.
+reads may go out after a write's response take turns from the one after the last read request and alternate with
+the queue of committed misses. The wait buffer replays from the entry after the last replay, and a victim read and
+the write-through walk alternate when both wait for the pending SRAM.
+Fill-backs are the exception. They take the miss engine only when no message or accept misses, and a fill-back
+gives the engine up to a miss that arrives before its commit, so fill-backs use only the cycles between misses. At
+most 4 are outstanding.
 
 The top arbitrates AXI reads round robin over the 8 partitions and the configuration loader, and writes round robin
 over the partitions. Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is

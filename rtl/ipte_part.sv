@@ -319,6 +319,7 @@ module ipte_part
   logic acc_committing;
   logic head_committing;
   logic miss_idle;
+  logic miss_open;
   logic fillback_allowed;
   logic fb_valid;
   logic [LCORE_W-1:0] fb_core;
@@ -345,8 +346,8 @@ module ipte_part
 
   assign acc_to_wait  = acc_wait_req && !wait_full;
   assign head_to_wait = head_wait_req && !wait_full && !acc_to_wait;
-  assign acc_to_miss  = acc_miss_req && miss_idle && !acc_committing;
-  assign head_to_miss = head_miss_req && miss_idle && !head_committing && !acc_to_miss;
+  assign acc_to_miss  = acc_miss_req && miss_open && !acc_committing;
+  assign head_to_miss = head_miss_req && miss_open && !head_committing && !acc_to_miss;
   // A core in write-through gets no fill-backs, so that its flush can end; its spilled chunks wait
   assign fb_to_miss   = fb_valid && miss_idle && !acc_miss_req && !head_miss_req && fillback_allowed
                      && !bist_active && !write_through[fb_core];
@@ -769,6 +770,7 @@ module ipte_part
     .req_fillback       (fb_to_miss),
     .req_fillback_prio  (fb_prio),
     .idle               (miss_idle),
+    .open               (miss_open),
     .fillback_allowed   (fillback_allowed),
     .fillback_stale     (fb_stale),
     .line_valid         (line_valid),

@@ -16,6 +16,7 @@ module ipte_part_miss
   input  logic                              req_fillback,
   input  logic [PRIO_W:0]                   req_fillback_prio, // 0 unknown, 64 nothing enabled
   output logic                              idle,
+  output logic                              open,             // takes a message or accept miss in this cycle
   output logic                              fillback_allowed,
   output logic                              fillback_stale,   // the spilled chunk is cached, a cycle late
 
@@ -89,6 +90,8 @@ module ipte_part_miss
   localparam int L         = LINES_PER_CORE;
   localparam int FB_MAX    = 4;                 // fill-backs outstanding, so misses keep most slots
   localparam int FB_W      = $clog2(FILL_SLOTS + 1);
+  localparam int QUEUE     = 2;                 // committed misses waiting for the read request register
+  localparam int QUEUE_W   = $clog2(QUEUE + 1);
 
   typedef enum logic [1:0] {
     MISS_IDLE,
@@ -326,8 +329,8 @@ module ipte_part_miss
   logic victim_ready;
   logic victim_dirty;
   logic write_found;
-  logic ready_waiting;
-  logic request_open;
+  logic queue_space;
+  logic commit_space;
   logic commit_now;
   logic [1:0] spill_state;
   logic [PRIO_W-1:0] spill_prio;
@@ -345,13 +348,13 @@ module ipte_part_miss
     victim_dirty <= line_valid[victim_line] && line_dirty[victim_line];
   end
 
-  // A fill slot is taken only when its read request goes out in the same cycle, or when it must first wait for a
-  // write of its chunk, so no slot waits for the request register
-  assign request_open     = write_found || (!rd_valid && !ready_waiting);
-  assign victim_read_req  = victim_ready && victim_dirty && write_resources && request_open;
+  // A miss whose chunk still has a write outstanding takes its fill slot at the commit and waits there for the
+  // response. Any other miss joins the request queue and takes its slot when its request goes out.
+  assign commit_space     = write_found ? slot_found : queue_space;
+  assign victim_read_req  = victim_ready && victim_dirty && write_resources && commit_space;
   assign victim_read_line = victim_line;
 
-  assign commit_now = victim_ready && request_open && (victim_dirty ? victim_read_grant : 1'b1);
+  assign commit_now = victim_ready && commit_space && (victim_dirty ? victim_read_grant : 1'b1);
 
   assign evict_valid = commit_now && victim_dirty;
   assign evict_core  = cur_core;
@@ -411,8 +414,14 @@ module ipte_part_miss
 
   // STATE MACHINE
   // A new miss may start in the cycle after a commit, while the line table takes it. A miss of the committed chunk
-  // must wait for that cycle, which the partition checks against commit_core and commit_chunk.
-  assign idle = state == MISS_IDLE;
+  // must wait for that cycle, which the partition checks against commit_core and commit_chunk. A fill-back gives the
+  // engine up to a message or accept miss until it reaches the commit state, so fill-backs use only the cycles
+  // between misses. Its chunk stays marked and is offered again by the next walk, as after a drop.
+  logic preempt;
+
+  assign idle    = state == MISS_IDLE;
+  assign open    = idle || (cur_fillback && (state == MISS_LOOK || state == MISS_PICK));
+  assign preempt = req_valid && cur_fillback && (state == MISS_LOOK || state == MISS_PICK);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -428,12 +437,14 @@ module ipte_part_miss
           end
         end
         MISS_LOOK: begin
-          state <= MISS_PICK;
+          state <= preempt ? MISS_LOOK : MISS_PICK;
         end
         MISS_PICK: begin
-          if (pick_drop) begin
+          if (preempt) begin
+            state <= MISS_LOOK;
+          end else if (pick_drop) begin
             state <= MISS_IDLE;
-          end else if (pick_found && slot_found) begin
+          end else if (pick_found) begin
             state <= MISS_COMMIT;
           end else begin
             state <= MISS_LOOK;
@@ -457,7 +468,7 @@ module ipte_part_miss
   end
 
   always_ff @(posedge clk) begin
-    if (state == MISS_IDLE && req_valid) begin
+    if ((state == MISS_IDLE && req_valid) || preempt) begin
       cur_core       <= req_core;
       cur_chunk      <= req_chunk;
       cur_op_valid   <= req_op_valid;
@@ -466,7 +477,7 @@ module ipte_part_miss
       cur_fillback      <= req_fillback;
       cur_fillback_prio <= req_fillback_prio;
     end
-    if (state == MISS_PICK) begin
+    if (state == MISS_PICK && !preempt) begin
       victim_way  <= pick_way;
       victim_line <= line_of(cur_core, pick_way);
     end
@@ -477,7 +488,6 @@ module ipte_part_miss
   logic [SLOT_W-1:0]      write_index;
   logic                   rd_grant;
   logic                   rd_free;
-  logic                   bypass;
   logic [FILL_SLOTS-1:0]  ready;
   logic                   ready_found;
   logic [SLOT_W-1:0]      ready_index;
@@ -502,15 +512,6 @@ module ipte_part_miss
   always_comb begin
     for (int s = 0; s < FILL_SLOTS; s++) begin
       ready[s] = slot_state[s] == SLOT_READY && !(rd_valid && rd_slot == SLOT_W'(s));
-    end
-  end
-
-  always_comb begin
-    ready_waiting = 1'b0;
-    for (int s = 0; s < FILL_SLOTS; s++) begin
-      if (slot_state[s] == SLOT_READY) begin
-        ready_waiting = 1'b1;
-      end
     end
   end
 
@@ -540,6 +541,108 @@ module ipte_part_miss
 
   assign arrive_ok = fill_arrive && slot_state[fill_arrive_slot] == SLOT_OUT;
 
+  // REQUEST QUEUE
+  // Committed misses wait here for the read request register, so the engine goes on to the next miss at once. The
+  // fill slot is taken when the request enters the register, which keeps its hold from the read request.
+  logic [QUEUE_W-1:0]         queue_count;
+  logic [QUEUE_W-1:0]         push_index;
+  logic [LCORE_W-1:0]         queue_core [QUEUE];
+  logic [LINE_W-1:0]          queue_line [QUEUE];
+  logic [CHUNK_W-1:0]         queue_chunk [QUEUE];
+  logic                       queue_op_valid [QUEUE];
+  logic [1:0]                 queue_kind [QUEUE];
+  logic [BIT_W-1:0]           queue_bit [QUEUE];
+  logic                       queue_fillback [QUEUE];
+  logic                       source_valid;
+  logic [LCORE_W-1:0]         source_core;
+  logic [LINE_W-1:0]          source_line;
+  logic [CHUNK_W-1:0]         source_chunk;
+  logic                       source_op_valid;
+  logic [1:0]                 source_kind;
+  logic [BIT_W-1:0]           source_bit;
+  logic                       source_fillback;
+  logic                       take_queue;
+  logic                       take_ready;
+  logic                       queue_turn;
+  logic                       push;
+  logic                       pop;
+
+  assign queue_space = queue_count < QUEUE_W'(QUEUE);
+
+  // An empty queue passes a commit straight to the register
+  always_comb begin
+    if (queue_count != 0) begin
+      source_valid    = 1'b1;
+      source_core     = queue_core[0];
+      source_line     = queue_line[0];
+      source_chunk    = queue_chunk[0];
+      source_op_valid = queue_op_valid[0];
+      source_kind     = queue_kind[0];
+      source_bit      = queue_bit[0];
+      source_fillback = queue_fillback[0];
+    end else begin
+      source_valid    = commit_now && !write_found;
+      source_core     = cur_core;
+      source_line     = victim_line;
+      source_chunk    = cur_chunk;
+      source_op_valid = cur_op_valid;
+      source_kind     = cur_kind;
+      source_bit      = cur_bit;
+      source_fillback = cur_fillback;
+    end
+  end
+
+  // The queue and the ready slots take turns for the register. A commit that takes a waiting slot has the free
+  // slot in that cycle.
+  assign rd_grant   = rd_valid && rd_ready;
+  assign rd_free    = !rd_valid || rd_ready;
+  assign take_queue = rd_free && source_valid && slot_found && !(commit_now && write_found)
+                   && (!ready_found || queue_turn);
+  assign take_ready = rd_free && ready_found && !take_queue;
+  assign pop        = take_queue && queue_count != 0;
+  assign push       = commit_now && !write_found && !(take_queue && queue_count == 0);
+  assign push_index = queue_count - QUEUE_W'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      queue_count <= '0;
+      queue_turn  <= 1'b0;
+    end else begin
+      queue_count <= queue_count + QUEUE_W'(push) - QUEUE_W'(pop);
+      if (take_queue) begin
+        queue_turn <= 1'b0;
+      end else if (take_ready) begin
+        queue_turn <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      for (int e = 0; e < QUEUE - 1; e++) begin
+        queue_core[e]     <= queue_core[e + 1];
+        queue_line[e]     <= queue_line[e + 1];
+        queue_chunk[e]    <= queue_chunk[e + 1];
+        queue_op_valid[e] <= queue_op_valid[e + 1];
+        queue_kind[e]     <= queue_kind[e + 1];
+        queue_bit[e]      <= queue_bit[e + 1];
+        queue_fillback[e] <= queue_fillback[e + 1];
+      end
+    end
+    for (int e = 0; e < QUEUE; e++) begin
+      if (push && push_index == QUEUE_W'(e)) begin
+        queue_core[e]     <= cur_core;
+        queue_line[e]     <= victim_line;
+        queue_chunk[e]    <= cur_chunk;
+        queue_op_valid[e] <= cur_op_valid;
+        queue_kind[e]     <= cur_kind;
+        queue_bit[e]      <= cur_bit;
+        queue_fillback[e] <= cur_fillback;
+      end
+    end
+  end
+
+  // SLOT STATE
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       for (int s = 0; s < FILL_SLOTS; s++) begin
@@ -558,8 +661,11 @@ module ipte_part_miss
       if (arrive_ok) begin
         slot_state[fill_arrive_slot] <= SLOT_FREE;
       end
-      if (commit_now) begin
-        slot_state[slot_index] <= slot_state_t'(write_found ? SLOT_WAIT : SLOT_READY);
+      if (commit_now && write_found) begin
+        slot_state[slot_index] <= SLOT_WAIT;
+      end
+      if (take_queue) begin
+        slot_state[slot_index] <= SLOT_READY;
       end
       fillback_count <= fillback_count
                       + FB_W'(commit_now && cur_fillback)
@@ -568,7 +674,7 @@ module ipte_part_miss
   end
 
   always_ff @(posedge clk) begin
-    if (commit_now) begin
+    if (commit_now && write_found) begin
       slot_core[slot_index]     <= cur_core;
       slot_line[slot_index]     <= victim_line;
       slot_chunk[slot_index]    <= cur_chunk;
@@ -578,35 +684,39 @@ module ipte_part_miss
       slot_fillback[slot_index] <= cur_fillback;
       slot_wait[slot_index]     <= write_index;
     end
+    if (take_queue) begin
+      slot_core[slot_index]     <= source_core;
+      slot_line[slot_index]     <= source_line;
+      slot_chunk[slot_index]    <= source_chunk;
+      slot_op_valid[slot_index] <= source_op_valid;
+      slot_kind[slot_index]     <= source_kind;
+      slot_bit[slot_index]      <= source_bit;
+      slot_fillback[slot_index] <= source_fillback;
+    end
   end
 
   // READ REQUEST PORT
-  // The register takes the next request in the cycle of a grant. A commit loads it directly, since it commits only
-  // while the register is empty and no other slot is ready. The slot number is reset, since the pick starts from it.
-  assign rd_grant = rd_valid && rd_ready;
-  assign rd_free  = !rd_valid || rd_ready;
-  assign bypass   = commit_now && !write_found;
-
+  // The register takes the next request in the cycle of a grant. The slot number is reset, since the pick of the
+  // ready slots starts from it.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       rd_valid <= 1'b0;
       rd_slot  <= '0;
-    end else if (bypass) begin
-      rd_valid <= 1'b1;
-      rd_slot  <= slot_index;
     end else if (rd_free) begin
-      rd_valid <= ready_found;
-      if (ready_found) begin
+      rd_valid <= take_queue || take_ready;
+      if (take_queue) begin
+        rd_slot <= slot_index;
+      end else if (take_ready) begin
         rd_slot <= ready_index;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bypass) begin
-      rd_core  <= cur_core;
-      rd_chunk <= cur_chunk;
-    end else if (rd_free && ready_found) begin
+    if (take_queue) begin
+      rd_core  <= source_core;
+      rd_chunk <= source_chunk;
+    end else if (take_ready) begin
       rd_core  <= slot_core[ready_index];
       rd_chunk <= slot_chunk[ready_index];
     end
@@ -635,6 +745,11 @@ module ipte_part_miss
     for (int s = 0; s < FILL_SLOTS; s++) begin
       if (slot_state[s] != SLOT_FREE) begin
         core_filling[slot_core[s]] = 1'b1;
+      end
+    end
+    for (int e = 0; e < QUEUE; e++) begin
+      if (QUEUE_W'(e) < queue_count) begin
+        core_filling[queue_core[e]] = 1'b1;
       end
     end
   end
