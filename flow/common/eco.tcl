@@ -32,7 +32,10 @@ set skip_repair [expr {[info exists ::env(SKIP_ECO_REPAIR)] && $::env(SKIP_ECO_R
 # THRESHOLD SWAPS BEFORE ANY REPAIR
 # Where only setup or hold misses, swaps in place may meet both without a new route (flow/common/swap.tcl). On
 # partition run 28/08 the routed database read -8.9 ps and hold -1.8 ps, and swaps alone gave +3.3 ps and +0.6 ps.
-if {!$skip_repair && $electrical_met && !($setup_met && $hold_met)} {
+# Hold met by less than ECO_HOLD_MARGIN is swapped too, since flat timing across the levels reads hold inside a
+# block 4 to 6 ps worse than the block alone.
+set hold_short [expr {[worst_slack_ps min] < $::env(ECO_HOLD_MARGIN)}]
+if {!$skip_repair && $electrical_met && !($setup_met && $hold_met && !$hold_short)} {
     swap_for_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_GUARD) 8
     swap_for_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 4
     set setup_met [expr {[sta::worst_slack_cmd max] >= 0}]
