@@ -68,18 +68,20 @@ as outstanding from the read of the line that it copies (victim read or write-th
 because its data can wait in the writeback buffer for a grant while a new miss of the chunk would read old memory. A
 line modified while its write is outstanding stays dirty and is written again. Each partition has 20 fill slots and
 20 write slots (Throughput). A committed miss waits for the read request register in a queue of two, so the miss
-engine goes on to the next miss at once. Its fill slot is taken in the cycle in which its request enters the register,
-so a slot is held from the read request until the cycle in which its data are written. A miss whose chunk still has
-a write outstanding takes its slot at the commit and sends its request after the write's response. A write slot is held from the read of the line until the cycle in which its
-response reaches the partition. The request register takes a new request in the cycle of a grant.
+engine goes on to the next miss at once. Its fill slot is taken in the cycle in which its request enters the
+register, so a slot is held from the read request until the cycle in which its data are written. A miss whose chunk
+still has a write outstanding takes its slot at the commit and sends its request after the write's response. The
+request register takes a new request in the cycle of a grant. The writeback buffer holds two lines, so a victim can
+be read while the line before it still waits for its grant. A write slot is held from the read of the line until
+the cycle in which its response reaches the partition.
 
 Requests that can keep arriving are served in turn, so none waits behind a stream of others. The fill slots whose
 reads may go out after a write's response take turns from the one after the last read request and alternate with
 the queue of committed misses. The wait buffer replays from the entry after the last replay, and a victim read and
 the write-through walk alternate when both wait for the pending SRAM.
-Fill-backs are the exception. They take the miss engine only when no message or accept misses, and a fill-back
-gives the engine up to a miss that arrives before its commit, so fill-backs use only the cycles between misses. At
-most 4 are outstanding.
+Fill-backs are the exception. They take the miss engine only when no message or accept misses and the partition
+has no read request in its register or queue, and a fill-back gives the engine up to a miss that arrives before its
+commit. So fill-backs use only the engine cycles and the read cycles that misses leave. At most 4 are outstanding.
 
 The top arbitrates AXI reads round robin over the 8 partitions and the configuration loader, and writes round robin
 over the partitions. Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is
@@ -304,8 +306,20 @@ cycles for fill slots and 129 to 131 for write slots, and the south edge waited 
 
 Each partition therefore has 20 fill slots and 20 write slots, which allow 160 cycles, 29 to 32 cycles above the
 least hold. The slot field of the AXI IDs is 5 bits, and a partition uses slot codes 0 to 19. The loader's 16 reads
-take codes 24 to 31 of partition codes 0 and 1, so at most 24 slots fit without another ID bit. The workload run
-gives 1,000 messages per 1,000 cycles with no seed and with seeds 1 to 12.
+take codes 24 to 31 of partition codes 0 and 1, so at most 24 slots fit without another ID bit.
+
+In the virus the AXI read channel carries a miss in nearly every cycle and the write channel a victim. A read that
+no message asked for, a fill-back or an accept of an evicted chunk, takes a cycle that the misses need, and its
+partition cannot win it back, because round-robin arbitration gives each partition one read in 8 cycles while all
+of them request. Fill-backs therefore wait for an idle read path (Messages and the pending cache), and offers lag
+instead. The miss engine takes at least 5 cycles a miss (idle, look, pick, victim check and commit), which leaves 3
+of every 8 for waits. Its dirty victim needs a place in the writeback buffer, and the buffer's previous line waits 3
+to 5 cycles for its grant through the top's relays and arbiter, so the buffer holds two lines.
+
+The workload run takes each core's 32 chunks in rotation from a random chunk, so every message misses. It counts
+12,000 cycles after 4,000 cycles of warm-up and fails when fewer than 12,000 messages are taken or ``msg_ready`` is
+low in any counted cycle (``FIGURE virus_stall_cycles``). It takes 1,000 messages per 1,000 cycles with
+``msg_ready`` high throughout with no seed and with seeds 1 to 16.
 
 Messages wait at the south edge in the special cases above (a flush hold, a full wait buffer, or a queue that is
 short of credits because misses to one partition bunch together) and when a partition's fill or write slots run
@@ -528,12 +542,11 @@ the tags, summaries and victim choice in flops, and the inputs of each resolver 
 64-word macro at any value. With fewer lines a core spills sooner, and the guarantee above reads "a core whose
 pending IDs fit in ``LINES_PER_CORE`` chunks".
 
-Fewer lines do not sustain the rate. In the workload run at 120 cycles with 16 fill and 16 write slots a partition
-(seeds 1 to 3) the engine took 829 to 876 messages per 1,000 cycles at 4 lines a core, 964 to 966 at 6, 990 to 998
-at 7 and 994 to 1,000 at 8, because a core with fewer lines has more misses waiting for a victim, more accepts of
-evicted chunks and more fill-backs. With 20 slots of each kind the same run gives 940 to 984 at 4 lines (seeds 1 to
-3) and 1,000 at 8 lines (no seed and seeds 1 to 12). The values 6 and 7 were not measured with 20 slots. Throughput
-is a function requirement and ranks above the size estimate, so the value is 8.
+Fewer lines do not sustain the rate, because a core with fewer lines has more misses waiting for a victim, more
+accepts of evicted chunks and more fill-backs. At 4 lines a core the workload run takes 938 to 984 messages per 1,000
+cycles (seeds 1 to 8), with ``msg_ready`` low in 187 to 738 of the 12,000 counted cycles, and a core's longest gap
+between accepts is 346 to 466 cycles. At 8 lines it takes 1,000 (Throughput). The values 5 to 7 were not measured.
+Throughput is a function requirement and ranks above the size estimate, so the value is 8.
 
 At 8 lines a core the partition synthesizes to about 57,000 cells, 2.7 times the estimate of 21,000, and at 4 to
 about 44,000. The spill vector, the writeback buffers and the pending data path do not scale with the lines, so no
@@ -947,8 +960,12 @@ answer them, each named in its commit:
 - A fill slot is taken when its read request goes out, and the AXI masters look up each partition's base in the
   arbitration cycle, so the issue stage is gone. Each partition has 20 fill and 20 write slots, with a 5-bit slot
   field in the AXI IDs (the workload run's rate at 120-cycle memory).
+- Committed misses wait for the read request register in a queue of two, a fill-back yields the miss engine to a
+  miss before its commit and waits for an idle read path, and the writeback buffer holds two lines (the workload
+  run's rate under the power virus, with every core taking its 32 chunks in rotation).
 
-The hit latency is still 10 cycles on both rows. The freeze stands at commit cb5064d, which holds these changes.
+The hit latency is still 10 cycles on both rows. The freeze stands at the commit that holds these changes, which the
+README names.
 
 
 Protocol models

@@ -1,12 +1,12 @@
 // WORKLOAD: THE POWER VIRUS
-// Message i goes to partition i mod 8, and each core takes its 12 chunks in rotation, so every message misses on a
-// chunk that its core has not touched for 12 messages and evicts a dirty line. The tables in memory hold dense
-// pending bits with nine IDs in ten enabled, so every line has something to scan and every core is offered and
-// accepts. Memory answers each read and write 120 cycles after its address handshake.
-localparam int VIRUS_CHUNKS = 12;         // chunk (c + 2j) % 32 of core c, j < 12, as in the memory image
-localparam int VIRUS_MESSAGES = 6200;
-localparam int VIRUS_WARM_UP = 1000;
-localparam int VIRUS_WINDOW = 4000;
+// Message i goes to partition p = i mod 8 and core 8p + (i / 8 mod 8), and each core takes all 32 of its chunks in
+// rotation from a random one. A core comes back to a chunk only after 31 others, far more than it has lines, so every
+// message misses and evicts a dirty line. The tables in memory hold dense pending bits in every chunk, with nine IDs
+// in ten enabled, so every line has something to scan and every core is offered and accepts. Memory is ready every
+// cycle and gives the R and B handshakes 120 cycles after the AR and AW handshakes.
+localparam int VIRUS_WARM_UP = 4000;
+localparam int VIRUS_WINDOW = 12000;
+localparam int VIRUS_MESSAGES = VIRUS_WARM_UP + VIRUS_WINDOW + 200;   // the queue never runs dry in the window
 localparam int VIRUS_LATENCY = 120;
 localparam int ACCEPT_GAP_BOUND = 400;    // cycles between applied accepts of a core under full load
 
@@ -16,11 +16,13 @@ task automatic test_workload();
   int first;
   int first_accept;
   int counted;
+  int stalled;
   int window_start;
   int gap_worst = 0;
   int gap_core = -1;
   real rate;
   real from_ns;
+  memory.ready_percent = 100;
   memory.read_latency_min = VIRUS_LATENCY;
   memory.read_latency_max = VIRUS_LATENCY;
   memory.write_latency_min = VIRUS_LATENCY;
@@ -28,29 +30,34 @@ task automatic test_workload();
   setup("tests/cases/cfg_virus.hex", "tests/cases/mem_virus.hex");
   cores.set_all(cores.ACCEPT);
 
-  for (int c = 0; c < NUM_CORES; c++) next_chunk[c] = $urandom_range(VIRUS_CHUNKS - 1);
+  for (int c = 0; c < NUM_CORES; c++) next_chunk[c] = $urandom_range(CHUNKS - 1);
   for (int i = 0; i < VIRUS_MESSAGES; i++) begin
     int part = i % NUM_PARTS;
     int core = CORES_PER_PART * part + (i / NUM_PARTS) % CORES_PER_PART;
-    int chunk = (core + 2 * next_chunk[core]) % CHUNKS;
-    next_chunk[core] = (next_chunk[core] + 1) % VIRUS_CHUNKS;
+    int chunk = next_chunk[core];
+    next_chunk[core] = (next_chunk[core] + 1) % CHUNKS;
     ingress.push(message($urandom_range(99) < 20 ? OP_CLEAR : OP_SET, core, CHUNK_BITS * chunk + $urandom_range(CHUNK_BITS - 1)));
   end
 
+  phase("warm-up");
+  wait_cycles(VIRUS_WARM_UP);
+
   phase("steady-state window");
   first = ingress.sent;
-  while (ingress.sent - first < VIRUS_WARM_UP) @(posedge core_clk);
-  first = ingress.sent;
   first_accept = cores.accepted.size();
+  stalled = ingress.stalled;
   ingress.stalls.delete();
   window_start = cycle;
   from_ns = $realtime;
   wait_cycles(VIRUS_WINDOW);
   counted = ingress.sent - first;
+  stalled = ingress.stalled - stalled;
   rate = 1000.0 * counted / VIRUS_WINDOW;
   $display("FIGURE virus_from_ns %0d", int'(from_ns));
   $display("FIGURE virus_to_ns %0d", int'($realtime));
   $display("FIGURE msgs_per_kcycle %0.1f", rate);
+  $display("FIGURE virus_stall_cycles %0d", stalled);
+  if (ingress.words.size() == 0) fail("workload: the message queue ran dry in the window");
 
   // The window's ends count as accepts, so a core never served in it shows the whole window
   for (int c = 0; c < NUM_CORES; c++) last_accept[c] = window_start;
@@ -70,9 +77,9 @@ task automatic test_workload();
     end
   end
   $display("FIGURE virus_accept_gap_cycles %0d", gap_worst);
-  if (rate < 1000.0) begin
-    fail($sformatf("workload: %0d messages in %0d cycles, expected one a cycle; msg_ready low at cycle %0d first", counted,
-                   VIRUS_WINDOW, ingress.stalls.size() > 0 ? ingress.stalls[0] : -1));
+  if (rate < 1000.0 || stalled > 0) begin
+    fail($sformatf("workload: %0d messages in %0d cycles, expected one a cycle; msg_ready low in %0d cycles, first at cycle %0d",
+                   counted, VIRUS_WINDOW, stalled, ingress.stalls.size() > 0 ? ingress.stalls[0] : -1));
   end
   if (gap_worst > ACCEPT_GAP_BOUND) begin
     fail($sformatf("workload: core %0d went %0d cycles without an applied accept, at most %0d allowed", gap_core, gap_worst,

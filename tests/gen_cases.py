@@ -32,19 +32,12 @@ def configurations():
 
 
 # POWER VIRUS IMAGE
-VIRUS_CHUNKS = 12
-
-
 def virus_image():
-    """Dense random pending bits, about half of each chunk, in the chunks that the workload uses, chunk (c + 2j) % 32
-    of core c for j < 12. With nine IDs in ten enabled every line has offers to scan, and fills and writebacks carry
-    random data."""
+    """Dense random pending bits, about half of each chunk, in every chunk of every core, since the workload takes
+    all 32 chunks of each core in rotation. With nine IDs in ten enabled every line has offers to scan, and fills and
+    writebacks carry random data."""
     rng = random.Random(21)
-    image = [0] * (model.CORES * model.CHUNKS)
-    for core in range(model.CORES):
-        for j in range(VIRUS_CHUNKS):
-            chunk = (core + 2 * j) % model.CHUNKS
-            image[core * model.CHUNKS + chunk] = rng.getrandbits(model.CHUNK_BITS)
+    image = [rng.getrandbits(model.CHUNK_BITS) for _ in range(model.CORES * model.CHUNKS)]
     model.write_image(CASES / "mem_virus.hex", image, BY)
 
 

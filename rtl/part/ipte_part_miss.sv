@@ -320,7 +320,6 @@ module ipte_part_miss
     end
   end
 
-  assign fillback_allowed = fillback_count < FB_W'(FB_MAX);
   assign stale_now        = state == MISS_PICK && cur_fillback && |look_cached;
 
   // COMMIT
@@ -568,6 +567,10 @@ module ipte_part_miss
   logic                       pop;
 
   assign queue_space = queue_count < QUEUE_W'(QUEUE);
+
+  // A fill-back needs the read path idle as well. Under full message load the AXI read channel carries one miss a
+  // cycle, so a fill-back read there makes the misses of every partition wait.
+  assign fillback_allowed = fillback_count < FB_W'(FB_MAX) && !rd_valid && queue_count == 0;
 
   // An empty queue passes a commit straight to the register
   always_comb begin

@@ -62,7 +62,20 @@ module ipte_part_writeback
   logic [LCORE_W-1:0]        alloc_core;
   logic [CHUNK_W-1:0]        alloc_chunk;
   logic [LINE_W-1:0]         alloc_line;
-  logic                      buffer_clk;
+  logic                      head_clk;
+  logic                      second_clk;
+  logic                      pop;
+  logic                      to_head;
+  logic                      to_second;
+  logic                      head_load;
+  logic                      second_valid;
+  logic [LCORE_W-1:0]        second_core;
+  logic [CHUNK_W-1:0]        second_chunk;
+  logic [SLOT_W-1:0]         second_slot;
+  logic [DATA_W-1:0]         second_data;
+  logic [LCORE_W-1:0]        load_core;
+  logic [CHUNK_W-1:0]        load_chunk;
+  logic [SLOT_W-1:0]         load_slot;
   logic [LCORE_W-1:0]        walk_core;
   logic [WAY_W-1:0]          walk_way;
   logic                      walk_eligible;
@@ -97,7 +110,7 @@ module ipte_part_writeback
     end
   end
 
-  assign resources = slot_found && !wb_valid && !load_pending;
+  assign resources = slot_found && !load_pending && !second_valid;
 
   assign alloc       = evict_valid || walk_grant;
   assign alloc_core  = evict_valid ? evict_core : walk_core;
@@ -145,38 +158,67 @@ module ipte_part_writeback
   end
 
   // WRITEBACK BUFFER
-  // Loaded in the cycle after the victim read, from the SRAM output
+  // Two entries, loaded in the cycle after the victim read from the SRAM output. The second entry lets the next
+  // victim be read while the head still waits for wb_ready, whose round trip through the top takes several cycles.
+  assign pop       = wb_valid && wb_ready;
+  assign to_head   = load_pending && (!wb_valid || (pop && !second_valid));
+  assign to_second = load_pending && !to_head;
+  assign head_load = to_head || (pop && second_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       load_pending <= 1'b0;
       wb_valid     <= 1'b0;
+      second_valid <= 1'b0;
     end else begin
       load_pending <= alloc;
-      if (load_pending) begin
-        wb_valid <= 1'b1;
-      end else if (wb_ready) begin
-        wb_valid <= 1'b0;
-      end
+      wb_valid     <= head_load || (wb_valid && !pop);
+      second_valid <= to_second || (second_valid && !pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (alloc) begin
-      wb_core  <= alloc_core;
-      wb_chunk <= alloc_chunk;
-      wb_slot  <= slot_index;
+      load_core  <= alloc_core;
+      load_chunk <= alloc_chunk;
+      load_slot  <= slot_index;
+    end
+    if (to_head) begin
+      wb_core  <= load_core;
+      wb_chunk <= load_chunk;
+      wb_slot  <= load_slot;
+    end else if (pop && second_valid) begin
+      wb_core  <= second_core;
+      wb_chunk <= second_chunk;
+      wb_slot  <= second_slot;
+    end
+    if (to_second) begin
+      second_core  <= load_core;
+      second_chunk <= load_chunk;
+      second_slot  <= load_slot;
     end
   end
 
-  ipte_icg u_buffer_icg (
+  ipte_icg u_head_icg (
     .clk       (clk),
-    .enable    (load_pending),
+    .enable    (head_load),
     .scan_en   (scan_en),
-    .gated_clk (buffer_clk)
+    .gated_clk (head_clk)
   );
 
-  always_ff @(posedge buffer_clk) begin
-    wb_data <= sram_rdata;
+  ipte_icg u_second_icg (
+    .clk       (clk),
+    .enable    (to_second),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    wb_data <= to_head ? sram_rdata : second_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_data <= sram_rdata;
   end
 
   // WRITE-THROUGH WALK
