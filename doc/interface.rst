@@ -492,7 +492,7 @@ order may be seen, and the row says what holds in both.
        pins, one follows every 8 cycles, and the last summary is written 520 cycles after the fall. The offers at the
        north edge follow the new configuration 4 cycles later. That fall comes 2 cycles after the load's last R
        handshake at the south row and 3 at the north row, so the offers are final 527 cycles after that handshake,
-       which the bench run ``+test=config`` checks (527 at most with seeds 1 to 10, commit b2af145). Spilled chunks
+       which the bench run ``+test=config`` checks (511 to 527 with seeds 1 to 10). Spilled chunks
        are marked unknown and come back as described in *Interrupt pending-table engine*, section Spill, and each
        fill-back adds a rescan.
    * - CTRL.cfg_load while a load runs

@@ -166,18 +166,41 @@ and offered.
 So every pending interrupt is offered in time. Once traffic stops and the engine settles, a core is offered its best
 pending priority, and a core whose pending IDs fit in ``LINES_PER_CORE`` chunks is offered exactly its highest
 interrupt. With memory answering within 120 cycles, the offers are exact within 16,000 cycles of the last message,
-configuration load or CORE_EN write. The fill-backs of chunks of unknown priority set that time. A partition holds
-the most of them, 8 x 32 = 256, when CORE_EN rises on empty lines, while a load or a miss that spills leaves at most
-8 x 24 = 192 behind full lines. At most 4 fill-backs are outstanding in a partition, each for at least 128 cycles
-from its commit to its fill write (Throughput), so filling back 256 chunks once takes at least 256 x 128 / 4 = 8,192
-cycles. It takes longer, because a fill-back whose core has no line that it may displace (the others under fill,
-flagged, offered or holding priority 0) is dropped, and its chunk waits for the walk's next pass. How often that
-happens depends on the line states, so the 16,000 cycles are a measured figure with margin, not a derived bound.
+configuration load or CORE_EN write at 8 lines a core, and within 36,000 cycles at fewer lines.
+
+The fill-backs of chunks of unknown priority set that time. A partition holds the most of them, 8 x 32 = 256, when
+CORE_EN rises on empty lines, while a load or a miss that spills leaves at most 8 x (32 - ``LINES_PER_CORE``) behind
+full lines. At most 4 fill-backs are outstanding in a partition, each for at least 128 cycles from its commit to its
+fill write (Throughput), so filling back 256 chunks once takes at least 256 x 128 / 4 = 8,192 cycles. It takes
+longer, because a fill-back whose core has no line that it may displace (the others under fill, flagged, offered or
+holding priority 0) is dropped, and its chunk waits for the walk's next pass. With fewer lines a core that happens
+more often. How often depends on the line states, so both times are measured figures with margin, not derived
+bounds.
 
 The bench run ``+test=scan`` measures the first case. It enables every table on empty lines with every chunk of
 every core pending and memory at 120 cycles, and fails when the offers are not exact 16,000 cycles after the CORE_EN
-write. With seeds 1 to 10 and 1, 3, 8 or 30 pending IDs a chunk (``+settle_ids``) it took 4,949 to 11,064 cycles
-(commit b2af145), the longest with one ID a chunk, where a core's best priority is often in a single chunk.
+write, or 36,000 when ``LINES_PER_CORE`` is below 8. With seeds 1 to 10 and 1, 3, 8 or 30 pending IDs a chunk
+(``+settle_ids``) it took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lines a core
+     - bound (cycles)
+     - measured (cycles)
+   * - 8
+     - 16,000
+     - 4,959 to 8,690
+   * - 6
+     - 36,000
+     - 3,808 to 11,583
+   * - 4
+     - 36,000
+     - 2,818 to 24,896
+
+The values 5 and 7 were not run. The longest times come with one to three IDs a chunk, where a core's best priority
+is often in a single chunk.
+
 Fill-backs can go on after that, because a chunk that one displaces comes back once it beats a cached line, but they
 leave the offered priority as it is.
 

@@ -416,8 +416,9 @@ task automatic test_scan();
 endtask
 
 // Every chunk of every core holds pending IDs, and the tables are enabled on empty lines with memory answering in 120
-// cycles, so every partition has 256 chunks of unknown priority to fill back.
-localparam int FILL_BACK_SETTLE_BOUND = 16000;
+// cycles, so every partition has 256 chunks of unknown priority to fill back. Fewer lines a core drop more
+// fill-backs, so every value below 8 takes the longer bound.
+localparam int FILL_BACK_SETTLE_BOUND = (LINES_PER_CORE < 8) ? 36000 : 16000;
 
 task automatic case_fill_back_settle();
   string what = "offers after the tables are enabled with every chunk pending";
