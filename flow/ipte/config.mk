@@ -144,6 +144,10 @@ export TEST_MODE_PORT = test_mode
 # Routed slews exceed the global routes' by tens of percent on long nets (at the partition, 377 ps on the global
 # routes against 527 ps routed), and the top has no repair on its routed database.
 export SLEW_MARGIN = 20
+# The repair before global routing reads placement estimates, on which placement's repair left the nets that cross
+# a partition at 224 to 288 ps. At 20% it found 2,450 misses and added 4,790 buffers on run 29/01, against 591 at 10%
+# on run 28/06; the rounds on the global routes keep SLEW_MARGIN.
+export ESTIMATE_SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 # The trunk on M6 and M7, routed first and alone. Global routing had put its runs along the south edge on M4, and
 # on these layers the trunk arrives as the tree stage balanced it (316.7 against 312.0 ps at the east column node
@@ -157,7 +161,7 @@ export CLOCK_TRUNK_SPAN = 40
 # 25/16's settings with the AXI read pins in the middle, setup went from -309.0 to -204.5, -167.8 and -150.0 ps
 # after the rounds, TNS from -92.7 to -35.9 ns, and hold from -74.3 to -4.4 ps; the rounds took 25 minutes at 4
 # threads (runs/top_global_route_timing.rst).
-export ROUTE_REPAIR_ROUNDS = 3
+export ROUTE_REPAIR_ROUNDS = 2
 export ROUTE_REPAIR_TNS = 100
 export ROUTE_REPAIR_ITERATIONS = 2000
 export SKIP_ROUTE_REPAIR = 0
