@@ -60,6 +60,10 @@ the ``cpu_offer`` scan hops), and their legalisation took 17 and 8 minutes on on
 strip full, so about 235 slew misses remain whatever the route. They need mending at the tree and at placement,
 before this stage.
 
+The change as committed (the top's wrapper) ran the stage again from the same tree at 4 threads on 2026-12-29 from
+18:41 to 19:36: 320 misses and 596 buffers before routing, and the same figures before repair and after each round
+as the scratch run above.
+
 Not checked: the two changes separately, three rounds, an incremental route with a bounded iteration count, and
 any detailed route of the result. The hold repair's log reported 882 buffers in 29/01's first round while its
 database held 9,580; that was not explained.
