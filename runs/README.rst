@@ -36,6 +36,8 @@ run    RTL                                    stage reached             WNS (ps)
 28/05  RTL of cb5064d (d27850b)               final, GDS, views         -29.7     -1.79      +7.1       0           0      60,484 / 65,222
 28/07  28/05 from repair, swaps (8f79445)     final, GDS, views         +0.1      0.0        +8.7       0           0      60,484 / 65,222
 28/08  28/05 from tree, SE tiles (f0b3c85)    final, GDS, views         +3.3      0.0        +0.6       0           0      60,484 / 65,142
+29/02  RTL of b4f26f9 (f2a2009)               final, GDS, views         --        --         --         0           0      -- / --
+29/03  RTL of acb74bc                         final, GDS, views         -4.7      -0.008     +8.1       0           0      61,930 / --
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -83,6 +85,10 @@ run    RTL                                    stage reached             WNS (ps)
   the clock gates' scan enable buffered by tile before global routing and repaired there with its case lifted. Its
   routed database had no slew miss and read -8.9 ps and hold -1.8 ps; 76 threshold swaps in the repair stage met
   both, and the database was kept as routed. Its cell count is sign-off's. See ``layout_cb5064d.rst``.
+- 29/02 and 29/03 (2026-12-29) are the RTL with the request queue of two, and then with the two-line writeback
+  buffer and the fill-back rule. 29/02 reached +3.9 ps (hold +10.0 ps) on its global routes; its final figures
+  were not read before its RTL was replaced. 29/03's repair stage repaired and routed every net again for a hold
+  miss of 0.5 ps, and its final stage is 4.7 ps short of setup. See ``layout_acb74bc.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 
@@ -114,6 +120,9 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 28/01  channels 6.048, M9 2.0 (fb90bb0), 4 thr.     global route        -48.5     -1.50     +1.2       0         --     41,036 / --
 28/04  copies, leaf order, slew limit, scratch      global route        -136.9    -0.89     -14.7      0         --     41,036 / --
 28/06  RTL of cb5064d, views of 28/05              global route        -50.1     -0.38     -49.6      0         --     47,882 / --
+28/09  RTL of cb5064d, views of 28/08              global route        --        --        --         --        --     -- / --
+29/01  28/09's tree, views of 29/02                global route        -120.7    -1.97     -51.9      0         --     -- / --
+29/S1  29/01's tree, rounds route every net        global route        -127.1    -7.41     -49.0      0         --     -- / --
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -207,6 +216,12 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   ``removeNet`` from ``UnbufferMove``) and was run again with ``-skip_buffer_removal`` at the top (commit 8f79445):
   -50.1 ps (TNS -0.38 ns), hold -49.6 ps on three ``cpu_resp`` inputs, 7,778 hold buffers, no overflow. See
   ``layout_cb5064d.rst``.
+- 28/09 (2026-12-28, from 22:52, commit f0b3c85) was stopped in its second repair round on the global routes after
+  2.5 h in the incremental route (``layout_cb5064d.rst``). 29/01 (2026-12-29, 05:07 to 08:06, 8 threads) ran that
+  stage again from 28/09's tree on partition run 29/02's views with two rounds; it took 3 h, its second round lost
+  25 ps, and it saved its database but ended with an error after the save, so it has no stage key. 29/S1 is a
+  scratch run of the stage from the same tree at 4 threads with the rounds routing every net again (57 minutes); the
+  same stage as committed repeated its figures. See ``top_route_rounds.rst``.
 
 Sign-off runs
 -------------

@@ -41,25 +41,26 @@ test.
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 38.1% (final) and 12.1% (global routes) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
-| Mutants | 85% of 30, 70% of 20 in control | partition: 96.7% of 30, control 95% of 20; top: 90.0% of 30, control 95% of 20 | partition: its whole `signoff run` of 23:41 on run 28/08 (commit f0b3c85); top: `--only lock,design,bench,mutants,coverage -j 6` in a CI dry run on a clean clone of commit 21866a5 (RTL of cb5064d) |
-| Coverage of the RTL | 90% of lines and branches | partition 99.67% lines, 99.58% branches; top 99.78% lines, 99.57% branches | the same runs; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: met in func and shift at SS, TT and FF (setup +3.3 ps at SS, hold +0.6 ps at SS and +4.9 ps at FF) after 76 threshold swaps on the routed wires; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 23:41 on run 28/08; the whole top run of 2026-12-27 15:44 on run 26/06 |
-| Global route | no overflow | partition: none, 0 violations after detailed routing, kept without a new route, and routing, DRC and LVS pass at sign-off (run 28/08); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_cb5064d.rst, runs/top_run_26_06.rst |
+| Mutants | 85% of 30, 70% of 20 in control | partition: passes (26 of 30 caught, 2 equivalent, 3 hung; control 17 of 20, 2 hung); top: not met at a release, 83.3% of 30 by its own bench (26 caught), control 90% of 20; survivors 1 and 106 argued equivalent, not proven (signoff/pending) | `--only lock,design,bench,mutants,coverage -j 6` at both levels in a CI dry run on a clean clone of commit 2e0c630 (RTL of acb74bc) |
+| Coverage of the RTL | 90% of lines and branches | partition: passes (3 of 3 items, also in its sign-off run on run 29/03); top 99.8% lines, 99.6% branches | the CI dry run on commit 2e0c630; coverage is in CI |
+| Setup and hold in every mode, final grid | met | partition: not met, setup -4.7 ps at SS in func (6 endpoints, pending), every other mode and corner met, hold +8.1 ps, after 108 threshold swaps on wires routed twice; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 2026-12-29 20:12 on run 29/03; the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Global route | no overflow | partition: none, 0 violations after both detailed routes, and routing, DRC and LVS pass at sign-off (run 29/03); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_acb74bc.rst, runs/top_run_26_06.rst |
 | Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
 | Insertion delay from the corner entry | at most 595 ps | not met: 717.9 ps at the latest register at SS on the final layouts (495.3 ps at FF); run 25/16 read 770.3 ps with the trunk's runs on M4 | `make flat-timing` on run 26/06's sign-off outputs |
 | Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 181.9 ps at SS and 141.4 ps at FF on the final layouts | `make flat-timing` on run 26/06's sign-off outputs |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone 0.33% (2.28 mV) from the top's M7 landings (sign-off, run 28/08); both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.21% and VSS 0.93% at the virus power itself (at most 1.8%) | the partition's whole `signoff run` on run 28/08; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone: passes at sign-off on run 29/03, and read 0.33% (2.28 mV) from the top's M7 landings on run 28/08; both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.21% and VSS 0.93% at the virus power itself (at most 1.8%) | the partition's whole `signoff run` on run 28/08; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 2026-12-27 15:44 on run 26/06 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
-This design is **not signed off**. The partition of the present RTL (commit cb5064d) is routed and merged to GDS by
-`make` in run 28/08, and its whole `signoff run` of 23:41 (commit f0b3c85) ends **SIGNOFF PASS** with 27 checks
-passing: slack in every mode (setup +3.3 ps and hold +0.6 ps at SS, hold +4.9 ps at FF, after 76 threshold swaps
-on the routed wires), electrical, routing, drc, lvs, gatesim on both netlists, bench, coverage, mutants,
-equivalence, IR drop (0.33%) and power. The top of the present RTL reached global routing
-(run 28/06, on 28/05's views): -50.1 ps (TNS -0.38 ns), hold -49.6 ps on three `cpu_resp` inputs, no overflow. The top's routed layouts are of
-earlier RTL: run 26/06's whole `signoff run` of 2026-12-27 15:44 ends SIGNOFF FAIL with 20 checks passing
+This design is **not signed off**. The partition of the present RTL (commit acb74bc) is routed and merged to GDS
+by `make` in run 29/03 (runs/layout_acb74bc.rst), and its whole `signoff run -j 6 --record` of 2026-12-29 20:12
+(commit 45d3f4f, 51 minutes) ends **SIGNOFF OPEN** with 26 checks passing: electrical, routing, drc, lvs, ir,
+gatesim on both netlists (24 of 24), bench, coverage, mutants, equivalence, rtl and power pass, and slack is open
+on one path, setup -4.7 ps at SS (6 endpoints, 8.0 ps in all), which every threshold swap has already taken. The
+top of the present RTL has not been built; its last global routes are run 29/01's (-120.7 ps) and the scratch run
+of the route-every-net rounds (-99.1 ps saved), both on partition run 29/02's views. The top's routed layouts are
+of earlier RTL: run 26/06's whole `signoff run` of 2026-12-27 15:44 ends SIGNOFF FAIL with 20 checks passing
 (runs/top_run_26_06.rst). signoff/pending holds every open item with its figure.
 
 ## Status
@@ -147,7 +148,15 @@ Open:
   against 591 on the scan enable alone in run 28/06). On the global routes: -227.8 ps (TNS -20.6 ns), hold
   -71.9 ps before repair; the first round found 1,203 slew misses (1,353 buffers, 882 hold buffers). The second
   round's incremental global route ran from about 00:30 to 03:05 without ending and was stopped, so the stage
-  saved nothing; its cause was not traced.
+  saved nothing. Run 29/01 ran the stage again from 28/09's tree on partition run 29/02's views with two rounds:
+  it took 3 h and its second round lost 25 ps (-95.2 to -120.7 ps). The cause was a strip under the south row's
+  north edge, 90 to 97% full, in which the incremental routes of the changed nets detoured, and a repair before
+  routing at the rounds' 20% margin that added 4,790 buffers at the partitions' edges. The top's rounds now route
+  every net again and the repair before routing takes a 10% margin (commit 611e71a): from the same tree at 4
+  threads the stage took 57 minutes, -99.1 ps (TNS -5.33 ns, 4.49 ns of it the write gather's select copies) and
+  hold -26.3 ps on the saved routes, no overflow (runs/top_route_rounds.rst). About 8,000 to 10,000 hold buffers
+  a round, for skew at FF, keep that strip full; they need mending at the tree. No top of the RTL of commit acb74bc
+  has been built: the top's RTL did not change, but its layout needs the partition's views of run 29/03.
 - Insertion 717.9 ps against 595 ps and skew across the hierarchy 181.9 ps against 100 ps on run 26/06's final
   layouts (flat timing at SS). The partition's own tree took 256 to 324 ps from its clock pin in its tree trials
   (runs/part_routing_room.rst), against 200 ps in the plan, and the top's own registers are delayed to match the
@@ -208,7 +217,8 @@ Open:
   sign-off run of 23:41 used the bench before this case.
   Cases also catch the wait buffer's age compare with a line bit stuck at 1 and the scanner's restart with
   `commit_hit` inverted, survivors of the run on commit ef3fa35. The other survivors are the ones listed above.
-- CI took 80 minutes in a dry run on a clean clone of commit 21866a5 (beside a top global route), 41 on commit 367381c (beside a partition sign-off run), 42 on commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
+- CI took 36 minutes in a dry run on a clean clone of commit 2e0c630 (beside the partition's sign-off run), and 80
+  minutes on commit 21866a5 (beside a top global route), 41 on commit 367381c (beside a partition sign-off run), 42 on commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
   minutes), 30 on commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
   other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
   the partition in the second).
