@@ -18,11 +18,11 @@ scan-shift-negative:
 four-state:
 	python3 tb/four_state/four_state.py --out build/checks/four_state
 
-# The read-address issue register loses its reset in a copy of the RTL, so the cases that reset the core domain
-# must fail and the ring reset alone must pass.
+# The read side's select-valid register loses its reset in a copy of the RTL, so the cases that reset the core
+# domain must fail and the ring reset alone must pass.
 four-state-negative:
 	python3 tb/four_state/four_state.py --out build/checks/four_state_negative \
-	    --unreset top/ipte_axi_read.sv:issue_valid --expect-fail core,both
+	    --unreset top/ipte_axi_read.sv:select_valid --expect-fail core,both
 
 # FLAT TIMING, CLOCK TARGETS, UTILISATION, SLVT AND IR DROP
 # Routed levels by default: flat timing reads the sign-off runs' netlists and parasitics. With another stage, such as

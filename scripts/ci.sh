@@ -47,6 +47,10 @@ run part_flow make flow-ci FLOW_THREADS="$threads"
 run part_early signoff run signoff/ipte_part.toml --early build/ipte_part/3_4_place_detail.odb \
   --out build/checks/ipte_part.early
 
+# FOUR-STATE RESET, WITH ITS NEGATIVE CASE
+run four_state make four-state
+run four_state_negative make four-state-negative
+
 # TOP SYNTHESIS ON THE PARTITION'S PLACED VIEWS, THEN ITS EARLY CHECKS
 # Synthesis needs only the partition's pins and arcs, so CI takes them from the placed partition and skips its tree.
 run top_synth make top-synth FLOW_THREADS="$threads" PART_VIEW_SOURCE=3_4_place_detail

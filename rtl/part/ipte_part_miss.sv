@@ -436,7 +436,7 @@ module ipte_part_miss
           end
         end
         MISS_LOOK: begin
-          state <= preempt ? MISS_LOOK : MISS_PICK;
+          state <= miss_state_t'(preempt ? MISS_LOOK : MISS_PICK);
         end
         MISS_PICK: begin
           if (preempt) begin

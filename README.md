@@ -40,7 +40,7 @@ test.
 | SLVT share | at most 32% of cells | 10.7% partition (final, after 120 threshold swaps), 2.8% top (global routes), 9.5% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/5_1_route_global.odb` on runs 28/07 and 28/06 |
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 38.1% (final) and 12.1% (global routes) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
-| No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, RTL of commit cfcde73) |
+| No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, present RTL), in CI with `make four-state-negative` |
 | Mutants | 85% of 30, 70% of 20 in control | partition: passes (26 of 30 caught, 2 equivalent, 3 hung; control 17 of 20, 2 hung); top: not met at a release, 83.3% of 30 by its own bench (26 caught), control 90% of 20; survivors 1 and 106 argued equivalent, not proven (Status, Open) | `--only lock,design,bench,mutants,coverage -j 6` at both levels in a CI dry run on a clean clone of commit 2e0c630 (RTL of acb74bc) |
 | Coverage of the RTL | 90% of lines and branches | partition: passes (3 of 3 items, also in its sign-off run on run 29/03); top 99.8% lines, 99.6% branches | the CI dry run on commit 2e0c630; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: not met, setup -4.7 ps at SS in func (6 endpoints, pending), every other mode and corner met, hold +8.1 ps, after 108 threshold swaps on wires routed twice; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 2026-12-29 20:12 on run 29/03; the whole top run of 2026-12-27 15:44 on run 26/06 |
