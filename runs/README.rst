@@ -38,6 +38,7 @@ run    RTL                                    stage reached             WNS (ps)
 28/08  28/05 from tree, SE tiles (f0b3c85)    final, GDS, views         +3.3      0.0        +0.6       0           0      60,484 / 65,142
 29/02  RTL of b4f26f9 (f2a2009)               final, GDS, views         --        --         --         0           0      -- / --
 29/03  RTL of acb74bc                         final, GDS, views         -4.7      -0.008     +8.1       0           0      61,930 / --
+29/E2  29/03 routed, register swaps           final, GDS                +4.2      0.0        +6.1       0           0      61,930 / --
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -89,6 +90,9 @@ run    RTL                                    stage reached             WNS (ps)
   buffer and the fill-back rule. 29/02 reached +3.9 ps (hold +10.0 ps) on its global routes; its final figures
   were not read before its RTL was replaced. 29/03's repair stage repaired and routed every net again for a hold
   miss of 0.5 ps, and its final stage is 4.7 ps short of setup. See ``layout_acb74bc.rst``.
+- 29/E2 (2026-12-29, scratch, four threads) is 29/03 from its routed database with the register swap of the
+  repair stage. Three launching registers of scan paths went one threshold slower for hold, so the routed database
+  was kept without a new route. Its figures are sign-off's. See ``routed_repair.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 

@@ -44,3 +44,57 @@ nets' guides so that the router would leave them, and took the wires off the 476
 cells. The router then assigned only their 7,639 wires, but its violations fell from 3,441 after the first
 iteration to 34 and stayed there for three more; the session then ran out of memory (38 GB) and was killed. So
 the stage routes every net again.
+
+Swaps of launching registers and a route of the changed nets (runs 29/E1 and 29/E2, 2026-12-29)
+--------------------------------------------------------------------------------------------------
+
+Run 29/03's routed database read -18.2 ps and hold -0.5 ps on its extracted wires. After the stage's 167
+threshold swaps setup read +2.2 ps, but hold still missed by 0.5 ps, so the stage repaired and routed every net
+again, and the final database read -4.7 ps. The hold miss was a scan path with no cell between two registers::
+
+    Startpoint: u_bist.check_pend[1]$_SDFF_PN0_
+    Endpoint: u_scanner.copy_q[91]$_DFF_P_
+                                     -0.52   slack (VIOLATED)
+
+The swap rounds take only combinational cells, so nothing on it could be swapped. The register's output had
++0.79 ns of setup slack.
+
+29/E1 was a scratch run of an incremental route on 29/03's routed database at four threads. It made the same
+swaps, then repaired to the ECO margins with the resizer's own threshold moves off: 18 slew buffers on the scan
+enable, one cell resized, three pin swaps and seven hold buffers (25 new cells, 59 nets whose pins changed).
+Global routing's ``-end_incremental`` took the wires off exactly those 59 nets. The detailed router then traced
+every net again from the guides that global routing had left in the database::
+
+    [INFO DRT-0184] Done with 314078 vertical wires in 7 frboxes and 219920 horizontal wires in 7 frboxes.
+
+29/03's route of every net from nothing assigned 314,252. After a quarter of the first iteration the router
+counted 206 violations (5,652 in the route from nothing), at 24.2 GB. Halfway through, about ten minutes in,
+it stopped::
+
+    [ERROR DRT-1231] Pin u_scanner.copy_q\[123\]$_DFF_P_/SE does not have access point
+
+The first iteration did not end, so no DRC report was written. The report of the earlier attempt that left
+shorts was not kept either, so its cause is not shown. What 29/E1 shows is that the router keeps no net
+out of the route because it has wires: every net that has guides is assigned again.
+
+29/E2 was a scratch run of the same stages, 5_4 to 6_gds at four threads, on 29/03's routed database. Where
+hold is still short after the swap rounds, the repair stage swaps the launching register of each such path one
+threshold slower if every pin of the register has at least ``ECO_REGISTER_SETUP_GUARD`` (20 ps) of setup slack.
+Three registers went from LVT to RVT. Hold rose to +7.0 ps with setup unchanged, so the routed database was kept
+with its fill, and no net was routed again. The swap stage then took setup to +4.2 ps with 24 more swaps. The
+stage ran in 139 s. Its figures below are sign-off's slack, clocks, electrical, routing and drc checks on it.
+
+=====================  ============  ============  =============
+sign-off, func mode    29/03         29/E2         limit
+=====================  ============  ============  =============
+setup, SS              -4.7 ps       +4.2 ps       0
+setup, TT              +237.7 ps     +241.9 ps     0
+hold, FF               +8.1 ps       +6.1 ps       0
+hold, TT               +14.0 ps      +13.3 ps      0
+hold, SS               +16.0 ps      +15.7 ps      0
+=====================  ============  ============  =============
+
+The register swap is in the flow. When swaps leave a miss, the stage still repairs and routes every net again,
+since a route of the changed nets alone has not run to its end on this partition: it traces every guided net as
+29/E1 did, at the memory of a route of every net (24.2 GB at four threads, 28.3 GB at eight on 29/03), and stops
+on DRT-1231.

@@ -17,6 +17,42 @@ foreach corner {slow fast} {
 report_stage_timing 5_4_eco.before
 report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco.before.electrical.rpt
 
+# REGISTER SWAPS FOR HOLD
+# A scan path from one register straight into the next has no combinational cell to swap. Where hold is still
+# short there, the launching register takes the next slower threshold, provided every path through its pins has
+# setup slack above the guard. On partition run 29/E2 this was u_bist.check_pend[1] into u_scanner.copy_q[91]/SI
+# (-0.5 ps after the other swaps, with +0.79 ns of setup at the register's output).
+proc swap_launch_for_hold {margin setup_guard} {
+    set registers [dict create]
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]]} { dict set registers [get_full_name $inst] 1 }
+            break
+        }
+    }
+    set count 0
+    foreach name [dict keys $registers] {
+        set inst [get_cells $name]
+        set slower [threshold_step [get_property $inst ref_name] slower]
+        if {$slower eq ""} continue
+        set setup 1e30
+        foreach pin [get_pins -of_objects $inst] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} { set setup [expr {min($setup, $slack)}] }
+        }
+        if {$setup < $setup_guard} continue
+        swap_cell $inst $slower
+        incr count
+    }
+    puts "swap: $count launching registers one threshold slower,\
+        worst hold [format %.1f [worst_slack_ps min]] ps, worst setup [format %.1f [worst_slack_ps max]] ps"
+    return $count
+}
+
 # REPAIR ONLY WHERE THE ROUTED DATABASE MISSES
 # The repair is followed by a new detailed route of every net, which moves timing by tens of picoseconds either
 # way: on partition run 25/15 the routed database met setup (+2.6 ps) and hold (+0.3 ps) with no slew or
@@ -38,6 +74,7 @@ set hold_short [expr {[worst_slack_ps min] < $::env(ECO_HOLD_MARGIN)}]
 if {!$skip_repair && $electrical_met && !($setup_met && $hold_met && !$hold_short)} {
     swap_for_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_GUARD) 8
     swap_for_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 4
+    swap_launch_for_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_REGISTER_SETUP_GUARD)
     set setup_met [expr {[sta::worst_slack_cmd max] >= 0}]
     set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]
     puts "eco: after [llength $::swap_lines] swaps, setup met $setup_met, hold met $hold_met"

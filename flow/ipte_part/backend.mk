@@ -30,7 +30,7 @@ part-extract: part-route-detail
 	    -- $(call flow_orfs,ipte_part) run RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_3_extract
 
 part-eco: part-extract
-	$(call flow_step,ipte_part,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(PART_ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_GUARD,build/ipte_part/5_3_extract.spef flow/common/blocks.tcl flow/common/swap.tcl)
+	$(call flow_step,ipte_part,5_4_eco,common/eco.tcl,5_2_route_detail.odb,$(PART_ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_GUARD ECO_REGISTER_SETUP_GUARD,build/ipte_part/5_3_extract.spef flow/common/blocks.tcl flow/common/swap.tcl)
 
 # THRESHOLD SWAPS
 # The swaps are found on the repaired database's extracted wires and made by the final stage.

@@ -124,6 +124,9 @@ export ECO_HOLD_MARGIN = 5
 # 101 cells in six rounds gave +5.3 ps with hold unchanged at +7.1 ps.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_GUARD = 15
+# Setup slack (ps) that every pin of a launching register must have before the repair stage swaps it one threshold
+# slower for hold.
+export ECO_REGISTER_SETUP_GUARD = 20
 
 # VIEWS FOR THE TOP
 # The top is built on views of the routed partition, so that its trunk is balanced against the latency and the
