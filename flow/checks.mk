@@ -24,6 +24,23 @@ four-state-negative:
 	python3 tb/four_state/four_state.py --out build/checks/four_state_negative \
 	    --unreset top/ipte_axi_read.sv:select_valid --expect-fail core,both
 
+# MUTANT PROOFS
+# Own equivalence proofs of the top's survivors, since the sign-off tool's own proof runs out of memory at the top.
+.PHONY: mutant-proofs mutant-proofs-negative
+
+mutant-proofs:
+	python3 tests/formal/mutant_proofs.py --out build/checks/mutant_proofs
+
+# Mutant 92 of the same draw, caught by the bench, must give a counterexample in pdr and unproven cells in the
+# gated equivalence setup of 1. A missing tool or a time-out fails too, but without these lines.
+mutant-proofs-negative:
+	mkdir -p build/checks
+	! python3 tests/formal/mutant_proofs.py --mutant 92 --out build/checks/mutant_proofs_negative \
+	    > build/checks/mutant_proofs_negative.log 2>&1
+	cat build/checks/mutant_proofs_negative.log
+	grep -q "^FAIL mutant 92 pdr .*: counterexample" build/checks/mutant_proofs_negative.log
+	grep -q "^FAIL mutant 92 equiv .*: [0-9]* of [0-9]* .equiv cells unproven" build/checks/mutant_proofs_negative.log
+
 # FLAT TIMING, CLOCK TARGETS, UTILISATION, SLVT AND IR DROP
 # Routed levels by default: flat timing reads the sign-off runs' netlists and parasitics. With another stage, such as
 # TARGETS_STAGE=3_4_place_detail, every check reads that stage's databases, with estimated parasitics.

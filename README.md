@@ -41,7 +41,7 @@ test.
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 38.1% (final) and 12.1% (global routes) | the same run of `scripts/targets.py` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, present RTL), in CI with `make four-state-negative` |
-| Mutants | 85% of 30, 70% of 20 in control | partition: passes (26 of 30 caught, 2 equivalent, 3 hung; control 17 of 20, 2 hung); top: not met at a release, 83.3% of 30 by its own bench (26 caught), control 90% of 20; survivors 1 and 106 proven equivalent by own checks on the miss engine (Status, Open) | `--only lock,design,bench,mutants,coverage -j 6` at both levels in a CI dry run on a clean clone of commit 2e0c630 (RTL of acb74bc) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: passes (26 of 30 caught, 2 equivalent, 3 hung; control 17 of 20, 2 hung); top: not met at a release, 83.3% of 30 by its own bench (26 caught), control 90% of 20; survivors 1, 106 and 26 proven equivalent by `make mutant-proofs` (Status, Open) | `--only lock,design,bench,mutants,coverage -j 6` at both levels in a CI dry run on a clean clone of commit 2e0c630 (RTL of acb74bc) |
 | Coverage of the RTL | 90% of lines and branches | partition: passes (3 of 3 items, also in its sign-off run on run 29/03); top 99.8% lines, 99.6% branches | the CI dry run on commit 2e0c630; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: not met, setup -4.7 ps at SS in func (6 endpoints, pending), every other mode and corner met, hold +8.1 ps, after 108 threshold swaps on wires routed twice; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 2026-12-29 20:12 on run 29/03; the whole top run of 2026-12-27 15:44 on run 26/06 |
 | Global route | no overflow | partition: none, 0 violations after both detailed routes, and routing, DRC and LVS pass at sign-off (run 29/03); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_acb74bc.rst, runs/top_run_26_06.rst |
@@ -145,15 +145,16 @@ Open:
   survivors lie in the miss engine's new logic and are equivalent: 1 (rtl/part/ipte_part_miss.sv:423, the state
   term of `preempt` stuck at 1) can differ only in the commit state, where no miss request arrives because the
   engine is not open; 106 (line 636, the queue's `push` stuck at 1 in the entry write) writes only an entry beyond
-  the queue's count. Both were proven on the miss engine alone in a scratch folder, from a start of zeros. For 1,
-  Yosys `equiv_induct` proves every output and register equal once the miss request is gated with `open`, as
-  rtl/ipte_part.sv gates all three of its sources. For 106, ABC `pdr` proves the miter of the two engines with free
+  the queue's count. `make mutant-proofs` proves both on the miss engine alone, from a start of zeros. For 1,
+  Yosys `equiv_induct` proves every output and register equal once the miss request is gated with `open`, and a
+  SAT proof on the whole partition shows that a miss request implies `open` in every state, as rtl/ipte_part.sv
+  gates all three of its sources. For 106, ABC `scorr` and `pdr` prove the miter of the two engines with free
   inputs. The other survivors of that draw have no test either: the register file's `decode` stuck at 1 in its base
   selects and a base register's clock gate with its scan enable stuck at 0 differ only while `scan_en` is high,
   which the own bench cannot drive because the stitched netlist shifts its chains then; the flush sequencer's reset
-  value of `early` is proven equivalent (Yosys induction); and `select_near` without its reset needs a reset
-  shorter than the specification's 32 cycles. No test within the specification can therefore lift the own bench
-  above 25 of these 30. A pending row would fail CI's passing check as stale, so the item stands here.
+  value of `early` is proven equivalent by Yosys induction in the same check; and `select_near` without its reset
+  needs a reset shorter than the specification's 32 cycles. No test within the specification can therefore lift the
+  own bench above 25 of these 30. A pending row would fail CI's passing check as stale, so the item stands here.
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
 - No top of the present RTL is routed. Run 28/09 (from 22:52, commit f0b3c85, 8 threads) built the top on the views
@@ -254,6 +255,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3. `make model` also needs
 | `make top-check` | the floorplan and scan check of the placed top, after `make power-sources-check`, with a `-negative` twin |
 | `make power-sources` | writes the committed power sources (signoff/*_power.toml) from the top's grid |
 | `make scan-shift`, `make four-state` | the scan shift and four-state reset simulations, with `-negative` twins that must fail |
+| `make mutant-proofs` | Yosys and ABC proofs that the top's surviving mutants 1, 106 and 26 change no output (outside CI), with a `-negative` twin whose caught mutant must fail |
 | `make model` | the two Murphi models (outside CI) |
 
 build/ is where every result goes; a stage runs again only when the content of its inputs or settings changes,
