@@ -39,6 +39,7 @@ run    RTL                                    stage reached             WNS (ps)
 29/02  RTL of b4f26f9 (f2a2009)               final, GDS, views         --        --         --         0           0      -- / --
 29/03  RTL of acb74bc                         final, GDS, views         -4.7      -0.008     +8.1       0           0      61,930 / --
 29/E2  29/03 routed, register swaps           final, GDS                +4.2      0.0        +6.1       0           0      61,930 / --
+30/01  29/03 routed, register swaps           final, GDS, views         +4.2      0.0        +6.1       0           0      61,930 / --
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -93,6 +94,10 @@ run    RTL                                    stage reached             WNS (ps)
 - 29/E2 (2026-12-29, scratch, four threads) is 29/03 from its routed database with the register swap of the
   repair stage. Three launching registers of scan paths went one threshold slower for hold, so the routed database
   was kept without a new route. Its figures are sign-off's. See ``routed_repair.rst``.
+- 30/01 (2026-12-30, eight threads, commit 941ac1c) is the same stage in the flow, from 29/03's routed database:
+  the same 170 swaps in 5_4 and 24 in 5_5. Its whole sign-off run of 01:14 ends SIGNOFF PASS (27 checks). A later
+  fix to ``flow/common/swap.tcl`` (output ports skipped) changes the keys of 5_4 and 5_5, so a later ``make``
+  runs them again, but not what they do on the partition, whose swap rounds met no output port.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 

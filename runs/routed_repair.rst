@@ -98,3 +98,7 @@ The register swap is in the flow. When swaps leave a miss, the stage still repai
 since a route of the changed nets alone has not run to its end on this partition: it traces every guided net as
 29/E1 did, at the memory of a route of every net (24.2 GB at four threads, 28.3 GB at eight on 29/03), and stops
 on DRT-1231.
+
+Run 30/01 is the committed stage on 29/03's routed database at eight threads. It made the same swaps (170 in the
+repair stage, 24 in the swap stage) and kept the routed database. The partition's whole sign-off run on it
+(2026-12-30 01:14, ``-j 4``) ends SIGNOFF PASS: setup +4.2 ps at SS, hold +6.1 ps at FF.

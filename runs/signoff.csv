@@ -40,15 +40,15 @@ ipte_part,bench_virus_accept_gap_cycles,282
 ipte_part,bench_virus_from_ns,9410
 ipte_part,bench_virus_stall_cycles,0
 ipte_part,bench_virus_to_ns,21410
-ipte_part,cell_area_um2,8565.3
+ipte_part,cell_area_um2,8556.78
 ipte_part,core_area_um2,33322.9
 ipte_part,die_area_um2,34117.2
 ipte_part,excepted_endpoints,0
 ipte_part,exceptions,2
-ipte_part,hold_slack_ns,0.008096
+ipte_part,hold_slack_ns,0.006086
 ipte_part,period_ns,1
-ipte_part,power_mw,46.53
-ipte_part,setup_slack_ns,-0.004701
+ipte_part,power_mw,46.5237
+ipte_part,setup_slack_ns,0.004195
 ipte_part,synth_cells,61930
 ipte_part,timed_endpoints,33706
-ipte_part,wire_length_um,550883
+ipte_part,wire_length_um,550906

@@ -21,7 +21,8 @@ proc threshold_step {name direction} {
 }
 
 # Output pins of the data path of each endpoint's worst path with slack below the margin. The pins are collected
-# before any is queried further, since a query for the other analysis invalidates the found paths.
+# before any is queried further, since a query for the other analysis invalidates the found paths. An output port
+# ends a path as an output point too, but is no cell pin: on top run 29/04 get_pins stopped on cpu_offer[465].
 proc data_path_outputs {delay margin} {
     set outputs [dict create]
     foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 5000 \
@@ -35,7 +36,8 @@ proc data_path_outputs {delay margin} {
                 if {$name eq $start} { set data 1 }
                 continue
             }
-            if {[get_property $pin direction] eq "output"} { dict set outputs $name 1 }
+            if {[get_property $pin direction] ne "output"} continue
+            if {[llength [get_pins -quiet $name]]} { dict set outputs $name 1 }
         }
     }
     return [dict keys $outputs]

@@ -43,7 +43,7 @@ test.
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, present RTL), in CI with `make four-state-negative` |
 | Mutants | 85% of 30, 70% of 20 in control | partition: passes (26 of 30 caught, 2 equivalent, 3 hung; control 17 of 20, 2 hung); top: not met at a release, 83.3% of 30 by its own bench (26 caught), control 90% of 20; survivors 1, 106 and 26 proven equivalent by `make mutant-proofs` (Status, Open) | `--only lock,design,bench,mutants,coverage -j 6` at both levels in a CI dry run on a clean clone of commit 2e0c630 (RTL of acb74bc) |
 | Coverage of the RTL | 90% of lines and branches | partition: passes (3 of 3 items, also in its sign-off run on run 29/03); top 99.8% lines, 99.6% branches | the CI dry run on commit 2e0c630; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: not met, setup -4.7 ps at SS in func (6 endpoints, pending), every other mode and corner met, hold +8.1 ps, after 108 threshold swaps on wires routed twice; top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 2026-12-29 20:12 on run 29/03; the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Setup and hold in every mode, final grid | met | partition: met, setup +4.2 ps at SS and hold +6.1 ps at FF in func, on wires routed once, after 194 threshold swaps (three of them launching registers for hold); top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 2026-12-30 01:14 on run 30/01; the whole top run of 2026-12-27 15:44 on run 26/06 |
 | Global route | no overflow | partition: none, 0 violations after both detailed routes, and routing, DRC and LVS pass at sign-off (run 29/03); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_acb74bc.rst, runs/top_run_26_06.rst |
 | Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
 | Insertion delay from the corner entry | at most 595 ps | not met: 717.9 ps at the latest register at SS on the final layouts (495.3 ps at FF); run 25/16 read 770.3 ps with the trunk's runs on M4 | `make flat-timing` on run 26/06's sign-off outputs |
@@ -54,10 +54,10 @@ Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so i
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
 This design is **not signed off**. The partition of the present RTL (commit acb74bc) is routed and merged to GDS
-by `make` in run 29/03 (runs/layout_acb74bc.rst), and its whole `signoff run -j 6 --record` of 2026-12-29 20:12
-(commit 45d3f4f, 51 minutes) ends **SIGNOFF OPEN** with 26 checks passing: electrical, routing, drc, lvs, ir,
-gatesim on both netlists (24 of 24), bench, coverage, mutants, equivalence, rtl and power pass, and slack is open
-on one path, setup -4.7 ps at SS (6 endpoints, 8.0 ps in all), which every threshold swap has already taken. The
+by `make` in run 29/03 (runs/layout_acb74bc.rst), and its repair stage keeps the routed database in run 30/01
+(runs/routed_repair.rst). Its whole `signoff run -j 4 --record` of 2026-12-30 01:14 (commit 941ac1c, 70 minutes)
+ends **SIGNOFF PASS** with 27 checks passing: slack (setup +4.2 ps at SS, hold +6.1 ps at FF), clocks, electrical,
+routing, drc, lvs, ir, gatesim on both netlists, bench, coverage, mutants, equivalence, rtl and power among them. The
 top of the present RTL has not been built; its last global routes are run 29/01's (-120.7 ps) and the scratch run
 of the route-every-net rounds (-99.1 ps saved), both on partition run 29/02's views. The top's routed layouts are
 of earlier RTL: run 26/06's whole `signoff run` of 2026-12-27 15:44 ends SIGNOFF FAIL with 20 checks passing
