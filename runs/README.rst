@@ -132,6 +132,7 @@ run    RTL and partition views                     stage reached       WNS (ps) 
 28/09  RTL of cb5064d, views of 28/08              global route        --        --        --         --        --     -- / --
 29/01  28/09's tree, views of 29/02                global route        -120.7    -1.97     -51.9      0         --     -- / --
 29/S1  29/01's tree, rounds route every net        global route        -127.1    -7.41     -49.0      0         --     -- / --
+29/04  RTL of acb74bc, views of 29/03              GDS                 -138.0    -0.77     -52.3      0         0      47,882 / 88,683
 =====  ==========================================  ==================  ========  ========  =========  ========  =====  ===============================
 
 - 25/04 (2026-12-25, 04:14) is the top on the partition's tree-stage views, with the trunk from the corner entry.
@@ -231,6 +232,9 @@ run    RTL and partition views                     stage reached       WNS (ps) 
   25 ps, and it saved its database but ended with an error after the save, so it has no stage key. 29/S1 is a
   scratch run of the stage from the same tree at 4 threads with the rounds routing every net again (57 minutes); the
   same stage as committed repeated its figures. See ``top_route_rounds.rst``.
+- 29/04 (2026-12-29 21:52 to 2026-12-30 02:37, 10 threads) is the first top of the RTL of acb74bc routed to GDS, on
+  partition run 29/03's views and merged with run 30/01's GDS. Its figures are sign-off's after 1,249 threshold
+  swaps; its routed database read -246.0 ps before them. See ``top_run_29_04.rst``.
 
 Sign-off runs
 -------------

@@ -37,18 +37,18 @@ test.
 | Top cells of its own | about 15,000 | 41,036 at synthesis with every register kept (RTL cfcde73); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/04 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
 | Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | -2.0 ps placed, +19.7 ps after the tree (hold +8.4 ps) | run 28/05, stages 3_4_place_detail and 4_1_cts |
 | Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +4.7 ps on the routed partition's views, with the top's wire estimate weighted by run 25/14's routed layers; -340.9 ps on its global routes with no repair on them | run 25/16, stages 3_5_place_late and 5_1_route_global |
-| SLVT share | at most 32% of cells | 10.7% partition (final, after 120 threshold swaps), 2.8% top (global routes), 9.5% whole | `scripts/targets.py --stage 6_final --database ipte build/ipte/5_1_route_global.odb` on runs 28/07 and 28/06 |
-| Utilisation after placement | 70% partition, 60% top outside the partitions | 38.1% (final) and 12.1% (global routes) | the same run of `scripts/targets.py` |
-| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of 3,628 and 3,627 flops in the routed partition, 20 chains through both levels' final netlists (15,610 scan flops of the top, 7,255 in each partition) | `make scan-shift SCAN_STAGE=6_final` on runs 25/15 and 26/06 |
+| SLVT share | at most 32% of cells | 11.7% partition, 3.4% top, 10.5% whole (619,339 cells), on the final layouts | `make targets` on runs 30/01 and 29/04 |
+| Utilisation after placement | 70% partition, 60% top outside the partitions | 38.8% and 12.5%, on the final layouts | the same run of `make targets` |
+| Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of the routed partition (the longer 3,914 flops), 20 chains through both levels' final netlists (15,803 scan flops of the top, 7,828 in each partition; the reset synchronisers' four flops stay off the chains) | `make scan-shift SCAN_STAGE=6_final` on runs 30/01 and 29/04 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, present RTL), in CI with `make four-state-negative` |
 | Mutants | 85% of 30, 70% of 20 in control | partition: passes (26 of 30 caught, 2 equivalent, 3 hung; control 17 of 20, 2 hung); top: not met at a release, 83.3% of 30 by its own bench (26 caught), control 90% of 20; survivors 1, 106 and 26 proven equivalent by `make mutant-proofs` (Status, Open) | `--only lock,design,bench,mutants,coverage -j 6` at both levels in a CI dry run on a clean clone of commit 2e0c630 (RTL of acb74bc) |
 | Coverage of the RTL | 90% of lines and branches | partition: passes (3 of 3 items, also in its sign-off run on run 29/03); top 99.8% lines, 99.6% branches | the CI dry run on commit 2e0c630; coverage is in CI |
-| Setup and hold in every mode, final grid | met | partition: met, setup +4.2 ps at SS and hold +6.1 ps at FF in func, on wires routed once, after 194 threshold swaps (three of them launching registers for hold); top: not met, setup -259.7 ps at SS (512 endpoints), hold -52.8 ps at FF, with no repair on its routed database (pending); on the global routes of run 28/06, -50.1 ps (TNS -0.38 ns) and hold -49.6 ps | the partition's whole `signoff run` of 2026-12-30 01:14 on run 30/01; the whole top run of 2026-12-27 15:44 on run 26/06 |
-| Global route | no overflow | partition: none, 0 violations after both detailed routes, and routing, DRC and LVS pass at sign-off (run 29/03); top: none in run 28/06; 5 violations left at one spot after run 26/06's detailed route, LVS passes there | runs/layout_acb74bc.rst, runs/top_run_26_06.rst |
+| Setup and hold in every mode, final grid | met | partition: met, setup +4.2 ps at SS and hold +6.1 ps at FF in func, on wires routed once, after 194 threshold swaps (three of them launching registers for hold); top: not met, setup -138.0 ps at SS (29 endpoints, 0.77 ns in all), hold -52.3 ps at SS and -50.4 ps at FF (1,241 endpoints at FF), after 1,249 threshold swaps and with no other repair on its routed database (pending) | the partition's whole `signoff run` of 2026-12-30 01:14 on run 30/01; the top's whole run of 2026-12-30 03:15 on run 29/04 |
+| Global route | no overflow | partition: none, 0 violations after detailed route, and routing, DRC and LVS pass at sign-off (runs 29/03 and 30/01); top: none in run 29/04, 0 violations after 35 iterations of detailed route, and routing and LVS pass at sign-off | runs/layout_acb74bc.rst, runs/top_run_29_04.rst |
 | Setup at the slow corner after the top's tree | met | +3.4 ps (TNS 0.0), hold -10.1 ps on scan paths; -61.3 ps (TNS -3.68 ns, hold +7.3 ps) on its global routes after three rounds of repair | run 26/04, stages 4_1_cts and 5_1_route_global |
-| Insertion delay from the corner entry | at most 595 ps | not met: 717.9 ps at the latest register at SS on the final layouts (495.3 ps at FF); run 25/16 read 770.3 ps with the trunk's runs on M4 | `make flat-timing` on run 26/06's sign-off outputs |
-| Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 55.2 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 181.9 ps at SS and 141.4 ps at FF on the final layouts | `make flat-timing` on run 26/06's sign-off outputs |
-| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone: passes at sign-off on run 29/03, and read 0.33% (2.28 mV) from the top's M7 landings on run 28/08; both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.21% and VSS 0.93% at the virus power itself (at most 1.8%) | the partition's whole `signoff run` on run 28/08; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the whole top run of 2026-12-27 15:44 on run 26/06 |
+| Insertion delay from the corner entry | at most 595 ps | not met: 740.8 ps at the latest register at SS on the final layouts (512.0 ps at FF) | `make flat-timing` on the sign-off outputs of runs 30/01 and 29/04 |
+| Skew | 80 ps in a partition, 100 ps across the hierarchy | partition: 41.3 ps at SS, the worst of the eight copies in the top; hierarchy: not met, 191.0 ps at SS and 152.5 ps at FF on the final layouts | the same run of `make flat-timing` |
+| Static IR drop at 1.25 times the virus power | 3% per rail, 2% at clock buffers (partition's share 0.6%) | partition alone: passes at sign-off on run 30/01, and read 0.33% (2.28 mV) from the top's M7 landings on run 28/08; both levels added 1.058% VDD and 1.142% VSS, clock buffers 1.087% and 1.188% (top) and 0.883% and 0.981% (partition with the top's drop), on the top's global routes, with each bump fed at the grid's crossings under its pad ; top at sign-off on its final layout: VDD 1.20% and VSS 0.95% at the virus power itself (at most 1.8%) | the partition's whole `signoff run` on run 28/08; `scripts/ir_drop.py` on run 25/16's global routes (runs/first_full_pass.rst); the top's whole run of 2026-12-30 03:15 on run 29/04 |
 
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
@@ -58,10 +58,13 @@ by `make` in run 29/03 (runs/layout_acb74bc.rst), and its repair stage keeps the
 (runs/routed_repair.rst). Its whole `signoff run -j 4 --record` of 2026-12-30 01:14 (commit 941ac1c, 70 minutes)
 ends **SIGNOFF PASS** with 27 checks passing: slack (setup +4.2 ps at SS, hold +6.1 ps at FF), clocks, electrical,
 routing, drc, lvs, ir, gatesim on both netlists, bench, coverage, mutants, equivalence, rtl and power among them. The
-top of the present RTL has not been built; its last global routes are run 29/01's (-120.7 ps) and the scratch run
-of the route-every-net rounds (-99.1 ps saved), both on partition run 29/02's views. The top's routed layouts are
-of earlier RTL: run 26/06's whole `signoff run` of 2026-12-27 15:44 ends SIGNOFF FAIL with 20 checks passing
-(runs/top_run_26_06.rst). signoff/pending holds every open item with its figure.
+top of the present RTL is routed to GDS in run 29/04 (runs/top_run_29_04.rst, 0 violations after detailed route)
+on the views of partition run 29/03, and merged with run 30/01's GDS. Its whole `signoff run -j 10 --record` of
+2026-12-30 03:15 on commit 8d66702 ends with slack, electrical and clocks open, size failing (45,465 cells of its
+own against 45,000) and routing and gatesim failing only on rows of signoff/pending that no longer fail, which this
+commit removes; lvs, ir (VDD 1.20%, VSS 0.95%), power, bench, coverage, mutants, equivalence, rtl, crossings and the
+constraint checks pass. Its drc and levels checks had not ended when this paragraph was written, so the M9.W.5
+item below is not yet answered. signoff/pending holds every open item with its figure.
 
 ## Status
 
@@ -114,32 +117,24 @@ Closed so far:
 
 Open:
 
-- Top timing. Run 26/06 is routed and extracted with no repair after routing: setup -259.7 ps (512 endpoints),
-  hold -52.8 ps, 3,368 pins over the slew limit (signoff/pending), where its global routes had read -60.1 ps,
-  -23.7 ps and about 200 slew misses. The worst class is the write gather's select copies, which the placer puts
-  beside the arbiter, far from their columns' registers; on the extracted wires their buffer trees lose 100 to
-  120 ps a branch. Three scratch trials from the same netlist to global routing, none of them in the flow yet
-  (runs/top_run_26_06.rst): the copies moved toward their loads after global placement with routability-driven
-  placement, the scan chains ordered again after the tree by clock leaf (hold buffers 21,226 to about 13,000),
-  and a design-wide slew limit in the SDC so that repair sees the partition pins' slew (up to 2.1 ns otherwise,
-  since the partition's views carry no limit). Together they read -42.5 ps, TNS -0.41 ns and hold -38.4 ps on
-  the global routes. On the present RTL and floorplan, run 28/06 read -50.1 ps (TNS -0.38 ns) on its global routes,
-  again from a select copy of the write gather (column 0), and hold -49.6 ps on the `cpu_resp` inputs
-  of cores 58 and 61, which no data-path buffer can mend: against the mean clock arrival their registers are 77 ps
-  early at SS and 129 ps late at FF, since the tree balances delay chains against wire (runs/layout_cb5064d.rst); the threshold swaps of the final stage now also run at the top.
+- Top timing. Run 29/04 is routed and extracted with no repair after routing other than 1,249 threshold swaps:
+  setup -138.0 ps at SS (29 endpoints, from the register file's enable to the CPU interface's `allow_near`
+  registers), hold -52.3 ps at SS and -50.4 ps at FF (1,241 endpoints at FF, the worst on scan paths from the
+  column fill registers into the south return relays), and 2,474 pins over the slew limit at SS (signoff/pending).
+  Its global routes had read -80.2 ps and hold -62.6 ps. Against run 26/06 (-259.7 ps, 512 endpoints) the write
+  gather's select copies no longer lead. Before the swaps, the extracted wires read -246.0 ps, 166 ps worse than
+  the global routes, and no repair on the routed top is in the flow (next item).
 - The repair stage on the routed database is off at the top (`SKIP_ECO_REPAIR`), since its new route of every
-  net would be another detailed route of about four hours (run 26/06: 3 h 52 min at 8 threads). A route of the
-  touched nets only was tried in scratch runs on run 25/16's routed database (16,243 nets to route again, a first
-  pass of 79,711 violations, and a pin without access point, DRT-1231); it is not in the flow.
+  net would be another detailed route of about three hours (run 29/04: 2 h 43 min at 10 threads). A route of the
+  touched nets only does not serve yet: on partition run 29/03's routed database (scratch run 29/E1) the router
+  assigned every guided net again, needed 24.2 GB at four threads and stopped on DRT-1231 ten minutes in
+  (runs/routed_repair.rst).
 - Run 26/06's 8.0 um M9 straps break the kit's M9.W.5 (at most 2.0 um): 66 markers in its drc check. The grid
   now has 2.0 um M9 straps of alternating rails, 3.125 um apart, with the same metal. Neither the drc nor the ir
   check has run on it yet.
-- The directed bench run failed from the second of gatesim's random starts in the sign-off runs of run 26/06 and
-  25/15. The fault was the bench's: its step that empties a core waited only 20 cycles without memory traffic while
-  clears that hit were still queued. The bench now drains for 100 cycles there and in three other steps, and the
-  directed run passes from a zero start with seeds 1 to 8 and from the random start that failed (direct Verilator
-  builds), and gatesim passes every run from every start on the partition's netlists of run 28/08. The top's gatesim
-  has not run since.
+- The directed bench run, which failed from one of gatesim's random starts in run 26/06's sign-off for a fault of
+  the bench (fixed since), passes from every start on both of run 29/04's netlists, with every other run (24 of
+  24 in the top's sign-off run of 2026-12-30 03:15).
 - The top's mutant check passes in CI but reads 83.3% of 30 by the design's own bench, below the 85% that binds at
   a release, and it could not try its survivors for equivalence (its Yosys exited with -9, out of memory). Two
   survivors lie in the miss engine's new logic and are equivalent: 1 (rtl/part/ipte_part_miss.sv:423, the state
@@ -157,25 +152,16 @@ Open:
   own bench above 25 of these 30. A pending row would fail CI's passing check as stale, so the item stands here.
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
-- No top of the present RTL is routed. Run 28/09 (from 22:52, commit f0b3c85, 8 threads) built the top on the views
-  of partition run 28/08, with test_mode's case lifted for electrical repair. After the tree: -30.9 ps, hold
-  -18.2 ps. Before global routing, repair with the case lifted found 2,450 slew misses at placement (4,790 buffers,
-  against 591 on the scan enable alone in run 28/06). On the global routes: -227.8 ps (TNS -20.6 ns), hold
-  -71.9 ps before repair; the first round found 1,203 slew misses (1,353 buffers, 882 hold buffers). The second
-  round's incremental global route ran from about 00:30 to 03:05 without ending and was stopped, so the stage
-  saved nothing. Run 29/01 ran the stage again from 28/09's tree on partition run 29/02's views with two rounds:
-  it took 3 h and its second round lost 25 ps (-95.2 to -120.7 ps). The cause was a strip under the south row's
-  north edge, 90 to 97% full, in which the incremental routes of the changed nets detoured, and a repair before
-  routing at the rounds' 20% margin that added 4,790 buffers at the partitions' edges. The top's rounds now route
-  every net again and the repair before routing takes a 10% margin (commit 611e71a): from the same tree at 4
-  threads the stage took 57 minutes, -99.1 ps (TNS -5.33 ns, 4.49 ns of it the write gather's select copies) and
-  hold -26.3 ps on the saved routes, no overflow (runs/top_route_rounds.rst). About 8,000 to 10,000 hold buffers
-  a round, for skew at FF, keep that strip full; they need mending at the tree. No top of the RTL of commit acb74bc
-  has been built: the top's RTL did not change, but its layout needs the partition's views of run 29/03.
-- Insertion 717.9 ps against 595 ps and skew across the hierarchy 181.9 ps against 100 ps on run 26/06's final
-  layouts (flat timing at SS). The partition's own tree took 256 to 324 ps from its clock pin in its tree trials
-  (runs/part_routing_room.rst), against 200 ps in the plan, and the top's own registers are delayed to match the
-  partitions' (the latest at SS is `u_axi_write.g_column[1].held[145]`).
+- Run 29/04 was built on partition run 29/03's views and signed off against run 30/01's, which differ only by
+  threshold swaps inside the partition. A `make` from the committed files builds the top again on run 30/01's
+  views (at the default of 8 threads, where run 29/04 used 10); that build has not been run. Two repair rounds on
+  the global routes lost 2.2 ns of TNS in the second round (-1.03 to -3.25 ns) while gaining 10 ps at the worst
+  endpoint.
+- Insertion 740.8 ps against 595 ps and skew across the hierarchy 191.0 ps against 100 ps on run 29/04's final
+  layouts (flat timing at SS; 512.0 ps and 152.5 ps at FF). The partition's own tree took 256 to 324 ps from its
+  clock pin in its tree trials (runs/part_routing_room.rst), against 200 ps in the plan, and the top's own
+  registers are delayed to match the partitions' (the latest at SS is `u_regfile.base_read[5]`). Flat timing also
+  finds 99.65% of the top's drivers annotated (at least 99.9%), not traced.
 - The partition's starting utilisation is 35.2% against 54% (signoff/pending).
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
   partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (815.94 x
