@@ -52,7 +52,9 @@ electrical                  open: 2,474 pins over the slew limit at SS, 1,152 at
 clocks                      open: port registers spread 56.2, 55.3 and 81.5 ps (at most 50), 51 clock pins
                             over 60 ps of slew at TT
 size                        fail: 45,465 cells of the top's own (at most 45,000)
-routing, gatesim            fail only on the pending rows of run 26/06, which no longer fail
+routing, gatesim, drc       fail only on the pending rows of run 26/06, which no longer fail (drc on 771 of
+                            3,854 windows: no M9.W.5 marker on the 2.0 um M9 straps)
+levels                      pass
 ir                          pass: VDD 1.20%, VSS 0.95% at the virus power
 lvs, power, bench, mutants  pass
 ==========================  =================================================================================
@@ -68,3 +70,7 @@ at FF, skew across the hierarchy 191.0 ps at SS and 152.5 ps at FF, and skew wit
 scan-shift SCAN_STAGE=6_final`` passes: 20 chains through both levels, 15,803 scan flops of the top and 7,828 in
 each partition. ``make targets`` passes: utilisation 38.8% and 12.5%, SLVT 11.7%, 3.4% and 10.5% of 619,339
 cells.
+
+The run ends SIGNOFF FAIL: 22 checks pass; gatesim, size, routing and drc fail; slack, clocks and electrical are
+open. The run took 92 minutes. After it, signoff/pending lost the three rows that no longer fail and gained the
+size row; the run was not made again with them.

@@ -63,8 +63,11 @@ on the views of partition run 29/03, and merged with run 30/01's GDS. Its whole 
 2026-12-30 03:15 on commit 8d66702 ends with slack, electrical and clocks open, size failing (45,465 cells of its
 own against 45,000) and routing and gatesim failing only on rows of signoff/pending that no longer fail, which this
 commit removes; lvs, ir (VDD 1.20%, VSS 0.95%), power, bench, coverage, mutants, equivalence, rtl, crossings and the
-constraint checks pass. Its drc and levels checks had not ended when this paragraph was written, so the M9.W.5
-item below is not yet answered. signoff/pending holds every open item with its figure.
+constraint checks pass. Drc failed only on the pending row for run 26/06's 8.0 um M9 straps: the 2.0 um straps
+leave no marker of a judged rule in the 771 of 3,854 windows that the deck drew. Levels passes. The run ends SIGNOFF
+FAIL (22 passed; failed: gatesim, size, routing, drc; open: slack, clocks, electrical). With the three stale rows
+removed and the size row added in signoff/pending, those would read pass, pass, pass and open; the run was not
+made again. signoff/pending holds every open item with its figure.
 
 ## Status
 
@@ -129,9 +132,6 @@ Open:
   touched nets only does not serve yet: on partition run 29/03's routed database (scratch run 29/E1) the router
   assigned every guided net again, needed 24.2 GB at four threads and stopped on DRT-1231 ten minutes in
   (runs/routed_repair.rst).
-- Run 26/06's 8.0 um M9 straps break the kit's M9.W.5 (at most 2.0 um): 66 markers in its drc check. The grid
-  now has 2.0 um M9 straps of alternating rails, 3.125 um apart, with the same metal. Neither the drc nor the ir
-  check has run on it yet.
 - The directed bench run, which failed from one of gatesim's random starts in run 26/06's sign-off for a fault of
   the bench (fixed since), passes from every start on both of run 29/04's netlists, with every other run (24 of
   24 in the top's sign-off run of 2026-12-30 03:15).
