@@ -31,7 +31,7 @@ test.
 | Accepts under the power virus | each core's accepts applied at least once every 400 cycles | 282 cycles with the default seed, 280 to 322 with seeds 1 to 16 | the same runs (`virus_accept_gap_cycles`) |
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
 | Flush under traffic | within 600 cycles of the SLEEP write | 555 cycles with the default seed (460 on the RTL of commit f2a2009, cause not traced), 450 to 555 with seeds 1 to 8; 180 while about 2,000 spilled chunks are read back, with no stall at the south edge | bench run `+test=flush` (`fill_back_flush_cycles`, `fill_back_stall_cycles`) |
-| Plain channels of the top | at most 12 um | 6.048 um, six plain channels, in run 28/06 (placed and globally routed); run 26/06 had 12.96 um | scripts/check_floorplan.py as `make top-check` runs it, on run 28/06 |
+| Plain channels of the top | at most 12 um | 6.048 um, six plain channels, in run 29/04 (routed to GDS); run 26/06 had 12.96 um | scripts/check_floorplan.py as `make top-check` runs it, on run 29/04 |
 | Partition cells | about 21,000 | 60,484 at synthesis, 65,222 in the final database without fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst; runs 28/05 and 28/07 |
 | Partition starting utilisation | 54% | 35.2% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` on run 25/15 |
 | Top cells of its own | about 15,000 | 41,036 at synthesis with every register kept (RTL cfcde73); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/04 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
