@@ -115,6 +115,7 @@ module ipte
   logic [NUM_PARTS-1:0]                 dispatch_valid;
   logic [PMSG_W-1:0]                    dispatch_data;
   logic [NUM_PARTS-1:0]                 msg_credit;
+  logic [NUM_PARTS-1:0]                 part_behind;        // a partition short of credits
   logic [NUM_CORES-1:0]                 hold;
   logic [NUM_CORES-1:0]                 sleep_rise;
   logic [NUM_CORES-1:0]                 early_waiting;
@@ -270,6 +271,7 @@ module ipte
     .part_msg_valid  (dispatch_valid),
     .part_msg_data   (dispatch_data),
     .part_msg_credit (msg_credit),
+    .part_behind     (part_behind),
     .drop            (drop)
   );
 
@@ -296,6 +298,7 @@ module ipte
     .rd_core        (rd_core),
     .rd_chunk       (rd_chunk),
     .rd_slot        (rd_slot),
+    .part_behind    (part_behind),
     .load_valid     (load_valid),
     .load_word      (load_word),
     .load_grant     (load_grant),
@@ -334,6 +337,7 @@ module ipte
     .wb_chunk      (wb_chunk),
     .wb_slot       (wb_slot),
     .wb_data       (wb_data),
+    .part_behind   (part_behind),
     .core_base     (core_base),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),

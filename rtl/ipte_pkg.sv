@@ -23,8 +23,9 @@ package ipte_pkg;
   localparam int WRITE_SLOTS     = 20;
   localparam int LOAD_SLOTS      = 16;
   localparam int LOAD_SLOT_W     = 4;
-  localparam int WAIT_DEPTH      = 4;
+  localparam int WAIT_DEPTH      = 8;                        // one accept fill of each core, hit once
   localparam int PART_QUEUE      = 8;                        // partition queue, also the top's credits
+  localparam int BEHIND_CREDITS  = 4;                        // at most this many left: first at the AXI arbiters
   localparam int ADDR_W          = 40;
   localparam int DATA_W          = 256;
   localparam int AXI_ID_W        = 8;

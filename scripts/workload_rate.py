@@ -19,6 +19,9 @@ def arguments():
     parser.add_argument("--lines", type=int, help="LINES_PER_CORE of the copy (default: the package's)")
     parser.add_argument("--seeds", default="none", help="comma-separated seeds, 'none' for a run without +seed")
     parser.add_argument("--out", type=Path, help="build folder (default: build/workload_rate/lines_N)")
+    parser.add_argument("--test", default="workload", help="bench run; other runs print every FIGURE they give")
+    parser.add_argument("--tables", action="store_true",
+                        help="give each seed its own virus configuration and image (gen_cases.py --virus-tables SEED)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds for each run")
     return parser.parse_args()
@@ -68,12 +71,26 @@ def build(tree, out, threads):
 
 
 # RUNS
-def run(bench, tree, out, seed, timeout):
-    plusargs = ["+verilator+seed+1", "+test=workload"]
+def instance_tree(tree, out, seed):
+    folder = out / f"instance_{seed}"
+    if folder.exists():
+        shutil.rmtree(folder)
+    shutil.copytree(tree / "tests", folder / "tests")
+    subprocess.run([sys.executable, str(tree / "tests" / "gen_cases.py"), "--virus-tables", seed,
+                    "--out", str(folder / "tests" / "cases")], check=True)
+    return folder
+
+
+def run(bench, tree, out, seed, timeout, tables, test):
+    if tables:
+        if seed == "none":
+            sys.exit("--tables needs numbered seeds")
+        tree = instance_tree(tree, out, seed)
+    plusargs = ["+verilator+seed+1", f"+test={test}"]
     if seed != "none":
         plusargs.append(f"+seed={seed}")
     plusargs.append("+period_ns=1")
-    log = out / f"workload_seed_{seed}.log"
+    log = out / f"{test}_seed_{seed}.log"
     start = time.monotonic()
     with log.open("w") as handle:
         try:
@@ -97,16 +114,22 @@ def main():
 
     seeds = [seed.strip() for seed in args.seeds.split(",")]
     with ThreadPoolExecutor(args.threads) as pool:
-        results = list(pool.map(lambda seed: run(bench, out / "tree", out, seed, args.timeout), seeds))
+        results = list(pool.map(lambda seed: run(bench, out / "tree", out, seed, args.timeout, args.tables, args.test), seeds))
 
     missing = 0
     for seed, (found, verdict, seconds, log) in zip(seeds, results):
+        if args.test != "workload":
+            if not found:
+                missing += 1
+            figures = ", ".join(f"{name} {value}" for name, value in found.items()) or "no FIGURE"
+            print(f"lines {lines} seed {seed}: {figures}, {verdict}, {seconds:.1f} s")
+            continue
         absent = [name for name in WANTED if name not in found]
         if absent:
             missing += 1
             print(f"lines {lines} seed {seed}: no FIGURE {', '.join(absent)} ({log}) FAIL")
             continue
-        print(f"lines {lines} seed {seed}: {found['msgs_per_kcycle']} messages per kcycle, "
+        print(f"lines {lines} seed {seed}{' with its own tables' if args.tables else ''}: {found['msgs_per_kcycle']} messages per kcycle, "
               f"{found['virus_stall_cycles']} stall cycles, accept gap {found['virus_accept_gap_cycles']} cycles, "
               f"{verdict}, {seconds:.1f} s")
     return 1 if missing else 0

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import pathlib
 import random
 import sys
@@ -32,13 +33,22 @@ def configurations():
 
 
 # POWER VIRUS IMAGE
-def virus_image():
+def virus_image(folder=CASES, seed=21):
     """Dense random pending bits, about half of each chunk, in every chunk of every core, since the workload takes
     all 32 chunks of each core in rotation. With nine IDs in ten enabled every line has offers to scan, and fills and
     writebacks carry random data."""
-    rng = random.Random(21)
+    rng = random.Random(seed)
     image = [rng.getrandbits(model.CHUNK_BITS) for _ in range(model.CORES * model.CHUNKS)]
-    model.write_image(CASES / "mem_virus.hex", image, BY)
+    model.write_image(folder / "mem_virus.hex", image, BY)
+
+
+# OTHER INSTANCES OF THE POWER VIRUS
+def virus_tables(folder, instance):
+    """Another configuration and image for the workload run, for instance sweeps of the power virus."""
+    folder.mkdir(parents=True, exist_ok=True)
+    config = model.Config.random(random.Random(f"virus configuration {instance}"), enabled=0.9)
+    model.write_config(folder / "cfg_virus.hex", config, BY)
+    virus_image(folder, f"virus image {instance}")
 
 
 # PRELOADED TABLES
@@ -168,6 +178,15 @@ def pairs_trace(main, start):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Writes the bench's cases")
+    parser.add_argument("--virus-tables", type=int, metavar="N", help="write only the power virus tables of instance N")
+    parser.add_argument("--out", type=pathlib.Path, help="folder for --virus-tables")
+    args = parser.parse_args()
+    if args.virus_tables is not None:
+        if args.out is None:
+            parser.error("--virus-tables needs --out")
+        virus_tables(args.out, args.virus_tables)
+        return
     CASES.mkdir(parents=True, exist_ok=True)
     model.write_words(CASES / "lines_per_core.hex", [model.LINES_PER_CORE], 2, BY)
     main_config, _, _ = configurations()

@@ -14,6 +14,7 @@ module ipte_axi_read
   input  logic [NUM_PARTS*LCORE_W-1:0]      rd_core,
   input  logic [NUM_PARTS*CHUNK_W-1:0]      rd_chunk,
   input  logic [NUM_PARTS*SLOT_W-1:0]       rd_slot,
+  input  logic [NUM_PARTS-1:0]              part_behind,
 
   // CONFIGURATION LOADER
   input  logic                              load_valid,
@@ -63,6 +64,7 @@ module ipte_axi_read
   logic [NUM_PARTS-1:NUM_PARTS/2]          ready_latest;
   logic [NUM_PARTS-1:0]          blocked;
   logic [NUM_PARTS:0]            request;
+  logic [NUM_PARTS:0]            request_first;
   logic [NUM_PARTS:0]            grant;
   logic                          grant_open;
 
@@ -105,9 +107,12 @@ module ipte_axi_read
     end
   end
 
-  assign request    = {load_valid, rd_valid & ~blocked};
-  assign grant_open = !select_valid || select_advance;
-  assign load_grant = grant[LOADER];
+  // A partition short of credits, and the loader, go first. Every other partition keeps its turn among the rest,
+  // and one that waits long enough runs short of credits in turn.
+  assign request_first = {load_valid, rd_valid & ~blocked & part_behind};
+  assign request       = (request_first != '0) ? request_first : {load_valid, rd_valid & ~blocked};
+  assign grant_open    = !select_valid || select_advance;
+  assign load_grant    = grant[LOADER];
 
   ipte_rr_arbiter #(
     .N (NUM_PARTS + 1)

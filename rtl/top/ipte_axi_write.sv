@@ -15,6 +15,7 @@ module ipte_axi_write
   input  logic [NUM_PARTS*CHUNK_W-1:0]      wb_chunk,
   input  logic [NUM_PARTS*SLOT_W-1:0]       wb_slot,
   input  logic [NUM_PARTS*DATA_W-1:0]       wb_data,
+  input  logic [NUM_PARTS-1:0]              part_behind,
 
   // BASE ADDRESSES
   input  logic [NUM_CORES*30-1:0]           core_base,
@@ -56,6 +57,8 @@ module ipte_axi_write
   logic [NUM_PARTS-1:0]         ready_later;
   logic [NUM_PARTS-1:NUM_PARTS/2]         ready_latest;
   logic [NUM_PARTS-1:0]         blocked;
+  logic [NUM_PARTS-1:0]         request;
+  logic [NUM_PARTS-1:0]         request_first;
   logic [NUM_PARTS-1:0]         grant;
   logic                         grant_open;
 
@@ -101,14 +104,17 @@ module ipte_axi_write
     end
   end
 
-  assign grant_open = !select_valid || select_advance;
+  // A partition short of credits goes first, as on the read side
+  assign request_first = wb_valid & ~blocked & part_behind;
+  assign request       = (request_first != '0) ? request_first : wb_valid & ~blocked;
+  assign grant_open    = !select_valid || select_advance;
 
   ipte_rr_arbiter #(
     .N (NUM_PARTS)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (wb_valid & ~blocked),
+    .request (request),
     .enable  (grant_open),
     .grant   (grant)
   );

@@ -23,6 +23,7 @@ module ipte_ingress
   output logic [NUM_PARTS-1:0]      part_msg_valid,
   output logic [PMSG_W-1:0]         part_msg_data,
   input  logic [NUM_PARTS-1:0]      part_msg_credit,
+  output logic [NUM_PARTS-1:0]      part_behind,      // half the queue or more in use
 
   output logic                      drop              // one pulse per dropped message
 );
@@ -156,6 +157,14 @@ module ipte_ingress
         credit[p] <= credit[p] - CREDIT_W'(1);
       end else if (credit_return[p] && !spend) begin
         credit[p] <= credit[p] + CREDIT_W'(1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        part_behind[p] <= 1'b0;
+      end else begin
+        part_behind[p] <= credit[p] <= CREDIT_W'(BEHIND_CREDITS);
       end
     end
   end
