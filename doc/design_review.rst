@@ -107,7 +107,7 @@ run marked planned does not exist yet.
      - The partition queue blocks behind a fill. Two sets to one uncached chunk 8 cycles apart hold the queue head for
        the whole fill, up to 128 cycles, the credits run out and the single ingress stream stops.
      - medium
-     - A wait buffer of 4 messages for lines under fill, replayed in order.
+     - A wait buffer of 8 messages for lines under fill, replayed in order.
      - ``+test=miss``: pairs of messages to one uncached chunk inside full-rate traffic, rate held
    * - 12
      - The SRAM bank is too wide for a 135 um south edge. 100 um of macros plus about 34 um of pin channels for 1,077

@@ -485,7 +485,7 @@ order may be seen, and the row says what holds in both.
    * - clearing SLEEP before FLUSHED is set
      - The flush ends, FLUSHED[c] stays 0, the hold ends and the core returns to write-back.
    * - a configuration load against traffic
-     - Messages, fills and writebacks go on, and loader reads share the read channel in round robin. Pending bits are
+     - Messages, fills and writebacks go on, and loader reads go first on the read channel. Pending bits are
        unchanged. During the load, summaries are not updated by sets and offers come from summaries made before it.
        After the load, every valid line is rescanned. With no message, accept or spilled chunk, a partition's 64
        rescans run back to back: the first copy read comes 3 cycles after ``fill_cfg_busy`` falls at the partition

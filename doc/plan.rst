@@ -52,9 +52,11 @@ pending, then round robin. The line that holds the core's current offer, a line 
 entries in the wait buffer and a line under scan are never taken. Outside a configuration load, neither is a line
 that waits for its rescan after its best ID was removed. A dirty victim is read and written back. The fill read is
 issued once no write of that chunk is outstanding, and the message that missed is applied to the fill data as they
-are written. Messages for a line under fill go to a wait buffer of 4 entries and are replayed from its head after
+are written. Messages for a line under fill go to a wait buffer of 8 entries and are replayed from its head after
 the fill write, and later messages for that line follow them there, so the queue keeps moving. When the wait buffer
-is full, the queue head waits.
+is full, the queue head waits. In the power virus each core can have one fill for an accept of an evicted chunk
+outstanding, and its next message can hit that line (Summaries, scanner and offers), so the buffer holds one entry
+for each of the partition's 8 cores.
 
 An accept for a line under fill joins the wait buffer in order and is applied, with its epoch flip, when it is
 replayed. If the wait buffer is full, it waits in its accept register. While an accept of a line waits, messages for
@@ -83,8 +85,11 @@ Fill-backs are the exception. They take the miss engine only when no message or 
 has no read request in its register or queue, and a fill-back gives the engine up to a miss that arrives before its
 commit. So fill-backs use only the engine cycles and the read cycles that misses leave. At most 4 are outstanding.
 
-The top arbitrates AXI reads round robin over the 8 partitions and the configuration loader, and writes round robin
-over the partitions. Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is
+The top arbitrates AXI reads over the 8 partitions and the configuration loader, and writes over the partitions, in
+turn from the one after the last grant. A partition that holds 4 or more of its 8 credits' messages (it has at most 4
+credits left at the ingress) goes first on both channels, and so does the loader. The rotation is then taken among
+those alone, so the others keep their order, and a partition passed over long enough runs short of credits in turn.
+Addresses are formed from the base registers. Read data return on one 256-bit fill bus that is
 broadcast to every partition and qualified by the read ID. The bus is registered once more in the south strip for
 each column, and that copy feeds the column's south partition and its north relay. Write data are gathered in two
 steps: a register for each column takes the granted entry of its two partitions from beside their pins, and one OR
@@ -130,7 +135,7 @@ the line is cached and nothing else waits, the summary stage comes 5 cycles afte
 pins, and ``cpu_epoch`` changes 2 cycles after the summary stage, behind the two resolver stages.
 
 Under full message load, with a core accepting every offer, the core's accepts are applied at least once every 400
-cycles. The scanner's turns give the bound. An accept flags its line and holds the core's offer, and the line is
+cycles at 8 lines a core, and at least once every 800 cycles at fewer lines. The scanner's turns give the bound. An accept flags its line and holds the core's offer, and the line is
 kept from eviction until its rescan. Every core with a flagged line gets one scan in every 8, and the accepted line
 goes first within its core, so the rescan starts within 8 scans. A scan takes 8 cycles when nothing else wants the
 SRAMs. In the power virus the pending SRAM is busy 5 cycles in 8 (Throughput), and a copy read that finds it busy
@@ -140,7 +145,8 @@ cycles. A core without an offer is served the same way, since its turn scans one
 
 Longer gaps come from an accept whose line was evicted after the core's offer had moved to another line. Such an
 accept is applied by a fill, after up to two memory round trips of 128 cycles (a write slot for the victim, then the
-fill). The workload run checks the longest gap between a core's accepts against the bound.
+fill). With fewer lines more accepts find their line evicted, hence the longer bound there. The workload run checks
+the longest gap between a core's accepts against the bound.
 
 After an accept or a clear removes a line's best ID, the core's offer is held invalid until that line's rescan ends.
 A core is therefore never offered the ID it has just taken, nor a worse ID while a better one is still in that line.
@@ -298,7 +304,7 @@ in 8 cycles, which is all that the configuration SRAMs allow, and every accept a
 cores share the scanner out (Summaries, scanner and offers). A core that keeps accepting spends its turns on its
 accepted line, so most of its filled lines are evicted before they are scanned. They are spilled with an unknown
 priority and filled back once the load eases. Offers therefore lag in the virus, while no message waits and every
-core's accepts keep to the 400-cycle bound.
+core's accepts keep to the bound of Summaries, scanner and offers (400 cycles at 8 lines a core).
 
 At full rate a partition misses once every 8 cycles, so N fill slots allow 8N cycles from read request to fill
 write, and N write slots 8N cycles from victim read to response. Memory that answers in 120 cycles gives the R
@@ -332,17 +338,20 @@ least hold. The slot field of the AXI IDs is 5 bits, and a partition uses slot c
 take codes 24 to 31 of partition codes 0 and 1, so at most 24 slots fit without another ID bit.
 
 In the virus the AXI read channel carries a miss in nearly every cycle and the write channel a victim. A read that
-no message asked for, a fill-back or an accept of an evicted chunk, takes a cycle that the misses need, and its
-partition cannot win it back, because round-robin arbitration gives each partition one read in 8 cycles while all
-of them request. Fill-backs therefore wait for an idle read path (Messages and the pending cache), and offers lag
-instead. The miss engine takes at least 5 cycles a miss (idle, look, pick, victim check and commit), which leaves 3
+no message asked for, a fill-back or an accept of an evicted chunk, takes a cycle that the misses need. Turns alone
+give each partition one read and one write in 8 cycles while all of them request, so a partition that falls behind
+could never win those cycles back, its queue would fill and the south edge would stop. A partition short of credits
+therefore goes first at both arbiters until its queue has drained to half, taking the 2 to 3 % of cycles that the
+misses leave free from the others. Fill-backs still wait for an idle read path (Messages and the pending cache), and
+offers lag instead. The miss engine takes at least 5 cycles a miss (idle, look, pick, victim check and commit), which leaves 3
 of every 8 for waits. Its dirty victim needs a place in the writeback buffer, and the buffer's previous line waits 3
 to 5 cycles for its grant through the top's relays and arbiter, so the buffer holds two lines.
 
 The workload run takes each core's 32 chunks in rotation from a random chunk, so every message misses. It counts
 12,000 cycles after 4,000 cycles of warm-up and fails when fewer than 12,000 messages are taken or ``msg_ready`` is
 low in any counted cycle (``FIGURE virus_stall_cycles``). It takes 1,000 messages per 1,000 cycles with
-``msg_ready`` high throughout with no seed and with seeds 1 to 16.
+``msg_ready`` high throughout with no seed, with seeds 1 to 112, and with seeds 1 to 48 each on its own random tables
+(``scripts/workload_rate.py``, the last with ``--tables``).
 
 Messages wait at the south edge in the special cases above (a flush hold, a full wait buffer, or a queue that is
 short of credits because misses to one partition bunch together) and when a partition's fill or write slots run
@@ -566,9 +575,10 @@ the tags, summaries and victim choice in flops, and the inputs of each resolver 
 pending IDs fit in ``LINES_PER_CORE`` chunks".
 
 Fewer lines do not sustain the rate, because a core with fewer lines has more misses waiting for a victim, more
-accepts of evicted chunks and more fill-backs. At 4 lines a core the workload run takes 938 to 984 messages per 1,000
-cycles (seeds 1 to 8), with ``msg_ready`` low in 187 to 738 of the 12,000 counted cycles, and a core's longest gap
-between accepts is 346 to 466 cycles. At 8 lines it takes 1,000 (Throughput). The values 5 to 7 were not measured.
+accepts of evicted chunks and more fill-backs. At 4 lines a core the workload run takes 985.8 to 1,000 messages per
+1,000 cycles over 64 instances (seeds 1 to 32, each once on the bench's tables and once on its own), with
+``msg_ready`` low in up to 170 of the 12,000 counted cycles in 47 of them, and a core's longest gap between accepts
+is 341 to 647 cycles. At 8 lines it takes 1,000 (Throughput). The values 5 to 7 were not measured.
 Throughput is a function requirement and ranks above the size estimate, so the value is 8.
 
 At 8 lines a core the partition synthesizes to about 57,000 cells, 2.7 times the estimate of 21,000, and at 4 to

@@ -62,3 +62,45 @@ both levels on acb74bc (15 and 16 items): the default seed takes 1,000 with 0 cy
 and the flush under traffic takes 555 cycles of its 600 with the default seed (460 on f2a2009) and 450 to 555
 with seeds 1 to 8; the cause of the longer flush was not traced. The 4-line build still fails the
 rate and the accept gap; it is not the built value. The counters were in a scratch copy only and are not kept.
+
+Instances that still stalled
+----------------------------
+
+On the RTL of acb74bc the workload run with seeds 1 to 112 (8 lines a core, 2026-12-31) stalled with seed 20
+(986.9 messages per 1,000 cycles, ``msg_ready`` low in 157 cycles) and seed 108 (978.6, 257 cycles low); the other
+110 took 1,000. Seeds 1 to 48, each on virus tables of its own (``workload_rate.py --tables``, a configuration and
+an image from ``gen_cases.py --virus-tables``), all took 1,000. Counters in a scratch copy of the partition, on
+other instances of the virus that stalled, had shown two causes:
+
+- A full wait buffer. Five accepts of chunks that were no longer cached entered one partition's miss engine within
+  62 cycles, for five cores, each for a chunk one or two ahead of the core's rotation. Each such accept is applied
+  by a fill after the evicted chunk's write response, two memory round trips, and each core's next message hit its
+  line while the fill was outstanding. The fifth took the queue head until the first replay, 82 cycles.
+- No way to win AXI cycles back. Both channels carry nearly one request a cycle in the virus, and round robin gives
+  each partition one read and one write in 8 cycles while all request. A partition whose engine waited for the
+  writeback buffer (both lines waiting for ``wb_ready``) or for space in the request queue fell behind and never
+  recovered before its 8 credits ran out.
+
+Mend and result
+~~~~~~~~~~~~~~~
+
+The ingress flags a partition that has at most 4 of its 8 credits left, and both AXI arbiters serve flagged
+partitions (and the configuration loader) first, in the same rotation. The wait buffer holds 8 entries, one for each
+core's accept fill (commit febc209).
+
+=========================  ============  ===========================  =====================  ==============
+RTL                        lines a core  instances                    messages per 1,000     accept gap
+=========================  ============  ===========================  =====================  ==============
+acb74bc                    8             seeds 1 to 112               seeds 20, 108 fail     278 to 340
+acb74bc                    8             seeds 1 to 48, own tables    1,000.0                280 to 292
+febc209                    8             seeds 1 to 112               1,000.0, never low     278 to 340
+febc209                    8             seeds 1 to 48, own tables    1,000.0, never low     277 to 293
+acb74bc                    4             seeds 1 to 8                 938.5 to 984.4         346 to 466
+febc209                    4             seeds 1 to 32, both tables   985.8 to 1,000.0       341 to 647
+=========================  ============  ===========================  =====================  ==============
+
+At 4 lines 17 of the 64 instances take 1,000 with ``msg_ready`` always high, and the others have it low in 2 to 170
+cycles. The flush under traffic (``+test=flush``) takes 475 cycles with the default seed (555 before) and 450 to
+555 with seeds 1 to 8 (450 to 555 before); the flush during fill-backs takes 90 to 200 cycles with no stall at the
+south edge (90 to 190 before, with a 4-cycle stall on seed 8). All figures are from Verilator builds at -O0 made by
+``scripts/workload_rate.py`` on 2026-12-31. The counters were in a scratch copy only and are not kept.

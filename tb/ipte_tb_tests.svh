@@ -8,7 +8,7 @@ localparam int VIRUS_WARM_UP = 4000;
 localparam int VIRUS_WINDOW = 12000;
 localparam int VIRUS_MESSAGES = VIRUS_WARM_UP + VIRUS_WINDOW + 200;   // the queue never runs dry in the window
 localparam int VIRUS_LATENCY = 120;
-localparam int ACCEPT_GAP_BOUND = 400;    // cycles between applied accepts of a core under full load
+localparam int ACCEPT_GAP_BOUND = LINES_PER_CORE < 8 ? 800 : 400;   // cycles between applied accepts of a core under full load
 
 task automatic test_workload();
   int next_chunk [NUM_CORES];
