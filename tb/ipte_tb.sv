@@ -7,7 +7,7 @@ module ipte_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam int FLUSH_BOUND = 600;          // SLEEP write to FLUSHED, memory answering within 120 cycles
   localparam int PORTS_OPEN_BOUND = 64;      // core reset release to rready and bready high
-  localparam int WATCHDOG_CYCLES = 100_000;  // the directed run, the longest, takes about 70,000
+  localparam int WATCHDOG_CYCLES = 100_000;  // the directed run, the longest, takes about 85,000
   // A message that hits makes no memory traffic, so quiet memory does not show that the partition queues are empty.
   // A step that holds fills or writes next waits this long after the last message, which covers a full queue.
   localparam int DRAIN_CYCLES = 100;

@@ -1406,6 +1406,137 @@ task automatic directed_accept_behind_misses();
   end
 endtask
 
+// Every core of partition 0 misses on a chunk whose fill is held, and a second set of that chunk follows in the
+// same rotation, one message every 8 cycles, so the wait buffer holds one entry of each core. Sets of a better ID on
+// a cached line of each core come next. They need no wait entry, so each must be taken with msg_ready high and
+// offered while every fill is still held.
+task automatic directed_waitbuf_cores();
+  string what = "hits pass one waiting set of every core of a partition";
+  int cached [CORES_PER_PART];
+  int missed [CORES_PER_PART];
+  int first [CORES_PER_PART];
+  int best [CORES_PER_PART];
+  bit held [CORES_PER_PART];
+  int count = 0;
+  int stalled;
+  int start;
+  bit offered;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+
+  // one offered line a core, which no miss may evict
+  for (int c = 0; c < CORES_PER_PART; c++) begin
+    if (stale[c]) refresh_best(c);
+    for (int k = 0; k < CHUNKS; k++) begin
+      for (int b = 0; b < CHUNK_BITS; b++) begin
+        if (pend[c][k][b] || unsure[c][k][b]) ingress.push(message(OP_CLEAR, c, CHUNK_BITS * k + b));
+      end
+    end
+  end
+  for (int c = 0; c < CORES_PER_PART; c++) begin
+    int tries = 0;
+    do begin
+      cached[c] = directed_chunk(c);
+      best[c] = random_id(cached[c], 0, 10);
+      tries++;
+    end while ((best[c] < 0 || random_id(cached[c], 20, 40) < 0) && tries < CHUNKS);
+    ingress.push(message(OP_SET, c, random_id(cached[c], 20, 40)));
+  end
+  wait_quiet(DRAIN_CYCLES, 5000, what);
+  for (int c = 0; c < CORES_PER_PART; c++) settle_core(c, what);
+
+  // a held miss of each core, and a chunk found cached is replaced by the next, so one of LINES_PER_CORE + 1 holds
+  memory.hold_reads = 1'b1;
+  memory.pass_read_index = -1;
+  for (int c = 0; c < CORES_PER_PART; c++) held[c] = 1'b0;
+  for (int tries = 0; tries <= LINES_PER_CORE && count < CORES_PER_PART; tries++) begin
+    for (int c = 0; c < CORES_PER_PART; c++) begin
+      if (held[c]) continue;
+      do missed[c] = directed_chunk(c); while (random_id(missed[c], 41, 63) < 0);
+      first[c] = random_id(missed[c], 41, 63);
+      ingress.push(message(OP_SET, c, first[c]), 7);
+    end
+    for (int c = 0; c < CORES_PER_PART; c++) begin
+      if (!held[c]) wait_read_outstanding(c, missed[c], 100, held[c]);
+    end
+    count = 0;
+    for (int c = 0; c < CORES_PER_PART; c++) count += held[c];
+  end
+  wait_cycles(20);
+
+  // the rotation: a waiting set of each core, then the hits
+  stalled = ingress.stalled;
+  for (int c = 0; c < CORES_PER_PART; c++) ingress.push(message(OP_SET, c, other_id(missed[c], 41, 63, first[c])), 7);
+  for (int c = 0; c < CORES_PER_PART; c++) ingress.push(message(OP_SET, c, best[c]), 7);
+  start = cycle;
+  do begin
+    @(posedge core_clk);
+    offered = ingress.empty();
+    for (int c = 0; c < CORES_PER_PART; c++) offered &= cores.seen[c] == offer_word(best[c]);
+  end while (!offered && cycle - start < 400);
+  if (count < CORES_PER_PART) fail($sformatf("%s: only %0d of %0d misses held a fill", what, count, CORES_PER_PART));
+  if (ingress.stalled != stalled) fail($sformatf("%s: msg_ready low in %0d cycles", what, ingress.stalled - stalled));
+  for (int c = 0; c < CORES_PER_PART; c++) begin
+    if (cores.seen[c] != offer_word(best[c])) begin
+      fail($sformatf("%s: core %0d not offered ID %0d while the fill of chunk %0d was held", what, c, best[c], missed[c]));
+    end
+  end
+  memory.hold_reads = 1'b0;
+  wait_quiet(20, 5000, what);
+  for (int c = 0; c < CORES_PER_PART; c++) settle_core(c, what);
+endtask
+
+localparam int BEHIND_WARM = 1024;        // messages before the SLEEP write
+localparam int BEHIND_AFTER = 1024;
+localparam int BEHIND_SLEEPERS = 2;
+
+// A stream of clears at one message a cycle, each missing and evicting a dirty line, keeps both AXI channels full.
+// SLEEP then rises for cores 0 and 1, so the flush walk of their 16 dirty lines adds writes in partition 0 alone,
+// while the stream goes on to its other cores. Partition 0 falls behind on write grants and must win them back before
+// its credits run out, so msg_ready must stay high.
+task automatic directed_part_behind();
+  string what = "a partition behind on write grants catches up under a full stream";
+  int next_chunk [NUM_CORES];
+  int count [NUM_PARTS];
+  int first;
+  int stalled;
+  logic [NUM_CORES-1:0] which = '0;
+  phase(what);
+  cores.set_all(cores.IGNORE);
+
+  // Memory answers in 40 cycles, because at the virus' 120 the 20 write slots bound a walk in any arbitration.
+  memory.read_latency_min = 40;
+  memory.read_latency_max = 40;
+  memory.write_latency_min = 40;
+  memory.write_latency_max = 40;
+
+  // each core takes its chunks in rotation, so every message misses
+  for (int c = 0; c < BEHIND_SLEEPERS; c++) which[c] = 1'b1;
+  for (int c = 0; c < NUM_CORES; c++) next_chunk[c] = $urandom_range(CHUNKS - 1);
+  for (int p = 0; p < NUM_PARTS; p++) count[p] = 0;
+  for (int i = 0; i < BEHIND_WARM + BEHIND_AFTER; i++) begin
+    int part = i % NUM_PARTS;
+    int rotation = (part == 0 && i >= BEHIND_WARM) ? CORES_PER_PART - BEHIND_SLEEPERS : CORES_PER_PART;
+    int core = CORES_PER_PART * part + CORES_PER_PART - rotation + count[part] % rotation;
+    int chunk = next_chunk[core];
+    count[part]++;
+    next_chunk[core] = (chunk + 1) % CHUNKS;
+    ingress.push(message(OP_CLEAR, core, CHUNK_BITS * chunk + $urandom_range(CHUNK_BITS - 1)));
+  end
+
+  // the walk
+  first = ingress.sent;
+  while (ingress.sent - first < BEHIND_WARM) @(posedge core_clk);
+  stalled = ingress.stalled;
+  flush_cores(which, what);
+  if (ingress.stalled != stalled) fail($sformatf("%s: msg_ready low in %0d cycles", what, ingress.stalled - stalled));
+
+  memory.read_latency_min = 20;
+  memory.read_latency_max = 40;
+  memory.write_latency_min = 20;
+  memory.write_latency_max = 40;
+endtask
+
 task automatic test_directed();
   memory.read_latency_min = 20;
   memory.read_latency_max = 40;
@@ -1433,5 +1564,7 @@ task automatic test_directed();
   directed_clear_during_rescan();
   directed_write_slots();
   directed_accept_behind_misses();
+  directed_waitbuf_cores();
+  directed_part_behind();
   final_flush("directed");
 endtask
