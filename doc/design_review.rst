@@ -108,7 +108,8 @@ run marked planned does not exist yet.
        the whole fill, up to 128 cycles, the credits run out and the single ingress stream stops.
      - medium
      - A wait buffer of 8 messages for lines under fill, replayed in order.
-     - ``+test=miss``: pairs of messages to one uncached chunk inside full-rate traffic, rate held
+     - ``+test=miss``: pairs of messages to one uncached chunk inside full-rate traffic, rate held;
+       ``+test=directed``: a waiting set of every core of one partition while hits pass, ``msg_ready`` held high
    * - 12
      - The SRAM bank is too wide for a 135 um south edge. 100 um of macros plus about 34 um of pin channels for 1,077
        M4 pins need 127 to 137 um.

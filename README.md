@@ -119,6 +119,15 @@ Closed so far:
 
 Open:
 
+- The rate under the power virus rests on 160 instances and two directed phases of `+test=directed` (a waiting set
+  of every core of partition 0 with read data held, and a partition behind on write grants while a flush walk adds
+  writes), each failing on the RTL of commit 8d59ddf and passing on febc209. The first phase uses set messages, not
+  accepts of evicted chunks as in the virus. The wait buffer's 8 entries are one a core, so two waiting messages of
+  one core, or a message and an accept, on lines under fill would hold the queue head again; no instance showed it
+  and no case tries it. A flush is one of the plan's cases in which messages wait: with memory at 40 cycles a
+  three-core flush under a stream of misses at one message a cycle still lowers `msg_ready` (5 cycles with seed 1,
+  1 with seed 4, in a scratch variant of the second phase), and at 120 cycles a two-core flush does, bounded by
+  the 20 write slots.
 - Top timing. Run 29/04 is routed and extracted with no repair after routing other than 1,249 threshold swaps:
   setup -138.0 ps at SS (29 endpoints, from the register file's enable to the CPU interface's `allow_near`
   registers), hold -52.3 ps at SS and -50.4 ps at FF (1,241 endpoints at FF, the worst on scan paths from the
