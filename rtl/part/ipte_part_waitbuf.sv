@@ -37,6 +37,9 @@ module ipte_part_waitbuf
   logic [WAIT_DEPTH-1:0] entry_older [WAIT_DEPTH];   // older entries of the same line
   logic [WAIT_DEPTH-1:0] eligible;
   logic [WAIT_DEPTH-1:0] taken;
+  logic [WAIT_DEPTH-1:0] after_last;        // entries after the last replay
+  logic [WAIT_DEPTH-1:0] eligible_after;
+  logic [WAIT_DEPTH-1:0] pick;              // one-hot, entry 0 when none is eligible
   logic [IDX_W-1:0]      replay_index;
   logic [IDX_W-1:0]      replay_last;
   logic [IDX_W-1:0]      free_index;
@@ -52,16 +55,28 @@ module ipte_part_waitbuf
     end
   end
 
-  // Replay in turn from the entry after the last one
+  // Replay in turn from the entry after the last one. The pick is one-hot and masked, since the replay feeds the
+  // pending SRAM's address in the same cycle.
+  assign after_last     = ~((WAIT_DEPTH'(2) << replay_last) - WAIT_DEPTH'(1));
+  assign eligible_after = eligible & after_last;
+  assign pick           = (eligible_after != '0) ? eligible_after & (~eligible_after + WAIT_DEPTH'(1))
+                        : (eligible != '0)       ? eligible & (~eligible + WAIT_DEPTH'(1))
+                        : WAIT_DEPTH'(1);
+  assign replay_valid   = eligible != '0;
+
   always_comb begin
-    logic [IDX_W-1:0] e;
-    replay_valid = 1'b0;
     replay_index = '0;
-    for (int i = WAIT_DEPTH; i >= 1; i--) begin
-      e = replay_last + IDX_W'(i);
-      if (eligible[e]) begin
-        replay_valid = 1'b1;
-        replay_index = e;
+    replay_kind  = '0;
+    replay_line  = '0;
+    replay_core  = '0;
+    replay_id    = '0;
+    for (int e = 0; e < WAIT_DEPTH; e++) begin
+      if (pick[e]) begin
+        replay_index = replay_index | IDX_W'(e);
+        replay_kind  = replay_kind | entry_kind[e];
+        replay_line  = replay_line | entry_line[e];
+        replay_core  = replay_core | entry_core[e];
+        replay_id    = replay_id | entry_id[e];
       end
     end
   end
@@ -74,17 +89,7 @@ module ipte_part_waitbuf
     end
   end
 
-  assign replay_kind = entry_kind[replay_index];
-  assign replay_line = entry_line[replay_index];
-  assign replay_core = entry_core[replay_index];
-  assign replay_id   = entry_id[replay_index];
-
-  always_comb begin
-    taken = '0;
-    if (replay_take) begin
-      taken[replay_index] = 1'b1;
-    end
-  end
+  assign taken = replay_take ? pick : '0;
 
   // FREE ENTRY
   always_comb begin
