@@ -581,8 +581,8 @@ accepts of evicted chunks and more fill-backs. At 4 lines a core the workload ru
 is 341 to 647 cycles. At 8 lines it takes 1,000 (Throughput). The values 5 to 7 were not measured.
 Throughput is a function requirement and ranks above the size estimate, so the value is 8.
 
-At 8 lines a core the partition synthesizes to about 57,000 cells, 2.7 times the estimate of 21,000, and at 4 to
-about 44,000. The spill vector, the writeback buffers and the pending data path do not scale with the lines, so no
+At 8 lines a core the partition synthesizes to about 64,000 cells, 3 times the estimate of 21,000, and at 4 to
+about 44,000 (measured before the wait buffer grew to 8 entries). The spill vector, the writeback buffers and the pending data path do not scale with the lines, so no
 value reaches the estimate. The runs and the split by unit are in *Partition size and LINES_PER_CORE*.
 
 Floorplan

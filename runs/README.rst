@@ -40,6 +40,8 @@ run    RTL                                    stage reached             WNS (ps)
 29/03  RTL of acb74bc                         final, GDS, views         -4.7      -0.008     +8.1       0           0      61,930 / --
 29/E2  29/03 routed, register swaps           final, GDS                +4.2      0.0        +6.1       0           0      61,930 / --
 30/01  29/03 routed, register swaps           final, GDS, views         +4.2      0.0        +6.1       0           0      61,930 / --
+31/01  RTL of febc209                         global route, stopped     -29.7     -0.22      +10.0      0           --     64,062 / --
+31/02  RTL of 0546b9b                         clock tree                -12.6     -0.16      +8.4       --          --     63,912 / --
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in
@@ -98,6 +100,9 @@ run    RTL                                    stage reached             WNS (ps)
   the same 170 swaps in 5_4 and 24 in 5_5. Its whole sign-off run of 01:14 ends SIGNOFF PASS (27 checks). A later
   fix to ``flow/common/swap.tcl`` (output ports skipped) changes the keys of 5_4 and 5_5, so a later ``make``
   runs them again, but not what they do on the partition, whose swap rounds met no output port.
+- 31/01 and 31/02 (2026-12-31, eight and twelve threads) are the RTL with the AXI priority and the 8-entry wait
+  buffer, and then with the wait buffer's shallower replay pick. 31/01 was stopped in detailed routing, since its
+  global routes missed at the pending SRAM's address through that pick. See ``layout_0546b9b.rst``.
 - 09:18 was not followed by ``make part-check``. Its worst paths start at the pin ``core_rst_n`` (7 stages,
   584 ps of cells into the synchronous resets), which still has no register in the partition.
 

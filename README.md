@@ -16,10 +16,11 @@ doc/design_review.rst and the protocol models are described in doc/models.rst.
 ## Targets and results
 
 Figures from the bench come from the sign-off command's bench run (`--only lock,design,bench`, default seed) at
-both levels on the RTL of commit febc209, and other seeds and `LINES_PER_CORE` values from
+both levels on the RTL of commit febc209 (the partition's again on 0546b9b, with the same figures), and other seeds and `LINES_PER_CORE` values from
 `scripts/workload_rate.py` builds of the same RTL. Figures from the flow come from the runs recorded in runs/
 (runs/README.rst lists them), each on the RTL that its row names. The RTL freeze (doc/plan.rst, RTL freeze) now
-stands at commit febc209. Its last change answers the workload run over more instances of the power virus, which
+stands at commit 0546b9b. Its last change picks the wait buffer's replay with a shallower encoder, which a Yosys proof
+shows equivalent, because the pick set the partition's worst path in run 31/01. The change before it answers the workload run over more instances of the power virus, which
 stalled at 8 lines a core with seeds 20 and 108 of 1 to 112 on the RTL of commit acb74bc (986.9 and 978.6 messages
 per 1,000 cycles): a partition short of credits goes first at both AXI arbiters, and the wait buffer holds 8 entries
 (runs/power_virus_rate.rst). A later RTL change needs a reason from a report, a review or a failing test.
@@ -31,8 +32,8 @@ per 1,000 cycles): a partition short of credits goes first at both AXI arbiters,
 | Hit latency, south edge to north edge | at most 14 cycles | 10 on both rows | bench run `+test=latency` |
 | Flush under traffic | within 600 cycles of the SLEEP write | 475 cycles with the default seed, 450 to 555 with seeds 1 to 8 (the longer ones not traced); 90 to 200 while about 2,000 spilled chunks are read back, with no stall at the south edge | bench run `+test=flush` (`flush_cycles_max`, `fill_back_flush_cycles`, `fill_back_stall_cycles`); `scripts/workload_rate.py --test flush` builds |
 | Plain channels of the top | at most 12 um | 6.048 um, six plain channels, in run 29/04 (routed to GDS); run 26/06 had 12.96 um | scripts/check_floorplan.py as `make top-check` runs it, on run 29/04 |
-| Partition cells | about 21,000 | 60,484 at synthesis, 65,222 in the final database without fill (`LINES_PER_CORE` 8) | runs/lines_per_core_8.rst; runs 28/05 and 28/07 |
-| Partition starting utilisation | 54% | 35.2% (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst, `make part-check` on run 25/15 |
+| Partition cells | about 21,000 | 63,912 at synthesis on the RTL of commit 0546b9b (`LINES_PER_CORE` 8); 65,222 in run 28/07's final database without fill, on the RTL of cb5064d | run 31/02 stage 1_synth; runs/lines_per_core_8.rst, run 28/07 |
+| Partition starting utilisation | 54% | 35.7% in run 31/02 (pending): the die was set when scan chains over unplaced rows made most of the routing demand; 54% has not been tried again | runs/scan_chain_order.rst; run 31/02 stage 2_1_floorplan |
 | Top cells of its own | about 15,000 | 41,036 at synthesis with every register kept (RTL cfcde73); run 25/16's 37,020 came to 60,701 after the tree without taps | run 26/04 stage 1_synth; runs/first_full_pass.rst, run 25/16 |
 | Setup at the slow corner, placed (partition) | WNS no worse than -50 ps | -2.0 ps placed, +19.7 ps after the tree (hold +8.4 ps) | run 28/05, stages 3_4_place_detail and 4_1_cts |
 | Setup at the slow corner, placed (top) | WNS no worse than -50 ps | +4.7 ps on the routed partition's views, with the top's wire estimate weighted by run 25/14's routed layers; -340.9 ps on its global routes with no repair on them | run 25/16, stages 3_5_place_late and 5_1_route_global |
@@ -52,12 +53,16 @@ per 1,000 cycles): a partition short of credits goes first at both AXI arbiters,
 Every slack rests on the SRAMs' typical-only timing views (derated by 10%), so it is an estimate. The partition's
 routed figures use extracted parasitics; the top's use placement parasitics, or global routes where a row says so.
 
-This design is **not signed off**. The partition of the present RTL (commit acb74bc) is routed and merged to GDS
+This design is **not signed off**, and no layout of the present RTL (commit 0546b9b) has finished. Partition run
+31/01, on the RTL of commit febc209, was stopped in detailed routing after its global routes read -29.7 ps at the
+pending SRAM's address, a path through the wait buffer's replay pick; run 31/02, on 0546b9b, reached its global route with
+-12.6 ps after the clock tree (runs/layout_0546b9b.rst). The top of these RTLs was not laid out. The last finished layouts of both levels are of
+the RTL of commit acb74bc, and every figure of the flow in this file is of them. The partition of that RTL is routed and merged to GDS
 by `make` in run 29/03 (runs/layout_acb74bc.rst), and its repair stage keeps the routed database in run 30/01
 (runs/routed_repair.rst). Its whole `signoff run -j 4 --record` of 2026-12-30 01:14 (commit 941ac1c, 70 minutes)
 ends **SIGNOFF PASS** with 27 checks passing: slack (setup +4.2 ps at SS, hold +6.1 ps at FF), clocks, electrical,
 routing, drc, lvs, ir, gatesim on both netlists, bench, coverage, mutants, equivalence, rtl and power among them. The
-top of the present RTL is routed to GDS in run 29/04 (runs/top_run_29_04.rst, 0 violations after detailed route)
+top of that RTL is routed to GDS in run 29/04 (runs/top_run_29_04.rst, 0 violations after detailed route)
 on the views of partition run 29/03, and merged with run 30/01's GDS. Its whole `signoff run -j 10 --record` of
 2026-12-30 03:15 on commit 8d66702 ends with slack, electrical and clocks open, size failing (45,465 cells of its
 own against 45,000) and routing and gatesim failing only on rows of signoff/pending that no longer fail, which this
@@ -160,9 +165,10 @@ Open:
   own bench above 25 of these 30. A pending row would fail CI's passing check as stale, so the item stands here.
 - `make ir-drop` (both levels added at 1.25 times the virus power, and at the clock buffers) has run on global
   routes only (runs/first_full_pass.rst), not yet on final layouts.
-- Run 29/04 was built on partition run 29/03's views and signed off against run 30/01's, which differ only by
-  threshold swaps inside the partition. A `make` from the committed files builds the top again on run 30/01's
-  views (at the default of 8 threads, where run 29/04 used 10); that build has not been run. Two repair rounds on
+- The layout of the present RTL at both levels, and both levels' sign-off on it. A `make` from the committed files
+  builds both levels of it at the default of 8 threads (run 31/02 used 12, and run 29/04 10). Run 29/04 was built
+  on partition run 29/03's views and signed off against run 30/01's, which differ only by threshold swaps inside
+  the partition. Two repair rounds on
   the global routes lost 2.2 ns of TNS in the second round (-1.03 to -3.25 ns) while gaining 10 ps at the worst
   endpoint.
 - Insertion 740.8 ps against 595 ps and skew across the hierarchy 191.0 ps against 100 ps on run 29/04's final
@@ -170,7 +176,7 @@ Open:
   clock pin in its tree trials (runs/part_routing_room.rst), against 200 ps in the plan, and the top's own
   registers are delayed to match the partitions' (the latest at SS is `u_regfile.base_read[5]`). Flat timing also
   finds 99.65% of the top's drivers annotated (at least 99.9%), not traced.
-- The partition's starting utilisation is 35.2% against 54% (signoff/pending).
+- The partition's starting utilisation is 35.7% against 54% in run 31/02 (signoff/pending).
 - `LINES_PER_CORE` is 8, not 4: below 8 lines a core the power virus stalls (runs/lines_per_core_8.rst). The
   partition is therefore about 2.8 times the specification's estimate of 21,000 cells, and the top die (815.94 x
   463.32 um) larger than the plan's 620 x 250 um. At 4 lines on the RTL of commit febc209 (seeds 1 to 32, each on
@@ -228,7 +234,8 @@ Open:
   sign-off run of 23:41 used the bench before this case.
   Cases also catch the wait buffer's age compare with a line bit stuck at 1 and the scanner's restart with
   `commit_hit` inverted, survivors of the run on commit ef3fa35. The other survivors are the ones listed above.
-- CI took 36 minutes in a dry run on a clean clone of commit 2e0c630 (beside the partition's sign-off run), and 80
+- CI passed 8 of 8 checks in dry runs on clean clones of commits 433f43b (53 minutes) and 0546b9b (47 minutes, with
+  `CI_JOBS=4` and `CI_FLOW_THREADS=4`), each beside a partition layout run. It took 36 minutes in a dry run on a clean clone of commit 2e0c630 (beside the partition's sign-off run), and 80
   minutes on commit 21866a5 (beside a top global route), 41 on commit 367381c (beside a partition sign-off run), 42 on commit ef3fa35 (beside other work), 38 on commit 0e6deff (with a detailed route beside it for its first 13
   minutes), 30 on commit 3778cbf, and 32 to 39 minutes on commits 45c63cf and e4d8c8b (each beside
   other work), against an aim of 20. Most of it is the two levels' mutant checks (31 and 10 minutes at the top and
