@@ -341,8 +341,8 @@ In the virus the AXI read channel carries a miss in nearly every cycle and the w
 no message asked for, a fill-back or an accept of an evicted chunk, takes a cycle that the misses need. Turns alone
 give each partition one read and one write in 8 cycles while all of them request, so a partition that falls behind
 could never win those cycles back, its queue would fill and the south edge would stop. A partition short of credits
-therefore goes first at both arbiters until its queue has drained to half, taking the 2 to 3 % of cycles that the
-misses leave free from the others. Fill-backs still wait for an idle read path (Messages and the pending cache), and
+therefore goes first at both arbiters until its queue has drained below half. The others lend it the cycles, since
+the misses of all partitions leave 2 to 3 % of each channel free. Fill-backs still wait for an idle read path (Messages and the pending cache), and
 offers lag instead. The miss engine takes at least 5 cycles a miss (idle, look, pick, victim check and commit), which leaves 3
 of every 8 for waits. Its dirty victim needs a place in the writeback buffer, and the buffer's previous line waits 3
 to 5 cycles for its grant through the top's relays and arbiter, so the buffer holds two lines.
