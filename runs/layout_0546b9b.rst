@@ -34,11 +34,14 @@ stage (run 31/02)                      setup WNS (ps)   TNS (ns)         hold (p
 =====================================  ===============  ===============  ===========
 3_4_place_detail                       -1.9             -0.003           +0.2
 4_1_cts                                -12.6            -0.16            +8.4
+5_1_route_global, before repair        -62.1            -25.81           +3.6
 =====================================  ===============  ===============  ===========
 
 Synthesis gave 63,912 cells, and the floorplan's starting utilisation is 35.7%. The tree's repair started from
 -88.0 ps (run 31/01: -217.2 ps) and took 54 minutes at twelve threads (beside a CI dry run) against 23 at eight, most of them oscillating
 between -31 and -60 ps on ``u_queue.entry_data[4][6]`` and ``u_lines.line_flag``. It ended at -12.6 ps, from
 ``u_accepts.sel_core[1]`` to ``u_queue.entry_data[4][1]``, the path that run 29/03 also left (runs/layout_acb74bc.rst).
-The global route was running when these records were written, and the run stops with the session; nothing after the
-tree was read.
+The global route has no overflow (28.7% of the resources used). Its worst path before repair runs from
+``u_scanner.copy_line[0]`` to ``u_queue.entry_data[4][1]``, and the pending SRAM's address no longer leads. The
+route's repair was running when these records were written, at -20.2 ps after 260 iterations, and the run stops
+with the session.
