@@ -41,7 +41,7 @@ per 1,000 cycles): a partition short of credits goes first at both AXI arbiters,
 | Utilisation after placement | 70% partition, 60% top outside the partitions | 38.8% and 12.5%, on the final layouts | the same run of `make targets` |
 | Scan shift through every chain | every chain shifts at 100 MHz | pass: 2 chains of the routed partition (the longer 3,914 flops), 20 chains through both levels' final netlists (15,803 scan flops of the top, 7,828 in each partition; the reset synchronisers' four flops stay off the chains) | `make scan-shift SCAN_STAGE=6_final` on runs 30/01 and 29/04 |
 | No control output unknown after reset | none | none, after core, ring and both resets | `make four-state` (Icarus, present RTL), in CI with `make four-state-negative` |
-| Mutants | 85% of 30, 70% of 20 in control | partition: passes (26 of 30 caught, 2 equivalent, 3 hung; control 17 of 20, 2 hung); top: not met at a release, 83.3% of 30 by its own bench (26 caught), control 90% of 20; survivors 1, 106 and 26 proven equivalent by `make mutant-proofs` (Status, Open) | `--only lock,design,bench,mutants,coverage -j 6` at both levels in a CI dry run on a clean clone of commit 2e0c630 (RTL of acb74bc) |
+| Mutants | 85% of 30, 70% of 20 in control | partition: passes (26 of 30 caught, 2 equivalent, 3 hung; control 17 of 20, 2 hung); top: not met at a release, 83.3% of 30 by its own bench (26 caught), control 90% of 20; survivors 1, 106 and 26 proven equivalent by `make mutant-proofs` (Status, Open) | `--only lock,design,bench,mutants,coverage -j 6` at both levels in a CI dry run on a clean clone of commit 2e0c630 (RTL of acb74bc); the top reads the same 83.3% and 90% in the dry run on commit 0546b9b |
 | Coverage of the RTL | 90% of lines and branches | partition: passes (3 of 3 items, also in its sign-off run on run 29/03); top 99.8% lines, 99.6% branches | the CI dry run on commit 2e0c630; coverage is in CI |
 | Setup and hold in every mode, final grid | met | partition: met, setup +4.2 ps at SS and hold +6.1 ps at FF in func, on wires routed once, after 194 threshold swaps (three of them launching registers for hold); top: not met, setup -138.0 ps at SS (29 endpoints, 0.77 ns in all), hold -52.3 ps at SS and -50.4 ps at FF (1,241 endpoints at FF), after 1,249 threshold swaps and with no other repair on its routed database (pending) | the partition's whole `signoff run` of 2026-12-30 01:14 on run 30/01; the top's whole run of 2026-12-30 03:15 on run 29/04 |
 | Global route | no overflow | partition: none, 0 violations after detailed route, and routing, DRC and LVS pass at sign-off (runs 29/03 and 30/01); top: none in run 29/04, 0 violations after 35 iterations of detailed route, and routing and LVS pass at sign-off | runs/layout_acb74bc.rst, runs/top_run_29_04.rst |
