@@ -41,7 +41,7 @@ run    RTL                                    stage reached             WNS (ps)
 29/E2  29/03 routed, register swaps           final, GDS                +4.2      0.0        +6.1       0           0      61,930 / --
 30/01  29/03 routed, register swaps           final, GDS, views         +4.2      0.0        +6.1       0           0      61,930 / --
 31/01  RTL of febc209                         global route, stopped     -29.7     -0.22      +10.0      0           --     64,062 / --
-31/02  RTL of 0546b9b                         global route, repair      -62.1     -25.81     +3.6       0           --     63,912 / --
+31/02  RTL of 0546b9b                         global route              -4.8      -0.049     +10.0      0           --     63,912 / --
 =====  =====================================  ========================  ========  =========  =========  ==========  =====  ===============================
 
 - 04:56 stopped in timing repair on a flow fault (``EST-0104 inconsistent parasitics state``), fixed in

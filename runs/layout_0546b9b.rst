@@ -35,6 +35,7 @@ stage (run 31/02)                      setup WNS (ps)   TNS (ns)         hold (p
 3_4_place_detail                       -1.9             -0.003           +0.2
 4_1_cts                                -12.6            -0.16            +8.4
 5_1_route_global, before repair        -62.1            -25.81           +3.6
+5_1_route_global, after repair         -4.8             -0.049           +10.0
 =====================================  ===============  ===============  ===========
 
 Synthesis gave 63,912 cells, and the floorplan's starting utilisation is 35.7%. The tree's repair started from
@@ -43,5 +44,5 @@ between -31 and -60 ps on ``u_queue.entry_data[4][6]`` and ``u_lines.line_flag``
 ``u_accepts.sel_core[1]`` to ``u_queue.entry_data[4][1]``, the path that run 29/03 also left (runs/layout_acb74bc.rst).
 The global route has no overflow (28.7% of the resources used). Its worst path before repair runs from
 ``u_scanner.copy_line[0]`` to ``u_queue.entry_data[4][1]``, and the pending SRAM's address no longer leads. The
-route's repair was running when these records were written, at -20.2 ps after 260 iterations, and the run stops
-with the session.
+repair left -4.8 ps (TNS -0.049 ns, hold +10.0 ps), against -29.7 ps in run 31/01. Detailed routing was running when
+these records were written, and the run stops with the session.

@@ -55,8 +55,8 @@ routed figures use extracted parasitics; the top's use placement parasitics, or 
 
 This design is **not signed off**, and no layout of the present RTL (commit 0546b9b) has finished. Partition run
 31/01, on the RTL of commit febc209, was stopped in detailed routing after its global routes read -29.7 ps at the
-pending SRAM's address, a path through the wait buffer's replay pick; run 31/02, on 0546b9b, reached the repair of its global route
-(-12.6 ps after the clock tree, -62.1 ps on the global routes before repair, no overflow; runs/layout_0546b9b.rst). The top of these RTLs was not laid out. The last finished layouts of both levels are of
+pending SRAM's address, a path through the wait buffer's replay pick; run 31/02, on 0546b9b, reached detailed routing
+(-4.8 ps on its global routes after repair, no overflow; runs/layout_0546b9b.rst). The top of these RTLs was not laid out. The last finished layouts of both levels are of
 the RTL of commit acb74bc, and every figure of the flow in this file is of them. The partition of that RTL is routed and merged to GDS
 by `make` in run 29/03 (runs/layout_acb74bc.rst), and its repair stage keeps the routed database in run 30/01
 (runs/routed_repair.rst). Its whole `signoff run -j 4 --record` of 2026-12-30 01:14 (commit 941ac1c, 70 minutes)
